@@ -1,0 +1,14 @@
+Dunkery-DMS home node
+=====================
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   window
+   resets
+   clocking
+   protocol_models
+   integration
+   design_review

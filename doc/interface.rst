@@ -1,0 +1,510 @@
+Interface
+=========
+
+The home node presents four link ports, an APB3 register port, clocks,
+resets and test inputs. The link controller sends each port's reads and writes
+as request flits, grouped into design cycles, and receives read data as reply
+flits. This page gives every rule that you can observe at the ports and
+registers. Rules that hold only inside the block are in :doc:`window`.
+
+Ports
+-----
+
+K is the link port number, 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 10 48
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``linkK_req_valid``
+     - in
+     - 1
+     - lclk
+     - request flit present
+   * - ``linkK_req_flit``
+     - in
+     - 128
+     - lclk
+     - request flit
+   * - ``linkK_req_ready``
+     - out
+     - 1
+     - lclk
+     - the port accepts a flit
+   * - ``linkK_rsp_valid``
+     - out
+     - 1
+     - lclk
+     - reply flit present
+   * - ``linkK_rsp_flit``
+     - out
+     - 128
+     - lclk
+     - reply flit
+   * - ``linkK_rsp_ready``
+     - in
+     - 1
+     - lclk
+     - the link controller accepts a reply
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - pclk
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - pclk
+     - always 1
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - error response
+   * - ``cclk``
+     - in
+     - 1
+     -
+     - core clock, 1.05 GHz
+   * - ``lclk``
+     - in
+     - 1
+     -
+     - link clock, 1.0 GHz, asynchronous to cclk
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous
+   * - ``tck``
+     - in
+     - 1
+     -
+     - scan clock, 100 MHz
+   * - ``cclk_rst_n``, ``lclk_rst_n``, ``pclk_rst_n``
+     - in
+     - 1
+     - async
+     - active-low resets, asserted asynchronously
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - test mode
+   * - ``scan_en``
+     - in
+     - 1
+     - tck
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - tck
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - tck
+     - scan chain outputs
+
+Link transfers
+--------------
+
+A flit is transferred on a rising edge of lclk at which valid and ready are
+both high. The rules below apply to each port on its own, for requests and
+replies alike.
+
+- ``linkK_req_ready`` does not depend on ``linkK_req_valid`` in the same
+  cycle. The block accepts any flit that is valid while ready is high and
+  places no rule on valid or the flit between transfers.
+- ``linkK_req_ready`` goes low when the port's ingress FIFO (64 flits) is
+  full, while a cclk or lclk reset is in force, and after such a reset until
+  the priority order has reached the cclk side. A pclk reset alone does not
+  lower it.
+- Once ``linkK_rsp_valid`` is high, it stays high and ``linkK_rsp_flit`` stays
+  unchanged until the transfer. The only exception is a cclk or lclk reset,
+  which lowers ``linkK_rsp_valid`` on an lclk edge and discards the reply.
+- ``linkK_rsp_ready`` can be low for any time. Up to 16 replies wait in the
+  port's egress FIFO, and reads for that port are then held back. A design
+  cycle finishes only when its reads are answered, so a port whose reply
+  ready stays low stalls every port after a while.
+
+Flits
+-----
+
+.. list-table:: Request flit
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - bits
+     - field
+     - contents
+   * - [1:0]
+     - opcode
+     - 0 empty, 1 read, 2 write, 3 reserved
+   * - [2]
+     - last
+     - last flit of the port's design cycle
+   * - [15:3]
+     - reserved
+     - ignored
+   * - [31:16]
+     - stamp
+     - design cycle of the flit
+   * - [43:32]
+     - address
+     - word address (bank address[3:0], row address[11:4])
+   * - [63:44]
+     - reserved
+     - ignored
+   * - [127:64]
+     - data
+     - write data, ignored unless the opcode is write
+
+.. list-table:: Reply flit
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - bits
+     - field
+     - contents
+   * - [1:0]
+     - opcode
+     - 1
+   * - [15:2]
+     - zero
+     - 0
+   * - [31:16]
+     - cycle
+     - design cycle of the read, as counted by the block
+   * - [43:32]
+     - address
+     - word address of the read
+   * - [63:44]
+     - zero
+     - 0
+   * - [127:64]
+     - data
+     - read data
+
+An empty flit carries no access. With the last bit set it closes the port's
+design cycle, and with the last bit clear it has no effect beyond the stamp
+check. A flit with the reserved opcode is treated as empty and counted in
+BAD_OPCODE. Writes are posted and get no reply.
+
+Design cycles
+-------------
+
+Each port sends the flits of one design cycle, then those of the next, and
+sets the last bit on the final flit of each cycle. A port with nothing to do in
+a cycle sends an empty flit with the last bit set. A design cycle closes only
+when all four ports have closed it, so every port must close every cycle.
+
+The block keeps a cycle count for each port. The count advances by one after
+each flit with the last bit set, and it decides the design cycle of every flit.
+A flit whose stamp differs from its port's count is counted in STAMP_MISMATCH
+and is served in the cycle of the count. The cycle field of a reply is the
+count, which equals the stamp in steady state. Stamps and counts are 16 bits
+and wrap. Stamp a is earlier than stamp b when (b - a) mod 2\ :sup:`16` lies
+in 1 to 32,767.
+
+The block holds the oldest unfinished cycle (A) and the two after it. Flits of
+later cycles wait in their port's ingress FIFO. A port that runs ahead of the
+others fills its own FIFO and then sees ready low, without stalling the other
+ports.
+
+Start after reset
+~~~~~~~~~~~~~~~~~
+
+After a cclk or lclk reset the block waits until every port has presented its
+first flit. Cycle A is then the earliest of the four first stamps. A port whose
+first stamp S is later than A counts as having closed every cycle from A to
+S - 1, and its count starts at S. The first flit of a port is therefore never
+a stamp mismatch, and from then on each port's count advances on its last bits
+as above. The four first stamps must lie within 32,767 of each other. A flit
+accepted in the first lclk cycle after ready rises is served as a first flit.
+
+Reads
+-----
+
+A read returns the word as it stood before its design cycle, with every kept
+write of earlier cycles and none of its own cycle. Each port gets exactly one
+reply for each address that it reads in a design cycle, however many reads of
+that address it sends. When several ports read one address in a cycle, each of
+them gets its own reply flit with the same data, and the block reads the bank
+once or more. A word that has never been written since power-up reads as
+undefined data.
+
+Writes
+------
+
+Of the writes to one address in one design cycle, one is kept and the others
+are dropped and counted in WRITES_DROPPED. The rules are:
+
+- Between writes of different ports, the port ranked earlier in the priority
+  order in force for that cycle wins.
+- Between two writes of one port, the later one wins.
+- The kept write is seen by every read of a later design cycle.
+
+The priority order in force for a design cycle is the order that the cclk side
+holds when the first flit of that cycle enters the window. Every design cycle
+uses one order for all its writes. After you write PRIORITY, STATUS[0] reads 0
+until the new order has reached the cclk side and then reads 1. Every design
+cycle whose flits are all accepted after you have read STATUS[0] as 1 uses the
+new order. A cycle that opened before the PRIORITY write uses the old order,
+and a cycle that opens while the order is in transit can use either.
+
+Design cycles in order
+----------------------
+
+The accesses of one design cycle all take effect before any access of the next.
+A read of cycle n + 1 sees the kept writes of cycle n and of every earlier
+cycle. A read of cycle n never sees a write of cycle n + 1, however late the
+read is served.
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource, or states that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - two or more ports read one address in one cycle
+     - each port gets one reply with the word from before the cycle, and the
+       order of the replies between ports is free
+   * - one port reads one address more than once in one cycle
+     - one reply
+   * - read and write of one address in one cycle, from any ports, in any
+       arrival order
+     - the read returns the word from before the cycle, and the kept write is
+       seen from the next cycle
+   * - two writes of one address in one cycle from different ports
+     - the earlier-ranked port's data is kept
+   * - two writes of one address in one cycle from one port
+     - the later write's data is kept
+   * - write of cycle n and read of cycle n + 1 to one address
+     - the read returns the kept write of cycle n
+   * - read of cycle n and write of cycle n + 1 to one address
+     - the read returns the word from before cycle n
+   * - replies on one port
+     - order free, across design cycles too. A reply is matched to its read by
+       its cycle and address fields, and a port gets at most one reply per
+       lclk cycle
+   * - accesses to one bank
+     - served one per cclk cycle in issue order, with order and latency free
+       and the outcome fixed by the rules above
+   * - PRIORITY written during traffic
+     - each design cycle uses the old or the new order for all its writes, as
+       given under Writes
+   * - SNAPSHOT written during traffic
+     - every counter is copied as it stood at one cclk edge
+   * - writes of one address before and after a split of its cycle
+     - which value is kept is free (see below)
+
+Capacity and splits
+-------------------
+
+A design cycle of up to 32 distinct addresses never splits. This is the
+design-cycle limit of the block, with ``WINDOW_ENTRIES`` at its default of 48.
+A larger cycle can split when it needs a window entry and none is free. Whether
+a cycle of 33 to 48 distinct addresses splits depends on how many entries the
+later cycles hold at that moment, and a cycle of more than 48 always splits.
+Each split is counted in SPLITS, and a cycle can split more than once.
+
+At a split, the cycle's accesses that have entered the window so far complete
+as usual. Their reads return the word from before the cycle and their kept
+writes are written. The accesses of the cycle after the split behave as if
+they formed a cycle of their own that follows directly:
+
+- A read after the split returns the word with the writes of that cycle that
+  came before the split.
+- A port that reads an address before and after the split gets one reply from
+  each part.
+- Writes after the split follow the usual rules among themselves. When an
+  address is written both before and after the split, which value is kept is
+  free.
+
+The split point depends on timing inside the block and is visible only
+through SPLITS. To check exact results, keep a design cycle within 32 distinct
+addresses.
+
+Registers
+---------
+
+The APB3 port has 12-bit byte addresses with word-aligned registers.
+``apb_paddr[1:0]`` is ignored. ``apb_pready`` is always 1, so every transfer
+completes without wait states. ``apb_pslverr`` is set in the access phase of a
+transfer to an unmapped address (0x030 to 0xFFC) and of a PRIORITY write that
+is not a permutation. Reads of unmapped addresses and of SNAPSHOT return 0,
+and writes to read-only registers are ignored without an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x444D_5301
+     - block identifier
+   * - 0x004
+     - PRIORITY
+     - RW
+     - 0x0000_00E4
+     - [1:0] port of rank 0 (highest), [3:2] rank 1, [5:4] rank 2, [7:6]
+       rank 3, with [31:8] read as 0. A write that is not a permutation of the
+       four ports gets pslverr and is ignored
+   * - 0x008
+     - STATUS
+     - RO
+     - see below
+     - [0] PRIORITY loaded in cclk with no transfer pending, [1] cclk datapath
+       out of reset, [2] lclk datapath out of reset, [3] snapshot busy
+   * - 0x00C
+     - SNAPSHOT
+     - WO
+     -
+     - write 1 to bit 0 to copy every counter into the snapshot registers
+   * - 0x010
+     - READS_ISSUED
+     - RO
+     - 0
+     - bank reads issued
+   * - 0x014
+     - WRITES_ISSUED
+     - RO
+     - 0
+     - bank writes issued
+   * - 0x018
+     - READS_MERGED
+     - RO
+     - 0
+     - reads that joined an existing entry or added nothing
+   * - 0x01C
+     - WRITES_DROPPED
+     - RO
+     - 0
+     - writes that lost to a higher-ranked or a later write
+   * - 0x020
+     - STAMP_MISMATCH
+     - RO
+     - 0
+     - flits whose stamp differs from their port's count
+   * - 0x024
+     - SPLITS
+     - RO
+     - 0
+     - design cycles split for lack of an entry
+   * - 0x028
+     - CYCLES_CLOSED
+     - RO
+     - 0
+     - design cycles closed
+   * - 0x02C
+     - BAD_OPCODE
+     - RO
+     - 0
+     - flits with the reserved opcode
+
+STATUS reads 0x7 when all three domains are out of reset, the order is loaded
+and no snapshot is in progress. Its bits [31:4] read as 0.
+
+The counters are 32 bits wide, wrap, and count in cclk. Several events of one
+kind in one cclk cycle all count. They are cleared by a cclk or lclk reset
+only. The counter registers read over APB show the last snapshot. A write of 1
+to SNAPSHOT sets STATUS[3] until every counter has been copied, and you read
+the counters after STATUS[3] has returned to 0. A SNAPSHOT write while
+STATUS[3] is 1 is ignored. A pclk reset clears the snapshot registers but not
+the counters.
+
+For a load whose design cycles stay within 32 distinct addresses, WRITES_ISSUED
+equals the number of addresses written per cycle, summed over the cycles, and
+WRITES_DROPPED is the number of writes less WRITES_ISSUED. STAMP_MISMATCH,
+CYCLES_CLOSED and BAD_OPCODE are exact for any load. READS_ISSUED and
+READS_MERGED depend on the arrival order inside the block. On the same load,
+READS_ISSUED lies between the number of distinct addresses read per cycle and
+the number of distinct port and address pairs read per cycle, each summed over
+the cycles, and READS_ISSUED plus READS_MERGED is at least the number of read
+flits.
+
+Resets
+------
+
+Each reset pin is active low and asserted asynchronously. Inside the block it
+is synchronised, so it takes effect on clock edges a few cycles after the pin
+falls. All clocks must run while a reset is in force. The minimum length of
+each reset, and the cycle counts of the sequences below, are given in
+:doc:`resets`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect at the ports
+   * - ``cclk_rst_n`` or ``lclk_rst_n`` alone
+     - ``linkK_req_ready`` and ``linkK_rsp_valid`` fall on an lclk edge on
+       every port, and only then are the datapaths of both cclk and lclk
+       reset. Flits in the ingress FIFOs and the window, and replies in the
+       egress FIFOs, are lost. A write is either written in full or lost. The
+       counters are cleared, the port counts restart as under Start after
+       reset, and the cclk side asks for the priority order again. The memory
+       contents and the APB registers are kept. On release the lclk datapath
+       leaves reset first and the cclk datapath follows. Ready rises when both
+       are out of reset and the order has been loaded again
+   * - ``pclk_rst_n`` alone
+     - the APB registers and snapshot registers return to their reset values,
+       and the order (0xE4 after the reset) is sent to the cclk side again,
+       taking effect as a PRIORITY write does. Link traffic, the counters and
+       the cclk side are not affected. APB transfers while the reset is in
+       force have no effect
+   * - all together
+     - as for cclk and lclk, with the APB registers at their reset values
+
+No link port accepts a transfer while the datapath behind it is in reset. A
+flit accepted before ready falls can be lost in the reset.
+
+Test inputs
+-----------
+
+``test_mode`` is static. It is 0 in functional operation and 1 in the shift
+and capture modes, and it changes only while no functional traffic is running.
+In test mode every synchronised reset is held inactive, so after test mode you
+apply all three resets before functional traffic. ``scan_en`` must be 0
+in functional operation. In test mode it selects shift (1) or capture (0).
+
+The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` and shift on the
+rising edge of tck. Each chain lies within one clock domain and holds at most
+1,200 flops. The chains are stitched in the layout, so ``scan_out`` is driven
+low in the RTL. The capture pulse sequence and the tester rules are in
+:doc:`clocking`.

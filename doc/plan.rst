@@ -1,0 +1,504 @@
+Dunkery-DMS home node
+=====================
+
+The home node serves one 32 KiB slice of design memory to the link controller
+of the emulation interconnect chip, which carries eight of them. Four link ports
+bring reads and writes, each stamped with the design cycle of the emulated
+design. A request window gathers each design cycle, merges the reads of one
+address into one bank read with a multicast reply, and keeps only the
+highest-priority write of each address. A scheduler issues up to four accesses
+per clock through a 4x16 crossbar into 16 single-port banks, and the read data
+returns through a 16x4 crossbar to four reply builders. Reads see the contents
+from before the design cycle, and the cycle's writes then commit. An APB3 port
+sets the port priority order and reads the counters.
+
+The block is one level, ``dms_home``, implemented flat in ASAP7 inside an
+L-shaped outline around the link controller. Everything seen at its ports and
+registers is specified in :doc:`interface`. The window and scheduler rules are
+detailed in :doc:`window`, the resets in :doc:`resets` and the clock
+controllers and test clocking in :doc:`clocking`.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 16 56
+
+   * - clock
+     - period
+     - source
+     - contents
+   * - ``cclk``
+     - 0.952 ns (1.05 GHz)
+     - core PLL
+     - window, scheduler, crossbars, banks, reply builders, read side of the
+       ingress FIFOs, write side of the egress FIFOs, counters, priority
+       shadow
+   * - ``lclk``
+     - 1.000 ns
+     - link PLL, asynchronous to cclk
+     - port registers, write side of the ingress FIFOs, read side and output
+       register of the egress FIFOs
+   * - ``pclk``
+     - 10 ns
+     - asynchronous
+     - APB registers and counter snapshot
+   * - ``tck``
+     - 10 ns
+     - tester
+     - scan shift of every flop, slow input of both clock controllers, pclk
+       domain in test mode
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - mode
+     - case analysis
+     - clocks timed
+   * - ``func``
+     - test_mode 0, scan_en 0
+     - cclk, lclk and pclk, with crossings bounded by ``set_max_delay``
+   * - ``shift``
+     - test_mode 1, scan_en 1
+     - tck through both clock controllers and the pclk test mux to every flop
+   * - ``capture``
+     - test_mode 1, scan_en 0
+     - cclk and lclk at full rate through their controllers, each domain
+       reported on its own, and tck for the pclk domain
+
+Each fast clock passes through its own clock controller (``dms_occ``). In
+functional mode it passes the PLL clock. In test mode it passes tck while
+scan_en is high, and when scan_en falls it passes exactly one launch and one
+capture pulse of the fast clock. Its tck gate opens again only when scan_en
+rises, so the tck pulse that captures the pclk domain never reaches a cclk or
+lclk flop. The pclk domain takes tck through a static clock mux under
+test_mode. :doc:`clocking` gives the pulse sequence and the tester rules.
+
+Every crossing between cclk, lclk and pclk is bounded by
+``set_max_delay -ignore_clock_latency`` of one cclk period (0.952 ns), with the
+hold check cut. The skew of every Gray pointer bus is reported in every mode
+against the same period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - crossing
+     - scheme
+   * - ingress and egress FIFO pointers
+     - Gray code into two-flop synchronisers
+   * - ingress macro read data, egress FIFO words
+     - held data, qualified by the synchronised pointer
+   * - priority order, pclk to cclk
+     - request and acknowledge handshake into a cclk shadow register
+   * - counters, cclk to pclk
+     - handshaked snapshot into pclk registers
+   * - resets and reset status
+     - reset synchronisers followed by two plain flops, and synchronised
+       status (see :doc:`resets`)
+
+Units
+-----
+
+SRAMs, clock gates, clock muxes and synchronisers are instantiated only behind
+the wrappers ``dms_bank_ram``, ``dms_fifo_ram``, ``dms_clock_gate``,
+``dms_clock_or``, ``dms_clock_mux``, ``dms_sync`` and ``dms_reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - unit
+     - count
+     - function
+   * - ``dms_ingress``
+     - 4
+     - lclk port register and a two-clock FIFO of 64 flits in two
+       ``fakeregfile_64x64`` macros (flit[63:0] in the low macro,
+       flit[127:64] in the high one) with Gray pointers, read and decoded
+       in cclk
+   * - ``dms_window``
+     - 1
+     - request window of ``WINDOW_ENTRIES`` entries (48) in flops, holding up to
+       three design cycles, with four insertions per clock, each compared with
+       every entry
+   * - ``dms_scheduler``
+     - 1
+     - four issue slots with a pre-selection stage, the per-bank grant among
+       the slots in one cycle, reply-port and credit rules, and speculative
+       pre-selection across the cycle barrier
+   * - ``dms_xbar_req``
+     - 1
+     - 4x16 crossbar from the issue registers to the bank input registers
+   * - ``dms_bank``
+     - 16
+     - ``fakeram_256x64`` behind ``dms_bank_ram``, with input and output
+       registers beside its pins
+   * - ``dms_xbar_rsp``
+     - 1
+     - 16x4 crossbar from the bank output registers to the return slots
+   * - ``dms_reply``
+     - 4
+     - builds the reply flit and writes it into the egress FIFO
+   * - ``dms_egress``
+     - 4
+     - two-clock flop FIFO of 16 reply flits, cclk write, lclk read, Gray
+       pointers and a registered lclk output
+   * - ``dms_apb``
+     - 1
+     - APB3 register file, priority handshake, counters and snapshot
+   * - ``dms_reset``
+     - 1
+     - reset synchronisers, reset sequencing and the port gate
+   * - ``dms_occ``
+     - 2
+     - clock controllers for cclk and lclk
+
+The banks are interleaved on the low word-address bits, as in the banked
+memories of the evaluation models in *Micro-vectorprocessor Architectures*
+(section 4, evaluation method). Bank is address[3:0] and row is
+address[11:4], so consecutive words fall in different banks and a stream of
+sequential addresses keeps all four slots busy.
+
+Pipeline
+--------
+
+A request is written into its ingress FIFO in lclk and read out in cclk. The
+cclk front end takes three cycles from the FIFO read:
+
+1. The FIFO read data is registered and decoded.
+2. The four requests are compared with each other and with every window entry.
+   The compare also sees the entries that the previous clock's update is
+   writing, so back-to-back requests to one address merge.
+3. The window is updated, merging into a matching entry or allocating a free
+   one.
+
+The scheduler then pre-selects one candidate entry for each slot, registers
+it, and grants in the next cycle. From grant the read path is fixed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 48
+
+   * - cycle
+     - stage
+     - place
+   * - -1
+     - pre-selection, one candidate per slot, registered
+     - centre
+   * - 0
+     - grant among the four slots per bank, reply masks and credits
+     - centre
+   * - 1
+     - issue register, then request crossbar and wire to the bank
+     - centre to bank channel
+   * - 2
+     - bank input register
+     - bank channel
+   * - 3
+     - SRAM access
+     - bank
+   * - 4
+     - bank output register
+     - bank channel
+   * - 5
+     - return slot register, after the return crossbar
+     - centre
+   * - 6
+     - reply register
+     - beside the reply port
+   * - 7
+     - egress FIFO write
+     - beside the reply port
+
+A read is in the egress FIFO 7 cclk cycles after its grant and 6 after its
+issue register, within the 8 cycles from issue that the emulator's
+design-cycle schedule allows. Up to two more register stages can be added for
+wire delay across the L without breaking that limit, but see the credit loop
+below before you add one. A candidate whose entry was granted or changed
+between pre-selection and grant is dropped in the grant cycle, so a stale
+candidate never wins a bank.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 16 18 38
+
+   * - macro
+     - count
+     - size (um)
+     - clocks
+     - use
+   * - ``fakeram_256x64``
+     - 16
+     - 16.72 x 42.0
+     - cclk
+     - one bank each, single port, pins on one long edge on M4
+   * - ``fakeregfile_64x64``
+     - 8
+     - 8.36 x 28.0
+     - write lclk, read cclk
+     - ingress FIFOs, two per port, 1R1W
+
+The kit's behavioural model of the register file has the wrong ports, so the
+testbench uses its own models written from the LEF pins. The bank macro has a
+typical view only, so its timing is derated by 10% and every figure that
+depends on it is an estimate. The macros are placed in R0 or MY only, which
+keeps their pins on M4 along a vertical edge. The window, the egress FIFOs and
+every pipeline register are flops.
+
+Derivations
+-----------
+
+Window capacity
+~~~~~~~~~~~~~~~
+
+The window holds the oldest unfinished design cycle A and the two after it.
+While A is open, A+1 and A+2 together hold at most ``WINDOW_ENTRIES``/3
+entries, so A can always have the other two thirds. With 48 entries that is
+32 for A and 16 for the later cycles, and a design cycle of up to 32 distinct
+addresses never splits. A design cycle of 32 addresses is what the window was
+first planned to hold. A window that gave half its entries to the next cycle
+would need 64 entries to keep such a cycle whole, and the requirement accepts
+at most 48. The third cycle is there for throughput, because the scheduler can
+pre-select work of A+1 while A finishes.
+
+The size is set by the cell count. Each entry holds about 106 flops (address
+12, cycle 16, write data 64, reply and answered masks 8, writer port 2, and
+valid, read-pending, write-pending and sealed bits), and its address is
+compared with all four incoming requests every clock. At 48 entries the window
+holds about 5,100 flops and 192 address comparators, the largest share of the
+block. If the first synthesis is over the cell limit or the utilisation
+target, ``WINDOW_ENTRIES`` is lowered, and the design-cycle limit of
+:doc:`interface` follows it as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``WINDOW_ENTRIES``
+     - later cycles at most
+     - cycle that never splits
+   * - 48
+     - 16
+     - 32
+   * - 42
+     - 14
+     - 28
+   * - 36
+     - 12
+     - 24
+   * - 24
+     - 8
+     - 16
+
+Egress FIFO depth
+~~~~~~~~~~~~~~~~~
+
+The requirement asks for four-deep flop FIFOs on the reply ports. The egress
+FIFO holds 16 reply flits instead, because four cannot carry the required
+throughput (finding R5 in :doc:`design_review`). An all-read load on distinct
+banks needs one reply flit per lclk cycle on every port. A two-clock FIFO of
+four flits turns round in about 6 cycles on its own pointers, so it carries at
+most about 0.7 flit per cycle. With credits taken at issue time it carries
+about 0.3, and the block would deliver 1.2 to 2.8 requests per cycle against
+four.
+
+A read is granted only with a credit in the egress FIFO of every port in its
+reply mask, so the depth must cover the credit loop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cclk cycles
+   * - grant to egress FIFO write
+     - 7
+   * - write pointer into lclk
+     - about 3
+   * - lclk output register
+     - 1
+   * - read pointer back into cclk
+     - about 3
+   * - credit returned to the scheduler
+     - 1
+   * - loop
+     - about 15
+
+The loop is about 14 to 16 cclk cycles, depending on the synchroniser phases
+and on one spare stage. One flit per lclk cycle is 0.952 flit per cclk cycle,
+so a loop of 16 cycles needs 15.2 credits and 16 flits cover it. A loop of 17
+cycles, with both spare stages added after the reply register, would need
+16.2 credits and would cap a port at 0.94 flit per cclk cycle. A second spare
+stage therefore needs a deeper egress FIFO.
+
+Read latency
+~~~~~~~~~~~~
+
+Without a bank conflict a read takes 6 cclk cycles from its issue register to
+the egress FIFO write, 2 cycles inside the limit of 8. The testbench checks
+this figure. Latency ahead of the grant depends on the ingress crossing, the
+window and the barriers between design cycles, and is not bounded.
+
+Throughput
+~~~~~~~~~~
+
+The requirement is four requests per lclk cycle on a load without bank
+conflicts, which is 4.0 G requests per second. cclk runs 5% above the flit
+rate, so this is 3.81 accesses per cclk cycle out of the four slots, and each
+ingress FIFO drains one flit per cclk cycle, faster than the port fills it. The
+remaining 0.19 slot per cclk cycle is the margin for the cycle barrier, which
+speculative pre-selection of A+1 keeps short. The sustained all-read workload
+of the testbench measures the figure, which the sign-off goal holds to at least
+4.0 requests per lclk cycle.
+
+Outline
+~~~~~~~
+
+The outline is an L: a square bounding box whose upper-right quarter is a
+notch for the link controller. The core area follows from the 52% starting
+utilisation of cells and macros over the L.
+
+.. math::
+
+   A_L = \frac{A_{macro} + A_{cell}}{0.52}, \qquad
+   s = \sqrt{\tfrac{4}{3} A_L}
+
+The macros take 16 x 16.72 x 42.0 + 8 x 8.36 x 28.0 = 13,108 um2, about
+13,100 um2. The standard-cell area comes from the first synthesis, and the
+core area and the side of the bounding box that follow from it are entered
+here when that run is recorded.
+
+The bank rows set a floor on the side. The left edge holds five bank heights
+(the corner row and four pairs), 210 um, and the bottom edge four pairs of
+45.4 um, 182 um, with the pin gap. If the cell area gives a side below about
+220 um, the banks set the box and the utilisation falls below 52%.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - region
+     - contents
+   * - notch (upper-right quarter)
+     - no cells, with placement and routing blockage on every layer and the
+       power straps stopped at its edges
+   * - notch left edge
+     - pins of link ports 0 and 1 in the pin order file, with the ingress
+       macros and egress FIFOs of ports 0 and 1 against the edge
+   * - notch bottom edge
+     - pins of link ports 2 and 3 in the pin order file, with their ingress
+       macros and egress FIFOs
+   * - inner corner of the L
+     - window, scheduler and both clock controllers, with the cclk, lclk,
+       cclk_rst_n and lclk_rst_n pins on the notch edges beside the corner
+   * - outer edges of both arms
+     - banks in facing pairs (R0 and MY) around a channel of about 12 um that
+       holds both banks' input and output registers, four pairs along the
+       bottom edge (banks 0 to 7, two on each side of the pin gap) and four
+       along the left edge (banks 8 to 15)
+   * - between the banks and the centre
+     - request and return crossbar logic
+   * - bottom edge, in the gap below the inner corner
+     - tck, scan, test_mode, APB, pclk and pclk_rst_n pins, and the APB unit
+
+The notch edges lie inside the bounding box, so the flow places their pins by
+script. Each link port has 260 signal pins, so each notch edge, about 110 to
+120 um long, carries 520 pins about 0.22 um apart, between four and five M4
+tracks. Read
+data crosses from the arms to the reply ports at the notch, which is why the
+return slots and reply registers have their own stages.
+
+Power grid
+----------
+
+Standard cells take power from M2 rails. M5 straps run over the cell area and
+the macros, where they join the macros' M4 power pins, and tie the rails to a
+mesh of M8 and M9 straps. The M9 straps are the feed points from the chip's
+grid. Signals are routed on M1 to M7 only. The IR-drop analysis takes 3 mW per
+bank and 1 mW per FIFO macro at full load, 56 mW for the macros.
+
+Clock plan
+----------
+
+Both clock controllers sit at the inner corner, beside the cclk and lclk pins
+on the notch edges. tck enters in the bottom pin gap and runs about 120 um
+straight up to the controllers. From each controller a trunk on M6 and M7 with
+a non-default rule feeds the tree of its domain. The farthest cclk sinks lie
+about 210 um (Manhattan) from the controllers, so the controllers and trunk
+buffers may use LVT or SLVT cells. Insertion delay is at most 350 ps from the
+pin to the flop, through the controller, and skew is at most 80 ps in each
+domain. Both are reported per clock and mode at the slow corner after the
+tree is built, tck in shift mode included.
+
+Scan
+----
+
+Every functional flop has a synchronous reset and becomes a scan flop (ASAP7
+SDFH). Reset synchronisers, the clock controllers' state and clock-gate
+enables stay outside the chains. The 16 chains each stay within one clock
+domain and hold at most 1,200 flops. They are stitched by placement after
+global placement, and ``scan_out`` is driven low until then.
+
+Sixteen chains hold at most 19,200 flops. lclk and pclk take one chain each,
+which leaves 14 chains, 16,800 flops, for cclk. Estimated from the RTL
+structure, cclk holds about 16,000 flops (egress storage 4 x 16 x 93 bits,
+where the constant fields of the reply flit need no flop, window 5,100, bank
+registers 16 x 138, and about 2,700 in the issue, return, reply and ingress
+registers and the counters), a margin of about 5%. lclk holds about 1,000,
+pclk about 350. An egress FIFO that stored all 128 bits of a flit would add
+2,240 flops and overflow the cclk chains. The synthesised flop count replaces
+these estimates.
+
+Targets
+-------
+
+The targets are the requirement's, at SS, 0.63 V and 100 C with 5% OCV, and
+hold also at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - target
+     - value
+   * - setup uncertainty, 3% of each period
+     - cclk 28.6 ps, lclk 30 ps, pclk and tck 300 ps
+   * - hold uncertainty
+     - 8 ps
+   * - link ports, on lclk
+     - input delay 450 ps, output delay 400 ps
+   * - APB ports, on pclk
+     - input and output delay 4.5 ns
+   * - scan ports, on tck
+     - input and output delay 4.0 ns (40% of the period)
+   * - port drive and load
+     - ``BUFx4_ASAP7_75t_R``, 4 fF
+   * - crossings
+     - ``set_max_delay`` 0.952 ns, Gray bus skew within 0.952 ns
+   * - clock skew
+     - at most 80 ps per domain
+   * - insertion delay
+     - at most 350 ps, pin to flop, through the clock controller
+   * - starting utilisation
+     - 52%
+   * - routing layers
+     - signals M1 to M7, power on M8 and M9
+   * - SLVT cells
+     - at most 25% of cells
+   * - static IR drop
+     - within 3% per rail, with 3 mW per bank and 1 mW per FIFO macro
+   * - cell count
+     - at most 100,000 (twice the estimate)
+   * - throughput
+     - at least 4.0 requests per lclk cycle, conflict-free load
+   * - read latency
+     - at most 8 cclk cycles from issue to the egress FIFO
