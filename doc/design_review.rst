@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, with each
+fault shown by a failing case. Findings R1 to R12 come from that review. The
+window and reset rules were reviewed again after they changed, and that review
+gave findings S1 to S6. The rules of :doc:`interface`, :doc:`window` and
+:doc:`resets` include every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Port 0 reads X and port 1 writes X in cycle A, and port 2 writes X in
+       cycle A+1 while port 0 has no egress credit. The write of A+1 issues
+       first, so the read returns the value of A+1 and X ends with the value
+       of A.
+     - high
+     - A write of A+1 issues only after every read and write of A has issued.
+     - Murphi message model (model/murphi/window_messages.m), testbench run
+       test=directed with link0_rsp_ready held low
+   * - R2
+     - Ports 0 to 2 close A without writes while port 3 still holds a write of
+       X for A. A read of X in A+1 sees no pending write of A and returns the
+       old value.
+     - high
+     - A read of A+1 issues only after A has closed and every write of A has
+       issued.
+     - Murphi message model with one port a cycle behind, testbench run
+       test=directed with port 3 one design cycle late
+   * - R3
+     - A read of X matches an entry in the compare stage while that entry's
+       read is granted and the entry freed, so the read gets no reply or the
+       update writes an entry that another address has just taken.
+     - high
+     - An entry lives until its cycle has closed and all its accesses have
+       issued. The update sees the same clock's grants and frees, an entry
+       freed in a clock is not allocated in it, and a cycle closes only when
+       its last flits have passed the update.
+     - Murphi pipeline model, testbench run test=race (two ports read one
+       address at offsets of 0 to 6 cclk cycles, with and without a write,
+       with credit withheld)
+   * - R4
+     - Port 0 reads X twice in one cycle and gets one reply or two, depending
+       on whether the first read has already issued.
+     - high
+     - Each entry keeps an answered mask until its cycle closes, so a port gets
+       exactly one reply per address it reads in a design cycle.
+     - testbench run test=repeat (credit held and free, same-bank traffic on
+       and off)
+   * - R5
+     - An all-read load needs one reply flit per lclk cycle per port. A
+       four-flit two-clock egress FIFO carries about 0.7 flit per cycle, and
+       about 0.3 with issue-time credits, so the block delivers 1.2 to 2.8
+       requests per cycle against four.
+     - high, conflicts with the requirement
+     - The egress FIFO holds 16 reply flits, which covers the credit loop of
+       about 14 to 16 cclk cycles. :doc:`plan` and the README state the
+       departure from the requirement's four entries.
+     - testbench run test=workload (sustained all-read load, at least 4.0
+       requests per lclk cycle)
+   * - R6
+     - With 32 entries and the next cycle allowed half of them, a cycle of 19
+       distinct write addresses splits, and a later read of that cycle
+       returns a value written earlier in it.
+     - medium
+     - The capacity and the read results in a split cycle are specified, and
+       splits are counted. S2 then raised the capacity.
+     - testbench run test=split (at the limit SPLITS stays 0, one address over
+       it the results follow the split rule)
+   * - R7
+     - cclk_rst_n alone in mid-traffic resets one side of a FIFO whose other
+       pointer stands at 100, so stale flits are replayed, port counts
+       restart one cycle apart, and ready falls late enough to accept flits in
+       reset.
+     - high
+     - A cclk or lclk reset clears the datapath of both domains and both
+       sides of every FIFO, the link handshakes fall before it, and the port
+       counts and window restart from the stamps.
+     - testbench run test=reset (each reset alone and together at the minimum
+       length, in mid-traffic, from a random start state, in each cycle of a
+       transfer between clocks, and with an access in the first cycle after
+       release)
+   * - R8
+     - After the launch and capture pulses the controller returns to tck, so
+       the tck edge that captures the pclk domain gives every cclk and lclk
+       flop a third edge, and STA times a cclk to tck path against 8 ps.
+     - high
+     - The tck gate opens again only when scan_en rises, and the capture SDC
+       stops tck at the tck gate's output, with the reason beside it.
+     - tests/pulse (2, 2 and 1 edges at the cclk, lclk and pclk roots for every
+       sequence), capture-mode timing per domain
+   * - R9
+     - A PRIORITY write that swaps two ranks is seen half-written by cclk and
+       gives a tie, and a change within a cycle makes the kept write depend on
+       arrival time. A one-cycle cclk event is counted in pclk about one time
+       in ten.
+     - medium
+     - The order crosses by handshake into a cclk shadow and applies from the
+       first flit of a design cycle. The counters live in cclk and are read
+       through a handshaked snapshot.
+     - testbench run test=priority (order rewritten every few cycles under
+       conflicting writes, with pclk_rst_n pulses), crossings check
+   * - R10
+     - With tck entering at a corner of the block, the path from the tck pin
+       through the controllers to the farthest flops is about 390 um, over the
+       350 ps insertion target on one unbranched M7 line.
+     - high
+     - The tck and other bottom-edge pins sit in a gap of the bank row below
+       the inner corner, clock trunks run on M6 and M7 with a non-default
+       rule, and the controllers and trunk buffers may use LVT or SLVT cells.
+     - insertion delay and skew report per clock and mode at the slow corner
+       after clock tree synthesis
+   * - R11
+     - Choosing four of the entries with different banks and disjoint masks,
+       then the issue mux, crossbar and a 190 um wire, takes about 1 ns at SS
+       against about 880 ps.
+     - medium
+     - A pre-selection stage registers one candidate per slot, the grant cycle
+       settles only the per-bank grant, masks and credits, and the crossbar and
+       wire have their own stage.
+     - placed timing at SS on the paths from the window entries to the input
+       registers of banks 7 and 15
+   * - R12
+     - Without ``-ignore_clock_latency``, about 100 ps of difference between the
+       cclk and lclk trees lets a Gray pointer bit take about 1.05 ns while
+       every check passes.
+     - low
+     - Crossings use ``set_max_delay -ignore_clock_latency`` of at most
+       0.952 ns.
+     - Gray pointer bus skew report in every mode
+   * - S1
+     - After a reset, a port whose first flit carries an earlier stamp than the
+       window's first cycle never matches it, and the block hangs.
+     - high
+     - The window waits for the first flit of every port and starts at the
+       earliest of the four stamps, modulo 2\ :sup:`16`. A port with a later
+       first stamp counts the cycles before it as closed.
+     - Murphi message model, testbench run test=reset with different first
+       stamps on the ports
+   * - S2
+     - A design cycle of up to 32 addresses, which the first plan meant to
+       hold, splits when the next cycle has taken half of the 32 entries.
+     - medium
+     - The window has 48 entries, and later cycles hold at most 16 while the
+       oldest is open, so a cycle of up to 32 distinct addresses never splits.
+     - testbench run test=split
+   * - S3
+     - A reset asserted asynchronously into synchronously reset flops reaches
+       them at an untimed moment, and a bank can write a wrong row.
+     - high
+     - Each reset synchroniser is followed by two plain flops in its own clock,
+       so the reset reaches the logic on a clock edge and is timed.
+     - setup and hold of the reset paths in func mode, testbench run
+       test=reset with memory compared after release, tests/fourstate
+   * - S4
+     - With writes in the load, a window of two design cycles stalls at every
+       cycle barrier and cannot sustain four requests per cycle.
+     - high
+     - The window holds a third design cycle, and pre-selection may pick work
+       of the next cycle in the round that finishes the oldest, winning only
+       when the barrier holds with that clock's grants.
+     - testbench runs test=workload_write and test=workload_mixed
+   * - S5
+     - A cclk reset alone clears the priority shadow, so later cycles resolve
+       writes with the default order while PRIORITY still reads the
+       programmed one.
+     - high
+     - After a cclk datapath reset the shadow asks the pclk side to send the
+       order again, and ready stays low until the shadow holds a valid order.
+     - testbench run test=reset with a non-default order and conflicting
+       writes after a cclk reset
+   * - S6
+     - A cclk reset lowers the link handshake outputs asynchronously, so the
+       link controller can sample ready or reply valid as it changes.
+     - high
+     - The reset request is synchronised into lclk, and ready and reply valid
+       fall on an lclk edge before either datapath is reset.
+     - testbench run test=reset with an assertion that the handshake outputs
+       change only on lclk edges, tests/fourstate

@@ -1,0 +1,144 @@
+Integration
+===========
+
+The home node is a hard block in the shape of an L. The link controller fills
+the notch at its upper right, and the four link ports leave the block on the
+two notch edges, so that their wires to the link controller stay short. The
+chip holds eight of these blocks, one for each slice of design memory.
+
+Placement
+---------
+
+You place the block with its notch against the link controller, in its own
+orientation (R0). The block draws nothing in the notch on any layer, and its
+power straps stop at the notch edges, so the link controller and its wiring
+can use the whole notch. The outline and the pin positions are in the LEF.
+
+The link pins lie on the notch edges in the order of the pin order file, which
+is written to match the link controller's pins. Ports 0 and 1 leave on the
+left (vertical) notch edge and ports 2 and 3 on the bottom (horizontal) one.
+cclk, lclk, cclk_rst_n and lclk_rst_n are on the notch edges beside the inner
+corner. The APB, scan, test_mode, tck, pclk and pclk_rst_n pins lie on the
+bottom edge of the block, in the gap of the bank row below the inner corner.
+If you change the link controller's pin order, the pin order file and the
+block's layout change with it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - clock
+     - frequency
+     - source and use
+   * - ``cclk``
+     - 1.05 GHz
+     - core PLL, asynchronous to the others
+   * - ``lclk``
+     - 1.0 GHz
+     - link PLL, the clock of the link controller's port side
+   * - ``pclk``
+     - 100 MHz
+     - the chip's APB clock
+   * - ``tck``
+     - 100 MHz
+     - the tester's scan clock, also the slow input of both clock controllers
+
+The four clocks are asynchronous to each other, and every crossing between
+them lies inside the block. Insertion delay inside the block is at most 350 ps
+from the pin to the flop, through its clock controller, and the timing views
+give the figure for each mode. The chip's clock tree balances to the block's
+clock pins with that latency.
+
+The block's link ports are timed on lclk at the block pins as in the table.
+The link controller must meet the other side of the same budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ports
+     - input delay
+     - output delay
+   * - ``linkK_*``, on lclk
+     - 450 ps
+     - 400 ps
+   * - ``apb_*``, on pclk
+     - 4.5 ns
+     - 4.5 ns
+   * - ``scan_*``, on tck
+     - 4.0 ns
+     - 4.0 ns
+
+Resets
+------
+
+The three resets are active low and can be asserted and released at any time
+relative to their clocks, because each one is synchronised inside the block.
+Every clock must run while a reset is in force. You can reset each domain
+alone, and :doc:`interface` gives the effect of each. The minimum length of
+each reset is given in :doc:`resets`. A reset shorter than that leaves the
+block in an undefined state. After power-up, and after test mode, all three
+resets must be applied.
+
+Test
+----
+
+``test_mode`` is static and is tied or driven from the chip's test controller,
+0 in functional operation. ``scan_en`` and ``scan_in[15:0]`` come from the
+tester, and ``scan_out[15:0]`` go back to it. In capture mode each clock
+controller passes one launch and one capture pulse of its fast clock after
+scan_en falls. :doc:`clocking` gives the tester rules for capture, which the
+test program must follow.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the routed database. Liberty and SPEF
+are given at each sign-off corner (SS and FF), and the SDC in one file for
+each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - contents
+   * - GDS
+     - layout of the block
+   * - LEF
+     - abstract with the L outline, pins and obstructions
+   * - Liberty
+     - timing model of the block at each corner
+   * - netlist
+     - final Verilog netlist, with the scan chains stitched
+   * - SPEF
+     - extracted parasitics at each corner
+   * - SDC
+     - constraints for ``func``, ``shift`` and ``capture``
+   * - pin order
+     - the pin order file
+
+The Makefile writes these views to the hand-off directory once the flow
+defines it, and this page names that directory then.
+
+Power
+-----
+
+The block's power mesh ends in M9 straps, which the chip's grid feeds along
+their whole length. The block's IR-drop analysis takes the M9 straps as ideal
+supplies and holds its own static drop within 3% of each rail (18.9 mV at
+0.63 V). The drop of the chip's grid down to the M9 straps adds to the block's,
+so the chip's budget for each rail must leave that share to the block. At full
+load the macros draw 56 mW (3 mW per bank and 1 mW per FIFO macro), and the
+standard cells draw the rest.
+
+SLVT cells
+----------
+
+At most 25% of the block's cells are SLVT, to fit the chip's leakage budget.
+The clock controllers and clock trunk buffers may use them, and so may the
+synthesis and repair steps. The count of the final netlist is reported with the
+other targets in the README.
