@@ -331,11 +331,11 @@ reply mask, so the depth must cover the credit loop:
      - about 15
 
 The loop is about 14 to 16 cclk cycles, depending on the synchroniser phases
-and on one spare stage. One flit per lclk cycle is 0.952 flit per cclk cycle,
-so a loop of 16 cycles needs 15.2 credits and 16 flits cover it. A loop of 17
-cycles, with both spare stages added after the reply register, would need
-16.2 credits and would cap a port at 0.94 flit per cclk cycle. A second spare
-stage therefore needs a deeper egress FIFO.
+and on whether one spare stage is added. One flit per lclk cycle is 0.952 flit
+per cclk cycle, so a loop of 16 cycles needs 15.2 credits and 16 flits cover
+it. With both spare stages the loop is 17 cycles, which needs 16.2 credits and
+would cap a port at 0.94 flit per cclk cycle. The second spare stage therefore
+needs a deeper egress FIFO.
 
 Read latency
 ~~~~~~~~~~~~
@@ -343,7 +343,7 @@ Read latency
 Without a bank conflict a read takes 6 cclk cycles from its issue register to
 the egress FIFO write, 2 cycles inside the limit of 8. The testbench checks
 this figure. Latency ahead of the grant depends on the ingress crossing, the
-window and the barriers between design cycles, and is not bounded.
+window and the barriers between design cycles, and is not specified.
 
 Throughput
 ~~~~~~~~~~
@@ -413,9 +413,8 @@ Floorplan
 The notch edges lie inside the bounding box, so the flow places their pins by
 script. Each link port has 260 signal pins, so each notch edge, about 110 to
 120 um long, carries 520 pins about 0.22 um apart, between four and five M4
-tracks. Read
-data crosses from the arms to the reply ports at the notch, which is why the
-return slots and reply registers have their own stages.
+tracks. Read data crosses from the arms to the reply ports at the notch, which
+is why the return slots and reply registers have their own stages.
 
 Power grid
 ----------
