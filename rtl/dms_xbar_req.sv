@@ -1,0 +1,45 @@
+// Request crossbar
+
+module dms_xbar_req
+  import dms_pkg::*;
+(
+  input  logic [PORTS-1:0]                issue_valid,
+  input  logic [PORTS-1:0]                issue_write,
+  input  logic [PORTS-1:0][BANK_BITS-1:0] issue_bank,
+  input  logic [PORTS-1:0][ROW_BITS-1:0]  issue_row,
+  input  logic [PORTS-1:0][DATA_BITS-1:0] issue_wdata,
+  output logic [BANKS-1:0]                bank_valid,
+  output logic [BANKS-1:0]                bank_write,
+  output logic [BANKS-1:0][ROW_BITS-1:0]  bank_row,
+  output logic [BANKS-1:0][DATA_BITS-1:0] bank_wdata
+);
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+
+    // decode the bank of each slot
+    logic [PORTS-1:0] select;
+
+    for (genvar slot = 0; slot < PORTS; slot++) begin : g_slot
+      assign select[slot] = issue_valid[slot] && (issue_bank[slot] == BANK_BITS'(bank));
+    end
+
+    // merge the selected slot into the bank input
+    logic [ROW_BITS-1:0]  row;
+    logic [DATA_BITS-1:0] wdata;
+
+    always_comb begin
+      row = '0;
+      wdata = '0;
+      for (int slot = 0; slot < PORTS; slot++) begin
+        row = row | ({ROW_BITS{select[slot]}} & issue_row[slot]);
+        wdata = wdata | ({DATA_BITS{select[slot]}} & issue_wdata[slot]);
+      end
+    end
+
+    assign bank_valid[bank] = |select;
+    assign bank_write[bank] = |(select & issue_write);
+    assign bank_row[bank] = row;
+    assign bank_wdata[bank] = wdata;
+  end
+
+endmodule
