@@ -164,15 +164,19 @@ module dms_home
   // window and scheduler
   logic [7:0] priority_order;
 
-  logic [WINDOW_ENTRIES-1:0]                 entry_valid;
   logic [WINDOW_ENTRIES-1:0][ADDR_BITS-1:0]  entry_addr;
   logic [WINDOW_ENTRIES-1:0]                 entry_read_ready;
   logic [WINDOW_ENTRIES-1:0]                 entry_write_ready;
+  logic [WINDOW_ENTRIES-1:0]                 entry_speculative;
+  logic [WINDOW_ENTRIES-1:0]                 entry_oldest_read;
+  logic [WINDOW_ENTRIES-1:0]                 entry_oldest_write;
   logic [WINDOW_ENTRIES-1:0][PORTS-1:0]      entry_reply_mask;
-  logic [WINDOW_ENTRIES-1:0][STAMP_BITS-1:0] entry_cycle;
+  logic [WINDOW_ENTRIES-1:0][1:0]            entry_tag;
   logic [WINDOW_ENTRIES-1:0][DATA_BITS-1:0]  entry_wdata;
+  logic [STAMP_BITS-1:0]                     oldest_cycle;
   logic [WINDOW_ENTRIES-1:0]                 grant_read;
   logic [WINDOW_ENTRIES-1:0]                 grant_write;
+  logic [PORTS-1:0][PORTS-1:0]               grant_mask;
 
   logic [2:0] event_reads_merged;
   logic [2:0] event_writes_dropped;
@@ -195,15 +199,19 @@ module dms_home
     .in_take              (request_take),
     .priority_order       (priority_order),
     .order_valid          (order_valid),
-    .entry_valid          (entry_valid),
     .entry_addr           (entry_addr),
     .entry_read_ready     (entry_read_ready),
     .entry_write_ready    (entry_write_ready),
+    .entry_speculative    (entry_speculative),
+    .entry_oldest_read    (entry_oldest_read),
+    .entry_oldest_write   (entry_oldest_write),
     .entry_reply_mask     (entry_reply_mask),
-    .entry_cycle          (entry_cycle),
+    .entry_tag            (entry_tag),
     .entry_wdata          (entry_wdata),
+    .oldest_cycle         (oldest_cycle),
     .grant_read           (grant_read),
     .grant_write          (grant_write),
+    .grant_mask           (grant_mask),
     .event_reads_merged   (event_reads_merged),
     .event_writes_dropped (event_writes_dropped),
     .event_stamp_mismatch (event_stamp_mismatch),
@@ -225,15 +233,19 @@ module dms_home
   dms_scheduler #(.ENTRIES(WINDOW_ENTRIES)) u_scheduler (
     .cclk                (core_cclk),
     .cclk_reset          (cclk_reset),
-    .entry_valid         (entry_valid),
     .entry_addr          (entry_addr),
     .entry_read_ready    (entry_read_ready),
     .entry_write_ready   (entry_write_ready),
+    .entry_speculative   (entry_speculative),
+    .entry_oldest_read   (entry_oldest_read),
+    .entry_oldest_write  (entry_oldest_write),
     .entry_reply_mask    (entry_reply_mask),
-    .entry_cycle         (entry_cycle),
+    .entry_tag           (entry_tag),
     .entry_wdata         (entry_wdata),
+    .oldest_cycle        (oldest_cycle),
     .grant_read          (grant_read),
     .grant_write         (grant_write),
+    .grant_mask          (grant_mask),
     .egress_read_count   (egress_read_count),
     .issue_valid         (issue_valid),
     .issue_write         (issue_write),

@@ -1,0 +1,681 @@
+// Request window
+
+module dms_window
+  import dms_pkg::*;
+#(
+  parameter int ENTRIES = 48
+) (
+  input  logic                              cclk,
+  input  logic                              cclk_reset,
+
+  // ingress
+  input  logic [PORTS-1:0]                  in_valid,
+  input  logic [PORTS-1:0][1:0]             in_opcode,
+  input  logic [PORTS-1:0]                  in_last,
+  input  logic [PORTS-1:0][STAMP_BITS-1:0]  in_stamp,
+  input  logic [PORTS-1:0][ADDR_BITS-1:0]   in_addr,
+  input  logic [PORTS-1:0][DATA_BITS-1:0]   in_data,
+  output logic [PORTS-1:0]                  in_take,
+
+  // priority shadow
+  input  logic [7:0]                        priority_order,
+  input  logic                              order_valid,
+
+  // entries
+  output logic [ENTRIES-1:0][ADDR_BITS-1:0] entry_addr,
+  output logic [ENTRIES-1:0]                entry_read_ready,
+  output logic [ENTRIES-1:0]                entry_write_ready,
+  output logic [ENTRIES-1:0]                entry_speculative,
+  output logic [ENTRIES-1:0]                entry_oldest_read,
+  output logic [ENTRIES-1:0]                entry_oldest_write,
+  output logic [ENTRIES-1:0][PORTS-1:0]     entry_reply_mask,
+  output logic [ENTRIES-1:0][1:0]           entry_tag,
+  output logic [ENTRIES-1:0][DATA_BITS-1:0] entry_wdata,
+  output logic [STAMP_BITS-1:0]             oldest_cycle,
+
+  // grants
+  input  logic [ENTRIES-1:0]                grant_read,
+  input  logic [ENTRIES-1:0]                grant_write,
+  input  logic [PORTS-1:0][PORTS-1:0]       grant_mask,
+
+  // events
+  output logic [2:0]                        event_reads_merged,
+  output logic [2:0]                        event_writes_dropped,
+  output logic [2:0]                        event_stamp_mismatch,
+  output logic [2:0]                        event_bad_opcode,
+  output logic                              event_split,
+  output logic [1:0]                        event_cycles_closed
+);
+
+  localparam int POOL = ENTRIES / PORTS;
+  localparam int LATER_LIMIT = ENTRIES / 3;
+  localparam int COUNT_BITS = 7;
+
+  localparam logic [1:0] START_WAIT = 2'd0;
+  localparam logic [1:0] START_LOAD = 2'd1;
+  localparam logic [1:0] START_RUN = 2'd2;
+
+  // entry state
+  logic [ENTRIES-1:0]                entry_valid_q;
+  logic [ENTRIES-1:0]                entry_sealed_q;
+  logic [ENTRIES-1:0][1:0]           entry_tag_q;
+  logic [ENTRIES-1:0][ADDR_BITS-1:0] entry_addr_q;
+  logic [ENTRIES-1:0][PORTS-1:0]     entry_reply_q;
+  logic [ENTRIES-1:0][PORTS-1:0]     entry_answered_q;
+  logic [ENTRIES-1:0]                entry_wpend_q;
+  logic [ENTRIES-1:0][1:0]           entry_writer_q;
+  logic [ENTRIES-1:0][DATA_BITS-1:0] entry_wdata_q;
+
+  // cycle and port counts
+  logic [1:0]                        start_state;
+  logic [STAMP_BITS-1:0]             oldest_q;
+  logic [PORTS-1:0][STAMP_BITS-1:0]  port_count;
+  logic [PORTS-1:0][STAMP_BITS-1:0]  port_offset;
+  logic [PORTS-1:0][STAMP_BITS-1:0]  done_offset;
+  logic [2:1][COUNT_BITS-1:0]        later_count;
+  logic [3:0][7:0]                   order_table;
+  logic [3:0]                        order_latched;
+
+  // barrier and closure flags
+  logic                              seal_apply;
+  logic                              no_sealed_q;
+  logic                              next_read_clear_q;
+  logic                              next_write_clear_q;
+  logic                              finish_q;
+  logic [1:0]                        closed_level_q;
+  logic                              shift_q;
+
+  // allocation candidates
+  logic [2:0]                        rotate;
+  logic [PORTS-1:0][ENTRIES-1:0]     cand_onehot;
+  logic [PORTS-1:0]                  cand_valid;
+
+  // stage 3 registers
+  logic [PORTS-1:0]                  s3_valid;
+  logic [PORTS-1:0]                  s3_read;
+  logic [PORTS-1:0]                  s3_write;
+  logic [PORTS-1:0]                  s3_last;
+  logic [PORTS-1:0][1:0]             s3_tag;
+  logic [PORTS-1:0][ADDR_BITS-1:0]   s3_addr;
+  logic [PORTS-1:0][DATA_BITS-1:0]   s3_data;
+  logic [PORTS-1:0][ENTRIES-1:0]     s3_target;
+  logic [PORTS-1:0]                  s3_allocator;
+  logic [PORTS-1:0][ENTRIES-1:0]     s3_alloc;
+  logic [PORTS-1:0][PORTS-1:0]       s3_group;
+  logic [PORTS-1:0][PORTS-1:0]       s3_same;
+  logic [PORTS-1:0][PORTS-1:0]       s3_beats;
+  logic [PORTS-1:0]                  s3_mismatch;
+  logic [PORTS-1:0]                  s3_bad_opcode;
+
+  // cycle positions
+  logic [1:0]                        oldest_tag;
+  logic                              running;
+  logic [2:0]                        closed;
+  logic [3:0]                        closed_slot;
+  logic [1:0]                        closed_level;
+  logic                              shift;
+
+  assign oldest_tag = oldest_q[1:0];
+  assign running = start_state == START_RUN;
+  assign shift = finish_q;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      closed[k] = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (done_offset[p] <= STAMP_BITS'(k)) begin
+          closed[k] = 1'b0;
+        end
+      end
+    end
+    closed_slot = {1'b0, closed};
+    closed_level = 2'(closed[0]) + 2'(closed[1]) + 2'(closed[2]);
+  end
+
+  // entry position relative to cycle A
+  logic [ENTRIES-1:0][1:0] entry_slot;
+  logic [ENTRIES-1:0]      entry_closed;
+  logic [ENTRIES-1:0]      entry_oldest;
+  logic [ENTRIES-1:0]      entry_reading;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_slot[e] = entry_tag_q[e] - oldest_tag;
+      entry_closed[e] = closed_slot[entry_slot[e]];
+      entry_oldest[e] = entry_valid_q[e] & (entry_slot[e] == 2'd0);
+      entry_reading[e] = |entry_reply_q[e];
+    end
+  end
+
+  // entry outputs
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_addr[e] = entry_addr_q[e];
+      entry_reply_mask[e] = entry_reply_q[e];
+      entry_tag[e] = entry_tag_q[e];
+      entry_wdata[e] = entry_wdata_q[e];
+      entry_oldest_read[e] = entry_oldest[e] & entry_reading[e];
+      entry_oldest_write[e] = entry_oldest[e] & entry_wpend_q[e];
+      entry_read_ready[e] = 1'b0;
+      entry_write_ready[e] = 1'b0;
+      entry_speculative[e] = 1'b0;
+      if (entry_valid_q[e] & entry_reading[e]) begin
+        if (entry_slot[e] == 2'd0) begin
+          entry_read_ready[e] = entry_sealed_q[e] | no_sealed_q;
+        end
+        if (entry_slot[e] == 2'd1) begin
+          entry_read_ready[e] = closed[0];
+          entry_speculative[e] = ~next_read_clear_q;
+        end
+      end
+      if (entry_valid_q[e] & entry_wpend_q[e] & ~entry_reading[e]) begin
+        if (entry_slot[e] == 2'd0) begin
+          entry_write_ready[e] = entry_sealed_q[e] | (closed[0] & no_sealed_q);
+        end
+        if (entry_slot[e] == 2'd1) begin
+          entry_write_ready[e] = closed[1];
+          entry_speculative[e] = ~next_write_clear_q;
+        end
+      end
+    end
+  end
+
+  assign oldest_cycle = oldest_q;
+
+  // stage 2 decode
+  logic [PORTS-1:0]      flit_read;
+  logic [PORTS-1:0]      flit_write;
+  logic [PORTS-1:0]      flit_access;
+  logic [PORTS-1:0][1:0] flit_tag;
+  logic [PORTS-1:0]      flit_oldest;
+  logic [PORTS-1:0]      flit_capped;
+  logic [PORTS-1:0]      admit;
+  logic [PORTS-1:0]      sealed_off;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      flit_read[p] = in_opcode[p] == OP_READ;
+      flit_write[p] = in_opcode[p] == OP_WRITE;
+      flit_access[p] = flit_read[p] | flit_write[p];
+      flit_tag[p] = port_count[p][1:0];
+      flit_oldest[p] = port_offset[p] == '0;
+      flit_capped[p] = ((port_offset[p] == STAMP_BITS'(1)) & ~closed[0]) | ((port_offset[p] == STAMP_BITS'(2)) & ~closed[1]);
+      admit[p] = running & order_valid & in_valid[p] & (port_offset[p] < STAMP_BITS'(3));
+      sealed_off[p] = seal_apply & flit_oldest[p];
+    end
+  end
+
+  // insertion compare against entries and stage 3
+  logic [PORTS-1:0][ENTRIES-1:0] entry_match;
+  logic [PORTS-1:0][PORTS-1:0]   bypass_match;
+  logic [PORTS-1:0][PORTS-1:0]   peer_equal;
+  logic [PORTS-1:0][ENTRIES-1:0] target_next;
+  logic [PORTS-1:0]              need;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_match[p][e] = entry_valid_q[e] & ~entry_sealed_q[e] & ~sealed_off[p] & (entry_tag_q[e] == flit_tag[p]) & (entry_addr_q[e] == in_addr[p]);
+      end
+      for (int q = 0; q < PORTS; q++) begin
+        bypass_match[p][q] = s3_valid[q] & s3_allocator[q] & ~sealed_off[p] & (s3_tag[q] == flit_tag[p]) & (s3_addr[q] == in_addr[p]);
+        peer_equal[p][q] = (q != p) & flit_access[p] & flit_access[q] & in_valid[q] & (flit_tag[q] == flit_tag[p]) & (in_addr[q] == in_addr[p]);
+      end
+      target_next[p] = entry_match[p];
+      for (int q = 0; q < PORTS; q++) begin
+        if (bypass_match[p][q]) begin
+          target_next[p] = target_next[p] | s3_alloc[q];
+        end
+      end
+      need[p] = flit_access[p] & ~(|entry_match[p]) & ~(|bypass_match[p]);
+    end
+  end
+
+  // room for cycles after the oldest open one
+  logic [2:1][2:0]        inflight;
+  logic [COUNT_BITS-1:0]  later_used;
+  logic [PORTS-1:0]       room_ok;
+  logic [PORTS-1:0][1:0]  s3_slot;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      s3_slot[p] = s3_tag[p] - oldest_tag;
+    end
+    for (int k = 1; k < 3; k++) begin
+      inflight[k] = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (s3_valid[p] & s3_allocator[p] & (s3_slot[p] == 2'(k))) begin
+          inflight[k] = inflight[k] + 3'd1;
+        end
+      end
+    end
+    later_used = '0;
+    if (~closed[0]) begin
+      later_used = later_used + later_count[1] + COUNT_BITS'(inflight[1]);
+    end
+    if (~closed[1]) begin
+      later_used = later_used + later_count[2] + COUNT_BITS'(inflight[2]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      room_ok[p] = (later_used + COUNT_BITS'(p + 1)) <= COUNT_BITS'(LATER_LIMIT);
+    end
+  end
+
+  // take and allocation
+  logic [PORTS-1:0] alloc_ok;
+  logic [PORTS-1:0] lower_taken;
+  logic [PORTS-1:0] take;
+  logic [PORTS-1:0] allocator;
+  logic [ENTRIES-1:0] alloc_now;
+  logic             window_full;
+  logic             any_sealed;
+  logic             split_want;
+  logic             split_now;
+
+  always_comb begin
+    alloc_now = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (s3_valid[p] & s3_allocator[p]) begin
+        alloc_now = alloc_now | s3_alloc[p];
+      end
+    end
+    window_full = ~(|(~entry_valid_q & ~alloc_now));
+    any_sealed = |(entry_valid_q & entry_sealed_q);
+    split_want = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      alloc_ok[p] = cand_valid[p] & (~flit_capped[p] | room_ok[p]);
+      lower_taken[p] = 1'b0;
+      for (int q = 0; q < p; q++) begin
+        lower_taken[p] = lower_taken[p] | (peer_equal[p][q] & admit[q] & alloc_ok[q]);
+      end
+      take[p] = admit[p] & (~need[p] | lower_taken[p] | alloc_ok[p]);
+      allocator[p] = admit[p] & need[p] & ~lower_taken[p] & alloc_ok[p];
+      split_want = split_want | (admit[p] & need[p] & ~lower_taken[p] & ~alloc_ok[p] & flit_oldest[p]);
+    end
+    split_now = split_want & window_full & ~seal_apply & ~any_sealed;
+  end
+
+  assign in_take = take;
+
+  // write priority of each flit's cycle
+  logic [PORTS-1:0][7:0]            order_now;
+  logic [PORTS-1:0][PORTS-1:0][1:0] rank_of;
+  logic [PORTS-1:0][PORTS-1:0]      beats;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      order_now[p] = order_latched[flit_tag[p]] ? order_table[flit_tag[p]] : priority_order;
+      for (int w = 0; w < PORTS; w++) begin
+        rank_of[p][w] = '0;
+        for (int r = 0; r < PORTS; r++) begin
+          if (order_now[p][2*r +: 2] == 2'(w)) begin
+            rank_of[p][w] = 2'(r);
+          end
+        end
+      end
+      for (int w = 0; w < PORTS; w++) begin
+        beats[p][w] = (w == p) | (rank_of[p][p] < rank_of[p][w]);
+      end
+    end
+  end
+
+  // stage 3 targets
+  logic [PORTS-1:0][ENTRIES-1:0] target;
+  logic [PORTS-1:0]              exist_write;
+  logic [PORTS-1:0][1:0]         exist_writer;
+  logic [PORTS-1:0]              group_win;
+  logic [PORTS-1:0]              write_win;
+  logic [PORTS-1:0]              write_drop;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      target[p] = s3_target[p];
+      if (s3_allocator[p]) begin
+        target[p] = target[p] | s3_alloc[p];
+      end
+      for (int q = 0; q < PORTS; q++) begin
+        if (s3_group[p][q] & s3_allocator[q]) begin
+          target[p] = target[p] | s3_alloc[q];
+        end
+      end
+      if (~s3_valid[p]) begin
+        target[p] = '0;
+      end
+      exist_write[p] = |(target[p] & entry_wpend_q);
+      exist_writer[p] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (target[p][e]) begin
+          exist_writer[p] = exist_writer[p] | entry_writer_q[e];
+        end
+      end
+      group_win[p] = 1'b1;
+      for (int q = 0; q < PORTS; q++) begin
+        if (s3_same[p][q] & s3_valid[q] & s3_write[q] & ~s3_beats[p][q]) begin
+          group_win[p] = 1'b0;
+        end
+      end
+      write_win[p] = s3_valid[p] & s3_write[p] & group_win[p] & (~exist_write[p] | s3_beats[p][exist_writer[p]]);
+      write_drop[p] = s3_valid[p] & s3_write[p] & (~write_win[p] | exist_write[p]);
+    end
+  end
+
+  // entry update
+  logic [ENTRIES-1:0]                entry_valid_d;
+  logic [ENTRIES-1:0]                entry_sealed_d;
+  logic [ENTRIES-1:0][1:0]           entry_tag_d;
+  logic [ENTRIES-1:0][ADDR_BITS-1:0] entry_addr_d;
+  logic [ENTRIES-1:0][PORTS-1:0]     entry_reply_d;
+  logic [ENTRIES-1:0][PORTS-1:0]     entry_answered_d;
+  logic [ENTRIES-1:0]                entry_wpend_d;
+  logic [ENTRIES-1:0][1:0]           entry_writer_d;
+  logic [ENTRIES-1:0][DATA_BITS-1:0] entry_wdata_d;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      logic             allocated;
+      logic [PORTS-1:0] reply_now;
+      logic [PORTS-1:0] answered_now;
+      logic [PORTS-1:0] issued;
+      logic [PORTS-1:0] joined;
+      logic             wrote;
+      logic             released;
+
+      // allocate
+      allocated = 1'b0;
+      entry_tag_d[e] = entry_tag_q[e];
+      entry_addr_d[e] = entry_addr_q[e];
+      for (int p = 0; p < PORTS; p++) begin
+        if (s3_valid[p] & s3_allocator[p] & s3_alloc[p][e]) begin
+          allocated = 1'b1;
+          entry_tag_d[e] = s3_tag[p];
+          entry_addr_d[e] = s3_addr[p];
+        end
+      end
+
+      // merge reads and apply the read grant
+      reply_now = entry_valid_q[e] ? entry_reply_q[e] : '0;
+      answered_now = entry_valid_q[e] ? entry_answered_q[e] : '0;
+      issued = grant_read[e] ? grant_mask[e % PORTS] : '0;
+      for (int p = 0; p < PORTS; p++) begin
+        joined[p] = s3_read[p] & target[p][e] & ~reply_now[p] & ~answered_now[p];
+      end
+      entry_reply_d[e] = (reply_now & ~issued) | joined;
+      entry_answered_d[e] = answered_now | issued;
+
+      // merge writes and apply the write grant
+      wrote = 1'b0;
+      entry_writer_d[e] = entry_writer_q[e];
+      entry_wdata_d[e] = entry_wdata_q[e];
+      for (int p = 0; p < PORTS; p++) begin
+        if (write_win[p] & target[p][e]) begin
+          wrote = 1'b1;
+          entry_writer_d[e] = 2'(p);
+          entry_wdata_d[e] = s3_data[p];
+        end
+      end
+      entry_wpend_d[e] = (entry_wpend_q[e] & entry_valid_q[e] & ~grant_write[e]) | wrote;
+
+      // free once closed or sealed with nothing pending
+      released = entry_valid_q[e] & (entry_closed[e] | entry_sealed_q[e]) & ~(|entry_reply_d[e]) & ~entry_wpend_d[e];
+      entry_valid_d[e] = allocated | (entry_valid_q[e] & ~released);
+      entry_sealed_d[e] = entry_valid_d[e] & ((entry_valid_q[e] & entry_sealed_q[e]) | (seal_apply & (entry_tag_d[e] == oldest_tag)));
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    if (cclk_reset) begin
+      entry_valid_q <= '0;
+      entry_sealed_q <= '0;
+      entry_tag_q <= '0;
+      entry_addr_q <= '0;
+      entry_reply_q <= '0;
+      entry_answered_q <= '0;
+      entry_wpend_q <= '0;
+      entry_writer_q <= '0;
+      entry_wdata_q <= '0;
+    end else begin
+      entry_valid_q <= entry_valid_d;
+      entry_sealed_q <= entry_sealed_d;
+      entry_tag_q <= entry_tag_d;
+      entry_addr_q <= entry_addr_d;
+      entry_reply_q <= entry_reply_d;
+      entry_answered_q <= entry_answered_d;
+      entry_wpend_q <= entry_wpend_d;
+      entry_writer_q <= entry_writer_d;
+      entry_wdata_q <= entry_wdata_d;
+    end
+  end
+
+  // stage 3 registers
+  always_ff @(posedge cclk) begin
+    if (cclk_reset) begin
+      s3_valid <= '0;
+      s3_read <= '0;
+      s3_write <= '0;
+      s3_last <= '0;
+      s3_tag <= '0;
+      s3_addr <= '0;
+      s3_data <= '0;
+      s3_target <= '0;
+      s3_allocator <= '0;
+      s3_alloc <= '0;
+      s3_group <= '0;
+      s3_same <= '0;
+      s3_beats <= '0;
+      s3_mismatch <= '0;
+      s3_bad_opcode <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        s3_valid[p] <= take[p];
+        s3_read[p] <= flit_read[p];
+        s3_write[p] <= flit_write[p];
+        s3_last[p] <= in_last[p];
+        s3_tag[p] <= flit_tag[p];
+        s3_addr[p] <= in_addr[p];
+        s3_data[p] <= in_data[p];
+        s3_target[p] <= target_next[p];
+        s3_allocator[p] <= allocator[p];
+        s3_alloc[p] <= cand_onehot[p];
+        for (int q = 0; q < PORTS; q++) begin
+          s3_group[p][q] <= (q < p) & need[p] & peer_equal[p][q];
+        end
+        s3_same[p] <= peer_equal[p];
+        s3_beats[p] <= beats[p];
+        s3_mismatch[p] <= in_stamp[p] != port_count[p];
+        s3_bad_opcode[p] <= in_opcode[p] == OP_RESERVED;
+      end
+    end
+  end
+
+  // earliest first stamp after reset
+  logic [PORTS-1:0]      stamp_earliest;
+  logic [STAMP_BITS-1:0] start_cycle;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      stamp_earliest[p] = 1'b1;
+      for (int q = 0; q < PORTS; q++) begin
+        logic [STAMP_BITS-1:0] distance;
+        distance = in_stamp[q] - in_stamp[p];
+        if (distance[STAMP_BITS-1]) begin
+          stamp_earliest[p] = 1'b0;
+        end
+      end
+    end
+    start_cycle = in_stamp[0];
+    for (int p = PORTS - 1; p >= 0; p--) begin
+      if (stamp_earliest[p]) begin
+        start_cycle = in_stamp[p];
+      end
+    end
+  end
+
+  // port counts, cycle A and per-cycle state
+  always_ff @(posedge cclk) begin
+    if (cclk_reset) begin
+      start_state <= START_WAIT;
+      oldest_q <= '0;
+      port_count <= '0;
+      port_offset <= '0;
+      done_offset <= '0;
+      later_count <= '0;
+      order_table <= '0;
+      order_latched <= '0;
+    end else begin
+      case (start_state)
+        START_WAIT: begin
+          if (order_valid & (&in_valid)) begin
+            oldest_q <= start_cycle;
+            start_state <= START_LOAD;
+          end
+        end
+        START_LOAD: begin
+          for (int p = 0; p < PORTS; p++) begin
+            port_count[p] <= in_stamp[p];
+            port_offset[p] <= in_stamp[p] - oldest_q;
+            done_offset[p] <= in_stamp[p] - oldest_q;
+          end
+          start_state <= START_RUN;
+        end
+        default: begin
+          for (int p = 0; p < PORTS; p++) begin
+            port_count[p] <= port_count[p] + STAMP_BITS'(take[p] & in_last[p]);
+            port_offset[p] <= port_offset[p] + STAMP_BITS'(take[p] & in_last[p]) - STAMP_BITS'(shift);
+            done_offset[p] <= done_offset[p] + STAMP_BITS'(s3_valid[p] & s3_last[p]) - STAMP_BITS'(shift);
+          end
+          if (shift) begin
+            oldest_q <= oldest_q + 1'b1;
+            later_count[1] <= later_count[2] + COUNT_BITS'(inflight[2]);
+            later_count[2] <= '0;
+          end else begin
+            later_count[1] <= later_count[1] + COUNT_BITS'(inflight[1]);
+            later_count[2] <= later_count[2] + COUNT_BITS'(inflight[2]);
+          end
+          for (int t = 0; t < 4; t++) begin
+            logic first_flit;
+            first_flit = 1'b0;
+            for (int p = 0; p < PORTS; p++) begin
+              if (take[p] & (flit_tag[p] == 2'(t))) begin
+                first_flit = 1'b1;
+              end
+            end
+            if (first_flit & ~order_latched[t]) begin
+              order_table[t] <= priority_order;
+              order_latched[t] <= 1'b1;
+            end
+            if (shift & (oldest_tag == 2'(t))) begin
+              order_latched[t] <= 1'b0;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // registered barrier flags
+  always_ff @(posedge cclk) begin
+    if (cclk_reset) begin
+      seal_apply <= 1'b0;
+      no_sealed_q <= 1'b1;
+      next_read_clear_q <= 1'b0;
+      next_write_clear_q <= 1'b0;
+      finish_q <= 1'b0;
+    end else begin
+      seal_apply <= split_now;
+      no_sealed_q <= ~any_sealed;
+      next_read_clear_q <= running & ~shift & closed[0] & ~(|entry_oldest_write);
+      next_write_clear_q <= running & ~shift & closed[0] & ~(|entry_oldest_write) & ~(|entry_oldest_read);
+      finish_q <= running & ~shift & closed[0] & ~(|entry_oldest);
+    end
+  end
+
+  // allocation candidates for the next clock
+  logic [ENTRIES-1:0]             held;
+  logic [ENTRIES-1:0]             avail;
+  logic [PORTS-1:0][POOL-1:0]     pool_first;
+  logic [PORTS-1:0]               pool_any;
+  logic [PORTS-1:0][ENTRIES-1:0]  cand_onehot_d;
+  logic [PORTS-1:0]               cand_valid_d;
+
+  always_comb begin
+    held = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (in_valid[p] & cand_valid[p]) begin
+        held = held | cand_onehot[p];
+      end
+    end
+    avail = ~entry_valid_q & ~alloc_now & ~held;
+    for (int q = 0; q < PORTS; q++) begin
+      logic seen;
+      seen = 1'b0;
+      for (int i = 0; i < POOL; i++) begin
+        pool_first[q][i] = avail[i*PORTS + q] & ~seen;
+        seen = seen | avail[i*PORTS + q];
+      end
+      pool_any[q] = seen;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      logic [1:0] pool;
+      pool = 2'(p) + rotate[2:1];
+      cand_valid_d[p] = pool_any[pool];
+      cand_onehot_d[p] = '0;
+      for (int i = 0; i < POOL; i++) begin
+        cand_onehot_d[p][i*PORTS + int'(pool)] = pool_first[pool][i];
+      end
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    if (cclk_reset) begin
+      rotate <= '0;
+      cand_onehot <= '0;
+      cand_valid <= '0;
+    end else begin
+      rotate <= rotate + 1'b1;
+      cand_onehot <= cand_onehot_d;
+      cand_valid <= cand_valid_d;
+    end
+  end
+
+  // event counts
+  logic [2:0] count_merged;
+  logic [2:0] count_dropped;
+  logic [2:0] count_mismatch;
+  logic [2:0] count_bad;
+
+  always_comb begin
+    count_merged = '0;
+    count_dropped = '0;
+    count_mismatch = '0;
+    count_bad = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      count_merged = count_merged + {2'b00, s3_valid[p] & s3_read[p] & ~s3_allocator[p]};
+      count_dropped = count_dropped + {2'b00, write_drop[p]};
+      count_mismatch = count_mismatch + {2'b00, s3_valid[p] & s3_mismatch[p]};
+      count_bad = count_bad + {2'b00, s3_valid[p] & s3_bad_opcode[p]};
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    if (cclk_reset) begin
+      event_reads_merged <= '0;
+      event_writes_dropped <= '0;
+      event_stamp_mismatch <= '0;
+      event_bad_opcode <= '0;
+      event_split <= 1'b0;
+      event_cycles_closed <= '0;
+      closed_level_q <= '0;
+      shift_q <= 1'b0;
+    end else begin
+      event_reads_merged <= count_merged;
+      event_writes_dropped <= count_dropped;
+      event_stamp_mismatch <= count_mismatch;
+      event_bad_opcode <= count_bad;
+      event_split <= split_now;
+      event_cycles_closed <= running ? (closed_level + 2'(shift_q) - closed_level_q) : 2'd0;
+      closed_level_q <= closed_level;
+      shift_q <= shift;
+    end
+  end
+
+endmodule
