@@ -498,10 +498,11 @@ Test inputs
 -----------
 
 ``test_mode`` is static. It is 0 in functional operation and 1 in the shift
-and capture modes, and it changes only while no functional traffic is running.
-In test mode every synchronised reset is held inactive, so after test mode you
-apply all three resets before functional traffic. ``scan_en`` must be 0
-in functional operation. In test mode it selects shift (1) or capture (0).
+and capture modes. It changes only while no functional traffic is running,
+with scan_en high and tck held low, as the tester rules of :doc:`clocking`
+require. In test mode every synchronised reset is held inactive, so after test
+mode you apply all three resets before functional traffic. ``scan_en`` must be
+0 in functional operation. In test mode it selects shift (1) or capture (0).
 
 The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` and shift on the
 rising edge of tck. Each chain lies within one clock domain and holds at most
