@@ -324,7 +324,7 @@ resource, or states that the order is free.
    * - SNAPSHOT written during traffic
      - every counter is copied as it stood at one cclk edge
    * - writes of one address before and after a split of its cycle
-     - which value is kept is free (see below)
+     - the write after the split is kept (see below)
 
 Capacity and splits
 -------------------
@@ -346,8 +346,8 @@ they formed a cycle of their own that follows directly:
 - A port that reads an address before and after the split gets one reply from
   each part.
 - Writes after the split follow the usual rules among themselves. When an
-  address is written both before and after the split, which value is kept is
-  free.
+  address is written both before and after the split, the write after the
+  split is kept, whatever the ranks of the ports.
 
 The split point depends on timing inside the block and is visible only
 through SPLITS. To check exact results, keep a design cycle within 32 distinct
