@@ -35,10 +35,11 @@ Clock controller
 ----------------
 
 The controller's state is held in a few flops. Each has an asynchronous set
-or clear, so none of them becomes a scan flop, and each clock-gate enable comes
-from a flop. That matters for timing: OpenSTA passes no rising edge through an
-ICG whose enable case analysis holds at 1, and it never reduces a flop output
-to a constant.
+or clear, so none of them becomes a scan flop. Each clock-gate enable is a flop
+ANDed with the decoded mode, so that the enable is a flop output in the mode in
+which the gate is open and a constant 0 where it is closed. That matters for
+timing: OpenSTA passes no rising edge through an ICG whose enable case analysis
+holds at 1, and it never reduces a flop output to a constant.
 
 .. list-table::
    :header-rows: 1
@@ -50,9 +51,9 @@ to a constant.
      - job
    * - ``tck_open``
      - tck, falling
-     - set while test_mode and scan_en are high, cleared while test_mode is
-       low
-     - tck gate enable (ANDed with scan_en), and its inverse is the stop flag
+     - set while test_mode and scan_en are high
+     - tck gate enable (ANDed with test_mode and scan_en), and its inverse is
+       the stop flag
    * - ``stopped_first``, ``stopped_last``
      - fast, rising
      - cleared unless test_mode is high and scan_en low
@@ -63,20 +64,19 @@ to a constant.
      - count the two pulses
    * - ``fast_enable``
      - fast, rising
-     - set while test_mode is low, cleared while test_mode and scan_en are
-       high
-     - fast gate enable
+     - set while test_mode is low
+     - fast gate enable (ANDed with ``stopped_last`` in test mode)
 
-In functional mode (test_mode low) ``fast_enable`` is set and ``tck_open``
-is cleared, so the root is the PLL clock and tck is blocked. In scan shift
+In functional mode (test_mode low) ``fast_enable`` is set and the tck gate
+enable is low, so the root is the PLL clock and tck is blocked. In scan shift
 (test_mode and scan_en high) ``tck_open`` is set and the capture state is
-cleared, so the root follows tck.
+cleared, which closes the fast gate, so the root follows tck.
 
 Capture sequence
 ~~~~~~~~~~~~~~~~
 
 When scan_en falls, the tck gate closes at once, because its enable is
-``tck_open & scan_en``. If tck is high at that moment, the pulse in progress
+``tck_open & test_mode & scan_en``. If tck is high at that moment, the pulse in progress
 completes. The next falling tck edge (t0 below) clears ``tck_open``. From then
 on the tck gate is closed and its output low, and the stop flag is passed to
 the fast clock.
@@ -100,9 +100,9 @@ the fast clock.
 
 In silicon the synchroniser can take one more edge, so both pulses are done
 and the fast gate is closed no later than 6.5 fast periods after t0 (6.2 ns
-for cclk and 6.5 ns for lclk). When scan_en rises, ``tck_open`` is set at once,
-``fast_enable`` and the capture state are cleared, and the next tck pulse
-passes as the first shift pulse.
+for cclk and 6.5 ns for lclk). When scan_en rises, ``tck_open`` is set at once and
+the capture state is cleared, which closes the fast gate at once. The next tck
+pulse passes as the first shift pulse.
 
 The only crossing is the stop flag into ``stopped_first``, which feeds
 ``stopped_last`` alone. The asynchronous controls of the fast flops are decoded
@@ -113,9 +113,9 @@ stays set until a falling tck edge after scan_en has fallen.
 pclk mux
 --------
 
-The pclk mux has the same structure, with one gate on pclk and one on tck. Its
-two enables are flops that test_mode sets or clears asynchronously, so each
-enable equals the select and is never a constant for STA. The select is
+The pclk mux has the same structure, with one gate on pclk and one on tck.
+Each enable is a flop that the select sets asynchronously, ANDed with the
+select, so the enable of the open gate is never a constant for STA. The select is
 static. When test_mode changes, the gate that closes finishes its current
 pulse and the gate that opens passes its next whole pulse. The mux therefore
 cuts no pulse, and tester rule 1 keeps the two from meeting at the OR.
@@ -182,12 +182,12 @@ never occur, such as a cclk flop launched on cclk and captured on tck.
        for pclk must not reach cclk or lclk flops
    * - ``capture``
      - pclk at the GCLK pin of ``u_pclk_mux.u_func_gate``
-     - test_mode holds the enable flop cleared, which STA does not carry
-       through a flop
+     - test_mode closes the functional gate
    * - ``shift``
      - cclk and lclk at the GCLK pin of ``u_fast_gate`` in each controller,
        pclk at ``u_pclk_mux.u_func_gate``
-     - the enable flops are held cleared in shift
+     - the fast gates are closed by the cleared ``stopped_last`` and the
+       functional gate by test_mode
 
 In ``capture`` the fast flops are timed on cclk and lclk through the fast
 gates, and the pclk domain on tck through the mux.

@@ -8,20 +8,23 @@ module dms_occ (
   output logic clk_out
 );
 
+  // Decode the modes
+  logic shift;
+  logic capture_n;
+
+  assign shift = test_mode & scan_en;
+  assign capture_n = test_mode & ~scan_en;
+
   // Record on a falling tck edge that the tck gate is closed. The flop is set at
   // once while scan_en is high, so the gate reopens for the first shift pulse.
   logic shift_set_n;
-  logic test_clear_n;
   logic tck_open;
   logic tck_stopped;
 
-  assign shift_set_n = ~(test_mode & scan_en);
-  assign test_clear_n = test_mode;
+  assign shift_set_n = ~shift;
 
-  always_ff @(negedge tck or negedge shift_set_n or negedge test_clear_n) begin
-    if (!test_clear_n) begin
-      tck_open <= 1'b0;
-    end else if (!shift_set_n) begin
+  always_ff @(negedge tck or negedge shift_set_n) begin
+    if (!shift_set_n) begin
       tck_open <= 1'b1;
     end else begin
       tck_open <= scan_en;
@@ -34,12 +37,7 @@ module dms_occ (
   // tck is low, so a pulse in progress always completes.
   logic tck_enable;
 
-  assign tck_enable = tck_open & scan_en;
-
-  // Hold the capture sequence in reset outside capture
-  logic capture_n;
-
-  assign capture_n = test_mode & ~scan_en;
+  assign tck_enable = tck_open & shift;
 
   // Synchronise the stop into the fast clock
   logic stopped_first;
@@ -69,25 +67,25 @@ module dms_occ (
     end
   end
 
-  // Open the fast gate for exactly two rising edges. The enable is a flop that is
-  // set in functional mode, because OpenSTA passes no rising edge through a clock
-  // gate whose enable case analysis reduces to 1.
+  // Open the fast gate for exactly two rising edges. The enable flop is set in
+  // functional mode, because OpenSTA passes no rising edge through a clock gate
+  // whose enable case analysis reduces to 1. Outside capture the cleared
+  // stopped_last closes the gate at once, whatever the flop holds.
   logic func_set_n;
-  logic shift_clear_n;
   logic fast_enable;
+  logic fast_gate_enable;
 
   assign func_set_n = test_mode;
-  assign shift_clear_n = ~(test_mode & scan_en);
 
-  always_ff @(posedge fast_clk or negedge func_set_n or negedge shift_clear_n) begin
-    if (!shift_clear_n) begin
-      fast_enable <= 1'b0;
-    end else if (!func_set_n) begin
+  always_ff @(posedge fast_clk or negedge func_set_n) begin
+    if (!func_set_n) begin
       fast_enable <= 1'b1;
     end else begin
       fast_enable <= stopped_last & ~capture_issued;
     end
   end
+
+  assign fast_gate_enable = fast_enable & (stopped_last | ~test_mode);
 
   // Gate both clocks and merge them
   logic fast_gated;
@@ -95,7 +93,7 @@ module dms_occ (
 
   dms_clock_gate u_fast_gate (
     .clk         (fast_clk),
-    .enable      (fast_enable),
+    .enable      (fast_gate_enable),
     .test_enable (1'b0),
     .gated_clk   (fast_gated)
   );
