@@ -9,9 +9,6 @@ source /opt/signoff/sdc.tcl
 
 # clocks
 source $constraints_dir/clocks.sdc
-create_clock -name pclk -period 10000 [get_ports pclk]
-set_clock_uncertainty -setup 300 [get_clocks pclk]
-set_clock_uncertainty -hold 8 [get_clocks pclk]
 
 # Keep tck apart from the functional clocks because the clock controllers and the pclk mux pass either tck or the
 # functional clock to a register, never both. test_mode and scan_en stay free, so shift paths are repaired too.

@@ -5,13 +5,14 @@ source /opt/signoff/sdc.tcl
 
 # clocks
 source $constraints_dir/clocks.sdc
-create_clock -name pclk -period 10000 [get_ports pclk]
-set_clock_uncertainty -setup 300 [get_clocks pclk]
-set_clock_uncertainty -hold 8 [get_clocks pclk]
 
-# Hold test_mode low so that the pclk mux passes pclk and the controllers pass their fast clocks.
+# Stop tck in the tck gates of both clock controllers and of the pclk mux, because test_mode holds their enable
+# flops cleared and STA does not carry that constant through a flop. tck then clocks only those enable flops.
+set_disable_timing -from CLK -to GCLK [get_cells {u_occ_cclk.u_tck_gate.u_icg u_occ_lclk.u_tck_gate.u_icg u_pclk_mux.u_test_gate.u_icg}]
+
+# Hold test_mode low, the functional setting of the clock controllers, the pclk mux and the reset synchronisers.
 set_case_analysis 0 [get_ports test_mode]
-# Hold scan_en low because the scan inputs of every flop are idle in functional mode.
+# Hold scan_en low so that every scan flop takes its functional input.
 set_case_analysis 0 [get_ports scan_en]
 
 # environment
