@@ -1,0 +1,122 @@
+# Flow targets for dms_home
+
+flow_dir := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+flow_root := $(abspath $(flow_dir)/..)
+flow_build := $(abspath $(or $(FLOW_BUILD),$(flow_root)/build/flow))
+flow_db := $(flow_build)/db
+flow_keys := $(flow_build)/keys
+flow_logs := $(flow_build)/logs
+flow_reports := $(flow_build)/reports
+
+FLOW_HOME ?= /opt/orfs/flow
+WINDOW_ENTRIES ?= 48
+FLOW_SDC ?= $(flow_root)/constraints/dms_home_flow.sdc
+FLOW_NETLIST ?=
+FLOW_THREADS ?= 4
+FLOW_PLACE_THREADS ?= 8
+
+# The platform sets DONT_USE_CELLS with '=', so the list goes on the command line.
+flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+flow_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(flow_root)/flow/config.mk WORK_HOME=$(flow_build)/orfs FLOW_VARIANT=base \
+  NUM_CORES=$(FLOW_THREADS) WINDOW_ENTRIES=$(WINDOW_ENTRIES) SDC_FILE=$(FLOW_SDC) \
+  DONT_USE_CELLS='$(flow_dont_use)' $(if $(FLOW_NETLIST),SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)))
+flow_orfs_results := $(flow_build)/orfs/results/asap7/dms_home/base
+
+flow_stages := 2_floorplan 2_pins 2_macros 2_pdn 3_scan_swap 3_global_place 3_scan_stitch \
+  3_resize 3_detail_place
+flow_common := flow/open.tcl flow/settings.tcl flow/geometry.tcl
+flow_sdc_files := $(sort $(wildcard $(flow_root)/constraints/*.sdc) $(FLOW_SDC))
+
+.PHONY: synth floorplan place place-global place-report check-floorplan $(flow_stages) flow_force
+flow_force:
+
+# Each key holds a hash of the stage's inputs and is rewritten only when the hash changes, so
+# stages rerun on new content and never on the dates of a fresh checkout.
+define flow_key
+$(flow_keys)/$(1).key: flow_force
+	@mkdir -p $$(@D)
+	@cd $(flow_root) && { sha256sum $(2) | sed 's| .*||'; echo '$(3)'; } > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@
+	@rm -f $$@.new
+endef
+
+# synthesis
+$(eval $(call flow_key,1_synth,$(or $(FLOW_NETLIST),$(sort $(wildcard rtl/*.sv))) flow/config.mk \
+  $(flow_sdc_files),WINDOW_ENTRIES=$(WINDOW_ENTRIES) $(flow_dont_use)))
+
+synth: $(flow_db)/1_synth.odb
+
+$(flow_db)/1_synth.odb: $(flow_keys)/1_synth.key
+	@mkdir -p $(@D) $(flow_reports)
+	rm -f $(flow_orfs_results)/1_* $(flow_build)/orfs/logs/asap7/dms_home/base/1_*
+	cd $(flow_root) && $(flow_orfs) synth
+	cp $(flow_orfs_results)/1_synth.odb $@
+	-cp $(flow_build)/orfs/reports/asap7/dms_home/base/synth_stat.txt $(flow_reports)/1_synth_stat.txt
+
+# own stages, each reading the database of the one before
+flow_script_2_floorplan := floorplan
+flow_script_2_pins := pins
+flow_script_2_macros := macros
+flow_script_2_pdn := pdn
+flow_script_3_scan_swap := scan_swap
+flow_script_3_global_place := global_place
+flow_script_3_scan_stitch := scan_stitch
+flow_script_3_resize := resize
+flow_script_3_detail_place := detail_place
+flow_threads_3_global_place := $(FLOW_PLACE_THREADS)
+flow_threads_3_resize := $(FLOW_PLACE_THREADS)
+flow_threads_3_detail_place := $(FLOW_PLACE_THREADS)
+flow_extra_2_pins := flow/dms_home.pins
+flow_timing_stages := 3_global_place 3_resize 3_detail_place
+
+define flow_stage
+$(eval $(call flow_key,$(1),$(flow_common) flow/$(flow_script_$(1)).tcl $(flow_extra_$(1)) \
+  $(if $(filter $(1),$(flow_timing_stages)),$(flow_sdc_files)),threads=$(or $(flow_threads_$(1)),$(FLOW_THREADS))))
+
+$(1): $(flow_db)/$(1).odb
+
+$(flow_db)/$(1).odb: $(flow_db)/$(2).odb $(flow_keys)/$(1).key
+	@mkdir -p $(flow_logs) $(flow_reports)
+	cd $(flow_root) && FLOW_DB_IN=$$< FLOW_DB_OUT=$(flow_db)/partial_$(1).odb \
+	  FLOW_REPORTS=$(flow_reports) SDC_FILE=$(FLOW_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads $(or $(flow_threads_$(1)),$(FLOW_THREADS)) \
+	  -log $(flow_logs)/$(1).log flow/$(flow_script_$(1)).tcl
+	mv $(flow_db)/partial_$(1).odb $$@
+endef
+
+$(eval $(call flow_stage,2_floorplan,1_synth))
+$(eval $(call flow_stage,2_pins,2_floorplan))
+$(eval $(call flow_stage,2_macros,2_pins))
+$(eval $(call flow_stage,2_pdn,2_macros))
+$(eval $(call flow_stage,3_scan_swap,2_pdn))
+$(eval $(call flow_stage,3_global_place,3_scan_swap))
+$(eval $(call flow_stage,3_scan_stitch,3_global_place))
+$(eval $(call flow_stage,3_resize,3_scan_stitch))
+$(eval $(call flow_stage,3_detail_place,3_resize))
+
+floorplan: $(flow_db)/2_pdn.odb
+
+# Global placement with the chains stitched, as CI runs it, and the full placement.
+FLOW_GLOBAL_PLACED := $(flow_db)/3_scan_stitch.odb
+FLOW_PLACED := $(flow_db)/3_detail_place.odb
+place-global: $(FLOW_GLOBAL_PLACED)
+place: $(FLOW_PLACED) $(flow_reports)/placed.done
+
+# placed timing and picture
+$(eval $(call flow_key,placed_report,$(flow_common) flow/report.tcl flow/picture.py $(flow_sdc_files),))
+
+$(flow_reports)/placed.done: $(FLOW_PLACED) $(flow_keys)/placed_report.key
+	cd $(flow_root) && FLOW_DB_IN=$< FLOW_REPORTS=$(flow_reports) SDC_FILE=$(FLOW_SDC) \
+	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(FLOW_THREADS) \
+	  -log $(flow_logs)/placed_report.log flow/report.tcl
+	cp $(flow_reports)/placed.png $(flow_build)/placed.png
+	touch $@
+
+place-report: $(flow_reports)/placed.done
+
+# floorplan and scan targets on a placed database
+FLOW_CHECK_DB ?= $(FLOW_PLACED)
+check-floorplan: $(FLOW_CHECK_DB)
+	cd $(flow_root) && CHECK_DB=$< FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(FLOW_THREADS) \
+	  -log $(flow_logs)/check_floorplan.log scripts/check_floorplan.tcl

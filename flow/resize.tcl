@@ -1,0 +1,17 @@
+# Design repair
+
+source [file join [file dirname [info script]] open.tcl]
+estimate_parasitics -placement
+
+# buffer the ports, then repair slew, capacitance and fanout
+buffer_ports
+repair_design
+
+# give each tie load a tie cell of its own nearby
+foreach {cell pin} $tie_cells {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation $tie_separation $library/$cell/$pin
+}
+report_floating_nets
+
+write_db $::env(FLOW_DB_OUT)

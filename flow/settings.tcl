@@ -1,0 +1,73 @@
+# Flow settings for dms_home
+
+# libraries
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+set macro_libs [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_64x64.lib]
+
+# Keep the synthesis list, and also keep scan flops and clock gates away from the resizer.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# floorplan
+set site_name asap7sc7p5t
+set core_utilisation 0.52
+set die_step 2.16
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set notch_clearance 0.1
+
+# routing layers
+set signal_layer_bottom M1
+set signal_layer_top M7
+set route_layer_bottom M2
+set clock_layer_bottom M4
+set supply_layers {M1 M2 M5 M8 M9}
+
+# pins
+set pin_order_file [file join [file dirname [info script]] dms_home.pins]
+set pin_length 0.3
+set pin_track_step 3
+set pin_edge_margin 2.0
+
+# macros
+set bank_master fakeram_256x64
+set fifo_master fakeregfile_64x64
+set bank_channel 12.0
+set fifo_channel 10.0
+set macro_halo 1.08
+set bank_pair_gap 4.32
+set macro_orients {R0 MY}
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set mesh_width 1.6
+set mesh_spacing 8.4
+set mesh_pitch 20.0
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# scan
+set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$}
+set scan_master_format {SDFHx%s_ASAP7_75t_%s}
+set scan_exclude {u_occ_* u_reset.u_sync_cclk.* u_reset.u_sync_lclk.* u_reset.u_sync_pclk.*}
+set scan_chains 16
+set scan_chain_limit 1200
+
+# placement
+set thread_count 8
+set place_density 0.62
+set cell_padding 1
+set tie_cells {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H}
+set tie_separation 2
