@@ -62,7 +62,7 @@ module dms_scheduler
   logic [SLOTS-1:0][STAMP_BITS-1:0] cand_cycle;
   logic [1:0]                       rotate;
 
-  // pre-selection, one pool of entries per slot
+  // pre-select one entry per slot from its own pool
   logic [SLOTS-1:0]                 pick_valid;
   logic [SLOTS-1:0][POOL-1:0]       pick_onehot;
   logic [SLOTS-1:0]                 pick_write;
@@ -84,7 +84,7 @@ module dms_scheduler
       logic            seen_preferred;
       logic [1:0]      position;
 
-      // ready entries with credit, other than the present candidate
+      // find ready entries with credit, other than the present candidate
       for (int i = 0; i < POOL; i++) begin
         int e;
         logic fits;
@@ -156,7 +156,7 @@ module dms_scheduler
     end
   end
 
-  // conflicts between slots
+  // find conflicts between slots
   logic [SLOTS-1:0]            cand_read;
   logic [SLOTS-1:0]            cand_ok;
   logic [SLOTS-1:0][SLOTS-1:0] conflict;
@@ -179,7 +179,7 @@ module dms_scheduler
     end
   end
 
-  // accesses of cycle A outside this round
+  // find accesses of cycle A outside this round
   logic [ENTRIES-1:0] round_read;
   logic [ENTRIES-1:0] round_write;
   logic               other_reads;
@@ -194,7 +194,9 @@ module dms_scheduler
     other_writes = |(entry_oldest_write & ~round_write);
   end
 
-  // grant: settled candidates first, speculative ones only if the barrier holds with this round's grants
+  // grant settled candidates, then speculative ones
+  // A settled candidate loses to any eligible conflicting candidate ahead of it,
+  // won or not, so the grant needs one level of conflict logic.
   logic [SLOTS-1:0] settled;
   logic [SLOTS-1:0] settled_win;
   logic             oldest_writes_win;
@@ -237,7 +239,7 @@ module dms_scheduler
     end
   end
 
-  // grants to the window
+  // return grants to the window
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       grant_read[e] = win[e % SLOTS] & ~cand_write[e % SLOTS] & cand_onehot[e % SLOTS][e / SLOTS];
@@ -246,7 +248,9 @@ module dms_scheduler
     grant_mask = cand_mask;
   end
 
-  // credits: a read is granted only while fewer than EGRESS_DEPTH replies are outstanding
+  // count granted replies per port
+  // The flag already counts the grant of this clock, so all EGRESS_DEPTH
+  // places of the egress FIFO are used.
   logic [PORTS-1:0] reply_granted;
 
   always_comb begin
@@ -276,7 +280,7 @@ module dms_scheduler
     end
   end
 
-  // issue registers
+  // load the issue registers
   logic [2:0] count_reads;
   logic [2:0] count_writes;
 

@@ -107,7 +107,7 @@ module dms_window
   logic [PORTS-1:0]                  s3_mismatch;
   logic [PORTS-1:0]                  s3_bad_opcode;
 
-  // cycle positions
+  // cycle position and closure
   logic [1:0]                        oldest_tag;
   logic                              running;
   logic [2:0]                        closed;
@@ -132,7 +132,7 @@ module dms_window
     closed_level = 2'(closed[0]) + 2'(closed[1]) + 2'(closed[2]);
   end
 
-  // entry position relative to cycle A
+  // place each entry relative to cycle A
   logic [ENTRIES-1:0][1:0] entry_slot;
   logic [ENTRIES-1:0]      entry_closed;
   logic [ENTRIES-1:0]      entry_oldest;
@@ -147,7 +147,9 @@ module dms_window
     end
   end
 
-  // entry outputs
+  // flag ready accesses
+  // Continuation writes also wait for the sealed entries, so that they cannot
+  // overtake a sealed access of the same address that waits for credit.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       entry_addr[e] = entry_addr_q[e];
@@ -182,7 +184,7 @@ module dms_window
 
   assign oldest_cycle = oldest_q;
 
-  // stage 2 decode
+  // decode the presented flits
   logic [PORTS-1:0]      flit_read;
   logic [PORTS-1:0]      flit_write;
   logic [PORTS-1:0]      flit_access;
@@ -205,7 +207,7 @@ module dms_window
     end
   end
 
-  // insertion compare against entries and stage 3
+  // compare with the entries and the update stage
   logic [PORTS-1:0][ENTRIES-1:0] entry_match;
   logic [PORTS-1:0][PORTS-1:0]   bypass_match;
   logic [PORTS-1:0][PORTS-1:0]   peer_equal;
@@ -231,7 +233,9 @@ module dms_window
     end
   end
 
-  // room for cycles after the oldest open one
+  // check room for cycles after the oldest open one
+  // Port p assumes that every lower port also takes a capped entry in this
+  // clock, which keeps the check independent of the compare results.
   logic [2:1][2:0]        inflight;
   logic [COUNT_BITS-1:0]  later_used;
   logic [PORTS-1:0]       room_ok;
@@ -261,7 +265,7 @@ module dms_window
     end
   end
 
-  // take and allocation
+  // decide take, allocation and split
   logic [PORTS-1:0] alloc_ok;
   logic [PORTS-1:0] lower_taken;
   logic [PORTS-1:0] take;
@@ -297,7 +301,7 @@ module dms_window
 
   assign in_take = take;
 
-  // write priority of each flit's cycle
+  // rank writers in the order of each flit's cycle
   logic [PORTS-1:0][7:0]            order_now;
   logic [PORTS-1:0][PORTS-1:0][1:0] rank_of;
   logic [PORTS-1:0][PORTS-1:0]      beats;
@@ -319,7 +323,7 @@ module dms_window
     end
   end
 
-  // stage 3 targets
+  // resolve stage 3 targets and kept writes
   logic [PORTS-1:0][ENTRIES-1:0] target;
   logic [PORTS-1:0]              exist_write;
   logic [PORTS-1:0][1:0]         exist_writer;
@@ -359,7 +363,7 @@ module dms_window
     end
   end
 
-  // entry update
+  // update entries, grants first
   logic [ENTRIES-1:0]                entry_valid_d;
   logic [ENTRIES-1:0]                entry_sealed_d;
   logic [ENTRIES-1:0][1:0]           entry_tag_d;
@@ -392,7 +396,7 @@ module dms_window
         end
       end
 
-      // merge reads and apply the read grant
+      // apply the read grant and merge reads
       reply_now = entry_valid_q[e] ? entry_reply_q[e] : '0;
       answered_now = entry_valid_q[e] ? entry_answered_q[e] : '0;
       issued = grant_read[e] ? grant_mask[e % PORTS] : '0;
@@ -402,7 +406,7 @@ module dms_window
       entry_reply_d[e] = (reply_now & ~issued) | joined;
       entry_answered_d[e] = answered_now | issued;
 
-      // merge writes and apply the write grant
+      // apply the write grant and merge writes
       wrote = 1'b0;
       entry_writer_d[e] = entry_writer_q[e];
       entry_wdata_d[e] = entry_wdata_q[e];
@@ -446,7 +450,7 @@ module dms_window
     end
   end
 
-  // stage 3 registers
+  // register stage 3
   always_ff @(posedge cclk) begin
     if (cclk_reset) begin
       s3_valid <= '0;
@@ -487,7 +491,7 @@ module dms_window
     end
   end
 
-  // earliest first stamp after reset
+  // find the earliest first stamp after reset
   logic [PORTS-1:0]      stamp_earliest;
   logic [STAMP_BITS-1:0] start_cycle;
 
@@ -510,7 +514,7 @@ module dms_window
     end
   end
 
-  // port counts, cycle A and per-cycle state
+  // count cycles per port and advance cycle A
   always_ff @(posedge cclk) begin
     if (cclk_reset) begin
       start_state <= START_WAIT;
@@ -572,7 +576,7 @@ module dms_window
     end
   end
 
-  // registered barrier flags
+  // register the barrier flags
   always_ff @(posedge cclk) begin
     if (cclk_reset) begin
       seal_apply <= 1'b0;
@@ -589,7 +593,9 @@ module dms_window
     end
   end
 
-  // allocation candidates for the next clock
+  // reserve candidates for the next clock
+  // A present candidate is withheld for a clock while its port presents a
+  // flit, because the compare of this clock may be reserving it.
   logic [ENTRIES-1:0]             held;
   logic [ENTRIES-1:0]             avail;
   logic [PORTS-1:0][POOL-1:0]     pool_first;
@@ -637,7 +643,7 @@ module dms_window
     end
   end
 
-  // event counts
+  // count events
   logic [2:0] count_merged;
   logic [2:0] count_dropped;
   logic [2:0] count_mismatch;

@@ -1,0 +1,483 @@
+Window and scheduler
+====================
+
+The request window (``dms_window``) holds the accesses of up to three design
+cycles in flops, one entry per address and cycle. The scheduler
+(``dms_scheduler``) picks up to four entries a cclk cycle, one in each issue
+slot, and sends them to the banks through the issue registers. Both run on
+cclk. This note gives the rules as they are built, so that you can relate a
+waveform to the design cycle rules of :doc:`interface`.
+
+The window takes its size from ``ENTRIES`` (``WINDOW_ENTRIES`` at the top,
+default 48). The value must be a multiple of four from 16 to 48, because
+entries are grouped in four pools by index modulo 4. Pool s is served by issue
+slot s.
+
+The three design cycles in the window are called A (the oldest unfinished
+cycle), A+1 and A+2. Each entry carries the low two bits of its cycle number
+as a tag, which is unique among the three cycles. A cycle is finished when it
+has closed and every one of its entries has freed. Cycle A then advances by
+one, and the tag of the old A becomes free for the cycle after A+2.
+
+Pipeline
+--------
+
+A flit moves through three window stages, and a read then takes seven more
+cclk cycles from its grant to the egress FIFO. The table counts cclk cycles
+from the clock in which the window accepts the flit (``in_take`` high).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - insertion compare
+     - The ingress presents its registered flit. The window compares its
+       address and cycle with every entry and with the flits in the update
+       stage, decides whether it merges or needs a new entry, and asserts
+       ``in_take`` if it can be placed. The port count advances here on a last
+       bit.
+   * - 1
+     - window update
+     - Merge into the matching entry or allocate the reserved one. Grants of
+       this clock are applied to the same entries. The done count of the port
+       advances on a last bit.
+   * - 2
+     - pre-selection
+     - The new entry is visible with its ready flags. Each slot picks one
+       candidate from its pool and registers it.
+   * - 3
+     - grant
+     - The slots settle the per-bank grant, the reply masks, the credits and
+       the speculative barrier. Granted entries are updated in this clock.
+   * - 4
+     - issue register
+     - ``issue_*`` outputs (grant + 1).
+   * - 5
+     - bank input register
+     - after the request crossbar (grant + 2)
+   * - 6
+     - SRAM access
+     - grant + 3
+   * - 7
+     - bank output register
+     - grant + 4
+   * - 8
+     - return slot register
+     - in ``dms_xbar_rsp`` (grant + 5)
+   * - 9
+     - reply register
+     - grant + 6
+   * - 10
+     - egress FIFO storage
+     - grant + 7
+
+A read therefore reaches the egress FIFO 7 cclk cycles after its grant and 6
+after the issue register, within the 8 cycles from issue that the requirements
+allow. Without bank conflicts or credit waits, a read accepted in cycle 0 is in
+the egress FIFO in cycle 10.
+
+Insertion compare and bypass
+----------------------------
+
+Each of the four presented flits is compared with every entry that is valid,
+not sealed and of the flit's cycle. The flit's cycle is its port's count, not
+its stamp. The compare covers the full 12-bit address and the 2-bit tag.
+
+An entry that the update stage allocates in the same clock is not yet visible
+in the entry flops. The compare therefore also checks each flit against the
+four flits in the update stage that allocate, and on a match it adopts their
+reserved entry. A flit that matches an existing entry sees every earlier
+change to it, because the entry flops are written at the end of the update
+stage.
+
+Two ports that present the same new address and cycle in one clock share one
+entry. The lower-numbered port that can be placed allocates it and the others
+merge into it. A flit that matches nothing and has no entry waits in its
+ingress register, and ``in_take`` stays low.
+
+The window accepts a flit only when all of these hold:
+
+- ``order_valid`` is high and the start sequence has finished.
+- The flit's cycle is A, A+1 or A+2.
+- An access that needs a new entry has a reserved entry, and the room rule
+  below allows it.
+
+Empty flits and flits with the reserved opcode need no entry. The stamp check
+and the counters are done on every accepted flit.
+
+Entries
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - field
+     - bits
+     - contents
+   * - valid
+     - 1
+     - entry in use
+   * - tag
+     - 2
+     - low bits of the design cycle number
+   * - address
+     - 12
+     - word address (bank in bits 3:0, row in bits 11:4)
+   * - reply mask
+     - 4
+     - ports waiting for the read. A read is pending while it is not zero.
+   * - answered mask
+     - 4
+     - ports already sent the read data in this cycle
+   * - write pending
+     - 1
+     - a kept write waits to issue
+   * - writer
+     - 2
+     - port of the kept write
+   * - write data
+     - 64
+     - data of the kept write
+   * - sealed
+     - 1
+     - the entry belongs to the part of a split cycle before the split
+
+An entry frees when its cycle has closed, or it is sealed, and it has no read
+or write pending. A sealed entry can therefore free before its cycle closes.
+
+Merging
+~~~~~~~
+
+A read from a port in neither mask sets that port's bit in the reply mask. If
+the entry's read has already been granted, this re-arms it, and the second
+bank read still returns the word from before the cycle because the entry's
+write cannot issue until the cycle has closed. A read from a port in either
+mask adds nothing and is counted in READS_MERGED, as is every read that joins
+an existing entry.
+
+A write replaces the kept write when its port ranks earlier in the cycle's
+priority order or is the same port. Writes from several ports to one entry in
+one clock are resolved by rank among themselves and against the kept write.
+Each write that is not kept at the end of the clock, including a kept write
+that is replaced, is counted in WRITES_DROPPED.
+
+The priority order of a cycle is latched from ``priority_order`` when the
+first flit of that cycle is accepted, and the latch is released when the cycle
+finishes.
+
+Allocation
+----------
+
+Allocation is reserved one clock ahead, so that the insertion compare only has
+to test a registered flag. In every clock each port gets a candidate entry for
+the next clock, taken as the lowest free entry of one pool. The pool of port p
+is (p + r) modulo 4, where r advances by one every two clocks. Because the four
+ports look at four different pools, their candidates never collide.
+
+An entry is not offered as a candidate while it is valid, while it is being
+allocated, or while it is the present candidate of a port that presents a
+flit. An entry that frees in a clock is therefore never allocated in that
+clock, and it can be offered from the clock after. When a pool holds a single
+free entry it is offered every other clock, and the rotation lets every port
+reach it within eight clocks.
+
+Room for later cycles
+~~~~~~~~~~~~~~~~~~~~~
+
+While A is open, the cycles after A together hold at most ``ENTRIES``/3
+entries (16 of 48). In general the cap applies to every cycle after the oldest
+open cycle, so that when A is closed but still draining, A+1 may grow while
+A+2 stays within the cap. This keeps the guarantee across the step in which
+A+1 becomes A.
+
+The room check counts the entries allocated to capped cycles, the allocations
+in the update stage and, for port p, p + 1 more. It can therefore hold back a
+later-cycle flit by up to three entries near the cap, but it never lets the cap
+be exceeded. A cycle that has freed entries is closed and never capped again,
+so the counts only grow while they are checked.
+
+Largest design cycle
+~~~~~~~~~~~~~~~~~~~~
+
+Cycle A always has ``ENTRIES`` - ``ENTRIES``/3 entries available, so a design
+cycle with up to that many distinct addresses never splits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``ENTRIES``
+     - later cycles hold at most
+     - never splits up to
+   * - 16
+     - 5
+     - 11 addresses
+   * - 32
+     - 10
+     - 22 addresses
+   * - 48
+     - 16
+     - 32 addresses
+
+Closure and start
+-----------------
+
+Each port keeps two counts: the cycle of its next flit (advanced in the
+insertion compare) and the cycle it has finished (advanced in the update
+stage). A cycle closes when the finished count of every port has passed it,
+so every flit of the cycle has been written into the window first.
+
+After reset the window waits until ``order_valid`` is high and every port
+presents a flit. It takes the earliest of the four stamps, compared modulo
+2\ :sup:`16`, as cycle A in the next clock, and loads each port's counts from
+its own stamp in the clock after. Flits are accepted from the third clock.
+
+Ordering
+--------
+
+The ready flags that the window gives to the scheduler apply these rules. A
+rule that waits for a set of accesses to empty uses a registered flag, which is
+safe because once a cycle has closed its pending sets only shrink.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - access
+     - may be granted when
+   * - read of A
+     - at any time, except that a read of an entry that is not sealed waits
+       while any sealed entry exists
+   * - write of A
+     - its own read has issued, and either the entry is sealed or A has
+       closed and no sealed entry exists
+   * - read of A+1
+     - A has closed and every write of A has issued
+   * - write of A+1
+     - its own read has issued, A+1 has closed, and every read and write of A
+       has issued
+   * - any access of A+2
+     - never, until the cycle has become A+1
+
+A write of A+1 waits for its own read because that read must return the word
+from before A+1. A bank serves its accesses in issue order, and the grant
+never gives one bank to two slots, so these rules fix every outcome of the
+interface.
+
+Speculation
+~~~~~~~~~~~
+
+The flags "every write of A has issued" and "every access of A has issued" are
+registered. They are set two clocks after the grant of the last access of A,
+so on their own they would delay the first access of A+1 by three clocks. To close that gap the window marks an A+1 read as ready once
+A has closed, and an A+1 write once A+1 has closed and its own read has
+issued, but flags it speculative while the registered flag is still clear. The
+scheduler may then pre-select it in the same round as the last accesses of A.
+
+At grant, a speculative candidate wins only if all of these hold:
+
+- No access of A that the rule waits for is pending outside the round's
+  candidates. The window gives the scheduler one vector of the A entries with
+  a read pending and one with a write pending for this check.
+- Every candidate of A in the round that the rule waits for wins.
+- It conflicts with no other eligible candidate of the round.
+
+A speculative candidate never blocks a settled one. One that loses is picked
+again later.
+
+Update and grant in one clock
+-----------------------------
+
+The update stage and the grant can touch one entry in the same clock. The
+update applies the grant first:
+
+- A read grant moves the granted ports from the reply mask to the answered
+  mask. A read that joins in the same clock is tested against the masks before
+  the grant and joins only if its port was in neither, so it re-arms the entry.
+- The reply mask that the scheduler pre-selected is the one granted. A port
+  that joined in the clock between pre-selection and grant stays in the reply
+  mask and is served by a second read.
+- A write grant clears write pending. No write can merge in the same clock,
+  because a write is only ready once its entry takes no more merges.
+- An entry whose last access is granted frees at the end of the clock and is
+  not allocated in that clock.
+
+Split
+-----
+
+When a flit of A needs a new entry, has none, the window is full (no entry is
+free or being allocated) and no sealed entry exists, the window splits A and
+counts one in SPLITS. The flit itself waits.
+
+In the next clock every entry of A, including those allocated in that clock,
+is sealed, and flits of A compared in that clock ignore all entries of A. From
+then on:
+
+- Sealed entries take no more merges. Their reads issue at once, and their
+  writes issue once their own read has issued, without waiting for A to
+  close.
+- Later flits of A form a continuation in new entries as sealed entries free.
+- A read or write of the continuation waits until every sealed entry has
+  issued and freed. The read then sees the writes before the split, and a
+  write after the split is kept over one before it.
+- A second split waits until no sealed entry remains.
+
+The continuation's writes wait for the sealed entries as well as its reads.
+Without that, a continuation write could reach a bank before a sealed read or
+write of the same address that is waiting for egress credit.
+
+Scheduler
+---------
+
+Pre-selection
+~~~~~~~~~~~~~
+
+Each slot looks at the entries of its pool that have a ready read whose every
+reply port has a credit, or a ready write. It skips its present candidate, so
+that a candidate that is being granted is never picked twice. Among the rest
+it takes the lowest entry of cycle A if there is one, else the lowest entry.
+It registers the entry index, the access kind, the speculative and cycle A
+flags, the address, the reply mask, the write data and the cycle number.
+
+Grant
+~~~~~
+
+The grant uses only registered candidates. Two candidates conflict when they
+address one bank, or when both are reads and their reply masks share a port.
+Priority among the slots rotates by one every clock. A settled candidate wins
+if its credits hold and no eligible settled candidate ahead of it conflicts
+with it, whether or not that one wins. This keeps the grant to one level of
+conflict logic at the cost of an occasional lost slot.
+
+The scheduler returns one grant bit per entry for reads and for writes, and the
+granted reply mask of each slot. An entry is only ever served by its own slot,
+so the window selects the mask by the entry index modulo 4.
+
+Credits
+~~~~~~~
+
+The scheduler counts the replies granted to each port (mod 32). The credits
+of port p are 16 - (granted - ``egress_read_count[p]``) mod 32. A read is
+granted only if every port in its mask has at least one credit, and the reads
+granted in one clock have disjoint masks, so a port gets at most one reply per
+cclk cycle. The credit flag of each port is registered and already counts the
+grant of the clock in which it is computed, so all 16 entries of the egress
+FIFO can be used. The read count it compares with is one clock old, which can
+only make it more conservative.
+
+Issue outputs
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - output
+     - contents
+   * - ``issue_valid``
+     - the slot's candidate was granted
+   * - ``issue_write``
+     - write access
+   * - ``issue_bank``, ``issue_row``
+     - address bits 3:0 and 11:4
+   * - ``issue_wdata``
+     - kept write data
+   * - ``issue_mask``
+     - reply ports of a read, zero for a write
+   * - ``issue_addr``
+     - word address
+   * - ``issue_cycle``
+     - the window's count of the design cycle, carried by the replies
+
+Signals between window and scheduler
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - signal
+     - width
+     - meaning
+   * - ``entry_addr``
+     - 12 each
+     - entry address
+   * - ``entry_read_ready``
+     - 1 each
+     - read may be granted (possibly speculative)
+   * - ``entry_write_ready``
+     - 1 each
+     - write may be granted (possibly speculative)
+   * - ``entry_speculative``
+     - 1 each
+     - the ready access of A+1 is conditional on the round's grants
+   * - ``entry_oldest_read``
+     - 1 each
+     - entry of cycle A with a read pending
+   * - ``entry_oldest_write``
+     - 1 each
+     - entry of cycle A with a write pending
+   * - ``entry_reply_mask``
+     - 4 each
+     - ports waiting for the read
+   * - ``entry_tag``
+     - 2 each
+     - low bits of the entry's cycle
+   * - ``entry_wdata``
+     - 64 each
+     - kept write data
+   * - ``oldest_cycle``
+     - 16
+     - cycle number of A, from which the scheduler forms each candidate's cycle
+       number
+   * - ``grant_read``, ``grant_write``
+     - 1 each
+     - grant of this clock
+   * - ``grant_mask``
+     - 4 per slot
+     - reply mask granted by the slot
+
+Event outputs
+-------------
+
+The window and scheduler give per-clock counts to the APB counters. Each is
+registered. A count appears one clock after the stage that causes it, except
+``event_cycles_closed``, which appears two clocks after the update stage that
+closes the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - output
+     - range
+     - counts
+   * - ``event_reads_merged``
+     - 0 to 4
+     - accepted reads that did not allocate an entry
+   * - ``event_writes_dropped``
+     - 0 to 4
+     - writes not kept, and kept writes replaced
+   * - ``event_stamp_mismatch``
+     - 0 to 4
+     - accepted flits whose stamp differs from their port's count
+   * - ``event_bad_opcode``
+     - 0 to 4
+     - accepted flits with the reserved opcode
+   * - ``event_split``
+     - 0 or 1
+     - splits
+   * - ``event_cycles_closed``
+     - 0 or 1
+     - design cycles closed
+   * - ``event_reads_issued``
+     - 0 to 4
+     - bank reads granted
+   * - ``event_writes_issued``
+     - 0 to 4
+     - bank writes granted
