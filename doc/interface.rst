@@ -137,10 +137,11 @@ replies alike.
 - ``linkK_req_ready`` does not depend on ``linkK_req_valid`` in the same
   cycle. The block accepts any flit that is valid while ready is high and
   places no rule on valid or the flit between transfers.
-- ``linkK_req_ready`` goes low when the port's ingress FIFO (64 flits) is
-  full, while a cclk or lclk reset is in force, and after such a reset until
-  the priority order has reached the cclk side. A pclk reset alone does not
-  lower it.
+- ``linkK_req_ready`` goes low when the port's ingress FIFO of 64 flits holds
+  more than 61, while a cclk or lclk reset is in force, and after such a reset
+  until the priority order has reached the cclk side. A pclk reset alone does
+  not lower it. The FIFO count is seen in lclk through the read pointer's
+  synchroniser, so ready can stay low for a few cycles after the FIFO drains.
 - Once ``linkK_rsp_valid`` is high, it stays high and ``linkK_rsp_flit`` stays
   unchanged until the transfer. The only exception is a cclk or lclk reset,
   which lowers ``linkK_rsp_valid`` on an lclk edge and discards the reply.

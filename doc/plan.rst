@@ -219,7 +219,10 @@ design-cycle schedule allows. Up to two more register stages can be added for
 wire delay across the L without breaking that limit, but see the credit loop
 below before you add one. A candidate whose entry was granted or changed
 between pre-selection and grant is dropped in the grant cycle, so a stale
-candidate never wins a bank.
+candidate never wins a bank. Counted from the clock in which the window
+accepts a flit, a read without a bank conflict or a credit wait is in the
+egress FIFO 10 cclk cycles later (compare, update, pre-selection, grant and
+the seven stages after it).
 
 Memories
 --------
@@ -267,14 +270,15 @@ would need 64 entries to keep such a cycle whole, and the requirement accepts
 at most 48. The third cycle is there for throughput, because the scheduler can
 pre-select work of A+1 while A finishes.
 
-The size is set by the cell count. Each entry holds about 106 flops (address
-12, cycle 16, write data 64, reply and answered masks 8, writer port 2, and
-valid, read-pending, write-pending and sealed bits), and its address is
-compared with all four incoming requests every clock. At 48 entries the window
-holds about 5,100 flops and 192 address comparators, the largest share of the
-block. If the first synthesis is over the cell limit or the utilisation
-target, ``WINDOW_ENTRIES`` is lowered, and the design-cycle limit of
-:doc:`interface` follows it as below.
+The size is set by the cell count. Each entry holds 91 flops (valid 1, cycle
+tag 2, address 12, reply and answered masks 8, write pending 1, writer port 2,
+write data 64 and sealed 1), and its address is compared with all four
+incoming requests every clock. At 48 entries the window holds 4,368 entry
+flops and 192 address comparators, the largest share of the block after the
+egress storage. If the first synthesis is over the cell limit or the
+utilisation target, ``WINDOW_ENTRIES`` is lowered in steps of four, because
+the entries form four pools, one per issue slot. The design-cycle limit of
+:doc:`interface` then follows it as below.
 
 .. list-table::
    :header-rows: 1
@@ -286,15 +290,18 @@ target, ``WINDOW_ENTRIES`` is lowered, and the design-cycle limit of
    * - 48
      - 16
      - 32
-   * - 42
-     - 14
-     - 28
-   * - 36
-     - 12
-     - 24
+   * - 40
+     - 13
+     - 27
+   * - 32
+     - 10
+     - 22
    * - 24
      - 8
      - 16
+   * - 16
+     - 5
+     - 11
 
 Egress FIFO depth
 ~~~~~~~~~~~~~~~~~
@@ -447,15 +454,40 @@ enables stay outside the chains. The 16 chains each stay within one clock
 domain and hold at most 1,200 flops. They are stitched by placement after
 global placement, and ``scan_out`` is driven low until then.
 
-Sixteen chains hold at most 19,200 flops. lclk and pclk take one chain each,
-which leaves 14 chains, 16,800 flops, for cclk. Estimated from the RTL
-structure, cclk holds about 16,000 flops (egress storage 4 x 16 x 93 bits,
-where the constant fields of the reply flit need no flop, window 5,100, bank
-registers 16 x 138, and about 2,700 in the issue, return, reply and ingress
-registers and the counters), a margin of about 5%. lclk holds about 1,000,
-pclk about 350. An egress FIFO that stored all 128 bits of a flit would add
-2,240 flops and overflow the cclk chains. The synthesised flop count replaces
-these estimates.
+Sixteen chains of at most 1,200 flops hold 19,200 flops, and each domain
+needs whole chains of its own. An elaboration of the present RTL in Yosys,
+before technology mapping, counts the scan flops below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - domain
+     - flops
+     - chains needed
+     - largest groups
+   * - cclk
+     - 17,715
+     - 15
+     - egress storage (4 x 16 x 92 bits), window entries (48 x 91), bank
+       registers (16 x 136)
+   * - lclk
+     - 965
+     - 1
+     - port registers, egress output registers
+   * - pclk
+     - 324
+     - 1
+     - snapshot registers
+   * - total
+     - 19,004
+     - 17
+     -
+
+The three domains need 17 chains, one more than the 16 scan ports, although
+the total fits within 19,200. With 14 cclk chains the longest would hold
+about 1,270 flops. The chain count, the chain limit or the cclk flop count must
+change before stitching, and the synthesised count sets the final margin.
 
 Targets
 -------
