@@ -14,8 +14,9 @@ orientation (R0). The block draws nothing in the notch on any layer, and its
 power straps stop at the notch edges, so the link controller and its wiring
 can use the whole notch. The outline and the pin positions are in the LEF.
 
-The link pins lie on the notch edges in the order of the pin order file, which
-is written to match the link controller's pins. Ports 0 and 1 leave on the
+The link pins lie on the notch edges in the order of the pin order file
+(``flow/dms_home.pins``), which is written to match the link controller's
+pins. Ports 0 and 1 leave on the
 left (vertical) notch edge and ports 2 and 3 on the bottom (horizontal) one.
 cclk, lclk, cclk_rst_n and lclk_rst_n are on the notch edges beside the inner
 corner. The APB, scan, test_mode, tck, pclk and pclk_rst_n pins lie on the

@@ -418,17 +418,19 @@ Floorplan
      - tck, scan, test_mode, APB, pclk and pclk_rst_n pins, and the APB unit
 
 The notch edges lie inside the bounding box, so the flow places their pins by
-script. Each link port has 260 signal pins, so each notch edge, about 110 to
-120 um long, carries 520 pins about 0.22 um apart, between four and five M4
-tracks. Read data crosses from the arms to the reply ports at the notch, which
+script. Each link port has 260 signal pins, so each notch edge carries 520
+link pins and two clock or reset pins. They lie on M6 on the vertical edge and
+on M7 on the horizontal one, one pin every third track of 0.064 um, so 522 pins
+take 100 um of an edge. With the end margins of 2 um the notch edge must be at
+least 104 um long, which needs a bounding box of at least 208 um. Read data crosses from the arms to the reply ports at the notch, which
 is why the return slots and reply registers have their own stages.
 
 Power grid
 ----------
 
-Standard cells take power from M2 rails. M5 straps run over the cell area and
-the macros, where they join the macros' M4 power pins, and tie the rails to a
-mesh of M8 and M9 straps. The M9 straps are the feed points from the chip's
+Standard cells take power from M2 rails laid over their M1 rails. M5 straps
+run over the cell area and the macros, where they join the macros' M4 power
+pins, and tie the rails to a mesh of M8 and M9 straps. The M9 straps are the feed points from the chip's
 grid. Signals are routed on M1 to M7 only. The IR-drop analysis takes 3 mW per
 bank and 1 mW per FIFO macro at full load, 56 mW for the macros.
 
