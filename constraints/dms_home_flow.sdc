@@ -8,6 +8,7 @@ if {![file exists $constraints_dir/clocks.sdc]} {
 source /opt/signoff/sdc.tcl
 
 # clocks
+# The flow takes its synthesis target from the first period written in this file, the core clock at -period 952
 source $constraints_dir/clocks.sdc
 
 # Keep tck apart from the functional clocks because the clock controllers and the pclk mux pass either tck or the
