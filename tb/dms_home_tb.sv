@@ -1,0 +1,1441 @@
+// Home node testbench
+
+module dms_home_tb;
+  import dms_pkg::*;
+  import dms_model::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // reset lengths and sequence bounds
+  localparam real CCLK_RESET_NS = 40.0;
+  localparam real LCLK_RESET_NS = 40.0;
+  localparam real PCLK_RESET_NS = 60.0;
+  localparam int HANDSHAKE_EDGES = 8;
+
+  // read latency of an idle block, acceptance to reply
+  localparam real IDLE_LATENCY_NS = 24.0;
+
+  // registers
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_PRIORITY = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_SNAPSHOT = 12'h00C;
+  localparam logic [11:0] REG_COUNTERS = 12'h010;
+
+  // clocks and resets
+  logic cclk = 1'b0;
+  logic lclk = 1'b0;
+  logic pclk = 1'b0;
+  logic tck = 1'b0;
+  logic cclk_rst_n = 1'b0;
+  logic lclk_rst_n = 1'b0;
+  logic pclk_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  // link ports
+  logic [PORTS-1:0] req_valid = '0;
+  logic [127:0] req_flit[PORTS];
+  logic [PORTS-1:0] req_ready;
+  logic [PORTS-1:0] rsp_valid;
+  logic [127:0] rsp_flit[PORTS];
+  logic [PORTS-1:0] rsp_ready = '0;
+
+  // APB
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  dms_home dut (
+    .link0_req_valid (req_valid[0]),
+    .link0_req_flit  (req_flit[0]),
+    .link0_req_ready (req_ready[0]),
+    .link0_rsp_valid (rsp_valid[0]),
+    .link0_rsp_flit  (rsp_flit[0]),
+    .link0_rsp_ready (rsp_ready[0]),
+    .link1_req_valid (req_valid[1]),
+    .link1_req_flit  (req_flit[1]),
+    .link1_req_ready (req_ready[1]),
+    .link1_rsp_valid (rsp_valid[1]),
+    .link1_rsp_flit  (rsp_flit[1]),
+    .link1_rsp_ready (rsp_ready[1]),
+    .link2_req_valid (req_valid[2]),
+    .link2_req_flit  (req_flit[2]),
+    .link2_req_ready (req_ready[2]),
+    .link2_rsp_valid (rsp_valid[2]),
+    .link2_rsp_flit  (rsp_flit[2]),
+    .link2_rsp_ready (rsp_ready[2]),
+    .link3_req_valid (req_valid[3]),
+    .link3_req_flit  (req_flit[3]),
+    .link3_req_ready (req_ready[3]),
+    .link3_rsp_valid (rsp_valid[3]),
+    .link3_rsp_flit  (rsp_flit[3]),
+    .link3_rsp_ready (rsp_ready[3]),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .cclk            (cclk),
+    .lclk            (lclk),
+    .pclk            (pclk),
+    .tck             (tck),
+    .cclk_rst_n      (cclk_rst_n),
+    .lclk_rst_n      (lclk_rst_n),
+    .pclk_rst_n      (pclk_rst_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  home_model model;
+  string test_name = "";
+  int unsigned seed = 1;
+  real cclk_period = 0.952;
+  real lclk_period = 1.0;
+  real pclk_period = 10.0;
+  int errors = 0;
+
+  // random numbers (splitmix64, own state so a run repeats from its seed)
+  logic [63:0] random_state = 64'h1234_5678_9ABC_DEF0;
+
+  function automatic int unsigned random32();
+    logic [63:0] z;
+    random_state = random_state + 64'h9E37_79B9_7F4A_7C15;
+    z = random_state;
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    z = z ^ (z >> 31);
+    return z[63:32];
+  endfunction
+
+  function automatic int pick(int range);
+    if (range <= 1) begin
+      return 0;
+    end
+    return int'(random32() % range);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return pick(100) < percent;
+  endfunction
+
+  function automatic logic [63:0] random64();
+    return {random32(), random32()};
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR bench %0t: %s", $realtime, text);
+    end
+  endfunction
+
+  function automatic void progress(string text);
+    $display("[%0t] %s", $realtime, text);
+  endfunction
+
+  // clocks
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", cclk_period));
+    random_state = 64'h9E37_79B9_0000_0000 ^ (64'(seed) * 64'h85EB_CA6B);
+    void'(random32());
+    model = new();
+  end
+
+  initial begin
+    #0.001;
+    #(0.1 + 0.013 * (seed % 29));
+    forever begin
+      #(cclk_period / 2.0) cclk = ~cclk;
+    end
+  end
+
+  initial begin
+    #0.001;
+    forever begin
+      #(lclk_period / 2.0) lclk = ~lclk;
+    end
+  end
+
+  initial begin
+    #0.001;
+    #(1.7 + 0.11 * (seed % 17));
+    forever begin
+      #(pclk_period / 2.0) pclk = ~pclk;
+    end
+  end
+
+  // request queues and port state
+  logic [127:0] send_queue[PORTS][$];
+  bit presenting[PORTS];
+  int valid_percent[PORTS];
+  int ready_percent[PORTS];
+  longint accepted_count[PORTS];
+  longint reply_count[PORTS];
+  longint lclk_edges = 0;
+  longint last_progress = 0;
+  realtime last_lclk_rise = 0;
+  bit junk_flits = 1'b1;
+
+  // window of the throughput figure
+  bit measuring = 1'b0;
+  longint measured_requests = 0;
+  longint measured_edges = 0;
+
+  // reset tracking seen from the ports
+  bit datapath_reset = 1'b0;
+  int reset_edges = 0;
+  bit reset_applied = 1'b0;
+  bit handshake_checked = 1'b1;
+  bit reset_seen = 1'b0;
+  logic [PORTS-1:0] previous_rsp_valid = '0;
+  logic [127:0] previous_rsp_flit[PORTS];
+  logic [PORTS-1:0] previous_rsp_taken = '0;
+
+  initial begin
+    for (int p = 0; p < PORTS; p++) begin
+      presenting[p] = 0;
+      valid_percent[p] = 100;
+      ready_percent[p] = 100;
+      accepted_count[p] = 0;
+      reply_count[p] = 0;
+      req_flit[p] = '0;
+      previous_rsp_flit[p] = '0;
+    end
+  end
+
+  always @(posedge lclk) begin
+    last_lclk_rise = $realtime;
+  end
+
+  // handshake outputs change only on lclk rising edges
+  always @(req_ready or rsp_valid) begin
+    if ($realtime > 5.0 && $realtime != last_lclk_rise) begin
+      fail($sformatf("link handshake changed between lclk edges: ready %b valid %b", req_ready, rsp_valid));
+    end
+  end
+
+  // link driver: inputs change and transfers are decided mid-period
+  always @(negedge lclk) begin
+    realtime edge_time;
+    edge_time = $realtime + lclk_period / 2.0;
+    lclk_edges++;
+    datapath_reset = !cclk_rst_n || !lclk_rst_n;
+    if (datapath_reset) begin
+      reset_edges++;
+    end else begin
+      reset_edges = 0;
+    end
+
+    // handshakes low within the stated number of edges after a reset
+    if (datapath_reset && reset_edges == HANDSHAKE_EDGES) begin
+      if (req_ready != '0 || rsp_valid != '0) begin
+        fail($sformatf("handshakes not low %0d lclk edges into a reset: ready %b valid %b",
+                       HANDSHAKE_EDGES, req_ready, rsp_valid));
+      end
+      if (!reset_applied) begin
+        model.datapath_reset(edge_time);
+        reset_applied = 1;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        send_queue[p].delete();
+        presenting[p] = 0;
+      end
+    end
+    if (!datapath_reset) begin
+      reset_applied = 0;
+    end
+    if (datapath_reset && reset_edges > HANDSHAKE_EDGES && (req_ready != '0 || rsp_valid != '0)) begin
+      fail($sformatf("transfer possible during reset: ready %b valid %b", req_ready, rsp_valid));
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      logic take;
+
+      // reply side
+      take = (ready_percent[p] >= 100) || (ready_percent[p] > 0 && chance(ready_percent[p]));
+      if (lclk_edges > 4 && !datapath_reset && previous_rsp_valid[p] && !previous_rsp_taken[p] &&
+          reset_edges == 0 && (!rsp_valid[p] || rsp_flit[p] !== previous_rsp_flit[p])) begin
+        fail($sformatf("port %0d: reply withdrawn or changed before its transfer", p));
+      end
+      rsp_ready[p] = take;
+      previous_rsp_valid[p] = rsp_valid[p];
+      previous_rsp_flit[p] = rsp_flit[p];
+      previous_rsp_taken[p] = rsp_valid[p] && take;
+      if (rsp_valid[p] && take && lclk_edges > 4) begin
+        model.reply(p, rsp_flit[p], edge_time);
+        reply_count[p]++;
+        last_progress = lclk_edges;
+      end
+
+      // request side
+      if (!presenting[p] && send_queue[p].size() > 0 &&
+          (valid_percent[p] >= 100 || chance(valid_percent[p]))) begin
+        presenting[p] = 1;
+        req_flit[p] = send_queue[p][0];
+      end
+      if (!presenting[p] && junk_flits) begin
+        req_flit[p] = {random64(), random64()};
+      end
+      req_valid[p] = presenting[p];
+      if (presenting[p] && req_ready[p] && lclk_edges > 4) begin
+        model.accept(p, req_flit[p], edge_time);
+        void'(send_queue[p].pop_front());
+        presenting[p] = 0;
+        accepted_count[p]++;
+        last_progress = lclk_edges;
+        if (measuring) begin
+          measured_requests++;
+        end
+      end
+    end
+    if (measuring) begin
+      measured_edges++;
+    end
+  end
+
+  // flit builders
+  logic [15:0] stamp[PORTS];
+  int data_serial = 0;
+
+  function automatic logic [127:0] make_flit(logic [1:0] opcode, bit last, logic [15:0] flit_stamp,
+                                             logic [11:0] addr, logic [63:0] data);
+    logic [127:0] flit;
+    flit = '0;
+    flit[1:0] = opcode;
+    flit[2] = last;
+    flit[31:16] = flit_stamp;
+    flit[43:32] = addr;
+    flit[127:64] = data;
+    return flit;
+  endfunction
+
+  function automatic logic [63:0] tagged_data(int port, logic [11:0] addr);
+    data_serial++;
+    return {8'hD0 + 8'(port), 24'(data_serial), 20'(random32()), addr};
+  endfunction
+
+  int mismatch_percent = 0;
+  bit epoch_first[PORTS] = '{1, 1, 1, 1};
+
+  function automatic void put(int port, logic [1:0] opcode, bit last, logic [11:0] addr, logic [63:0] data);
+    logic [15:0] flit_stamp;
+    flit_stamp = stamp[port];
+    if (epoch_first[port]) begin
+      epoch_first[port] = 0;
+    end else if (mismatch_percent > 0 && chance(mismatch_percent)) begin
+      flit_stamp = flit_stamp + 16'(1 + pick(5));
+    end
+    send_queue[port].push_back(make_flit(opcode, last, flit_stamp, addr, data));
+    if (last) begin
+      stamp[port]++;
+    end
+  endfunction
+
+  function automatic void read(int port, logic [11:0] addr, bit last = 0);
+    put(port, OP_READ, last, addr, random64());
+  endfunction
+
+  function automatic void write(int port, logic [11:0] addr, bit last = 0);
+    put(port, OP_WRITE, last, addr, tagged_data(port, addr));
+  endfunction
+
+  function automatic void close(int port);
+    put(port, OP_EMPTY, 1, 12'(random32()), random64());
+  endfunction
+
+  function automatic void close_all();
+    for (int p = 0; p < PORTS; p++) begin
+      close(p);
+    end
+  endfunction
+
+  // ports that started at earlier stamps close cycles up to the latest count
+  function automatic void align_ports();
+    logic [15:0] latest;
+    latest = stamp[0];
+    for (int p = 1; p < PORTS; p++) begin
+      if (16'(stamp[p] - latest) < 16'h8000) begin
+        latest = stamp[p];
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      while (stamp[p] != latest) begin
+        close(p);
+      end
+    end
+  endfunction
+
+  function automatic int queued();
+    int total;
+    total = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      total += send_queue[p].size() + int'(presenting[p]);
+    end
+    return total;
+  endfunction
+
+  task automatic lclk_cycles(int count);
+    repeat (count) @(negedge lclk);
+  endtask
+
+  task automatic wait_sent(int port);
+    while (send_queue[port].size() > 0 || presenting[port]) begin
+      @(negedge lclk);
+    end
+  endtask
+
+  // every flit sent and every reply received
+  task automatic wait_idle(string what, int limit = 20000);
+    int waited;
+    waited = 0;
+    while ((queued() > 0 || model.outstanding() > 0) && waited < limit) begin
+      lclk_cycles(8);
+      waited += 8;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: no progress to idle, %0d flits queued, %0d replies owed",
+                     what, queued(), model.outstanding()));
+      model.report_missing(4);
+    end
+    lclk_cycles(24);
+  endtask
+
+  function automatic void set_ports(int valid, int ready);
+    for (int p = 0; p < PORTS; p++) begin
+      valid_percent[p] = valid;
+      ready_percent[p] = ready;
+    end
+  endfunction
+
+  // APB
+  bit apb_lock = 1'b0;
+
+  task automatic apb_access(bit write_access, logic [11:0] addr, logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic slverr);
+    while (apb_lock) begin
+      @(negedge pclk);
+    end
+    apb_lock = 1;
+    @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write_access;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1;
+    #(pclk_period * 0.4);
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    if (apb_pready !== 1'b1) begin
+      fail("apb_pready low in the access phase");
+    end
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_lock = 0;
+  endtask
+
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] rdata, input bit expect_error = 0);
+    logic slverr;
+    apb_access(0, addr, 0, rdata, slverr);
+    if (slverr !== expect_error) begin
+      fail($sformatf("APB read of %03h: pslverr %b, expected %b", addr, slverr, expect_error));
+    end
+  endtask
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] wdata, input bit expect_error = 0);
+    logic [31:0] rdata;
+    logic slverr;
+    apb_access(1, addr, wdata, rdata, slverr);
+    if (slverr !== expect_error) begin
+      fail($sformatf("APB write of %03h: pslverr %b, expected %b", addr, slverr, expect_error));
+    end
+  endtask
+
+  task automatic wait_status(int bit_index, logic value, string what, int limit = 200);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      polls++;
+    end while (status[bit_index] !== value && polls < limit);
+    if (polls >= limit) begin
+      fail($sformatf("%s: STATUS[%0d] stayed %b", what, bit_index, !value));
+    end
+  endtask
+
+  logic [7:0] programmed_order = DEFAULT_ORDER;
+
+  task automatic set_priority(logic [7:0] order);
+    int change;
+    logic [31:0] readback;
+    change = model.order_change($realtime, order);
+    progress($sformatf("PRIORITY %02h", order));
+    apb_write(REG_PRIORITY, {24'h0, order});
+    wait_status(0, 1'b1, "priority load");
+    model.order_loaded(change, $realtime);
+    programmed_order = order;
+    apb_read(REG_PRIORITY, readback);
+    if (readback !== {24'h0, order}) begin
+      fail($sformatf("PRIORITY reads %08h after writing %02h", readback, order));
+    end
+  endtask
+
+  task automatic bad_priority();
+    logic [31:0] value;
+    logic [31:0] readback;
+    do begin
+      value = (random32() & 32'hFF) | (chance(20) ? 32'h100 : 32'h0);
+    end while (is_permutation(value));
+    apb_write(REG_PRIORITY, value, 1);
+    apb_read(REG_PRIORITY, readback);
+    if (readback !== {24'h0, programmed_order}) begin
+      fail($sformatf("PRIORITY reads %08h after a rejected write of %08h", readback, value));
+    end
+  endtask
+
+  function automatic logic [7:0] random_order();
+    return order_code(pick(ORDERS));
+  endfunction
+
+  task automatic check_counters(string what);
+    logic [31:0] value[8];
+    apb_write(REG_SNAPSHOT, 32'h1);
+    wait_status(3, 1'b0, "snapshot");
+    for (int k = 0; k < 8; k++) begin
+      apb_read(REG_COUNTERS + 12'(4 * k), value[k]);
+    end
+    progress($sformatf("%s counters: issued %0d/%0d merged %0d dropped %0d mismatch %0d splits %0d closed %0d bad %0d",
+                       what, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7]));
+    model.check_counters(value);
+  endtask
+
+  task automatic check_registers();
+    logic [31:0] value;
+    apb_read(REG_ID, value);
+    if (value !== 32'h444D_5301) begin
+      fail($sformatf("ID reads %08h", value));
+    end
+    apb_write(REG_ID, 32'h0);
+    apb_read(REG_ID, value);
+    if (value !== 32'h444D_5301) begin
+      fail($sformatf("ID reads %08h after a write", value));
+    end
+    apb_read(REG_STATUS, value);
+    if (value !== 32'h7) begin
+      fail($sformatf("STATUS reads %08h when idle", value));
+    end
+    apb_read(12'h030 + 12'(4 * pick(1000)), value, 1);
+    if (value !== 32'h0) begin
+      fail($sformatf("unmapped register reads %08h", value));
+    end
+    apb_write(12'h030 + 12'(4 * pick(1000)), random32(), 1);
+    apb_read(REG_SNAPSHOT, value);
+    if (value !== 32'h0) begin
+      fail($sformatf("SNAPSHOT reads %08h", value));
+    end
+  endtask
+
+  // resets
+  task automatic ready_wait(string what);
+    int waited;
+    waited = 0;
+    while (req_ready != '1 && waited < 4000) begin
+      @(negedge lclk);
+      waited++;
+    end
+    if (req_ready != '1) begin
+      fail($sformatf("%s: req_ready %b long after reset", what, req_ready));
+    end
+  endtask
+
+  function automatic void restart_stamps(logic [15:0] base, int spread);
+    for (int p = 0; p < PORTS; p++) begin
+      stamp[p] = base + 16'(pick(spread + 1));
+      epoch_first[p] = 1;
+    end
+  endfunction
+
+  task automatic pulse_reset(bit do_cclk, bit do_lclk, bit do_pclk, real length);
+    int change;
+    if (do_pclk) begin
+      while (apb_lock) begin
+        @(negedge pclk);
+      end
+      apb_lock = 1;
+      change = model.order_change($realtime, DEFAULT_ORDER);
+    end
+    if (do_cclk) begin
+      cclk_rst_n = 0;
+    end
+    if (do_lclk) begin
+      lclk_rst_n = 0;
+    end
+    if (do_pclk) begin
+      pclk_rst_n = 0;
+    end
+    #(length);
+    for (int p = 0; p < PORTS; p++) begin
+      if (do_cclk || do_lclk) begin
+        send_queue[p].delete();
+        presenting[p] = 0;
+      end
+    end
+    cclk_rst_n = 1;
+    lclk_rst_n = 1;
+    pclk_rst_n = 1;
+    if (do_pclk) begin
+      apb_lock = 0;
+      programmed_order = DEFAULT_ORDER;
+      wait_status(0, 1'b1, "priority load after pclk reset");
+      model.order_loaded(change, $realtime);
+    end
+    if (do_cclk || do_lclk) begin
+      ready_wait("datapath reset");
+    end
+  endtask
+
+  task automatic bring_up();
+    logic [31:0] status;
+    for (int p = 0; p < PORTS; p++) begin
+      stamp[p] = 16'h0100;
+    end
+    cclk_rst_n = 0;
+    lclk_rst_n = 0;
+    pclk_rst_n = 0;
+    #(PCLK_RESET_NS + 2.0 * pclk_period);
+    pclk_rst_n = 1;
+    #(0.37 * (seed % 7));
+    lclk_rst_n = 1;
+    #(0.61 * (seed % 5));
+    cclk_rst_n = 1;
+    ready_wait("bring-up");
+    wait_status(0, 1'b1, "priority load at bring-up");
+    check_registers();
+    progress("out of reset");
+  endtask
+
+  task automatic finish_run();
+    model.report_missing(10);
+    progress($sformatf("requests %0d, replies %0d, replies lost in resets %0d, cycles with two possible orders %0d",
+                       model.requests, model.replies, model.replies_lost, model.ambiguous_cycles));
+    if (errors == 0 && model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("bench errors %0d, model errors %0d", errors, model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // watchdogs
+  real run_limit_ns = 400000.0;
+
+  initial begin
+    #1;
+    #(run_limit_ns);
+    fail("watchdog: run time limit");
+    finish_run();
+  end
+
+  initial begin
+    forever begin
+      #5000;
+      if ((queued() > 0 || model.outstanding() > 0) && lclk_edges - last_progress > 20000) begin
+        fail("watchdog: no transfer for 20000 lclk cycles with work pending");
+        finish_run();
+      end
+    end
+  end
+
+  // final memory: every address once, 32 distinct per design cycle
+  task automatic readback_all();
+    progress("reading back every word");
+    for (int c = 0; c < WORDS / 32; c++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int j = 0; j < 8; j++) begin
+          read(p, 12'(c * 32 + p * 8 + j), j == 7);
+        end
+      end
+      while (queued() > 64) begin
+        @(negedge lclk);
+      end
+    end
+    wait_idle("readback");
+  endtask
+
+  // conflict-free streams: port p on banks 4p to 4p+3, rows rotating
+  function automatic logic [11:0] stream_addr(int port, int cycle, int index, int rows);
+    int bank;
+    int row;
+    bank = 4 * port + (index % 4);
+    row = (cycle + (index / 4) * (rows / 2)) % rows;
+    return {8'(row), 4'(bank)};
+  endfunction
+
+  task automatic stream(int cycles, int per_cycle, int write_every, int rows, int window_from, int window_edges,
+                        string figure);
+    longint start_edge;
+    int generated;
+    generated = 0;
+    measured_requests = 0;
+    measured_edges = 0;
+    fork
+      begin
+        for (int n = 0; n < cycles; n++) begin
+          for (int p = 0; p < PORTS; p++) begin
+            for (int i = 0; i < per_cycle; i++) begin
+              logic [11:0] addr;
+              addr = stream_addr(p, n, i, rows);
+              if (write_every > 0 && (i % write_every) == write_every - 1) begin
+                write(p, addr, i == per_cycle - 1);
+              end else begin
+                read(p, addr, i == per_cycle - 1);
+              end
+            end
+          end
+          while (send_queue[0].size() > 256) begin
+            @(negedge lclk);
+          end
+        end
+      end
+      begin
+        while (accepted_count[0] < window_from) begin
+          @(negedge lclk);
+        end
+        measuring = 1;
+        while (measured_edges < window_edges) begin
+          @(negedge lclk);
+        end
+        measuring = 0;
+      end
+    join
+    wait_idle(figure);
+    if (window_edges > 0) begin
+      $display("FIGURE %s %0.3f", figure, real'(measured_requests) / real'(window_edges));
+    end
+  endtask
+
+  // random load with collisions
+  int pool_size = 8;
+  logic [11:0] pool[32];
+  int read_percent = 60;
+  int max_accesses = 6;
+  int bad_percent = 0;
+  bit traffic_stop = 1'b0;
+  bit traffic_running = 1'b0;
+  int traffic_cycles = 0;
+  int first_cycle[PORTS];
+
+  function automatic void new_pool(int size, int banks);
+    int bank_base;
+    pool_size = size;
+    bank_base = pick(16);
+    for (int i = 0; i < size; i++) begin
+      logic [11:0] addr;
+      bit fresh;
+      do begin
+        addr = {8'(pick(256)), 4'((bank_base + pick(banks)) % 16)};
+        fresh = 1;
+        for (int j = 0; j < i; j++) begin
+          if (pool[j] == addr) begin
+            fresh = 0;
+          end
+        end
+      end while (!fresh);
+      pool[i] = addr;
+    end
+  endfunction
+
+  function automatic void random_port_cycle(int p);
+    int accesses;
+    accesses = pick(max_accesses + 1);
+    for (int i = 0; i < accesses; i++) begin
+      logic [11:0] addr;
+      bit last;
+      addr = pool[pick(pool_size)];
+      last = (i == accesses - 1) && chance(50);
+      if (chance(read_percent)) begin
+        read(p, addr, last);
+      end else begin
+        write(p, addr, last);
+      end
+      if (last) begin
+        return;
+      end
+      if (chance(bad_percent)) begin
+        put(p, OP_RESERVED, 0, 12'(random32()), random64());
+      end else if (chance(bad_percent)) begin
+        put(p, OP_EMPTY, 0, 12'(random32()), random64());
+      end
+    end
+    if (chance(bad_percent)) begin
+      put(p, OP_RESERVED, 1, 12'(random32()), random64());
+    end else begin
+      close(p);
+    end
+  endfunction
+
+  task automatic traffic(int cycles);
+    traffic_running = 1;
+    for (int n = 0; n < cycles && !traffic_stop && !datapath_reset; n++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        random_port_cycle(p);
+      end
+      traffic_cycles++;
+      while (!traffic_stop) begin
+        int longest;
+        longest = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (send_queue[p].size() > longest) begin
+            longest = send_queue[p].size();
+          end
+        end
+        if (longest < 40) begin
+          break;
+        end
+        @(negedge lclk);
+      end
+    end
+    traffic_running = 0;
+  endtask
+
+  // changing port rates and reply back-pressure
+  bit pressure_stop = 1'b0;
+
+  task automatic pressure(int heavy);
+    while (!pressure_stop) begin
+      for (int p = 0; p < PORTS; p++) begin
+        case (pick(6))
+          0: valid_percent[p] = 100;
+          1: valid_percent[p] = 80;
+          2: valid_percent[p] = 50;
+          3: valid_percent[p] = 20;
+          default: valid_percent[p] = 95;
+        endcase
+        case (pick(8))
+          0: ready_percent[p] = heavy > 0 ? 0 : 60;
+          1: ready_percent[p] = 30;
+          2: ready_percent[p] = 70;
+          default: ready_percent[p] = 100;
+        endcase
+      end
+      lclk_cycles(150 + pick(300));
+    end
+    set_ports(100, 100);
+  endtask
+
+  // priority rewrites during traffic
+  bit order_stop = 1'b0;
+
+  task automatic order_changes(int gap_ns, bit with_pclk_reset);
+    int action;
+    while (!order_stop) begin
+      #(gap_ns / 2 + pick(gap_ns));
+      if (order_stop) begin
+        break;
+      end
+      action = pick(10);
+      case (action)
+        0: bad_priority();
+        1: begin
+          if (with_pclk_reset) begin
+            progress("pclk reset alone");
+            pulse_reset(0, 0, 1, PCLK_RESET_NS);
+            check_pclk_defaults();
+          end else begin
+            set_priority(random_order());
+          end
+        end
+        default: set_priority(random_order());
+      endcase
+    end
+  endtask
+
+  task automatic check_pclk_defaults();
+    logic [31:0] value;
+    apb_read(REG_PRIORITY, value);
+    if (value !== 32'hE4) begin
+      fail($sformatf("PRIORITY reads %08h after a pclk reset", value));
+    end
+    for (int k = 0; k < 8; k++) begin
+      apb_read(REG_COUNTERS + 12'(4 * k), value);
+      if (value !== 32'h0) begin
+        fail($sformatf("snapshot register %03h reads %08h after a pclk reset", REG_COUNTERS + 12'(4 * k), value));
+      end
+    end
+  endtask
+
+  // tests
+  task automatic test_workload();
+    progress("workload: four read streams without bank conflict");
+    set_ports(100, 100);
+    stream(300, 8, 0, 64, 200, 2000, "requests_per_cycle");
+    $display("FIGURE read_latency_max_ns %0.3f", model.latency_max);
+  endtask
+
+  task automatic test_throughput();
+    progress("all-write streams, every word once");
+    set_ports(100, 100);
+    stream(256, 4, 1, 256, 100, 900, "requests_per_cycle_writes");
+    progress("mixed read and write streams");
+    stream(160, 8, 2, 256, 100, 1000, "requests_per_cycle_mixed");
+    check_counters("streams");
+    readback_all();
+  endtask
+
+  task automatic test_random();
+    int cycles;
+    int heavy;
+    heavy = (seed % 2 == 0);
+    cycles = 260;
+    new_pool(heavy ? 4 + pick(4) : 8 + pick(20), heavy ? 2 : 1 + pick(16));
+    read_percent = 40 + pick(40);
+    max_accesses = heavy ? 8 : 6;
+    mismatch_percent = heavy ? 3 : 1;
+    bad_percent = heavy ? 3 : 1;
+    progress($sformatf("random load: %0d addresses, %0d%% reads, %0d cycles", pool_size, read_percent, cycles));
+    traffic_stop = 0;
+    pressure_stop = 0;
+    order_stop = 0;
+    fork
+      traffic(cycles);
+      pressure(heavy);
+      order_changes(400, 0);
+    join_none
+    wait (traffic_running == 1);
+    while (traffic_running) begin
+      lclk_cycles(500);
+      if (traffic_cycles % 40 < 4) begin
+        new_pool(heavy ? 4 + pick(4) : 8 + pick(20), heavy ? 2 : 1 + pick(16));
+      end
+      progress($sformatf("random load: %0d cycles sent", traffic_cycles));
+    end
+    pressure_stop = 1;
+    order_stop = 1;
+    set_ports(100, 100);
+    wait_idle("random load");
+    while (apb_lock) begin
+      @(negedge pclk);
+    end
+    check_counters("random load");
+    readback_all();
+  endtask
+
+  // R1, R2 and R4 cases, and the read latency of an idle block
+  task automatic test_ordering();
+    logic [11:0] x;
+    realtime latency;
+    set_ports(100, 100);
+
+    // idle read latency
+    progress("idle read latency");
+    for (int k = 0; k < 8; k++) begin
+      longint replies_before;
+      replies_before = reply_count[k % 4];
+      x = 12'(random32());
+      read(k % 4, x, 1);
+      for (int p = 0; p < PORTS; p++) begin
+        if (p != k % 4) begin
+          close(p);
+        end
+      end
+      wait_idle("idle read");
+      lclk_cycles(pick(3));
+      #(0.1 * pick(10));
+    end
+    $display("FIGURE read_latency_ns %0.3f", model.latency_max);
+    if (model.latency_max > IDLE_LATENCY_NS) begin
+      fail($sformatf("idle read latency %0.3f ns over %0.1f ns", model.latency_max, IDLE_LATENCY_NS));
+    end
+
+    // R1: a write of B never overtakes a read or write of A
+    for (int variant = 0; variant < 4; variant++) begin
+      x = 12'h125 + 12'(variant * 16);
+      progress($sformatf("R1 variant %0d", variant));
+      write(0, x, 1);
+      close(1);
+      close(2);
+      close(3);
+      ready_percent[0] = (variant % 2 == 0) ? 0 : 100;
+      read(0, x, 1);
+      write(1, x, 1);
+      close(2);
+      close(3);
+      if (variant >= 2) begin
+        read(0, x, 1);
+      end else begin
+        close(0);
+      end
+      close(1);
+      write(2, x, 1);
+      close(3);
+      close_all();
+      read(3, x, 1);
+      close(0);
+      close(1);
+      close(2);
+      lclk_cycles(300);
+      ready_percent[0] = 100;
+      wait_idle("R1");
+    end
+
+    // R2: port 3 lags a design cycle with a write of A
+    for (int variant = 0; variant < 3; variant++) begin
+      x = 12'h2A7 + 12'(variant * 16);
+      progress($sformatf("R2 variant %0d", variant));
+      read(0, x + 12'h1, 1);
+      close(1);
+      close(2);
+      read(0, x, 1);
+      if (variant == 1) begin
+        write(1, x, 1);
+      end else begin
+        read(1, x, 1);
+      end
+      close(2);
+      if (variant == 2) begin
+        read(0, x, 1);
+        read(1, x, 1);
+        write(2, x, 1);
+      end
+      lclk_cycles(100 + 50 * variant);
+      write(3, x, 1);
+      close(3);
+      if (variant == 2) begin
+        close(3);
+      end
+      close_all();
+      read(3, x, 1);
+      close(0);
+      close(1);
+      close(2);
+      wait_idle("R2");
+    end
+
+    // R4: repeated reads of one address get one reply
+    for (int credit = 0; credit < 2; credit++) begin
+      for (int same_bank = 0; same_bank < 2; same_bank++) begin
+        for (int gap = 0; gap < 5; gap++) begin
+          x = {8'(pick(256)), 4'(pick(16))};
+          ready_percent[0] = credit ? 0 : 100;
+          read(0, x);
+          for (int i = 0; i < gap; i++) begin
+            read(0, {8'(pick(256)), 4'(x[3:0] + 4'd1)});
+          end
+          if (gap == 4) begin
+            wait_sent(0);
+            lclk_cycles(60);
+          end
+          read(0, x);
+          if (gap % 2 == 1) begin
+            write(0, x);
+          end
+          read(0, x, 1);
+          for (int p = 1; p < PORTS; p++) begin
+            if (same_bank) begin
+              for (int i = 0; i < 6; i++) begin
+                read(p, {8'(pick(256)), x[3:0]});
+              end
+            end
+            close(p);
+          end
+          read(1, x, 1);
+          close(0);
+          close(2);
+          close(3);
+          lclk_cycles(credit ? 80 : 0);
+          ready_percent[0] = 100;
+          wait_idle("R4");
+        end
+      end
+    end
+    progress("R4 done");
+    check_counters("ordering");
+    readback_all();
+  endtask
+
+  // R3: two ports read one address at offsets of 0 to 6 cycles
+  task automatic test_race();
+    logic [11:0] x;
+    set_ports(100, 100);
+    for (int with_write = 0; with_write < 3; with_write++) begin
+      for (int credit = 0; credit < 2; credit++) begin
+        for (int first = 0; first < 2; first++) begin
+          for (int offset = 0; offset <= 6; offset++) begin
+            int a;
+            int b;
+            a = first;
+            b = 1 - first;
+            x = {8'(pick(256)), 4'(pick(16))};
+            if (with_write == 1) begin
+              write(2, x, 1);
+            end else begin
+              close(2);
+            end
+            close(3);
+            if (credit) begin
+              ready_percent[b] = 0;
+              ready_percent[a] = (offset % 2) ? 0 : 100;
+            end
+            read(a, x, with_write != 2);
+            if (with_write == 2) begin
+              write(a, x, 1);
+            end
+            wait_sent(a);
+            lclk_cycles(offset);
+            read(b, x, 1);
+            close_all();
+            read(3, x, 1);
+            close(0);
+            close(1);
+            close(2);
+            if (credit) begin
+              lclk_cycles(30 + pick(20));
+              ready_percent[a] = 100;
+              ready_percent[b] = 100;
+            end
+            wait_idle("R3");
+          end
+        end
+      end
+      progress($sformatf("R3 sweep %0d of 3 done", with_write + 1));
+    end
+    check_counters("race");
+  endtask
+
+  // R6 and a large cycle with port 3 lagging
+  task automatic large_cycle(int distinct, int writes_percent, string what);
+    logic [11:0] addr[64];
+    int used;
+    progress($sformatf("%s: %0d distinct addresses, port 3 lagging", what, distinct));
+    for (int i = 0; i < distinct; i++) begin
+      addr[i] = 12'(i * 37 + pick(3) * 1024 + 7);
+    end
+
+    // ports 0 to 2 take the first part of cycle A and offer A+1 and A+2 more than their 16 entries
+    used = distinct - 6;
+    for (int i = 0; i < used; i++) begin
+      int p;
+      p = i % 3;
+      if (chance(writes_percent)) begin
+        write(p, addr[i]);
+      end else begin
+        read(p, addr[i]);
+      end
+      if (chance(30)) begin
+        write((p + 1) % 3, addr[i]);
+      end
+    end
+    close(0);
+    close(1);
+    close(2);
+    for (int n = 0; n < 2; n++) begin
+        for (int i = 0; i < 12; i++) begin
+        read(i % 3, 12'hF00 + 12'(n * 16 + i));
+      end
+      close(0);
+      close(1);
+      close(2);
+    end
+    for (int n = 0; n < 3; n++) begin
+      close(0);
+      close(1);
+      close(2);
+    end
+    lclk_cycles(300);
+
+    // port 3 brings the rest of A, rereads and rewrites included
+    for (int i = used; i < distinct; i++) begin
+      if (chance(50)) begin
+        write(3, addr[i]);
+      end else begin
+        read(3, addr[i]);
+      end
+    end
+    read(3, addr[0]);
+    read(3, addr[1]);
+    read(3, addr[distinct - 1]);
+    close(3);
+    for (int n = 0; n < 5; n++) begin
+      close(3);
+    end
+    close_all();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = p; i < distinct && i < CYCLE_LIMIT; i += 4) begin
+        read(p, addr[i]);
+      end
+      close(p);
+    end
+    wait_idle(what);
+  endtask
+
+  task automatic test_split();
+    set_ports(100, 100);
+    model.split_capacity = CYCLE_LIMIT;
+    model.verbose = 1;
+    large_cycle(32, 40, "R6 at the limit");
+    check_counters("R6 at the limit");
+    large_cycle(33, 0, "R6 one over the limit");
+    check_counters("R6 one over the limit");
+    for (int k = 0; k < 4; k++) begin
+      large_cycle(17 + pick(16), 50, "large cycle");
+    end
+    check_counters("large cycles");
+    readback_all();
+  endtask
+
+  // R9: order rewrites during conflicting writes, pclk reset alone, and the order across a cclk reset
+  task automatic conflict_cycle(logic [11:0] hot[4]);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        read(p, hot[(i + p) % 4]);
+        write(p, hot[(i + p) % 4]);
+      end
+      close(p);
+    end
+  endtask
+
+  task automatic test_priority();
+    logic [11:0] hot[4];
+    logic [31:0] value;
+    set_ports(100, 100);
+    for (int i = 0; i < 4; i++) begin
+      hot[i] = {8'(pick(256)), 4'(4 * i + pick(4))};
+    end
+    progress("R9: priority rewrites during conflicting writes");
+    order_stop = 0;
+    fork
+      order_changes(150, 1);
+    join_none
+    for (int n = 0; n < 160; n++) begin
+      conflict_cycle(hot);
+      for (int p = 0; p < PORTS; p++) begin
+        valid_percent[p] = 60 + pick(41);
+      end
+      while (queued() > 40) begin
+        @(negedge lclk);
+      end
+      if (n % 40 == 39) begin
+        progress($sformatf("R9: %0d cycles", n + 1));
+      end
+    end
+    order_stop = 1;
+    set_ports(100, 100);
+    wait_idle("R9");
+    while (apb_lock) begin
+      @(negedge pclk);
+    end
+
+    // order 3,2,1,0 survives a cclk reset alone
+    progress("order 3,2,1,0 across a cclk reset alone");
+    set_priority(8'h1B);
+    for (int n = 0; n < 4; n++) begin
+      conflict_cycle(hot);
+    end
+    wait_idle("before cclk reset");
+    fork
+      pulse_reset(1, 0, 0, 8.0 * pclk_period);
+      begin
+        bit seen;
+        seen = 0;
+        while (!cclk_rst_n) begin
+          apb_read(REG_STATUS, value);
+          if (!cclk_rst_n && value[1] === 1'b0) begin
+            seen = 1;
+          end
+        end
+        if (!seen) begin
+          fail("STATUS[1] never read 0 during a cclk reset");
+        end
+      end
+    join
+    wait_status(1, 1'b1, "cclk datapath after reset");
+    restart_stamps(16'(random32()), 0);
+    for (int n = 0; n < 4; n++) begin
+      conflict_cycle(hot);
+    end
+    close_all();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        read(p, hot[i]);
+      end
+      close(p);
+    end
+    wait_idle("after cclk reset");
+    check_counters("after cclk reset");
+    readback_all();
+  endtask
+
+  // resets of each domain alone and together in mid-traffic
+  task automatic reset_in_traffic(bit do_cclk, bit do_lclk, bit do_pclk, string what);
+    int spread;
+    progress($sformatf("%s in mid-traffic", what));
+    traffic_stop = 0;
+    pressure_stop = 0;
+    fork
+      traffic(100000);
+      pressure(0);
+    join_none
+    lclk_cycles(300 + pick(400));
+    #(0.05 * pick(20));
+    if (do_pclk && !do_cclk && !do_lclk) begin
+      pulse_reset(0, 0, 1, PCLK_RESET_NS);
+      check_pclk_defaults();
+      lclk_cycles(200);
+      traffic_stop = 1;
+      pressure_stop = 1;
+      wait (!traffic_running);
+      wait_idle(what);
+      return;
+    end
+    fork
+      pulse_reset(do_cclk, do_lclk, do_pclk, do_cclk ? CCLK_RESET_NS : LCLK_RESET_NS);
+      begin
+        wait (reset_applied);
+        traffic_stop = 1;
+        pressure_stop = 1;
+      end
+    join
+    wait (!traffic_running);
+    if (do_pclk) begin
+      check_pclk_defaults();
+    end
+
+    // first cycle after the reset: accesses on every port, first stamps apart (port 1 earliest)
+    spread = pick(3);
+    stamp[1] = 16'(random32());
+    stamp[0] = stamp[1] + 16'(spread + 1);
+    stamp[2] = stamp[1] + 16'(pick(spread + 2));
+    stamp[3] = stamp[1] + 16'(pick(spread + 2));
+    for (int p = 0; p < PORTS; p++) begin
+      epoch_first[p] = 1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      read(p, pool[pick(pool_size)]);
+      write(p, pool[pick(pool_size)]);
+      read(p, pool[pick(pool_size)], 1);
+    end
+    traffic_stop = 0;
+    traffic(20);
+    align_ports();
+    wait_idle(what);
+    check_counters(what);
+  endtask
+
+  task automatic preload();
+    progress("writing every word");
+    stream(256, 4, 1, 256, 0, 0, "preload_requests_per_cycle");
+  endtask
+
+  task automatic test_resets();
+    preload();
+    new_pool(24, 16);
+    read_percent = 50;
+    max_accesses = 6;
+    reset_in_traffic(1, 0, 0, "cclk reset alone");
+    reset_in_traffic(0, 1, 0, "lclk reset alone");
+    reset_in_traffic(0, 0, 1, "pclk reset alone");
+    reset_in_traffic(1, 1, 1, "all resets together");
+    read_percent = 20;
+    new_pool(32, 16);
+    reset_in_traffic(1, 0, 0, "cclk reset during writes");
+    reset_in_traffic(1, 1, 0, "cclk and lclk resets together");
+    readback_all();
+  endtask
+
+  // a reset in each cycle of a transfer between the clocks
+  task automatic test_reset_sweep();
+    logic [11:0] x;
+    realtime accepted_at;
+    longint count_before;
+    set_ports(100, 100);
+    new_pool(16, 16);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int step = 0; step < 20; step++) begin
+        x = pool[step % pool_size];
+        write(0, x, 1);
+        read(1, x, 1);
+        read(2, x, 1);
+        close(3);
+        read(2, x, 1);
+        close(0);
+        close(1);
+        close(3);
+        count_before = accepted_count[0];
+        while (accepted_count[0] == count_before) begin
+          @(negedge lclk);
+        end
+        accepted_at = $realtime;
+        #(0.55 * step + 0.07 * pick(5));
+        pulse_reset(kind == 0, kind == 1, 0, kind == 0 ? CCLK_RESET_NS : LCLK_RESET_NS);
+        restart_stamps(16'(random32()), 2);
+        for (int p = 0; p < PORTS; p++) begin
+          read(p, x, p != 0);
+          if (p == 0) begin
+            write(0, x, 1);
+          end
+        end
+        close_all();
+        read(3, x, 1);
+        close(0);
+        close(1);
+        close(2);
+        align_ports();
+        wait_idle("reset sweep");
+      end
+      progress($sformatf("reset sweep of %s done", kind == 0 ? "cclk" : "lclk"));
+    end
+
+    // resets at random times in random traffic
+    new_pool(20, 16);
+    read_percent = 50;
+    for (int k = 0; k < 6; k++) begin
+      int kind;
+      kind = pick(4);
+      reset_in_traffic(kind == 0 || kind == 3, kind == 1 || kind == 3, kind == 2, "reset at a random time");
+    end
+    readback_all();
+  endtask
+
+  initial begin
+    #0.002;
+    progress($sformatf("test %s, seed %0d, cclk %0.3f ns", test_name, seed, cclk_period));
+    bring_up();
+    case (test_name)
+      "workload": test_workload();
+      "throughput": test_throughput();
+      "random": test_random();
+      "ordering": test_ordering();
+      "race": test_race();
+      "split": test_split();
+      "priority": test_priority();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle("end of test");
+    finish_run();
+  end
+
+endmodule
