@@ -1,3 +1,23 @@
+# Dunkery-DMS home node sign-off
+
+include = "signoff/dms_home.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# macros
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
 # modes, one SDC each; func is the main mode
 [[mode]]
 name = "func"
