@@ -94,6 +94,19 @@ module dms_egress
   logic                    fifo_filled;
   logic                    output_load;
 
+  // read the oldest entry through a one-hot AND-OR
+  logic [INDEX_BITS-1:0] read_index;
+  logic [ENTRY_BITS-1:0] read_entry;
+
+  assign read_index = read_pointer[INDEX_BITS-1:0];
+
+  always_comb begin
+    read_entry = '0;
+    for (int index = 0; index < EGRESS_DEPTH; index++) begin
+      read_entry = read_entry | ({ENTRY_BITS{read_index == INDEX_BITS'(index)}} & storage[index]);
+    end
+  end
+
   assign rsp_valid = output_valid & port_open;
   assign fifo_filled = gray_to_binary(write_gray_lclk) != read_pointer;
   assign output_load = fifo_filled & (~output_valid | (rsp_valid & rsp_ready));
@@ -109,7 +122,7 @@ module dms_egress
       if (output_load) begin
         read_pointer <= read_next;
         read_gray <= read_next ^ (read_next >> 1);
-        output_entry <= storage[read_pointer[INDEX_BITS-1:0]];
+        output_entry <= read_entry;
         output_valid <= 1'b1;
       end else if (rsp_valid & rsp_ready) begin
         output_valid <= 1'b0;

@@ -72,7 +72,7 @@ module dms_reply
   // check that one slot at most replies to this port
   always_ff @(posedge cclk) begin
     if (!cclk_reset) begin
-      assert ($onehot0(select))
+      assert ((select & (select - 1'b1)) == '0)
         else $error("port %0d is in the masks of return slots %b", PORT, select);
     end
   end

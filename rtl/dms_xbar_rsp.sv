@@ -47,10 +47,22 @@ module dms_xbar_rsp
       end
     end
 
-    // return slot register, cycle 5
+    // select the bank output register through a one-hot AND-OR
     logic [BANK_BITS-1:0] bank;
+    logic [BANKS-1:0]     bank_hit;
+    logic [DATA_BITS-1:0] bank_data;
 
     assign bank = tag_bank[TAG_STAGES-1];
+
+    always_comb begin
+      bank_data = '0;
+      for (int index = 0; index < BANKS; index++) begin
+        bank_hit[index] = bank == BANK_BITS'(index);
+        bank_data = bank_data | ({DATA_BITS{bank_hit[index]}} & bank_rdata[index]);
+      end
+    end
+
+    // return slot register, cycle 5
 
     always_ff @(posedge cclk) begin
       if (cclk_reset) begin
@@ -65,7 +77,7 @@ module dms_xbar_rsp
           return_mask[slot] <= tag_mask[TAG_STAGES-1];
           return_addr[slot] <= {tag_row[TAG_STAGES-1], bank};
           return_cycle[slot] <= tag_cycle[TAG_STAGES-1];
-          return_data[slot] <= bank_rdata[bank];
+          return_data[slot] <= bank_data;
         end
       end
     end
@@ -89,7 +101,7 @@ module dms_xbar_rsp
 
     always_ff @(posedge cclk) begin
       if (!cclk_reset) begin
-        assert ($onehot0(select))
+        assert ((select & (select - 1'b1)) == '0)
           else $error("issue slots %b share bank %0d", select, bank);
       end
     end
