@@ -24,7 +24,7 @@ gave findings S1 to S6. The rules of :doc:`interface`, :doc:`window` and
      - high
      - A write of A+1 issues only after every read and write of A has issued.
      - Murphi message model (model/murphi/window_messages.m), testbench run
-       test=directed with link0_rsp_ready held low
+       test=ordering with link0_rsp_ready held low
    * - R2
      - Ports 0 to 2 close A without writes while port 3 still holds a write of
        X for A. A read of X in A+1 sees no pending write of A and returns the
@@ -33,7 +33,7 @@ gave findings S1 to S6. The rules of :doc:`interface`, :doc:`window` and
      - A read of A+1 issues only after A has closed and every write of A has
        issued.
      - Murphi message model with one port a cycle behind, testbench run
-       test=directed with port 3 one design cycle late
+       test=ordering with port 3 one design cycle late
    * - R3
      - A read of X matches an entry in the compare stage while that entry's
        read is granted and the entry freed, so the read gets no reply or the
@@ -43,7 +43,8 @@ gave findings S1 to S6. The rules of :doc:`interface`, :doc:`window` and
        issued. The update sees the same clock's grants and frees, an entry
        freed in a clock is not allocated in it, and a cycle closes only when
        its last flits have passed the update.
-     - Murphi pipeline model, testbench run test=race (two ports read one
+     - Murphi pipeline model (model/murphi/window_pipeline.m), testbench run
+       test=race (two ports read one
        address at offsets of 0 to 6 cclk cycles, with and without a write,
        with credit withheld)
    * - R4
@@ -52,8 +53,8 @@ gave findings S1 to S6. The rules of :doc:`interface`, :doc:`window` and
      - high
      - Each entry keeps an answered mask until its cycle closes, so a port gets
        exactly one reply per address it reads in a design cycle.
-     - testbench run test=repeat (credit held and free, same-bank traffic on
-       and off)
+     - testbench run test=ordering (credit held and free, same-bank traffic
+       on and off)
    * - R5
      - An all-read load needs one reply flit per lclk cycle per port. A
        four-flit two-clock egress FIFO carries about 0.7 flit per cycle, and
@@ -83,10 +84,10 @@ gave findings S1 to S6. The rules of :doc:`interface`, :doc:`window` and
      - A cclk or lclk reset clears the datapath of both domains and both
        sides of every FIFO, the link handshakes fall before it, and the port
        counts and window restart from the stamps.
-     - testbench run test=reset (each reset alone and together at the minimum
-       length, in mid-traffic, from a random start state, in each cycle of a
-       transfer between clocks, and with an access in the first cycle after
-       release)
+     - testbench runs test=resets and test=reset_sweep (each reset alone and
+       together at the minimum length, in mid-traffic, from a random start
+       state, in each cycle of a transfer between clocks, and with an access in
+       the first cycle after release)
    * - R8
      - After the launch and capture pulses the controller returns to tck, so
        the tck edge that captures the pclk domain gives every cclk and lclk
@@ -95,7 +96,7 @@ gave findings S1 to S6. The rules of :doc:`interface`, :doc:`window` and
      - The tck gate opens again only when scan_en rises, and the capture SDC
        stops tck at the tck gate's output, with the reason beside it.
      - tests/pulse (2, 2 and 1 edges at the cclk, lclk and pclk roots for every
-       sequence), capture-mode timing per domain
+       sequence), capture-mode timing per domain (scripts/capture_report.tcl)
    * - R9
      - A PRIORITY write that swaps two ranks is seen half-written by cclk and
        gives a tie, and a change within a cycle makes the kept write depend on
@@ -142,7 +143,7 @@ gave findings S1 to S6. The rules of :doc:`interface`, :doc:`window` and
      - The window waits for the first flit of every port and starts at the
        earliest of the four stamps, modulo 2\ :sup:`16`. A port with a later
        first stamp counts the cycles before it as closed.
-     - Murphi message model, testbench run test=reset with different first
+     - Murphi message model, testbench run test=resets with different first
        stamps on the ports
    * - S2
      - A design cycle of up to 32 addresses, which the first plan meant to
@@ -158,7 +159,7 @@ gave findings S1 to S6. The rules of :doc:`interface`, :doc:`window` and
      - Each reset synchroniser is followed by two plain flops in its own clock,
        so the reset reaches the logic on a clock edge and is timed.
      - setup and hold of the reset paths in func mode, testbench run
-       test=reset with memory compared after release, tests/fourstate
+       test=reset_sweep with memory compared after release, tests/fourstate
    * - S4
      - With writes in the load, a window of two design cycles stalls at every
        cycle barrier and cannot sustain four requests per cycle.
@@ -166,7 +167,7 @@ gave findings S1 to S6. The rules of :doc:`interface`, :doc:`window` and
      - The window holds a third design cycle, and pre-selection may pick work
        of the next cycle in the round that finishes the oldest, winning only
        when the barrier holds with that clock's grants.
-     - testbench runs test=workload_write and test=workload_mixed
+     - testbench run test=throughput (all-write and mixed streams)
    * - S5
      - A cclk reset alone clears the priority shadow, so later cycles resolve
        writes with the default order while PRIORITY still reads the
@@ -174,7 +175,7 @@ gave findings S1 to S6. The rules of :doc:`interface`, :doc:`window` and
      - high
      - After a cclk datapath reset the shadow asks the pclk side to send the
        order again, and ready stays low until the shadow holds a valid order.
-     - testbench run test=reset with a non-default order and conflicting
+     - testbench run test=priority with a non-default order and conflicting
        writes after a cclk reset
    * - S6
      - A cclk reset lowers the link handshake outputs asynchronously, so the
@@ -182,5 +183,5 @@ gave findings S1 to S6. The rules of :doc:`interface`, :doc:`window` and
      - high
      - The reset request is synchronised into lclk, and ready and reply valid
        fall on an lclk edge before either datapath is reset.
-     - testbench run test=reset with an assertion that the handshake outputs
+     - testbench run test=resets with an assertion that the handshake outputs
        change only on lclk edges, tests/fourstate

@@ -80,8 +80,8 @@ The three resets are active low and can be asserted and released at any time
 relative to their clocks, because each one is synchronised inside the block.
 Every clock must run while a reset is in force. You can reset each domain
 alone, and :doc:`interface` gives the effect of each. The minimum length of
-each reset is given in :doc:`resets`. A reset shorter than that leaves the
-block in an undefined state. After power-up, and after test mode, all three
+each reset is given in :doc:`resets`, and the block is specified only for
+resets of at least that length. After power-up, and after test mode, all three
 resets must be applied.
 
 Test

@@ -446,7 +446,8 @@ only. The counter registers read over APB show the last snapshot. A write of 1
 to SNAPSHOT sets STATUS[3] until every counter has been copied, and you read
 the counters after STATUS[3] has returned to 0. A SNAPSHOT write while
 STATUS[3] is 1 is ignored. A pclk reset clears the snapshot registers but not
-the counters.
+the counters. The outcome of a snapshot that overlaps a cclk or lclk reset is
+given in :doc:`resets`.
 
 For a load whose design cycles stay within 32 distinct addresses, WRITES_ISSUED
 equals the number of addresses written per cycle, summed over the cycles, and
