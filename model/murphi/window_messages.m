@@ -570,8 +570,8 @@ ruleset start0: 0..1; start1: 0..1 do
       memory[a] := 0;
       base[a] := 0;
     end;
-    position[0] := start0;
-    position[1] := start1;
+    position[0] := start0 % CYCLES;
+    position[1] := start1 % CYCLES;
     for p: port_t do
       sent[p] := 0;
       undefine head[p];
@@ -679,6 +679,7 @@ ruleset p: port_t; first: port_t do
   ==>
   begin
     split(first);
+    settle();
   end;
 end;
 
@@ -704,6 +705,7 @@ ruleset p: port_t; a: addr_t; first: port_t do
   ==>
   begin
     split(first);
+    settle();
   end;
 end;
 

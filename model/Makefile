@@ -1,0 +1,34 @@
+# Protocol models
+
+BUILD ?= ../build/model
+THREADS ?= 4
+TIME_LIMIT ?= 300
+CHECK = BUILD=$(BUILD) THREADS=$(THREADS) TIME_LIMIT=$(TIME_LIMIT) sh murphi/check.sh
+
+.PHONY: model messages pipeline clean
+
+model: messages pipeline
+
+# message model: the rules, then each rule as first written, which must fail
+messages:
+	$(CHECK) window_messages messages_data pass ADDRS=1 CYCLES=3 SEGMENTS=1 RESETS=0 PROGRESS=0
+	$(CHECK) window_messages messages_owner pass ADDRS=2 CYCLES=2 SEGMENTS=1 RESETS=0 PROGRESS=0
+	$(CHECK) window_messages messages_split pass ADDRS=2 CYCLES=2 ENTRIES=2 LATER_CAP=1 SEGMENTS=3 RESETS=0 PROGRESS=0
+	$(CHECK) window_messages messages_reset pass ADDRS=1 CYCLES=2 SEGMENTS=1 RESETS=1 PROGRESS=1
+	$(CHECK) window_messages messages_r1 "write overtakes" ADDRS=1 CYCLES=2 SEGMENTS=1 RESETS=0 PROGRESS=0 VARIANT=1
+	$(CHECK) window_messages messages_r2 "read of B while A" ADDRS=1 CYCLES=2 SEGMENTS=1 RESETS=0 PROGRESS=0 VARIANT=2
+	$(CHECK) window_messages messages_r4 "a port in both masks" ADDRS=1 CYCLES=2 SEGMENTS=1 RESETS=0 PROGRESS=0 VARIANT=3
+	$(CHECK) window_messages messages_stamp deadlock ADDRS=1 CYCLES=2 SEGMENTS=1 RESETS=0 PROGRESS=0 VARIANT=6
+
+# pipeline model: the design as built, then each stall or bypass removed
+pipeline:
+	$(CHECK) window_pipeline pipeline_one_address pass SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2
+	$(CHECK) window_pipeline pipeline_pools pass SWAP=0 ENTRIES=4 POOL=2 LATER_LIMIT=1 BUBBLES=1
+	$(CHECK) window_pipeline pipeline_two_addresses pass SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 ADDRS=2 ACCESSES=1 BUBBLES=2
+	$(CHECK) window_pipeline pipeline_split pass SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=1 ADDRS=2 CYCLES=1 SEGMENTS=3 BUBBLES=2
+	$(CHECK) window_pipeline pipeline_no_bypass "one entry per address" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2 VARIANT=1
+	$(CHECK) window_pipeline pipeline_no_rearm "read without a reply" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2 VARIANT=2
+	$(CHECK) window_pipeline pipeline_reoffer "allocation of an entry in use" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2 VARIANT=3
+
+clean:
+	rm -rf $(BUILD)
