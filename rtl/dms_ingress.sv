@@ -86,7 +86,7 @@ module dms_ingress
       port_valid <= 1'b0;
       port_entry <= '0;
     end else begin
-      ready_register <= port_open && (used_lclk <= POINTER_BITS'(READY_LIMIT));
+      ready_register <= used_lclk <= POINTER_BITS'(READY_LIMIT);
       port_valid <= accept;
       if (accept) begin
         port_entry <= pack_flit(req_flit);
