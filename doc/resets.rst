@@ -236,9 +236,12 @@ acknowledge, and starts a transfer only when it sees the acknowledge low. A
 cclk reset clears the acknowledge, and the pclk side then either completes the
 transfer after the reset or sends again because the shadow is invalid. A pclk
 reset drops the request and sends the order again once its reset has ended.
-The snapshot handshake follows the same rules. A snapshot that overlaps a cclk
-reset can return the counters from before the reset, zeros, or the counters
-from after it.
+The order changes only after the request has been low for a whole pclk cycle,
+so the cclk side never loads it while it moves, and a pclk reset that finds a
+request raised clears the order one pclk cycle later. The snapshot handshake
+follows the same rules, but the cclk reset clears the counter copy at once. A
+snapshot that overlaps a cclk reset therefore returns undefined values, and you
+take it again after the reset.
 
 Test mode
 ---------

@@ -142,11 +142,16 @@ module dms_apb
 
   assign order_start = order_pending & ~order_request & ~order_ack_pclk;
 
+  // order_data changes only after order_request has been low for a whole pclk
+  // cycle, so the cclk side never loads it while it moves. The reset therefore
+  // waits one cycle when it finds a request raised.
   always_ff @(posedge pclk) begin
     if (pclk_reset) begin
       order_pending <= 1'b1;
       order_request <= 1'b0;
-      order_data <= PRIORITY_DEFAULT;
+      if (~order_request) begin
+        order_data <= PRIORITY_DEFAULT;
+      end
     end else begin
       if (write_priority) begin
         order_pending <= 1'b1;
@@ -263,7 +268,7 @@ module dms_apb
       order_shadow <= PRIORITY_DEFAULT;
     end else begin
       order_ack <= order_request_cclk;
-      if (order_request_cclk & ~order_ack & is_permutation(order_data)) begin
+      if (order_request_cclk & ~order_ack) begin
         order_shadow <= order_data;
         order_valid <= 1'b1;
       end
