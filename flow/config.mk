@@ -5,8 +5,9 @@ export PLATFORM = asap7
 
 # sources
 FLOW_DESIGN_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))/..
-export VERILOG_FILES = $(FLOW_DESIGN_DIR)/rtl/dms_pkg.sv \
-  $(filter-out %/dms_pkg.sv,$(sort $(wildcard $(FLOW_DESIGN_DIR)/rtl/*.sv)))
+export FLOW_RTL_DIR ?= $(FLOW_DESIGN_DIR)/rtl
+export VERILOG_FILES = $(FLOW_RTL_DIR)/dms_pkg.sv \
+  $(filter-out %/dms_pkg.sv,$(sort $(wildcard $(FLOW_RTL_DIR)/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
 export WINDOW_ENTRIES ?= 48
 export VERILOG_TOP_PARAMS = WINDOW_ENTRIES $(WINDOW_ENTRIES)

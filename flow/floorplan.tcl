@@ -2,6 +2,10 @@
 
 source [file join [file dirname [info script]] open.tcl]
 
+# Remove the buffers that mapping put in, because the placer's timing repair and the repair
+# stage buffer the placed nets again.
+remove_buffers
+
 # measure the netlist
 set cell_area 0.0
 set macro_area 0.0

@@ -12,6 +12,7 @@ FLOW_HOME ?= /opt/orfs/flow
 WINDOW_ENTRIES ?= 48
 FLOW_SDC ?= $(flow_root)/constraints/dms_home_flow.sdc
 FLOW_NETLIST ?=
+FLOW_RTL_DIR ?= $(flow_root)/rtl
 FLOW_THREADS ?= 4
 FLOW_PLACE_THREADS ?= 8
 
@@ -19,7 +20,7 @@ FLOW_PLACE_THREADS ?= 8
 flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 flow_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(flow_root)/flow/config.mk WORK_HOME=$(flow_build)/orfs FLOW_VARIANT=base \
-  NUM_CORES=$(FLOW_THREADS) WINDOW_ENTRIES=$(WINDOW_ENTRIES) SDC_FILE=$(FLOW_SDC) \
+  NUM_CORES=$(FLOW_THREADS) WINDOW_ENTRIES=$(WINDOW_ENTRIES) SDC_FILE=$(FLOW_SDC) FLOW_RTL_DIR=$(FLOW_RTL_DIR) \
   DONT_USE_CELLS='$(flow_dont_use)' $(if $(FLOW_NETLIST),SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)))
 flow_orfs_results := $(flow_build)/orfs/results/asap7/dms_home/base
 
@@ -42,7 +43,7 @@ $(flow_keys)/$(1).key: flow_force
 endef
 
 # synthesis
-$(eval $(call flow_key,1_synth,$(or $(FLOW_NETLIST),$(sort $(wildcard rtl/*.sv))) flow/config.mk \
+$(eval $(call flow_key,1_synth,$(or $(FLOW_NETLIST),$(sort $(wildcard $(FLOW_RTL_DIR)/*.sv))) flow/config.mk \
   $(flow_sdc_files),WINDOW_ENTRIES=$(WINDOW_ENTRIES) $(flow_dont_use)))
 
 synth: $(flow_db)/1_synth.odb

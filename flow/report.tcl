@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm CLK] eq "NULL"} {
     continue
   }
-  if {[string match u_window.* $name]} {
+  if {[string match u_window.entry_* $name]} {
     lappend window_flops [sta::find_instance $name]
   }
   if {[regexp {^g_bank\\?\[(7|15)\\?\]\.u_bank\.access_} $name -> index]} {

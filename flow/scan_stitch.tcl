@@ -74,8 +74,16 @@ dict for {root flops} $domains {
   dict set chain_count $root $count
   incr used $count
 }
+
+# Where the domains need more chains than there are, stitch the chains longer and let the
+# floorplan check report the miss.
 if {$used > $scan_chains} {
-  error "The domains need $used chains of at most $scan_chain_limit flops, more than $scan_chains"
+  utl::warn FLW 100 "The domains need $used chains of at most $scan_chain_limit flops, more than $scan_chains"
+  set used 0
+  dict for {root flops} $domains {
+    dict set chain_count $root 1
+    incr used
+  }
 }
 while {$used < $scan_chains} {
   set longest ""

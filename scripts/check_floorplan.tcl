@@ -522,8 +522,7 @@ if {[catch {
   verdict scan.chains [expr {[llength $chain_problems] == 0}] \
     "[llength $lengths] chains, [expr {[llength $lengths] ? "[tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops" : "none"}][expr {[llength $chain_problems] ? ", [lrange $chain_problems 0 4]" : ", one clock each"}]"
 } message]} {
-  puts "FAIL  run                      $message"
-  incr failures
+  verdict run 0 $message
 }
 
 puts "[expr {$items - $failures}] passed, $failures failed"
