@@ -150,6 +150,10 @@ Entries
 An entry frees when its cycle has closed, or it is sealed, and it has no read
 or write pending. A sealed entry can therefore free before its cycle closes.
 
+The write data of a kept write is written into the entry one clock after the
+update stage, from a registered copy of the update stage's data. The entry's
+write is not ready in that clock, so the scheduler never takes stale data.
+
 Merging
 ~~~~~~~
 
@@ -195,11 +199,13 @@ open cycle, so that when A is closed but still draining, A+1 may grow while
 A+2 stays within the cap. This keeps the guarantee across the step in which
 A+1 becomes A.
 
-The room check counts the entries allocated to capped cycles, the allocations
-in the update stage and, for port p, p + 1 more. It can therefore hold back a
-later-cycle flit by up to three entries near the cap, but it never lets the cap
-be exceeded. A cycle that has freed entries is closed and never capped again,
-so the counts only grow while they are checked.
+The room check uses a registered count. It holds the entries allocated to
+capped cycles, plus one for each capped access presented in the clock before,
+which covers the allocations still in the update stage. Port p then needs room
+for p + 1 more entries, as if every lower port took one in the same clock. The
+check can therefore hold back a later-cycle flit near the cap by a few entries,
+but it never lets the cap be exceeded. A cycle that has freed entries is closed
+and never capped again, so the counts only grow while they are checked.
 
 Largest design cycle
 ~~~~~~~~~~~~~~~~~~~~

@@ -59,7 +59,7 @@ module dms_scheduler
   logic [SLOTS-1:0][ADDR_BITS-1:0]  cand_addr;
   logic [SLOTS-1:0][PORTS-1:0]      cand_mask;
   logic [SLOTS-1:0][DATA_BITS-1:0]  cand_wdata;
-  logic [SLOTS-1:0][STAMP_BITS-1:0] cand_cycle;
+  logic [SLOTS-1:0][1:0]            cand_tag;
   logic [1:0]                       rotate;
 
   // pre-select one entry per slot from its own pool
@@ -72,7 +72,6 @@ module dms_scheduler
   logic [SLOTS-1:0][PORTS-1:0]      pick_mask;
   logic [SLOTS-1:0][DATA_BITS-1:0]  pick_wdata;
   logic [SLOTS-1:0][1:0]            pick_tag;
-  logic [SLOTS-1:0][STAMP_BITS-1:0] pick_cycle;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -80,9 +79,6 @@ module dms_scheduler
       logic [POOL-1:0] preferred;
       logic [POOL-1:0] first_ready;
       logic [POOL-1:0] first_preferred;
-      logic            seen_ready;
-      logic            seen_preferred;
-      logic [1:0]      position;
 
       // find ready entries with credit, other than the present candidate
       for (int i = 0; i < POOL; i++) begin
@@ -95,16 +91,12 @@ module dms_scheduler
       end
 
       // pick the lowest, cycle A first
-      seen_ready = 1'b0;
-      seen_preferred = 1'b0;
       for (int i = 0; i < POOL; i++) begin
-        first_ready[i] = ready[i] & ~seen_ready;
-        first_preferred[i] = preferred[i] & ~seen_preferred;
-        seen_ready = seen_ready | ready[i];
-        seen_preferred = seen_preferred | preferred[i];
+        first_ready[i] = ready[i] & ~(|(ready & ((POOL'(1) << i) - POOL'(1))));
+        first_preferred[i] = preferred[i] & ~(|(preferred & ((POOL'(1) << i) - POOL'(1))));
       end
-      pick_valid[s] = seen_ready;
-      pick_onehot[s] = seen_preferred ? first_preferred : first_ready;
+      pick_valid[s] = |ready;
+      pick_onehot[s] = (|preferred) ? first_preferred : first_ready;
 
       // select the fields
       pick_write[s] = 1'b0;
@@ -127,8 +119,6 @@ module dms_scheduler
           pick_tag[s] = pick_tag[s] | entry_tag[e];
         end
       end
-      position = pick_tag[s] - oldest_cycle[1:0];
-      pick_cycle[s] = oldest_cycle + STAMP_BITS'(position);
     end
   end
 
@@ -142,7 +132,7 @@ module dms_scheduler
       cand_addr <= '0;
       cand_mask <= '0;
       cand_wdata <= '0;
-      cand_cycle <= '0;
+      cand_tag <= '0;
     end else begin
       cand_valid <= pick_valid;
       cand_onehot <= pick_onehot;
@@ -152,7 +142,7 @@ module dms_scheduler
       cand_addr <= pick_addr;
       cand_mask <= pick_mask;
       cand_wdata <= pick_wdata;
-      cand_cycle <= pick_cycle;
+      cand_tag <= pick_tag;
     end
   end
 
@@ -280,6 +270,17 @@ module dms_scheduler
     end
   end
 
+  // name the cycle of each tag from cycle A
+  logic [3:0][STAMP_BITS-1:0] tag_cycle;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      logic [1:0] position;
+      position = 2'(t) - oldest_cycle[1:0];
+      tag_cycle[t] = oldest_cycle + STAMP_BITS'(position);
+    end
+  end
+
   // load the issue registers
   logic [2:0] count_reads;
   logic [2:0] count_writes;
@@ -316,7 +317,7 @@ module dms_scheduler
         issue_wdata[s] <= cand_wdata[s];
         issue_mask[s] <= cand_write[s] ? '0 : cand_mask[s];
         issue_addr[s] <= cand_addr[s];
-        issue_cycle[s] <= cand_cycle[s];
+        issue_cycle[s] <= tag_cycle[cand_tag[s]];
       end
       event_reads_issued <= count_reads;
       event_writes_issued <= count_writes;

@@ -65,6 +65,9 @@ module dms_window
   logic [ENTRIES-1:0]                entry_wpend_q;
   logic [ENTRIES-1:0][1:0]           entry_writer_q;
   logic [ENTRIES-1:0][DATA_BITS-1:0] entry_wdata_q;
+  logic [ENTRIES-1:0]                entry_data_late;
+  logic [ENTRIES-1:0][1:0]           entry_data_port;
+  logic [PORTS-1:0][DATA_BITS-1:0]   late_data;
 
   // cycle and port counts
   logic [1:0]                        start_state;
@@ -72,6 +75,8 @@ module dms_window
   logic [PORTS-1:0][STAMP_BITS-1:0]  port_count;
   logic [PORTS-1:0][STAMP_BITS-1:0]  port_offset;
   logic [PORTS-1:0][STAMP_BITS-1:0]  done_offset;
+  logic [PORTS-1:0][1:0]             port_level;
+  logic [PORTS-1:0][1:0]             done_level;
   logic [2:1][COUNT_BITS-1:0]        later_count;
   logic [3:0][7:0]                   order_table;
   logic [3:0]                        order_latched;
@@ -123,7 +128,7 @@ module dms_window
     for (int k = 0; k < 3; k++) begin
       closed[k] = 1'b1;
       for (int p = 0; p < PORTS; p++) begin
-        if (done_offset[p] <= STAMP_BITS'(k)) begin
+        if (done_level[p] <= 2'(k)) begin
           closed[k] = 1'b0;
         end
       end
@@ -170,7 +175,7 @@ module dms_window
           entry_speculative[e] = ~next_read_clear_q;
         end
       end
-      if (entry_valid_q[e] & entry_wpend_q[e] & ~entry_reading[e]) begin
+      if (entry_valid_q[e] & entry_wpend_q[e] & ~entry_reading[e] & ~entry_data_late[e]) begin
         if (entry_slot[e] == 2'd0) begin
           entry_write_ready[e] = entry_sealed_q[e] | (closed[0] & no_sealed_q);
         end
@@ -200,9 +205,9 @@ module dms_window
       flit_write[p] = in_opcode[p] == OP_WRITE;
       flit_access[p] = flit_read[p] | flit_write[p];
       flit_tag[p] = port_count[p][1:0];
-      flit_oldest[p] = port_offset[p] == '0;
-      flit_capped[p] = ((port_offset[p] == STAMP_BITS'(1)) & ~closed[0]) | ((port_offset[p] == STAMP_BITS'(2)) & ~closed[1]);
-      admit[p] = running & order_valid & in_valid[p] & (port_offset[p] < STAMP_BITS'(3));
+      flit_oldest[p] = port_level[p] == 2'd0;
+      flit_capped[p] = ((port_level[p] == 2'd1) & ~closed[0]) | ((port_level[p] == 2'd2) & ~closed[1]);
+      admit[p] = running & order_valid & in_valid[p] & (port_level[p] != 2'd3);
       sealed_off[p] = seal_apply & flit_oldest[p];
     end
   end
@@ -233,13 +238,44 @@ module dms_window
     end
   end
 
+  // keep each port's offsets from cycle A, saturated at 3 for the decode
+  logic [PORTS-1:0][STAMP_BITS-1:0] port_offset_stay;
+  logic [PORTS-1:0][STAMP_BITS-1:0] port_offset_step;
+  logic [PORTS-1:0][STAMP_BITS-1:0] done_offset_d;
+  logic [PORTS-1:0][1:0]            port_level_stay;
+  logic [PORTS-1:0][1:0]            port_level_step;
+  logic [PORTS-1:0][1:0]            done_level_d;
+  logic [PORTS-1:0][STAMP_BITS-1:0] port_count_step;
+  logic [PORTS-1:0][STAMP_BITS-1:0] start_lead;
+  logic [PORTS-1:0][1:0]            start_level;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_count_step[p] = port_count[p] + 1'b1;
+      start_lead[p] = in_stamp[p] - oldest_q;
+      start_level[p] = (start_lead[p] > STAMP_BITS'(3)) ? 2'd3 : start_lead[p][1:0];
+      port_offset_stay[p] = port_offset[p] - STAMP_BITS'(shift);
+      port_offset_step[p] = port_offset_stay[p] + 1'b1;
+      done_offset_d[p] = done_offset[p] + STAMP_BITS'(s3_valid[p] & s3_last[p]) - STAMP_BITS'(shift);
+      port_level_stay[p] = (port_offset_stay[p] > STAMP_BITS'(3)) ? 2'd3 : port_offset_stay[p][1:0];
+      port_level_step[p] = (port_offset_step[p] > STAMP_BITS'(3)) ? 2'd3 : port_offset_step[p][1:0];
+      done_level_d[p] = (done_offset_d[p] > STAMP_BITS'(3)) ? 2'd3 : done_offset_d[p][1:0];
+    end
+  end
+
   // check room for cycles after the oldest open one
-  // Port p assumes that every lower port also takes a capped entry in this
-  // clock, which keeps the check independent of the compare results.
-  logic [2:1][2:0]        inflight;
-  logic [COUNT_BITS-1:0]  later_used;
-  logic [PORTS-1:0]       room_ok;
-  logic [PORTS-1:0][1:0]  s3_slot;
+  // The registered count holds the entries of capped cycles and one more for
+  // each capped access presented in the clock before, which covers the
+  // allocations in the update stage. Port p also assumes that every lower port
+  // takes a capped entry in this clock.
+  logic [2:1][2:0]            inflight;
+  logic [2:1][COUNT_BITS-1:0] later_count_d;
+  logic [1:0]                 closed_d;
+  logic [2:0]                 capped_presented;
+  logic [COUNT_BITS-1:0]      later_used_d;
+  logic [COUNT_BITS-1:0]      later_used_q;
+  logic [PORTS-1:0]           room_ok;
+  logic [PORTS-1:0][1:0]      s3_slot;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -253,15 +289,34 @@ module dms_window
         end
       end
     end
-    later_used = '0;
-    if (~closed[0]) begin
-      later_used = later_used + later_count[1] + COUNT_BITS'(inflight[1]);
+    if (shift) begin
+      later_count_d[1] = later_count[2] + COUNT_BITS'(inflight[2]);
+      later_count_d[2] = '0;
+    end else begin
+      later_count_d[1] = later_count[1] + COUNT_BITS'(inflight[1]);
+      later_count_d[2] = later_count[2] + COUNT_BITS'(inflight[2]);
     end
-    if (~closed[1]) begin
-      later_used = later_used + later_count[2] + COUNT_BITS'(inflight[2]);
+    for (int k = 0; k < 2; k++) begin
+      closed_d[k] = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (done_level_d[p] <= 2'(k)) begin
+          closed_d[k] = 1'b0;
+        end
+      end
+    end
+    capped_presented = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      capped_presented = capped_presented + {2'b00, in_valid[p] & flit_access[p] & flit_capped[p]};
+    end
+    later_used_d = COUNT_BITS'(capped_presented);
+    if (~closed_d[0]) begin
+      later_used_d = later_used_d + later_count_d[1];
+    end
+    if (~closed_d[1]) begin
+      later_used_d = later_used_d + later_count_d[2];
     end
     for (int p = 0; p < PORTS; p++) begin
-      room_ok[p] = (later_used + COUNT_BITS'(p + 1)) <= COUNT_BITS'(LATER_LIMIT);
+      room_ok[p] = (later_used_q + COUNT_BITS'(p + 1)) <= COUNT_BITS'(LATER_LIMIT);
     end
   end
 
@@ -364,6 +419,9 @@ module dms_window
   end
 
   // update entries, grants first
+  // Write data is written one clock after the update stage, from a copy of
+  // the stage 3 data, to keep the kept-write decision off the wide data
+  // enables. The entry's write is not ready until its data has landed.
   logic [ENTRIES-1:0]                entry_valid_d;
   logic [ENTRIES-1:0]                entry_sealed_d;
   logic [ENTRIES-1:0][1:0]           entry_tag_d;
@@ -373,6 +431,7 @@ module dms_window
   logic [ENTRIES-1:0]                entry_wpend_d;
   logic [ENTRIES-1:0][1:0]           entry_writer_d;
   logic [ENTRIES-1:0][DATA_BITS-1:0] entry_wdata_d;
+  logic [ENTRIES-1:0]                entry_data_late_d;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -409,20 +468,22 @@ module dms_window
       // apply the write grant and merge writes
       wrote = 1'b0;
       entry_writer_d[e] = entry_writer_q[e];
-      entry_wdata_d[e] = entry_wdata_q[e];
       for (int p = 0; p < PORTS; p++) begin
         if (write_win[p] & target[p][e]) begin
           wrote = 1'b1;
           entry_writer_d[e] = 2'(p);
-          entry_wdata_d[e] = s3_data[p];
         end
       end
       entry_wpend_d[e] = (entry_wpend_q[e] & entry_valid_q[e] & ~grant_write[e]) | wrote;
+      entry_data_late_d[e] = wrote;
+      entry_wdata_d[e] = entry_data_late[e] ? late_data[entry_data_port[e]] : entry_wdata_q[e];
 
       // free once closed or sealed with nothing pending
-      released = entry_valid_q[e] & (entry_closed[e] | entry_sealed_q[e]) & ~(|entry_reply_d[e]) & ~entry_wpend_d[e];
+      // No flit of a closed cycle is in the update stage and a sealed entry takes
+      // no merges, so only the grants can empty the entry here.
+      released = entry_valid_q[e] & (entry_closed[e] | entry_sealed_q[e]) & ~(|(reply_now & ~issued)) & ~(entry_wpend_q[e] & ~grant_write[e]);
       entry_valid_d[e] = allocated | (entry_valid_q[e] & ~released);
-      entry_sealed_d[e] = entry_valid_d[e] & ((entry_valid_q[e] & entry_sealed_q[e]) | (seal_apply & (entry_tag_d[e] == oldest_tag)));
+      entry_sealed_d[e] = allocated ? (seal_apply & (entry_tag_d[e] == oldest_tag)) : (entry_sealed_q[e] | (seal_apply & entry_valid_q[e] & (entry_tag_q[e] == oldest_tag)));
     end
   end
 
@@ -437,6 +498,9 @@ module dms_window
       entry_wpend_q <= '0;
       entry_writer_q <= '0;
       entry_wdata_q <= '0;
+      entry_data_late <= '0;
+      entry_data_port <= '0;
+      late_data <= '0;
     end else begin
       entry_valid_q <= entry_valid_d;
       entry_sealed_q <= entry_sealed_d;
@@ -447,6 +511,9 @@ module dms_window
       entry_wpend_q <= entry_wpend_d;
       entry_writer_q <= entry_writer_d;
       entry_wdata_q <= entry_wdata_d;
+      entry_data_late <= entry_data_late_d;
+      entry_data_port <= entry_writer_d;
+      late_data <= s3_data;
     end
   end
 
@@ -522,7 +589,10 @@ module dms_window
       port_count <= '0;
       port_offset <= '0;
       done_offset <= '0;
+      port_level <= '0;
+      done_level <= '0;
       later_count <= '0;
+      later_used_q <= '0;
       order_table <= '0;
       order_latched <= '0;
     end else begin
@@ -536,25 +606,26 @@ module dms_window
         START_LOAD: begin
           for (int p = 0; p < PORTS; p++) begin
             port_count[p] <= in_stamp[p];
-            port_offset[p] <= in_stamp[p] - oldest_q;
-            done_offset[p] <= in_stamp[p] - oldest_q;
+            port_offset[p] <= start_lead[p];
+            done_offset[p] <= start_lead[p];
+            port_level[p] <= start_level[p];
+            done_level[p] <= start_level[p];
           end
           start_state <= START_RUN;
         end
         default: begin
           for (int p = 0; p < PORTS; p++) begin
-            port_count[p] <= port_count[p] + STAMP_BITS'(take[p] & in_last[p]);
-            port_offset[p] <= port_offset[p] + STAMP_BITS'(take[p] & in_last[p]) - STAMP_BITS'(shift);
-            done_offset[p] <= done_offset[p] + STAMP_BITS'(s3_valid[p] & s3_last[p]) - STAMP_BITS'(shift);
+            port_count[p] <= (take[p] & in_last[p]) ? port_count_step[p] : port_count[p];
+            port_offset[p] <= (take[p] & in_last[p]) ? port_offset_step[p] : port_offset_stay[p];
+            port_level[p] <= (take[p] & in_last[p]) ? port_level_step[p] : port_level_stay[p];
+            done_offset[p] <= done_offset_d[p];
+            done_level[p] <= done_level_d[p];
           end
           if (shift) begin
             oldest_q <= oldest_q + 1'b1;
-            later_count[1] <= later_count[2] + COUNT_BITS'(inflight[2]);
-            later_count[2] <= '0;
-          end else begin
-            later_count[1] <= later_count[1] + COUNT_BITS'(inflight[1]);
-            later_count[2] <= later_count[2] + COUNT_BITS'(inflight[2]);
           end
+          later_count <= later_count_d;
+          later_used_q <= later_used_d;
           for (int t = 0; t < 4; t++) begin
             logic first_flit;
             first_flit = 1'b0;
@@ -612,13 +683,14 @@ module dms_window
     end
     avail = ~entry_valid_q & ~alloc_now & ~held;
     for (int q = 0; q < PORTS; q++) begin
-      logic seen;
-      seen = 1'b0;
+      logic [POOL-1:0] pool_avail;
       for (int i = 0; i < POOL; i++) begin
-        pool_first[q][i] = avail[i*PORTS + q] & ~seen;
-        seen = seen | avail[i*PORTS + q];
+        pool_avail[i] = avail[i*PORTS + q];
       end
-      pool_any[q] = seen;
+      for (int i = 0; i < POOL; i++) begin
+        pool_first[q][i] = pool_avail[i] & ~(|(pool_avail & ((POOL'(1) << i) - POOL'(1))));
+      end
+      pool_any[q] = |pool_avail;
     end
     for (int p = 0; p < PORTS; p++) begin
       logic [1:0] pool;
