@@ -22,13 +22,21 @@ A request from ``cclk_rst_n`` or ``lclk_rst_n`` is handled in lclk. A cclk
 request first passes a two-flop synchroniser into lclk. On the next lclk edge
 ``port_open`` falls, and with it ``linkK_req_ready`` and ``linkK_rsp_valid`` on
 every port, because both are the AND of their own register and ``port_open``.
-On the following lclk edge ``lclk_reset`` is asserted. ``lclk_reset`` passes a
-synchroniser and a register into cclk, where it becomes ``cclk_reset``, and the
-state of ``cclk_reset`` returns to lclk through another synchroniser.
+On the following lclk edge the sequencer asks for the cclk datapath reset. The
+request passes a synchroniser and a register into cclk, where it asserts
+``cclk_reset``. Once lclk sees the cclk datapath in reset, through another
+synchroniser, it asserts ``lclk_reset``.
 
-The lclk datapath stays in reset until the request has ended and the cclk
-datapath is seen in reset. Once the ports have closed, the sequence runs to
-its end even if the request was shorter than the minimum length below.
+The cclk datapath is reset first because each side of a FIFO reads the other
+side's Gray pointer. While one side is in reset and the other still runs, the
+running side sees the pointer of the reset side jump to zero in one step,
+which its synchroniser can capture as any value. With the cclk side reset
+first, only the lclk side runs on such a value, behind the closed ports, and
+no stale or corrupt flit reaches the window or a bank.
+
+Both datapaths stay in reset until the request has ended. Once the ports have
+closed, the sequence runs to its end even if the request was shorter than the
+minimum length below.
 
 On release, ``lclk_reset`` falls first and ``cclk_reset`` follows 3 to 4 cclk
 cycles later through the synchroniser. After every cclk datapath reset the
@@ -84,10 +92,10 @@ Minimum lengths
 ---------------
 
 A reset held for its minimum length covers the whole sequence up to the point
-at which both datapaths are in reset and lclk has seen the cclk datapath in
-reset. The counts below are worst cases. A synchroniser takes up to 3 edges of
-its destination clock (two flops and the phase of the first sample), and a
-synchronous reset clears its flops on the first edge after it is asserted.
+at which both datapaths have been cleared. The counts below are worst cases. A
+synchroniser takes up to 3 edges of its destination clock (two flops and the
+phase of the first sample), and a synchronous reset clears its flops on the
+first edge after it is asserted.
 
 .. list-table:: ``cclk_rst_n``
    :header-rows: 1
@@ -105,10 +113,10 @@ synchronous reset clears its flops on the first edge after it is asserted.
    * - ports close
      -
      - 1
-   * - ``lclk_reset`` asserted
+   * - cclk datapath reset requested
      -
      - 1
-   * - ``lclk_reset`` into cclk
+   * - request into cclk
      - 3
      -
    * - ``cclk_reset`` asserted
@@ -120,9 +128,15 @@ synchronous reset clears its flops on the first edge after it is asserted.
    * - cclk datapath seen in reset in lclk
      -
      - 3
+   * - ``lclk_reset`` asserted
+     -
+     - 1
+   * - lclk datapath cleared
+     -
+     - 1
    * - total
      - 7
-     - 8
+     - 10
 
 .. list-table:: ``lclk_rst_n``
    :header-rows: 1
@@ -137,10 +151,10 @@ synchronous reset clears its flops on the first edge after it is asserted.
    * - ports close
      -
      - 1
-   * - ``lclk_reset`` asserted
+   * - cclk datapath reset requested
      -
      - 1
-   * - ``lclk_reset`` into cclk
+   * - request into cclk
      - 3
      -
    * - ``cclk_reset`` asserted
@@ -152,9 +166,15 @@ synchronous reset clears its flops on the first edge after it is asserted.
    * - cclk datapath seen in reset in lclk
      -
      - 3
+   * - ``lclk_reset`` asserted
+     -
+     - 1
+   * - lclk datapath cleared
+     -
+     - 1
    * - total
      - 5
-     - 7
+     - 9
 
 A pclk reset takes the two plain flops and one edge to clear the APB
 registers, 3 pclk cycles.
@@ -167,11 +187,11 @@ registers, 3 pclk cycles.
      - cycles
      - at 1.05 GHz, 1.0 GHz and 100 MHz
    * - ``cclk_rst_n``
-     - 7 cclk + 8 lclk
-     - 14.7 ns, use at least 15 ns
+     - 7 cclk + 10 lclk
+     - 16.7 ns, use at least 17 ns
    * - ``lclk_rst_n``
-     - 5 cclk + 7 lclk
-     - 11.8 ns, use at least 12 ns
+     - 5 cclk + 9 lclk
+     - 13.8 ns, use at least 14 ns
    * - ``pclk_rst_n``
      - 3 pclk
      - 30 ns
@@ -198,7 +218,7 @@ Release and reopening
    * - end of the request into lclk
      - 3
      - lclk
-   * - ``lclk_reset`` released
+   * - ``lclk_reset`` released, cclk release requested
      - 1
      - lclk
    * - ``cclk_reset`` released
@@ -222,13 +242,15 @@ A flit transferred on the lclk edge at which ``port_open`` falls is taken into
 the port register and then lost with the rest of the ingress FIFO. A reply
 transferred on that edge is delivered, and the replies behind it are
 discarded. No port accepts a transfer while the datapath behind it is in
-reset, because ``port_open`` falls one lclk edge before ``lclk_reset`` rises
+reset, because ``port_open`` falls before either datapath reset is asserted
 and rises only after both datapaths have left reset.
 
 The ingress and egress FIFO pointers and their synchronisers are reset in both
-domains by the same sequence. The lclk side leaves reset first with the ports
-still closed, so no entry is written before the cclk side has left reset with
-its own pointers at zero.
+domains by the same sequence. Between the cclk and the lclk reset the lclk
+side can load a wrong entry into an egress output register or count a wrong
+ingress level, and both are cleared by ``lclk_reset`` before the ports open.
+The lclk side leaves reset first with the ports still closed, so no entry is
+written before the cclk side has left reset with its own pointers at zero.
 
 The priority handshake is a four-phase request and acknowledge. The pclk side
 holds the order steady from the rise of its request until it sees the

@@ -82,33 +82,37 @@ module dms_reset (
   assign order_seen_valid = cclk_state_lclk[2];
 
   // A reset request from either domain closes the ports on an lclk edge and
-  // resets the lclk datapath on the next. The lclk datapath stays in reset
-  // until the request has ended and the cclk datapath is seen in reset.
+  // then asks for the cclk datapath reset. The lclk datapath is reset once the
+  // cclk datapath is seen in reset, so that neither side runs on pointers that
+  // the other side's reset has cleared. Both stay in reset until the request
+  // has ended, and then the lclk datapath leaves first.
   logic any_request;
   logic closing;
+  logic cclk_release_request;
   logic lclk_release_datapath;
 
   assign any_request = ~lclk_release[1] | cclk_request;
 
   always_ff @(posedge lclk) begin
     closing <= any_request & port_open;
-    lclk_release_datapath <= ~closing & (~any_request | port_open) & (lclk_release_datapath | ~cclk_seen_running);
-    port_open <= ~any_request & ~closing & lclk_release_datapath & (port_open | (cclk_seen_running & order_seen_valid));
+    cclk_release_request <= ~closing & (~any_request | port_open) & (cclk_release_request | (~lclk_release_datapath & ~any_request));
+    lclk_release_datapath <= cclk_release_request | cclk_seen_running | (~any_request & ~lclk_release_datapath);
+    port_open <= ~any_request & ~closing & cclk_release_request & lclk_release_datapath & (port_open | (cclk_seen_running & order_seen_valid));
   end
 
-  // cclk datapath follows the lclk datapath
-  logic lclk_running_cclk;
+  // cclk datapath follows the request from lclk
+  logic cclk_release_seen;
   logic cclk_release_datapath;
 
   dms_sync #(.WIDTH(1)) u_sync_to_cclk (
     .clk   (cclk),
     .reset (1'b0),
-    .d     (lclk_release_datapath),
-    .q     (lclk_running_cclk)
+    .d     (cclk_release_request),
+    .q     (cclk_release_seen)
   );
 
   always_ff @(posedge cclk) begin
-    cclk_release_datapath <= lclk_running_cclk;
+    cclk_release_datapath <= cclk_release_seen;
   end
 
   // hold every reset inactive in test mode
