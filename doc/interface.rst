@@ -476,8 +476,8 @@ each reset, and the cycle counts of the sequences below, are given in
      - effect at the ports
    * - ``cclk_rst_n`` or ``lclk_rst_n`` alone
      - ``linkK_req_ready`` and ``linkK_rsp_valid`` fall on an lclk edge on
-       every port, and only then are the datapaths of both cclk and lclk
-       reset. Flits in the ingress FIFOs and the window, and replies in the
+       every port, and only then are the datapaths reset, cclk first and then
+       lclk. Flits in the ingress FIFOs and the window, and replies in the
        egress FIFOs, are lost. A write is either written in full or lost. The
        counters are cleared, the port counts restart as under Start after
        reset, and the cclk side asks for the priority order again. The memory

@@ -261,8 +261,11 @@ Window capacity
 ~~~~~~~~~~~~~~~
 
 The window holds the oldest unfinished design cycle A and the two after it.
-While A is open, A+1 and A+2 together hold at most ``WINDOW_ENTRIES``/3
-entries, so A can always have the other two thirds. With 48 entries that is
+The cycles after the oldest open cycle together hold at most
+``WINDOW_ENTRIES``/3 entries, so the oldest open cycle can always have the
+other two thirds. While A is open these are A+1 and A+2. The cap still applies
+to A+2 while a closed A drains, so A+1 keeps its two thirds when it becomes A
+(finding 1 in :doc:`protocol_models`). With 48 entries that is
 32 for A and 16 for the later cycles, and a design cycle of up to 32 distinct
 addresses never splits. A design cycle of 32 addresses is what the window was
 first planned to hold. A window that gave half its entries to the next cycle
