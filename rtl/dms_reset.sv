@@ -82,10 +82,10 @@ module dms_reset (
   assign order_seen_valid = cclk_state_lclk[2];
 
   // A reset request from either domain closes the ports on an lclk edge and
-  // then asks for the cclk datapath reset. The lclk datapath is reset once the
-  // cclk datapath is seen in reset, so that neither side runs on pointers that
-  // the other side's reset has cleared. Both stay in reset until the request
-  // has ended, and then the lclk datapath leaves first.
+  // then asks for the cclk datapath reset. The lclk datapath is reset only once
+  // the cclk datapath is seen in reset, so that FIFO pointers cleared by one
+  // reset are seen by the other side only behind the closed ports. Both stay in
+  // reset until the request has ended, and then the lclk datapath leaves first.
   logic any_request;
   logic closing;
   logic cclk_release_request;
