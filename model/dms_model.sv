@@ -149,6 +149,10 @@ package dms_model;
     // memory history per word
     word_state history[WORDS][$];
 
+    // latest cycle of a read answered per bank: every write of an earlier cycle
+    // to that bank has committed, because one bank serves its accesses in order
+    int bank_proof[16];
+
     // cycles and replies
     logic [ORDERS-1:0] allowed[int];
     design_cycle cycles[int];
@@ -196,6 +200,9 @@ package dms_model;
       base_gid = 0;
       replies = 0;
       replies_lost = 0;
+      for (int b = 0; b < 16; b++) begin
+        bank_proof[b] = 0;
+      end
       ambiguous_cycles = 0;
       requests = 0;
       for (int a = 0; a < WORDS; a++) begin
@@ -672,14 +679,8 @@ package dms_model;
         foreach (writers[a]) begin
           word_state state;
           state = kept_state(c, a, writers[a], port_data);
-          if (states.exists(a)) begin
-            // written before and after a split: either value can be kept
-            foreach (state.values[i]) begin
-              states[a].values.push_back(state.values[i]);
-            end
-          end else begin
-            states[a] = state;
-          end
+          // a write after a split is kept over one before it
+          states[a] = state;
         end
       end
       writes_dropped += write_flits;
@@ -778,6 +779,9 @@ package dms_model;
         return;
       end
       trim(addr, chosen.source);
+      if (gid > bank_proof[addr % 16]) begin
+        bank_proof[addr % 16] = gid;
+      end
       start = (chosen.accepted > chosen.released) ? chosen.accepted : chosen.released;
       if (when - start > latency_max) begin
         latency_max = when - start;
@@ -842,6 +846,16 @@ package dms_model;
       slots.delete();
       cycles.delete();
       for (int a = 0; a < WORDS; a++) begin
+        int base;
+        base = 0;
+        foreach (history[a][i]) begin
+          if (history[a][i].cycle < bank_proof[a % 16]) begin
+            base = i;
+          end
+        end
+        for (int i = 0; i < base; i++) begin
+          void'(history[a].pop_front());
+        end
         if (history[a].size() > 1) begin
           word_state state;
           state = new(-1);

@@ -7,11 +7,18 @@ module dms_home_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // reset lengths and sequence bounds
-  localparam real CCLK_RESET_NS = 40.0;
-  localparam real LCLK_RESET_NS = 40.0;
-  localparam real PCLK_RESET_NS = 60.0;
-  localparam int HANDSHAKE_EDGES = 8;
+  // minimum reset lengths
+  localparam real CCLK_RESET_NS = 15.0;
+  localparam real LCLK_RESET_NS = 12.0;
+  localparam real PCLK_RESET_NS = 30.0;
+
+  // ports close within 2 cclk and 4 lclk cycles of cclk_rst_n, 3 lclk cycles of lclk_rst_n
+  localparam int CCLK_CLOSE_CCLK = 2;
+  localparam int CCLK_CLOSE_LCLK = 4;
+  localparam int LCLK_CLOSE_LCLK = 3;
+
+  // window entries at the default size
+  localparam int WORDS_IN_WINDOW = 48;
 
   // read latency of an idle block, acceptance to reply
   localparam real IDLE_LATENCY_NS = 24.0;
@@ -199,11 +206,12 @@ module dms_home_tb;
   longint measured_edges = 0;
 
   // reset tracking seen from the ports
+  realtime cclk_fall = 2.5;
+  realtime lclk_fall = 2.5;
+  realtime close_deadline = 0;
   bit datapath_reset = 1'b0;
   int reset_edges = 0;
   bit reset_applied = 1'b0;
-  bit handshake_checked = 1'b1;
-  bit reset_seen = 1'b0;
   logic [PORTS-1:0] previous_rsp_valid = '0;
   logic [127:0] previous_rsp_flit[PORTS];
   logic [PORTS-1:0] previous_rsp_taken = '0;
@@ -224,6 +232,7 @@ module dms_home_tb;
     last_lclk_rise = $realtime;
   end
 
+
   // handshake outputs change only on lclk rising edges
   always @(req_ready or rsp_valid) begin
     if ($realtime > 5.0 && $realtime != last_lclk_rise) begin
@@ -241,28 +250,30 @@ module dms_home_tb;
       reset_edges++;
     end else begin
       reset_edges = 0;
+      reset_applied = 0;
     end
 
-    // handshakes low within the stated number of edges after a reset
-    if (datapath_reset && reset_edges == HANDSHAKE_EDGES) begin
+    // ports closed by the stated bound after a reset pin falls
+    close_deadline = 1.0e12;
+    if (!cclk_rst_n) begin
+      close_deadline = cclk_fall + CCLK_CLOSE_CCLK * cclk_period + CCLK_CLOSE_LCLK * lclk_period;
+    end
+    if (!lclk_rst_n && lclk_fall + LCLK_CLOSE_LCLK * lclk_period < close_deadline) begin
+      close_deadline = lclk_fall + LCLK_CLOSE_LCLK * lclk_period;
+    end
+    if (datapath_reset && $realtime >= close_deadline) begin
       if (req_ready != '0 || rsp_valid != '0) begin
-        fail($sformatf("handshakes not low %0d lclk edges into a reset: ready %b valid %b",
-                       HANDSHAKE_EDGES, req_ready, rsp_valid));
+        fail($sformatf("ports open %0.3f ns after a reset pin fell: ready %b valid %b",
+                       $realtime - (cclk_rst_n ? lclk_fall : cclk_fall), req_ready, rsp_valid));
       end
       if (!reset_applied) begin
         model.datapath_reset(edge_time);
         reset_applied = 1;
+        for (int p = 0; p < PORTS; p++) begin
+          send_queue[p].delete();
+          presenting[p] = 0;
+        end
       end
-      for (int p = 0; p < PORTS; p++) begin
-        send_queue[p].delete();
-        presenting[p] = 0;
-      end
-    end
-    if (!datapath_reset) begin
-      reset_applied = 0;
-    end
-    if (datapath_reset && reset_edges > HANDSHAKE_EDGES && (req_ready != '0 || rsp_valid != '0)) begin
-      fail($sformatf("transfer possible during reset: ready %b valid %b", req_ready, rsp_valid));
     end
 
     for (int p = 0; p < PORTS; p++) begin
@@ -313,11 +324,16 @@ module dms_home_tb;
   // flit builders
   logic [15:0] stamp[PORTS];
   int data_serial = 0;
+  bit reserved_noise = 1'b1;
 
   function automatic logic [127:0] make_flit(logic [1:0] opcode, bit last, logic [15:0] flit_stamp,
                                              logic [11:0] addr, logic [63:0] data);
     logic [127:0] flit;
     flit = '0;
+    if (reserved_noise) begin
+      flit[15:3] = 13'(random32());
+      flit[63:44] = 20'(random32());
+    end
     flit[1:0] = opcode;
     flit[2] = last;
     flit[31:16] = flit_stamp;
@@ -427,30 +443,35 @@ module dms_home_tb;
   // APB
   bit apb_lock = 1'b0;
 
-  task automatic apb_access(bit write_access, logic [11:0] addr, logic [31:0] wdata,
-                            output logic [31:0] rdata, output logic slverr);
-    while (apb_lock) begin
-      @(negedge pclk);
-    end
-    apb_lock = 1;
+  task automatic apb_cycle(bit write_access, logic [11:0] addr, logic [31:0] wdata,
+                           output logic [31:0] rdata, output logic slverr);
     @(negedge pclk);
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write_access;
-    apb_paddr = addr;
+    apb_paddr = addr | 12'(pick(4));
     apb_pwdata = wdata;
     @(negedge pclk);
     apb_penable = 1;
     #(pclk_period * 0.4);
     rdata = apb_prdata;
     slverr = apb_pslverr;
-    if (apb_pready !== 1'b1) begin
+    if (apb_pready !== 1'b1 && pclk_rst_n) begin
       fail("apb_pready low in the access phase");
     end
     @(negedge pclk);
     apb_psel = 0;
     apb_penable = 0;
     apb_pwrite = 0;
+  endtask
+
+  task automatic apb_access(bit write_access, logic [11:0] addr, logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic slverr);
+    while (apb_lock) begin
+      @(negedge pclk);
+    end
+    apb_lock = 1;
+    apb_cycle(write_access, addr, wdata, rdata, slverr);
     apb_lock = 0;
   endtask
 
@@ -554,6 +575,14 @@ module dms_home_tb;
     if (value !== 32'h0) begin
       fail($sformatf("SNAPSHOT reads %08h", value));
     end
+    apb_write(REG_STATUS, 32'h0);
+    apb_write(REG_COUNTERS + 12'(4 * pick(8)), random32());
+    for (int k = 0; k < 8; k++) begin
+      apb_read(REG_COUNTERS + 12'(4 * k), value);
+      if (value !== 32'h0) begin
+        fail($sformatf("counter %03h reads %08h before any snapshot", REG_COUNTERS + 12'(4 * k), value));
+      end
+    end
   endtask
 
   // resets
@@ -576,8 +605,11 @@ module dms_home_tb;
     end
   endfunction
 
-  task automatic pulse_reset(bit do_cclk, bit do_lclk, bit do_pclk, real length);
+  task automatic pulse_reset(bit do_cclk, bit do_lclk, bit do_pclk, real length, bit apb_in_reset = 0);
     int change;
+    logic [31:0] ignored;
+    logic ignored_error;
+    realtime start;
     if (do_pclk) begin
       while (apb_lock) begin
         @(negedge pclk);
@@ -586,15 +618,23 @@ module dms_home_tb;
       change = model.order_change($realtime, DEFAULT_ORDER);
     end
     if (do_cclk) begin
+      cclk_fall = $realtime;
       cclk_rst_n = 0;
     end
     if (do_lclk) begin
+      lclk_fall = $realtime;
       lclk_rst_n = 0;
     end
     if (do_pclk) begin
       pclk_rst_n = 0;
     end
-    #(length);
+    start = $realtime;
+    if (do_pclk && apb_in_reset) begin
+      apb_cycle(1, REG_PRIORITY, {24'h0, order_code(1 + pick(ORDERS - 1))}, ignored, ignored_error);
+    end
+    if ($realtime < start + length) begin
+      #(start + length - $realtime);
+    end
     for (int p = 0; p < PORTS; p++) begin
       if (do_cclk || do_lclk) begin
         send_queue[p].delete();
@@ -860,8 +900,8 @@ module dms_home_tb;
         0: bad_priority();
         1: begin
           if (with_pclk_reset) begin
-            progress("pclk reset alone");
-            pulse_reset(0, 0, 1, PCLK_RESET_NS);
+            progress("pclk reset alone, with a PRIORITY write while it is in force");
+            pulse_reset(0, 0, 1, PCLK_RESET_NS, 1);
             check_pclk_defaults();
           end else begin
             set_priority(random_order());
@@ -1033,6 +1073,43 @@ module dms_home_tb;
       wait_idle("R2");
     end
 
+    // a port that runs ahead fills its own FIFO without stalling the others
+    progress("port 0 runs ahead of port 3");
+    begin
+      longint accepted_before[PORTS];
+      bit ready_fell;
+      for (int n = 0; n < 40; n++) begin
+        read(0, {8'(n), 4'(n % 4)});
+        read(0, {8'(n), 4'(4 + n % 4)}, 1);
+        read(1, {8'(n), 4'(8 + n % 4)}, 1);
+        close(2);
+      end
+      ready_fell = 0;
+      for (int waited = 0; waited < 400; waited++) begin
+        @(negedge lclk);
+        if (!req_ready[0]) begin
+          ready_fell = 1;
+        end
+      end
+      if (!ready_fell) begin
+        fail("port 0 ran 40 cycles ahead and never saw ready low");
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        accepted_before[p] = accepted_count[p];
+      end
+      for (int n = 0; n < 40; n++) begin
+        close(3);
+        if (n == 3) begin
+          wait_sent(3);
+          lclk_cycles(60);
+          if (accepted_count[0] == accepted_before[0]) begin
+            fail("port 0 still stalled after the lagging port closed four cycles");
+          end
+        end
+      end
+      wait_idle("port ahead");
+    end
+
     // R4: repeated reads of one address get one reply
     for (int credit = 0; credit < 2; credit++) begin
       for (int same_bank = 0; same_bank < 2; same_bank++) begin
@@ -1125,7 +1202,7 @@ module dms_home_tb;
   endtask
 
   // R6 and a large cycle with port 3 lagging
-  task automatic large_cycle(int distinct, int writes_percent, string what);
+  task automatic large_cycle(int distinct, int writes_percent, string what, bit fill_later = 1);
     logic [11:0] addr[64];
     int used;
     progress($sformatf("%s: %0d distinct addresses, port 3 lagging", what, distinct));
@@ -1133,12 +1210,12 @@ module dms_home_tb;
       addr[i] = 12'(i * 37 + pick(3) * 1024 + 7);
     end
 
-    // ports 0 to 2 take the first part of cycle A and offer A+1 and A+2 more than their 16 entries
+    // ports 0 to 2 take the first part of cycle A
     used = distinct - 6;
     for (int i = 0; i < used; i++) begin
       int p;
       p = i % 3;
-      if (chance(writes_percent)) begin
+      if (i == 2 || chance(writes_percent)) begin
         write(p, addr[i]);
       end else begin
         read(p, addr[i]);
@@ -1150,9 +1227,11 @@ module dms_home_tb;
     close(0);
     close(1);
     close(2);
+
+    // port 0 offers A+1 and A+2 more than the 16 entries that later cycles can hold
     for (int n = 0; n < 2; n++) begin
-        for (int i = 0; i < 12; i++) begin
-        read(i % 3, 12'hF00 + 12'(n * 16 + i));
+      for (int i = 0; i < 12; i++) begin
+        read(0, 12'hF00 + 12'(n * 16 + i));
       end
       close(0);
       close(1);
@@ -1165,7 +1244,7 @@ module dms_home_tb;
     end
     lclk_cycles(300);
 
-    // port 3 brings the rest of A, rereads and rewrites included
+    // port 3 brings the rest of A, rereads and a rewrite included
     for (int i = used; i < distinct; i++) begin
       if (chance(50)) begin
         write(3, addr[i]);
@@ -1175,6 +1254,7 @@ module dms_home_tb;
     end
     read(3, addr[0]);
     read(3, addr[1]);
+    write(3, addr[2]);
     read(3, addr[distinct - 1]);
     close(3);
     for (int n = 0; n < 5; n++) begin
@@ -1202,6 +1282,10 @@ module dms_home_tb;
       large_cycle(17 + pick(16), 50, "large cycle");
     end
     check_counters("large cycles");
+    model.split_capacity = WORDS_IN_WINDOW;
+    large_cycle(WORDS_IN_WINDOW + 1, 30, "cycle over the window size", 0);
+    check_counters("cycle over the window size");
+    model.split_capacity = CYCLE_LIMIT;
     readback_all();
   endtask
 
@@ -1223,6 +1307,41 @@ module dms_home_tb;
     for (int i = 0; i < 4; i++) begin
       hot[i] = {8'(pick(256)), 4'(4 * i + pick(4))};
     end
+    // the order is the one in force when the first flit of a cycle enters the window
+    progress("order taken at the first flit of a cycle");
+    for (int k = 0; k < 4; k++) begin
+      logic [7:0] next_order;
+      longint replies_before;
+      do begin
+        next_order = random_order();
+      end while (next_order == programmed_order);
+      wait_idle("order latch");
+      replies_before = reply_count[0];
+      read(0, hot[0]);
+      for (int waited = 0; waited < 300 && reply_count[0] == replies_before; waited++) begin
+        @(negedge lclk);
+      end
+      if (reply_count[0] == replies_before) begin
+        progress("read of an open cycle not answered before the cycle closed");
+      end
+      set_priority(next_order);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < 4; i++) begin
+          write(p, hot[i]);
+        end
+        close(p);
+      end
+      conflict_cycle(hot);
+      close_all();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < 4; i++) begin
+          read(p, hot[i]);
+        end
+        close(p);
+      end
+    end
+    wait_idle("order latch");
+
     progress("R9: priority rewrites during conflicting writes");
     order_stop = 0;
     fork
@@ -1255,7 +1374,7 @@ module dms_home_tb;
     end
     wait_idle("before cclk reset");
     fork
-      pulse_reset(1, 0, 0, 8.0 * pclk_period);
+      pulse_reset(1, 0, 0, 10.0 * pclk_period);
       begin
         bit seen;
         seen = 0;
@@ -1372,7 +1491,7 @@ module dms_home_tb;
     set_ports(100, 100);
     new_pool(16, 16);
     for (int kind = 0; kind < 2; kind++) begin
-      for (int step = 0; step < 20; step++) begin
+      for (int step = 0; step < 44; step++) begin
         x = pool[step % pool_size];
         write(0, x, 1);
         read(1, x, 1);
