@@ -472,12 +472,12 @@ before technology mapping, counts the scan flops below.
      - chains needed
      - largest groups
    * - cclk
-     - 17,715
+     - 17,986
      - 15
      - egress storage (4 x 16 x 92 bits), window entries (48 x 91), bank
        registers (16 x 136)
    * - lclk
-     - 965
+     - 966
      - 1
      - port registers, egress output registers
    * - pclk
@@ -485,14 +485,15 @@ before technology mapping, counts the scan flops below.
      - 1
      - snapshot registers
    * - total
-     - 19,004
+     - 19,276
      - 17
      -
 
-The three domains need 17 chains, one more than the 16 scan ports, although
-the total fits within 19,200. With 14 cclk chains the longest would hold
-about 1,270 flops. The chain count, the chain limit or the cclk flop count must
-change before stitching, and the synthesised count sets the final margin.
+The three domains need 17 chains, one more than the 16 scan ports, and the
+total is already 76 flops over 19,200. With 14 cclk chains the longest would
+hold about 1,285 flops. The chain count, the chain limit or the cclk flop count
+must change before stitching, and the synthesised count sets the final
+margin.
 
 Targets
 -------
