@@ -122,8 +122,8 @@ each mode.
    * - pin order
      - the pin order file
 
-The Makefile writes these views to the hand-off directory once the flow
-defines it, and this page names that directory then.
+The directory that ``make handoff`` writes is named here once the target is
+in the Makefile.
 
 Power
 -----
