@@ -5,6 +5,10 @@ THREADS ?= 4
 TIME_LIMIT ?= 300
 CHECK = BUILD=$(BUILD) THREADS=$(THREADS) TIME_LIMIT=$(TIME_LIMIT) sh murphi/check.sh
 
+# A variant runs on one thread, so that its search order, and so the error
+# trace that it stops on, is the same in every run.
+VARIANT_CHECK = BUILD=$(BUILD) THREADS=1 TIME_LIMIT=$(TIME_LIMIT) sh murphi/check.sh
+
 .PHONY: model messages pipeline clean
 
 model: messages pipeline
@@ -15,20 +19,29 @@ messages:
 	$(CHECK) window_messages messages_owner pass ADDRS=2 CYCLES=2 SEGMENTS=1 RESETS=0 PROGRESS=0
 	$(CHECK) window_messages messages_split pass ADDRS=2 CYCLES=2 ENTRIES=2 LATER_CAP=1 SEGMENTS=3 RESETS=0 PROGRESS=0
 	$(CHECK) window_messages messages_reset pass ADDRS=1 CYCLES=2 SEGMENTS=1 RESETS=1 PROGRESS=1
-	$(CHECK) window_messages messages_r1 "write overtakes" ADDRS=1 CYCLES=2 SEGMENTS=1 RESETS=0 PROGRESS=0 VARIANT=1
-	$(CHECK) window_messages messages_r2 "read of B while A" ADDRS=1 CYCLES=2 SEGMENTS=1 RESETS=0 PROGRESS=0 VARIANT=2
-	$(CHECK) window_messages messages_r4 "a port in both masks" ADDRS=1 CYCLES=2 SEGMENTS=1 RESETS=0 PROGRESS=0 VARIANT=3
-	$(CHECK) window_messages messages_stamp deadlock ADDRS=1 CYCLES=2 SEGMENTS=1 RESETS=0 PROGRESS=0 VARIANT=6
+	$(VARIANT_CHECK) window_messages messages_r1 "write overtakes" ADDRS=1 CYCLES=2 SEGMENTS=1 RESETS=0 PROGRESS=0 VARIANT=1
+	$(VARIANT_CHECK) window_messages messages_r2 "read of B while A" ADDRS=1 CYCLES=2 SEGMENTS=1 RESETS=0 PROGRESS=0 VARIANT=2
+	$(VARIANT_CHECK) window_messages messages_r4 "a port in both masks" ADDRS=1 CYCLES=2 SEGMENTS=1 RESETS=0 PROGRESS=0 VARIANT=3
+	$(VARIANT_CHECK) window_messages messages_stamp deadlock ADDRS=1 CYCLES=2 SEGMENTS=1 RESETS=0 PROGRESS=0 VARIANT=6
+	$(CHECK) window_messages messages_share pass ADDRS=2 CYCLES=3 SEGMENTS=2 RESETS=0 PROGRESS=0 SCRIPT=1
+	$(VARIANT_CHECK) window_messages messages_share_open "within the limit splits" ADDRS=2 CYCLES=3 SEGMENTS=2 RESETS=0 PROGRESS=0 SCRIPT=1 VARIANT=7
+	$(CHECK) window_messages messages_continuation pass ADDRS=4 CYCLES=1 ACCESSES=4 ENTRIES=3 LATER_CAP=0 SEGMENTS=3 RESETS=0 PROGRESS=0 SCRIPT=2
+	$(VARIANT_CHECK) window_messages messages_continuation_free "write overtakes" ADDRS=4 CYCLES=1 ACCESSES=4 ENTRIES=3 LATER_CAP=0 SEGMENTS=3 RESETS=0 PROGRESS=0 SCRIPT=2 VARIANT=4
 
 # pipeline model: the design as built, then each stall or bypass removed
 pipeline:
 	$(CHECK) window_pipeline pipeline_one_address pass SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2
+	$(CHECK) window_pipeline pipeline_order_change pass SWAP=1 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=1
 	$(CHECK) window_pipeline pipeline_pools pass SWAP=0 ENTRIES=4 POOL=2 LATER_LIMIT=1 BUBBLES=1
 	$(CHECK) window_pipeline pipeline_two_addresses pass SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 ADDRS=2 ACCESSES=1 BUBBLES=2
+	$(CHECK) window_pipeline pipeline_same_bank pass SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 ADDRS=2 ACCESSES=1 BUBBLES=2 SAME_BANK=1
 	$(CHECK) window_pipeline pipeline_split pass SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=1 ADDRS=2 CYCLES=1 SEGMENTS=3 BUBBLES=2
-	$(CHECK) window_pipeline pipeline_no_bypass "one entry per address" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2 VARIANT=1
-	$(CHECK) window_pipeline pipeline_no_rearm "read without a reply" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2 VARIANT=2
-	$(CHECK) window_pipeline pipeline_reoffer "allocation of an entry in use" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2 VARIANT=3
+	$(VARIANT_CHECK) window_pipeline pipeline_no_bypass "one entry per address" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2 VARIANT=1
+	$(VARIANT_CHECK) window_pipeline pipeline_no_rearm "read without a reply" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2 VARIANT=2
+	$(VARIANT_CHECK) window_pipeline pipeline_reoffer "allocation of an entry in use" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2 VARIANT=3
+	$(VARIANT_CHECK) window_pipeline pipeline_no_barrier "write overtakes a write" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2 VARIANT=4
+	$(VARIANT_CHECK) window_pipeline pipeline_own_read "read does not see pre-cycle contents" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2 VARIANT=5
+	$(VARIANT_CHECK) window_pipeline pipeline_early_close "read without a reply" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2 VARIANT=6
 
 clean:
 	rm -rf $(BUILD)

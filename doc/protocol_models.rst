@@ -1,0 +1,341 @@
+Protocol models
+===============
+
+The request window is checked with two Murphi models under ``model/murphi``.
+The message model (``window_messages.m``) holds the window rules as atomic
+steps: a flit enters, an access issues, a reply leaves. The pipeline model
+(``window_pipeline.m``) follows ``dms_window`` and ``dms_scheduler`` clock by
+clock, with their registers, flags, candidates and bypasses. Both models use
+two ports, the smallest number at which requests meet on one address, and
+check ownership, data, order and deadlock.
+
+You run them with ``make -C model model``. Each run sets the model's
+constants, generates a verifier with rumur (Debian package ``rumur``),
+compiles it with ``cc -O2 -mcx16`` and runs it on four threads within 300 s.
+A run that finds an error, runs out of time or cannot be built fails the
+target. The rule variants below must fail, so a variant that passes, or fails
+on a different property, also fails the target. The verifiers and their logs
+are placed in ``build/model``, and every error trace is kept in the log of its
+run.
+
+Message model
+-------------
+
+Each port sends its flits of 2 or 3 design cycles, with up to two accesses a
+cycle. A flit is a read or write of one address, with or without the last bit,
+or an empty flit with the last bit. Each write carries a value that identifies
+its port, cycle and position, so a wrong winner or a write in the wrong order
+shows in memory. The model explores every choice of flits, every interleaving
+of the window, the issue and the link, every priority order per cycle, both
+start stamps (65535 and 0, across the wrap), and a reset at any point with the
+ports then restarting from their own positions.
+
+The window state is the rule set itself: cycle A, the port counts, and entries
+with reply mask, answered mask, read pending, write pending, writer, write
+data and sealed bit. Each bank serves its accesses in issue order at a fixed
+latency, so an access is applied to memory when it issues. The egress FIFO of
+each port holds one reply, and the link may hold it for any time.
+
+A reference beside the window records each accepted flit and the priority
+order of its cycle. A message that the reference does not expect is an error:
+
+- A read must return the contents before its cycle, with the writes of earlier
+  cycles and of the part of its own cycle before a split.
+- A write must be the winner of its address and cycle (or part of a split
+  cycle), and memory must hold the last winners at the end.
+- A reply must go to a port that is waiting for it. When a cycle finishes,
+  every port that read an address in it has had exactly one reply.
+- No write issues while an access of an earlier cycle, or of the part before
+  a split, is pending (R1). No read issues while an earlier cycle is open or
+  has a write to issue (R2).
+- At most one entry holds one address of one cycle and part, every entry
+  belongs to A, A+1 or A+2, and only entries of A are sealed.
+- A cycle of at most ``WINDOW_ENTRIES`` - ``WINDOW_ENTRIES``/3 distinct
+  addresses never splits (R6).
+- No state is stuck before every cycle has finished. Every rule but the last
+  makes progress, so the state graph has no cycle and this also proves that
+  the end is reached from every state, whatever the link withholds for a
+  finite time. One run also checks it as a liveness property.
+
+Pipeline model
+--------------
+
+One rule is one cclk clock. In each clock every port may present its next flit
+in its ingress register, which holds until ``in_take``, and between clocks the
+link may drain a reply and the shadow priority order may change. The model
+holds every register of the window and scheduler that affects the rules:
+
+- entries (valid, sealed, cycle, address, reply and answered masks, write
+  pending, writer, write data)
+- the update-stage registers of each port (flit, target set, allocator flag,
+  reserved entry, same-clock group and peer masks, rank table)
+- the start state, cycle A, the insertion and update-stage counts of each
+  port, the later-cycle counts, the per-tag order table and latch
+- the registered flags ``seal_apply``, no sealed entry, next read clear, next
+  write clear and finish
+- the reserved allocation candidate of each port and the rotation
+- the pre-selected candidate of each slot and the registered credit flags.
+
+It applies the RTL's logic in the RTL's order: the insertion compare against
+the entries and the update stage (bypass), the same-clock peer compare, the
+room rule, the split decision, the update stage with the grant applied first,
+the release of entries, the reservation of the next candidates from entries
+that are neither valid, allocated nor held, pre-selection that skips the
+present candidate, and the grant with the settled and speculative rules. The
+pipeline model has no stall or bypass that the RTL lacks. It checks the same
+properties as the message model, with these additions:
+
+- No two slots win one bank, and the reads granted in one clock have disjoint
+  reply masks.
+- No allocation reaches an entry in use, so an entry that frees in a clock is
+  not allocated in it, and no merge reaches a free entry or one of another
+  address or cycle.
+- A write merge never meets a write grant of its entry in the same clock.
+- A reply is granted only into a free egress place.
+- Deadlock is a safety check: in 24 clocks in which every port that has flits
+  presents one and the link holds no reply back, some flit must be taken or
+  some access granted.
+
+The pipeline model was written from ``dms_window.sv`` and
+``dms_scheduler.sv`` as they stand with their note :doc:`window`, and it
+follows their stages: insertion compare and take in one clock, update in the
+next, pre-selection in the clock after, grant in the one after that. It found
+no error in the RTL's rules at the sizes below. The model differs from the
+RTL only as listed under "What the models leave out", and in two places of
+form: the port offsets are computed from the counts instead of being kept in registers of
+their own, and idle fields (free entries, empty stage registers, unlatched
+order entries) are left undefined so that states that differ only there are
+merged.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 14 10
+
+   * - run
+     - size
+     - states
+     - time (s)
+   * - messages_data
+     - 1 address, 3 cycles, 3 entries, later share 1
+     - 4,576,086
+     - 74
+   * - messages_owner
+     - 2 addresses, 2 cycles, 3 entries, later share 1
+     - 7,684,758
+     - 151
+   * - messages_split
+     - 2 addresses, 2 cycles, 2 entries, later share 1
+     - 3,078,806
+     - 53
+   * - messages_reset
+     - 1 address, 2 cycles, 3 entries, one reset, liveness
+     - 138,464
+     - 8
+   * - messages_share
+     - script of finding 1 (below), 3 entries, later share 1
+     - 925
+     - 0
+   * - messages_continuation
+     - script of finding 2 (below), 4 addresses, 3 entries
+     - 165
+     - 0
+   * - pipeline_one_address
+     - 1 address, 2 cycles, 2 entries, later limit 0
+     - 4,824,842
+     - 98
+   * - pipeline_order_change
+     - as above, shadow order changes between clocks
+     - 3,608,260
+     - 68
+   * - pipeline_pools
+     - 1 address, 2 cycles, 4 entries in 2 pools, later limit 1
+     - 1,463,623
+     - 32
+   * - pipeline_two_addresses
+     - 2 addresses in 2 banks, 2 cycles, 1 access a cycle, 2 entries
+     - 781,986
+     - 22
+   * - pipeline_same_bank
+     - as above, both addresses in one bank
+     - 816,646
+     - 22
+   * - pipeline_split
+     - 2 addresses, 1 cycle, 2 entries, later limit 1
+     - P3,078,806
+     - P53
+   * - whole target
+     - 24 runs
+     -
+     - TOTAL_TIME
+
+Every message run allows two accesses per port and cycle (four in the
+continuation script). Every pipeline run
+allows a port to present no flit in at most 2 clocks of the run (1 in the runs
+with 4 entries or a changing order), which bounds the offset between the
+ports' flits. The sizes were cut to these values to keep each run under five
+minutes.
+
+What the models leave out
+-------------------------
+
+- Two ports, two slots and two pools instead of four. The pool of port p is
+  (p + r) modulo 2 and the slot priority rotates modulo 2. The room rule keeps
+  the RTL's reserve of p + 1 entries for port p.
+- At most 4 entries, 2 or 3 design cycles and 1 to 4 addresses. The split and
+  later-cycle share are checked with tiny windows and a share set by a
+  constant (``LATER_CAP``, ``LATER_LIMIT``) where ``ENTRIES``/3 would be 0.
+- The egress FIFO holds one reply, and the link returns its credit at any
+  time. The 16-entry FIFO, the pointer synchronisers and the clock ratio are
+  not modelled.
+- The bank path (issue register to reply builder) is a fixed delay that keeps
+  issue order, so the models apply an access at its grant.
+- The pipeline model has no reset, and ``order_valid`` is always high. The
+  message model covers reset and restart.
+- A port's stamps always equal its count, so STAMP_MISMATCH never counts. The
+  reserved opcode and an empty flit without the last bit are not sent. The
+  event counters are not modelled.
+- The pipeline runs bound the clocks in which a port presents no flit, so
+  offsets of more than 2 clocks between ports come only from the window's
+  own stalls.
+
+Decisions for the specification
+-------------------------------
+
+The rules left these points open. The models assume them, and the RTL does
+the same.
+
+- A sealed entry frees as soon as its accesses have issued, before its cycle
+  closes. Without that, a split window cannot free an entry while A is open,
+  and the split cycle deadlocks.
+- A split can seal an entry that has nothing pending, which then frees at
+  once. This is how a window full of answered entries of A makes room.
+- The part of a cycle after a split is a new cycle for merges and replies: a
+  port that reads an address before and after the split gets two replies, and
+  a write after the split is kept over one before it, whatever the ranks.
+- A flit belongs to the part before a split when the window takes it in or
+  before the clock in which the split is decided. Entries allocated in the
+  next clock by those flits are sealed with the others.
+- A read joins at the update stage. A read that joins in the clock in which
+  the entry's read is granted is tested against the masks before the grant,
+  and so re-arms the entry. The granted mask is the one that was pre-selected.
+- A cycle's priority order is taken in the clock that accepts its first flit,
+  and every flit of the cycle in that clock uses the same order.
+- A cycle that gets no flit before it closes (a port starting later than A)
+  still finishes, and cycle A advances past it.
+- The window counts are loaded from the first stamps in the clock after A is
+  chosen, and flits are accepted from the clock after that.
+
+Findings
+--------
+
+Each finding is a case in which the rules as first written fail. The fixed
+rule is the one to specify, and the RTL already follows each one. The failing
+rule stays in the model as a ``VARIANT`` value, and ``make model`` runs it and
+requires it to fail.
+
+1. The share of later cycles must apply to every cycle after the oldest open
+   cycle, not only while A is open. When A has closed but still waits for a
+   credit, A+2 can take every free entry. When A then finishes, A+1 becomes A
+   with too few entries and splits below the stated limit. Fixed rule: the
+   cycles after the oldest open cycle together hold at most
+   ``WINDOW_ENTRIES``/3 entries. Variant 7, run ``messages_share_open``.
+2. A write in the continuation of a split cycle must wait until every sealed
+   entry has issued and freed, as its reads do. A continuation write of an
+   address whose sealed entry still waits for a read credit otherwise reaches
+   the bank first, so the sealed read returns the new value and the old write
+   then overwrites it. Variant 4, run ``messages_continuation_free``.
+3. A write of A+1 must wait for its own entry's read, as a write of A does.
+   Otherwise a speculative grant of the write in the round of A's last access
+   overtakes the read of A+1, which then returns the new value. Variant 5 of
+   the pipeline model, run ``pipeline_own_read``. (The message model cannot
+   reach this case, because it finishes A in the step of A's last issue.)
+
+Counterexamples as testbench cases
+----------------------------------
+
+Each case is given for ports 0 and 1 of the block, with address X (and Y, Z,
+T in other banks where named). "Cycle n" is the design cycle of the flit,
+and L marks the last bit. Credit withheld means that the port's
+``linkK_rsp_ready`` is held low with its egress FIFO full until the case says
+otherwise. Every case also checks that each port gets exactly one reply per
+address read in a cycle, and the final memory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - case (run)
+     - flits
+     - expected outcome
+   * - R1 write of B before A (``messages_r1``)
+     - port 0 starts at cycle 0, port 1 at cycle 1. Port 0: cycle 0 read X L,
+       cycle 1 write X L. Port 1: cycle 1 empty L. Port 0 credit withheld,
+       then released.
+     - the read returns the old X, then X holds port 0's cycle 1 value
+   * - R2 read of B while A is open (``messages_r2``)
+     - model trace: port 0 starts at cycle 0 with empty L, port 1 at cycle 1
+       with read X. Directed test: both ports run cycle 0 to 2, port 0 sends
+       its cycle 1 write X L several clocks late, port 1 sends cycle 1 empty L
+       and cycle 2 read X L at once
+     - port 1's read is granted only after port 0's cycle 1 write has passed
+       the update stage and issued, and returns port 0's cycle 1 value
+   * - R4 repeated read (``messages_r4``)
+     - port 1: cycle 0 read X, read X L. Port 0: cycle 0 empty L. The first
+       read is granted before the second arrives.
+     - one reply to port 1, READS_MERGED counts the second read
+   * - start across the stamp wrap (``messages_stamp``)
+     - port 0 first stamp 65535, port 1 first stamp 0: both empty L
+     - A is 65535, port 1 counts as having closed it, both cycles close. A
+       plain compare picks 0 and port 0's flits never enter
+   * - finding 1 (``messages_share_open``)
+     - port 0 starts at cycle 0, port 1 at cycle 1, window of 3 entries with a
+       share of 1. Port 0: cycle 0 read X L (credit withheld), cycle 1 empty
+       L, cycle 2 write X, write Y L. Port 1: cycle 1 read X, read Y L, cycle
+       2 empty L. Credit released after port 0's cycle 2 flits are taken.
+     - SPLITS stays 0. With the rule as first written, cycle 1 splits with
+       two addresses. At full size: cycle A of one address held by credit,
+       A+1 of 32 addresses from a lagging port, A+2 of 16 or more addresses
+   * - finding 2 (``messages_continuation_free``)
+     - window of 3 entries, no later share. Port 0: cycle 0 read X L (credit
+       withheld). Port 1: cycle 0 write Y, write Z, write T, write X L. The
+       write of T splits the cycle, Y and Z issue and free, T and X form the
+       continuation. Credit released after port 1's last flit.
+     - port 0's read returns the old X, X ends with port 1's value, SPLITS
+       is 1
+   * - bypass (``pipeline_no_bypass``)
+     - port 1: cycle 0 read X, then read X L in the next clock, so that the
+       second is compared while the first is in the update stage. Port 0:
+       cycle 0 empty L
+     - one entry, one reply to port 1
+   * - re-arm at grant (``pipeline_no_rearm``)
+     - cycle 0, same clocks for both ports: port 0 read X and port 1 write
+       X, then port 0 read X L and port 1 read X L, with port 1's read in the
+       update stage in the clock in which port 0's read is granted. Then
+       cycle 1 empty L on both
+     - port 1 gets one reply with the old X (a second bank read), X ends with
+       port 1's write
+   * - entry reserved twice (``pipeline_reoffer``)
+     - cycle 0: port 0 empty L, port 1 read X L. Cycle 1: port 0 read X,
+       then read X L, port 1 empty L, back to back so that both ports hold a
+       reservation while port 0's first read allocates
+     - no entry is allocated twice, each read gets its reply
+   * - speculative barrier (``pipeline_no_barrier``)
+     - cycle 0: port 0 read X, port 1 write X, then both read X L. Cycle 1:
+       port 0 write X L, port 1 empty L. Port 1's reply is granted late, so
+       the cycle 1 write is pre-selected as speculative in the round of
+       cycle 0's last read
+     - the cycle 1 write issues after cycle 0's write, X ends with port 0's
+       cycle 1 value, both cycle 0 reads return the old X
+   * - finding 3 (``pipeline_own_read``)
+     - cycle 0: port 0 read X L, port 1 empty L. Cycle 1: port 0 write X L,
+       port 1 read X L, presented in the clock after cycle 0's flits
+     - port 1's reply carries the value before cycle 1 (the old X), then X
+       holds port 0's value
+   * - close at the update stage (``pipeline_early_close``)
+     - cycle 0: port 0 empty L, port 1 read X L in the same clock
+     - port 1 gets one reply. If the cycle closed at the insertion compare,
+       it would finish before the read's entry exists and the read would
+       never be answered
