@@ -22,9 +22,12 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # mapping
 # Map at the slow corner, because the stock corner is the fast one. LVT comes first, so flops
-# and clock buffers are LVT, and SLVT stays a minority of the cells.
+# and clock buffers are LVT, and SLVT stays near 12% of the cells.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 0
+
+# ABC_AREA = 1 selects the script that maps for delay here. It shortened the longest
+# unplaced cclk path from 705 to 614 ps for 1% more area.
+export ABC_AREA = 1

@@ -26,7 +26,7 @@ flow_orfs_results := $(flow_build)/orfs/results/asap7/dms_home/base
 
 flow_stages := 2_floorplan 2_pins 2_macros 2_pdn 3_scan_swap 3_global_place 3_scan_stitch \
   3_resize 3_detail_place
-flow_common := flow/open.tcl flow/settings.tcl flow/geometry.tcl
+flow_common := flow/open.tcl flow/geometry.tcl flow/sections.awk
 flow_sdc_files := $(sort $(wildcard $(flow_root)/constraints/*.sdc) $(FLOW_SDC))
 
 .PHONY: synth floorplan place place-global place-report check-floorplan $(flow_stages) flow_force
@@ -37,7 +37,8 @@ flow_force:
 define flow_key
 $(flow_keys)/$(1).key: flow_force
 	@mkdir -p $$(@D)
-	@cd $(flow_root) && { sha256sum $(2) | sed 's| .*||'; echo '$(3)'; } > $$@.new
+	@cd $(flow_root) && { sha256sum $(2) | sed 's| .*||'; echo '$(3)'; \
+	  $(if $(4),awk -v sections='$(4)' -f flow/sections.awk flow/settings.tcl;) } > $$@.new
 	@cmp -s $$@.new $$@ || mv $$@.new $$@
 	@rm -f $$@.new
 endef
@@ -69,11 +70,24 @@ flow_threads_3_global_place := $(FLOW_PLACE_THREADS)
 flow_threads_3_resize := $(FLOW_PLACE_THREADS)
 flow_threads_3_detail_place := $(FLOW_PLACE_THREADS)
 flow_extra_2_pins := flow/dms_home.pins
+
+# Each stage's key holds only the sections of the settings that it reads, so a change to
+# one section reruns the flow from the first stage that reads it.
+flow_base_sections := libraries|routing layers
+flow_sections_2_floorplan := floorplan|macros|scan
+flow_sections_2_pins := pins|macros
+flow_sections_2_macros := floorplan|macros
+flow_sections_2_pdn := macros|power grid
+flow_sections_3_scan_swap := scan
+flow_sections_3_global_place := placement
+flow_sections_3_scan_stitch := scan
+flow_sections_3_resize := placement|repair
+flow_sections_3_detail_place := placement
 flow_timing_stages := 3_global_place 3_resize 3_detail_place
 
 define flow_stage
 $(eval $(call flow_key,$(1),$(flow_common) flow/$(flow_script_$(1)).tcl $(flow_extra_$(1)) \
-  $(if $(filter $(1),$(flow_timing_stages)),$(flow_sdc_files)),threads=$(or $(flow_threads_$(1)),$(FLOW_THREADS))))
+  $(if $(filter $(1),$(flow_timing_stages)),$(flow_sdc_files)),threads=$(or $(flow_threads_$(1)),$(FLOW_THREADS)),$(flow_base_sections)|$(flow_sections_$(1))))
 
 $(1): $(flow_db)/$(1).odb
 
@@ -105,7 +119,7 @@ place-global: $(FLOW_GLOBAL_PLACED)
 place: $(FLOW_PLACED) $(flow_reports)/placed.done
 
 # placed timing and picture
-$(eval $(call flow_key,placed_report,$(flow_common) flow/report.tcl flow/picture.py $(flow_sdc_files),))
+$(eval $(call flow_key,placed_report,$(flow_common) flow/report.tcl flow/picture.py $(flow_sdc_files),,$(flow_base_sections)))
 
 $(flow_reports)/placed.done: $(FLOW_PLACED) $(flow_keys)/placed_report.key
 	cd $(flow_root) && FLOW_DB_IN=$< FLOW_REPORTS=$(flow_reports) SDC_FILE=$(FLOW_SDC) \

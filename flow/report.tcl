@@ -18,9 +18,11 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::redirect_file_end
 
-# Window entries to the input registers of the two farthest banks
+# The grant path from the window entries to the banks farthest away passes the scheduler's
+# candidate and issue registers, so its stages are reported from the entries and into the
+# input registers of banks 7 and 15.
 set window_flops {}
-set bank_flops [dict create 7 {} 15 {}]
+set bank_pins [dict create 7 {} 15 {}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst findITerm CLK] eq "NULL"} {
@@ -30,17 +32,15 @@ foreach inst [$block getInsts] {
     lappend window_flops [sta::find_instance $name]
   }
   if {[regexp {^g_bank\\?\[(7|15)\\?\]\.u_bank\.access_} $name -> index]} {
-    dict lappend bank_flops $index [sta::find_instance $name]
+    dict lappend bank_pins $index [sta::find_pin $name/D]
   }
 }
 sta::redirect_file_begin $reports/placed_banks.rpt
-dict for {index flops} $bank_flops {
-  puts "\nWindow entries to the input registers of bank $index"
-  if {[llength $window_flops] == 0 || [llength $flops] == 0} {
-    puts "No window or bank $index registers found"
-    continue
-  }
-  report_checks -path_delay max -from $window_flops -to $flops -fields {slew cap fanout} -digits 1
+puts "Worst paths from the window entries"
+report_checks -path_delay max -from $window_flops -group_path_count 3 -fields {slew cap fanout} -digits 1
+dict for {index pins} $bank_pins {
+  puts "\nWorst paths into the input registers of bank $index"
+  report_checks -path_delay max -to $pins -group_path_count 3 -fields {slew cap fanout} -digits 1
 }
 sta::redirect_file_end
 

@@ -12,6 +12,12 @@ foreach {cell pin} $tie_cells {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation $tie_separation $library/$cell/$pin
 }
+
+# Repair setup at placement already, so the placed timing shows what the RTL and the floorplan
+# give rather than the unsized netlist.
+repair_timing -setup -setup_margin $setup_margin
 report_floating_nets
+report_worst_slack -max
+report_tns
 
 write_db $::env(FLOW_DB_OUT)

@@ -2,12 +2,17 @@
 
 source [file join [file dirname [info script]] open.tcl]
 
-# find the scan enable
-set scan_enable [[$block findBTerm scan_en] getNet]
-if {$scan_enable eq "NULL"} {
-  set scan_enable [odb::dbNet_create $block scan_en]
-  [$block findBTerm scan_en] connect $scan_enable
+# Drive the scan flops' SE pins from a net of their own behind one buffer, so the tree that
+# repair builds for them stays off the short path from scan_en to the clock controllers.
+set scan_enable_port [[$block findBTerm scan_en] getNet]
+if {$scan_enable_port eq "NULL"} {
+  set scan_enable_port [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_enable_port
 }
+set scan_enable [odb::dbNet_create $block scan_enable_flops]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_buffer] scan_enable_root]
+[$root findITerm A] connect $scan_enable_port
+[$root findITerm Y] connect $scan_enable
 
 # Swap each plain flop for the scan flop of its drive and Vt by hand, because scan_replace
 # fails on this kit. The swap keeps the instance name and its nets, and ties SE to scan_en.

@@ -31,6 +31,8 @@ set signal_layer_top M7
 set route_layer_bottom M2
 set clock_layer_bottom M4
 set supply_layers {M1 M2 M5 M8 M9}
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
 
 # pins
 set pin_order_file [file join [file dirname [info script]] dms_home.pins]
@@ -55,8 +57,6 @@ set m5_pitch 5.4
 set mesh_width 1.6
 set mesh_spacing 8.4
 set mesh_pitch 20.0
-set m8_resistance 8.4e-3
-set m9_resistance 8.9e-3
 
 # scan
 set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$}
@@ -64,10 +64,14 @@ set scan_master_format {SDFHx%s_ASAP7_75t_%s}
 set scan_exclude {u_occ_* u_reset.u_sync_cclk.* u_reset.u_sync_lclk.* u_reset.u_sync_pclk.*}
 set scan_chains 16
 set scan_chain_limit 1200
+set scan_enable_buffer BUFx4f_ASAP7_75t_L
 
 # placement
 set thread_count 8
 set place_density 0.62
 set cell_padding 1
+
+# repair
 set tie_cells {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H}
 set tie_separation 2
+set setup_margin 0
