@@ -166,23 +166,23 @@ module dms_ingress
   );
 
   // Read data leave the macro a cycle after the read, so reads run ahead into
-  // a queue of the output register and two skid entries. The queue has room
-  // for every read in flight, so a read never waits for out_take.
+  // a ring of three entries that has room for every read in flight, and a read
+  // never waits for out_take. The take moves only the head pointer and the
+  // count, so that the late take from the window drives few loads.
   logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] queue_entry;
-  logic [QUEUE_DEPTH-1:0]                 queue_valid;
-  logic [QUEUE_DEPTH-1:0]                 kept_valid;
-  logic [QUEUE_DEPTH-1:0]                 arrival_place;
+  logic [QUEUE_DEPTH-1:0]                 queue_head;
+  logic [QUEUE_DEPTH-1:0]                 queue_tail;
+  logic [1:0]                             queue_count;
+  logic [1:0]                             count_next;
+  logic                                   head_valid;
   logic                                   read_pending;
   logic                                   fifo_filled;
   logic                                   queue_pop;
 
   assign fifo_filled = gray_to_binary(write_gray_cclk) != read_pointer;
-  assign read_issue = fifo_filled & ~queue_valid[2] & ~(queue_valid[1] & read_pending);
-
-  // find the first free entry after the take
-  assign queue_pop = out_take & queue_valid[0];
-  assign kept_valid = queue_pop ? {1'b0, queue_valid[QUEUE_DEPTH-1:1]} : queue_valid;
-  assign arrival_place = {QUEUE_DEPTH{read_pending}} & ~kept_valid & {kept_valid[QUEUE_DEPTH-2:0], 1'b1};
+  assign read_issue = fifo_filled && (queue_count + 2'(read_pending) < 2'(QUEUE_DEPTH));
+  assign queue_pop = out_take & head_valid;
+  assign count_next = queue_count + 2'(read_pending) - 2'(queue_pop);
 
   // advance the read pointer
   logic [POINTER_BITS-1:0] read_next;
@@ -203,37 +203,51 @@ module dms_ingress
     end
   end
 
-  // shift on take, append the arriving read data
+  // write the arriving read data at the tail, move the head on take
   logic [ENTRY_BITS-1:0] arrival_entry;
 
   assign arrival_entry = pack_flit(read_flit);
 
   always_ff @(posedge cclk) begin
     if (cclk_reset) begin
-      queue_valid <= '0;
       queue_entry <= '0;
+      queue_head <= QUEUE_DEPTH'(1);
+      queue_tail <= QUEUE_DEPTH'(1);
+      queue_count <= '0;
+      head_valid <= 1'b0;
     end else begin
-      queue_valid <= kept_valid | arrival_place;
-      for (int index = 0; index < QUEUE_DEPTH - 1; index++) begin
-        if (arrival_place[index]) begin
-          queue_entry[index] <= arrival_entry;
-        end else if (queue_pop) begin
-          queue_entry[index] <= queue_entry[index+1];
+      if (read_pending) begin
+        for (int index = 0; index < QUEUE_DEPTH; index++) begin
+          if (queue_tail[index]) begin
+            queue_entry[index] <= arrival_entry;
+          end
         end
+        queue_tail <= {queue_tail[QUEUE_DEPTH-2:0], queue_tail[QUEUE_DEPTH-1]};
       end
-      if (arrival_place[QUEUE_DEPTH-1]) begin
-        queue_entry[QUEUE_DEPTH-1] <= arrival_entry;
+      if (queue_pop) begin
+        queue_head <= {queue_head[QUEUE_DEPTH-2:0], queue_head[QUEUE_DEPTH-1]};
       end
+      queue_count <= count_next;
+      head_valid <= count_next != 2'd0;
     end
   end
 
-  // decoded flit at the head of the queue
-  assign out_valid = queue_valid[0];
-  assign out_opcode = queue_entry[0][1:0];
-  assign out_last = queue_entry[0][2];
-  assign out_stamp = queue_entry[0][3 +: STAMP_BITS];
-  assign out_addr = queue_entry[0][3 + STAMP_BITS +: ADDR_BITS];
-  assign out_data = queue_entry[0][HEAD_BITS +: DATA_BITS];
+  // decoded flit at the head, through a one-hot AND-OR of the entries
+  logic [ENTRY_BITS-1:0] head_entry;
+
+  always_comb begin
+    head_entry = '0;
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      head_entry = head_entry | ({ENTRY_BITS{queue_head[index]}} & queue_entry[index]);
+    end
+  end
+
+  assign out_valid = head_valid;
+  assign out_opcode = head_entry[1:0];
+  assign out_last = head_entry[2];
+  assign out_stamp = head_entry[3 +: STAMP_BITS];
+  assign out_addr = head_entry[3 + STAMP_BITS +: ADDR_BITS];
+  assign out_data = head_entry[HEAD_BITS +: DATA_BITS];
 
   // reserved flit fields are neither stored nor read
   logic unused_reserved;
