@@ -22,7 +22,7 @@ one, and the tag of the old A becomes free for the cycle after A+2.
 Pipeline
 --------
 
-A flit moves through three window stages, and a read then takes seven more
+A flit moves through four window stages, and a read then takes seven more
 cclk cycles from its grant to the egress FIFO. The table counts cclk cycles
 from the clock in which the window accepts the flit (``in_take`` high).
 
@@ -46,39 +46,48 @@ from the clock in which the window accepts the flit (``in_take`` high).
        this clock are applied to the same entries. The done count of the port
        advances on a last bit.
    * - 2
-     - pre-selection
-     - The new entry is visible with its ready flags. Each slot picks one
-       candidate from its pool and registers it.
+     - ready flags
+     - The new entry is visible. Its ready flags are formed from the entry and
+       the barrier flags and registered.
    * - 3
+     - pre-selection
+     - Each slot picks one candidate from its pool and registers it.
+   * - 4
      - grant
      - The slots settle the per-bank grant, the reply masks, the credits and
        the speculative barrier. Granted entries are updated in this clock.
-   * - 4
+   * - 5
      - issue register
      - ``issue_*`` outputs (grant + 1).
-   * - 5
+   * - 6
      - bank input register
      - after the request crossbar (grant + 2)
-   * - 6
+   * - 7
      - SRAM access
      - grant + 3
-   * - 7
+   * - 8
      - bank output register
      - grant + 4
-   * - 8
+   * - 9
      - return slot register
      - in ``dms_xbar_rsp`` (grant + 5)
-   * - 9
+   * - 10
      - reply register
      - grant + 6
-   * - 10
+   * - 11
      - egress FIFO storage
      - grant + 7
 
 A read therefore reaches the egress FIFO 7 cclk cycles after its grant and 6
 after the issue register, within the 8 cycles from issue that the requirements
 allow. Without bank conflicts or credit waits, a read accepted in cycle 0 is in
-the egress FIFO in cycle 10.
+the egress FIFO in cycle 11.
+
+The registered ready flags describe the entries as they stood one clock
+earlier. An entry whose access was granted in the last clock is therefore
+masked from pre-selection for one clock, until its own update shows in the
+flags. The barrier flags can only open an access later than the entry state
+allows, never earlier.
 
 Insertion compare and bypass
 ----------------------------
@@ -279,8 +288,9 @@ Speculation
 ~~~~~~~~~~~
 
 The flags "every write of A has issued" and "every access of A has issued" are
-registered. They are set two clocks after the grant of the last access of A,
-so on their own they would delay the first access of A+1 by three clocks. To close that gap the window marks an A+1 read as ready once
+registered, and the ready flags built from them are registered again. On their
+own they would delay the first access of A+1 by four clocks after the last
+access of A. To close that gap the window marks an A+1 read as ready once
 A has closed, and an A+1 write once A+1 has closed and its own read has
 issued, but flags it speculative while the registered flag is still clear. The
 scheduler may then pre-select it in the same round as the last accesses of A.

@@ -155,6 +155,14 @@ module dms_window
   // flag ready accesses
   // Continuation writes also wait for the sealed entries, so that they cannot
   // overtake a sealed access of the same address that waits for credit.
+  logic [ENTRIES-1:0] read_ready_d;
+  logic [ENTRIES-1:0] write_ready_d;
+  logic [ENTRIES-1:0] speculative_d;
+  logic [ENTRIES-1:0] read_ready_q;
+  logic [ENTRIES-1:0] write_ready_q;
+  logic [ENTRIES-1:0] speculative_q;
+  logic [ENTRIES-1:0] granted_last;
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       entry_addr[e] = entry_addr_q[e];
@@ -163,30 +171,50 @@ module dms_window
       entry_wdata[e] = entry_wdata_q[e];
       entry_oldest_read[e] = entry_oldest[e] & entry_reading[e];
       entry_oldest_write[e] = entry_oldest[e] & entry_wpend_q[e];
-      entry_read_ready[e] = 1'b0;
-      entry_write_ready[e] = 1'b0;
-      entry_speculative[e] = 1'b0;
+      read_ready_d[e] = 1'b0;
+      write_ready_d[e] = 1'b0;
+      speculative_d[e] = 1'b0;
       if (entry_valid_q[e] & entry_reading[e]) begin
         if (entry_slot[e] == 2'd0) begin
-          entry_read_ready[e] = entry_sealed_q[e] | no_sealed_q;
+          read_ready_d[e] = entry_sealed_q[e] | no_sealed_q;
         end
         if (entry_slot[e] == 2'd1) begin
-          entry_read_ready[e] = closed[0];
-          entry_speculative[e] = ~next_read_clear_q;
+          read_ready_d[e] = closed[0];
+          speculative_d[e] = ~next_read_clear_q;
         end
       end
       if (entry_valid_q[e] & entry_wpend_q[e] & ~entry_reading[e] & ~entry_data_late[e]) begin
         if (entry_slot[e] == 2'd0) begin
-          entry_write_ready[e] = entry_sealed_q[e] | (closed[0] & no_sealed_q);
+          write_ready_d[e] = entry_sealed_q[e] | (closed[0] & no_sealed_q);
         end
         if (entry_slot[e] == 2'd1) begin
-          entry_write_ready[e] = closed[1];
-          entry_speculative[e] = ~next_write_clear_q;
+          write_ready_d[e] = closed[1];
+          speculative_d[e] = ~next_write_clear_q;
         end
       end
     end
   end
 
+  // register the ready flags
+  // The flags describe the entries one clock earlier, so an access granted in
+  // the last clock is masked until its own update shows.
+  always_ff @(posedge cclk) begin
+    if (cclk_reset) begin
+      read_ready_q <= '0;
+      write_ready_q <= '0;
+      speculative_q <= '0;
+      granted_last <= '0;
+    end else begin
+      read_ready_q <= read_ready_d;
+      write_ready_q <= write_ready_d;
+      speculative_q <= speculative_d;
+      granted_last <= grant_read | grant_write;
+    end
+  end
+
+  assign entry_read_ready = read_ready_q & ~granted_last;
+  assign entry_write_ready = write_ready_q & ~granted_last;
+  assign entry_speculative = speculative_q;
   assign oldest_cycle = oldest_q;
 
   // decode the presented flits
