@@ -133,8 +133,10 @@ package dms_model;
     int error_limit;
     bit verbose;
 
-    // split modelling: 0 means the load must never split
+    // split modelling: 0 means the load must never split; cycles whose split
+    // leaves every result unchanged can add to the optional count
     int split_capacity;
+    longint splits_optional;
 
     // read latency limit from release of the read, 0 for none
     realtime latency_limit;
@@ -194,6 +196,7 @@ package dms_model;
       error_limit = 20;
       verbose = 0;
       split_capacity = 0;
+      splits_optional = 0;
       latency_limit = 0;
       latency_max = 0;
       epoch = 0;
@@ -953,8 +956,8 @@ package dms_model;
       if (value[4] != 32'(stamp_mismatch)) begin
         error($sformatf("STAMP_MISMATCH %0d, expected %0d", value[4], stamp_mismatch));
       end
-      if (value[5] != 32'(splits)) begin
-        error($sformatf("SPLITS %0d, expected %0d", value[5], splits));
+      if (value[5] < 32'(splits) || value[5] > 32'(splits + splits_optional)) begin
+        error($sformatf("SPLITS %0d, expected %0d to %0d", value[5], splits, splits + splits_optional));
       end
       if (value[6] != 32'(cycles_closed)) begin
         error($sformatf("CYCLES_CLOSED %0d, expected %0d", value[6], cycles_closed));

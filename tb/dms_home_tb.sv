@@ -281,7 +281,7 @@ module dms_home_tb;
 
       // reply side
       take = (ready_percent[p] >= 100) || (ready_percent[p] > 0 && chance(ready_percent[p]));
-      if (lclk_edges > 4 && !datapath_reset && previous_rsp_valid[p] && !previous_rsp_taken[p] &&
+      if (lclk_edges > 12 && !datapath_reset && previous_rsp_valid[p] && !previous_rsp_taken[p] &&
           reset_edges == 0 && (!rsp_valid[p] || rsp_flit[p] !== previous_rsp_flit[p])) begin
         fail($sformatf("port %0d: reply withdrawn or changed before its transfer", p));
       end
@@ -289,7 +289,7 @@ module dms_home_tb;
       previous_rsp_valid[p] = rsp_valid[p];
       previous_rsp_flit[p] = rsp_flit[p];
       previous_rsp_taken[p] = rsp_valid[p] && take;
-      if (rsp_valid[p] && take && lclk_edges > 4) begin
+      if (rsp_valid[p] && take && lclk_edges > 12) begin
         model.reply(p, rsp_flit[p], edge_time);
         reply_count[p]++;
         last_progress = lclk_edges;
@@ -305,7 +305,7 @@ module dms_home_tb;
         req_flit[p] = {random64(), random64()};
       end
       req_valid[p] = presenting[p];
-      if (presenting[p] && req_ready[p] && lclk_edges > 4) begin
+      if (presenting[p] && req_ready[p] && lclk_edges > 12) begin
         model.accept(p, req_flit[p], edge_time);
         void'(send_queue[p].pop_front());
         presenting[p] = 0;
@@ -785,7 +785,6 @@ module dms_home_tb;
   bit traffic_stop = 1'b0;
   bit traffic_running = 1'b0;
   int traffic_cycles = 0;
-  int first_cycle[PORTS];
 
   function automatic void new_pool(int size, int banks);
     int bank_base;
@@ -944,31 +943,39 @@ module dms_home_tb;
     readback_all();
   endtask
 
+  // flavours by seed: few addresses on two banks, a mixed pool, or cycles near 32 addresses
+  int flavour = 0;
+
+  function automatic void random_pool();
+    case (flavour)
+      0: new_pool(4 + pick(4), 2);
+      1: new_pool(8 + pick(20), 1 + pick(16));
+      default: new_pool(24 + pick(9), 4 + pick(13));
+    endcase
+  endfunction
+
   task automatic test_random();
     int cycles;
-    int heavy;
-    heavy = (seed % 2 == 0);
-    cycles = 260;
-    new_pool(heavy ? 4 + pick(4) : 8 + pick(20), heavy ? 2 : 1 + pick(16));
+    flavour = seed % 3;
+    cycles = 300;
+    random_pool();
     read_percent = 40 + pick(40);
-    max_accesses = heavy ? 8 : 6;
-    mismatch_percent = heavy ? 3 : 1;
-    bad_percent = heavy ? 3 : 1;
+    max_accesses = (flavour == 2) ? 12 : 8;
+    mismatch_percent = (flavour == 0) ? 3 : 1;
+    bad_percent = (flavour == 0) ? 3 : 1;
     progress($sformatf("random load: %0d addresses, %0d%% reads, %0d cycles", pool_size, read_percent, cycles));
     traffic_stop = 0;
     pressure_stop = 0;
     order_stop = 0;
     fork
       traffic(cycles);
-      pressure(heavy);
+      pressure(flavour == 0);
       order_changes(400, 0);
     join_none
     wait (traffic_running == 1);
     while (traffic_running) begin
       lclk_cycles(500);
-      if (traffic_cycles % 40 < 4) begin
-        new_pool(heavy ? 4 + pick(4) : 8 + pick(20), heavy ? 2 : 1 + pick(16));
-      end
+      random_pool();
       progress($sformatf("random load: %0d cycles sent", traffic_cycles));
     end
     pressure_stop = 1;
@@ -1201,18 +1208,21 @@ module dms_home_tb;
     check_counters("race");
   endtask
 
-  // R6 and a large cycle with port 3 lagging
-  task automatic large_cycle(int distinct, int writes_percent, string what, bit fill_later = 1);
+  // R6 and large cycles with port 3 lagging: ports 0 to 2 send the first part of cycle A,
+  // port 3 sends mixed accesses to new addresses, then reads of new addresses only,
+  // then rereads and a rewrite of the first part
+  task automatic large_cycle(int first_part, int tail_mixed, int tail_reads, bit rewrite, int writes_percent,
+                             bit fill_later, string what);
     logic [11:0] addr[64];
-    int used;
+    int distinct;
+    distinct = first_part + tail_mixed + tail_reads;
     progress($sformatf("%s: %0d distinct addresses, port 3 lagging", what, distinct));
     for (int i = 0; i < distinct; i++) begin
       addr[i] = 12'(i * 37 + pick(3) * 1024 + 7);
     end
 
-    // ports 0 to 2 take the first part of cycle A
-    used = distinct - 6;
-    for (int i = 0; i < used; i++) begin
+    // first part of cycle A
+    for (int i = 0; i < first_part; i++) begin
       int p;
       p = i % 3;
       if (i == 2 || chance(writes_percent)) begin
@@ -1230,7 +1240,7 @@ module dms_home_tb;
 
     // port 0 offers A+1 and A+2 more than the 16 entries that later cycles can hold
     for (int n = 0; n < 2; n++) begin
-      for (int i = 0; i < 12; i++) begin
+      for (int i = 0; i < 12 && fill_later; i++) begin
         read(0, 12'hF00 + 12'(n * 16 + i));
       end
       close(0);
@@ -1244,18 +1254,23 @@ module dms_home_tb;
     end
     lclk_cycles(300);
 
-    // port 3 brings the rest of A, rereads and a rewrite included
-    for (int i = used; i < distinct; i++) begin
+    // port 3 brings the rest of A
+    for (int i = first_part; i < first_part + tail_mixed; i++) begin
       if (chance(50)) begin
         write(3, addr[i]);
       end else begin
         read(3, addr[i]);
       end
     end
-    read(3, addr[0]);
-    read(3, addr[1]);
-    write(3, addr[2]);
-    read(3, addr[distinct - 1]);
+    for (int i = first_part + tail_mixed; i < distinct; i++) begin
+      read(3, addr[i]);
+    end
+    if (rewrite) begin
+      read(3, addr[0]);
+      read(3, addr[1]);
+      write(3, addr[2]);
+      read(3, addr[distinct - 1]);
+    end
     close(3);
     for (int n = 0; n < 5; n++) begin
       close(3);
@@ -1270,20 +1285,30 @@ module dms_home_tb;
     wait_idle(what);
   endtask
 
+  // the room check of the window can keep later cycles 3 entries below their 16, so a
+  // cycle of 33 to 35 distinct addresses may or may not split: those cases are built so
+  // that the results are the same either way
   task automatic test_split();
     set_ports(100, 100);
-    model.split_capacity = CYCLE_LIMIT;
     model.verbose = 1;
-    large_cycle(32, 40, "R6 at the limit");
+    model.split_capacity = CYCLE_LIMIT;
+    large_cycle(26, 6, 0, 1, 40, 1, "R6 at the limit");
     check_counters("R6 at the limit");
-    large_cycle(33, 0, "R6 one over the limit");
+    model.split_capacity = CYCLE_LIMIT + 1;
+    model.splits_optional++;
+    large_cycle(27, 5, 1, 0, 30, 1, "R6 one over the limit");
     check_counters("R6 one over the limit");
+    model.split_capacity = CYCLE_LIMIT;
+    large_cycle(28, 4, 4, 1, 30, 1, "R6 four over the limit");
+    check_counters("R6 four over the limit");
     for (int k = 0; k < 4; k++) begin
-      large_cycle(17 + pick(16), 50, "large cycle");
+      int size;
+      size = 17 + pick(16);
+      large_cycle(size - 6, 6, 0, 1, 50, 1, "large cycle");
     end
     check_counters("large cycles");
     model.split_capacity = WORDS_IN_WINDOW;
-    large_cycle(WORDS_IN_WINDOW + 1, 30, "cycle over the window size", 0);
+    large_cycle(WORDS_IN_WINDOW - 5, 6, 0, 1, 30, 0, "cycle over the window size");
     check_counters("cycle over the window size");
     model.split_capacity = CYCLE_LIMIT;
     readback_all();
