@@ -357,6 +357,9 @@ Each slot looks at the entries of its pool that have a ready read whose every
 reply port has a credit, or a ready write. It skips its present candidate, so
 that a candidate that is being granted is never picked twice. Among the rest
 it takes the lowest entry of cycle A if there is one, else the lowest entry.
+The preference for cycle A uses the entries as they stood one clock earlier,
+like the ready flags, and only changes the order in which ready entries are
+picked.
 It registers the entry index, the access kind, the speculative and cycle A
 flags, the address, the reply mask, the write data and the cycle number.
 

@@ -61,8 +61,11 @@ module dms_scheduler
   logic [SLOTS-1:0][DATA_BITS-1:0]  cand_wdata;
   logic [SLOTS-1:0][1:0]            cand_tag;
   logic [1:0]                       rotate;
+  logic [ENTRIES-1:0]               oldest_last;
 
   // pre-select one entry per slot from its own pool
+  // The preference for cycle A uses the entries of one clock earlier, like the
+  // registered ready flags, to keep the cycle decode off this path.
   logic [SLOTS-1:0]                 pick_valid;
   logic [SLOTS-1:0][POOL-1:0]       pick_onehot;
   logic [SLOTS-1:0]                 pick_write;
@@ -87,7 +90,7 @@ module dms_scheduler
         e = i*SLOTS + s;
         fits = &(~entry_reply_mask[e] | credit_ok);
         ready[i] = ((entry_read_ready[e] & fits) | entry_write_ready[e]) & ~(cand_valid[s] & cand_onehot[s][i]);
-        preferred[i] = ready[i] & (entry_oldest_read[e] | entry_oldest_write[e]);
+        preferred[i] = ready[i] & oldest_last[e];
       end
 
       // pick the lowest, cycle A first
@@ -133,6 +136,7 @@ module dms_scheduler
       cand_mask <= '0;
       cand_wdata <= '0;
       cand_tag <= '0;
+      oldest_last <= '0;
     end else begin
       cand_valid <= pick_valid;
       cand_onehot <= pick_onehot;
@@ -143,6 +147,7 @@ module dms_scheduler
       cand_mask <= pick_mask;
       cand_wdata <= pick_wdata;
       cand_tag <= pick_tag;
+      oldest_last <= entry_oldest_read | entry_oldest_write;
     end
   end
 
