@@ -18,6 +18,7 @@ messages:
 	$(CHECK) window_messages messages_data pass ADDRS=1 CYCLES=3 SEGMENTS=1 RESETS=0 PROGRESS=0
 	$(CHECK) window_messages messages_owner pass ADDRS=2 CYCLES=2 SEGMENTS=1 RESETS=0 PROGRESS=0
 	$(CHECK) window_messages messages_split pass ADDRS=2 CYCLES=2 ENTRIES=2 LATER_CAP=1 SEGMENTS=3 RESETS=0 PROGRESS=0
+	$(VARIANT_CHECK) window_messages messages_split_reached "split reached" ADDRS=2 CYCLES=2 ENTRIES=2 LATER_CAP=1 SEGMENTS=3 RESETS=0 PROGRESS=0 VARIANT=8
 	$(CHECK) window_messages messages_reset pass ADDRS=1 CYCLES=2 SEGMENTS=1 RESETS=1 PROGRESS=1
 	$(VARIANT_CHECK) window_messages messages_r1 "write overtakes" ADDRS=1 CYCLES=2 SEGMENTS=1 RESETS=0 PROGRESS=0 VARIANT=1
 	$(VARIANT_CHECK) window_messages messages_r2 "read of B while A" ADDRS=1 CYCLES=2 SEGMENTS=1 RESETS=0 PROGRESS=0 VARIANT=2
@@ -35,7 +36,8 @@ pipeline:
 	$(CHECK) window_pipeline pipeline_pools pass SWAP=0 ENTRIES=4 POOL=2 LATER_LIMIT=1 BUBBLES=1
 	$(CHECK) window_pipeline pipeline_two_addresses pass SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 ADDRS=2 ACCESSES=1 BUBBLES=2
 	$(CHECK) window_pipeline pipeline_same_bank pass SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 ADDRS=2 ACCESSES=1 BUBBLES=2 SAME_BANK=1
-	$(CHECK) window_pipeline pipeline_split pass SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=1 ADDRS=2 CYCLES=1 SEGMENTS=3 BUBBLES=2
+	$(CHECK) window_pipeline pipeline_split pass SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 ADDRS=3 CYCLES=1 SEGMENTS=3 BUBBLES=1
+	$(VARIANT_CHECK) window_pipeline pipeline_split_reached "split reached" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 ADDRS=3 CYCLES=1 SEGMENTS=3 BUBBLES=1 VARIANT=7
 	$(VARIANT_CHECK) window_pipeline pipeline_no_bypass "one entry per address" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2 VARIANT=1
 	$(VARIANT_CHECK) window_pipeline pipeline_no_rearm "read without a reply" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2 VARIANT=2
 	$(VARIANT_CHECK) window_pipeline pipeline_reoffer "allocation of an entry in use" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2 VARIANT=3

@@ -22,7 +22,13 @@ const
   --   5  a write of A+1 issues without waiting for its own entry's read
   --   6  the first stamps are compared as plain numbers, not modulo 2^16
   --   7  the share of later cycles is lifted as soon as A closes
+  --   8  a split is an error (shows that a split run reaches its splits)
   VARIANT: 0;
+
+  -- Flit scripts. 0 lets each port send any flit. 1 and 2 hold the ports to
+  -- the flit sequences of the findings on the share of later cycles and on
+  -- continuation writes, with every other choice still free.
+  SCRIPT: 0;
 
   -- The rules make progress except the one at the end, so the state graph has
   -- no cycle and the stuck-state check already proves that the end is reached.
@@ -506,6 +512,7 @@ end;
 -- Seal every entry of cycle A.
 procedure split(first: port_t);
 begin
+  assert VARIANT != 8 "split reached";
   if isundefined(segment[oldest]) then
     first_port[oldest] := first;
     segment[oldest] := 0;
@@ -584,11 +591,42 @@ end;
 
 -- link ports
 
+-- Flit k of cycle c of port p in a script.
+function scripted(p: port_t; c: cycle_t; k: access_t; op: opcode_t; a: addr_t; last: boolean): boolean;
+begin
+  if SCRIPT = 1 then
+    -- p0: read 0 | empty | write 0, write 1
+    -- p1: empty | read 0, read 1 | empty
+    if p = 0 then
+      if c = 0 then
+        return op = READ & a = 0 & last;
+      elsif c = 1 then
+        return op = EMPTY;
+      end;
+      return op = WRITE & a = k & (last = (k = 1));
+    end;
+    if c = 1 then
+      return op = READ & a = k & (last = (k = 1));
+    end;
+    return op = EMPTY;
+  end;
+  if SCRIPT = 2 then
+    -- p0: read 0
+    -- p1: write 1, write 2, write 3, write 0
+    if p = 0 then
+      return op = READ & a = 0 & last;
+    end;
+    return op = WRITE & a = (k + 1) % ADDRS & (last = (k = 3));
+  end;
+  return true;
+end;
+
 function can_send(p: port_t; op: opcode_t; a: addr_t; last: boolean): boolean;
 begin
   return position[p] < CYCLES & !head[p].valid
     & (op = EMPTY -> last & a = 0 & sent[p] = 0)
-    & (op != EMPTY -> sent[p] < ACCESSES & (sent[p] = ACCESSES - 1 -> last));
+    & (op != EMPTY -> sent[p] < ACCESSES & (sent[p] = ACCESSES - 1 -> last))
+    & scripted(p, position[p], sent[p], op, a, last);
 end;
 
 procedure send(p: port_t; op: opcode_t; a: addr_t; last: boolean);
@@ -698,8 +736,9 @@ end;
 -- Cycle A needs an entry for the next flit of port p and none is free.
 ruleset p: port_t; a: addr_t; first: port_t do
   rule "window splits cycle"
-    started & can_send(p, READ, a, true) & offset(count[p]) = 0
-    & needs_entry(p, READ, a)
+    started & offset(count[p]) = 0 & needs_entry(p, READ, a)
+    & (can_send(p, READ, a, false) | can_send(p, READ, a, true)
+       | can_send(p, WRITE, a, false) | can_send(p, WRITE, a, true))
     & !any_free() & !sealed_present()
     & (first = 0 | isundefined(first_port[oldest]))
   ==>

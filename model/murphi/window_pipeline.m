@@ -37,6 +37,7 @@ const
   --   4  a speculative candidate of A+1 wins without the barrier check
   --   5  a write of A+1 does not wait for its own read
   --   6  a cycle closes when its last flits pass the insertion compare
+  --   7  a split is an error (shows that a split run reaches its splits)
   VARIANT: 0;
 
 type
@@ -506,6 +507,7 @@ ruleset k0: choice_t; k1: choice_t do
     progress: boolean;
     taken_segment: array [port_t] of segment_t;
     count_now: array [port_t] of cycle_t;
+    occupied: 0..ENTRIES + PORTS;
     c: cycle_t;
     s: segment_t;
     a: addr_t;
@@ -633,6 +635,7 @@ ruleset k0: choice_t; k1: choice_t do
       end;
     end;
     split_now := split_want & window_full & !seal_apply & !any_sealed;
+    assert !(VARIANT = 7 & split_now) "split reached";
 
     -- write priority of each flit's cycle
     for p: port_t do
@@ -674,14 +677,19 @@ ruleset k0: choice_t; k1: choice_t do
         | (exists q: port_t do stage3[q].valid & stage3[q].allocator & slot_of(stage3[q].cycle) = 0 endexists)
         "split of a cycle that holds no entry";
       assert ref_segment[oldest] < SEGMENTS - 1 "more splits than the model holds";
-      c := 0;
+      occupied := 0;
       for e: entry_t do
         if entry[e].valid & e_oldest[e] & entry[e].segment = ref_segment[oldest] then
-          c := c + 1;
+          occupied := occupied + 1;
+        end;
+      end;
+      for q: port_t do
+        if stage3[q].valid & stage3[q].allocator & stage3[q].cycle = oldest then
+          occupied := occupied + 1;
         end;
       end;
       if ref_segment[oldest] = 0 then
-        assert c + 1 > ENTRIES - LATER_LIMIT "cycle within the limit splits";
+        assert occupied + 1 > ENTRIES - LATER_LIMIT "cycle within the limit splits";
       end;
       ref_segment[oldest] := ref_segment[oldest] + 1;
     end;
@@ -862,7 +870,7 @@ ruleset k0: choice_t; k1: choice_t do
           for q: port_t do
             assert !(stage3[q].valid & (stage3[q].read | stage3[q].write) & stage3[q].cycle < c)
               "write overtakes an access of an earlier cycle in the update stage";
-            assert port_count[q] > c "write of a cycle that is still open";
+            assert port_count[q] > c | entry[candidate[sl].entry].sealed "write of a cycle that is still open";
           end;
           assert candidate[sl].wdata = winner(c, s, a) "write is not the winning write";
           memory[a] := candidate[sl].wdata;
