@@ -3,7 +3,7 @@
 module dms_home
   import dms_pkg::*;
 #(
-  parameter int WINDOW_ENTRIES = 48
+  parameter int WINDOW_ENTRIES = 28
 ) (
   // link port 0
   input  logic         link0_req_valid,
