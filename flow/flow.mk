@@ -74,15 +74,15 @@ flow_extra_2_pins := flow/dms_home.pins
 # Each stage's key holds only the sections of the settings that it reads, so a change to
 # one section reruns the flow from the first stage that reads it.
 flow_base_sections := libraries|routing layers
-flow_sections_2_floorplan := floorplan|macros|scan
+flow_sections_2_floorplan := floorplan|macros|scan cells
 flow_sections_2_pins := pins|macros
 flow_sections_2_macros := floorplan|macros
 flow_sections_2_pdn := macros|power grid
-flow_sections_3_scan_swap := scan
+flow_sections_3_scan_swap := scan cells|scan chains
 flow_sections_3_global_place := placement
-flow_sections_3_scan_stitch := scan
+flow_sections_3_scan_stitch := scan chains
 flow_sections_3_resize := placement|repair
-flow_sections_3_detail_place := placement
+flow_sections_3_detail_place := placement|repair
 flow_timing_stages := 3_global_place 3_resize 3_detail_place
 
 define flow_stage

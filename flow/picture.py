@@ -16,11 +16,13 @@ view.load_layout(design, options, True)
 layout = view.cellview(0).layout()
 top = view.cellview(0).cell
 
-# draw each instance as a filled box: macros, standard cells, and taps apart
+# draw each macro and standard cell as a filled box, leaving out the taps
 groups = {"MACRO": layout.layer(1002, 0), "CELL": layout.layer(1003, 0)}
 for instance in top.each_inst():
-    cell = instance.cell
-    kind = "MACRO" if cell.name.startswith("fake") else "CELL"
+    name = instance.cell.name
+    if name.startswith("TAPCELL"):
+        continue
+    kind = "MACRO" if name.startswith("fake") else "CELL"
     top.shapes(groups[kind]).insert(instance.bbox())
 
 # show the notch, the cells and the macros only

@@ -37,10 +37,10 @@ foreach inst [$block getInsts] {
 }
 sta::redirect_file_begin $reports/placed_banks.rpt
 puts "Worst paths from the window entries"
-report_checks -path_delay max -from $window_flops -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -from $window_flops -path_group cclk -group_path_count 3 -fields {slew cap fanout} -digits 1
 dict for {index pins} $bank_pins {
   puts "\nWorst paths into the input registers of bank $index"
-  report_checks -path_delay max -to $pins -group_path_count 3 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay max -to $pins -path_group cclk -group_path_count 3 -fields {slew cap fanout} -digits 1
 }
 sta::redirect_file_end
 

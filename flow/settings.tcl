@@ -58,10 +58,12 @@ set mesh_width 1.6
 set mesh_spacing 8.4
 set mesh_pitch 20.0
 
-# scan
+# scan cells
 set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$}
 set scan_master_format {SDFHx%s_ASAP7_75t_%s}
-set scan_exclude {u_occ_* u_reset.u_sync_cclk.* u_reset.u_sync_lclk.* u_reset.u_sync_pclk.*}
+
+# scan chains
+set scan_exclude {u_occ_* u_pclk_mux.* u_reset.u_sync_cclk.* u_reset.u_sync_lclk.* u_reset.u_sync_pclk.*}
 set scan_chains 16
 set scan_chain_limit 1200
 set scan_enable_buffer BUFx4f_ASAP7_75t_L
