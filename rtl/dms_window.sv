@@ -407,12 +407,16 @@ module dms_window
   end
 
   // resolve stage 3 targets and kept writes
+  // Each entry decides its kept write from its own writer, so that the update
+  // does not wait for the selected writer of the target entry. That selection
+  // feeds only the event counts.
   logic [PORTS-1:0][ENTRIES-1:0] target;
   logic [PORTS-1:0]              exist_write;
   logic [PORTS-1:0][1:0]         exist_writer;
   logic [PORTS-1:0]              group_win;
   logic [PORTS-1:0]              write_win;
   logic [PORTS-1:0]              write_drop;
+  logic [PORTS-1:0][ENTRIES-1:0] entry_write_win;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -442,6 +446,9 @@ module dms_window
         end
       end
       write_win[p] = s3_valid[p] & s3_write[p] & group_win[p] & (~exist_write[p] | s3_beats[p][exist_writer[p]]);
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_write_win[p][e] = target[p][e] & s3_write[p] & group_win[p] & (~entry_wpend_q[e] | s3_beats[p][entry_writer_q[e]]);
+      end
       write_drop[p] = s3_valid[p] & s3_write[p] & (~write_win[p] | exist_write[p]);
     end
   end
@@ -497,7 +504,7 @@ module dms_window
       wrote = 1'b0;
       entry_writer_d[e] = entry_writer_q[e];
       for (int p = 0; p < PORTS; p++) begin
-        if (write_win[p] & target[p][e]) begin
+        if (entry_write_win[p][e]) begin
           wrote = 1'b1;
           entry_writer_d[e] = 2'(p);
         end
