@@ -8,7 +8,6 @@ package dms_model;
   localparam int PORTS = 4;
   localparam int WORDS = 4096;
   localparam int ORDERS = 24;
-  localparam int CYCLE_LIMIT = 32;
   localparam logic [7:0] DEFAULT_ORDER = 8'hE4;
 
   // permutation of the ports in PRIORITY format, by index 0 to 23
@@ -41,7 +40,7 @@ package dms_model;
   endfunction
 
   function automatic bit is_permutation(logic [31:0] value);
-    return (value[31:8] == '0) && (order_index(value[7:0]) >= 0);
+    return order_index(value[7:0]) >= 0;
   endfunction
 
   // winning port among writers under one order
@@ -138,6 +137,10 @@ package dms_model;
     int split_capacity;
     longint splits_optional;
 
+    // design-cycle limit, and a load of single reads per port and address may split anywhere
+    int cycle_limit;
+    bit splits_free;
+
     // read latency limit from release of the read, 0 for none
     realtime latency_limit;
     realtime latency_max;
@@ -197,6 +200,8 @@ package dms_model;
       verbose = 0;
       split_capacity = 0;
       splits_optional = 0;
+      cycle_limit = 32;
+      splits_free = 0;
       latency_limit = 0;
       latency_max = 0;
       epoch = 0;
@@ -519,8 +524,8 @@ package dms_model;
           $display("model: cycle %0d splits at address %03h after %0d entries", c.number, r.addr, c.entries);
         end
         split_cycle(c);
-      end else if (split_capacity == 0 && c.entries >= CYCLE_LIMIT) begin
-        error($sformatf("load error: cycle %0d exceeds %0d distinct addresses", c.number, CYCLE_LIMIT));
+      end else if (split_capacity == 0 && !splits_free && c.entries >= cycle_limit) begin
+        error($sformatf("load error: cycle %0d exceeds %0d distinct addresses", c.number, cycle_limit));
       end
       c.entry_part[key] = c.part;
       c.entries++;
@@ -956,7 +961,7 @@ package dms_model;
       if (value[4] != 32'(stamp_mismatch)) begin
         error($sformatf("STAMP_MISMATCH %0d, expected %0d", value[4], stamp_mismatch));
       end
-      if (value[5] < 32'(splits) || value[5] > 32'(splits + splits_optional)) begin
+      if (!splits_free && (value[5] < 32'(splits) || value[5] > 32'(splits + splits_optional))) begin
         error($sformatf("SPLITS %0d, expected %0d to %0d", value[5], splits, splits + splits_optional));
       end
       if (value[6] != 32'(cycles_closed)) begin

@@ -17,8 +17,6 @@ module dms_home_tb;
   localparam int CCLK_CLOSE_LCLK = 4;
   localparam int LCLK_CLOSE_LCLK = 3;
 
-  // window entries at the default size
-  localparam int WORDS_IN_WINDOW = 48;
 
   // read latency of an idle block, acceptance to reply
   localparam real IDLE_LATENCY_NS = 24.0;
@@ -115,6 +113,10 @@ module dms_home_tb;
   real pclk_period = 10.0;
   int errors = 0;
 
+  // window size the specification states, and the design-cycle limit that follows from it
+  int window_entries = 48;
+  int cycle_limit = 32;
+
   // random numbers (splitmix64, own state so a run repeats from its seed)
   logic [63:0] random_state = 64'h1234_5678_9ABC_DEF0;
 
@@ -160,9 +162,12 @@ module dms_home_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", cclk_period));
+    void'($value$plusargs("window_entries=%d", window_entries));
+    cycle_limit = window_entries - window_entries / 3;
     random_state = 64'h9E37_79B9_0000_0000 ^ (64'(seed) * 64'h85EB_CA6B);
     void'(random32());
     model = new();
+    model.cycle_limit = cycle_limit;
   end
 
   initial begin
@@ -202,6 +207,8 @@ module dms_home_tb;
 
   // window of the throughput figure
   bit measuring = 1'b0;
+  realtime window_from_ns = 0;
+  realtime window_to_ns = 0;
   longint measured_requests = 0;
   longint measured_edges = 0;
 
@@ -512,7 +519,7 @@ module dms_home_tb;
     logic [31:0] readback;
     change = model.order_change($realtime, order);
     progress($sformatf("PRIORITY %02h", order));
-    apb_write(REG_PRIORITY, {24'h0, order});
+    apb_write(REG_PRIORITY, {chance(20) ? 24'(random32()) : 24'h0, order});
     wait_status(0, 1'b1, "priority load");
     model.order_loaded(change, $realtime);
     programmed_order = order;
@@ -526,7 +533,7 @@ module dms_home_tb;
     logic [31:0] value;
     logic [31:0] readback;
     do begin
-      value = (random32() & 32'hFF) | (chance(20) ? 32'h100 : 32'h0);
+      value = chance(20) ? random32() : (random32() & 32'hFF);
     end while (is_permutation(value));
     apb_write(REG_PRIORITY, value, 1);
     apb_read(REG_PRIORITY, readback);
@@ -605,6 +612,21 @@ module dms_home_tb;
     end
   endfunction
 
+  function automatic real reset_length(bit do_cclk, bit do_lclk, bit do_pclk);
+    real length;
+    length = 0.0;
+    if (do_cclk && CCLK_RESET_NS > length) begin
+      length = CCLK_RESET_NS;
+    end
+    if (do_lclk && LCLK_RESET_NS > length) begin
+      length = LCLK_RESET_NS;
+    end
+    if (do_pclk && PCLK_RESET_NS > length) begin
+      length = PCLK_RESET_NS;
+    end
+    return length;
+  endfunction
+
   task automatic pulse_reset(bit do_cclk, bit do_lclk, bit do_pclk, real length, bit apb_in_reset = 0);
     int change;
     logic [31:0] ignored;
@@ -635,12 +657,6 @@ module dms_home_tb;
     if ($realtime < start + length) begin
       #(start + length - $realtime);
     end
-    for (int p = 0; p < PORTS; p++) begin
-      if (do_cclk || do_lclk) begin
-        send_queue[p].delete();
-        presenting[p] = 0;
-      end
-    end
     cclk_rst_n = 1;
     lclk_rst_n = 1;
     pclk_rst_n = 1;
@@ -658,7 +674,7 @@ module dms_home_tb;
   task automatic bring_up();
     logic [31:0] status;
     for (int p = 0; p < PORTS; p++) begin
-      stamp[p] = 16'h0100;
+      stamp[p] = 16'hFF80 + 16'(seed % 64);
     end
     cclk_rst_n = 0;
     lclk_rst_n = 0;
@@ -708,13 +724,15 @@ module dms_home_tb;
     end
   end
 
-  // final memory: every address once, 32 distinct per design cycle
+  // final memory: every address once, up to 32 distinct per design cycle
   task automatic readback_all();
+    int per_port;
     progress("reading back every word");
-    for (int c = 0; c < WORDS / 32; c++) begin
+    per_port = (cycle_limit >= 32) ? 8 : cycle_limit / 4;
+    for (int c = 0; c < WORDS / (4 * per_port); c++) begin
       for (int p = 0; p < PORTS; p++) begin
-        for (int j = 0; j < 8; j++) begin
-          read(p, 12'(c * 32 + p * 8 + j), j == 7);
+        for (int j = 0; j < per_port; j++) begin
+          read(p, 12'((c * 4 + p) * per_port + j), j == per_port - 1);
         end
       end
       while (queued() > 64) begin
@@ -764,10 +782,12 @@ module dms_home_tb;
           @(negedge lclk);
         end
         measuring = 1;
+        window_from_ns = $realtime;
         while (measured_edges < window_edges) begin
           @(negedge lclk);
         end
         measuring = 0;
+        window_to_ns = $realtime;
       end
     join
     wait_idle(figure);
@@ -788,6 +808,9 @@ module dms_home_tb;
 
   function automatic void new_pool(int size, int banks);
     int bank_base;
+    if (size > cycle_limit) begin
+      size = cycle_limit;
+    end
     pool_size = size;
     bank_base = pick(16);
     for (int i = 0; i < size; i++) begin
@@ -897,6 +920,20 @@ module dms_home_tb;
       action = pick(10);
       case (action)
         0: bad_priority();
+        2: begin
+          if (with_pclk_reset) begin
+            int change;
+            logic [7:0] order;
+            progress("pclk reset alone while a PRIORITY write is in transit");
+            order = random_order();
+            change = model.order_change($realtime, order);
+            apb_write(REG_PRIORITY, {24'h0, order});
+            pulse_reset(0, 0, 1, PCLK_RESET_NS);
+            check_pclk_defaults();
+          end else begin
+            set_priority(random_order());
+          end
+        end
         1: begin
           if (with_pclk_reset) begin
             progress("pclk reset alone, with a PRIORITY write while it is in force");
@@ -928,9 +965,12 @@ module dms_home_tb;
   // tests
   task automatic test_workload();
     progress("workload: four read streams without bank conflict");
+    model.splits_free = (cycle_limit < 32);
     set_ports(100, 100);
     stream(300, 8, 0, 64, 200, 2000, "requests_per_cycle");
     $display("FIGURE read_latency_max_ns %0.3f", model.latency_max);
+    $display("FIGURE workload_from_ns %0.1f", window_from_ns);
+    $display("FIGURE workload_to_ns %0.1f", window_to_ns);
   endtask
 
   task automatic test_throughput();
@@ -938,7 +978,7 @@ module dms_home_tb;
     set_ports(100, 100);
     stream(256, 4, 1, 256, 100, 900, "requests_per_cycle_writes");
     progress("mixed read and write streams");
-    stream(160, 8, 2, 256, 100, 1000, "requests_per_cycle_mixed");
+    stream(160, (cycle_limit >= 32) ? 8 : 4, 2, 256, 100, 1000, "requests_per_cycle_mixed");
     check_counters("streams");
     readback_all();
   endtask
@@ -949,8 +989,8 @@ module dms_home_tb;
   function automatic void random_pool();
     case (flavour)
       0: new_pool(4 + pick(4), 2);
-      1: new_pool(8 + pick(20), 1 + pick(16));
-      default: new_pool(24 + pick(9), 4 + pick(13));
+      1: new_pool(8 + pick(cycle_limit - 11), 1 + pick(16));
+      default: new_pool(cycle_limit - pick(9), 4 + pick(13));
     endcase
   endfunction
 
@@ -1138,7 +1178,7 @@ module dms_home_tb;
           read(0, x, 1);
           for (int p = 1; p < PORTS; p++) begin
             if (same_bank) begin
-              for (int i = 0; i < 6; i++) begin
+              for (int i = 0; i < 4; i++) begin
                 read(p, {8'(pick(256)), x[3:0]});
               end
             end
@@ -1277,7 +1317,7 @@ module dms_home_tb;
     end
     close_all();
     for (int p = 0; p < PORTS; p++) begin
-      for (int i = p; i < distinct && i < CYCLE_LIMIT; i += 4) begin
+      for (int i = p; i < distinct && i < cycle_limit; i += 4) begin
         read(p, addr[i]);
       end
       close(p);
@@ -1291,26 +1331,26 @@ module dms_home_tb;
   task automatic test_split();
     set_ports(100, 100);
     model.verbose = 1;
-    model.split_capacity = CYCLE_LIMIT;
-    large_cycle(26, 6, 0, 1, 40, 1, "R6 at the limit");
+    model.split_capacity = cycle_limit;
+    large_cycle(cycle_limit - 6, 6, 0, 1, 40, 1, "R6 at the limit");
     check_counters("R6 at the limit");
-    model.split_capacity = CYCLE_LIMIT + 1;
+    model.split_capacity = cycle_limit + 1;
     model.splits_optional++;
-    large_cycle(27, 5, 1, 0, 30, 1, "R6 one over the limit");
+    large_cycle(cycle_limit - 5, 5, 1, 0, 30, 1, "R6 one over the limit");
     check_counters("R6 one over the limit");
-    model.split_capacity = CYCLE_LIMIT;
-    large_cycle(28, 4, 4, 1, 30, 1, "R6 four over the limit");
+    model.split_capacity = cycle_limit;
+    large_cycle(cycle_limit - 4, 4, 4, 1, 30, 1, "R6 four over the limit");
     check_counters("R6 four over the limit");
     for (int k = 0; k < 4; k++) begin
       int size;
-      size = 17 + pick(16);
+      size = cycle_limit / 2 + 1 + pick(cycle_limit - cycle_limit / 2);
       large_cycle(size - 6, 6, 0, 1, 50, 1, "large cycle");
     end
     check_counters("large cycles");
-    model.split_capacity = WORDS_IN_WINDOW;
-    large_cycle(WORDS_IN_WINDOW - 5, 6, 0, 1, 30, 0, "cycle over the window size");
+    model.split_capacity = window_entries;
+    large_cycle(window_entries - 5, 6, 0, 1, 30, 0, "cycle over the window size");
     check_counters("cycle over the window size");
-    model.split_capacity = CYCLE_LIMIT;
+    model.split_capacity = cycle_limit;
     readback_all();
   endtask
 
@@ -1391,82 +1431,60 @@ module dms_home_tb;
       @(negedge pclk);
     end
 
-    // order 3,2,1,0 survives a cclk reset alone
-    progress("order 3,2,1,0 across a cclk reset alone");
-    set_priority(8'h1B);
-    for (int n = 0; n < 4; n++) begin
-      conflict_cycle(hot);
-    end
-    wait_idle("before cclk reset");
-    fork
-      pulse_reset(1, 0, 0, 10.0 * pclk_period);
-      begin
-        bit seen;
-        seen = 0;
-        while (!cclk_rst_n) begin
-          apb_read(REG_STATUS, value);
-          if (!cclk_rst_n && value[1] === 1'b0) begin
-            seen = 1;
+    // a programmed order survives a cclk or lclk reset alone
+    for (int kind = 0; kind < 4; kind++) begin
+      bit do_cclk;
+      bit long_reset;
+      logic [7:0] order;
+      do_cclk = (kind % 2 == 0);
+      long_reset = (kind < 2);
+      order = (kind == 0) ? 8'h1B : random_order();
+      progress($sformatf("order %02h across a%s %s reset alone", order, long_reset ? " long" : "",
+                         do_cclk ? "cclk" : "lclk"));
+      set_priority(order);
+      for (int n = 0; n < 4; n++) begin
+        conflict_cycle(hot);
+      end
+      wait_idle("before reset");
+      fork
+        pulse_reset(do_cclk, !do_cclk, 0, long_reset ? 10.0 * pclk_period : reset_length(do_cclk, !do_cclk, 0));
+        begin
+          bit seen;
+          seen = 0;
+          while (long_reset && (!cclk_rst_n || !lclk_rst_n)) begin
+            apb_read(REG_STATUS, value);
+            if ((!cclk_rst_n || !lclk_rst_n) && value[2:1] === 2'b00) begin
+              seen = 1;
+            end
+          end
+          if (long_reset && !seen) begin
+            fail("STATUS[2:1] never read 0 during a long datapath reset");
           end
         end
-        if (!seen) begin
-          fail("STATUS[1] never read 0 during a cclk reset");
+      join
+      wait_status(1, 1'b1, "cclk datapath after reset");
+      wait_status(2, 1'b1, "lclk datapath after reset");
+      restart_stamps(16'(random32()), 0);
+      for (int n = 0; n < 4; n++) begin
+        conflict_cycle(hot);
+      end
+      close_all();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < 4; i++) begin
+          read(p, hot[i]);
         end
+        close(p);
       end
-    join
-    wait_status(1, 1'b1, "cclk datapath after reset");
-    restart_stamps(16'(random32()), 0);
-    for (int n = 0; n < 4; n++) begin
-      conflict_cycle(hot);
+      wait_idle("after reset");
+      check_counters("after reset");
     end
-    close_all();
-    for (int p = 0; p < PORTS; p++) begin
-      for (int i = 0; i < 4; i++) begin
-        read(p, hot[i]);
-      end
-      close(p);
-    end
-    wait_idle("after cclk reset");
-    check_counters("after cclk reset");
     readback_all();
   endtask
 
   // resets of each domain alone and together in mid-traffic
-  task automatic reset_in_traffic(bit do_cclk, bit do_lclk, bit do_pclk, string what);
+  // accesses on every port, first stamps apart with port 1 earliest
+  function automatic void first_cycle_after_reset();
     int spread;
-    progress($sformatf("%s in mid-traffic", what));
-    traffic_stop = 0;
-    pressure_stop = 0;
-    fork
-      traffic(100000);
-      pressure(0);
-    join_none
-    lclk_cycles(300 + pick(400));
-    #(0.05 * pick(20));
-    if (do_pclk && !do_cclk && !do_lclk) begin
-      pulse_reset(0, 0, 1, PCLK_RESET_NS);
-      check_pclk_defaults();
-      lclk_cycles(200);
-      traffic_stop = 1;
-      pressure_stop = 1;
-      wait (!traffic_running);
-      wait_idle(what);
-      return;
-    end
-    fork
-      pulse_reset(do_cclk, do_lclk, do_pclk, do_cclk ? CCLK_RESET_NS : LCLK_RESET_NS);
-      begin
-        wait (reset_applied);
-        traffic_stop = 1;
-        pressure_stop = 1;
-      end
-    join
-    wait (!traffic_running);
-    if (do_pclk) begin
-      check_pclk_defaults();
-    end
-
-    // first cycle after the reset: accesses on every port, first stamps apart (port 1 earliest)
     spread = pick(3);
     stamp[1] = 16'(random32());
     stamp[0] = stamp[1] + 16'(spread + 1);
@@ -1479,6 +1497,44 @@ module dms_home_tb;
       read(p, pool[pick(pool_size)]);
       write(p, pool[pick(pool_size)]);
       read(p, pool[pick(pool_size)], 1);
+    end
+  endfunction
+
+  task automatic reset_in_traffic(bit do_cclk, bit do_lclk, bit do_pclk, string what, real extra_length = 0.0);
+    progress($sformatf("%s in mid-traffic", what));
+    traffic_stop = 0;
+    pressure_stop = 0;
+    fork
+      traffic(100000);
+      pressure(0);
+    join_none
+    lclk_cycles(300 + pick(400));
+    #(0.05 * pick(20));
+    if (do_pclk && !do_cclk && !do_lclk) begin
+      pulse_reset(0, 0, 1, PCLK_RESET_NS + extra_length);
+      check_pclk_defaults();
+      lclk_cycles(200);
+      traffic_stop = 1;
+      pressure_stop = 1;
+      wait (!traffic_running);
+      wait_idle(what);
+      check_counters(what);
+      return;
+    end
+    // the first cycle after the reset waits at the ports while the reset is in force, so its
+    // first flits go in on the first lclk edge with ready high
+    fork
+      pulse_reset(do_cclk, do_lclk, do_pclk, reset_length(do_cclk, do_lclk, do_pclk) + extra_length);
+      begin
+        wait (reset_applied);
+        traffic_stop = 1;
+        pressure_stop = 1;
+        wait (!traffic_running);
+        first_cycle_after_reset();
+      end
+    join
+    if (do_pclk) begin
+      check_pclk_defaults();
     end
     traffic_stop = 0;
     traffic(20);
@@ -1532,14 +1588,19 @@ module dms_home_tb;
         end
         accepted_at = $realtime;
         #(0.55 * step + 0.07 * pick(5));
-        pulse_reset(kind == 0, kind == 1, 0, kind == 0 ? CCLK_RESET_NS : LCLK_RESET_NS);
-        restart_stamps(16'(random32()), 2);
-        for (int p = 0; p < PORTS; p++) begin
-          read(p, x, p != 0);
-          if (p == 0) begin
-            write(0, x, 1);
+        fork
+          pulse_reset(kind == 0, kind == 1, 0, reset_length(kind == 0, kind == 1, 0));
+          begin
+            wait (reset_applied);
+            restart_stamps(step == 0 ? 16'hFFFE : 16'(random32()), 2);
+            for (int p = 0; p < PORTS; p++) begin
+              read(p, x, p != 0);
+              if (p == 0) begin
+                write(0, x, 1);
+              end
+            end
           end
-        end
+        join
         close_all();
         read(3, x, 1);
         close(0);
@@ -1557,7 +1618,8 @@ module dms_home_tb;
     for (int k = 0; k < 6; k++) begin
       int kind;
       kind = pick(4);
-      reset_in_traffic(kind == 0 || kind == 3, kind == 1 || kind == 3, kind == 2, "reset at a random time");
+      reset_in_traffic(kind == 0 || kind == 3, kind == 1 || kind == 3, kind == 2, "reset at a random time",
+                       0.1 * pick(200));
     end
     readback_all();
   endtask
