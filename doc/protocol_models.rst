@@ -30,10 +30,10 @@ of the window, the issue and the link, every priority order per cycle, both
 start stamps (65535 and 0, across the wrap), and a reset at any point with the
 ports then restarting from their own positions.
 
-The window state is the rule set itself: cycle A, the port counts, and entries
-with reply mask, answered mask, read pending, write pending, writer, write
-data and sealed bit. Each bank serves its accesses in issue order at a fixed
-latency, so an access is applied to memory when it issues. The egress FIFO of
+The window holds cycle A, the port counts, and entries with reply mask,
+answered mask, read pending, write pending, writer, write data and sealed bit.
+Each bank serves its accesses in issue order at a fixed latency, so an access
+is applied to memory when it issues. The egress FIFO of
 each port holds one reply, and the link may hold it for any time.
 
 A reference beside the window records each accepted flit and the priority
@@ -102,8 +102,8 @@ follows their stages: insertion compare and take in one clock, update in the
 next, pre-selection in the clock after, grant in the one after that. It found
 no error in the RTL's rules at the sizes below. The model differs from the
 RTL only as listed under "What the models leave out", and in two places of
-form: the port offsets are computed from the counts instead of being kept in registers of
-their own, and idle fields (free entries, empty stage registers, unlatched
+form: the port offsets are computed from the counts instead of being kept in
+registers of their own, and idle fields (free entries, empty stage registers, unlatched
 order entries) are left undefined so that states that differ only there are
 merged.
 
@@ -121,15 +121,15 @@ Runs
    * - messages_data
      - 1 address, 3 cycles, 3 entries, later share 1
      - 4,576,086
-     - 74
+     - 76
    * - messages_owner
      - 2 addresses, 2 cycles, 3 entries, later share 1
      - 7,684,758
-     - 151
+     - 156
    * - messages_split
      - 2 addresses, 2 cycles, 2 entries, later share 1
      - 3,078,806
-     - 53
+     - 54
    * - messages_reset
      - 1 address, 2 cycles, 3 entries, one reset, liveness
      - 138,464
@@ -145,7 +145,7 @@ Runs
    * - pipeline_one_address
      - 1 address, 2 cycles, 2 entries, later limit 0
      - 4,824,842
-     - 98
+     - 99
    * - pipeline_order_change
      - as above, shadow order changes between clocks
      - 3,608,260
@@ -153,30 +153,37 @@ Runs
    * - pipeline_pools
      - 1 address, 2 cycles, 4 entries in 2 pools, later limit 1
      - 1,463,623
-     - 32
+     - 31
    * - pipeline_two_addresses
      - 2 addresses in 2 banks, 2 cycles, 1 access a cycle, 2 entries
      - 781,986
-     - 22
+     - 20
    * - pipeline_same_bank
      - as above, both addresses in one bank
      - 816,646
      - 22
    * - pipeline_split
-     - 2 addresses, 1 cycle, 2 entries, later limit 1
-     - P3,078,806
-     - P53
+     - 3 addresses, 1 cycle, 2 entries, later limit 0
+     - 1,116,980
+     - 47
    * - whole target
-     - 24 runs
+     - 26 runs
      -
-     - TOTAL_TIME
+     - 1,082
 
-Every message run allows two accesses per port and cycle (four in the
-continuation script). Every pipeline run
-allows a port to present no flit in at most 2 clocks of the run (1 in the runs
-with 4 entries or a changing order), which bounds the offset between the
-ports' flits. The sizes were cut to these values to keep each run under five
-minutes.
+The table gives the runs that must pass. Each run that must fail stops on
+its first error, in under two minutes on one thread, and is listed with its
+case below. Every message run allows two accesses per port and cycle (four in
+the continuation script). Every pipeline run allows a port to present no flit
+in at most 2 clocks of the run (1 in the runs with 4 entries, a changing order
+or a split), which bounds the offset between the ports' flits. The sizes were
+cut to these values to keep each run under five minutes.
+
+Two runs in which a split is made an error (``messages_split_reached``,
+``pipeline_split_reached``) must fail, which shows that the split runs reach
+their splits. The rule variants under "Findings" and the counterexamples show
+the same for the speculative grant, the re-armed read and the share of later
+cycles.
 
 What the models leave out
 -------------------------
@@ -192,8 +199,12 @@ What the models leave out
   not modelled.
 - The bank path (issue register to reply builder) is a fixed delay that keeps
   issue order, so the models apply an access at its grant.
+- The message model frees an entry and finishes a cycle in the step that
+  allows it. The delays between them are covered by the pipeline model.
 - The pipeline model has no reset, and ``order_valid`` is always high. The
   message model covers reset and restart.
+- A port sends an empty flit only as the whole of a cycle, and sets the last
+  bit on its second access of a cycle at the latest.
 - A port's stamps always equal its count, so STAMP_MISMATCH never counts. The
   reserved opcode and an empty flit without the last bit are not sent. The
   event counters are not modelled.
@@ -245,8 +256,8 @@ requires it to fail.
 2. A write in the continuation of a split cycle must wait until every sealed
    entry has issued and freed, as its reads do. A continuation write of an
    address whose sealed entry still waits for a read credit otherwise reaches
-   the bank first, so the sealed read returns the new value and the old write
-   then overwrites it. Variant 4, run ``messages_continuation_free``.
+   the bank first, so the sealed read returns the value written after the
+   split. Variant 4, run ``messages_continuation_free``.
 3. A write of A+1 must wait for its own entry's read, as a write of A does.
    Otherwise a speculative grant of the write in the round of A's last access
    overtakes the read of A+1, which then returns the new value. Variant 5 of
