@@ -17,7 +17,6 @@ module dms_home_tb;
   localparam int CCLK_CLOSE_LCLK = 4;
   localparam int LCLK_CLOSE_LCLK = 3;
 
-
   // read latency of an idle block, acceptance to reply
   localparam real IDLE_LATENCY_NS = 24.0;
 
@@ -156,7 +155,7 @@ module dms_home_tb;
     $display("[%0t] %s", $realtime, text);
   endfunction
 
-  // clocks
+  // settings
   initial begin
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
@@ -170,6 +169,7 @@ module dms_home_tb;
     model.cycle_limit = cycle_limit;
   end
 
+  // clocks, with phases that differ from seed to seed
   initial begin
     #0.001;
     #(0.1 + 0.013 * (seed % 29));
@@ -753,11 +753,10 @@ module dms_home_tb;
 
   task automatic stream(int cycles, int per_cycle, int write_every, int rows, int window_from, int window_edges,
                         string figure);
-    longint start_edge;
-    int generated;
-    generated = 0;
+    longint start_count;
     measured_requests = 0;
     measured_edges = 0;
+    start_count = accepted_count[0];
     fork
       begin
         for (int n = 0; n < cycles; n++) begin
@@ -778,7 +777,7 @@ module dms_home_tb;
         end
       end
       begin
-        while (accepted_count[0] < window_from) begin
+        while (accepted_count[0] < start_count + window_from) begin
           @(negedge lclk);
         end
         measuring = 1;
