@@ -96,11 +96,23 @@ properties as the message model, with these additions:
   presents one and the link holds no reply back, some flit must be taken or
   some access granted.
 
-The pipeline model was written from ``dms_window.sv`` and
-``dms_scheduler.sv`` as they stand with their note :doc:`window`, and it
-follows their stages: insertion compare and take in one clock, update in the
-next, pre-selection in the clock after, grant in the one after that. It found
-no error in the RTL's rules at the sizes below. The model differs from the
+The pipeline model was written from the first complete version of
+``dms_window.sv`` and ``dms_scheduler.sv``, and it follows their stages:
+insertion compare and take in one clock, update in the next, pre-selection in
+the clock after, grant in the one after that. It found no error in that
+version at the sizes below. The RTL has since changed in ways that the model
+does not yet follow, so its results do not cover them:
+
+- The ready and speculative flags are registered one clock ahead of
+  pre-selection and masked with the previous clock's grants, and the cycle A
+  preference of pre-selection uses the entries of the previous clock.
+- A kept write whose data arrives late holds the entry's write back for a
+  clock (``entry_data_late``).
+- The room for later cycles is counted from the flits presented and
+  registered, and the port and done offsets are kept as saturated levels.
+
+These change when a flag is seen and are the first work on the model. The
+rest of this note describes the model as it is. The model differs from the
 RTL only as listed under "What the models leave out", and in two places of
 form: the port offsets are computed from the counts instead of being kept in
 registers of their own, and idle fields (free entries, empty stage registers, unlatched
