@@ -188,6 +188,9 @@ package dms_model;
     longint cycles_closed;
     longint bad_opcode;
 
+    // time of the transfer being served
+    realtime now;
+
     // statistics
     longint replies;
     longint replies_lost;
@@ -213,6 +216,7 @@ package dms_model;
       end
       ambiguous_cycles = 0;
       requests = 0;
+      now = 0;
       for (int a = 0; a < WORDS; a++) begin
         word_state state;
         state = new(-1);
@@ -433,7 +437,7 @@ package dms_model;
         c.bounded = 0;
         c.complete = 0;
         c.released = (rel == 0);
-        c.release_time = $realtime;
+        c.release_time = now;
         c.part = 0;
         c.entries = 0;
         cycles[gid] = c;
@@ -453,6 +457,7 @@ package dms_model;
       r.addr = flit[43:32];
       r.data = flit[127:64];
       r.accepted = when;
+      now = when;
       requests++;
       if (!port_started[port]) begin
         port_started[port] = 1;
@@ -699,7 +704,7 @@ package dms_model;
       cycles_closed++;
       following = open_cycle(rel + 1);
       following.released = 1;
-      following.release_time = $realtime;
+      following.release_time = now;
       while (following.waiting.size() > 0) begin
         expect_read(following, following.waiting.pop_front());
       end

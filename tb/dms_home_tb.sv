@@ -1245,6 +1245,7 @@ module dms_home_tb;
       progress($sformatf("R3 sweep %0d of 3 done", with_write + 1));
     end
     check_counters("race");
+    readback_all();
   endtask
 
   // R6 and large cycles with port 3 lagging: ports 0 to 2 send the first part of cycle A,
