@@ -8,8 +8,8 @@ module dms_home_tb;
   timeprecision 1ps;
 
   // minimum reset lengths
-  localparam real CCLK_RESET_NS = 15.0;
-  localparam real LCLK_RESET_NS = 12.0;
+  localparam real CCLK_RESET_NS = 17.0;
+  localparam real LCLK_RESET_NS = 14.0;
   localparam real PCLK_RESET_NS = 30.0;
 
   // ports close within 2 cclk and 4 lclk cycles of cclk_rst_n, 3 lclk cycles of lclk_rst_n
@@ -113,7 +113,7 @@ module dms_home_tb;
   int errors = 0;
 
   // window size the specification states, and the design-cycle limit that follows from it
-  int window_entries = 48;
+  int window_entries = 28;
   int cycle_limit = 32;
 
   // random numbers (splitmix64, own state so a run repeats from its seed)
@@ -963,10 +963,12 @@ module dms_home_tb;
 
   // tests
   task automatic test_workload();
-    progress("workload: four read streams without bank conflict");
-    model.splits_free = (cycle_limit < 32);
+    int per_cycle;
+    per_cycle = (cycle_limit >= 32) ? 8 : 4;
+    progress($sformatf("workload: four read streams without bank conflict, %0d reads a port a cycle", per_cycle));
+    model.splits_free = (cycle_limit < PORTS * per_cycle);
     set_ports(100, 100);
-    stream(300, 8, 0, 64, 200, 2000, "requests_per_cycle");
+    stream(2400 / per_cycle, per_cycle, 0, 64, 200, 2000, "requests_per_cycle");
     $display("FIGURE read_latency_max_ns %0.3f", model.latency_max);
     $display("FIGURE workload_from_ns %0.1f", window_from_ns);
     $display("FIGURE workload_to_ns %0.1f", window_to_ns);
