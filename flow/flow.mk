@@ -9,7 +9,8 @@ flow_logs := $(flow_build)/logs
 flow_reports := $(flow_build)/reports
 
 FLOW_HOME ?= /opt/orfs/flow
-WINDOW_ENTRIES ?= 48
+# WINDOW_ENTRIES overrides the RTL's default window size when set.
+WINDOW_ENTRIES ?=
 FLOW_SDC ?= $(flow_root)/constraints/dms_home_flow.sdc
 FLOW_NETLIST ?=
 FLOW_RTL_DIR ?= $(flow_root)/rtl
@@ -20,7 +21,7 @@ FLOW_PLACE_THREADS ?= 8
 flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 flow_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(flow_root)/flow/config.mk WORK_HOME=$(flow_build)/orfs FLOW_VARIANT=base \
-  NUM_CORES=$(FLOW_THREADS) WINDOW_ENTRIES=$(WINDOW_ENTRIES) SDC_FILE=$(FLOW_SDC) FLOW_RTL_DIR=$(FLOW_RTL_DIR) \
+  NUM_CORES=$(FLOW_THREADS) $(if $(WINDOW_ENTRIES),WINDOW_ENTRIES=$(WINDOW_ENTRIES)) SDC_FILE=$(FLOW_SDC) FLOW_RTL_DIR=$(FLOW_RTL_DIR) \
   DONT_USE_CELLS='$(flow_dont_use)' $(if $(FLOW_NETLIST),SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)))
 flow_orfs_results := $(flow_build)/orfs/results/asap7/dms_home/base
 
