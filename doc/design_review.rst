@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements, with each
 fault shown by a failing case. Findings R1 to R12 come from that review. The
 window and reset rules were reviewed again after they changed, and that review
 gave findings S1 to S6. The rules of :doc:`interface`, :doc:`window` and
-:doc:`resets` include every fix below.
+:doc:`resets` include every fix below. Part of S4 stays open, as its row
+states.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +73,8 @@ gave findings S1 to S6. The rules of :doc:`interface`, :doc:`window` and
        returns a value written earlier in it.
      - medium
      - The capacity and the read results in a split cycle are specified, and
-       splits are counted. S2 then raised the capacity.
+       splits are counted. S2 then set the capacity, under which a cycle of
+       19 distinct addresses no longer splits.
      - testbench run test=split (at the limit SPLITS stays 0, one address over
        it the results follow the split rule)
    * - R7
@@ -149,9 +151,14 @@ gave findings S1 to S6. The rules of :doc:`interface`, :doc:`window` and
      - A design cycle of up to 32 addresses, which the first plan meant to
        hold, splits when the next cycle has taken half of the 32 entries.
      - medium
-     - The window has 48 entries, and later cycles hold at most 16 while the
-       oldest is open, so a cycle of up to 32 distinct addresses never splits.
-     - testbench run test=split
+     - Later cycles hold at most a third of the entries while the oldest is
+       open. At the 28 entries built that is 9, so the guarantee is 19
+       distinct addresses, and a cycle of 32 addresses can split. 48 entries
+       would keep 32 whole, but gave 139,030 cells and 17,986 cclk flops,
+       over the cell limit and the scan chains, and 28 is the smallest size
+       that sustains four requests per lclk cycle (:doc:`plan`, Window size).
+     - testbench run test=split (19 addresses without a split, and 20, 23
+       and 29 under the split rule)
    * - S3
      - A reset asserted asynchronously into synchronously reset flops reaches
        them at an untimed moment, and a bank can write a wrong row.
@@ -166,8 +173,16 @@ gave findings S1 to S6. The rules of :doc:`interface`, :doc:`window` and
      - high
      - The window holds a third design cycle, and pre-selection may pick work
        of the next cycle in the round that finishes the oldest, winning only
-       when the barrier holds with that clock's grants.
-     - testbench run test=throughput (all-write and mixed streams)
+       when the barrier holds with that clock's grants. Open: at 28 entries
+       the all-write stream reaches 2.50 and the mixed stream 2.16 requests
+       per lclk cycle (16 addresses per cycle), and at 48 entries 3.55 and
+       3.81 (32 addresses per cycle), below four at every size. The writes
+       of a cycle wait for it to close, and later cycles are capped at
+       ``WINDOW_ENTRIES``/3 while the oldest is open. Design cycles shorter
+       than 16 addresses turn over too slowly (2.80 with 8 addresses per
+       cycle). The all-read goal of four is met.
+     - testbench run test=throughput (all-write and mixed streams),
+       test=workload (all-read, 4.00)
    * - S5
      - A cclk reset alone clears the priority shadow, so later cycles resolve
        writes with the default order while PRIORITY still reads the

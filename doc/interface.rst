@@ -330,11 +330,11 @@ resource, or states that the order is free.
 Capacity and splits
 -------------------
 
-A design cycle of up to 32 distinct addresses never splits. This is the
-design-cycle limit of the block, with ``WINDOW_ENTRIES`` at its default of 48.
+A design cycle of up to 19 distinct addresses never splits. This is the
+design-cycle limit of the block, with ``WINDOW_ENTRIES`` at its default of 28.
 A larger cycle can split when it needs a window entry and none is free. Whether
-a cycle of 33 to 48 distinct addresses splits depends on how many entries the
-later cycles hold at that moment, and a cycle of more than 48 always splits.
+a cycle of 20 to 28 distinct addresses splits depends on how many entries the
+later cycles hold at that moment, and a cycle of more than 28 always splits.
 Each split is counted in SPLITS, and a cycle can split more than once.
 
 At a split, the cycle's accesses that have entered the window so far complete
@@ -351,8 +351,8 @@ they formed a cycle of their own that follows directly:
   split is kept, whatever the ranks of the ports.
 
 The split point depends on timing inside the block and is visible only
-through SPLITS. To check exact results, keep a design cycle within 32 distinct
-addresses.
+through SPLITS. To check exact results, keep every design cycle within the
+design-cycle limit.
 
 Registers
 ---------
@@ -449,15 +449,15 @@ STATUS[3] is 1 is ignored. A pclk reset clears the snapshot registers but not
 the counters. The outcome of a snapshot that overlaps a cclk or lclk reset is
 given in :doc:`resets`.
 
-For a load whose design cycles stay within 32 distinct addresses, WRITES_ISSUED
-equals the number of addresses written per cycle, summed over the cycles, and
-WRITES_DROPPED is the number of writes less WRITES_ISSUED. STAMP_MISMATCH,
-CYCLES_CLOSED and BAD_OPCODE are exact for any load. READS_ISSUED and
-READS_MERGED depend on the arrival order inside the block. On the same load,
-READS_ISSUED lies between the number of distinct addresses read per cycle and
-the number of distinct port and address pairs read per cycle, each summed over
-the cycles, and READS_ISSUED plus READS_MERGED is at least the number of read
-flits.
+For a load whose design cycles stay within the design-cycle limit,
+WRITES_ISSUED equals the number of addresses written per cycle, summed over
+the cycles, and WRITES_DROPPED is the number of writes less WRITES_ISSUED.
+STAMP_MISMATCH, CYCLES_CLOSED and BAD_OPCODE are exact for any load.
+READS_ISSUED and READS_MERGED depend on the arrival order inside the block. On
+the same load, READS_ISSUED lies between the number of distinct addresses read
+per cycle and the number of distinct port and address pairs read per cycle,
+each summed over the cycles, and READS_ISSUED plus READS_MERGED is at least
+the number of read flits.
 
 Resets
 ------

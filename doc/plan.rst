@@ -121,7 +121,7 @@ the wrappers ``dms_bank_ram``, ``dms_fifo_ram``, ``dms_clock_gate``,
        in cclk
    * - ``dms_window``
      - 1
-     - request window of ``WINDOW_ENTRIES`` entries (48) in flops, holding up to
+     - request window of ``WINDOW_ENTRIES`` entries (28) in flops, holding up to
        three design cycles, with four insertions per clock, each compared with
        every entry
    * - ``dms_scheduler``
@@ -175,8 +175,9 @@ cclk front end takes three cycles from the FIFO read:
 3. The window is updated, merging into a matching entry or allocating a free
    one.
 
-The scheduler then pre-selects one candidate entry for each slot, registers
-it, and grants in the next cycle. From grant the read path is fixed:
+In the next cycle the window registers the entry's ready flags. The scheduler
+then pre-selects one candidate entry for each slot, registers it, and grants
+in the next cycle. From grant the read path is fixed:
 
 .. list-table::
    :header-rows: 1
@@ -221,8 +222,8 @@ below before you add one. A candidate whose entry was granted or changed
 between pre-selection and grant is dropped in the grant cycle, so a stale
 candidate never wins a bank. Counted from the clock in which the window
 accepts a flit, a read without a bank conflict or a credit wait is in the
-egress FIFO 10 cclk cycles later (compare, update, pre-selection, grant and
-the seven stages after it).
+egress FIFO 11 cclk cycles later (compare, update, ready flags,
+pre-selection, grant and the seven stages after it).
 
 Memories
 --------
@@ -265,46 +266,71 @@ The cycles after the oldest open cycle together hold at most
 ``WINDOW_ENTRIES``/3 entries, so the oldest open cycle can always have the
 other two thirds. While A is open these are A+1 and A+2. The cap still applies
 to A+2 while a closed A drains, so A+1 keeps its two thirds when it becomes A
-(finding 1 in :doc:`protocol_models`). With 48 entries that is
-32 for A and 16 for the later cycles, and a design cycle of up to 32 distinct
-addresses never splits. A design cycle of 32 addresses is what the window was
-first planned to hold. A window that gave half its entries to the next cycle
-would need 64 entries to keep such a cycle whole, and the requirement accepts
-at most 48. The third cycle is there for throughput, because the scheduler can
-pre-select work of A+1 while A finishes.
+(finding 1 in :doc:`protocol_models`). The third cycle is there for
+throughput, because the scheduler can pre-select work of A+1 while A finishes.
 
-The size is set by the cell count. Each entry holds 91 flops (valid 1, cycle
-tag 2, address 12, reply and answered masks 8, write pending 1, writer port 2,
-write data 64 and sealed 1), and its address is compared with all four
-incoming requests every clock. At 48 entries the window holds 4,368 entry
-flops and 192 address comparators, the largest share of the block after the
-egress storage. If the first synthesis is over the cell limit or the
-utilisation target, ``WINDOW_ENTRIES`` is lowered in steps of four, because
-the entries form four pools, one per issue slot. The design-cycle limit of
-:doc:`interface` then follows it as below.
+With the 28 entries built, later cycles hold at most 9 entries while A is
+open, so cycle A always has 19. That is the design-cycle limit that
+:doc:`interface` states with its split rules.
+
+Each entry holds 91 flops (valid 1, cycle tag 2, address 12, reply and
+answered masks 8, write pending 1, writer port 2, write data 64 and sealed 1),
+and its address is compared with all four incoming requests every clock. At
+28 entries the window holds 2,548 entry flops and 112 address comparators.
+
+Window size
+~~~~~~~~~~~
+
+The window was first built with 48 entries, which keep a design cycle of up
+to 32 distinct addresses whole, as the first plan intended. The first
+synthesis at 48 entries (ORFS synthesis, ASAP7) gave 139,030 cells, over the
+cell limit of 100,000, and 17,986 cclk flops, more than the 16 scan chains of
+1,200 flops can hold (see Scan below). ``WINDOW_ENTRIES``
+was therefore lowered in steps of four, because the entries form four pools,
+one per issue slot, and the testbench measured the throughput at each size.
+
+The figures below are requests accepted per lclk cycle on the conflict-free
+all-read stream of the testbench, four ports with one request each per lclk
+cycle, measured over 2,000 lclk cycles. The design cycles hold 16 distinct
+addresses, or 32 at 48 entries. At 16 entries the figure is the best over
+design cycles of 4 to 12 addresses.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 22 26 26 26
 
    * - ``WINDOW_ENTRIES``
      - later cycles at most
      - cycle that never splits
-   * - 48
-     - 16
-     - 32
-   * - 40
-     - 13
-     - 27
-   * - 32
-     - 10
-     - 22
-   * - 24
-     - 8
-     - 16
+     - requests per lclk cycle
    * - 16
      - 5
      - 11
+     - 2.80
+   * - 20
+     - 6
+     - 14
+     - 3.18
+   * - 24
+     - 8
+     - 16
+     - 3.41
+   * - 28
+     - 9
+     - 19
+     - 4.00
+   * - 32
+     - 10
+     - 22
+     - 4.00
+   * - 48
+     - 16
+     - 32
+     - 4.00
+
+28 entries is the smallest size that sustains four requests per lclk cycle,
+and it is the one built. The synthesis at 28 entries gives FILL_CELLS_28
+cells.
 
 Egress FIFO depth
 ~~~~~~~~~~~~~~~~~
@@ -364,8 +390,38 @@ rate, so this is 3.81 accesses per cclk cycle out of the four slots, and each
 ingress FIFO drains one flit per cclk cycle, faster than the port fills it. The
 remaining 0.19 slot per cclk cycle is the margin for the cycle barrier, which
 speculative pre-selection of A+1 keeps short. The sustained all-read workload
-of the testbench measures the figure, which the sign-off goal holds to at least
-4.0 requests per lclk cycle.
+of the testbench (``test=workload``) measures the figure, which the sign-off
+goal holds to at least 4.0 requests per lclk cycle. At 28 entries it reaches
+4.00.
+
+Throughput with writes is below four requests per lclk cycle at every window
+size, and this is an open limitation. The testbench run ``test=throughput``
+measures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ``WINDOW_ENTRIES``
+     - addresses per cycle
+     - all-write stream
+     - mixed stream
+   * - 28
+     - 16
+     - 2.50
+     - 2.16
+   * - 48
+     - 32
+     - 3.55
+     - 3.81
+
+The writes of a design cycle wait until the cycle has closed, and while the
+oldest cycle is open the later cycles are capped at ``WINDOW_ENTRIES``/3
+entries (9 of 28). The window then runs out of room for the next cycles while
+the writes of the oldest one drain. Design cycles of fewer than 16 addresses
+do not help, because they turn over too slowly (2.80 requests per lclk cycle
+with 8 addresses per cycle). The sign-off goal covers the conflict-free
+all-read load only, so the limitation does not fail it.
 
 Outline
 ~~~~~~~
@@ -380,9 +436,9 @@ utilisation of cells and macros over the L.
    s = \sqrt{\tfrac{4}{3} A_L}
 
 The macros take 16 x 16.72 x 42.0 + 8 x 8.36 x 28.0 = 13,108 um2, about
-13,100 um2. The standard-cell area comes from the first synthesis, and the
-core area and the side of the bounding box that follow from it are entered
-here when that run is recorded.
+13,100 um2. The standard-cell area comes from the synthesis at 28 entries,
+and the core area and the side of the bounding box that follow from it are
+entered here when that run is recorded.
 
 The bank rows set a floor on the side. The left edge holds five bank heights
 (the corner row and four pairs), 210 um, and the bottom edge four pairs of
@@ -460,40 +516,48 @@ domain and hold at most 1,200 flops. They are stitched by placement after
 global placement, and ``scan_out`` is driven low until then.
 
 Sixteen chains of at most 1,200 flops hold 19,200 flops, and each domain
-needs whole chains of its own. An elaboration of the present RTL in Yosys,
-before technology mapping, counts the scan flops below.
+needs whole chains of its own. At 48 entries the first synthesis had 17,986
+cclk flops, which need 15 chains, and with one chain each for lclk and pclk
+the block needed 17. An elaboration of the present RTL in Yosys, before
+technology mapping, has 2,200 fewer cclk flops at 28 entries than at 48 (110
+per entry), and the same lclk and pclk flops. The cclk figure at 28 entries
+below is the synthesised figure at 48 less that difference, an estimate until
+the synthesis at 28 entries is recorded.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 20 44
+   :widths: 14 18 18 14 36
 
    * - domain
-     - flops
-     - chains needed
+     - flops at 48 entries
+     - flops at 28 entries
+     - chains at 28 entries
      - largest groups
    * - cclk
      - 17,986
-     - 15
-     - egress storage (4 x 16 x 92 bits), window entries (48 x 91), bank
+     - about 15,800
+     - 14
+     - egress storage (4 x 16 x 92 bits), window entries (28 x 91), bank
        registers (16 x 136)
    * - lclk
+     - 966
      - 966
      - 1
      - port registers, egress output registers
    * - pclk
      - 324
+     - 324
      - 1
      - snapshot registers
    * - total
      - 19,276
-     - 17
+     - about 17,100
+     - 16
      -
 
-The three domains need 17 chains, one more than the 16 scan ports, and the
-total is already 76 flops over 19,200. With 14 cclk chains the longest would
-hold about 1,285 flops. The chain count, the chain limit or the cclk flop count
-must change before stitching, and the synthesised count sets the final
-margin.
+At 28 entries the three domains fit the 16 chains, and the 14 cclk chains
+hold about 1,130 flops each, about 70 below the limit. The synthesised count
+sets the final margin.
 
 Targets
 -------

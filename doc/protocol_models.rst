@@ -319,8 +319,9 @@ address read in a cycle, and the final memory.
        L, cycle 2 write X, write Y L. Port 1: cycle 1 read X, read Y L, cycle
        2 empty L. Credit released after port 0's cycle 2 flits are taken.
      - SPLITS stays 0. With the rule as first written, cycle 1 splits with
-       two addresses. At full size: cycle A of one address held by credit,
-       A+1 of 32 addresses from a lagging port, A+2 of 16 or more addresses
+       two addresses. At full size (28 entries): cycle A of one address held
+       by credit, A+1 of 19 addresses from a lagging port, A+2 of 9 or more
+       addresses
    * - finding 2 (``messages_continuation_free``)
      - window of 3 entries, no later share. Port 0: cycle 0 read X L (credit
        withheld). Port 1: cycle 0 write Y, write Z, write T, write X L. The

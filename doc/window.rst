@@ -8,10 +8,10 @@ slot, and sends them to the banks through the issue registers. Both run on
 cclk. This note gives the rules as they are built, so that you can relate a
 waveform to the design cycle rules of :doc:`interface`.
 
-The window takes its size from ``ENTRIES`` (``WINDOW_ENTRIES`` at the top,
-default 48). The value must be a multiple of four from 16 to 48, because
-entries are grouped in four pools by index modulo 4. Pool s is served by issue
-slot s.
+The window takes its size from ``ENTRIES``, which the top sets from
+``WINDOW_ENTRIES`` (28). The value must be a multiple of four from 16 to 48,
+because entries are grouped in four pools by index modulo 4. Pool s is served
+by issue slot s.
 
 The three design cycles in the window are called A (the oldest unfinished
 cycle), A+1 and A+2. Each entry carries the low two bits of its cycle number
@@ -203,7 +203,7 @@ Room for later cycles
 ~~~~~~~~~~~~~~~~~~~~~
 
 While A is open, the cycles after A together hold at most ``ENTRIES``/3
-entries (16 of 48). In general the cap applies to every cycle after the oldest
+entries (9 of 28). In general the cap applies to every cycle after the oldest
 open cycle, so that when A is closed but still draining, A+1 may grow while
 A+2 stays within the cap. This keeps the guarantee across the step in which
 A+1 becomes A.
@@ -220,24 +220,9 @@ Largest design cycle
 ~~~~~~~~~~~~~~~~~~~~
 
 Cycle A always has ``ENTRIES`` - ``ENTRIES``/3 entries available, so a design
-cycle with up to that many distinct addresses never splits.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - ``ENTRIES``
-     - later cycles hold at most
-     - never splits up to
-   * - 16
-     - 5
-     - 11 addresses
-   * - 32
-     - 10
-     - 22 addresses
-   * - 48
-     - 16
-     - 32 addresses
+cycle with up to that many distinct addresses never splits. At 28 entries
+this is the limit of 19 addresses that :doc:`interface` states. :doc:`plan`
+gives the figures for the other sizes and how the size was chosen.
 
 Closure and start
 -----------------
