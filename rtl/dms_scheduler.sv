@@ -82,14 +82,17 @@ module dms_scheduler
       logic [POOL-1:0] preferred;
       logic [POOL-1:0] first_ready;
       logic [POOL-1:0] first_preferred;
+      logic [POOL-1:0] present;
+      logic [POOL-1:0] pick;
 
       // find ready entries with credit, other than the present candidate
+      present = cand_onehot[s];
       for (int i = 0; i < POOL; i++) begin
         int e;
         logic fits;
         e = i*SLOTS + s;
         fits = &(~entry_reply_mask[e] | credit_ok);
-        ready[i] = ((entry_read_ready[e] & fits) | entry_write_ready[e]) & ~(cand_valid[s] & cand_onehot[s][i]);
+        ready[i] = ((entry_read_ready[e] & fits) | entry_write_ready[e]) & ~(cand_valid[s] & present[i]);
         preferred[i] = ready[i] & oldest_last[e];
       end
 
@@ -98,8 +101,9 @@ module dms_scheduler
         first_ready[i] = ready[i] & ~(|(ready & ((POOL'(1) << i) - POOL'(1))));
         first_preferred[i] = preferred[i] & ~(|(preferred & ((POOL'(1) << i) - POOL'(1))));
       end
+      pick = (|preferred) ? first_preferred : first_ready;
       pick_valid[s] = |ready;
-      pick_onehot[s] = (|preferred) ? first_preferred : first_ready;
+      pick_onehot[s] = pick;
 
       // select the fields
       pick_write[s] = 1'b0;
@@ -112,7 +116,7 @@ module dms_scheduler
       for (int i = 0; i < POOL; i++) begin
         int e;
         e = i*SLOTS + s;
-        if (pick_onehot[s][i]) begin
+        if (pick[i]) begin
           pick_write[s] = pick_write[s] | entry_write_ready[e];
           pick_spec[s] = pick_spec[s] | entry_speculative[e];
           pick_oldest[s] = pick_oldest[s] | entry_oldest_read[e] | entry_oldest_write[e];
@@ -163,14 +167,18 @@ module dms_scheduler
       cand_ok[s] = cand_valid[s] & (cand_write[s] | (&(~cand_mask[s] | credit_ok)));
     end
     for (int i = 0; i < SLOTS; i++) begin
+      logic [SLOTS-1:0] ahead_row;
+      logic [SLOTS-1:0] conflict_row;
       for (int j = 0; j < SLOTS; j++) begin
         logic [1:0] place_i;
         logic [1:0] place_j;
         place_i = 2'(i) - rotate;
         place_j = 2'(j) - rotate;
-        ahead[i][j] = place_i < place_j;
-        conflict[i][j] = (i != j) & ((cand_addr[i][BANK_BITS-1:0] == cand_addr[j][BANK_BITS-1:0]) | (cand_read[i] & cand_read[j] & (|(cand_mask[i] & cand_mask[j]))));
+        ahead_row[j] = place_i < place_j;
+        conflict_row[j] = (i != j) & ((BANK_BITS'(cand_addr[i]) == BANK_BITS'(cand_addr[j])) | (cand_read[i] & cand_read[j] & (|(cand_mask[i] & cand_mask[j]))));
       end
+      ahead[i] = ahead_row;
+      conflict[i] = conflict_row;
     end
   end
 
@@ -182,8 +190,10 @@ module dms_scheduler
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      round_read[e] = cand_read[e % SLOTS] & cand_onehot[e % SLOTS][e / SLOTS];
-      round_write[e] = cand_valid[e % SLOTS] & cand_write[e % SLOTS] & cand_onehot[e % SLOTS][e / SLOTS];
+      logic [POOL-1:0] onehot;
+      onehot = cand_onehot[e % SLOTS];
+      round_read[e] = cand_read[e % SLOTS] & onehot[e / SLOTS];
+      round_write[e] = cand_valid[e % SLOTS] & cand_write[e % SLOTS] & onehot[e / SLOTS];
     end
     other_reads = |(entry_oldest_read & ~round_read);
     other_writes = |(entry_oldest_write & ~round_write);
@@ -207,7 +217,11 @@ module dms_scheduler
     for (int j = 0; j < SLOTS; j++) begin
       settled_win[j] = settled[j];
       for (int i = 0; i < SLOTS; i++) begin
-        if (settled[i] & ahead[i][j] & conflict[i][j]) begin
+        logic [SLOTS-1:0] ahead_row;
+        logic [SLOTS-1:0] conflict_row;
+        ahead_row = ahead[i];
+        conflict_row = conflict[i];
+        if (settled[i] & ahead_row[j] & conflict_row[j]) begin
           settled_win[j] = 1'b0;
         end
       end
@@ -226,7 +240,9 @@ module dms_scheduler
       spec_ok[j] = cand_ok[j] & cand_spec[j] & (cand_write[j] ? oldest_all_win : oldest_writes_win);
       spec_win[j] = spec_ok[j];
       for (int i = 0; i < SLOTS; i++) begin
-        if (cand_ok[i] & conflict[i][j]) begin
+        logic [SLOTS-1:0] conflict_row;
+        conflict_row = conflict[i];
+        if (cand_ok[i] & conflict_row[j]) begin
           spec_win[j] = 1'b0;
         end
       end
@@ -237,8 +253,10 @@ module dms_scheduler
   // return grants to the window
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      grant_read[e] = win[e % SLOTS] & ~cand_write[e % SLOTS] & cand_onehot[e % SLOTS][e / SLOTS];
-      grant_write[e] = win[e % SLOTS] & cand_write[e % SLOTS] & cand_onehot[e % SLOTS][e / SLOTS];
+      logic [POOL-1:0] onehot;
+      onehot = cand_onehot[e % SLOTS];
+      grant_read[e] = win[e % SLOTS] & ~cand_write[e % SLOTS] & onehot[e / SLOTS];
+      grant_write[e] = win[e % SLOTS] & cand_write[e % SLOTS] & onehot[e / SLOTS];
     end
     grant_mask = cand_mask;
   end
@@ -252,7 +270,9 @@ module dms_scheduler
     for (int p = 0; p < PORTS; p++) begin
       reply_granted[p] = 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
-        if (win[s] & ~cand_write[s] & cand_mask[s][p]) begin
+        logic [PORTS-1:0] mask;
+        mask = cand_mask[s];
+        if (win[s] & ~cand_write[s] & mask[p]) begin
           reply_granted[p] = 1'b1;
         end
       end
@@ -315,10 +335,12 @@ module dms_scheduler
     end else begin
       rotate <= rotate + 1'b1;
       for (int s = 0; s < SLOTS; s++) begin
+        logic [ADDR_BITS-1:0] address;
+        address = cand_addr[s];
         issue_valid[s] <= win[s];
         issue_write[s] <= cand_write[s];
-        issue_bank[s] <= cand_addr[s][BANK_BITS-1:0];
-        issue_row[s] <= cand_addr[s][ADDR_BITS-1:BANK_BITS];
+        issue_bank[s] <= address[BANK_BITS-1:0];
+        issue_row[s] <= address[ADDR_BITS-1:BANK_BITS];
         issue_wdata[s] <= cand_wdata[s];
         issue_mask[s] <= cand_write[s] ? '0 : cand_mask[s];
         issue_addr[s] <= cand_addr[s];

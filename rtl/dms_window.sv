@@ -232,7 +232,7 @@ module dms_window
       flit_read[p] = in_opcode[p] == OP_READ;
       flit_write[p] = in_opcode[p] == OP_WRITE;
       flit_access[p] = flit_read[p] | flit_write[p];
-      flit_tag[p] = port_count[p][1:0];
+      flit_tag[p] = 2'(port_count[p]);
       flit_oldest[p] = port_level[p] == 2'd0;
       flit_capped[p] = ((port_level[p] == 2'd1) & ~closed[0]) | ((port_level[p] == 2'd2) & ~closed[1]);
       admit[p] = running & order_valid & in_valid[p] & (port_level[p] != 2'd3);
@@ -249,16 +249,23 @@ module dms_window
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
+      logic [ENTRIES-1:0] hits;
+      logic [PORTS-1:0]   bypass;
+      logic [PORTS-1:0]   peers;
+
       for (int e = 0; e < ENTRIES; e++) begin
-        entry_match[p][e] = entry_valid_q[e] & ~entry_sealed_q[e] & ~sealed_off[p] & (entry_tag_q[e] == flit_tag[p]) & (entry_addr_q[e] == in_addr[p]);
+        hits[e] = entry_valid_q[e] & ~entry_sealed_q[e] & ~sealed_off[p] & (entry_tag_q[e] == flit_tag[p]) & (entry_addr_q[e] == in_addr[p]);
       end
       for (int q = 0; q < PORTS; q++) begin
-        bypass_match[p][q] = s3_valid[q] & s3_allocator[q] & ~sealed_off[p] & (s3_tag[q] == flit_tag[p]) & (s3_addr[q] == in_addr[p]);
-        peer_equal[p][q] = (q != p) & flit_access[p] & flit_access[q] & in_valid[q] & (flit_tag[q] == flit_tag[p]) & (in_addr[q] == in_addr[p]);
+        bypass[q] = s3_valid[q] & s3_allocator[q] & ~sealed_off[p] & (s3_tag[q] == flit_tag[p]) & (s3_addr[q] == in_addr[p]);
+        peers[q] = (q != p) & flit_access[p] & flit_access[q] & in_valid[q] & (flit_tag[q] == flit_tag[p]) & (in_addr[q] == in_addr[p]);
       end
-      target_next[p] = entry_match[p];
+      entry_match[p] = hits;
+      bypass_match[p] = bypass;
+      peer_equal[p] = peers;
+      target_next[p] = hits;
       for (int q = 0; q < PORTS; q++) begin
-        if (bypass_match[p][q]) begin
+        if (bypass[q]) begin
           target_next[p] = target_next[p] | s3_alloc[q];
         end
       end
@@ -281,13 +288,13 @@ module dms_window
     for (int p = 0; p < PORTS; p++) begin
       port_count_step[p] = port_count[p] + 1'b1;
       start_lead[p] = in_stamp[p] - oldest_q;
-      start_level[p] = (start_lead[p] > STAMP_BITS'(3)) ? 2'd3 : start_lead[p][1:0];
+      start_level[p] = (start_lead[p] > STAMP_BITS'(3)) ? 2'd3 : 2'(start_lead[p]);
       port_offset_stay[p] = port_offset[p] - STAMP_BITS'(shift);
       port_offset_step[p] = port_offset_stay[p] + 1'b1;
       done_offset_d[p] = done_offset[p] + STAMP_BITS'(s3_valid[p] & s3_last[p]) - STAMP_BITS'(shift);
-      port_level_stay[p] = (port_offset_stay[p] > STAMP_BITS'(3)) ? 2'd3 : port_offset_stay[p][1:0];
-      port_level_step[p] = (port_offset_step[p] > STAMP_BITS'(3)) ? 2'd3 : port_offset_step[p][1:0];
-      done_level_d[p] = (done_offset_d[p] > STAMP_BITS'(3)) ? 2'd3 : done_offset_d[p][1:0];
+      port_level_stay[p] = (port_offset_stay[p] > STAMP_BITS'(3)) ? 2'd3 : 2'(port_offset_stay[p]);
+      port_level_step[p] = (port_offset_step[p] > STAMP_BITS'(3)) ? 2'd3 : 2'(port_offset_step[p]);
+      done_level_d[p] = (done_offset_d[p] > STAMP_BITS'(3)) ? 2'd3 : 2'(done_offset_d[p]);
     end
   end
 
@@ -370,10 +377,12 @@ module dms_window
     any_sealed = |(entry_valid_q & entry_sealed_q);
     split_want = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
+      logic [PORTS-1:0] peers;
+      peers = peer_equal[p];
       alloc_ok[p] = cand_valid[p] & (~flit_capped[p] | room_ok[p]);
       lower_taken[p] = 1'b0;
       for (int q = 0; q < p; q++) begin
-        lower_taken[p] = lower_taken[p] | (peer_equal[p][q] & admit[q] & alloc_ok[q]);
+        lower_taken[p] = lower_taken[p] | (peers[q] & admit[q] & alloc_ok[q]);
       end
       take[p] = admit[p] & (~need[p] | lower_taken[p] | alloc_ok[p]);
       allocator[p] = admit[p] & need[p] & ~lower_taken[p] & alloc_ok[p];
@@ -385,24 +394,27 @@ module dms_window
   assign in_take = take;
 
   // rank writers in the order of each flit's cycle
-  logic [PORTS-1:0][7:0]            order_now;
-  logic [PORTS-1:0][PORTS-1:0][1:0] rank_of;
-  logic [PORTS-1:0][PORTS-1:0]      beats;
+  logic [PORTS-1:0][PORTS-1:0] beats;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      order_now[p] = order_latched[flit_tag[p]] ? order_table[flit_tag[p]] : priority_order;
+      logic [7:0]            order_now;
+      logic [PORTS-1:0][1:0] rank_of;
+      logic [PORTS-1:0]      beat;
+
+      order_now = order_latched[flit_tag[p]] ? order_table[flit_tag[p]] : priority_order;
       for (int w = 0; w < PORTS; w++) begin
-        rank_of[p][w] = '0;
+        rank_of[w] = '0;
         for (int r = 0; r < PORTS; r++) begin
-          if (order_now[p][2*r +: 2] == 2'(w)) begin
-            rank_of[p][w] = 2'(r);
+          if (order_now[2*r +: 2] == 2'(w)) begin
+            rank_of[w] = 2'(r);
           end
         end
       end
       for (int w = 0; w < PORTS; w++) begin
-        beats[p][w] = (w == p) | (rank_of[p][p] < rank_of[p][w]);
+        beat[w] = (w == p) | (rank_of[p] < rank_of[w]);
       end
+      beats[p] = beat;
     end
   end
 
@@ -420,35 +432,46 @@ module dms_window
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      target[p] = s3_target[p];
+      logic [ENTRIES-1:0] targets;
+      logic [PORTS-1:0]   group;
+      logic [PORTS-1:0]   same;
+      logic [PORTS-1:0]   beat;
+      logic [ENTRIES-1:0] wins;
+
+      group = s3_group[p];
+      same = s3_same[p];
+      beat = s3_beats[p];
+      targets = s3_target[p];
       if (s3_allocator[p]) begin
-        target[p] = target[p] | s3_alloc[p];
+        targets = targets | s3_alloc[p];
       end
       for (int q = 0; q < PORTS; q++) begin
-        if (s3_group[p][q] & s3_allocator[q]) begin
-          target[p] = target[p] | s3_alloc[q];
+        if (group[q] & s3_allocator[q]) begin
+          targets = targets | s3_alloc[q];
         end
       end
       if (~s3_valid[p]) begin
-        target[p] = '0;
+        targets = '0;
       end
-      exist_write[p] = |(target[p] & entry_wpend_q);
+      target[p] = targets;
+      exist_write[p] = |(targets & entry_wpend_q);
       exist_writer[p] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        if (target[p][e]) begin
+        if (targets[e]) begin
           exist_writer[p] = exist_writer[p] | entry_writer_q[e];
         end
       end
       group_win[p] = 1'b1;
       for (int q = 0; q < PORTS; q++) begin
-        if (s3_same[p][q] & s3_valid[q] & s3_write[q] & ~s3_beats[p][q]) begin
+        if (same[q] & s3_valid[q] & s3_write[q] & ~beat[q]) begin
           group_win[p] = 1'b0;
         end
       end
-      write_win[p] = s3_valid[p] & s3_write[p] & group_win[p] & (~exist_write[p] | s3_beats[p][exist_writer[p]]);
+      write_win[p] = s3_valid[p] & s3_write[p] & group_win[p] & (~exist_write[p] | beat[exist_writer[p]]);
       for (int e = 0; e < ENTRIES; e++) begin
-        entry_write_win[p][e] = target[p][e] & s3_write[p] & group_win[p] & (~entry_wpend_q[e] | s3_beats[p][entry_writer_q[e]]);
+        wins[e] = targets[e] & s3_write[p] & group_win[p] & (~entry_wpend_q[e] | beat[entry_writer_q[e]]);
       end
+      entry_write_win[p] = wins;
       write_drop[p] = s3_valid[p] & s3_write[p] & (~write_win[p] | exist_write[p]);
     end
   end
@@ -483,7 +506,9 @@ module dms_window
       entry_tag_d[e] = entry_tag_q[e];
       entry_addr_d[e] = entry_addr_q[e];
       for (int p = 0; p < PORTS; p++) begin
-        if (s3_valid[p] & s3_allocator[p] & s3_alloc[p][e]) begin
+        logic [ENTRIES-1:0] alloc_row;
+        alloc_row = s3_alloc[p];
+        if (s3_valid[p] & s3_allocator[p] & alloc_row[e]) begin
           allocated = 1'b1;
           entry_tag_d[e] = s3_tag[p];
           entry_addr_d[e] = s3_addr[p];
@@ -495,7 +520,9 @@ module dms_window
       answered_now = entry_valid_q[e] ? entry_answered_q[e] : '0;
       issued = grant_read[e] ? grant_mask[e % PORTS] : '0;
       for (int p = 0; p < PORTS; p++) begin
-        joined[p] = s3_read[p] & target[p][e] & ~reply_now[p] & ~answered_now[p];
+        logic [ENTRIES-1:0] target_row;
+        target_row = target[p];
+        joined[p] = s3_read[p] & target_row[e] & ~reply_now[p] & ~answered_now[p];
       end
       entry_reply_d[e] = (reply_now & ~issued) | joined;
       entry_answered_d[e] = answered_now | issued;
@@ -504,7 +531,9 @@ module dms_window
       wrote = 1'b0;
       entry_writer_d[e] = entry_writer_q[e];
       for (int p = 0; p < PORTS; p++) begin
-        if (entry_write_win[p][e]) begin
+        logic [ENTRIES-1:0] win_row;
+        win_row = entry_write_win[p];
+        if (win_row[e]) begin
           wrote = 1'b1;
           entry_writer_d[e] = 2'(p);
         end
@@ -582,9 +611,7 @@ module dms_window
         s3_target[p] <= target_next[p];
         s3_allocator[p] <= allocator[p];
         s3_alloc[p] <= cand_onehot[p];
-        for (int q = 0; q < PORTS; q++) begin
-          s3_group[p][q] <= (q < p) & need[p] & peer_equal[p][q];
-        end
+        s3_group[p] <= ((PORTS'(1) << p) - PORTS'(1)) & {PORTS{need[p]}} & peer_equal[p];
         s3_same[p] <= peer_equal[p];
         s3_beats[p] <= beats[p];
         s3_mismatch[p] <= in_stamp[p] != port_count[p];
@@ -719,22 +746,28 @@ module dms_window
     avail = ~entry_valid_q & ~alloc_now & ~held;
     for (int q = 0; q < PORTS; q++) begin
       logic [POOL-1:0] pool_avail;
+      logic [POOL-1:0] first;
       for (int i = 0; i < POOL; i++) begin
         pool_avail[i] = avail[i*PORTS + q];
       end
       for (int i = 0; i < POOL; i++) begin
-        pool_first[q][i] = pool_avail[i] & ~(|(pool_avail & ((POOL'(1) << i) - POOL'(1))));
+        first[i] = pool_avail[i] & ~(|(pool_avail & ((POOL'(1) << i) - POOL'(1))));
       end
+      pool_first[q] = first;
       pool_any[q] = |pool_avail;
     end
     for (int p = 0; p < PORTS; p++) begin
-      logic [1:0] pool;
+      logic [1:0]         pool;
+      logic [POOL-1:0]    first;
+      logic [ENTRIES-1:0] onehot;
       pool = 2'(p) + rotate[2:1];
+      first = pool_first[pool];
       cand_valid_d[p] = pool_any[pool];
-      cand_onehot_d[p] = '0;
+      onehot = '0;
       for (int i = 0; i < POOL; i++) begin
-        cand_onehot_d[p][i*PORTS + int'(pool)] = pool_first[pool][i];
+        onehot[i*PORTS + int'(pool)] = first[i];
       end
+      cand_onehot_d[p] = onehot;
     end
   end
 
