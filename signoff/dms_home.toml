@@ -5,7 +5,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/flow/orfs/results/asap7/dms_home/base/1_2_yosys.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 

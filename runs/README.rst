@@ -1,0 +1,75 @@
+Runs
+====
+
+Each row is one run of the flow on the committed RTL. Figures are at the SS corner with ideal
+clocks, 5% derates and the specification's uncertainties, so they are placement estimates and
+rest on the typical-only SRAM views (with their 10% derate). No run has reached clock tree
+synthesis, so hold, routing overflow and DRC have not been measured; a dash means not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - window
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells (synthesis, placed)
+     - cell area (um2)
+   * - P1
+     - flow 7fc2a8b
+     - 48
+     - detailed placement
+     - -514.4 (cclk -190.4)
+     - -371,873
+     - \-
+     - \-
+     - \-
+     - 139,030, -
+     - 29,844
+   * - P2
+     - flow 17f499e
+     - 48
+     - detailed placement
+     - -5.3
+     - -103
+     - \-
+     - \-
+     - \-
+     - 144,377, -
+     - 29,843
+   * - P3
+     - flow e2e63e4
+     - 32
+     - detailed placement, trial global route
+     - -3.3
+     - \-
+     - \-
+     - 8 (trial)
+     - \-
+     - 123,166, -
+     - 27,564
+   * - P4
+     - 75aa969
+     - 28
+     - detailed placement
+     - -3.9
+     - -8.6
+     - \-
+     - \-
+     - \-
+     - 119,191, 108,513
+     - 27,047
+
+Records:
+
+- :doc:`p1_first_placement`: the first placement at 48 entries and what it showed.
+- :doc:`window_size`: the cell counts and throughput that set the window to 28 entries.
+- :doc:`p4_placement`: the placement of the 28-entry window, the run behind the README's figures.
+- :doc:`pulse`: the clock controller pulse-sequence simulation.
+
+The placed picture is ``placed.png`` and the timing excerpt ``placed_timing.txt``, both from P4.
