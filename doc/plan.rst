@@ -329,8 +329,8 @@ design cycles of 4 to 12 addresses.
      - 4.00
 
 28 entries is the smallest size that sustains four requests per lclk cycle,
-and it is the one built. The synthesis at 28 entries gives FILL_CELLS_28
-cells.
+and it is the one built. The synthesis at 28 entries gives 119,191 cells,
+99,200 of them without buffers, and 17,258 flops (run P4 in ``runs/``).
 
 Egress FIFO depth
 ~~~~~~~~~~~~~~~~~
@@ -436,9 +436,11 @@ utilisation of cells and macros over the L.
    s = \sqrt{\tfrac{4}{3} A_L}
 
 The macros take 16 x 16.72 x 42.0 + 8 x 8.36 x 28.0 = 13,108 um2, about
-13,100 um2. The standard-cell area comes from the synthesis at 28 entries,
-and the core area and the side of the bounding box that follow from it are
-entered here when that run is recorded.
+13,100 um2. The synthesis at 28 entries gives 27,047 um2 with the macros,
+so about 13,900 um2 of standard cells. The flow sizes the L for 52% over its
+area, which gives a bounding box of 265.68 um a side with a notch of
+132.84 um, and an L-shaped core of 52,832 um2. Placed, with taps, scan flops
+and repair buffers, the utilisation over the L is 53.5% (run P4).
 
 The bank rows set a floor on the side. The left edge holds five bank heights
 (the corner row and four pairs), 210 um, and the bottom edge four pairs of
@@ -518,11 +520,8 @@ global placement, and ``scan_out`` is driven low until then.
 Sixteen chains of at most 1,200 flops hold 19,200 flops, and each domain
 needs whole chains of its own. At 48 entries the first synthesis had 17,986
 cclk flops, which need 15 chains, and with one chain each for lclk and pclk
-the block needed 17. An elaboration of the present RTL in Yosys, before
-technology mapping, has 2,200 fewer cclk flops at 28 entries than at 48 (110
-per entry), and the same lclk and pclk flops. The cclk figure at 28 entries
-below is the synthesised figure at 48 less that difference, an estimate until
-the synthesis at 28 entries is recorded.
+the block needed 17. At 28 entries the placed design has 17,239 scan flops,
+stitched as below (run P4).
 
 .. list-table::
    :header-rows: 1
@@ -535,29 +534,28 @@ the synthesis at 28 entries is recorded.
      - largest groups
    * - cclk
      - 17,986
-     - about 15,800
+     - 15,963
      - 14
      - egress storage (4 x 16 x 92 bits), window entries (28 x 91), bank
        registers (16 x 136)
    * - lclk
      - 966
-     - 966
+     - 956
      - 1
      - port registers, egress output registers
    * - pclk
      - 324
-     - 324
+     - 320
      - 1
      - snapshot registers
    * - total
      - 19,276
-     - about 17,100
+     - 17,239
      - 16
      -
 
-At 28 entries the three domains fit the 16 chains, and the 14 cclk chains
-hold about 1,130 flops each, about 70 below the limit. The synthesised count
-sets the final margin.
+At 28 entries the three domains fit the 16 chains. The 14 cclk chains hold
+1,140 or 1,141 flops each, about 60 below the limit.
 
 Targets
 -------
