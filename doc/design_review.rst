@@ -119,7 +119,7 @@ states.
        the inner corner, clock trunks run on M6 and M7 with a non-default
        rule, and the controllers and trunk buffers may use LVT or SLVT cells.
      - insertion delay and skew report per clock and mode at the slow corner
-       after clock tree synthesis
+       after clock tree synthesis (open: no clock tree yet)
    * - R11
      - Choosing four of the entries with different banks and disjoint masks,
        then the issue mux, crossbar and a 190 um wire, takes about 1 ns at SS
@@ -129,7 +129,7 @@ states.
        settles only the per-bank grant, masks and credits, and the crossbar and
        wire have their own stage.
      - placed timing at SS on the paths from the window entries to the input
-       registers of banks 7 and 15
+       registers of banks 7 and 15 (run P4: +13.6, +50.4 and +72.6 ps)
    * - R12
      - Without ``-ignore_clock_latency``, about 100 ps of difference between the
        cclk and lclk trees lets a Gray pointer bit take about 1.05 ns while
@@ -137,7 +137,8 @@ states.
      - low
      - Crossings use ``set_max_delay -ignore_clock_latency`` of at most
        0.952 ns.
-     - Gray pointer bus skew report in every mode
+     - Gray pointer bus skew report in every mode (open: not written yet);
+       the bounds themselves pass ``signoff run --early`` (run P4)
    * - S1
      - After a reset, a port whose first flit carries an earlier stamp than the
        window's first cycle never matches it, and the block hangs.
