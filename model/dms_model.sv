@@ -941,6 +941,19 @@ package dms_model;
       end
     endfunction
 
+    // counters that are exact at any time, for a snapshot taken while accesses still wait
+    function void check_exact_counters(logic [31:0] value[8]);
+      if (value[4] != 32'(stamp_mismatch)) begin
+        error($sformatf("STAMP_MISMATCH %0d, expected %0d", value[4], stamp_mismatch));
+      end
+      if (value[6] != 32'(cycles_closed)) begin
+        error($sformatf("CYCLES_CLOSED %0d, expected %0d", value[6], cycles_closed));
+      end
+      if (value[7] != 32'(bad_opcode)) begin
+        error($sformatf("BAD_OPCODE %0d, expected %0d", value[7], bad_opcode));
+      end
+    endfunction
+
     // counters read from a snapshot, in register order from READS_ISSUED
     function void check_counters(logic [31:0] value[8]);
       longint reads_merged_min;

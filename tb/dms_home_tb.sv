@@ -20,6 +20,9 @@ module dms_home_tb;
   // read latency of an idle block, acceptance to reply
   localparam real IDLE_LATENCY_NS = 24.0;
 
+  // requests accepted per lclk cycle on a load without bank conflict
+  localparam real REQUESTS_PER_CYCLE = 4.0;
+
   // registers
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_PRIORITY = 12'h004;
@@ -211,6 +214,7 @@ module dms_home_tb;
   realtime window_to_ns = 0;
   longint measured_requests = 0;
   longint measured_edges = 0;
+  real measured_rate = 0.0;
 
   // reset tracking seen from the ports
   realtime cclk_fall = 2.5;
@@ -546,7 +550,7 @@ module dms_home_tb;
     return order_code(pick(ORDERS));
   endfunction
 
-  task automatic check_counters(string what);
+  task automatic check_counters(string what, bit settled = 1);
     logic [31:0] value[8];
     apb_write(REG_SNAPSHOT, 32'h1);
     wait_status(3, 1'b0, "snapshot");
@@ -555,7 +559,11 @@ module dms_home_tb;
     end
     progress($sformatf("%s counters: issued %0d/%0d merged %0d dropped %0d mismatch %0d splits %0d closed %0d bad %0d",
                        what, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7]));
-    model.check_counters(value);
+    if (settled) begin
+      model.check_counters(value);
+    end else begin
+      model.check_exact_counters(value);
+    end
   endtask
 
   task automatic check_registers();
@@ -654,7 +662,11 @@ module dms_home_tb;
     if (do_pclk && apb_in_reset) begin
       apb_cycle(1, REG_PRIORITY, {24'h0, order_code(1 + pick(ORDERS - 1))}, ignored, ignored_error);
     end
-    if ($realtime < start + length) begin
+    // a length of 0 releases the pins as soon as the ports are seen closed
+    if (length <= 0.0) begin
+      wait (reset_applied);
+      #(0.1 * pick(5));
+    end else if ($realtime < start + length) begin
       #(start + length - $realtime);
     end
     cclk_rst_n = 1;
@@ -791,7 +803,8 @@ module dms_home_tb;
     join
     wait_idle(figure);
     if (window_edges > 0) begin
-      $display("FIGURE %s %0.3f", figure, real'(measured_requests) / real'(window_edges));
+      measured_rate = real'(measured_requests) / real'(window_edges);
+      $display("FIGURE %s %0.3f", figure, measured_rate);
     end
   endtask
 
@@ -969,6 +982,9 @@ module dms_home_tb;
     model.splits_free = (cycle_limit < PORTS * per_cycle);
     set_ports(100, 100);
     stream(2400 / per_cycle, per_cycle, 0, 64, 200, 2000, "requests_per_cycle");
+    if (measured_rate < REQUESTS_PER_CYCLE) begin
+      fail($sformatf("workload accepted %0.3f requests per lclk cycle, below %0.1f", measured_rate, REQUESTS_PER_CYCLE));
+    end
     $display("FIGURE read_latency_max_ns %0.3f", model.latency_max);
     $display("FIGURE workload_from_ns %0.1f", window_from_ns);
     $display("FIGURE workload_to_ns %0.1f", window_to_ns);
@@ -1196,6 +1212,24 @@ module dms_home_tb;
       end
     end
     progress("R4 done");
+
+    // a cycle counts as closed once every port has closed it, even while some of its
+    // reads still wait for reply credit
+    progress("cycle closed with reads waiting for credit");
+    ready_percent[0] = 0;
+    for (int i = 0; i < cycle_limit; i++) begin
+      read(0, {8'(16 + i), 4'(i)}, i == cycle_limit - 1);
+    end
+    for (int p = 1; p < PORTS; p++) begin
+      close(p);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_sent(p);
+    end
+    lclk_cycles(300);
+    check_counters("credit wait", 0);
+    ready_percent[0] = 100;
+    wait_idle("credit wait");
     check_counters("ordering");
     readback_all();
   endtask
@@ -1250,6 +1284,9 @@ module dms_home_tb;
     readback_all();
   endtask
 
+  // calls that filled the later cycles
+  int fill_round = 0;
+
   // R6 and large cycles with port 3 lagging: ports 0 to 2 send the first part of cycle A,
   // port 3 sends mixed accesses to new addresses, then reads of new addresses only,
   // then rereads and a rewrite of the first part
@@ -1280,14 +1317,24 @@ module dms_home_tb;
     close(1);
     close(2);
 
-    // port 0 offers A+1 and A+2 more than the 16 entries that later cycles can hold
+    // one of ports 0 to 2, a different one at each call, offers the later cycles more
+    // entries than they can hold, so that the room rule sees the allocations of each port:
+    // 12 reads in each of A+1 and A+2, or in the second round of ports a full cycle in A+2
     for (int n = 0; n < 2; n++) begin
-      for (int i = 0; i < 12 && fill_later; i++) begin
-        read(0, 12'hF00 + 12'(n * 16 + i));
+      int reads;
+      reads = 12;
+      if (fill_round % 6 >= 3) begin
+        reads = (n == 0) ? 0 : cycle_limit;
+      end
+      for (int i = 0; i < reads && fill_later; i++) begin
+        read(fill_round % 3, 12'hF00 + 12'(n * 32 + i));
       end
       close(0);
       close(1);
       close(2);
+    end
+    if (fill_later) begin
+      fill_round++;
     end
     for (int n = 0; n < 3; n++) begin
       close(0);
@@ -1502,7 +1549,8 @@ module dms_home_tb;
     end
   endfunction
 
-  task automatic reset_in_traffic(bit do_cclk, bit do_lclk, bit do_pclk, string what, real extra_length = 0.0);
+  task automatic reset_in_traffic(bit do_cclk, bit do_lclk, bit do_pclk, string what, real extra_length = 0.0,
+                                  bit until_closed = 0);
     progress($sformatf("%s in mid-traffic", what));
     traffic_stop = 0;
     pressure_stop = 0;
@@ -1526,7 +1574,7 @@ module dms_home_tb;
     // the first cycle after the reset waits at the ports while the reset is in force, so its
     // first flits go in on the first lclk edge with ready high
     fork
-      pulse_reset(do_cclk, do_lclk, do_pclk, reset_length(do_cclk, do_lclk, do_pclk) + extra_length);
+      pulse_reset(do_cclk, do_lclk, do_pclk, until_closed ? 0.0 : reset_length(do_cclk, do_lclk, do_pclk) + extra_length);
       begin
         wait (reset_applied);
         traffic_stop = 1;
@@ -1563,6 +1611,10 @@ module dms_home_tb;
     new_pool(32, 16);
     reset_in_traffic(1, 0, 0, "cclk reset during writes");
     reset_in_traffic(1, 1, 0, "cclk and lclk resets together");
+
+    // once the ports have closed, the reset sequence runs to its end after a short pulse
+    reset_in_traffic(1, 0, 0, "cclk reset released once the ports closed", 0.0, 1);
+    reset_in_traffic(0, 1, 0, "lclk reset released once the ports closed", 0.0, 1);
     readback_all();
   endtask
 
