@@ -9,6 +9,12 @@ synth = "build/flow/orfs/results/asap7/dms_home/base/1_2_yosys.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# test-mode bench: shift and capture through the clock controllers
+[[extra_bench]]
+top = "dms_home_scan_tb"
+files = ["model/dms_model.sv", "tb/dms_home_scan_tb.sv"]
+plusargs = ["+test=scan"]
+
 # macros
 [[macro]]
 name = "fakeram_256x64"
