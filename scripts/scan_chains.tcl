@@ -17,6 +17,7 @@ foreach name {CHECK_DB SCAN_BUILD SCAN_STITCH_LOG} {
   }
 }
 set build $::env(SCAN_BUILD)
+file delete $build/chains.txt $build/flops.txt $build/swap.txt
 if {![file readable $::env(CHECK_DB)]} {
   fail "no database $::env(CHECK_DB)"
 }
