@@ -29,6 +29,9 @@ fourstate:
 # implementation flow: synth, floorplan, place-global, place and each stage
 include flow/flow.mk
 
+# own sign-off scripts: scan-shift, gray-skew, slvt-share
+include scripts/checks.mk
+
 # constraints and taps on the globally placed database with its chains
 early: $(FLOW_GLOBAL_PLACED)
 	signoff run $(CONFIG) --early $(FLOW_GLOBAL_PLACED) --out $(BUILD)/signoff-early
