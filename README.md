@@ -34,6 +34,8 @@ is in `signoff/pending`.
 | SLVT share | at most 25% of cells | 5.2% | run P4 |
 | routing layers | signals M1 to M7, power M8 and M9 | held by `scripts/check_floorplan.tcl` | run P4 |
 | scan | 16 chains, one clock each, at most 1,200 flops | 16 chains of 320 to 1,141 flops | run P4 |
+| scan shift | every chain flushes in shift mode | 16 chains, 17,239 flops, 5,113 bits checked on the placed netlist | `make scan-shift` |
+| Gray pointer skew | within one cclk period in every mode | worst 64.2 ps at placement (ideal clocks, estimate) | `make gray-skew` |
 | port budgets, uncertainty, derates | as locked | `signoff --early`: sdc 35 of 35, constrained, exceptions pass | run P4 |
 | skew and insertion delay | 80 ps per domain, 350 ps | not measured: no clock tree yet | open |
 | static IR drop | 3% per rail | not measured | open |
@@ -69,6 +71,7 @@ check. Other targets:
 | `make check` | the sign-off groups that need only the sources |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package `rumur`) |
 | `make pulse`, `make fourstate` | the clock controller pulse sequences and the four-state run |
+| `make scan-shift`, `make gray-skew`, `make slvt-share` | the project's own checks on the placed database |
 
 Required tools: `signoff` (the project's sign-off command, installed on the machine),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), the ASAP7 platform, Verilator
