@@ -16,6 +16,7 @@ FLOW_NETLIST ?=
 FLOW_RTL_DIR ?= $(flow_root)/rtl
 FLOW_THREADS ?= 4
 FLOW_PLACE_THREADS ?= 8
+FLOW_ROUTE_THREADS ?= 8
 
 # The platform sets DONT_USE_CELLS with '=', so the list goes on the command line.
 flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -26,11 +27,12 @@ flow_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_orfs_results := $(flow_build)/orfs/results/asap7/dms_home/base
 
 flow_stages := 2_floorplan 2_pins 2_macros 2_pdn 3_scan_swap 3_global_place 3_scan_stitch \
-  3_resize 3_detail_place
+  3_resize 3_detail_place 4_cts 5_global_route 5_detail_route 6_final
 flow_common := flow/open.tcl flow/geometry.tcl flow/sections.awk
 flow_sdc_files := $(sort $(wildcard $(flow_root)/constraints/*.sdc) $(FLOW_SDC))
 
-.PHONY: synth floorplan place place-global place-report check-floorplan $(flow_stages) flow_force
+.PHONY: synth floorplan place place-global place-report check-floorplan cts route-global route final \
+  clock-report $(flow_stages) flow_force
 flow_force:
 
 # Each key holds a hash of the stage's inputs and is rewritten only when the hash changes, so
@@ -70,7 +72,17 @@ flow_script_3_detail_place := detail_place
 flow_threads_3_global_place := $(FLOW_PLACE_THREADS)
 flow_threads_3_resize := $(FLOW_PLACE_THREADS)
 flow_threads_3_detail_place := $(FLOW_PLACE_THREADS)
+flow_script_4_cts := cts
+flow_script_5_global_route := global_route
+flow_script_5_detail_route := detail_route
+flow_script_6_final := final
+flow_threads_4_cts := $(FLOW_PLACE_THREADS)
+flow_threads_5_global_route := $(FLOW_ROUTE_THREADS)
+flow_threads_5_detail_route := $(FLOW_ROUTE_THREADS)
 flow_extra_2_pins := flow/dms_home.pins
+flow_extra_4_cts := flow/corners.tcl
+flow_extra_5_global_route := flow/corners.tcl
+flow_env_6_final := FLOW_FINAL=$(flow_build)/final FLOW_GDS=$(flow_build)/final/dms_home.gds
 
 # Each stage's key holds only the sections of the settings that it reads, so a change to
 # one section reruns the flow from the first stage that reads it.
@@ -84,7 +96,11 @@ flow_sections_3_global_place := placement
 flow_sections_3_scan_stitch := scan chains
 flow_sections_3_resize := placement|repair
 flow_sections_3_detail_place := placement|repair
-flow_timing_stages := 3_global_place 3_resize 3_detail_place
+flow_sections_4_cts := corners|clock tree|placement|repair
+flow_sections_5_global_route := corners|clock tree|global route|placement|repair
+flow_sections_5_detail_route := detailed route
+flow_sections_6_final := macros|final
+flow_timing_stages := 3_global_place 3_resize 3_detail_place 4_cts 5_global_route
 
 define flow_stage
 $(eval $(call flow_key,$(1),$(flow_common) flow/$(flow_script_$(1)).tcl $(flow_extra_$(1)) \
@@ -95,7 +111,7 @@ $(1): $(flow_db)/$(1).odb
 $(flow_db)/$(1).odb: $(flow_db)/$(2).odb $(flow_keys)/$(1).key
 	@mkdir -p $(flow_logs) $(flow_reports)
 	cd $(flow_root) && FLOW_DB_IN=$$< FLOW_DB_OUT=$(flow_db)/partial_$(1).odb \
-	  FLOW_REPORTS=$(flow_reports) SDC_FILE=$(FLOW_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  FLOW_REPORTS=$(flow_reports) SDC_FILE=$(FLOW_SDC) FLOW_HOME=$(FLOW_HOME) $(flow_env_$(1)) \
 	  openroad -exit -no_init -threads $(or $(flow_threads_$(1)),$(FLOW_THREADS)) \
 	  -log $(flow_logs)/$(1).log flow/$(flow_script_$(1)).tcl
 	mv $(flow_db)/partial_$(1).odb $$@
@@ -110,6 +126,10 @@ $(eval $(call flow_stage,3_global_place,3_scan_swap))
 $(eval $(call flow_stage,3_scan_stitch,3_global_place))
 $(eval $(call flow_stage,3_resize,3_scan_stitch))
 $(eval $(call flow_stage,3_detail_place,3_resize))
+$(eval $(call flow_stage,4_cts,3_detail_place))
+$(eval $(call flow_stage,5_global_route,4_cts))
+$(eval $(call flow_stage,5_detail_route,5_global_route))
+$(eval $(call flow_stage,6_final,5_detail_route))
 
 floorplan: $(flow_db)/2_pdn.odb
 
@@ -136,3 +156,15 @@ FLOW_CHECK_DB ?= $(FLOW_PLACED)
 check-floorplan: $(FLOW_CHECK_DB)
 	cd $(flow_root) && CHECK_DB=$< FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(FLOW_THREADS) \
 	  -log $(flow_logs)/check_floorplan.log scripts/check_floorplan.tcl
+
+# clock tree, routing and the final layout
+cts: $(flow_db)/4_cts.odb
+route-global: $(flow_db)/5_global_route.odb
+route: $(flow_db)/5_detail_route.odb
+final: $(flow_db)/6_final.odb
+
+# insertion delay and skew of every clock in every mode
+FLOW_CLOCK_DB ?= $(flow_db)/4_cts.odb
+clock-report: $(FLOW_CLOCK_DB)
+	cd $(flow_root) && CLOCK_DB=$< FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(FLOW_THREADS) \
+	  -log $(flow_logs)/clock_report.log scripts/clock_report.tcl

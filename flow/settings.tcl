@@ -73,6 +73,45 @@ set thread_count 8
 set place_density 0.62
 set cell_padding 1
 
+# corners
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend fast_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
+}
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set macro_clock_pins {clk wclk rclk}
+set controller_places {u_occ_cclk {cclk -6 0} u_occ_lclk {lclk 0 -6} u_pclk_mux {pclk 0 6}}
+set controller_masters {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_SL OR2x2_ASAP7_75t_R OR2x6_ASAP7_75t_SL}
+set clock_merges {u_occ_cclk.u_merge.u_or u_occ_lclk.u_merge.u_or u_pclk_mux.u_merge.u_or}
+set functional_gates {u_occ_cclk.u_fast_gate.u_icg u_occ_lclk.u_fast_gate.u_icg u_pclk_mux.u_func_gate.u_icg}
+set balance_buffer BUFx4f_ASAP7_75t_SL
+set balance_tolerance 10
+set balance_steps 24
+set trunk_rule clock_trunk
+set trunk_width *2
+set trunk_spacing *2
+set hold_margin 10
+
+# global route
+set layer_adjustment 0.25
+set congestion_iterations 30
+
+# detailed route
+set route_iterations 64
+
+# final
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set allow_empty_gds fake.*
+
 # repair
 set tie_cells {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H}
 set tie_separation 2

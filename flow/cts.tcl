@@ -1,0 +1,195 @@
+# Clock tree synthesis
+
+source [file join [file dirname [info script]] corners.tcl]
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Place each clock controller beside its clock pin, with its gates and merge in SLVT at a
+# higher drive, because global placement pulls the gates towards the test pins on the bottom
+# edge and the fast clock then crosses the block twice before its tree starts.
+dict for {prefix place} $controller_places {
+  lassign $place pin_name offset_x offset_y
+  set pin_box [[lindex [[$block findBTerm $pin_name] getBPins] 0] getBBox]
+  set x [expr {round(([$pin_box xMin] + [$pin_box xMax]) / 2 + $offset_x * $dbu)}]
+  set y [expr {round(([$pin_box yMin] + [$pin_box yMax]) / 2 + $offset_y * $dbu)}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match $prefix.* [$inst getName]]} {
+      continue
+    }
+    set master_name [[$inst getMaster] getName]
+    if {[dict exists $controller_masters $master_name]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $controller_masters $master_name]]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "Placed $moved cells of $prefix beside $pin_name"
+}
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+
+# Take the SRAM clock pins off the clock nets, because the tree builder would give the 24 macros a
+# tree of their own that arrives well before the registers. Each pin is later hung on the leaf
+# net of the register nearest to it on the same clock.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name $macro_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    set nearest_distance 0
+    foreach sink [[$iterm getNet] getITerms] {
+      set sink_inst [$sink getInst]
+      if {[[$sink getMTerm] getName] ne "CLK" || [[$sink_inst getMaster] isBlock]
+          || [string match ICG* [[$sink_inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$sink_inst getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $sink
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq ""} {
+      error "No register shares the clock of [$inst getName]/$pin_name"
+    }
+    lappend macro_clocks $iterm $nearest
+    $iterm disconnect
+  }
+}
+puts "Disconnected [expr {[llength $macro_clocks] / 2}] macro clock pins"
+
+# build the trees of every clock
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+report_cts
+
+# hang each SRAM clock pin on its register's leaf net
+foreach {iterm sink} $macro_clocks {
+  $iterm connect [$sink getNet]
+}
+
+# legalise the clock buffers
+detailed_placement
+
+# Read the constraints again with the tree built, so that the clocks are propagated and the port
+# budgets count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_slack "After the tree, before repair"
+
+# Balance the three register trees for tck. In shift mode tck reaches every register through
+# the cclk, lclk and pclk trees, each built on its own, so the shorter trees get buffers at
+# their roots until each tree's mean tck arrival is within the tolerance of the latest. This
+# also keeps the hold repair off the paths between domains, which shift mode times on tck.
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master_name]} {
+        lappend sinks [sta::find_pin "[$inst getName]/CLK"]
+      } elseif {[string match BUF* $master_name]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set trees {}
+foreach merge $clock_merges {
+  set root [[[$block findInst $merge] findITerm Y] getNet]
+  dict set trees $merge [tree_sinks $root]
+  puts "Tree of $merge: [llength [dict get $trees $merge]] registers"
+}
+set_disable_timing -from CLK -to GCLK [get_cells $functional_gates]
+for {set step 0} {$step <= $balance_steps} {incr step} {
+  set means {}
+  dict for {merge sinks} $trees {
+    dict set means $merge [mean_arrival $sinks]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  puts [format "Balance step %d: mean tck arrival %s" $step \
+    [join [lmap {merge mean} $means {format "%s %.1f" $merge $mean}] ", "]]
+  set inserted 0
+  dict for {merge mean} $means {
+    if {$latest - $mean > $balance_tolerance && $step < $balance_steps} {
+      set inst [$block findInst $merge]
+      lassign [$inst getLocation] x y
+      set name [string map {. _} $merge]_balance_$step
+      insert_buffer -buffer_cell $balance_buffer -net [[[$inst findITerm Y] getNet] getName] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name $name
+      incr inserted
+    }
+  }
+  if {!$inserted} {
+    break
+  }
+  estimate_parasitics -placement
+}
+unset_disable_timing -from CLK -to GCLK [get_cells $functional_gates]
+detailed_placement
+estimate_parasitics -placement
+report_slack "After balancing the trees"
+
+# repair setup at SS and hold at both corners
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+
+# Give the trunks, every clock net that drives no register, double width and spacing.
+create_ndr -name $trunk_rule -width $trunk_width -spacing $trunk_spacing
+set trunks 0
+foreach net [sta::find_all_clk_nets] {
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in [concat CLK $macro_clock_pins]
+        && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf} {
+    $net setNonDefaultRule [$block findNonDefaultRule $trunk_rule]
+    incr trunks
+  }
+}
+puts "Assigned $trunk_rule to $trunks trunk nets"
+
+estimate_parasitics -placement
+report_slack "After the tree and repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(FLOW_DB_OUT)

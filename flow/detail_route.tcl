@@ -1,0 +1,18 @@
+# Detailed route
+
+source [file join [file dirname [info script]] settings.tcl]
+read_db $::env(FLOW_DB_IN)
+set reports $::env(FLOW_REPORTS)
+
+# route on the global router's guides, which the database keeps
+if {![grt::have_routes]} {
+  error "The database holds no global route"
+}
+detailed_route -bottom_routing_layer $route_layer_bottom -top_routing_layer $signal_layer_top \
+  -droute_end_iter $route_iterations -output_drc $reports/5_detail_route_drc.rpt \
+  -drc_report_iter_step 5 -verbose 1
+if {![design_is_routed]} {
+  error "Detailed route left nets unrouted"
+}
+
+write_db $::env(FLOW_DB_OUT)
