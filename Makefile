@@ -32,13 +32,12 @@ include flow/flow.mk
 # own sign-off scripts: scan-shift, gray-skew, slvt-share
 include scripts/checks.mk
 
-# constraints and taps on the globally placed database with its chains
-early: $(FLOW_GLOBAL_PLACED)
-	signoff run $(CONFIG) --early $(FLOW_GLOBAL_PLACED) --out $(BUILD)/signoff-early
+# constraints and taps on the placed database with its chains
+early: $(FLOW_PLACED)
+	signoff run $(CONFIG) --early $(FLOW_PLACED) --out $(BUILD)/signoff-early
 
 # every landing
-ci: check pulse fourstate early
-	$(MAKE) check-floorplan FLOW_CHECK_DB=$(FLOW_GLOBAL_PLACED)
+ci: check pulse fourstate early check-floorplan
 
 clean:
 	rm -rf $(BUILD)/*
