@@ -550,13 +550,17 @@ module dms_home_tb;
     return order_code(pick(ORDERS));
   endfunction
 
-  task automatic check_counters(string what, bit settled = 1);
-    logic [31:0] value[8];
+  task automatic read_counters(output logic [31:0] value[8]);
     apb_write(REG_SNAPSHOT, 32'h1);
     wait_status(3, 1'b0, "snapshot");
     for (int k = 0; k < 8; k++) begin
       apb_read(REG_COUNTERS + 12'(4 * k), value[k]);
     end
+  endtask
+
+  task automatic check_counters(string what, bit settled = 1);
+    logic [31:0] value[8];
+    read_counters(value);
     progress($sformatf("%s counters: issued %0d/%0d merged %0d dropped %0d mismatch %0d splits %0d closed %0d bad %0d",
                        what, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7]));
     if (settled) begin
@@ -565,6 +569,25 @@ module dms_home_tb;
       model.check_exact_counters(value);
     end
   endtask
+
+  // exact change of one counter over a directed case
+  localparam string COUNTER_NAMES[8] = '{"READS_ISSUED", "WRITES_ISSUED", "READS_MERGED", "WRITES_DROPPED",
+                                         "STAMP_MISMATCH", "SPLITS", "CYCLES_CLOSED", "BAD_OPCODE"};
+
+  function automatic void expect_change(string what, logic [31:0] counts_before[8], logic [31:0] counts_after[8],
+                                        int index, int expected);
+    if (counts_after[index] - counts_before[index] != 32'(expected)) begin
+      fail($sformatf("%s: %s rose by %0d, expected %0d", what, COUNTER_NAMES[index],
+                     counts_after[index] - counts_before[index], expected));
+    end
+  endfunction
+
+  function automatic void expect_replies(string what, longint replies_before[PORTS], int port, int expected);
+    if (reply_count[port] - replies_before[port] != expected) begin
+      fail($sformatf("%s: port %0d got %0d replies, expected %0d", what, port,
+                     reply_count[port] - replies_before[port], expected));
+    end
+  endfunction
 
   task automatic check_registers();
     logic [31:0] value;
@@ -1046,6 +1069,59 @@ module dms_home_tb;
     readback_all();
   endtask
 
+  // directed cases from the protocol models
+
+  // egress FIFO places with the output register
+  localparam int EGRESS_PLACES = 17;
+
+  function automatic logic [11:0] fill_address(int index);
+    return {8'(8'hE0 + index), 4'(index)};
+  endfunction
+
+  // write a word and read it back
+  // The read in the next cycle lets the model keep the value across a datapath reset.
+  task automatic settle_word(logic [11:0] addr);
+    write(3, addr, 1);
+    close(0);
+    close(1);
+    close(2);
+    read(3, addr, 1);
+    close(0);
+    close(1);
+    close(2);
+    wait_idle("known word");
+  endtask
+
+  // fill the egress with reply ready low
+  task automatic fill_egress(int port, bit close_others = 1);
+    ready_percent[port] = 0;
+    for (int i = 0; i < EGRESS_PLACES; i++) begin
+      read(port, fill_address(i), i == EGRESS_PLACES - 1);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != port && close_others) begin
+        close(p);
+      end
+    end
+  endtask
+
+  task automatic wait_filled(int port);
+    wait_sent(port);
+    lclk_cycles(60);
+  endtask
+
+  // restart from new first stamps
+  task automatic restart(logic [15:0] first[PORTS], string what);
+    wait_idle(what);
+    progress($sformatf("%s: restart with first stamps %04h %04h %04h %04h", what,
+                       first[0], first[1], first[2], first[3]));
+    pulse_reset(1, 0, 0, CCLK_RESET_NS);
+    for (int p = 0; p < PORTS; p++) begin
+      stamp[p] = first[p];
+      epoch_first[p] = 1;
+    end
+  endtask
+
   // R1, R2 and R4 cases, and the read latency of an idle block
   task automatic test_ordering();
     logic [11:0] x;
@@ -1104,6 +1180,37 @@ module dms_home_tb;
       wait_idle("R1");
     end
 
+    // R1 from the start, port 0 one cycle early or two with the fill
+    for (int fill = 0; fill < 2; fill++) begin
+      logic [15:0] first;
+      string what;
+      what = fill ? "R1 from the start, egress full" : "R1 from the start, reply held";
+      x = 12'h3C6 + 12'(fill * 16);
+      settle_word(x);
+      first = 16'(random32());
+      restart('{first, first + 16'(fill + 1), first + 16'(fill + 1), first + 16'(fill + 1)}, what);
+      ready_percent[0] = 0;
+      if (fill) begin
+        fill_egress(0, 0);
+      end
+      read(0, x, 1);
+      write(0, x, 1);
+      close(1);
+      close(2);
+      close(3);
+      for (int p = 0; p < PORTS; p++) begin
+        wait_sent(p);
+      end
+      lclk_cycles(300);
+      ready_percent[0] = 100;
+      read(2, x, 1);
+      close(0);
+      close(1);
+      close(3);
+      wait_idle(what);
+      check_counters(what);
+    end
+
     // R2: port 3 lags a design cycle with a write of A
     for (int variant = 0; variant < 3; variant++) begin
       x = 12'h2A7 + 12'(variant * 16);
@@ -1135,6 +1242,48 @@ module dms_home_tb;
       close(1);
       close(2);
       wait_idle("R2");
+    end
+
+    // R2 directed test, port 0 writes X late in the cycle before port 1 reads it
+    for (int lag = 0; lag < 10; lag++) begin
+      x = {8'(8'h40 + lag), 4'(pick(16))};
+      progress($sformatf("R2 late write, lag %0d", lag));
+      close(0);
+      close(1);
+      close(1);
+      read(1, x, 1);
+      for (int p = 2; p < PORTS; p++) begin
+        repeat (3) close(p);
+      end
+      wait_sent(1);
+      lclk_cycles(lag);
+      write(0, x, 1);
+      close(0);
+      wait_idle("R2 late write");
+    end
+
+    // R2 model trace, port 1 starts a cycle after port 0
+    for (int lag = 0; lag < 10; lag += 5) begin
+      logic [15:0] first;
+      string what;
+      what = $sformatf("R2 from the start, lag %0d", lag);
+      x = 12'h3A9 + 12'(lag * 16);
+      settle_word(x);
+      first = 16'(random32());
+      restart('{first, first + 16'd1, first + 16'd1, first + 16'd1}, what);
+      close(0);
+      read(1, x, 1);
+      read(1, x, 1);
+      close(2);
+      close(2);
+      close(3);
+      close(3);
+      wait_sent(1);
+      lclk_cycles(lag);
+      write(0, x, 1);
+      close(0);
+      wait_idle(what);
+      check_counters(what);
     end
 
     // a port that runs ahead fills its own FIFO without stalling the others
@@ -1213,6 +1362,40 @@ module dms_home_tb;
     end
     progress("R4 done");
 
+    // R4 model trace, second read after the first is answered or taken
+    for (int gap = -1; gap < 14; gap += 2) begin
+      logic [31:0] counts_before[8];
+      logic [31:0] counts_after[8];
+      longint replies_before[PORTS];
+      string what;
+      what = (gap < 0) ? "R4 second read after the reply" : $sformatf("R4 second read %0d clocks later", gap);
+      progress(what);
+      read_counters(counts_before);
+      replies_before = reply_count;
+      x = {8'(8'h60 + gap + 1), 4'(pick(16))};
+      close(0);
+      close(2);
+      close(3);
+      read(1, x);
+      wait_sent(1);
+      if (gap < 0) begin
+        for (int waited = 0; waited < 400 && reply_count[1] == replies_before[1]; waited++) begin
+          @(negedge lclk);
+        end
+        if (reply_count[1] == replies_before[1]) begin
+          fail("R4: the first read of an open cycle was not answered");
+        end
+      end else begin
+        lclk_cycles(gap);
+      end
+      read(1, x, 1);
+      wait_idle(what);
+      read_counters(counts_after);
+      expect_replies(what, replies_before, 1, 1);
+      expect_change(what, counts_before, counts_after, 0, 1);
+      expect_change(what, counts_before, counts_after, 2, 1);
+    end
+
     // a cycle counts as closed once every port has closed it, even while some of its
     // reads still wait for reply credit
     progress("cycle closed with reads waiting for credit");
@@ -1280,8 +1463,220 @@ module dms_home_tb;
       end
       progress($sformatf("R3 sweep %0d of 3 done", with_write + 1));
     end
+    pipeline_cases();
     check_counters("race");
     readback_all();
+  endtask
+
+  // pipeline model cases
+  // The first round of a case runs from a start, where the flits wait in the ingress FIFOs
+  // until every port has presented one and then enter in consecutive clocks.
+  task automatic pipeline_cases();
+    logic [11:0] x;
+    logic [15:0] first;
+    logic [31:0] counts_before[8];
+    logic [31:0] counts_after[8];
+    longint replies_before[PORTS];
+    int rearmed;
+    int rounds;
+
+    // bypass, port 1 reads X in back-to-back clocks
+    for (int k = 0; k < 5; k++) begin
+      string what;
+      what = (k == 0) ? "bypass from the start" : "bypass";
+      x = {8'(8'h10 + k), 4'(pick(16))};
+      settle_word(x);
+      if (k == 0) begin
+        first = 16'(random32());
+        restart('{first, first, first, first}, what);
+      end
+      progress(what);
+      read_counters(counts_before);
+      replies_before = reply_count;
+      read(1, x);
+      read(1, x, 1);
+      if (k == 0) begin
+        lclk_cycles(8);
+      end
+      close(0);
+      close(2);
+      close(3);
+      wait_idle(what);
+      read_counters(counts_after);
+      expect_replies(what, replies_before, 1, 1);
+      expect_change(what, counts_before, counts_after, 0, 1);
+      expect_change(what, counts_before, counts_after, 2, 1);
+    end
+
+    // entry reserved twice
+    for (int k = 0; k < 4; k++) begin
+      string what;
+      what = (k == 0) ? "entry reserved twice from the start" : "entry reserved twice";
+      x = {8'(8'h18 + k), 4'(pick(16))};
+      settle_word(x);
+      if (k == 0) begin
+        first = 16'(random32());
+        restart('{first, first, first, first}, what);
+      end
+      progress(what);
+      read_counters(counts_before);
+      replies_before = reply_count;
+      close(0);
+      read(0, x);
+      read(0, x, 1);
+      read(1, x, 1);
+      close(1);
+      for (int p = 2; p < PORTS; p++) begin
+        close(p);
+        close(p);
+      end
+      wait_idle(what);
+      read_counters(counts_after);
+      expect_replies(what, replies_before, 0, 1);
+      expect_replies(what, replies_before, 1, 1);
+      expect_change(what, counts_before, counts_after, 0, 2);
+      expect_change(what, counts_before, counts_after, 2, 1);
+    end
+
+    // finding 3, own read before a write of A+1
+    // With free credit both reads issue before the write of cycle 1 can be ready, so the
+    // last two rounds hold both reads for credit and free port 0 first.
+    for (int k = 0; k < 6; k++) begin
+      string what;
+      bit credit;
+      credit = (k >= 4);
+      what = (k == 0) ? "own read before a write of A+1 from the start" :
+             credit ? $sformatf("own read before a write of A+1, egress full, port 1 freed %0d clocks later",
+                                10 * (k - 4))
+                    : "own read before a write of A+1";
+      x = {8'(8'h20 + k), 4'(pick(16))};
+      settle_word(x);
+      if (k == 0) begin
+        first = 16'(random32());
+        restart('{first, first, first, first}, what);
+      end
+      progress(what);
+      if (credit) begin
+        fill_egress(0);
+        fill_egress(1);
+        wait_filled(0);
+        wait_filled(1);
+      end
+      read(0, x, 1);
+      write(0, x, 1);
+      close(1);
+      read(1, x, 1);
+      for (int p = 2; p < PORTS; p++) begin
+        close(p);
+        close(p);
+      end
+      read(2, x, 1);
+      close(0);
+      close(1);
+      close(3);
+      if (credit) begin
+        wait_sent(0);
+        wait_sent(1);
+        lclk_cycles(40);
+        ready_percent[0] = 100;
+        lclk_cycles(10 * (k - 4));
+        ready_percent[1] = 100;
+      end
+      wait_idle(what);
+    end
+
+    // re-arm at grant
+    // The second reads follow by 0 to 7 link clocks, so that port 1's read passes the update
+    // stage before, in and after the clock in which port 0's read is granted.
+    rearmed = 0;
+    rounds = 0;
+    for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        string what;
+        what = $sformatf("re-arm at grant, offset %0d", offset);
+        x = {8'(8'h30 + offset), 4'(pick(16))};
+        write(3, x, 1);
+        close(0);
+        close(1);
+        close(2);
+        wait_idle(what);
+        lclk_cycles(repeat_index * 7 + pick(3));
+        read_counters(counts_before);
+        replies_before = reply_count;
+        read(0, x);
+        write(1, x);
+        close(2);
+        close(3);
+        wait_sent(0);
+        wait_sent(1);
+        lclk_cycles(offset);
+        read(0, x, 1);
+        read(1, x, 1);
+        close_all();
+        read(2, x, 1);
+        close(0);
+        close(1);
+        close(3);
+        wait_idle(what);
+        read_counters(counts_after);
+        expect_replies(what, replies_before, 0, 1);
+        expect_replies(what, replies_before, 1, 1);
+        expect_change(what, counts_before, counts_after, 2, 2);
+        if (counts_after[0] - counts_before[0] == 32'd3) begin
+          rearmed++;
+        end else begin
+          expect_change(what, counts_before, counts_after, 0, 2);
+        end
+        rounds++;
+      end
+    end
+    progress($sformatf("re-arm at grant: second bank read in %0d of %0d rounds", rearmed, rounds));
+    if (rearmed == 0 || rearmed == rounds) begin
+      fail("re-arm at grant: the offsets did not cross the grant of the first read");
+    end
+
+    // speculative barrier, port 1 answered late by offset or by credit
+    for (int offset = 0; offset < 10; offset++) begin
+      string what;
+      bit credit;
+      credit = (offset >= 8);
+      what = credit ? $sformatf("speculative barrier, port 1 egress full, release %0d", offset - 8)
+                    : $sformatf("speculative barrier, offset %0d", offset);
+      x = {8'(8'h40 + offset), 4'(pick(16))};
+      write(3, x, 1);
+      close(0);
+      close(1);
+      close(2);
+      wait_idle(what);
+      progress(what);
+      if (credit) begin
+        fill_egress(1);
+        wait_filled(1);
+      end
+      read(0, x);
+      write(1, x);
+      close(2);
+      close(3);
+      wait_sent(0);
+      wait_sent(1);
+      lclk_cycles(credit ? 0 : offset);
+      read(0, x, 1);
+      read(1, x, 1);
+      write(0, x, 1);
+      close(1);
+      close(2);
+      close(3);
+      read(2, x, 1);
+      close(0);
+      close(1);
+      close(3);
+      if (credit) begin
+        wait_sent(0);
+        lclk_cycles(20 + 40 * (offset - 8));
+        ready_percent[1] = 100;
+      end
+      wait_idle(what);
+    end
   endtask
 
   // calls that filled the later cycles
@@ -1377,9 +1772,118 @@ module dms_home_tb;
   // the room check of the window can keep later cycles 3 entries below their 16, so a
   // cycle of 33 to 35 distinct addresses may or may not split: those cases are built so
   // that the results are the same either way
+  // finding 2, continuation write behind a sealed read
+  task automatic continuation_write();
+    logic [11:0] x;
+    logic [11:0] target;
+    logic [31:0] counts_before[8];
+    logic [31:0] counts_after[8];
+    string what;
+    what = "finding 2: continuation write behind a sealed read";
+    x = 12'h5B3;
+    target = 12'h5C4;
+    write(3, x, 1);
+    close(0);
+    close(1);
+    close(2);
+    wait_idle(what);
+    progress(what);
+    read_counters(counts_before);
+    fill_egress(0);
+    wait_filled(0);
+    read(0, x, 1);
+    close(2);
+    close(3);
+    wait_sent(0);
+    lclk_cycles(20);
+    for (int i = 0; i < window_entries - 1; i++) begin
+      write(1, {8'(8'h70 + i), 4'(i)});
+    end
+    write(1, target);
+    write(1, x, 1);
+    wait_sent(1);
+    lclk_cycles(60);
+    ready_percent[0] = 100;
+    read(2, x);
+    read(2, target);
+    read(2, 12'h700, 1);
+    close(0);
+    close(1);
+    close(3);
+    wait_idle(what);
+    read_counters(counts_after);
+    expect_change(what, counts_before, counts_after, 5, 1);
+  endtask
+
+  // finding 1, later share while A waits for credit
+  task automatic share_after_open();
+    logic [11:0] x;
+    logic [11:0] y;
+    logic [31:0] counts_before[8];
+    logic [31:0] counts_after[8];
+    string what;
+    what = "finding 1: later share while A waits for credit";
+    x = 12'h6D5;
+    y = 12'h6E6;
+    write(3, x);
+    write(3, y, 1);
+    close(0);
+    close(1);
+    close(2);
+    wait_idle(what);
+    progress(what);
+    read_counters(counts_before);
+    fill_egress(0);
+    wait_filled(0);
+
+    // cycle A: one read held for credit, every port closes it
+    read(0, x, 1);
+    close(1);
+    close(2);
+    close(3);
+
+    // A+1 closed at once except by port 1, A+2 of 12 addresses with port 0's first
+    close(0);
+    close(2);
+    close(3);
+    write(0, x);
+    write(0, y, 1);
+    wait_sent(0);
+    for (int p = 2; p < PORTS; p++) begin
+      for (int i = 0; i < 5; i++) begin
+        write(p, {8'(8'h80 + 8 * p + i), 4'(4 * p + i)}, i == 4);
+      end
+    end
+    lclk_cycles(100);
+
+    // port 1 brings A+1 at the limit, then closes A+2
+    read(1, x);
+    read(1, y);
+    for (int i = 2; i < cycle_limit; i++) begin
+      read(1, {8'(8'h90 + i), 4'(i)}, i == cycle_limit - 1);
+    end
+    close(1);
+    lclk_cycles(200);
+    ready_percent[0] = 100;
+    read(2, x);
+    read(2, y, 1);
+    close(0);
+    close(1);
+    close(3);
+    wait_idle(what);
+    read_counters(counts_after);
+    expect_change(what, counts_before, counts_after, 5, 0);
+  endtask
+
   task automatic test_split();
     set_ports(100, 100);
     model.verbose = 1;
+    model.split_capacity = 0;
+    share_after_open();
+    check_counters("finding 1");
+    model.split_capacity = window_entries;
+    continuation_write();
+    check_counters("finding 2");
     model.split_capacity = cycle_limit;
     large_cycle(cycle_limit - 6, 6, 0, 1, 40, 1, "R6 at the limit");
     check_counters("R6 at the limit");
@@ -1624,6 +2128,34 @@ module dms_home_tb;
     realtime accepted_at;
     longint count_before;
     set_ports(100, 100);
+
+    // start across the stamp wrap
+    for (int mirror = 0; mirror < 2; mirror++) begin
+      string what;
+      logic [15:0] first[PORTS];
+      what = mirror ? "start across the stamp wrap, ports 1 and 3 earliest" : "start across the stamp wrap";
+      for (int p = 0; p < PORTS; p++) begin
+        first[p] = (mirror ? (p % 2 == 1) : (p == 0)) ? 16'hFFFF : 16'h0000;
+      end
+      x = 12'h7E1 + 12'(mirror * 16);
+      restart(first, what);
+      close_all();
+      align_ports();
+      write(mirror, x, 1);
+      for (int p = 0; p < PORTS; p++) begin
+        if (p != mirror) begin
+          close(p);
+        end
+      end
+      read(1 - mirror, x, 1);
+      for (int p = 0; p < PORTS; p++) begin
+        if (p != 1 - mirror) begin
+          close(p);
+        end
+      end
+      wait_idle(what);
+      check_counters(what);
+    end
     new_pool(16, 16);
     for (int kind = 0; kind < 2; kind++) begin
       for (int step = 0; step < 44; step++) begin
