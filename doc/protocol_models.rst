@@ -363,3 +363,26 @@ address read in a cycle, and the final memory.
      - port 1 gets one reply. If the cycle closed at the insertion compare,
        it would finish before the read's entry exists and the read would
        never be answered
+
+The testbench runs each case at the size of the block. Ports 2 and 3 close
+the cycles of a case with empty flits, start with port 1 where it starts
+later, and add the addresses that a case needs at full size. A withheld
+credit is a reply ready held low after a cycle of 17 reads, which fills the
+egress FIFO of 16 replies and its output register. A case whose flits must
+enter in consecutive clocks is also run from a start after a cclk reset,
+because the flits then wait in the ingress FIFOs until every port has
+presented one. Each case prints its name as a progress line, and the lines
+below give the run and the cases that reproduce each counterexample.
+
+- R1 write of B before A is reproduced in ``test=ordering`` by "R1 from the start, reply held" and "R1 from the start, egress full".
+- R2 read of B while A is open is reproduced in ``test=ordering`` by "R2 late write, lag 0" to "lag 9" (directed test) and "R2 from the start, lag 0" and "lag 5" (model trace).
+- R4 repeated read is reproduced in ``test=ordering`` by "R4 second read after the reply", in which READS_ISSUED and READS_MERGED must each rise by exactly one.
+- Start across the stamp wrap is reproduced in ``test=reset_sweep`` by "start across the stamp wrap", which must count four closed cycles.
+- Finding 1 is reproduced in ``test=split`` by "finding 1: later share while A waits for credit", with 19 addresses in A+1 and 12 offered in A+2.
+- Finding 2 is reproduced in ``test=split`` by "finding 2: continuation write behind a sealed read", in which 27 writes fill the window beside the read of X.
+- Bypass is reproduced in ``test=race`` by "bypass from the start", in which READS_ISSUED and READS_MERGED must each rise by exactly one.
+- Re-arm at grant is reproduced in ``test=race`` by "re-arm at grant, offset 0" to "offset 7", which must give a second bank read at some offsets and not at others.
+- Entry reserved twice is reproduced in ``test=race`` by "entry reserved twice from the start".
+- Speculative barrier is reproduced in ``test=race`` by "speculative barrier, offset 0" to "offset 7" and "speculative barrier, port 1 egress full".
+- Finding 3 is reproduced in ``test=race`` by "own read before a write of A+1 from the start" and "own read before a write of A+1, egress full", the rounds that reach the hazard, because with free credit both reads issue before the write of cycle 1 is ready.
+- Close at the update stage is reproduced in ``test=ordering`` by the reads of port 1 in "idle read latency".
