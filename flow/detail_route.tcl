@@ -8,8 +8,8 @@ set reports $::env(FLOW_REPORTS)
 if {![grt::have_routes]} {
   error "The database holds no global route"
 }
-detailed_route -bottom_routing_layer $route_layer_bottom -top_routing_layer $signal_layer_top \
-  -droute_end_iter $route_iterations -output_drc $reports/5_detail_route_drc.rpt \
+set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+detailed_route -droute_end_iter $route_iterations -output_drc $reports/5_detail_route_drc.rpt \
   -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
   error "Detailed route left nets unrouted"

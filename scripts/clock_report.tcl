@@ -12,8 +12,10 @@ set modes {func shift capture}
 set mode_clocks {func {cclk lclk pclk} shift {tck} capture {cclk lclk tck}}
 
 # The controllers' own state flops and the pclk mux's enable flops sit ahead of the gates, at the
-# root of the tree, so they are counted apart and not judged.
+# root of the tree, so they are counted apart and not judged. SRAM clock pins hang on the leaves
+# of the register tree and are reported beside it, since the targets are pin to flop.
 set root_patterns {u_occ_cclk.* u_occ_lclk.* u_pclk_mux.*}
+set flop_clock_pin CLK
 
 if {![info exists ::env(CLOCK_DB)]} {
   fail "give CLOCK_DB=design.odb, and optionally CLOCK_SPEF=design.spef"
@@ -56,7 +58,7 @@ if {[info exists ::env(CLOCK_MODE)]} {
   foreach clock [dict get $mode_clocks $mode] {
     set judged {}
     set roots 0
-    set macros 0
+    set macros {}
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
       set name [get_full_name $pin]
       set root 0
@@ -73,7 +75,11 @@ if {[info exists ::env(CLOCK_MODE)]} {
       if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
         fail "$mode $clock: no clock arrival at $name"
       }
-      lappend judged [list $arrival $name]
+      if {[get_property $pin lib_pin_name] eq $flop_clock_pin} {
+        lappend judged [list $arrival $name]
+      } else {
+        lappend macros $arrival
+      }
     }
     if {![llength $judged]} {
       fail "$mode: $clock reaches no register"
@@ -81,8 +87,12 @@ if {[info exists ::env(CLOCK_MODE)]} {
     set judged [lsort -real -index 0 $judged]
     lassign [lindex $judged 0] earliest earliest_pin
     lassign [lindex $judged end] latest latest_pin
-    puts [format "CLOCK %s %s %d %d %.1f %.1f %s %s" $mode $clock [llength $judged] $roots \
-      $earliest $latest $earliest_pin $latest_pin]
+    set macro_range -
+    if {[llength $macros]} {
+      set macro_range [format "%.1f-%.1f" [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+    }
+    puts [format "CLOCK %s %s %d %d %d %s %.1f %.1f %s %s" $mode $clock [llength $judged] $roots \
+      [llength $macros] $macro_range $earliest $latest $earliest_pin $latest_pin]
   }
   exit 0
 }
@@ -125,7 +135,7 @@ foreach mode $modes {
     if {[string match "CLOCK REPORT FAIL*" $line]} {
       fail [string range $line 19 end]
     }
-    if {[regexp {^CLOCK (\S+ \S+ \d+ \d+ \S+ \S+ \S+ \S+)$} $line -> fields]} {
+    if {[regexp {^CLOCK (\S+ \S+ \d+ \d+ \d+ \S+ \S+ \S+ \S+ \S+)$} $line -> fields]} {
       lappend results [split $fields]
       incr found
     }
@@ -139,17 +149,19 @@ foreach mode $modes {
 # judge insertion delay and skew
 puts ""
 puts "==== clock insertion delay and skew, $corner, late arrivals with derate"
-puts [format "%-8s %-5s %9s %6s %12s %9s  %s" mode clock registers roots "insertion" skew verdict]
+puts [format "%-8s %-5s %9s %6s %12s %9s  %-7s %s" mode clock registers roots "insertion" skew verdict \
+  "SRAM pins (ps)"]
 set misses 0
 foreach result $results {
-  lassign $result mode clock count roots earliest latest earliest_pin latest_pin
+  lassign $result mode clock count roots macro_count macro_range earliest latest earliest_pin latest_pin
   set skew [expr {$latest - $earliest}]
   set verdict pass
   if {$latest > $insertion_limit || $skew > $skew_limit} {
     set verdict FAIL
     incr misses
   }
-  puts [format "%-8s %-5s %9d %6d %9.1f ps %6.1f ps  %s" $mode $clock $count $roots $latest $skew $verdict]
+  puts [format "%-8s %-5s %9d %6d %9.1f ps %6.1f ps  %-7s %d at %s" $mode $clock $count $roots $latest $skew \
+    $verdict $macro_count $macro_range]
   puts "         earliest $earliest_pin, latest $latest_pin"
 }
 if {$misses} {
