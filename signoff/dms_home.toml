@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/flow/orfs/results/asap7/dms_home/base/1_2_yosys.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/flow/db/6_final.odb"
+gds = "build/flow/final/dms_home.gds"
 
 # test-mode bench: shift and capture through the clock controllers
 [[extra_bench]]
