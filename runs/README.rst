@@ -3,8 +3,9 @@ Runs
 
 Each row is one run of the flow on the committed RTL. Figures are at the SS corner with ideal
 clocks, 5% derates and the specification's uncertainties, so they are placement estimates and
-rest on the typical-only SRAM views (with their 10% derate). No run has reached clock tree
-synthesis, so hold, routing overflow and DRC have not been measured; a dash means not run.
+rest on the typical-only SRAM views (with their 10% derate). From P5 on, the clocks are
+propagated, hold is worst over SS and FF, and the figures are those of the last stage with wire
+estimates. A dash means not run.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +65,17 @@ synthesis, so hold, routing overflow and DRC have not been measured; a dash mean
      - \-
      - 119,191, 108,513
      - 27,047
+   * - P5
+     - 46f4eaa, flow 308f0a2
+     - 28
+     - global route; detailed route started
+     - +0.1
+     - 0
+     - +9.9
+     - 0
+     - \-
+     - 118,727, 120,386
+     - 29,328
 
 Records:
 
@@ -71,5 +83,6 @@ Records:
 - :doc:`window_size`: the cell counts and throughput that set the window to 28 entries.
 - :doc:`p4_placement`: the placement of the 28-entry window, the run behind the README's figures.
 - :doc:`pulse`: the clock controller pulse-sequence simulation.
+- :doc:`p5_clock_tree`: the clock tree, insertion delay and skew, and routing.
 
 The placed picture is ``placed.png`` and the timing excerpt ``placed_timing.txt``, both from P4.
