@@ -62,7 +62,8 @@ The test command, which `.ci/run` calls on every landing, is:
 It runs `signoff run signoff/dms_home.toml --only lock,design,bench,mutants`, the pulse-sequence
 and four-state simulations (each also on a bad input that must fail), the flow from synthesis to
 detailed placement, `signoff run --early` on the placed database, and the floorplan and scan
-check. Other targets:
+check. On this machine it takes about 20 minutes from an empty build folder (19 min 20 s at the
+landing of the placement run). Other targets:
 
 | target | what it does |
 |---|---|
