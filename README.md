@@ -27,6 +27,8 @@ is in `signoff/pending`.
 | lclk setup | 1.000 ns, same conditions | placed WNS +12.0 ps (estimate) | run P4 |
 | R11 paths | window entries and banks 7, 15 within one cclk | +13.6, +50.4, +72.6 ps placed | run P4 |
 | throughput | 4 requests per lclk cycle without bank conflict | 4.00 all reads; 2.50 all writes and 2.16 mixed (open) | bench `test=workload`, `test=throughput` at 4e360de |
+| testbench | self-checking, written from the specification | 11 runs and a test-mode bench pass; lines and branches covered at least 90% | `signoff --only bench,coverage` |
+| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 20 of 20; the design's own bench alone catches 22 of 30, short of the release bar (open) | `signoff --only mutants` |
 | read latency | at most 8 cycles from issue to the egress FIFO | 6 cycles from the issue register (7 from grant) | `doc/window.rst`, bench |
 | cells | about 50,000 (estimate); ceiling 100,000 | 119,191 synthesised, 99,200 without buffers; 108,513 placed | run P4 |
 | macros | 24 | 16 `fakeram_256x64` and 8 `fakeregfile_64x64`, R0 or MY | run P4 |
