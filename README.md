@@ -17,9 +17,9 @@ The specification is in `doc/` (start at `doc/plan.rst` and `doc/interface.rst`)
 
 ## Status
 
-The block is **not signed off**. It has been taken through detailed placement (run P4); clock
-tree synthesis, routing, GDS and the full `signoff` run have not been done yet. Every open item
-is in `signoff/pending`.
+The block is **not signed off**. The figures below come from detailed placement (run P4) and
+from the first clock tree and global route (run P5); detailed routing, GDS and the full
+`signoff` run have not been completed yet. Every open item is in `signoff/pending`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -39,7 +39,9 @@ is in `signoff/pending`.
 | scan shift | every chain flushes in shift mode | 16 chains, 17,239 flops, 5,113 bits checked on the placed netlist | `make scan-shift` |
 | Gray pointer skew | within one cclk period in every mode | worst 64.2 ps at placement (ideal clocks, estimate) | `make gray-skew` |
 | port budgets, uncertainty, derates | as locked | `signoff --early`: sdc 35 of 35, constrained, exceptions pass | run P4 |
-| skew and insertion delay | 80 ps per domain, 350 ps | not measured: no clock tree yet | open |
+| skew and insertion delay | 80 ps per domain, 350 ps | skew 2.7 to 68.1 ps; insertion cclk 354.8, lclk 336.4, pclk 337.9, tck 414.0 ps in shift (cclk and tck over, open) | run P5, SS, wire estimates |
+| setup and hold after the tree | no negative slack at SS and FF | setup +0.1 ps, hold +9.9 ps at global route (estimate) | run P5 |
+| routing overflow | none | 0 at global route, M3 45.8% | run P5 |
 | static IR drop | 3% per rail | not measured | open |
 | pulse sequences | exact count, no truncated pulse | 2, 2 and 1 edges in every rule-keeping sequence | `tests/pulse` at 4e360de |
 | capture timing per domain | reported | `scripts/capture_report.tcl` written, not run on a routed database | open |
