@@ -149,12 +149,51 @@ not buffer.
 Detailed route
 --------------
 
-Detailed routing started on the globally routed database with no overflow and timing met.
-(The figures from the router follow when the run ends.)
+Detailed routing started on the globally routed database, with no overflow and timing met, on
+8 threads. Its first pass took 33 minutes and 39 GB and ended with::
+
+    [INFO DRT-0199]   Number of violations = 62389.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0   4429    157   1197     25    656     89    449      0     38      0     14
+    eolKeepOut           0  18706      0   1941      0   1405      0    253      0     20      0      2
+
+Most markers lie on M2 (end-of-line keep-out, 18,706), the layer of the cell pins, where the
+hold buffers and the placement at 62% density crowd the pin access. The wire length was
+1,052,633 um with 1,452,300 vias.
+
+The second pass took 41 minutes and cut the markers to a quarter::
+
+    [INFO DRT-0199]   Number of violations = 16789.
+    Short                0    589     13    324      0    104      0      1      0      1      0      0
+    eolKeepOut           0   4314      0    581      0    330      0     33      0      3      0      0
+
+The router was still converging when this record was written, in its third pass of at most 64,
+using 40 of the machine's 47 GB. It was left running (``make route``, log
+``build/flow/logs/5_detail_route.log``). ``make final`` then places the fillers and writes
+``build/flow/db/6_final.odb`` and ``build/flow/final/dms_home.gds``, the files that sign-off
+reads. The final stage has run only on the P4 placement, where it streamed the GDS with the two
+macro views left empty as allowed.
+
+Open items
+----------
+
+- Insertion delay misses 350 ps for cclk (354.8 ps) and for tck (414.0 ps in shift, 405.4 ps in
+  capture). The cclk tree needs fewer levels or stronger buffers, and tck a trunk on M6 and M7
+  from the bottom pin to the controllers, whose wires the estimate prices at M5.
+- The controllers' enable logic stays where global placement put it. It should move with the
+  gates, so that the enable path into ``u_occ_cclk.u_fast_gate.u_icg/ENA`` does not depend on
+  repair at global route.
+- The clock pin of ``u_occ_lclk.tck_open`` sees 380 ps of slew. The inverter that makes its
+  falling-edge clock stands far from it, and the tree builder does not buffer behind an
+  inverter. Cloning the inverter next to the flop before the tree (``repair_clock_inverters``)
+  should cure it.
+- The first routing pass used 39 GB for 120,386 cells and took 33 minutes. The crowding on M2
+  points at the 62% placement density and the hold buffers.
 
 Not checked
 -----------
 
 Extracted timing, sign-off in any mode, the clock slew at every tree pin, DRC and LVS of the GDS,
-IR drop and antennas have not been run on this layout. The clock report was run at SS on wire
-estimates only.
+IR drop and antennas have not been run on this layout, and the routed database, the final
+database and the GDS do not exist yet. The clock report was run at SS on wire estimates only,
+and hold at FF rests on both corners loaded in one session.
