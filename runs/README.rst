@@ -68,7 +68,7 @@ estimates. A dash means not run.
    * - P5
      - 46f4eaa, flow 308f0a2
      - 28
-     - detailed route, pass 3 (16,789 markers after pass 2)
+     - global route; detailed route stopped in pass 3 (16,789 markers after pass 2)
      - +0.1
      - 0
      - +9.9

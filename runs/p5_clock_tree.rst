@@ -167,9 +167,10 @@ The second pass took 41 minutes and cut the markers to a quarter::
     Short                0    589     13    324      0    104      0      1      0      1      0      0
     eolKeepOut           0   4314      0    581      0    330      0     33      0      3      0      0
 
-The router was still converging when this record was written, in its third pass of at most 64,
-using 40 of the machine's 47 GB. It was left running (``make route``, log
-``build/flow/logs/5_detail_route.log``). ``make final`` then places the fillers and writes
+The router was still converging in its third pass of at most 64, using 40 of the machine's 47
+GB, when the run was stopped at 70% of that pass (38,469 markers counted so far in it), so that
+the CI run could be checked before landing. Detailed routing of this placement is the next run
+(``make route``, log ``build/flow/logs/5_detail_route.log``). ``make final`` then places the fillers and writes
 ``build/flow/db/6_final.odb`` and ``build/flow/final/dms_home.gds``, the files that sign-off
 reads. The final stage has run only on the P4 placement, where it streamed the GDS with the two
 macro views left empty as allowed.
