@@ -68,10 +68,55 @@ foreach inst [$block getInsts] {
 }
 puts "Disconnected [expr {[llength $macro_clocks] / 2}] macro clock pins"
 
+# Clone each clock inverter beside its loads, because the tree builder does not buffer behind an
+# inverter and the falling-edge tck_open flop of the lclk controller saw 380 ps of slew.
+repair_clock_inverters
+
 # build the trees of every clock
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 report_cts
+
+# Drive each functional clock gate straight from its clock pin. The tree builder puts two
+# buffers between the pin and the one gate beside it, which cost about 39 ps of insertion.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+foreach gate_name $functional_gates {
+  set clock_input [[$block findInst $gate_name] findITerm CLK]
+  set net [$clock_input getNet]
+  set chain {}
+  while {[llength [net_loads $net]] == 1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if {[llength [$net getBTerms]] == 0} {
+    puts "Kept the tree ahead of $gate_name, which does not reach a clock pin"
+    continue
+  }
+  $clock_input connect $net
+  foreach inst $chain {
+    set output_net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+  }
+  puts "Removed [llength $chain] buffers between [[lindex [$net getBTerms] 0] getName] and $gate_name"
+}
 
 # hang each SRAM clock pin on its register's leaf net
 foreach {iterm sink} $macro_clocks {

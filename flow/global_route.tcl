@@ -6,9 +6,11 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set reports $::env(FLOW_REPORTS)
 
-# Route with the platform's capacity margin on every signal layer. Without -allow_congestion the
-# router stops on overflow, so the stage fails there rather than hand a congested guide on.
-set_global_routing_layer_adjustment $route_layer_bottom-$signal_layer_top $layer_adjustment
+# Reserve capacity on each signal layer. Without -allow_congestion the router stops on
+# overflow, so the stage fails there rather than hand a congested guide on.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_iterations $congestion_iterations \
   -congestion_report_file $reports/5_global_route_congestion.rpt -verbose

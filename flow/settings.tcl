@@ -90,7 +90,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set macro_clock_pins {clk wclk rclk}
 set controller_places {u_occ_cclk {cclk -6 0} u_occ_lclk {lclk 0 -6} u_pclk_mux {pclk 0 6}}
-set controller_masters {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_SL OR2x2_ASAP7_75t_R OR2x6_ASAP7_75t_SL}
+set controller_masters {ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_SL OR2x2_ASAP7_75t_R OR2x6_ASAP7_75t_SL}
 set clock_merges {u_occ_cclk.u_merge.u_or u_occ_lclk.u_merge.u_or u_pclk_mux.u_merge.u_or}
 set functional_gates {u_occ_cclk.u_fast_gate.u_icg u_occ_lclk.u_fast_gate.u_icg u_pclk_mux.u_func_gate.u_icg}
 set balance_buffer BUFx4f_ASAP7_75t_SL
@@ -102,7 +102,9 @@ set trunk_spacing *2
 set hold_margin 10
 
 # global route
-set layer_adjustment 0.25
+# Keep half of M2 and over a third of M3 free of global routes, because the first detailed
+# route of P5 left 18,706 end-of-line markers on M2 where the cell pins are reached.
+set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set congestion_iterations 30
 
 # detailed route
