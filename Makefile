@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 
 BUILD := build
 CONFIG := signoff/dms_home.toml
-CHECKS := lock,design,bench,mutants
+CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: all ci check model pulse fourstate early clean
 
