@@ -119,7 +119,9 @@ states.
        the inner corner, clock trunks run on M6 and M7 with a non-default
        rule, and the controllers and trunk buffers may use LVT or SLVT cells.
      - insertion delay and skew report per clock and mode at the slow corner
-       after clock tree synthesis (open: no clock tree yet)
+       (scripts/clock_report.tcl). Run P6 at global route: cclk 310.2 ps, lclk
+       293.2 ps, pclk 286.2 ps, skew at most 69.5 ps, and tck 403.2 ps in shift
+       mode (open)
    * - R11
      - Choosing four of the entries with different banks and disjoint masks,
        then the issue mux, crossbar and a 190 um wire, takes about 1 ns at SS

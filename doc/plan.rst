@@ -508,6 +508,14 @@ pin to the flop, through the controller, and skew is at most 80 ps in each
 domain. Both are reported per clock and mode at the slow corner after the
 tree is built, tck in shift mode included.
 
+The clock tree stage places each controller beside its clock pin, with its
+gates as ``ICGx4`` and its merge as ``OR2x6`` (both SLVT), and drives the fast
+gate straight from the pin. Each domain's tree starts at the merge. In shift
+mode tck reaches every flop through the three merges, so the stage delays the
+shorter trees at their merges until their mean tck arrivals agree within
+10 ps. SRAM clock pins hang on the leaf net of the nearest register of their
+clock, so the macros are clocked with the flops around them.
+
 Scan
 ----
 

@@ -39,9 +39,9 @@ from the first clock tree and global route (run P5); detailed routing, GDS and t
 | scan shift | every chain flushes in shift mode | 16 chains, 17,239 flops, 5,113 bits checked on the placed netlist | `make scan-shift` |
 | Gray pointer skew | within one cclk period in every mode | worst 64.2 ps at placement (ideal clocks, estimate) | `make gray-skew` |
 | port budgets, uncertainty, derates | as locked | `signoff --early`: sdc 35 of 35, constrained, exceptions pass | run P4 |
-| skew and insertion delay | 80 ps per domain, 350 ps | skew 2.7 to 68.1 ps; insertion cclk 354.8, lclk 336.4, pclk 337.9, tck 414.0 ps in shift (cclk and tck over, open) | run P5, SS, wire estimates |
-| setup and hold after the tree | no negative slack at SS and FF | setup +0.1 ps, hold +9.9 ps at global route (estimate) | run P5 |
-| routing overflow | none | 0 at global route, M3 45.8% | run P5 |
+| skew and insertion delay | 80 ps per domain, 350 ps | skew 2.6 to 69.5 ps; insertion cclk 310.2, lclk 293.2, pclk 286.2, tck 403.2 ps in shift (tck over, open) | run P6 at b94fb3b, SS, wire estimates |
+| setup and hold after the tree | no negative slack at SS and FF | setup +0.1 ps, hold +10.0 ps at global route (estimate) | run P6 |
+| routing overflow | none | 0 at global route, M3 50.2% | run P6 |
 | static IR drop | 3% per rail | not measured | open |
 | pulse sequences | exact count, no truncated pulse | 2, 2 and 1 edges in every rule-keeping sequence | `tests/pulse` at 4e360de |
 | capture timing per domain | reported | `scripts/capture_report.tcl` written, not run on a routed database | open |
