@@ -76,6 +76,17 @@ estimates. A dash means not run.
      - \-
      - 118,727, 120,386
      - 29,328
+   * - P6
+     - 46f4eaa, flow b94fb3b
+     - 28
+     - global route; detailed route running (1,956 markers after pass 8)
+     - +0.1
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - 118,727, 120,292
+     - 29,316
 
 Records:
 
@@ -84,5 +95,6 @@ Records:
 - :doc:`p4_placement`: the placement of the 28-entry window, the run behind the README's figures.
 - :doc:`pulse`: the clock controller pulse-sequence simulation.
 - :doc:`p5_clock_tree`: the clock tree, insertion delay and skew, and routing.
+- :doc:`p6_route`: shorter clock roots, a lighter M2 and the detailed route.
 
 The placed picture is ``placed.png`` and the timing excerpt ``placed_timing.txt``, both from P4.
