@@ -31,6 +31,7 @@ include flow/flow.mk
 
 # own sign-off scripts: scan-shift, gray-skew, slvt-share
 include scripts/checks.mk
+include scripts/signoff.mk
 
 # constraints and taps on the placed database with its chains
 early: $(FLOW_PLACED)

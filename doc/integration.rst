@@ -97,9 +97,10 @@ test program must follow.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database. Liberty and SPEF
-are given at each sign-off corner (SS and FF), and the SDC in one file for
-each mode.
+``make handoff`` builds the views from the final database. Liberty is given
+for each mode at each sign-off corner (SS and FF), and the SDC in one file for
+each mode. The kit's extraction rules hold a single RC corner, so one SPEF
+serves both corners.
 
 .. list-table::
    :header-rows: 1
@@ -116,22 +117,67 @@ each mode.
    * - netlist
      - final Verilog netlist, with the scan chains stitched
    * - SPEF
-     - extracted parasitics at each corner
+     - extracted parasitics, one extraction for both corners
    * - SDC
      - constraints for ``func``, ``shift`` and ``capture``
    * - pin order
      - the pin order file
 
-The directory that ``make handoff`` writes is named here once the target is
-in the Makefile.
+``make handoff`` writes the views to ``build/handoff/``. Each timing view is
+written in an OpenROAD session of its own, with one corner loaded, from the
+mode's SDC without its driving cells, because ``write_timing_model`` would
+otherwise add the driving cell's delay to every arc. The LEF abstract is
+written without ``-bloat_occupied_layers``, because that option obstructs the
+whole bounding box on every layer, the notch included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - contents
+   * - ``dms_home.gds``
+     - layout
+   * - ``dms_home.lef``
+     - abstract
+   * - ``dms_home.v``
+     - netlist without supply pins
+   * - ``dms_home_power.v``
+     - netlist with the VDD and VSS pins of every cell
+   * - ``dms_home.spef``
+     - parasitics of the final layout, for SS and FF
+   * - ``dms_home_MODE_ss.lib``, ``dms_home_MODE_ff.lib``
+     - timing model of ``func``, ``shift`` and ``capture`` at SS and FF
+   * - ``dms_home_MODE.sdc``
+     - constraints of each mode as read on the final layout, with the port
+       budgets resolved to numbers
+   * - ``dms_home.pins``
+     - pin order file
+   * - ``logs/``
+     - the log of each OpenROAD session
 
 Power
 -----
 
-The block's power mesh ends in M9 straps, which the chip's grid feeds along
-their whole length. The block's IR-drop analysis takes the M9 straps as ideal
-supplies and holds its own static drop within 3% of each rail (18.9 mV at
-0.63 V). The drop of the chip's grid down to the M9 straps adds to the block's,
+The block's power mesh ends in vertical M9 straps, 1.6 um wide, in pairs on a
+20 um pitch. The first VSS strap is centred 2 um from the left edge of the
+block and each VDD strap lies 10 um to the right of its VSS strap. The straps
+stop below the notch.
+
+The chip feeds the block from a flip-chip micro-bump array above it. The block
+is analysed with bumps on a 50 um grid, VDD and VSS alternating in both
+directions, so that the bumps of one rail are 71 um apart, and with 16 um
+pads. In the block's coordinates the bump centres lie at x and y = 17 + 50n um,
+midway between a VSS and a VDD strap, so that each pad covers one whole strap
+of each rail. Inside the L that gives 11 VDD and 10 VSS bumps, none of them
+over the notch. The IR-drop analysis feeds each rail at points along its strap
+under each of its pads. ``scripts/power_sources.py`` writes these points to
+``signoff/dms_home.power.toml`` and refuses a point that is off its strap. If
+the chip's bump grid differs, you must change the script's constants and run
+it again.
+
+The block holds its own static drop within 3% of each rail (18.9 mV at
+0.63 V). The drop of the chip's grid down to the bumps adds to the block's,
 so the chip's budget for each rail must leave that share to the block. At full
 load the macros draw 56 mW (3 mW per bank and 1 mW per FIFO macro), and the
 standard cells draw the rest.

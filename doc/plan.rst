@@ -491,8 +491,9 @@ Power grid
 
 Standard cells take power from M2 rails laid over their M1 rails. M5 straps
 run over the cell area and the macros, where they join the macros' M4 power
-pins, and tie the rails to a mesh of M8 and M9 straps. The M9 straps are the feed points from the chip's
-grid. Signals are routed on M1 to M7 only. The IR-drop analysis takes 3 mW per
+pins, and tie the rails to a mesh of M8 and M9 straps. The chip feeds the M9 straps from micro-bumps with
+16 um pads on a 50 um grid, VDD and VSS alternating, each pad over one strap of
+each rail. Signals are routed on M1 to M7 only. The IR-drop analysis takes 3 mW per
 bank and 1 mW per FIFO macro at full load, 56 mW for the macros.
 
 Clock plan
