@@ -1,6 +1,6 @@
 # Dunkery-DMS home node sign-off
 
-include = "signoff/dms_home.limits.toml"
+include = ["signoff/dms_home.limits.toml", "signoff/dms_home.power.toml"]
 design = "design.json"
 patience = 4
 
