@@ -214,8 +214,10 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose
 
-# Give the trunks, every clock net that drives no register, double width and spacing.
-create_ndr -name $trunk_rule -width $trunk_width -spacing $trunk_spacing
+# Give the trunks, every clock net that drives no register, double spacing at the default width.
+# Double width left 2,425 of P6's first 2,600 detailed-route markers as rect-only shapes where
+# a wide trunk met a via or a pin.
+create_ndr -name $trunk_rule -spacing $trunk_spacing
 set trunks 0
 foreach net [sta::find_all_clk_nets] {
   set leaf 0

@@ -16,7 +16,7 @@ FLOW_NETLIST ?=
 FLOW_RTL_DIR ?= $(flow_root)/rtl
 FLOW_THREADS ?= 4
 FLOW_PLACE_THREADS ?= 8
-FLOW_ROUTE_THREADS ?= 8
+FLOW_ROUTE_THREADS ?= 12
 
 # The platform sets DONT_USE_CELLS with '=', so the list goes on the command line.
 flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

@@ -97,7 +97,6 @@ set balance_buffer BUFx4f_ASAP7_75t_SL
 set balance_tolerance 10
 set balance_steps 24
 set trunk_rule clock_trunk
-set trunk_width *2
 set trunk_spacing *2
 set hold_margin 10
 
@@ -108,7 +107,8 @@ set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set congestion_iterations 30
 
 # detailed route
-set route_iterations 64
+# Stop after 20 passes, because the last markers are left to the ECO stage on the routed database.
+set route_iterations 20
 
 # final
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -49,6 +49,10 @@ from the first clock tree and global route (run P5); detailed routing, GDS and t
 
 Figures at placement rest on the typical-only SRAM views (derated by 10%) and are estimates.
 
+The RTL is frozen at commit 54d78e0, the RTL of runs P5 and P6. Later RTL changes need a reason
+from a report, a review or a failing test. The block is one level, so the timing that `signoff`
+reports is flat timing.
+
 Two departures from the requirements are deliberate and stated in the specification:
 
 - The egress FIFOs hold 16 reply flits, not four. A two-clock FIFO of four flits turns round in
@@ -63,7 +67,7 @@ The test command, which `.ci/run` calls on every landing, is:
 
     make ci
 
-It runs `signoff run signoff/dms_home.toml --only lock,design,bench,mutants`, the pulse-sequence
+It runs `signoff run signoff/dms_home.toml --only lock,design,bench,coverage,mutants`, the pulse-sequence
 and four-state simulations (each also on a bad input that must fail), the flow from synthesis to
 detailed placement, `signoff run --early` on the placed database, and the floorplan and scan
 check. On this machine it takes about 20 minutes from an empty build folder (19 min 20 s at the
@@ -77,6 +81,9 @@ landing of the placement run). Other targets:
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package `rumur`) |
 | `make pulse`, `make fourstate` | the clock controller pulse sequences and the four-state run |
 | `make scan-shift`, `make gray-skew`, `make slvt-share` | the project's own checks on the placed database |
+| `make cts`, `make route-global`, `make route`, `make final` | clock tree, global and detailed route, fill, DEF and GDS |
+| `make signoff` | the flow to GDS, the SPEF, `signoff run signoff/dms_home.toml` and every own check on the final layout, with a pass or fail table; it takes hours and runs outside CI |
+| `make handoff` | GDS, LEF, netlists, SPEF, a Liberty view per mode and corner, the mode SDCs and the pin order in `build/handoff/` |
 
 Required tools: `signoff` (the project's sign-off command, installed on the machine),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), the ASAP7 platform, Verilator
