@@ -119,8 +119,8 @@ states.
        the inner corner, clock trunks run on M6 and M7 with a non-default
        rule, and the controllers and trunk buffers may use LVT or SLVT cells.
      - insertion delay and skew report per clock and mode at the slow corner
-       (scripts/clock_report.tcl). Run P6 at global route: cclk 310.2 ps, lclk
-       293.2 ps, pclk 286.2 ps, skew at most 69.5 ps, and tck 403.2 ps in shift
+       (scripts/clock_report.tcl). Run P7 at global route: cclk 323.5 ps, lclk
+       325.7 ps, pclk 288.2 ps, skew at most 79.0 ps, and tck 443.6 ps in shift
        mode (open)
    * - R11
      - Choosing four of the entries with different banks and disjoint masks,

@@ -229,3 +229,9 @@ $(handoff_dir)/dms_home_%.sdc: $(HANDOFF_DB) $(HANDOFF_SPEF) $(flow_root)/flow/m
 	@mkdir -p $(@D) $(handoff_dir)/logs
 	cd $(flow_root) && $(handoff_env) VIEW_MODE=$* openroad -exit -no_init -threads $(FLOW_THREADS) \
 	  -log $(handoff_dir)/logs/mode_sdc_$*.log flow/mode_sdc.tcl
+
+# picture of the routed layout
+.PHONY: final-picture
+final-picture: $(flow_db)/6_final.odb
+	cd $(flow_root) && klayout -zz -r flow/picture_routed.py -rd gds=$(flow_build)/final/dms_home.gds \
+	  -rd png=$(flow_build)/final/routed.png -rd size=640

@@ -79,7 +79,7 @@ estimates. A dash means not run.
    * - P6
      - 46f4eaa, flow b94fb3b
      - 28
-     - global route; detailed route running (1,956 markers after pass 8)
+     - global route; detailed route stopped in pass 10 (1,763 markers, rect-only on trunks)
      - +0.1
      - 0
      - +10.0
@@ -87,6 +87,17 @@ estimates. A dash means not run.
      - \-
      - 118,727, 120,292
      - 29,316
+   * - P7
+     - 46f4eaa, flow 4d46808
+     - 28
+     - global route; detailed route running
+     - -1.0
+     - -1.0
+     - +10.0
+     - 0
+     - \-
+     - 118,727, -
+     - \-
 
 Records:
 
@@ -96,5 +107,6 @@ Records:
 - :doc:`pulse`: the clock controller pulse-sequence simulation.
 - :doc:`p5_clock_tree`: the clock tree, insertion delay and skew, and routing.
 - :doc:`p6_route`: shorter clock roots, a lighter M2 and the detailed route.
+- :doc:`p7_route`: the clock trunks at the default width, and the detailed route.
 
 The placed picture is ``placed.png`` and the timing excerpt ``placed_timing.txt``, both from P4.

@@ -124,3 +124,31 @@ and the tck gate, and then takes the same 238 ps tree as cclk. Meeting the targe
 trunk of the plan's kind on M6 and M7 from the tck pin and a shallower cclk tree below the
 merge. The tree builder does not build either: its trunk is buffered again unless the stage
 places its own trunk buffers and builds only the leaf nets (``-clk_nets``).
+
+Detailed route, first attempt
+-----------------------------
+
+Detailed routing started on this database with the P5 settings (8 threads, up to 64 passes).
+The first pass ended with 54,143 markers (62,389 in P5), and the passes after it took 42, 33,
+21, 13, 11 and 10 minutes::
+
+    54143  14499  12870  4685  3236  2571  2203  1956  1763
+
+The count fell by only a tenth a pass from the seventh pass on. The marker report of pass 5
+(``-drc_report_iter_step 5``) put 2,425 of its 2,600 markers on clock nets, all of them
+``Rect Only``, for example::
+
+    violation type: Rect Only
+        srcs: net:clknet_8_49_0_core_cclk
+        bbox = (120.1770, 64.3560) - (120.2010, 64.3920) on Layer M4
+
+The trunk rule doubled the wire width, and where a double-width trunk meets a via or a pin of
+default width the merged shape is not a rectangle, which ASAP7's M2 to M7 forbid. The router
+cannot remove such a shape, only move it. The run was stopped in its tenth pass, at 1,763
+markers (M4 837, M5 621 and M2 195 of them rect-only), with 41 GB of peak memory.
+
+The fix keeps the double spacing and drops the double width (flow commit 4d46808), so the
+trunks are still kept apart from signals but every clock wire has the default width. The stage
+now also stops after 20 passes and runs on 12 threads, and any markers left then go to an ECO
+stage on the routed database. Run P7 (``p7_route``) rebuilds the clock tree and global route
+with the new rule and routes them.

@@ -18,7 +18,7 @@ The specification is in `doc/` (start at `doc/plan.rst` and `doc/interface.rst`)
 ## Status
 
 The block is **not signed off**. The figures below come from detailed placement (run P4) and
-from the first clock tree and global route (run P5); detailed routing, GDS and the full
+from the clock tree and global route (runs P5 to P7); detailed routing, GDS and the full
 `signoff` run have not been completed yet. Every open item is in `signoff/pending`.
 
 | target | specification | measured | source |
@@ -39,9 +39,10 @@ from the first clock tree and global route (run P5); detailed routing, GDS and t
 | scan shift | every chain flushes in shift mode | 16 chains, 17,239 flops, 5,113 bits checked on the placed netlist | `make scan-shift` |
 | Gray pointer skew | within one cclk period in every mode | worst 64.2 ps at placement (ideal clocks, estimate) | `make gray-skew` |
 | port budgets, uncertainty, derates | as locked | `signoff --early`: sdc 35 of 35, constrained, exceptions pass | run P4 |
-| skew and insertion delay | 80 ps per domain, 350 ps | skew 2.6 to 69.5 ps; insertion cclk 310.2, lclk 293.2, pclk 286.2, tck 403.2 ps in shift (tck over, open) | run P6 at b94fb3b, SS, wire estimates |
-| setup and hold after the tree | no negative slack at SS and FF | setup +0.1 ps, hold +10.0 ps at global route (estimate) | run P6 |
-| routing overflow | none | 0 at global route, M3 50.2% | run P6 |
+| skew and insertion delay | 80 ps per domain, 350 ps | skew 3.3 to 79.0 ps; insertion cclk 323.5, lclk 325.7, pclk 288.2, tck 443.6 ps in shift (tck over, open) | run P7 at 4d46808, SS, wire estimates |
+| setup and hold after the tree | no negative slack at SS and FF | setup -1.0 ps (one path), hold +10.0 ps at global route (estimate) | run P7 |
+| routing overflow | none | 0 at global route, M3 50.1% | run P7 |
+| detailed route | no marker | run P6 stopped at 1,763 markers (rect-only shapes on double-width trunks); run P7 with default-width trunks routing | runs P6, P7 |
 | static IR drop | 3% per rail | not measured | open |
 | pulse sequences | exact count, no truncated pulse | 2, 2 and 1 edges in every rule-keeping sequence | `tests/pulse` at 4e360de |
 | capture timing per domain | reported | `scripts/capture_report.tcl` written, not run on a routed database | open |
@@ -70,8 +71,8 @@ The test command, which `.ci/run` calls on every landing, is:
 It runs `signoff run signoff/dms_home.toml --only lock,design,bench,coverage,mutants`, the pulse-sequence
 and four-state simulations (each also on a bad input that must fail), the flow from synthesis to
 detailed placement, `signoff run --early` on the placed database, and the floorplan and scan
-check. On this machine it takes about 20 minutes from an empty build folder (19 min 20 s at the
-landing of the placement run). Other targets:
+check. On this machine it takes about 20 minutes from an empty build folder (19 min 22 s at
+commit 4d46808, coverage included). Other targets:
 
 | target | what it does |
 |---|---|
