@@ -23,6 +23,10 @@ module dms_home_tb;
   // requests accepted per lclk cycle on a load without bank conflict
   localparam real REQUESTS_PER_CYCLE = 4.0;
 
+  // requests the window takes per cclk cycle on that load, with the link faster than the core
+  localparam real WINDOW_RATE = 3.95;
+  localparam real FAST_LINK_NS = 0.6;
+
   // registers
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_PRIORITY = 12'h004;
@@ -239,20 +243,53 @@ module dms_home_tb;
     end
   end
 
+  // test mode: the link and APB follow tck pulses, and a capture passes lclk pulses
+  bit tck_driven = 1'b0;
+  bit apb_on_tck = 1'b0;
+  bit capturing = 1'b0;
+  realtime last_tck_rise = 0;
+  realtime last_pclk_rise = 0;
+
   always @(posedge lclk) begin
     last_lclk_rise = $realtime;
   end
 
+  always @(posedge tck) begin
+    last_tck_rise = $realtime;
+  end
 
-  // handshake outputs change only on lclk rising edges
+  always @(posedge pclk) begin
+    last_pclk_rise = $realtime;
+  end
+
+  // handshake outputs change only on rising edges of the clock that reaches the link flops
   always @(req_ready or rsp_valid) begin
-    if ($realtime > 5.0 && $realtime != last_lclk_rise) begin
-      fail($sformatf("link handshake changed between lclk edges: ready %b valid %b", req_ready, rsp_valid));
+    realtime clock_edge;
+    clock_edge = test_mode ? last_tck_rise : last_lclk_rise;
+    if ($realtime > 5.0 && $realtime != clock_edge && !(capturing && $realtime == last_lclk_rise)) begin
+      fail($sformatf("link handshake changed between %s edges: ready %b valid %b", test_mode ? "tck" : "lclk",
+                     req_ready, rsp_valid));
+    end
+  end
+
+  // APB outputs change only on rising edges of pclk, or of tck in test mode
+  always @(apb_prdata or apb_pslverr or apb_pready) begin
+    realtime clock_edge;
+    clock_edge = test_mode ? last_tck_rise : last_pclk_rise;
+    if ($realtime > 5.0 && $realtime != clock_edge) begin
+      fail($sformatf("APB outputs changed between %s edges: prdata %08h pslverr %b", test_mode ? "tck" : "pclk",
+                     apb_prdata, apb_pslverr));
     end
   end
 
   // link driver: inputs change and transfers are decided mid-period
   always @(negedge lclk) begin
+    if (!tck_driven) begin
+      lclk_step();
+    end
+  end
+
+  task automatic lclk_step();
     realtime edge_time;
     edge_time = $realtime + lclk_period / 2.0;
     lclk_edges++;
@@ -330,7 +367,7 @@ module dms_home_tb;
     if (measuring) begin
       measured_edges++;
     end
-  end
+  endtask
 
   // flit builders
   logic [15:0] stamp[PORTS];
@@ -454,15 +491,23 @@ module dms_home_tb;
   // APB
   bit apb_lock = 1'b0;
 
+  task automatic apb_edge();
+    if (apb_on_tck) begin
+      tck_pulse();
+    end else begin
+      @(negedge pclk);
+    end
+  endtask
+
   task automatic apb_cycle(bit write_access, logic [11:0] addr, logic [31:0] wdata,
                            output logic [31:0] rdata, output logic slverr);
-    @(negedge pclk);
+    apb_edge();
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write_access;
     apb_paddr = addr | 12'(pick(4));
     apb_pwdata = wdata;
-    @(negedge pclk);
+    apb_edge();
     apb_penable = 1;
     #(pclk_period * 0.4);
     rdata = apb_prdata;
@@ -470,7 +515,7 @@ module dms_home_tb;
     if (apb_pready !== 1'b1 && pclk_rst_n) begin
       fail("apb_pready low in the access phase");
     end
-    @(negedge pclk);
+    apb_edge();
     apb_psel = 0;
     apb_penable = 0;
     apb_pwrite = 0;
@@ -1020,7 +1065,23 @@ module dms_home_tb;
     progress("mixed read and write streams");
     stream(160, (cycle_limit >= 32) ? 8 : 4, 2, 256, 100, 1000, "requests_per_cycle_mixed");
     check_counters("streams");
+    window_rate();
     readback_all();
+  endtask
+
+  // The link clock is over-driven at 0.6 ns here, so that the ingress FIFOs stay full and
+  // the rate at the ports is the rate at which the window takes requests.
+  task automatic window_rate();
+    real rate;
+    progress("read streams without bank conflict, link clock over-driven");
+    lclk_period = FAST_LINK_NS;
+    stream(2400 / 4, 4, 0, 64, 200, 2000, "requests_per_cycle_fast_link");
+    lclk_period = 1.0;
+    rate = real'(measured_requests) * cclk_period / (window_to_ns - window_from_ns);
+    $display("FIGURE requests_per_cclk_cycle %0.3f", rate);
+    if (rate < WINDOW_RATE) begin
+      fail($sformatf("window took %0.3f requests per cclk cycle, below %0.2f", rate, WINDOW_RATE));
+    end
   endtask
 
   // flavours by seed: few addresses on two banks, a mixed pool, or cycles near 32 addresses
@@ -1875,8 +1936,48 @@ module dms_home_tb;
     expect_change(what, counts_before, counts_after, 5, 0);
   endtask
 
+  // room for later cycles while port 3 holds cycle A open
+  // The runner sends reads of new addresses in A+1 and then a reserved-opcode marker, which
+  // BAD_OPCODE counts once every read before it has been placed. With free entries the
+  // runner never waits for a candidate, so port p alone places exactly ENTRIES/3 - p.
+  task automatic later_room(int runner, int reads, bit expect_placed);
+    logic [31:0] counts_before[8];
+    logic [31:0] counts_after[8];
+    string what;
+    what = $sformatf("room for later cycles, port %0d with %0d new addresses", runner, reads);
+    progress(what);
+    read_counters(counts_before);
+    for (int p = 0; p < PORTS - 1; p++) begin
+      close(p);
+    end
+    for (int i = 0; i < reads; i++) begin
+      read(runner, {8'(8'hC0 + i), 4'(i)});
+    end
+    put(runner, OP_RESERVED, 0, 12'(random32()), random64());
+    for (int p = 0; p < PORTS - 1; p++) begin
+      wait_sent(p);
+    end
+    lclk_cycles(200);
+    read_counters(counts_after);
+    expect_change(what, counts_before, counts_after, 7, expect_placed ? 1 : 0);
+
+    // port 3 closes A, then every port closes A+1
+    close(3);
+    close_all();
+    wait_idle(what);
+  endtask
+
   task automatic test_split();
     set_ports(100, 100);
+
+    // start every port's count, since the window waits for a first flit on each port
+    close_all();
+    wait_idle("start");
+    for (int runner = 0; runner < PORTS - 1; runner++) begin
+      later_room(runner, window_entries / 3 - runner, 1);
+      later_room(runner, window_entries / 3 - runner + 1, 0);
+    end
+    check_counters("room for later cycles");
     model.verbose = 1;
     model.split_capacity = 0;
     share_after_open();
@@ -2210,6 +2311,235 @@ module dms_home_tb;
     readback_all();
   endtask
 
+
+  // test mode
+  // Shift runs the whole block on tck, so the link is stepped after each falling tck edge
+  // and a transfer is counted in tck pulses. tck runs free in functional operation.
+  localparam real TCK_PERIOD_NS = 10.0;
+
+  // a read accepted by the window reaches the egress FIFO 11 core cycles later
+  localparam int WINDOW_TO_EGRESS = 11;
+
+  // fast pulses in each capture
+  localparam int CAPTURE_PULSES = 2;
+
+  bit tck_free = 1'b0;
+  bit tck_running = 1'b0;
+  longint tck_edges = 0;
+  longint transfer_edge[PORTS] = '{0, 0, 0, 0};
+  longint reply_edge[PORTS] = '{0, 0, 0, 0};
+
+  task automatic run_tck();
+    tck_free = 1;
+    tck_running = 1;
+    while (tck_free || tck) begin
+      #(TCK_PERIOD_NS / 2.0) tck = ~tck;
+    end
+    tck_running = 0;
+  endtask
+
+  function automatic void tck_step(realtime edge_time, bit take_replies);
+    for (int p = 0; p < PORTS; p++) begin
+      if (rsp_valid[p] && reply_edge[p] == 0) begin
+        reply_edge[p] = tck_edges;
+      end
+      rsp_ready[p] = take_replies;
+      if (rsp_valid[p] && take_replies) begin
+        model.reply(p, rsp_flit[p], edge_time);
+        reply_count[p]++;
+      end
+      if (!presenting[p] && send_queue[p].size() > 0) begin
+        presenting[p] = 1;
+        req_flit[p] = send_queue[p][0];
+      end
+      req_valid[p] = presenting[p];
+      if (presenting[p] && req_ready[p]) begin
+        model.accept(p, req_flit[p], edge_time);
+        void'(send_queue[p].pop_front());
+        presenting[p] = 0;
+        accepted_count[p]++;
+        transfer_edge[p] = tck_edges + 1;
+      end
+    end
+  endfunction
+
+  task automatic tck_pulse(bit take_replies = 1);
+    #(TCK_PERIOD_NS / 2.0);
+    tck = 1'b1;
+    tck_edges++;
+    #(TCK_PERIOD_NS / 2.0);
+    tck = 1'b0;
+    tck_step($realtime + TCK_PERIOD_NS / 2.0, take_replies);
+  endtask
+
+  task automatic tck_idle(string what, int limit = 4000);
+    int waited;
+    waited = 0;
+    while ((queued() > 0 || model.outstanding() > 0) && waited < limit) begin
+      tck_pulse();
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: no progress to idle, %0d flits queued, %0d replies owed", what, queued(), model.outstanding()));
+      model.report_missing(4);
+    end
+    repeat (8) tck_pulse();
+  endtask
+
+  // a cycle on every port: port p writes and reads addresses that the others also use
+  function automatic void mixed_cycle(int serial);
+    for (int p = 0; p < PORTS; p++) begin
+      read(p, {8'(serial), 4'((p + 1) % 4)});
+      write(p, {8'(serial), 4'(p)});
+      write(p, {8'(serial), 4'(8)});
+      read(p, {8'(serial + 1), 4'(p + 4)}, 1);
+    end
+  endfunction
+
+  // capture: scan_en falls with tck low, one tck pulse for pclk, the two fast pulses follow
+  // its falling edge (t0), and scan_en rises 10 ns after t0
+  task automatic capture();
+    capturing = 1;
+    #(TCK_PERIOD_NS / 4.0);
+    scan_en = 1'b0;
+    #(TCK_PERIOD_NS / 4.0);
+    tck = 1'b1;
+    #(TCK_PERIOD_NS / 2.0);
+    tck = 1'b0;
+    #10.0;
+    scan_en = 1'b1;
+    #2.0;
+    capturing = 0;
+  endtask
+
+  // one isolated read of cycle A on port 0, counted in tck pulses from its transfer to its
+  // reply, with a capture after the given number of pulses when that is above 0
+  task automatic timed_read(logic [11:0] addr, int capture_after, output int pulses);
+    read(0, addr, 1);
+    for (int p = 1; p < PORTS; p++) begin
+      close(p);
+    end
+    reply_edge[0] = 0;
+    transfer_edge[0] = 0;
+    while (transfer_edge[0] == 0 || queued() > 0) begin
+      tck_pulse();
+    end
+    if (capture_after > 0) begin
+      while (tck_edges < transfer_edge[0] + capture_after - 1) begin
+        tck_pulse();
+      end
+      capture();
+    end
+    while (reply_edge[0] == 0 && tck_edges < transfer_edge[0] + 200) begin
+      tck_pulse();
+    end
+    pulses = int'(reply_edge[0] - transfer_edge[0]);
+    tck_idle("timed read");
+  endtask
+
+  // enter shift as the tester rules require: tck low, scan_en high, then test_mode
+  task automatic enter_shift();
+    tck_free = 0;
+    wait (!tck_running);
+    #20.0;
+    @(negedge lclk);
+    scan_en = 1'b1;
+    #20.0;
+
+    // Port 0 presents the close of its cycle as test_mode rises. Only the first tck pulse
+    // may take it, so a fast lclk pulse leaking into shift closes the cycle twice.
+    @(negedge lclk);
+    tck_driven = 1;
+    test_mode = 1'b1;
+    close(0);
+    tck_step($realtime + TCK_PERIOD_NS, 1);
+    #(TCK_PERIOD_NS + 0.5);
+    apb_on_tck = 1;
+    progress("in shift");
+  endtask
+
+  // leave test mode, then apply all three resets before functional traffic
+  task automatic leave_test_mode();
+    #(TCK_PERIOD_NS);
+    test_mode = 1'b0;
+    #20.0;
+    scan_en = 1'b0;
+    apb_on_tck = 0;
+    previous_rsp_valid = '0;
+    previous_rsp_taken = '0;
+    fork
+      run_tck();
+    join_none
+    progress("test mode left, all resets");
+    fork
+      pulse_reset(1, 1, 1, PCLK_RESET_NS);
+      begin
+        #(lclk_period);
+        tck_driven = 0;
+      end
+    join
+  endtask
+
+  task automatic test_scan();
+    logic [31:0] value;
+    int plain;
+    int captured;
+
+    // functional traffic with tck running
+    progress("functional traffic with tck running");
+    fork
+      run_tck();
+    join_none
+    for (int n = 0; n < 6; n++) begin
+      mixed_cycle(n);
+    end
+    wait_idle("functional with tck running");
+    check_counters("functional with tck running");
+
+    // shift: every root follows tck
+    enter_shift();
+    for (int p = 1; p < PORTS; p++) begin
+      close(p);
+    end
+    apb_read(REG_ID, value);
+    if (value !== 32'h444D_5301) begin
+      fail($sformatf("ID reads %08h in shift", value));
+    end
+    set_priority(8'h1B);
+    for (int n = 0; n < 6; n++) begin
+      mixed_cycle(16 + n);
+    end
+    tck_idle("shift traffic");
+    check_counters("shift");
+
+    // read latency in tck pulses, without and with a capture on the way
+    timed_read(12'h3A5, 0, plain);
+    progress($sformatf("read in shift: reply %0d tck pulses after the transfer", plain));
+    if (plain < WINDOW_TO_EGRESS) begin
+      fail($sformatf("read in shift answered after %0d tck pulses, under the %0d core cycles of the window alone",
+                     plain, WINDOW_TO_EGRESS));
+    end
+    for (int k = 0; k < 3; k++) begin
+      timed_read(12'h3B6 + 12'(k * 16), plain / 2 - 1 + k, captured);
+      progress($sformatf("read with a capture after %0d pulses: reply %0d tck pulses after the transfer",
+                         plain / 2 - 1 + k, captured));
+      if (captured != plain - CAPTURE_PULSES) begin
+        fail($sformatf("capture advanced the read by %0d core cycles, expected %0d", plain - captured, CAPTURE_PULSES));
+      end
+    end
+    check_counters("capture");
+
+    // back to functional operation through all three resets
+    leave_test_mode();
+    restart_stamps(16'h8000, 0);
+    for (int n = 0; n < 6; n++) begin
+      mixed_cycle(40 + n);
+    end
+    wait_idle("functional after test mode");
+    check_counters("functional after test mode");
+    tck_free = 0;
+  endtask
+
   initial begin
     #0.002;
     progress($sformatf("test %s, seed %0d, cclk %0.3f ns", test_name, seed, cclk_period));
@@ -2224,6 +2554,7 @@ module dms_home_tb;
       "priority": test_priority();
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
+      "scan": test_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle("end of test");
