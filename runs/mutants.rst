@@ -71,15 +71,30 @@ All of them are in ``tb/dms_home_tb.sv``.
 - Window rate, in ``test=throughput``: the conflict-free read streams are run with lclk
   over-driven at 0.6 ns, so that the ingress FIFOs stay full and the window sets the rate.
   The window must take at least 3.95 requests per cclk cycle. It takes 3.998.
-- Test mode, as a new run ``test=scan``: traffic with tck running in functional operation,
-  entry into shift with a flit presented as test_mode rises, APB and link traffic on tck in
-  shift, three at-speed captures that must advance a read by exactly two core cycles, and
-  all three resets back into functional traffic.
+- Capture, as a new run ``test=capture``: functional traffic with tck running, which the
+  block must ignore, then entry into shift by the tester rules with a reply waiting on port 0
+  and its reply ready raised as test_mode rises, and one capture with an APB read of ID in its
+  setup phase. No handshake output may move before a tck edge, and the pclk capture pulse must
+  register the read. The run ends in test mode.
 
-The run ``test=scan`` toggles tck, and the bench check then needs a tck period in
+A first version of the test-mode run (``test=scan``) also ran link and APB traffic on tck
+pulses in shift and checked that each capture advanced a read by exactly two core cycles. It
+caught 28 of 30 with the own bench alone (``build/mut-dev/after-scan``), but it failed the
+gate-level simulation on the final netlist (``build/mut-dev/gatesim-scan``):
+
+.. code-block:: text
+
+   fail final/test=scan: fails from seed1, seed2, seed3, ones: BENCH FAIL
+
+The final netlist has its scan chains stitched, so every clock edge with scan_en high shifts
+the chains instead of running the logic. Only a capture means the same on the RTL and on that
+netlist, so ``test=capture`` gives no tck pulse in shift. Traffic in shift stays in the
+test-mode bench, which the gate-level simulation does not run.
+
+The run ``test=capture`` toggles tck, and the bench check then needs a tck period in
 ``design.json``. The committed ``design.json`` keeps eleven runs and ``"period_ns": null`` for
-tck. The test-mode figures below come from a copy of the configuration and of ``design.json``
-in ``build/mut-dev/cfg`` that adds ``"+test=scan"`` to the bench runs and sets tck's
+tck. The figures with the new run come from a copy of the configuration and of ``design.json``
+in ``build/mut-dev/cfg`` that adds ``"+test=capture"`` to the bench runs and sets tck's
 ``period_ns`` to 10.0.
 
 After
@@ -101,16 +116,18 @@ After
      - 25 of 30 (83.3%)
      - 19 of 20 (95%)
      - 28 of 30
-   * - ``build/mut-dev/after-scan`` (with ``test=scan``)
-     - 28 of 30 (93.3%)
-     - 20 of 20 (100%)
+   * - ``build/mut-dev/after-capture`` (with ``test=capture``)
+     - 27 of 30 (90.0%)
+     - 19 of 20 (95%)
      - 28 of 30
 
-The APB timing check catches mutant 15 in ``test=workload``, and the room test catches 23 and
-27 in ``test=split``. With ``test=scan`` in the own bench it also catches 9, 13, 14 and 108.
-Every run of both configurations passes with no mutant, and coverage by the own bench alone
-rises to 100% of lines and 98.4% of branches with ``test=scan`` (97.9% and 95.1% without).
-All twelve runs together simulate in 2.9 s (``rtl_simulation_s`` in ``build/mut-dev/after-scan``).
+The APB timing check catches mutant 15, and the room test catches 23 and 27 in ``test=split``.
+``test=capture`` catches 9 and 14. Mutants 13 and 108 change only the number of fast pulses in
+a capture, which the own bench cannot see without shifting, so they stay with the test-mode
+bench. Every run passes with no mutant, and with ``test=capture`` every run also passes on the
+synthesised and the final netlist from all four starts (``build/mut-dev/gatesim-capture``).
+Coverage by the own bench alone is 100% of lines and 98.4% of branches with ``test=capture``
+(97.9% and 95.1% without). All twelve runs together simulate in 3.1 s (``rtl_simulation_s``).
 
 Still open
 ----------
@@ -122,5 +139,6 @@ Still open
   barrier, so the outcome is unchanged and the read waits at most until A has finished.
   Neither the all-read nor the mixed stream rate moves (3.998 requests per cclk cycle and
   2.160 per lclk cycle with and without it).
-- The release bar needs ``test=scan`` in the own bench, so ``design.json`` must list it and
-  give tck a period of 10.0 ns. Until then the own bench reaches 25 of 30.
+- The release bar of 85% needs ``test=capture`` in the own bench, so ``design.json`` must list
+  it and give tck a period of 10.0 ns. Until then the own bench reaches 25 of 30.
+- Mutants 13 and 108 are caught only by the test-mode bench.

@@ -243,9 +243,8 @@ module dms_home_tb;
     end
   end
 
-  // test mode: the link and APB follow tck pulses, and a capture passes lclk pulses
+  // test mode: the link driver stops, and a capture passes lclk pulses
   bit tck_driven = 1'b0;
-  bit apb_on_tck = 1'b0;
   bit capturing = 1'b0;
   realtime last_tck_rise = 0;
   realtime last_pclk_rise = 0;
@@ -491,23 +490,15 @@ module dms_home_tb;
   // APB
   bit apb_lock = 1'b0;
 
-  task automatic apb_edge();
-    if (apb_on_tck) begin
-      tck_pulse();
-    end else begin
-      @(negedge pclk);
-    end
-  endtask
-
   task automatic apb_cycle(bit write_access, logic [11:0] addr, logic [31:0] wdata,
                            output logic [31:0] rdata, output logic slverr);
-    apb_edge();
+    @(negedge pclk);
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write_access;
     apb_paddr = addr | 12'(pick(4));
     apb_pwdata = wdata;
-    apb_edge();
+    @(negedge pclk);
     apb_penable = 1;
     #(pclk_period * 0.4);
     rdata = apb_prdata;
@@ -515,7 +506,7 @@ module dms_home_tb;
     if (apb_pready !== 1'b1 && pclk_rst_n) begin
       fail("apb_pready low in the access phase");
     end
-    apb_edge();
+    @(negedge pclk);
     apb_psel = 0;
     apb_penable = 0;
     apb_pwrite = 0;
@@ -2313,21 +2304,14 @@ module dms_home_tb;
 
 
   // test mode
-  // Shift runs the whole block on tck, so the link is stepped after each falling tck edge
-  // and a transfer is counted in tck pulses. tck runs free in functional operation.
+  // A scan-stitched netlist shifts its chains whenever scan_en is high and a clock runs, so
+  // this run gives no tck pulse in shift and judges only what a capture fixes: the link
+  // stays still until a tck edge, and the pclk capture pulse registers an APB setup phase.
+  // It ends in test mode.
   localparam real TCK_PERIOD_NS = 10.0;
-
-  // a read accepted by the window reaches the egress FIFO 11 core cycles later
-  localparam int WINDOW_TO_EGRESS = 11;
-
-  // fast pulses in each capture
-  localparam int CAPTURE_PULSES = 2;
 
   bit tck_free = 1'b0;
   bit tck_running = 1'b0;
-  longint tck_edges = 0;
-  longint transfer_edge[PORTS] = '{0, 0, 0, 0};
-  longint reply_edge[PORTS] = '{0, 0, 0, 0};
 
   task automatic run_tck();
     tck_free = 1;
@@ -2336,54 +2320,6 @@ module dms_home_tb;
       #(TCK_PERIOD_NS / 2.0) tck = ~tck;
     end
     tck_running = 0;
-  endtask
-
-  function automatic void tck_step(realtime edge_time, bit take_replies);
-    for (int p = 0; p < PORTS; p++) begin
-      if (rsp_valid[p] && reply_edge[p] == 0) begin
-        reply_edge[p] = tck_edges;
-      end
-      rsp_ready[p] = take_replies;
-      if (rsp_valid[p] && take_replies) begin
-        model.reply(p, rsp_flit[p], edge_time);
-        reply_count[p]++;
-      end
-      if (!presenting[p] && send_queue[p].size() > 0) begin
-        presenting[p] = 1;
-        req_flit[p] = send_queue[p][0];
-      end
-      req_valid[p] = presenting[p];
-      if (presenting[p] && req_ready[p]) begin
-        model.accept(p, req_flit[p], edge_time);
-        void'(send_queue[p].pop_front());
-        presenting[p] = 0;
-        accepted_count[p]++;
-        transfer_edge[p] = tck_edges + 1;
-      end
-    end
-  endfunction
-
-  task automatic tck_pulse(bit take_replies = 1);
-    #(TCK_PERIOD_NS / 2.0);
-    tck = 1'b1;
-    tck_edges++;
-    #(TCK_PERIOD_NS / 2.0);
-    tck = 1'b0;
-    tck_step($realtime + TCK_PERIOD_NS / 2.0, take_replies);
-  endtask
-
-  task automatic tck_idle(string what, int limit = 4000);
-    int waited;
-    waited = 0;
-    while ((queued() > 0 || model.outstanding() > 0) && waited < limit) begin
-      tck_pulse();
-      waited++;
-    end
-    if (waited >= limit) begin
-      fail($sformatf("%s: no progress to idle, %0d flits queued, %0d replies owed", what, queued(), model.outstanding()));
-      model.report_missing(4);
-    end
-    repeat (8) tck_pulse();
   endtask
 
   // a cycle on every port: port p writes and reads addresses that the others also use
@@ -2412,78 +2348,9 @@ module dms_home_tb;
     capturing = 0;
   endtask
 
-  // one isolated read of cycle A on port 0, counted in tck pulses from its transfer to its
-  // reply, with a capture after the given number of pulses when that is above 0
-  task automatic timed_read(logic [11:0] addr, int capture_after, output int pulses);
-    read(0, addr, 1);
-    for (int p = 1; p < PORTS; p++) begin
-      close(p);
-    end
-    reply_edge[0] = 0;
-    transfer_edge[0] = 0;
-    while (transfer_edge[0] == 0 || queued() > 0) begin
-      tck_pulse();
-    end
-    if (capture_after > 0) begin
-      while (tck_edges < transfer_edge[0] + capture_after - 1) begin
-        tck_pulse();
-      end
-      capture();
-    end
-    while (reply_edge[0] == 0 && tck_edges < transfer_edge[0] + 200) begin
-      tck_pulse();
-    end
-    pulses = int'(reply_edge[0] - transfer_edge[0]);
-    tck_idle("timed read");
-  endtask
-
-  // enter shift as the tester rules require: tck low, scan_en high, then test_mode
-  task automatic enter_shift();
-    tck_free = 0;
-    wait (!tck_running);
-    #20.0;
-    @(negedge lclk);
-    scan_en = 1'b1;
-    #20.0;
-
-    // Port 0 presents the close of its cycle as test_mode rises. Only the first tck pulse
-    // may take it, so a fast lclk pulse leaking into shift closes the cycle twice.
-    @(negedge lclk);
-    tck_driven = 1;
-    test_mode = 1'b1;
-    close(0);
-    tck_step($realtime + TCK_PERIOD_NS, 1);
-    #(TCK_PERIOD_NS + 0.5);
-    apb_on_tck = 1;
-    progress("in shift");
-  endtask
-
-  // leave test mode, then apply all three resets before functional traffic
-  task automatic leave_test_mode();
-    #(TCK_PERIOD_NS);
-    test_mode = 1'b0;
-    #20.0;
-    scan_en = 1'b0;
-    apb_on_tck = 0;
-    previous_rsp_valid = '0;
-    previous_rsp_taken = '0;
-    fork
-      run_tck();
-    join_none
-    progress("test mode left, all resets");
-    fork
-      pulse_reset(1, 1, 1, PCLK_RESET_NS);
-      begin
-        #(lclk_period);
-        tck_driven = 0;
-      end
-    join
-  endtask
-
-  task automatic test_scan();
+  task automatic test_capture();
     logic [31:0] value;
-    int plain;
-    int captured;
+    int waited;
 
     // functional traffic with tck running
     progress("functional traffic with tck running");
@@ -2496,48 +2363,58 @@ module dms_home_tb;
     wait_idle("functional with tck running");
     check_counters("functional with tck running");
 
-    // shift: every root follows tck
-    enter_shift();
+    // a reply waits on port 0 with reply ready low
+    ready_percent[0] = 0;
+    read(0, 12'h3A5, 1);
     for (int p = 1; p < PORTS; p++) begin
       close(p);
     end
-    apb_read(REG_ID, value);
-    if (value !== 32'h444D_5301) begin
-      fail($sformatf("ID reads %08h in shift", value));
+    wait_sent(0);
+    waited = 0;
+    while (!rsp_valid[0] && waited < 200) begin
+      @(negedge lclk);
+      waited++;
     end
-    set_priority(8'h1B);
-    for (int n = 0; n < 6; n++) begin
-      mixed_cycle(16 + n);
+    if (!rsp_valid[0]) begin
+      fail("no reply waiting on port 0 before test mode");
     end
-    tck_idle("shift traffic");
-    check_counters("shift");
+    apb_read(REG_PRIORITY, value);
 
-    // read latency in tck pulses, without and with a capture on the way
-    timed_read(12'h3A5, 0, plain);
-    progress($sformatf("read in shift: reply %0d tck pulses after the transfer", plain));
-    if (plain < WINDOW_TO_EGRESS) begin
-      fail($sformatf("read in shift answered after %0d tck pulses, under the %0d core cycles of the window alone",
-                     plain, WINDOW_TO_EGRESS));
-    end
-    for (int k = 0; k < 3; k++) begin
-      timed_read(12'h3B6 + 12'(k * 16), plain / 2 - 1 + k, captured);
-      progress($sformatf("read with a capture after %0d pulses: reply %0d tck pulses after the transfer",
-                         plain / 2 - 1 + k, captured));
-      if (captured != plain - CAPTURE_PULSES) begin
-        fail($sformatf("capture advanced the read by %0d core cycles, expected %0d", plain - captured, CAPTURE_PULSES));
-      end
-    end
-    check_counters("capture");
-
-    // back to functional operation through all three resets
-    leave_test_mode();
-    restart_stamps(16'h8000, 0);
-    for (int n = 0; n < 6; n++) begin
-      mixed_cycle(40 + n);
-    end
-    wait_idle("functional after test mode");
-    check_counters("functional after test mode");
+    // enter shift as the tester rules require: tck low, scan_en high, then test_mode
+    progress("entering shift");
     tck_free = 0;
+    wait (!tck_running);
+    tck_driven = 1;
+    #20.0;
+    @(negedge lclk);
+    scan_en = 1'b1;
+    #20.0;
+
+    // Reply ready rises with test_mode, so a fast lclk pulse leaking into shift would take
+    // the waiting reply between tck edges.
+    @(negedge lclk);
+    test_mode = 1'b1;
+    rsp_ready[0] = 1'b1;
+    #(4.0 * TCK_PERIOD_NS);
+    rsp_ready[0] = 1'b0;
+
+    // the pclk capture pulse registers a read of ID in its setup phase
+    progress("capture with an APB read of ID in its setup phase");
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = REG_ID;
+    #(TCK_PERIOD_NS);
+    capture();
+    if (apb_prdata !== 32'h444D_5301 || apb_pslverr !== 1'b0) begin
+      fail($sformatf("read of ID registered by the capture pulse: prdata %08h pslverr %b", apb_prdata, apb_pslverr));
+    end
+    apb_psel = 0;
+
+    // the reply stays in the block, which needs all three resets before functional traffic
+    #(TCK_PERIOD_NS);
+    model.datapath_reset($realtime);
+    progress("run ends in test mode");
   endtask
 
   initial begin
@@ -2554,7 +2431,7 @@ module dms_home_tb;
       "priority": test_priority();
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
-      "scan": test_scan();
+      "capture": test_capture();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle("end of test");
