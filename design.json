@@ -41,7 +41,7 @@
     },
     {
       "port": "tck",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -83,7 +83,8 @@
       "+test=split",
       "+test=priority",
       "+test=resets",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",

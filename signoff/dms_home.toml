@@ -138,3 +138,60 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches 16 chains after global placement; scan_en low selects the functional inputs"
+
+# ports that the interface fixes (doc/interface.rst, Flits and Registers)
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "the APB3 port has no wait states, so pready is always 1"
+
+[[allow]]
+what = "constant_output"
+names = ["link*_rsp_flit[0]"]
+reason = "a reply flit's opcode field [1:0] is always 1 (read reply), so bit 0 is always 1"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "link*_rsp_flit[1]", "link*_rsp_flit[2]", "link*_rsp_flit[3]", "link*_rsp_flit[4]",
+  "link*_rsp_flit[5]", "link*_rsp_flit[6]", "link*_rsp_flit[7]", "link*_rsp_flit[8]",
+  "link*_rsp_flit[9]", "link*_rsp_flit[10]", "link*_rsp_flit[11]", "link*_rsp_flit[12]",
+  "link*_rsp_flit[13]", "link*_rsp_flit[14]", "link*_rsp_flit[15]", "link*_rsp_flit[44]",
+  "link*_rsp_flit[45]", "link*_rsp_flit[46]", "link*_rsp_flit[47]", "link*_rsp_flit[48]",
+  "link*_rsp_flit[49]", "link*_rsp_flit[50]", "link*_rsp_flit[51]", "link*_rsp_flit[52]",
+  "link*_rsp_flit[53]", "link*_rsp_flit[54]", "link*_rsp_flit[55]", "link*_rsp_flit[56]",
+  "link*_rsp_flit[57]", "link*_rsp_flit[58]", "link*_rsp_flit[59]", "link*_rsp_flit[60]",
+  "link*_rsp_flit[61]", "link*_rsp_flit[62]", "link*_rsp_flit[63]"
+]
+reason = "reply flit bit [1] (opcode high bit), [15:2] and [63:44] (zero fields) are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-aligned and apb_paddr[1:0] is ignored"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
+  "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]",
+  "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]",
+  "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+  "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"
+]
+reason = "only PRIORITY[7:0] and SNAPSHOT[0] are writable, so apb_pwdata[31:8] is never read"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "link*_req_flit[3]", "link*_req_flit[4]", "link*_req_flit[5]", "link*_req_flit[6]",
+  "link*_req_flit[7]", "link*_req_flit[8]", "link*_req_flit[9]", "link*_req_flit[10]",
+  "link*_req_flit[11]", "link*_req_flit[12]", "link*_req_flit[13]", "link*_req_flit[14]",
+  "link*_req_flit[15]", "link*_req_flit[44]", "link*_req_flit[45]", "link*_req_flit[46]",
+  "link*_req_flit[47]", "link*_req_flit[48]", "link*_req_flit[49]", "link*_req_flit[50]",
+  "link*_req_flit[51]", "link*_req_flit[52]", "link*_req_flit[53]", "link*_req_flit[54]",
+  "link*_req_flit[55]", "link*_req_flit[56]", "link*_req_flit[57]", "link*_req_flit[58]",
+  "link*_req_flit[59]", "link*_req_flit[60]", "link*_req_flit[61]", "link*_req_flit[62]",
+  "link*_req_flit[63]"
+]
+reason = "request flit bits [15:3] and [63:44] are reserved fields that the block ignores"
