@@ -7,12 +7,15 @@ BUILD := build
 CONFIG := signoff/dms_home.toml
 CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: all ci check model pulse fourstate early clean
+.PHONY: all ci check model pulse fourstate early clean macro-views
+
+# macro views that sign-off reads, written from the platform's
+MACRO_VIEWS := $(BUILD)/macros/fakeram_256x64.lib $(BUILD)/macros/fakeregfile_64x64.lib
 
 all: place
 
 # functional checks that need only the sources
-check:
+check: $(MACRO_VIEWS)
 	signoff run $(CONFIG) --only $(CHECKS) --out $(BUILD)/signoff-check
 
 # protocol models, outside CI
@@ -34,8 +37,13 @@ include scripts/checks.mk
 include scripts/signoff.mk
 
 # constraints and taps on the placed database with its chains
-early: $(FLOW_PLACED)
+early: $(FLOW_PLACED) $(MACRO_VIEWS)
 	signoff run $(CONFIG) --early $(FLOW_PLACED) --out $(BUILD)/signoff-early
+
+$(MACRO_VIEWS) &: scripts/macro_views.py
+	python3 scripts/macro_views.py --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(BUILD)/macros
+
+macro-views: $(MACRO_VIEWS)
 
 # every landing
 ci: check pulse fourstate early check-floorplan

@@ -110,6 +110,19 @@ set congestion_iterations 30
 # Stop after 20 passes, because the last markers are left to the ECO stage on the routed database.
 set route_iterations 20
 
+# mesh
+# Three straps of each rail in every mesh pitch on M8 and M9, because one left 15% of static drop
+# with the bumps 50 um apart.
+set mesh_straps 3
+
+# eco
+# Aim a tenth under the slew and capacitance limits, because the rerouted nets are only
+# estimated until the stage extracts them again.
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_setup_margin 5
+set eco_hold_margin 5
+
 # final
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set allow_empty_gds fake.*

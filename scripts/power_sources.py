@@ -26,12 +26,15 @@ STRAP_SPACING = 8.4
 STRAP_PITCH = 20.0
 RAILS = ("VSS", "VDD")
 
+# The mesh stage adds straps between these, so that each rail has MESH_STRAPS in every pitch.
+MESH_STRAPS = 3
+
 # Straps near the notch stop below it. Take them as ending 1 um under the notch corner.
 NOTCH_STRAP_END = NOTCH_CORNER - 1.0
 
 # Micro-bumps on a 50 um grid, VDD and VSS alternating in both directions, with 16 um pads. The
-# grid origin puts every pad midway between a VSS and a VDD strap, so that each pad covers one
-# whole strap of each rail, and keeps every pad clear of the notch edges.
+# grid origin puts every pad midway between a VSS and a VDD grid strap, so that each pad covers
+# whole straps of both rails, and keeps every pad clear of the notch edges.
 BUMP_PITCH = 50.0
 BUMP_ORIGIN = 17.0
 PAD_SIZE = 16.0
@@ -54,6 +57,9 @@ def check_settings():
             fail(f"flow/settings.tcl sets no {name}")
         if abs(float(found.group(1)) - value) > 1e-6:
             fail(f"flow/settings.tcl sets {name} {found.group(1)}, this script assumes {value}")
+    found = re.search(r"^set mesh_straps (\S+)$", text, re.MULTILINE)
+    if not found or int(found.group(1)) != MESH_STRAPS:
+        fail(f"flow/settings.tcl must set mesh_straps {MESH_STRAPS}")
     pdn = (ROOT / "flow" / "pdn.tcl").read_text()
     if not re.search(rf"-layer {STRAP_LAYER} .*-offset {STRAP_OFFSET}\b", pdn):
         fail(f"flow/pdn.tcl does not place the {STRAP_LAYER} straps at offset {STRAP_OFFSET}")
@@ -62,18 +68,28 @@ def check_settings():
 
 def straps():
     """Each strap as (rail, left, right, bottom, top) in um."""
-    found = []
+    grid = []
     pair = 0
     while STRAP_OFFSET + pair * STRAP_PITCH < DIE_SIDE:
         for position, rail in enumerate(RAILS):
             centre = STRAP_OFFSET + pair * STRAP_PITCH + position * (STRAP_WIDTH + STRAP_SPACING)
-            left = centre - STRAP_WIDTH / 2
-            right = centre + STRAP_WIDTH / 2
-            if right > DIE_SIDE:
+            if centre + STRAP_WIDTH / 2 > DIE_SIDE:
                 continue
-            top = STRAP_TOP if right < NOTCH_STRAP_END else NOTCH_STRAP_END
-            found.append((rail, left, right, STRAP_BOTTOM, top))
+            top = STRAP_TOP if centre + STRAP_WIDTH / 2 < NOTCH_STRAP_END else NOTCH_STRAP_END
+            grid.append((centre, rail, top))
         pair += 1
+
+    # mesh straps, each as long as the shorter of the grid straps on its two sides
+    step = STRAP_PITCH / (2 * MESH_STRAPS)
+    found = []
+    for centre, rail, top in grid:
+        found.append((rail, centre - STRAP_WIDTH / 2, centre + STRAP_WIDTH / 2, STRAP_BOTTOM, top))
+        for k in range(1, MESH_STRAPS):
+            added = centre + 2 * k * step
+            if added + STRAP_WIDTH / 2 > DIE_SIDE:
+                continue
+            sides = [t for c, _, t in grid if c < added][-1:] + [t for c, _, t in grid if c > added][:1]
+            found.append((rail, added - STRAP_WIDTH / 2, added + STRAP_WIDTH / 2, STRAP_BOTTOM, min(sides)))
     return found
 
 

@@ -55,7 +55,7 @@ $(SIGNOFF_GDS): $(SIGNOFF_DB)
 
 # Each step records its verdict and never stops make, so that every step runs. The command's
 # verdict is its exit status and its last line, taken as they are.
-$(signoff_results): $(signoff_logs)/%.result: $(SIGNOFF_DB) $(SIGNOFF_GDS) $(SIGNOFF_SPEF) signoff_force
+$(signoff_results): $(signoff_logs)/%.result: $(SIGNOFF_DB) $(SIGNOFF_GDS) $(SIGNOFF_SPEF) $(MACRO_VIEWS) signoff_force
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "signoff: running $*, log in $(signoff_logs)/$*.log"

@@ -15,14 +15,16 @@ top = "dms_home_scan_tb"
 files = ["model/dms_model.sv", "tb/dms_home_scan_tb.sv"]
 plusargs = ["+test=scan"]
 
-# macros
+# macros, with views whose power is only [power] macro_mw (make macro-views)
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
+lib = "build/macros/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
+lib = "build/macros/fakeregfile_64x64.lib"
 
 # modes, one SDC each; func is the main mode
 [[mode]]

@@ -1,0 +1,129 @@
+# ECO on the routed database
+
+source [file join [file dirname [info script]] corners.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set reports $::env(FLOW_REPORTS)
+set spef $reports/5_eco.spef
+
+# Extract the routed wires and annotate both corners. The platform's rules hold one RC model.
+define_process_corner -ext_model_index 0 X
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+extract_routed $spef
+report_slack "Routed, before the ECO"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# record cells and connections before the edits
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc inst_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [inst_state $inst]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# repair slew and capacitance on the extracted wires, then setup and hold
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# Legalise only new and changed cells. Every other placed cell is locked meanwhile, so that its
+# routed wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [inst_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Reroute each net whose pins changed or whose cells moved, and each net that the router left
+# with a marker.
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [inst_state $inst]} {
+    lappend changed_cells $inst
+  }
+}
+set reroute [dict create]
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && [dict exists $pins_before $name] && [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set reroute $name 1
+  }
+}
+set marker_nets 0
+set markers [open $reports/5_detail_route_drc.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $markers]] {
+  set name [string map {\\ {}} $name]
+  if {[$block findNet $name] ne "NULL"} {
+    dict set reroute $name 1
+    incr marker_nets
+  }
+}
+close $markers
+puts "ECO: [llength $changed_cells] new or changed cells, [dict size $reroute] nets to reroute\
+  ($marker_nets marker references)"
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# route the changed nets
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+detailed_route -droute_end_iter $route_iterations -output_drc $reports/5_eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "The ECO route left nets unrouted"
+}
+
+# timing of the routed result
+extract_routed $spef
+report_slack "Routed, after the ECO"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(FLOW_DB_OUT)
