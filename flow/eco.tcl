@@ -51,6 +51,39 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
+# Upsize the leaf buffers of register and macro clock pins slower than eco_clock_slew at SS. That
+# keeps them under the typical-corner clock slew limit, which is about 1.37 times faster here.
+set clock_sinks [all_registers -clock_pins]
+set macro_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+foreach master [lsort -unique $macro_masters] {
+  foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] in $macro_clock_pins} {
+        lappend clock_sinks $pin
+      }
+    }
+  }
+}
+set upsized [dict create]
+foreach pin $clock_sinks {
+  if {[get_property $pin slew_max] <= $eco_clock_slew} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {![dict exists $upsized $name] && [dict exists $clock_upsizes $master]} {
+    replace_cell $cell [dict get $clock_upsizes $master]
+    dict set upsized $name $master
+  }
+}
+puts "ECO: upsized [dict size $upsized] clock leaf buffers"
+
 # Legalise only new and changed cells. Every other placed cell is locked meanwhile, so that its
 # routed wires stay valid.
 set locked {}

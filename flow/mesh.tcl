@@ -113,6 +113,37 @@ foreach net $rails {
   puts "Mesh: [$net getName] has [llength $m9_straps] M9 and [llength $m8_straps] M8 straps, $vias new vias"
 }
 
+# Cut the via arrays of the M5 to M8 stacks to stack_rows rows. pdngen fills the whole M8 strap
+# width, which leaves M6 pads 1.5 um tall, and M6 shapes may be at most 0.64 um tall (M6.W.2).
+proc shorter_via {block via rows} {
+  set params [$via getViaParams]
+  $params setNumCutRows $rows
+  set shorter [odb::dbVia_create $block "[$via getName]_rows$rows"]
+  $shorter setViaParams $params
+  return $shorter
+}
+set shorter [dict create]
+foreach net $rails {
+  set replaced 0
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || ![$via hasParams]} continue
+      if {[[$via getBottomLayer] getName] ni {M5 M6} || [[$via getViaParams] getNumCutRows] <= $stack_rows} continue
+      if {![dict exists $shorter [$via getName]]} {
+        dict set shorter [$via getName] [shorter_via $block $via $stack_rows]
+      }
+      lassign [$box getViaXY] x y
+      set type [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $wire [dict get $shorter [$via getName]] $x $y $type
+      incr replaced
+    }
+  }
+  puts "Mesh: [$net getName] has $replaced stack vias cut to $stack_rows rows"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $::env(FLOW_DB_OUT)

@@ -114,6 +114,7 @@ set route_iterations 20
 # Three straps of each rail in every mesh pitch on M8 and M9, because one left 15% of static drop
 # with the bumps 50 um apart.
 set mesh_straps 3
+set stack_rows 8
 
 # eco
 # Aim a tenth under the slew and capacitance limits, because the rerouted nets are only
@@ -122,6 +123,9 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 5
 set eco_hold_margin 5
+set eco_clock_slew 70
+set clock_upsizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # final
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
