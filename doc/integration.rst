@@ -159,18 +159,17 @@ whole bounding box on every layer, the notch included.
 Power
 -----
 
-The block's power mesh ends in vertical M9 straps, 1.6 um wide, in pairs on a
-20 um pitch. The first VSS strap is centred 2 um from the left edge of the
-block and each VDD strap lies 10 um to the right of its VSS strap. The straps
-stop below the notch.
+The block's power mesh ends in vertical M9 straps, 1.6 um wide, three of each
+rail in every 20 um, VSS and VDD alternating on a 3.33 um pitch. The first VSS
+strap is centred 2 um from the left edge of the block. Every M9 strap is a pin
+of its rail. The straps stop below the notch.
 
 The chip feeds the block from a flip-chip micro-bump array above it. The block
 is analysed with bumps on a 50 um grid, VDD and VSS alternating in both
 directions, so that the bumps of one rail are 71 um apart, and with 16 um
 pads. In the block's coordinates the bump centres lie at x and y = 17 + 50n um,
-midway between a VSS and a VDD strap, so that each pad covers one whole strap
-of each rail. Inside the L that gives 11 VDD and 10 VSS bumps, none of them
-over the notch. The IR-drop analysis feeds each rail at points along its strap
+so that each pad covers whole straps of both rails. Inside the L that gives 11 VDD and 10 VSS bumps, none of them
+over the notch. The IR-drop analysis feeds each rail at points along each of its straps
 under each of its pads. ``scripts/power_sources.py`` writes these points to
 ``signoff/dms_home.power.toml`` and refuses a point that is off its strap. If
 the chip's bump grid differs, you must change the script's constants and run

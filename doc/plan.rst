@@ -491,10 +491,22 @@ Power grid
 
 Standard cells take power from M2 rails laid over their M1 rails. M5 straps
 run over the cell area and the macros, where they join the macros' M4 power
-pins, and tie the rails to a mesh of M8 and M9 straps. The chip feeds the M9 straps from micro-bumps with
-16 um pads on a 50 um grid, VDD and VSS alternating, each pad over one strap of
-each rail. Signals are routed on M1 to M7 only. The IR-drop analysis takes 3 mW per
-bank and 1 mW per FIFO macro at full load, 56 mW for the macros.
+pins, and tie the rails to a mesh of M8 and M9 straps through stacked vias.
+Each rail has three 1.6 um straps in every 20 um on M8 and on M9. The grid
+stage lays one of the three, with the stacks down to M5, and the mesh stage
+adds the other two after routing and joins them to M9 only, since M8 and M9
+carry no signals and a new stack would block M6 and M7 tracks. The mesh stage
+also cuts each stack's via arrays to eight rows, because M6 shapes may be at
+most 0.64 um tall. The chip feeds the M9 straps from micro-bumps with 16 um
+pads on a 50 um grid, VDD and VSS alternating. Signals are routed on M1 to M7
+only.
+
+The IR-drop analysis takes 3 mW per bank and 1 mW per FIFO macro at full
+load, 56 mW for the macros. The platform's macro views give every clock pin
+the same placeholder energy of 1.345 pJ an edge, which would add 67 mW more,
+so sign-off reads copies of the views without internal power
+(``scripts/macro_views.py``, ``make macro-views``) and takes the macros' load
+from ``macro_mw`` alone.
 
 Clock plan
 ----------

@@ -90,14 +90,14 @@ estimates. A dash means not run.
    * - P7
      - 46f4eaa, flow 4d46808
      - 28
-     - global route; detailed route running
+     - final (20 detailed-route passes, 1 marker left)
      - -1.0
      - -1.0
      - +10.0
      - 0
-     - \-
-     - 118,727, -
-     - \-
+     - 1 marker
+     - 118,727, 120,292
+     - 29,316
 
 Records:
 
@@ -107,6 +107,8 @@ Records:
 - :doc:`pulse`: the clock controller pulse-sequence simulation.
 - :doc:`p5_clock_tree`: the clock tree, insertion delay and skew, and routing.
 - :doc:`p6_route`: shorter clock roots, a lighter M2 and the detailed route.
-- :doc:`p7_route`: the clock trunks at the default width, and the detailed route.
+- :doc:`p7_route`: the clock trunks at the default width, the detailed route, and the first
+  sign-off groups on a routed database.
+- :doc:`mutants`: the mutants that the design's own testbench missed, and the tests added.
 
 The placed picture is ``placed.png`` and the timing excerpt ``placed_timing.txt``, both from P4.

@@ -92,10 +92,11 @@ netlist, so ``test=capture`` gives no tck pulse in shift. Traffic in shift stays
 test-mode bench, which the gate-level simulation does not run.
 
 The run ``test=capture`` toggles tck, and the bench check then needs a tck period in
-``design.json``. The committed ``design.json`` keeps eleven runs and ``"period_ns": null`` for
-tck. The figures with the new run come from a copy of the configuration and of ``design.json``
-in ``build/mut-dev/cfg`` that adds ``"+test=capture"`` to the bench runs and sets tck's
-``period_ns`` to 10.0.
+``design.json``. The figures with the new run first came from a copy of the configuration and
+of ``design.json`` in ``build/mut-dev/cfg`` that adds ``"+test=capture"`` to the bench runs and
+sets tck's ``period_ns`` to 10.0. Commit 1fbb14c makes that change in ``design.json``, and a
+``--only mutants`` run on it gave the same result: 90.0% by the own bench over all modules,
+95.0% in control logic, with survivors 24 and 28.
 
 After
 -----
@@ -139,6 +140,4 @@ Still open
   barrier, so the outcome is unchanged and the read waits at most until A has finished.
   Neither the all-read nor the mixed stream rate moves (3.998 requests per cclk cycle and
   2.160 per lclk cycle with and without it).
-- The release bar of 85% needs ``test=capture`` in the own bench, so ``design.json`` must list
-  it and give tck a period of 10.0 ns. Until then the own bench reaches 25 of 30.
 - Mutants 13 and 108 are caught only by the test-mode bench.
