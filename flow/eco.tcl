@@ -144,18 +144,19 @@ foreach name [dict keys $reroute] {
   }
 }
 
-# route the changed nets globally
+# route the changed nets
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-
-# The next stage routes in a session of its own, because this one holds the extracted wires and
-# would not fit in memory with the detailed router.
-foreach name [dict keys $reroute] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
-    error "Global route left no guide for $name"
-  }
+detailed_route -droute_end_iter $route_iterations -output_drc $reports/5_eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "The ECO route left nets unrouted"
 }
+
+# timing of the routed result
+extract_routed $spef
+report_slack "Routed, after the ECO"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 write_db $::env(FLOW_DB_OUT)

@@ -27,7 +27,7 @@ flow_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_orfs_results := $(flow_build)/orfs/results/asap7/dms_home/base
 
 flow_stages := 2_floorplan 2_pins 2_macros 2_pdn 3_scan_swap 3_global_place 3_scan_stitch \
-  3_resize 3_detail_place 4_cts 5_global_route 5_detail_route 5_eco 5_eco_route 5_mesh 6_final
+  3_resize 3_detail_place 4_cts 5_global_route 5_detail_route 5_eco 5_mesh 6_final
 flow_common := flow/open.tcl flow/geometry.tcl flow/sections.awk
 flow_sdc_files := $(sort $(wildcard $(flow_root)/constraints/*.sdc) $(FLOW_SDC))
 
@@ -76,14 +76,12 @@ flow_script_4_cts := cts
 flow_script_5_global_route := global_route
 flow_script_5_detail_route := detail_route
 flow_script_5_eco := eco
-flow_script_5_eco_route := eco_route
 flow_script_5_mesh := mesh
 flow_script_6_final := final
 flow_threads_4_cts := $(FLOW_PLACE_THREADS)
 flow_threads_5_global_route := $(FLOW_ROUTE_THREADS)
 flow_threads_5_detail_route := $(FLOW_ROUTE_THREADS)
 flow_threads_5_eco := $(FLOW_ROUTE_THREADS)
-flow_threads_5_eco_route := $(FLOW_ROUTE_THREADS)
 flow_extra_2_pins := flow/dms_home.pins
 flow_extra_4_cts := flow/corners.tcl
 flow_extra_5_global_route := flow/corners.tcl
@@ -106,7 +104,6 @@ flow_sections_4_cts := corners|clock tree|placement|repair
 flow_sections_5_global_route := corners|clock tree|global route|placement|repair
 flow_sections_5_detail_route := detailed route
 flow_sections_5_eco := corners|clock tree|global route|detailed route|placement|repair|eco
-flow_sections_5_eco_route := detailed route
 flow_sections_5_mesh := power grid|mesh
 flow_sections_6_final := macros|final
 flow_timing_stages := 3_global_place 3_resize 3_detail_place 4_cts 5_global_route 5_eco
@@ -139,8 +136,7 @@ $(eval $(call flow_stage,4_cts,3_detail_place))
 $(eval $(call flow_stage,5_global_route,4_cts))
 $(eval $(call flow_stage,5_detail_route,5_global_route))
 $(eval $(call flow_stage,5_eco,5_detail_route))
-$(eval $(call flow_stage,5_eco_route,5_eco))
-$(eval $(call flow_stage,5_mesh,5_eco_route))
+$(eval $(call flow_stage,5_mesh,5_detail_route))
 $(eval $(call flow_stage,6_final,5_mesh))
 
 floorplan: $(flow_db)/2_pdn.odb
@@ -169,11 +165,13 @@ check-floorplan: $(FLOW_CHECK_DB)
 	cd $(flow_root) && CHECK_DB=$< FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(FLOW_THREADS) \
 	  -log $(flow_logs)/check_floorplan.log scripts/check_floorplan.tcl
 
-# clock tree, routing and the final layout
+# clock tree, routing and the final layout. The ECO stage reads the routed database but is not yet
+# on the way to the final one: with the extraction and the detailed router in one session it
+# needs more than the machine's 47 GB.
 cts: $(flow_db)/4_cts.odb
 route-global: $(flow_db)/5_global_route.odb
 route: $(flow_db)/5_detail_route.odb
-eco: $(flow_db)/5_eco_route.odb
+eco: $(flow_db)/5_eco.odb
 final: $(flow_db)/6_final.odb
 
 # insertion delay and skew of every clock in every mode
