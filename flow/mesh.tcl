@@ -113,8 +113,9 @@ foreach net $rails {
   puts "Mesh: [$net getName] has [llength $m9_straps] M9 and [llength $m8_straps] M8 straps, $vias new vias"
 }
 
-# Cut the via arrays of the M5 to M8 stacks to stack_rows rows. pdngen fills the whole M8 strap
-# width, which leaves M6 pads 1.5 um tall, and M6 shapes may be at most 0.64 um tall (M6.W.2).
+# Cut the via arrays of the M5 to M8 stacks to stack_rows rows, and their M6 fill shapes to the
+# same height. pdngen fills the whole M8 strap width, which leaves M6 pads 1.5 um tall, and M6
+# shapes may be at most 0.64 um tall (M6.W.2).
 proc shorter_via {block via rows} {
   set params [$via getViaParams]
   $params setNumCutRows $rows
@@ -142,6 +143,35 @@ foreach net $rails {
     }
   }
   puts "Mesh: [$net getName] has $replaced stack vias cut to $stack_rows rows"
+}
+
+# the M6 pads of the shorter vias, as half their height
+set pad_half 0
+dict for {name via} $shorter {
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
+      set pad_half [expr {max($pad_half, -[$box yMin], [$box yMax])}]
+    }
+  }
+}
+set limit [expr {round(0.64 * $dbu)}]
+foreach net $rails {
+  set cut 0
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+      if {[$box yMax] - [$box yMin] <= $limit} continue
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      set type [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $wire [$tech findLayer M6] $x0 [expr {$centre - $pad_half}] $x1 \
+        [expr {$centre + $pad_half}] $type
+      incr cut
+    }
+  }
+  puts "Mesh: [$net getName] has $cut M6 fill shapes cut to [expr {2.0 * $pad_half / $dbu}] um"
 }
 
 check_power_grid -net VDD
