@@ -98,6 +98,19 @@ estimates. A dash means not run.
      - 1 marker
      - 118,727, 120,292
      - 29,316
+   * - R1
+     - 5c47110 (clean checkout)
+     - 28
+     - final, ``make signoff``; SIGNOFF FAIL
+     - -43.2 (extracted)
+     - -302.4
+     - +1.6
+     - 0
+     - 1 marker; GDS: 253 M6.W.2
+     - 118,727, -
+     - \-
+
+From R1 on, the figures are the sign-off command's, with extracted parasitics.
 
 Records:
 
@@ -109,6 +122,9 @@ Records:
 - :doc:`p6_route`: shorter clock roots, a lighter M2 and the detailed route.
 - :doc:`p7_route`: the clock trunks at the default width, the detailed route, and the first
   sign-off groups on a routed database.
+- :doc:`r1_signoff`: the first full ``make signoff`` from a clean checkout.
 - :doc:`mutants`: the mutants that the design's own testbench missed, and the tests added.
 
 The placed picture is ``placed.png`` and the timing excerpt ``placed_timing.txt``, both from P4.
+The routed picture is ``routed.png`` and the worst paths are in ``r1_worst_paths.txt`` and
+``r1_func_ss_setup.txt``, all from R1.
