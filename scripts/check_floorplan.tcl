@@ -365,14 +365,21 @@ if {[catch {
 
   # signal wires, once routed, stay within the signal layers
   set high_wires 0
+  set top_level [[$tech findLayer $signal_layer_top] getRoutingLevel]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {[$net isSpecial] || $wire eq "NULL"} {
       continue
     }
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [[$tech findLayer $signal_layer_top] getRoutingLevel]} {
-        incr high_wires
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        if {[[$shape cget -layer] getRoutingLevel] > $top_level} {
+          incr high_wires
+        }
       }
     }
   }
