@@ -120,3 +120,53 @@ million markers at 30% of its first pass, 45.6 GB) and was stopped. Commit 5c471
 stage off the way to the final layout. The next attempt is to move these repairs ahead of
 detailed routing, with the slew and setup margins that this run measured, or to extract in a
 separate step so that the ECO session holds only one set of parasitics.
+
+Own checks
+----------
+
+``make signoff`` ran the project's own checks after the command, on the same final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - step
+     - verdict
+     - result
+   * - scan-shift
+     - fail
+     - the netlist did not compile: the simulation's cell models had no ICGx4, which the final
+       netlist holds. With the models of commit a024727 the same check on R1's database
+       flushed all 16 chains (17,239 flops) and failed, as it must, on the netlist with two
+       chains swapped.
+   * - fourstate
+     - pass
+     - no control output unknown after reset; the run without resets failed as it must
+   * - pulse
+     - pass
+     - every rule-keeping sequence gives the exact pulse count; the fault runs failed
+   * - capture-ss
+     - fail
+     - capture mode at SS: cclk setup -43.2 ps, cclk hold +27.9 ps, lclk setup +6.3 ps,
+       lclk hold +25.6 ps
+   * - capture-ff
+     - pass
+     - cclk setup +360.8 ps, hold +3.1 ps; lclk setup +200.6 ps, hold +1.6 ps
+   * - clock-report
+     - fail
+     - insertion and skew at SS on the extracted layout: cclk 315.2 and 69.9 ps, lclk 303.9
+       and 71.7 ps, pclk 282.8 and 4.2 ps, tck 406.1 and 77.4 ps in shift and 380.7 and
+       4.2 ps in capture; tck is over 350 ps
+   * - gray-skew
+     - pass
+     - worst pointer bus skew 55.5 ps (ingress port 3 read pointer) against 952 ps
+   * - slvt-share
+     - pass
+     - 8.4% of cells are SLVT, at most 25%
+   * - floorplan
+     - fail
+     - 18 items passed, then the script stopped reading routed wires (dbWire has no
+       getShapes). With the fix of commit e83bdd6 it passed all 21 items on R1's database,
+       and failed with the top signal layer set to M6.
+
+The block is one level, so the command's timing is flat timing.
