@@ -84,7 +84,7 @@ It runs `signoff run signoff/dms_home.toml --only lock,design,bench,coverage,mut
 and four-state simulations (each also on a bad input that must fail), the flow from synthesis to
 detailed placement, `signoff run --early` on the placed database, and the floorplan and scan
 check. On this machine it takes about 27 minutes from an empty build folder and an empty HOME
-(27 min 12 s at commit 5c47110). Other targets:
+(22 min 18 s at commit 7a8e7a4). Other targets:
 
 | target | what it does |
 |---|---|
