@@ -76,6 +76,55 @@ if {[dict size $places] > 0} {
 }
 puts "Placed $placed macros"
 
+# Close the free M4 strip on each macro's edge without pins. The FIFO macro's M4 blockage stops
+# 0.1 um short of both long edges, and in run R1 the router dropped a via stack into the strip on
+# the far side from the pins, which left a short against the blockage.
+set m4 [[ord::get_db_tech] findLayer M4]
+set strips 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set width [$master getWidth]
+  set covered_min $width
+  set covered_max 0
+  foreach obstruction [$master getObstructions] {
+    if {[$obstruction getTechLayer] eq $m4} {
+      set covered_min [expr {min($covered_min, [$obstruction xMin])}]
+      set covered_max [expr {max($covered_max, [$obstruction xMax])}]
+    }
+  }
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY}} {
+    error "Macro [$inst getName] has orientation $orient, which the strip blockage does not handle"
+  }
+  if {$orient eq "MY"} {
+    lassign [list [expr {$width - $covered_max}] [expr {$width - $covered_min}]] covered_min covered_max
+  }
+  set box [$inst getBBox]
+  set pin_min [$box xMax]
+  set pin_max [$box xMin]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_min [expr {min($pin_min, [$pin_box xMin])}]
+    set pin_max [expr {max($pin_max, [$pin_box xMax])}]
+  }
+  set left [list [$box xMin] [expr {[$box xMin] + $covered_min}]]
+  set right [list [expr {[$box xMin] + $covered_max}] [$box xMax]]
+  foreach strip [list $left $right] {
+    lassign $strip x_low x_high
+    if {$x_high > $x_low && ($pin_max < $x_low || $pin_min > $x_high)} {
+      odb::dbObstruction_create $block $m4 $x_low [$box yMin] $x_high [$box yMax]
+      incr strips
+    }
+  }
+}
+puts "Blocked $strips free M4 strips on macro edges without pins"
+
 # Cut the rows around the macros and halos, and insert the taps and end caps again for the
 # shorter rows.
 foreach inst [$block getInsts] {
