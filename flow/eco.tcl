@@ -5,20 +5,57 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set reports $::env(FLOW_REPORTS)
-set spef $reports/5_eco.spef
 
-# Extract the routed wires and annotate both corners. The platform's rules hold one RC model.
-define_process_corner -ext_model_index 0 X
-proc extract_routed {spef} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
-
-extract_routed $spef
+# Annotate both corners from the extraction of the routed database. It runs in a process of its
+# own, because extraction inside this session kept its RC network in memory through the detailed
+# route and took the session over the machine's 47 GB.
+read_spef -corner slow $::env(FLOW_ECO_SPEF)
+read_spef -corner fast $::env(FLOW_ECO_SPEF)
 report_slack "Routed, before the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# count the residue
+set markers [open $reports/5_detail_route_drc.rpt]
+set marker_text [read $markers]
+close $markers
+set marker_count [regexp -all {violation type:} $marker_text]
+set slew_count [sta::max_slew_violation_count]
+set cap_count [sta::max_capacitance_violation_count]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set clock_pins [all_registers -clock_pins]
+set macro_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+foreach master [lsort -unique $macro_masters] {
+  foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] in $macro_clock_pins} {
+        lappend clock_pins $pin
+      }
+    }
+  }
+}
+set slow_clock_pins {}
+foreach pin $clock_pins {
+  if {[get_property $pin slew_max] > $eco_clock_slew} {
+    lappend slow_clock_pins $pin
+  }
+}
+puts [format "ECO residue: %d markers, %d slew and %d capacitance violations, setup %.1f ps,\
+  hold %.1f ps, %d clock pins over %g ps" $marker_count $slew_count $cap_count $setup_slack \
+  $hold_slack [llength $slow_clock_pins] $eco_clock_slew]
+
+# Pass the database on untouched when nothing is left to repair.
+if {$marker_count == 0 && $slew_count == 0 && $cap_count == 0 && $setup_slack >= $eco_setup_margin
+    && $hold_slack >= $eco_hold_margin && [llength $slow_clock_pins] == 0} {
+  puts "ECO: nothing to repair"
+  write_db $::env(FLOW_DB_OUT)
+  exit
+}
 
 # record cells and connections before the edits
 proc net_pins {net} {
@@ -53,25 +90,8 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 # Upsize the leaf buffers of register and macro clock pins slower than eco_clock_slew at SS. That
 # keeps them under the typical-corner clock slew limit, which is about 1.37 times faster here.
-set clock_sinks [all_registers -clock_pins]
-set macro_masters {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_masters [[$inst getMaster] getName]
-  }
-}
-foreach master [lsort -unique $macro_masters] {
-  foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
-    foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin lib_pin_name] in $macro_clock_pins} {
-        lappend clock_sinks $pin
-      }
-    }
-  }
-}
 set upsized [dict create]
-foreach pin $clock_sinks {
-  if {[get_property $pin slew_max] <= $eco_clock_slew} continue
+foreach pin $slow_clock_pins {
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   if {[llength $driver] != 1} continue
   set cell [get_cells -of_objects $driver]
@@ -126,15 +146,13 @@ foreach net [$block getNets] {
   }
 }
 set marker_nets 0
-set markers [open $reports/5_detail_route_drc.rpt]
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $markers]] {
+foreach {match name} [regexp -all -inline {net:(\S+)} $marker_text] {
   set name [string map {\\ {}} $name]
   if {[$block findNet $name] ne "NULL"} {
     dict set reroute $name 1
     incr marker_nets
   }
 }
-close $markers
 puts "ECO: [llength $changed_cells] new or changed cells, [dict size $reroute] nets to reroute\
   ($marker_nets marker references)"
 foreach name [dict keys $reroute] {
@@ -154,9 +172,5 @@ if {![design_is_routed]} {
   error "The ECO route left nets unrouted"
 }
 
-# timing of the routed result
-extract_routed $spef
-report_slack "Routed, after the ECO"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
+# The routed result is timed by sign-off on the extraction of the final layout.
 write_db $::env(FLOW_DB_OUT)

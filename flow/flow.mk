@@ -17,6 +17,7 @@ FLOW_RTL_DIR ?= $(flow_root)/rtl
 FLOW_THREADS ?= 4
 FLOW_PLACE_THREADS ?= 8
 FLOW_ROUTE_THREADS ?= 12
+FLOW_ECO_THREADS ?= 8
 
 # The platform sets DONT_USE_CELLS with '=', so the list goes on the command line.
 flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -81,11 +82,12 @@ flow_script_6_final := final
 flow_threads_4_cts := $(FLOW_PLACE_THREADS)
 flow_threads_5_global_route := $(FLOW_ROUTE_THREADS)
 flow_threads_5_detail_route := $(FLOW_ROUTE_THREADS)
-flow_threads_5_eco := $(FLOW_ROUTE_THREADS)
+flow_threads_5_eco := $(FLOW_ECO_THREADS)
 flow_extra_2_pins := flow/dms_home.pins
 flow_extra_4_cts := flow/corners.tcl
 flow_extra_5_global_route := flow/corners.tcl
 flow_extra_5_eco := flow/corners.tcl
+flow_env_5_eco := FLOW_ECO_SPEF=$(flow_build)/eco/5_detail_route.spef
 flow_env_6_final := FLOW_FINAL=$(flow_build)/final FLOW_GDS=$(flow_build)/final/dms_home.gds
 
 # Each stage's key holds only the sections of the settings that it reads, so a change to
@@ -118,8 +120,10 @@ $(flow_db)/$(1).odb: $(flow_db)/$(2).odb $(flow_keys)/$(1).key
 	@mkdir -p $(flow_logs) $(flow_reports)
 	cd $(flow_root) && FLOW_DB_IN=$$< FLOW_DB_OUT=$(flow_db)/partial_$(1).odb \
 	  FLOW_REPORTS=$(flow_reports) SDC_FILE=$(FLOW_SDC) FLOW_HOME=$(FLOW_HOME) $(flow_env_$(1)) \
+	  /usr/bin/time -f '$(1): peak memory %M kB, %e s' -o $(flow_logs)/$(1).time \
 	  openroad -exit -no_init -threads $(or $(flow_threads_$(1)),$(FLOW_THREADS)) \
 	  -log $(flow_logs)/$(1).log flow/$(flow_script_$(1)).tcl
+	cat $(flow_logs)/$(1).time
 	mv $(flow_db)/partial_$(1).odb $$@
 endef
 
@@ -136,7 +140,7 @@ $(eval $(call flow_stage,4_cts,3_detail_place))
 $(eval $(call flow_stage,5_global_route,4_cts))
 $(eval $(call flow_stage,5_detail_route,5_global_route))
 $(eval $(call flow_stage,5_eco,5_detail_route))
-$(eval $(call flow_stage,5_mesh,5_detail_route))
+$(eval $(call flow_stage,5_mesh,5_eco))
 $(eval $(call flow_stage,6_final,5_mesh))
 
 floorplan: $(flow_db)/2_pdn.odb
@@ -165,9 +169,7 @@ check-floorplan: $(FLOW_CHECK_DB)
 	cd $(flow_root) && CHECK_DB=$< FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(FLOW_THREADS) \
 	  -log $(flow_logs)/check_floorplan.log scripts/check_floorplan.tcl
 
-# clock tree, routing and the final layout. The ECO stage reads the routed database but is not yet
-# on the way to the final one: with the extraction and the detailed router in one session it
-# needs more than the machine's 47 GB.
+# clock tree, routing and the final layout
 cts: $(flow_db)/4_cts.odb
 route-global: $(flow_db)/5_global_route.odb
 route: $(flow_db)/5_detail_route.odb
@@ -187,6 +189,15 @@ $(eval $(call flow_key,6_spef,flow/spef.tcl $(FLOW_HOME)/platforms/asap7/rcx_pat
 
 .PHONY: spef handoff
 spef: $(FLOW_SPEF)
+
+# extraction of the routed database for the ECO stage
+$(flow_build)/eco/5_detail_route.spef: $(flow_db)/5_detail_route.odb $(flow_keys)/6_spef.key
+	@mkdir -p $(@D) $(flow_logs)
+	cd $(flow_root) && FLOW_DB_IN=$< FLOW_SPEF=$(@D)/partial_5_detail_route.spef FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $(flow_logs)/5_eco_spef.log flow/spef.tcl
+	mv $(@D)/partial_5_detail_route.spef $@
+
+$(flow_db)/5_eco.odb: $(flow_build)/eco/5_detail_route.spef
 
 $(FLOW_SPEF): $(flow_db)/6_final.odb $(flow_keys)/6_spef.key
 	@mkdir -p $(@D) $(flow_logs)
