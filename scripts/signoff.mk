@@ -6,6 +6,8 @@ SIGNOFF_DB ?= $(flow_db)/6_final.odb
 SIGNOFF_GDS ?= $(flow_build)/final/dms_home.gds
 SIGNOFF_SPEF ?= $(FLOW_SPEF)
 SIGNOFF_ARGS ?=
+SIGNOFF_CORES ?= 8
+SIGNOFF_JOBS ?= 3
 signoff_logs := $(signoff_root)/build/signoff-scripts
 signoff_db = $(abspath $(SIGNOFF_DB))
 signoff_spef = $(abspath $(SIGNOFF_SPEF))
@@ -16,7 +18,7 @@ SIGNOFF_STEPS ?= command scan-shift fourstate pulse capture-ss capture-ff clock-
   slvt-share floorplan
 
 # command of each step, and the line that its log must hold besides a zero exit status
-signoff_run_command = signoff run $(SIGNOFF_CONFIG) --out build/signoff $(SIGNOFF_ARGS)
+signoff_run_command = signoff run $(SIGNOFF_CONFIG) --out build/signoff --record -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 signoff_pass_command := ^SIGNOFF PASS
 signoff_run_scan-shift = SCAN_BUILD=$(signoff_logs)/scan FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh --fault $(signoff_db)
 signoff_pass_scan-shift := ^SCAN SHIFT PASS$$
@@ -43,11 +45,8 @@ signoff_pass_floorplan := ^[0-9]+ passed, 0 failed$$
 
 signoff_results := $(patsubst %,$(signoff_logs)/%.result,$(SIGNOFF_STEPS))
 
-.PHONY: signoff signoff_force
+.PHONY: signoff signoff-steps signoff_force
 signoff_force:
-
-# Run the steps one after another, since each loads the whole layout.
-.NOTPARALLEL: signoff
 
 # The final stage writes the GDS beside the database.
 $(SIGNOFF_GDS): $(SIGNOFF_DB)
@@ -69,8 +68,12 @@ $(signoff_results): $(signoff_logs)/%.result: $(SIGNOFF_DB) $(SIGNOFF_GDS) $(SIG
 	  printf '%s\t%s\t%s\n' $$verdict $$status "$$line" > $@; \
 	  echo "signoff: $* $$verdict (exit status $$status)"
 
-# summary table
-signoff: $(signoff_results)
+# Build the layout first, then run the command beside the own steps, two of which load the
+# whole layout at a time.
+signoff-steps: $(signoff_results)
+
+signoff: $(SIGNOFF_DB) $(SIGNOFF_GDS) $(SIGNOFF_SPEF) $(MACRO_VIEWS)
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-steps
 	@echo ""
 	@echo "==== sign-off of $(signoff_db)"
 	@printf '%-13s %-7s %6s  %s\n' step verdict status "deciding line of the log"
