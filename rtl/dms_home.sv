@@ -228,6 +228,9 @@ module dms_home
   logic [PORTS-1:0][PORTS-1:0]      issue_mask;
   logic [PORTS-1:0][ADDR_BITS-1:0]  issue_addr;
   logic [PORTS-1:0][STAMP_BITS-1:0] issue_cycle;
+  logic [PORTS-1:0][BANKS-1:0]      issue_select;
+  logic [BANKS-1:0]                 issue_bank_valid;
+  logic [BANKS-1:0]                 issue_bank_write;
   logic [PORTS-1:0][4:0]            egress_read_count;
 
   dms_scheduler #(.ENTRIES(WINDOW_ENTRIES)) u_scheduler (
@@ -255,6 +258,9 @@ module dms_home
     .issue_mask          (issue_mask),
     .issue_addr          (issue_addr),
     .issue_cycle         (issue_cycle),
+    .issue_select        (issue_select),
+    .issue_bank_valid    (issue_bank_valid),
+    .issue_bank_write    (issue_bank_write),
     .event_reads_issued  (event_reads_issued),
     .event_writes_issued (event_writes_issued)
   );
@@ -267,15 +273,20 @@ module dms_home
   logic [BANKS-1:0][DATA_BITS-1:0] bank_rdata;
 
   dms_xbar_req u_xbar_req (
-    .issue_valid (issue_valid),
-    .issue_write (issue_write),
-    .issue_bank  (issue_bank),
-    .issue_row   (issue_row),
-    .issue_wdata (issue_wdata),
-    .bank_valid  (bank_valid),
-    .bank_write  (bank_write),
-    .bank_row    (bank_row),
-    .bank_wdata  (bank_wdata)
+    .cclk             (core_cclk),
+    .cclk_reset       (cclk_reset),
+    .issue_valid      (issue_valid),
+    .issue_write      (issue_write),
+    .issue_bank       (issue_bank),
+    .issue_row        (issue_row),
+    .issue_wdata      (issue_wdata),
+    .issue_select     (issue_select),
+    .issue_bank_valid (issue_bank_valid),
+    .issue_bank_write (issue_bank_write),
+    .bank_valid       (bank_valid),
+    .bank_write       (bank_write),
+    .bank_row         (bank_row),
+    .bank_wdata       (bank_wdata)
   );
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank

@@ -37,6 +37,9 @@ module dms_scheduler
   output logic [PORTS-1:0][PORTS-1:0]       issue_mask,
   output logic [PORTS-1:0][ADDR_BITS-1:0]   issue_addr,
   output logic [PORTS-1:0][STAMP_BITS-1:0]  issue_cycle,
+  output logic [PORTS-1:0][BANKS-1:0]       issue_select,
+  output logic [BANKS-1:0]                  issue_bank_valid,
+  output logic [BANKS-1:0]                  issue_bank_write,
 
   // events
   output logic [2:0]                        event_reads_issued,
@@ -316,6 +319,41 @@ module dms_scheduler
     for (int s = 0; s < SLOTS; s++) begin
       count_reads = count_reads + {2'b00, win[s] & ~cand_write[s]};
       count_writes = count_writes + {2'b00, win[s] & cand_write[s]};
+    end
+  end
+
+  // decode the bank of each granted slot
+  // The one-hot select and the bank enables are registered here, so that the
+  // bank input registers across the block see no address decode.
+  logic [PORTS-1:0][BANKS-1:0] select_next;
+  logic [BANKS-1:0]            bank_valid_next;
+  logic [BANKS-1:0]            bank_write_next;
+
+  always_comb begin
+    bank_valid_next = '0;
+    bank_write_next = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [ADDR_BITS-1:0] address;
+      address = cand_addr[s];
+      for (int b = 0; b < BANKS; b++) begin
+        select_next[s][b] = win[s] & (address[BANK_BITS-1:0] == BANK_BITS'(b));
+      end
+      bank_valid_next = bank_valid_next | select_next[s];
+      if (cand_write[s]) begin
+        bank_write_next = bank_write_next | select_next[s];
+      end
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    if (cclk_reset) begin
+      issue_select <= '0;
+      issue_bank_valid <= '0;
+      issue_bank_write <= '0;
+    end else begin
+      issue_select <= select_next;
+      issue_bank_valid <= bank_valid_next;
+      issue_bank_write <= bank_write_next;
     end
   end
 
