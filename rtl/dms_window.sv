@@ -75,7 +75,7 @@ module dms_window
   logic [PORTS-1:0][STAMP_BITS-1:0]  port_count;
   logic [PORTS-1:0][STAMP_BITS-1:0]  port_offset;
   logic [PORTS-1:0][STAMP_BITS-1:0]  done_offset;
-  logic [PORTS-1:0][1:0]             port_level;
+  logic [PORTS-1:0][3:0]             port_at_level;
   logic [PORTS-1:0][1:0]             done_level;
   logic [2:1][COUNT_BITS-1:0]        later_count;
   logic [3:0][7:0]                   order_table;
@@ -233,67 +233,69 @@ module dms_window
       flit_write[p] = in_opcode[p] == OP_WRITE;
       flit_access[p] = flit_read[p] | flit_write[p];
       flit_tag[p] = 2'(port_count[p]);
-      flit_oldest[p] = port_level[p] == 2'd0;
-      flit_capped[p] = ((port_level[p] == 2'd1) & ~closed[0]) | ((port_level[p] == 2'd2) & ~closed[1]);
-      admit[p] = running & order_valid & in_valid[p] & (port_level[p] != 2'd3);
+      flit_oldest[p] = port_at_level[p][0];
+      flit_capped[p] = (port_at_level[p][1] & ~closed[0]) | (port_at_level[p][2] & ~closed[1]);
+      admit[p] = running & order_valid & in_valid[p] & ~port_at_level[p][3];
       sealed_off[p] = seal_apply & flit_oldest[p];
     end
   end
 
   // compare with the entries and the update stage
-  logic [PORTS-1:0][ENTRIES-1:0] entry_match;
-  logic [PORTS-1:0][PORTS-1:0]   bypass_match;
   logic [PORTS-1:0][PORTS-1:0]   peer_equal;
   logic [PORTS-1:0][ENTRIES-1:0] target_next;
   logic [PORTS-1:0]              need;
 
+  // A flit of a port in a cycle being sealed matches nothing. The seal is
+  // applied after the compare, so the level flags stay out of the wide cone.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       logic [ENTRIES-1:0] hits;
+      logic [ENTRIES-1:0] targets;
       logic [PORTS-1:0]   bypass;
       logic [PORTS-1:0]   peers;
 
       for (int e = 0; e < ENTRIES; e++) begin
-        hits[e] = entry_valid_q[e] & ~entry_sealed_q[e] & ~sealed_off[p] & (entry_tag_q[e] == flit_tag[p]) & (entry_addr_q[e] == in_addr[p]);
+        hits[e] = entry_valid_q[e] & ~entry_sealed_q[e] & (entry_tag_q[e] == flit_tag[p]) & (entry_addr_q[e] == in_addr[p]);
       end
       for (int q = 0; q < PORTS; q++) begin
-        bypass[q] = s3_valid[q] & s3_allocator[q] & ~sealed_off[p] & (s3_tag[q] == flit_tag[p]) & (s3_addr[q] == in_addr[p]);
+        bypass[q] = s3_valid[q] & s3_allocator[q] & (s3_tag[q] == flit_tag[p]) & (s3_addr[q] == in_addr[p]);
         peers[q] = (q != p) & flit_access[p] & flit_access[q] & in_valid[q] & (flit_tag[q] == flit_tag[p]) & (in_addr[q] == in_addr[p]);
       end
-      entry_match[p] = hits;
-      bypass_match[p] = bypass;
-      peer_equal[p] = peers;
-      target_next[p] = hits;
+      targets = hits;
       for (int q = 0; q < PORTS; q++) begin
         if (bypass[q]) begin
-          target_next[p] = target_next[p] | s3_alloc[q];
+          targets = targets | s3_alloc[q];
         end
       end
-      need[p] = flit_access[p] & ~(|entry_match[p]) & ~(|bypass_match[p]);
+      peer_equal[p] = peers;
+      target_next[p] = sealed_off[p] ? '0 : targets;
+      need[p] = flit_access[p] & (sealed_off[p] | (~(|hits) & ~(|bypass)));
     end
   end
 
-  // keep each port's offsets from cycle A, saturated at 3 for the decode
+  // keep each port's offsets from cycle A and their levels, saturated at 3 and decoded
   logic [PORTS-1:0][STAMP_BITS-1:0] port_offset_stay;
   logic [PORTS-1:0][STAMP_BITS-1:0] port_offset_step;
   logic [PORTS-1:0][STAMP_BITS-1:0] done_offset_d;
-  logic [PORTS-1:0][1:0]            port_level_stay;
-  logic [PORTS-1:0][1:0]            port_level_step;
+  logic [PORTS-1:0][3:0]            port_at_level_stay;
+  logic [PORTS-1:0][3:0]            port_at_level_step;
   logic [PORTS-1:0][1:0]            done_level_d;
   logic [PORTS-1:0][STAMP_BITS-1:0] port_count_step;
   logic [PORTS-1:0][STAMP_BITS-1:0] start_lead;
   logic [PORTS-1:0][1:0]            start_level;
+  logic [PORTS-1:0][3:0]            start_at_level;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       port_count_step[p] = port_count[p] + 1'b1;
       start_lead[p] = in_stamp[p] - oldest_q;
       start_level[p] = (start_lead[p] > STAMP_BITS'(3)) ? 2'd3 : 2'(start_lead[p]);
+      start_at_level[p] = 4'd1 << start_level[p];
       port_offset_stay[p] = port_offset[p] - STAMP_BITS'(shift);
       port_offset_step[p] = port_offset_stay[p] + 1'b1;
       done_offset_d[p] = done_offset[p] + STAMP_BITS'(s3_valid[p] & s3_last[p]) - STAMP_BITS'(shift);
-      port_level_stay[p] = (port_offset_stay[p] > STAMP_BITS'(3)) ? 2'd3 : 2'(port_offset_stay[p]);
-      port_level_step[p] = (port_offset_step[p] > STAMP_BITS'(3)) ? 2'd3 : 2'(port_offset_step[p]);
+      port_at_level_stay[p] = 4'd1 << ((port_offset_stay[p] > STAMP_BITS'(3)) ? 2'd3 : 2'(port_offset_stay[p]));
+      port_at_level_step[p] = 4'd1 << ((port_offset_step[p] > STAMP_BITS'(3)) ? 2'd3 : 2'(port_offset_step[p]));
       done_level_d[p] = (done_offset_d[p] > STAMP_BITS'(3)) ? 2'd3 : 2'(done_offset_d[p]);
     end
   end
@@ -651,7 +653,7 @@ module dms_window
       port_count <= '0;
       port_offset <= '0;
       done_offset <= '0;
-      port_level <= '0;
+      port_at_level <= {PORTS{4'd1}};
       done_level <= '0;
       later_count <= '0;
       later_used_q <= '0;
@@ -670,7 +672,7 @@ module dms_window
             port_count[p] <= in_stamp[p];
             port_offset[p] <= start_lead[p];
             done_offset[p] <= start_lead[p];
-            port_level[p] <= start_level[p];
+            port_at_level[p] <= start_at_level[p];
             done_level[p] <= start_level[p];
           end
           start_state <= START_RUN;
@@ -679,7 +681,7 @@ module dms_window
           for (int p = 0; p < PORTS; p++) begin
             port_count[p] <= (take[p] & in_last[p]) ? port_count_step[p] : port_count[p];
             port_offset[p] <= (take[p] & in_last[p]) ? port_offset_step[p] : port_offset_stay[p];
-            port_level[p] <= (take[p] & in_last[p]) ? port_level_step[p] : port_level_stay[p];
+            port_at_level[p] <= (take[p] & in_last[p]) ? port_at_level_step[p] : port_at_level_stay[p];
             done_offset[p] <= done_offset_d[p];
             done_level[p] <= done_level_d[p];
           end
