@@ -397,6 +397,17 @@ Issue outputs
      - word address
    * - ``issue_cycle``
      - the window's count of the design cycle, carried by the replies
+   * - ``issue_select``
+     - one flag per slot and bank, set when the slot was granted that bank
+   * - ``issue_bank_valid``, ``issue_bank_write``
+     - per bank, an access and a write were granted to it
+
+The bank decode is made in the grant cycle and registered with the issue
+fields, so the request crossbar takes each bank's enables straight from a flop
+and merges the row and write data with an AND-OR of four registered selects.
+No address decode then lies on the wire from the centre to the bank input
+registers. The crossbar asserts that the selects match ``issue_valid`` and
+``issue_bank``.
 
 Signals between window and scheduler
 ------------------------------------
