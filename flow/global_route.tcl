@@ -6,6 +6,12 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set reports $::env(FLOW_REPORTS)
 
+# Raise the estimate's M6 and M7 capacitance to what extraction gave on run R1's routed nets,
+# because the straps beside those layers add coupling that the platform's table lacks.
+foreach {layer capacitance} $route_layer_capacitance {
+  set_layer_rc -layer $layer -capacitance $capacitance
+}
+
 # Reserve capacity on each signal layer. Without -allow_congestion the router stops on
 # overflow, so the stage fails there rather than hand a congested guide on.
 foreach {layer adjustment} $layer_adjustments {
@@ -18,13 +24,14 @@ global_route -congestion_iterations $congestion_iterations \
 # repair on the routed estimates
 estimate_parasitics -global_routing
 report_slack "At global route, before repair"
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_route_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -setup -setup_margin $route_setup_margin -verbose
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement

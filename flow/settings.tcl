@@ -106,6 +106,14 @@ set hold_margin 10
 set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set congestion_iterations 30
 
+# Estimate M6 and M7 with the capacitance per micron that R1's extraction gave, and repair against
+# tighter limits than sign-off's. With that table R1's worst 100 paths still read up to 26 ps
+# better than extracted, and its slow nets up to a fifth faster.
+set route_layer_capacitance {M6 0.235 M7 0.218}
+set route_slew_margin 25
+set route_cap_margin 20
+set route_setup_margin 27
+
 # detailed route
 # Stop after 20 passes, because the last markers are left to the ECO stage on the routed database.
 set route_iterations 20
