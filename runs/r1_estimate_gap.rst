@@ -241,33 +241,84 @@ Recommendations
 ---------------
 
 Setup margin. Repair at global route to a margin ``M`` leaves each endpoint's extracted slack at
-about ``M`` plus its gap. For the 100 endpoints the gap is 7.4 ps at the median, 28.4 ps at the
-90th percentile, 42.1 ps at the 95th and 58.0 ps at the worst. The 40 endpoints that failed
-sign-off had gaps of 4.3 ps to 58.0 ps. A ``setup_margin`` of 60 ps (6% of the 952 ps cclk
+about ``M`` plus its gap. For the 100 endpoints the estimate was optimistic by 7.4 ps at the
+median, 28.4 ps at the 90th percentile, 42.1 ps at the 95th and 58.0 ps at the worst. For the 40
+endpoints that failed sign-off it was optimistic by 4.3 ps to 58.0 ps. A ``setup_margin`` of 60 ps (6% of the 952 ps cclk
 period) covers every measured endpoint. A margin alone treats every path as if it had the worst
 wires, so it costs area on all near-critical paths.
 
-Layer RC. A third run set the per-layer figures of the table above, with M2 at 54 ohm/um, before
-``estimate_parasitics``:
+Layer RC. Two more estimate runs set layer figures before ``estimate_parasitics``, through the
+script's ``GAP_LAYER_RC`` variable (layer, kohm/um, fF/um). Each gives the figures below on the
+same 100 endpoints.
 
 .. code-block:: text
 
-   GAP_LAYER_RC="M2 0.054 0.1845 M3 0.0445 0.154 M4 0.0271 0.198 M5 0.0230 0.174
-                 M6 0.0149 0.235 M7 0.0146 0.218"
+   full table:   GAP_LAYER_RC="M2 0.054 0.1845 M3 0.0445 0.154 M4 0.0271 0.198 M5 0.0230 0.174
+                               M6 0.0149 0.235 M7 0.0146 0.218"
+   M6 and M7 C:  GAP_LAYER_RC="M6 0.0118619 0.235 M7 0.0125311 0.218"
 
-It gave WNS -42.4 ps at global route, against -43.2 ps extracted, but TNS -2,147.5 ps against
--302.4 ps. On the 100 endpoints the gap became +12.7 ps mean and +13.0 ps median (now
-pessimistic), from -10.8 ps to +39.2 ps. The wire part fell to -4.3 ps mean, and the cell part
-rose to +14.5 ps, because the higher table capacitance loads every driver. The table finds the
-failing paths, but it would over-repair many others. The recommended setting is this table for
-M6 and M7 capacitance and for the resistance of M3 to M5, with a ``setup_margin`` of 15 ps for
-the spread that remains (-10.8 ps worst). This should be checked in the next full run, because it
-was measured on R1 only.
+.. list-table:: Global-route estimate with other layer figures, against extraction
+   :header-rows: 1
+
+   * - estimate
+     - WNS (ps)
+     - TNS (ps)
+     - gap mean
+     - gap median
+     - gap most negative
+     - gap most positive
+   * - ``setRC.tcl`` (R1)
+     - -1.0
+     - -1.0
+     - -11.0
+     - -7.4
+     - -58.0
+     - +4.4
+   * - full table
+     - -42.4
+     - -2,147.5
+     - +12.7
+     - +13.0
+     - -10.8
+     - +39.2
+   * - M6 and M7 capacitance only
+     - -24.8
+     - -249.2
+     - -1.9
+     - -0.5
+     - -26.1
+     - +16.8
+   * - extraction
+     - -43.2
+     - -302.4
+     -
+     -
+     -
+     -
+
+The full table finds the worst path but is pessimistic elsewhere (TNS seven times the extracted
+figure), because its higher capacitance loads every driver. The cell part of its gap rose to
++14.5 ps mean. Raising only the M6 and M7 capacitance removes the bias (mean -1.9 ps) and brings
+TNS close to the extracted figure, and its worst gap is 26.1 ps, on the same bank 15 paths. The
+extra via resistance is then left to the margin.
+
+Recommended for the next run, in ``flow/corners.tcl`` after ``setRC.tcl``:
+
+.. code-block:: tcl
+
+   set_layer_rc -layer M6 -capacitance 0.235
+   set_layer_rc -layer M7 -capacitance 0.218
+
+with a ``setup_margin`` of 27 ps at global route. That covers the worst measured gap under this
+table (26.1 ps, with 17.6 ps at the 95th percentile), instead of 60 ps under the platform table.
+``set_wire_rc -signal`` does not apply, because the estimate takes each guide's own layer. The
+figures rest on R1 only and should be measured again on the next full run.
 
 Slew. Every net over 320 ps at sign-off was at least 265.6 ps in the estimate (``_005683_``, a
 bank read-data flop). ``repair_design -slew_margin 20`` at global route (256 ps) covers all 30,
 and 59 of the 68 nets over 288 ps, for 135 nets in the estimate. With the layer table above, 256 ps
-covers all 68 nets, for 333 nets. A maximum wire length does not fit this set. The weak drivers
+covers all 68 nets, for 333 nets, and with the M6 and M7 capacitance alone it covers all 30 and 65
+of the 68, for 216 nets. A maximum wire length does not fit this set. The weak drivers
 fail from 72 um, and a limit of 80 um would reach 3,217 nets in the guides (1,936 over 100 um,
 450 over 150 um). The scan enable and select trees fail by their load count rather than their
 length. Use the slew margin, and leave ``-max_wire_length`` unset.
@@ -275,6 +326,6 @@ length. Use the slew margin, and leave ``-max_wire_length`` unset.
 Not run
 -------
 
-Hold, the fast corner and the shift and capture modes were not compared. The layer table was
-tried once, at the values above, and no repair was run with it. The margins above are derived
+Hold, the fast corner and the shift and capture modes were not compared. Each layer table was
+tried once, at the values above, and no repair was run with either. The margins above are derived
 from one run and one netlist.
