@@ -5,10 +5,12 @@ read_db $::env(FLOW_DB_IN)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] geometry.tcl]
+set notch [expr {round($half * $dbu)}]
 
 # Add straps on M8 and M9 between the grid's own, so that each rail has mesh_straps straps in every
-# mesh pitch. M8 and M9 carry no signals, so every routed wire stays in place. The new M8 straps
-# meet M9 only, because a stack down to M5 would block M6 and M7 tracks under them.
+# mesh pitch. M8 and M9 carry no signals, so every routed wire stays in place. The grid stage
+# already lays every M8 strap with its stacks, so on its databases only the M9 straps are new.
 set via ""
 foreach candidate [$block getVias] {
   if {[[$candidate getBottomLayer] getName] eq "M8" && [[$candidate getTopLayer] getName] eq "M9"} {
@@ -18,7 +20,6 @@ foreach candidate [$block getVias] {
 if {$via eq ""} {
   error "The grid holds no via between M8 and M9"
 }
-set half [expr {$mesh_width / 2.0}]
 set step [expr {$mesh_pitch / (2.0 * $mesh_straps)}]
 
 # find the grid's own straps of one layer, as centre, low end, high end
@@ -39,21 +40,28 @@ proc grid_straps {nets layer} {
   return [lsort -integer -index 0 $found]
 }
 
-# A new strap spans only what the grid straps on both sides of it span, so that straps near the
-# notch stop where the grid's own do.
-proc span_between {straps centre} {
+# A new strap that lies wholly below or left of the notch spans what the longest grid strap spans.
+# One that reaches over the notch's range stops where the shortest grid strap does, below the notch.
+proc strap_span {straps centre reach notch} {
+  set inside [expr {$centre + $reach <= $notch}]
   set low -1
   set high -1
   foreach strap $straps {
-    if {[lindex $strap 0] < $centre} {
-      set low [lindex $strap 1]
-      set high [lindex $strap 2]
+    lassign $strap other other_low other_high
+    if {($other + $reach <= $notch) != $inside} continue
+    if {$low < 0} {
+      set low $other_low
+      set high $other_high
+    } elseif {$inside} {
+      set low [expr {min($low, $other_low)}]
+      set high [expr {max($high, $other_high)}]
     } else {
-      if {$low < 0} {
-        return [lrange $strap 1 2]
-      }
-      return [list [expr {max($low, [lindex $strap 1])}] [expr {min($high, [lindex $strap 2])}]]
+      set low [expr {max($low, $other_low)}]
+      set high [expr {min($high, $other_high)}]
     }
+  }
+  if {$low < 0} {
+    error "No grid strap lies on the same side of the notch as the mesh strap at $centre"
   }
   return [list $low $high]
 }
@@ -62,7 +70,8 @@ set rails [list [$block findNet VSS] [$block findNet VDD]]
 set m9_grid [grid_straps $rails M9]
 set m8_grid [grid_straps $rails M8]
 set core [$block getCoreArea]
-set reach [expr {round($half * $dbu)}]
+set new_m8 [dict create]
+set reach [expr {round($mesh_width / 2.0 * $dbu)}]
 foreach net $rails {
   set wire [odb::dbSWire_create $net ROUTED]
   set port [lindex [$net getBTerms] 0]
@@ -74,7 +83,7 @@ foreach net $rails {
     for {set k 1} {$k < $mesh_straps} {incr k} {
       set centre [expr {[lindex $strap 0] + round(2 * $k * $step * $dbu)}]
       if {$centre + $reach > [$core xMax]} continue
-      lassign [span_between $m9_grid $centre] low high
+      lassign [strap_span $m9_grid $centre $reach $notch] low high
       odb::dbSBox_create $wire [$tech findLayer M9] [expr {$centre - $reach}] $low \
         [expr {$centre + $reach}] $high STRIPE
       set pin [odb::dbBPin_create $port]
@@ -84,17 +93,26 @@ foreach net $rails {
     }
   }
 
-  # new M8 straps
+  # new M8 straps, where the grid stage laid none
   set m8_straps {}
-  foreach strap [grid_straps [list $net] M8] {
+  set own_m8 [grid_straps [list $net] M8]
+  foreach strap $own_m8 {
     lappend m8_straps [concat $strap old]
     for {set k 1} {$k < $mesh_straps} {incr k} {
       set centre [expr {[lindex $strap 0] + round(2 * $k * $step * $dbu)}]
       if {$centre + $reach > [$core yMax]} continue
-      lassign [span_between $m8_grid $centre] low high
+      set taken 0
+      foreach other $own_m8 {
+        if {abs([lindex $other 0] - $centre) < 2 * $reach} {
+          set taken 1
+        }
+      }
+      if {$taken} continue
+      lassign [strap_span $m8_grid $centre $reach $notch] low high
       odb::dbSBox_create $wire [$tech findLayer M8] $low [expr {$centre - $reach}] \
         $high [expr {$centre + $reach}] STRIPE
       lappend m8_straps [list $centre $low $high new]
+      dict lappend new_m8 [$net getName] [list $centre $low $high]
     }
   }
 
@@ -172,6 +190,199 @@ foreach net $rails {
     }
   }
   puts "Mesh: [$net getName] has $cut M6 fill shapes cut to [expr {2.0 * $pad_half / $dbu}] um"
+}
+
+# Join the new M8 straps to the M5 straps below them with the grid's own stack, wherever the stack
+# finds M6 and M7 free of signal wires, vias and pins by stack_clearance. Without these stacks the
+# M5 straps carry each rail 20 um from one stack to the next, and at the notch edges, where the last
+# grid M8 strap lies below the notch, they end in long open stubs under the port buffers.
+set clearance [expr {round($stack_clearance * $dbu)}]
+set stack_layers {M6 M7}
+
+# the stack of each rail, as its vias and M6 shapes around a via from M7 to M8
+proc stack_template {net} {
+  set origin ""
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "M7"} {
+        set origin [$box getViaXY]
+        break
+      }
+    }
+    if {$origin ne ""} break
+  }
+  if {$origin eq ""} {
+    error "[$net getName] has no stack from M5 to M8"
+  }
+  lassign $origin x y
+  set vias {}
+  set rects {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        if {[$box getBlockVia] ne "NULL" && [$box getViaXY] eq $origin} {
+          lappend vias [$box getBlockVia]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M6" && [$box xMin] <= $x && [$box xMax] >= $x \
+          && [$box yMin] <= $y && [$box yMax] >= $y} {
+        lappend rects [list [expr {[$box xMin] - $x}] [expr {[$box yMin] - $y}] [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]]
+      }
+    }
+  }
+  return [list $vias $rects]
+}
+
+# the stack's extent on each layer, around its centre
+proc stack_extent {vias rects layers} {
+  set extent [dict create]
+  set boxes {}
+  foreach via $vias {
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] ne "NULL"} {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach rect $rects {
+    lappend boxes [concat M6 $rect]
+  }
+  foreach box $boxes {
+    lassign $box layer x0 y0 x1 y1
+    if {$layer ni $layers} continue
+    if {[dict exists $extent $layer]} {
+      lassign [dict get $extent $layer] a b c d
+      set x0 [expr {min($x0, $a)}]
+      set y0 [expr {min($y0, $b)}]
+      set x1 [expr {max($x1, $c)}]
+      set y1 [expr {max($y1, $d)}]
+    }
+    dict set extent $layer [list $x0 $y0 $x1 $y1]
+  }
+  return $extent
+}
+
+# signal wires, vias, pins and obstructions on M6 and M7, as layer and box
+set obstacles {}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} continue
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        set layer [[$shape getTechLayer] getName]
+        if {$layer in $stack_layers} {
+          lappend obstacles [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      if {[[$via getBottomLayer] getName] ni $stack_layers && [[$via getTopLayer] getName] ni $stack_layers} continue
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        set layer [expr {[$box getTechLayer] eq "NULL" ? "" : [[$box getTechLayer] getName]}]
+        if {$layer in $stack_layers} {
+          lappend obstacles [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+}
+foreach port [$block getBTerms] {
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] in $stack_layers} {
+        lappend obstacles [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] in $stack_layers} {
+    lappend obstacles [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+# The macros' obstructions end below M6, so the check leaves them out, and stops if that changes.
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {![$master isBlock]} continue
+    foreach box [$master getObstructions] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $stack_layers} {
+        error "[$master getName] has an obstruction on [[$box getTechLayer] getName], which the stack check does not read"
+      }
+    }
+  }
+}
+puts "Mesh: [llength $obstacles] signal, pin and obstruction shapes on $stack_layers"
+
+foreach net $rails {
+  set name [$net getName]
+  lassign [stack_template $net] stack_vias stack_rects
+  set extent [stack_extent $stack_vias $stack_rects $stack_layers]
+
+  # sites: the crossings of the rail's M5 straps with its new M8 straps
+  set m5_straps {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend m5_straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set sites [dict create]
+  if {![dict exists $new_m8 $name]} {
+    dict set new_m8 $name {}
+  }
+  foreach m8 [dict get $new_m8 $name] {
+    lassign $m8 y x0 x1
+    foreach m5 $m5_straps {
+      lassign $m5 x y0 y1
+      if {$x - $reach < $x0 || $x + $reach > $x1 || $y - $reach < $y0 || $y + $reach > $y1} continue
+      dict set sites "$x $y" 1
+    }
+  }
+
+  # drop every site whose stack comes within the clearance of an obstacle
+  set blocked 0
+  foreach obstacle $obstacles {
+    lassign $obstacle layer x0 y0 x1 y1
+    if {![dict exists $extent $layer]} continue
+    lassign [dict get $extent $layer] a b c d
+    foreach m8 [dict get $new_m8 $name] {
+      set y [lindex $m8 0]
+      if {$y + $b - $clearance >= $y1 || $y + $d + $clearance <= $y0} continue
+      foreach m5 $m5_straps {
+        set x [lindex $m5 0]
+        if {$x + $a - $clearance >= $x1 || $x + $c + $clearance <= $x0} continue
+        if {[dict exists $sites "$x $y"]} {
+          dict unset sites "$x $y"
+          incr blocked
+        }
+      }
+    }
+  }
+
+  set wire [odb::dbSWire_create $net ROUTED]
+  dict for {site unused} $sites {
+    lassign $site x y
+    foreach via $stack_vias {
+      odb::dbSBox_create $wire $via $x $y STRIPE
+    }
+    foreach rect $stack_rects {
+      lassign $rect a b c d
+      odb::dbSBox_create $wire [$tech findLayer M6] [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}] STRIPE
+    }
+  }
+  puts "Mesh: $name has [dict size $sites] new stacks from M5 to M8, $blocked sites left out for signals"
 }
 
 check_power_grid -net VDD

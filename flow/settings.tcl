@@ -57,6 +57,9 @@ set m5_pitch 5.4
 set mesh_width 1.6
 set mesh_spacing 8.4
 set mesh_pitch 20.0
+# M8 straps at a third of the mesh pitch, rounded to the 1 nm grid, VSS and VDD alternating
+set m8_pitch 6.666
+set m8_spacing 1.733
 
 # scan cells
 set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$}
@@ -115,6 +118,7 @@ set route_iterations 20
 # with the bumps 50 um apart.
 set mesh_straps 3
 set stack_rows 8
+set stack_clearance 0.064
 
 # eco
 # Aim a tenth under the slew and capacitance limits, because the rerouted nets are only
