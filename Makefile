@@ -29,6 +29,9 @@ pulse:
 fourstate:
 	tests/fourstate/run.sh --fault
 
+# hand-off views, ahead of the flow, whose own list of them it empties
+include scripts/handoff.mk
+
 # implementation flow: synth, floorplan, place-global, place and each stage
 include flow/flow.mk
 
