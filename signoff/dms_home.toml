@@ -197,3 +197,20 @@ names = [
   "link*_req_flit[63]"
 ]
 reason = "request flit bits [15:3] and [63:44] are reserved fields that the block ignores"
+
+# hand-off views: the copies committed by make handoff-update against those that make handoff builds
+[[rebuilt]]
+committed = "handoff/lef/*.lef"
+built = "build/handoff/lef/*.lef"
+
+[[rebuilt]]
+committed = "handoff/liberty/*.lib"
+built = "build/handoff/liberty/*.lib"
+
+[[rebuilt]]
+committed = "handoff/sdc/*.sdc"
+built = "build/handoff/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/pins/*"
+built = "build/handoff/pins/*"
