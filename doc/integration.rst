@@ -6,55 +6,193 @@ the notch at its upper right, and the four link ports leave the block on the
 two notch edges, so that their wires to the link controller stay short. The
 chip holds eight of these blocks, one for each slice of design memory.
 
-Placement
----------
+The block is not signed off. The views described here were built from the
+final database of run R1, which misses the targets listed under `Open items`_.
 
-You place the block with its notch against the link controller, in its own
-orientation (R0). The block draws nothing in the notch on any layer, and its
-power straps stop at the notch edges, so the link controller and its wiring
-can use the whole notch. The outline and the pin positions are in the LEF.
+Outline and notch
+-----------------
 
-The link pins lie on the notch edges in the order of the pin order file
-(``flow/dms_home.pins``), which is written to match the link controller's
-pins. Ports 0 and 1 leave on the
-left (vertical) notch edge and ports 2 and 3 on the bottom (horizontal) one.
-cclk, lclk, cclk_rst_n and lclk_rst_n are on the notch edges beside the inner
-corner. The APB, scan, test_mode, tck, pclk and pclk_rst_n pins lie on the
-bottom edge of the block, in the gap of the bank row below the inner corner.
-If you change the link controller's pin order, the pin order file and the
-block's layout change with it.
+The block's bounding box is a square of 265.68 um. The notch is its upper
+right quarter, from (132.84, 132.84) um to the corner, and the L holds the
+other three quarters, 52,939 um\ :sup:`2`. You place the block in its own
+orientation (R0) with the notch against the link controller.
+
+The standard-cell rows end at the notch edges, and the M1 and M2 rails along
+the notch's lower edge are centred on it, so the upper half of each rail
+(9 nm) lies inside the notch. The block therefore keeps a band of 0.1 um along
+both notch edges. Everything from (132.94, 132.94) um to the corner is free
+on every layer:
+
+* The LEF obstructs each layer over the L and the band, and has no
+  obstruction or pin shape beyond them.
+* The GDS has no shape on any of the kit's layers beyond the band.
+  ``make handoff`` checks both, and shows the GDS check fail on a copy of the
+  layout with a wire planted in the notch.
+* The GDS also carries two layers that are not masks. The die area (235/0)
+  covers the whole square, and the placement blockage that the stream-out
+  writes (31/0) covers the notch.
+
+The kit's technology LEF has no overlap layer, so the LEF's ``SIZE`` is the
+whole square and only the obstructions describe the L. A placer that reads the
+LEF sees the square as taken: place the block and the link controller as fixed
+macros.
+
+Pins
+----
+
+The pins lie on three edges in the order of the pin order file
+(``handoff/pins/dms_home.pins``, a copy of ``flow/dms_home.pins``), which
+is written to match the link controller's pins. Each pin is a shape of the
+layer's width, 0.3 um long, inside the outline and touching its edge. The
+places below are the centres of the first and last pin shapes of each edge,
+in the order of the file, from the final layout of run R1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 26 10 34
+
+   * - edge
+     - layer
+     - first to last pin (um)
+     - pitch
+     - pins
+   * - notch, vertical edge (x = 132.84 um)
+     - M6
+     - y = 263.632 down to 163.600
+     - 0.192 um
+     - link ports 0 and 1, then ``cclk_rst_n`` and ``cclk`` (522 pins)
+   * - notch, horizontal edge (y = 132.84 um)
+     - M7
+     - x = 134.864 to 234.896
+     - 0.192 um
+     - ``lclk`` and ``lclk_rst_n``, then link ports 2 and 3 (522 pins)
+   * - bottom edge, gap of the bank row (y = 0)
+     - M7
+     - x = 97.232 to 164.624
+     - 0.576 um
+     - APB, ``pclk_rst_n``, ``pclk``, ``tck``, ``test_mode``, ``scan_en``,
+       ``scan_in[15:0]`` and ``scan_out[15:0]`` (118 pins)
+
+Within each link port the order is ``req_valid``, ``req_flit[0:127]``,
+``req_ready``, ``rsp_valid``, ``rsp_flit[0:127]``, ``rsp_ready``.
+``handoff/pins/dms_home_pins.csv`` gives every signal pin with its direction,
+edge, layer and the centre of its shape. ``make handoff`` writes it from the
+placed design and fails if a pin is missing from the order file, lies on
+another edge or layer, or stands out of order. It also shows the check fail
+on an order file in which ``cclk`` and ``cclk_rst_n`` are swapped. If you
+change the link controller's pin order, the pin order file and the block's
+layout change with it.
+
+Power
+-----
+
+The block's supply pins are its M9 straps: vertical, 1.6 um wide, three of
+each rail in every 20 um, with VSS and VDD alternating on a 3.33 um pitch.
+The first VSS strap is centred 2 um from the left edge. The LEF lists 38 VDD
+and 40 VSS straps. Those under the notch stop at y = 131.94 um, the three of
+the left arm nearest the notch stop at y = 133.07 um, and the others run the
+full height of the block. Horizontal M8 straps
+of the same width and pattern lie under them. One strap of each rail in every
+20 um of M8 reaches down to M5 through via stacks, and the other M8 straps
+meet M9 only. The block has no other supply.
+
+The chip feeds the block from a flip-chip micro-bump array above it, and the
+IR-drop analysis of the block assumes this array. Bumps stand on a 50 um
+grid with 16 um pads, VDD and VSS alternating in both directions, so that the
+bumps of one rail are 71 um apart. In the block's coordinates the bump
+centres lie at x and y = 17 + 50n um, so that each pad covers whole straps of
+both rails. Inside the L that gives 11 VDD and 10 VSS bumps, none of them
+over the notch. The analysis feeds each rail at eight points along each of its
+straps under each of its pads, 1, 3, 5 and 7 um either side of the pad centre,
+336 points in all. ``scripts/power_sources.py`` writes these points to
+``signoff/dms_home.power.toml`` and refuses a point that is off its strap. If
+the chip's bump grid differs, change the script's constants, run it again and
+repeat the analysis.
+
+The block is to hold its own static drop within 3% of each rail (18.9 mV at
+0.63 V). The drop of the chip's grid down to the bumps adds to the block's,
+so the chip's budget for each rail must leave that share to the block. At full
+load the macros draw 56 mW (3 mW per bank and 1 mW per FIFO macro). Sign-off
+of run R1 gave 115.45 mW for the whole block at SS, and a drop of 5.50% on
+VDD and 3.29% on VSS, both over the 3%.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 66
+   :widths: 12 16 72
 
    * - clock
      - frequency
      - source and use
    * - ``cclk``
      - 1.05 GHz
-     - core PLL, asynchronous to the others
+     - core PLL, through the clock controller ``u_occ_cclk``
    * - ``lclk``
      - 1.0 GHz
-     - link PLL, the clock of the link controller's port side
+     - link PLL, the clock of the link controller's port side, through
+       ``u_occ_lclk``
    * - ``pclk``
      - 100 MHz
-     - the chip's APB clock
+     - the chip's APB clock, through the pclk mux
    * - ``tck``
      - 100 MHz
-     - the tester's scan clock, also the slow input of both clock controllers
+     - the tester's scan clock, and the slow input of both clock controllers
+       and of the pclk mux
 
 The four clocks are asynchronous to each other, and every crossing between
-them lies inside the block. Insertion delay inside the block is at most 350 ps
-from the pin to the flop, through its clock controller, and the timing views
-give the figure for each mode. The chip's clock tree balances to the block's
-clock pins with that latency.
+them lies inside the block. The chip's clock tree balances to the block's
+clock pins, and the block adds the insertion delay in the table. The figures
+are those of the clock report of run R1 at SS on the extracted layout (late
+arrivals with the 5% derate): the latest arrival at a register's clock pin,
+counted from the block's clock pin, and the spread between the earliest and
+the latest. The timing views give the insertion
+delay at each corner as the clock pin's minimum and maximum clock tree path.
 
-The block's link ports are timed on lclk at the block pins as in the table.
-The link controller must meet the other side of the same budget.
+.. list-table:: Insertion delay at SS, run R1
+   :header-rows: 1
+   :widths: 16 12 14 18 40
+
+   * - mode
+     - clock
+     - registers
+     - insertion (ps)
+     - skew (ps)
+   * - ``func``
+     - cclk
+     - 15,965
+     - 315.2
+     - 69.9
+   * - ``func``
+     - lclk
+     - 958
+     - 303.9
+     - 71.7
+   * - ``func``
+     - pclk
+     - 322
+     - 282.8
+     - 4.2
+   * - ``shift``
+     - tck
+     - 17,245
+     - 406.1
+     - 77.4
+   * - ``capture``
+     - cclk, lclk
+     - as in ``func``
+     - 315.2, 303.9
+     - 69.9, 71.7
+   * - ``capture``
+     - tck (pclk domain)
+     - 322
+     - 380.7
+     - 4.2
+
+The specification's limit is 350 ps from pin to flop, which tck misses in
+shift and capture. The link ports are timed on lclk at the block's pins, and
+the link controller must meet the other side of the same budget:
 
 .. list-table::
    :header-rows: 1
@@ -77,114 +215,255 @@ Resets
 ------
 
 The three resets are active low and can be asserted and released at any time
-relative to their clocks, because each one is synchronised inside the block.
+relative to their clocks, because each is synchronised inside the block.
 Every clock must run while a reset is in force. You can reset each domain
-alone, and :doc:`interface` gives the effect of each. The minimum length of
-each reset is given in :doc:`resets`, and the block is specified only for
-resets of at least that length. After power-up, and after test mode, all three
-resets must be applied.
+alone, and :doc:`interface` gives the effect of each. After power-up, and
+after test mode, apply all three. Hold each for at least the length below,
+which :doc:`resets` derives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - pin
+     - cycles
+     - shortest reset
+   * - ``cclk_rst_n``
+     - 7 cclk and 10 lclk
+     - 17 ns
+   * - ``lclk_rst_n``
+     - 5 cclk and 9 lclk
+     - 14 ns
+   * - ``pclk_rst_n``
+     - 3 pclk
+     - 30 ns
+   * - all three together
+     - the longest of the three
+     - 30 ns
+
+The link ports close within 5.9 ns of the fall of ``cclk_rst_n`` and within
+3 lclk cycles of the fall of ``lclk_rst_n``. After a release they open again
+once both datapaths are out of reset and the priority order has been loaded
+again, which after a short reset can take up to about 50 ns.
 
 Test
 ----
 
-``test_mode`` is static and is tied or driven from the chip's test controller,
-0 in functional operation. ``scan_en`` and ``scan_in[15:0]`` come from the
-tester, and ``scan_out[15:0]`` go back to it. In capture mode each clock
-controller passes one launch and one capture pulse of its fast clock after
-scan_en falls. :doc:`clocking` gives the tester rules for capture, which the
-test program must follow.
+``test_mode`` is static and is driven from the chip's test controller, 0 in
+functional operation. ``scan_en`` and ``scan_in[15:0]`` come from the tester,
+and ``scan_out[15:0]`` go back to it. The block holds 16 scan chains of at
+most 1,200 flops, and each chain stays within one clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks at the flops
+   * - ``func``
+     - 0
+     - 0
+     - cclk, lclk and pclk from their pins
+   * - ``shift``
+     - 1
+     - 1
+     - tck at every flop, through both clock controllers and the pclk mux
+   * - ``capture``
+     - 1
+     - 0
+     - one launch and one capture pulse of cclk and of lclk, and one tck
+       pulse for the pclk domain
+
+A capture starts when ``scan_en`` falls. Each controller closes its tck gate
+at once, and its fast gate then passes exactly two whole pulses of its PLL
+clock: the launch pulse on the fourth fast edge and the capture pulse on the
+fifth after t0, the first falling tck edge after the fall of ``scan_en``.
+Both pulses are over within 6.5 fast periods of t0. The chip's test
+controller and the tester must keep these rules, which :doc:`clocking`
+explains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - rule
+     - requirement
+   * - 1
+     - Change ``test_mode`` only with ``scan_en`` high and tck held low, and
+       give no rising tck edge for 10 ns before and after the change.
+   * - 2
+     - After ``scan_en`` falls, give at least one falling tck edge.
+   * - 3
+     - Keep ``scan_en`` low for at least 8 ns after t0.
+   * - 4
+     - Pulse tck exactly once for the pclk domain while ``scan_en`` is low.
+   * - 5
+     - Give the first rising tck edge no sooner than 1 ns after ``scan_en``
+       rises.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final database. Liberty is given
-for each mode at each sign-off corner (SS and FF), and the SDC in one file for
-each mode. The kit's extraction rules hold a single RC corner, so one SPEF
-serves both corners.
+``make handoff`` builds the views from the final database
+(``build/flow/db/6_final.odb``, or the file that ``HANDOFF_DB`` names) and the
+GDS that the final stage wrote beside it (``HANDOFF_GDS``). It writes them to
+``build/handoff/``. ``make handoff-update`` copies the text views into
+``handoff/``, where they are committed, and sign-off compares the committed
+copies with those that a rebuild makes (``[[rebuilt]]`` in
+``signoff/dms_home.toml``). Each text view that the scripts write names, in
+its first line, the command and script that wrote it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
-
-   * - view
-     - contents
-   * - GDS
-     - layout of the block
-   * - LEF
-     - abstract with the L outline, pins and obstructions
-   * - Liberty
-     - timing model of the block at each corner
-   * - netlist
-     - final Verilog netlist, with the scan chains stitched
-   * - SPEF
-     - extracted parasitics, one extraction for both corners
-   * - SDC
-     - constraints for ``func``, ``shift`` and ``capture``
-   * - pin order
-     - the pin order file
-
-``make handoff`` writes the views to ``build/handoff/``. Each timing view is
-written in an OpenROAD session of its own, with one corner loaded, from the
-mode's SDC without its driving cells, because ``write_timing_model`` would
-otherwise add the driving cell's delay to every arc. The LEF abstract is
-written without ``-bloat_occupied_layers``, because that option obstructs the
-whole bounding box on every layer, the notch included.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
+   :widths: 42 58
 
    * - file
      - contents
-   * - ``dms_home.gds``
-     - layout
-   * - ``dms_home.lef``
-     - abstract
-   * - ``dms_home.v``
-     - netlist without supply pins
-   * - ``dms_home_power.v``
-     - netlist with the VDD and VSS pins of every cell
-   * - ``dms_home.spef``
-     - parasitics of the final layout, for SS and FF
-   * - ``dms_home_MODE_ss.lib``, ``dms_home_MODE_ff.lib``
-     - timing model of ``func``, ``shift`` and ``capture`` at SS and FF
-   * - ``dms_home_MODE.sdc``
-     - constraints of each mode as read on the final layout, with the port
-       budgets resolved to numbers
-   * - ``dms_home.pins``
-     - pin order file
+   * - ``lef/dms_home.lef``
+     - abstract with the pins, the M9 supply straps and the obstructions of
+       the L
+   * - ``liberty/dms_home_MODE_CORNER.lib``
+     - timing model of ``func``, ``shift`` and ``capture`` at ``ss``,
+       ``tt`` and ``ff``
+   * - ``sdc/dms_home_MODE.sdc``
+     - constraints of each mode, standing alone
+   * - ``pins/dms_home.pins``, ``pins/dms_home_pins.csv``
+     - pin order file and pin table
+   * - ``gds/dms_home.gds``
+     - layout (built only)
+   * - ``netlist/dms_home.v``
+     - final netlist without fillers and taps, for timing and simulation
+       (built only)
+   * - ``netlist/dms_home_power.v``
+     - final netlist with every cell and its supply pins, for LVS (built only)
+   * - ``spef/dms_home_CORNER.spef``
+     - parasitics at SS, TT and FF (built only)
    * - ``logs/``
-     - the log of each OpenROAD session
+     - the log of each session (built only)
 
-Power
------
+Each timing view is written by ``write_timing_model`` in an OpenROAD session
+of its own, with the cells of one corner and that corner's SPEF loaded. With
+several corners in one session the fast view would get the slow corner's
+clock-to-output and hide hold misses at the chip level. The view reads the
+mode's hand-off SDC with its ``set_driving_cell`` commands left out, because
+the model would otherwise carry the driver's delay in every input arc, while
+the chip drives the pins with its own cells.
 
-The block's power mesh ends in vertical M9 straps, 1.6 um wide, three of each
-rail in every 20 um, VSS and VDD alternating on a 3.33 um pitch. The first VSS
-strap is centred 2 um from the left edge of the block. Every M9 strap is a pin
-of its rail. The straps stop below the notch.
+Each SPEF is extracted in its own session, in the way that sign-off extracts
+the layout: the kit's single RC model, with the same via resistance per cut.
+The kit has no separate minimum and maximum RC, so the three files differ only
+in their header. The SRAM and register-file macros have typical views only,
+which the SDC derates by 10%, so the macros' share of every SS and FF figure
+is an estimate.
 
-The chip feeds the block from a flip-chip micro-bump array above it. The block
-is analysed with bumps on a 50 um grid, VDD and VSS alternating in both
-directions, so that the bumps of one rail are 71 um apart, and with 16 um
-pads. In the block's coordinates the bump centres lie at x and y = 17 + 50n um,
-so that each pad covers whole straps of both rails. Inside the L that gives 11 VDD and 10 VSS bumps, none of them
-over the notch. The IR-drop analysis feeds each rail at points along each of its straps
-under each of its pads. ``scripts/power_sources.py`` writes these points to
-``signoff/dms_home.power.toml`` and refuses a point that is off its strap. If
-the chip's bump grid differs, you must change the script's constants and run
-it again.
+The hand-off SDC of each mode is the mode's SDC in ``constraints/``, read
+on the extracted layout at SS and written out again by ``write_sdc``. It
+holds only plain SDC commands and needs none of the procedures that the mode's
+own SDC sources. Its port delays count from the clock pin of the register
+nearest the mean clock arrival (``-reference_pin``), as sign-off times them,
+so read it on the block's netlist, or at the chip level after
+``current_instance`` of the block. The reasons for its exceptions are given
+in the SDC files in ``constraints/``, which the written file leaves out.
 
-The block holds its own static drop within 3% of each rail (18.9 mV at
-0.63 V). The drop of the chip's grid down to the bumps adds to the block's,
-so the chip's budget for each rail must leave that share to the block. At full
-load the macros draw 56 mW (3 mW per bank and 1 mW per FIFO macro), and the
-standard cells draw the rest.
+You use the Liberty view of the mode and corner that you analyse in place of
+the block. Its arcs start at the block's pins and include the clock tree. They
+give the setup and hold checks of the inputs and the clock-to-output delays of
+the outputs. Paths from register to register inside the block are not in the
+model.
 
-SLVT cells
+.. list-table:: Views built from the final database of run R1
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - file
+     - size
+     - committed
+   * - ``lef/dms_home.lef``
+     - 0.25 MB
+     - yes
+   * - ``liberty/dms_home_MODE_CORNER.lib``, each of nine
+     - 0.74 MB
+     - yes
+   * - ``sdc/dms_home_func.sdc``, ``sdc/dms_home_capture.sdc``
+     - 0.53 MB
+     - yes
+   * - ``sdc/dms_home_shift.sdc``
+     - 0.52 MB
+     - yes
+   * - ``pins/dms_home.pins``
+     - 1.2 kB
+     - yes
+   * - ``pins/dms_home_pins.csv``
+     - 69 kB
+     - yes
+   * - ``gds/dms_home.gds``
+     - 218 MB
+     - no
+   * - ``netlist/dms_home.v``
+     - 14.7 MB
+     - no
+   * - ``netlist/dms_home_power.v``
+     - 66.2 MB
+     - no
+   * - ``spef/dms_home_CORNER.spef``, each of three
+     - 243 MB
+     - no
+
+The run of ``make handoff`` with the scripts of commit 705bc33 on that
+database took 17 minutes, with one OpenROAD session at a time of up to
+2.4 GB. No Liberty view is near 2 MB.
+
+Departures from the requirements
+--------------------------------
+
+The requirement asks for four-deep flop FIFOs on the reply ports. Each egress
+FIFO holds 16 reply flits instead, because a two-clock FIFO of four flits
+carries at most about 0.7 flit per lclk cycle, and the credit loop from a
+read's grant to the return of its egress credit is about 15 cclk cycles. The
+reasoning is in :doc:`plan`, under Egress FIFO depth.
+
+The request window was planned at 32 entries and is built with 28, the
+smallest size that sustains four requests per lclk cycle on the workloads of
+:doc:`plan`. While the oldest design cycle is open, the later cycles may hold
+at most 9 entries, so a design cycle of up to 19 distinct addresses never
+splits. A cycle of 20 to 28 distinct addresses may split, and one of more than
+28 always splits. Each split is counted in the SPLITS register, and the
+ordering across a split is given in :doc:`interface`. The emulator's
+design-cycle schedule should therefore give each block at most 19 distinct
+addresses in one design cycle.
+
+Open items
 ----------
 
-At most 25% of the block's cells are SLVT, to fit the chip's leakage budget.
-The clock controllers and clock trunk buffers may use them, and so may the
-synthesis and repair steps. The count of the final netlist is reported with the
-other targets in the README.
+Every miss that stands between the block and sign-off is listed in
+``signoff/pending``, with its figure and the run that measured it. Those that
+matter to the chip are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - effect on integration
+   * - ``dms_home:slack``, ``capture_timing``
+     - setup at SS misses by 43.2 ps in ``func`` and ``capture`` (run R1), on
+       paths inside the block that the timing views do not show
+   * - ``clock_tree``
+     - tck insertion delay of 406.1 ps in shift and 380.7 ps in capture,
+       against 350 ps
+   * - ``dms_home:ir``
+     - static drop of 5.50% on VDD and 3.29% on VSS with the bump array
+       above, against 3%
+   * - ``dms_home:routing``
+     - one short on M4 inside the block
+   * - ``dms_home:electrical``, ``dms_home:clocks``
+     - slew over the limits on 78 nets at SS and on 22 clock pins at TT
+   * - ``write_throughput``
+     - writes reach 2.50 requests per lclk cycle on an all-write load and
+       2.16 on a mixed one, below four
+
+The views in ``handoff/`` will change when these are repaired, and sign-off
+then fails on them until ``make handoff-update`` has been run and the new
+views committed.
