@@ -411,9 +411,10 @@ model.
      - 243 MB
      - no
 
-The run of ``make handoff`` with the scripts of commit 705bc33 on that
-database took 17 minutes, with one OpenROAD session at a time of up to
-2.4 GB. No Liberty view is near 2 MB.
+Two runs of ``make handoff`` with the scripts of commit 705bc33 on that
+database took 17 and 25 minutes, with one OpenROAD session at a time of up to
+2.4 GB. The second run started from an empty ``build/handoff/`` and gave the
+same text views as the first. No Liberty view is near 2 MB.
 
 Departures from the requirements
 --------------------------------
