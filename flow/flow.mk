@@ -187,7 +187,7 @@ clock-report: $(FLOW_CLOCK_DB)
 FLOW_SPEF := $(flow_build)/final/dms_home.spef
 $(eval $(call flow_key,6_spef,flow/spef.tcl $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,,$(flow_base_sections)))
 
-.PHONY: spef handoff
+.PHONY: spef
 spef: $(FLOW_SPEF)
 
 # extraction of the routed database for the ECO stage
@@ -204,53 +204,6 @@ $(FLOW_SPEF): $(flow_db)/6_final.odb $(flow_keys)/6_spef.key
 	cd $(flow_root) && FLOW_DB_IN=$< FLOW_SPEF=$(@D)/partial_dms_home.spef FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $(flow_logs)/6_spef.log flow/spef.tcl
 	mv $(@D)/partial_dms_home.spef $@
-
-# Views for chip integration. HANDOFF_DB, HANDOFF_GDS and HANDOFF_SPEF can name other files;
-# with HANDOFF_SPEF empty the timing views use placement estimates.
-HANDOFF_DIR ?= $(flow_root)/build/handoff
-HANDOFF_DB ?= $(flow_db)/6_final.odb
-HANDOFF_GDS ?= $(flow_build)/final/dms_home.gds
-HANDOFF_SPEF ?= $(FLOW_SPEF)
-handoff_dir = $(abspath $(HANDOFF_DIR))
-handoff_modes := func shift capture
-handoff_corners := ss ff
-handoff_env = FLOW_ROOT=$(flow_root) FLOW_HOME=$(FLOW_HOME) FLOW_DB_IN=$(abspath $(HANDOFF_DB)) \
-  HANDOFF_DIR=$(handoff_dir) VIEW_SPEF=$(if $(HANDOFF_SPEF),$(abspath $(HANDOFF_SPEF)))
-handoff_files := dms_home.gds dms_home.lef dms_home.v dms_home_power.v dms_home.pins \
-  $(foreach mode,$(handoff_modes),dms_home_$(mode).sdc $(foreach corner,$(handoff_corners),dms_home_$(mode)_$(corner).lib)) \
-  $(if $(HANDOFF_SPEF),dms_home.spef)
-
-handoff: $(addprefix $(handoff_dir)/,$(handoff_files))
-
-$(handoff_dir)/dms_home.gds: $(HANDOFF_GDS) $(HANDOFF_DB)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(handoff_dir)/dms_home.spef: $(HANDOFF_SPEF)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(handoff_dir)/dms_home.pins: $(flow_root)/flow/dms_home.pins
-	@mkdir -p $(@D)
-	cp $< $@
-
-# abstract and netlists, written together
-$(addprefix $(handoff_dir)/,dms_home.lef dms_home.v dms_home_power.v) &: $(HANDOFF_DB) $(flow_root)/flow/abstract.tcl
-	@mkdir -p $(@D) $(handoff_dir)/logs
-	cd $(flow_root) && $(handoff_env) openroad -exit -no_init -threads $(FLOW_THREADS) \
-	  -log $(handoff_dir)/logs/abstract.log flow/abstract.tcl
-
-# one session for each mode and corner, so that no view mixes corners
-$(handoff_dir)/dms_home_%.lib: $(HANDOFF_DB) $(HANDOFF_SPEF) $(flow_root)/flow/timing_view.tcl $(flow_sdc_files)
-	@mkdir -p $(@D) $(handoff_dir)/logs
-	cd $(flow_root) && $(handoff_env) VIEW_MODE=$(word 1,$(subst _, ,$*)) \
-	  VIEW_CORNER=$(if $(filter %_ss,$*),SS,FF) openroad -exit -no_init -threads $(FLOW_THREADS) \
-	  -log $(handoff_dir)/logs/timing_view_$*.log flow/timing_view.tcl
-
-$(handoff_dir)/dms_home_%.sdc: $(HANDOFF_DB) $(HANDOFF_SPEF) $(flow_root)/flow/mode_sdc.tcl $(flow_sdc_files)
-	@mkdir -p $(@D) $(handoff_dir)/logs
-	cd $(flow_root) && $(handoff_env) VIEW_MODE=$* openroad -exit -no_init -threads $(FLOW_THREADS) \
-	  -log $(handoff_dir)/logs/mode_sdc_$*.log flow/mode_sdc.tcl
 
 # picture of the routed layout
 .PHONY: final-picture

@@ -17,10 +17,6 @@ views_upper = $(subst f,F,$(subst s,S,$(subst t,T,$(1))))
 views_openroad := openroad -exit -no_init -threads $(HANDOFF_THREADS)
 views_env := cd $(views_root) && HANDOFF_DB=$(views_db) FLOW_HOME=$(FLOW_HOME)
 
-# make handoff builds the views below and nothing else, so the list of views that flow/flow.mk
-# gives the same target is emptied.
-override handoff_files :=
-
 views_libs := $(foreach mode,$(views_modes),$(foreach corner,$(views_corners),\
   $(views_build)/liberty/dms_home_$(mode)_$(corner).lib))
 views_sdcs := $(patsubst %,$(views_build)/sdc/dms_home_%.sdc,$(views_modes))
