@@ -84,3 +84,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_requests_per_cycle"
 min = 4.0
+
+# outline fixed at RTL freeze: the 265.68 um square bounding box of the L, whose three quarters
+# hold the cells, scan flops and macros at 52% utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 70586
