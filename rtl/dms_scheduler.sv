@@ -334,10 +334,12 @@ module dms_scheduler
     bank_write_next = '0;
     for (int s = 0; s < SLOTS; s++) begin
       logic [ADDR_BITS-1:0] address;
+      logic [BANKS-1:0]     slot_select;
       address = cand_addr[s];
       for (int b = 0; b < BANKS; b++) begin
-        select_next[s][b] = win[s] & (address[BANK_BITS-1:0] == BANK_BITS'(b));
+        slot_select[b] = win[s] & (address[BANK_BITS-1:0] == BANK_BITS'(b));
       end
+      select_next[s] = slot_select;
       bank_valid_next = bank_valid_next | select_next[s];
       if (cand_write[s]) begin
         bank_write_next = bank_write_next | select_next[s];

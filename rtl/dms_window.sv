@@ -229,13 +229,15 @@ module dms_window
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
+      logic [3:0] level;
+      level = port_at_level[p];
       flit_read[p] = in_opcode[p] == OP_READ;
       flit_write[p] = in_opcode[p] == OP_WRITE;
       flit_access[p] = flit_read[p] | flit_write[p];
       flit_tag[p] = 2'(port_count[p]);
-      flit_oldest[p] = port_at_level[p][0];
-      flit_capped[p] = (port_at_level[p][1] & ~closed[0]) | (port_at_level[p][2] & ~closed[1]);
-      admit[p] = running & order_valid & in_valid[p] & ~port_at_level[p][3];
+      flit_oldest[p] = level[0];
+      flit_capped[p] = (level[1] & ~closed[0]) | (level[2] & ~closed[1]);
+      admit[p] = running & order_valid & in_valid[p] & ~level[3];
       sealed_off[p] = seal_apply & flit_oldest[p];
     end
   end
