@@ -1867,6 +1867,45 @@ module dms_home_tb;
     expect_change(what, counts_before, counts_after, 5, 1);
   endtask
 
+  // four ports meet one new address at a split
+  // Port 0's reads fill the window while its replies are held, so the sealed part stays
+  // until they drain and the four flits of X wait together for one continuation entry.
+  task automatic shared_split();
+    logic [11:0] x;
+    logic [31:0] counts_before[8];
+    logic [31:0] counts_held[8];
+    logic [31:0] counts_after[8];
+    string what;
+    what = "four ports meet one new address at a split";
+    x = 12'h3A7;
+    progress(what);
+    read_counters(counts_before);
+    fill_egress(0);
+    wait_filled(0);
+
+    // fill the window with held reads of cycle A
+    for (int i = 0; i < window_entries; i++) begin
+      read(0, {8'(8'h40 + i), 4'(i)});
+    end
+    wait_sent(0);
+    lclk_cycles(60);
+
+    // present X on every port in one clock, then check for exactly one split
+    read(0, x, 1);
+    read(1, x, 1);
+    read(2, x, 1);
+    write(3, x, 1);
+    lclk_cycles(60);
+    read_counters(counts_held);
+    expect_change($sformatf("%s, replies held", what), counts_before, counts_held, 5, 1);
+
+    // release port 0 and let the continuation finish
+    ready_percent[0] = 100;
+    wait_idle(what);
+    read_counters(counts_after);
+    expect_change(what, counts_before, counts_after, 5, 1);
+  endtask
+
   // finding 1, later share while A waits for credit
   task automatic share_after_open();
     logic [11:0] x;
@@ -1976,6 +2015,8 @@ module dms_home_tb;
     model.split_capacity = window_entries;
     continuation_write();
     check_counters("finding 2");
+    shared_split();
+    check_counters("shared address at a split");
     model.split_capacity = cycle_limit;
     large_cycle(cycle_limit - 6, 6, 0, 1, 40, 1, "R6 at the limit");
     check_counters("R6 at the limit");
