@@ -141,3 +141,154 @@ Still open
   Neither the all-read nor the mixed stream rate moves (3.998 requests per cclk cycle and
   2.160 per lclk cycle with and without it).
 - Mutants 13 and 108 are caught only by the test-mode bench.
+
+Mutant 91, a shared address at a split
+--------------------------------------
+
+A later draw, on the RTL of commit 4068878, leaves one control mutant that neither bench
+catches:
+
+.. code-block:: text
+
+   91,control,survived,,"rtl/dms_window.sv:391: '~lower_taken[p]' stuck at 1, in the logic of u_window.split_want"
+
+The inverter that it sticks belongs to port 2's term of ``split_want``. The terms of the other
+ports and the ``allocator`` flags keep theirs. With the mutant, port 2 asks for a split when
+its flit of cycle A needs a new entry and has no candidate, even when a lower port presents the
+same address in that clock and allocates the entry for both. In this draw the other survivors
+are 23 and 27 (24 and 28 of the earlier draw above), and the test-mode bench alone catches 13
+and 111 (108 above).
+
+The mutant is equivalent. A lower port can only allocate with a candidate, since ``alloc_ok``
+of a flit of A is ``cand_valid`` (A is never capped). The candidate of this clock was chosen
+in the clock before among entries that were not valid, not being allocated, and not the
+present candidate of a port that presented a flit. It is therefore not valid in this clock.
+Nor can the update stage be allocating it, because each allocation in the update stage uses
+the candidate of a port that presented a flit in the clock before, which was withheld. So
+whenever ``lower_taken[2]`` is high the window has a free entry, ``window_full`` is low and
+``split_now`` does not change. The same argument holds for every port. No stale candidate
+exists in this design, and no test can tell the mutant apart. It stays listed as a survivor.
+
+The sign-off's own proof of the mutant works on the whole design and stops undecided
+(``mutants/proofs/proof91.log`` and ``spread91.log`` of the run below). The window alone
+closes quickly. You can repeat the proof on a copy of ``rtl/dms_window.sv`` outside the
+repository with these lines added after ``assign in_take = take;``:
+
+.. code-block:: systemverilog
+
+   logic split_want_mutant;
+   logic split_now_mutant;
+   logic initialized = 1'b0;
+
+   always_comb begin
+     split_want_mutant = split_want | (admit[2] & need[2] & ~alloc_ok[2] & flit_oldest[2]);
+     split_now_mutant = split_want_mutant & window_full & ~seal_apply & ~any_sealed;
+   end
+
+   always_ff @(posedge cclk) begin
+     initialized <= 1'b1;
+   end
+
+   always_comb begin
+     if (~initialized) begin
+       assume (cclk_reset);
+     end else begin
+       assert (split_now_mutant == split_now);
+     end
+   end
+
+SymbiYosys (``mode prove``, ``depth 3``, ``smtbmc yices``) reads it with
+``read_slang --top dms_window -G ENTRIES=28 dms_pkg.sv dms_window.sv``, then ``prep``,
+``async2sync`` and ``dffunmap``. Every input of the window is free in the proof, so it covers
+any behaviour of the ingress, scheduler and APB shadow. Because the shadow equals
+``split_now`` in every reachable state, the mutated window follows the same states and gives
+the same outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 44
+
+   * - shadow
+     - result
+   * - port 2's term without ``~lower_taken``, yices and z3
+     - pass, k-induction, 4 s
+   * - every port's term without ``~lower_taken``
+     - pass, k-induction
+   * - shadow without ``window_full`` (must fail)
+     - assertion fails at step 10
+   * - shadow without ``~any_sealed`` (must fail)
+     - assertion fails at step 12, after a full window and a split
+
+New case
+~~~~~~~~
+
+The bench had never presented one address from several ports at a full window. The new task
+``shared_split`` in ``test=split`` builds that case from the rules in the Split section of
+Window and scheduler. Port 0 fills its egress FIFO with its reply ready low, then sends reads
+of 28 new addresses in cycle A, which fill the window and wait for credit. Ports 0, 1 and 2
+then read X and port 3 writes X, a new address, all in one clock. The window must split A
+exactly once while the replies are held (SPLITS rises by 1, and no second split starts over the
+sealed entries). Once port 0's reply ready rises, the continuation takes the four flits, every
+reading port must get exactly one reply carrying the word from before the cycle, and the
+counters must stay within the reference model's ranges. The case takes 1.7 us of simulated
+time.
+
+An instrumented copy of the window outside the repository showed the four flits of X in the
+split clock (``admit`` and ``need`` 1111, port 0 equal to ports 1 to 3). It counted 1744 clocks
+in which flits of one address from several ports waited at a full window, where the bench
+before the case had none, and one clock in which port 2's mutated term was true. In that
+clock the window had a free entry, as the argument requires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 44
+
+   * - RTL, ``test=split``
+     - result
+   * - committed RTL
+     - BENCH PASS
+   * - mutant 91 applied by hand to a copy (port 2's term)
+     - BENCH PASS, and every other run passes
+   * - ``split_now`` without ``~any_sealed`` (a second split over sealed entries)
+     - BENCH FAIL, "four ports meet one new address at a split, replies held: SPLITS rose by
+       45, expected 1"
+
+The case cannot catch mutant 91, which is equivalent. It closes the gap in the bench next to
+the mutant's term and checks that one address from every port at a split gives one split and
+one reply per reading port.
+
+Scores
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - run
+     - own bench, all
+     - own bench, control
+     - both benches, all
+     - both benches, control
+   * - ``build/signoff-base``, commit 4068878 (before)
+     - 27 of 30
+     - 18 of 20
+     - 28 of 30
+     - 19 of 20
+   * - ``build/signoff-check``, commit 689ea6c (after)
+     - 27 of 30
+     - 18 of 20
+     - 28 of 30
+     - 19 of 20
+
+Both runs use the default draw and give the same 30 and 20 mutants with the same verdicts. The
+run before used ``--only lock,design,bench,mutants`` on an export of commit 4068878.
+``build/signoff-bench`` (``--only lock,design,bench``) on 689ea6c passes all twelve runs, and
+``build/signoff-check`` adds coverage at 100% of lines and 98.8% of branches. The lock check
+was not applicable in this worktree. Gate-level simulation of the new case was not run.
+
+Still open after this draw:
+
+- Mutant 91 is equivalent, as shown above. An assertion of the candidate rule in the window
+  would check it in every run.
+- Mutants 23 and 27 are the same as 24 and 28 above.
+- Mutants 13 and 111 are caught only by the test-mode bench.
