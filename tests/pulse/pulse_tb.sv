@@ -56,48 +56,22 @@ module pulse_tb;
   end
 
   // Design under test
-  dms_occ u_occ_cclk (
-    .fast_clk  (cclk),
-    .tck       (tck),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .clk_out   (core_cclk)
-  );
-
-  dms_occ u_occ_lclk (
-    .fast_clk  (lclk),
-    .tck       (tck),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .clk_out   (core_lclk)
-  );
-
-  dms_clock_mux u_pclk_mux (
-    .clk_func    (pclk),
-    .clk_test    (tck),
-    .select_test (test_mode),
-    .clk_out     (core_pclk)
-  );
-
-  dms_reset_sync u_cclk_reset (
-    .clk        (core_cclk),
-    .rst_n      (cclk_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (cclk_rst_n_sync)
-  );
-
-  dms_reset_sync u_lclk_reset (
-    .clk        (core_lclk),
-    .rst_n      (lclk_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (lclk_rst_n_sync)
-  );
-
-  dms_reset_sync u_pclk_reset (
-    .clk        (core_pclk),
-    .rst_n      (pclk_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (pclk_rst_n_sync)
+  pulse_dut u_dut (
+    .cclk            (cclk),
+    .lclk            (lclk),
+    .pclk            (pclk),
+    .tck             (tck),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .cclk_rst_n      (cclk_rst_n),
+    .lclk_rst_n      (lclk_rst_n),
+    .pclk_rst_n      (pclk_rst_n),
+    .core_cclk       (core_cclk),
+    .core_lclk       (core_lclk),
+    .core_pclk       (core_pclk),
+    .cclk_rst_n_sync (cclk_rst_n_sync),
+    .lclk_rst_n_sync (lclk_rst_n_sync),
+    .pclk_rst_n_sync (pclk_rst_n_sync)
   );
 
   // Root monitors, armed once test_mode is driven
