@@ -858,6 +858,9 @@ module dms_home_tb;
         end
         measuring = 0;
         window_to_ns = $realtime;
+        if (window_edges > 0 && queued() == 0) begin
+          fail($sformatf("%s: the stream ran out inside its measurement window", figure));
+        end
       end
     join
     wait_idle(figure);
@@ -1050,11 +1053,13 @@ module dms_home_tb;
   endtask
 
   task automatic test_throughput();
+    int mixed_per_cycle;
     progress("all-write streams, every word once");
     set_ports(100, 100);
     stream(256, 4, 1, 256, 100, 900, "requests_per_cycle_writes");
     progress("mixed read and write streams");
-    stream(160, (cycle_limit >= 32) ? 8 : 4, 2, 256, 100, 1000, "requests_per_cycle_mixed");
+    mixed_per_cycle = (cycle_limit >= 32) ? 8 : 4;
+    stream(5120 / (PORTS * mixed_per_cycle), mixed_per_cycle, 2, 256, 100, 1000, "requests_per_cycle_mixed");
     check_counters("streams");
     window_rate();
     readback_all();
