@@ -3,7 +3,8 @@
 module dms_home
   import dms_pkg::*;
 #(
-  parameter int WINDOW_ENTRIES = 28
+  parameter int WINDOW_ENTRIES = 28,
+  parameter bit WINDOW_ADDRESS_ORDER = ADDRESS_ORDER_DEFAULT
 ) (
   // link port 0
   input  logic         link0_req_valid,
@@ -187,7 +188,10 @@ module dms_home
   logic [2:0] event_reads_issued;
   logic [2:0] event_writes_issued;
 
-  dms_window #(.ENTRIES(WINDOW_ENTRIES)) u_window (
+  dms_window #(
+    .ENTRIES       (WINDOW_ENTRIES),
+    .ADDRESS_ORDER (WINDOW_ADDRESS_ORDER)
+  ) u_window (
     .cclk                 (core_cclk),
     .cclk_reset           (cclk_reset),
     .in_valid             (request_valid),

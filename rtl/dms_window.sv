@@ -3,7 +3,8 @@
 module dms_window
   import dms_pkg::*;
 #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 48,
+  parameter bit ADDRESS_ORDER = 1'b0
 ) (
   input  logic                              cclk,
   input  logic                              cclk_reset,
@@ -50,6 +51,7 @@ module dms_window
   localparam int POOL = ENTRIES / PORTS;
   localparam int LATER_LIMIT = ENTRIES / 3;
   localparam int COUNT_BITS = 7;
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
 
   localparam logic [1:0] START_WAIT = 2'd0;
   localparam logic [1:0] START_LOAD = 2'd1;
@@ -68,6 +70,8 @@ module dms_window
   logic [ENTRIES-1:0]                entry_data_late;
   logic [ENTRIES-1:0][1:0]           entry_data_port;
   logic [PORTS-1:0][DATA_BITS-1:0]   late_data;
+  logic [ENTRIES-1:0]                older_write_pending;
+  logic [ENTRIES-1:0]                older_read_pending;
 
   // cycle and port counts
   logic [1:0]                        start_state;
@@ -178,7 +182,10 @@ module dms_window
         if (entry_slot[e] == 2'd0) begin
           read_ready_d[e] = entry_sealed_q[e] | no_sealed_q;
         end
-        if (entry_slot[e] == 2'd1) begin
+        if ((entry_slot[e] == 2'd1) & ADDRESS_ORDER) begin
+          read_ready_d[e] = closed[0] & no_sealed_q & ~older_write_pending[e];
+        end
+        if ((entry_slot[e] == 2'd1) & ~ADDRESS_ORDER) begin
           read_ready_d[e] = closed[0];
           speculative_d[e] = ~next_read_clear_q;
         end
@@ -187,7 +194,10 @@ module dms_window
         if (entry_slot[e] == 2'd0) begin
           write_ready_d[e] = entry_sealed_q[e] | (closed[0] & no_sealed_q);
         end
-        if (entry_slot[e] == 2'd1) begin
+        if ((entry_slot[e] == 2'd1) & ADDRESS_ORDER) begin
+          write_ready_d[e] = closed[1] & no_sealed_q & ~older_write_pending[e] & ~older_read_pending[e];
+        end
+        if ((entry_slot[e] == 2'd1) & ~ADDRESS_ORDER) begin
           write_ready_d[e] = closed[1];
           speculative_d[e] = ~next_write_clear_q;
         end
@@ -241,6 +251,8 @@ module dms_window
   end
 
   // compare with the entries and the update stage
+  logic [PORTS-1:0][ENTRIES-1:0] address_equal;
+  logic [PORTS-1:0][PORTS-1:0]   bypass_equal;
   logic [PORTS-1:0][ENTRIES-1:0] entry_match;
   logic [PORTS-1:0][PORTS-1:0]   bypass_match;
   logic [PORTS-1:0][PORTS-1:0]   peer_equal;
@@ -253,13 +265,20 @@ module dms_window
       logic [PORTS-1:0]   bypass;
       logic [PORTS-1:0]   peers;
 
+      logic [ENTRIES-1:0] equal;
+      logic [PORTS-1:0]   bypass_same;
+
       for (int e = 0; e < ENTRIES; e++) begin
-        hits[e] = entry_valid_q[e] & ~entry_sealed_q[e] & ~sealed_off[p] & (entry_tag_q[e] == flit_tag[p]) & (entry_addr_q[e] == in_addr[p]);
+        equal[e] = entry_addr_q[e] == in_addr[p];
+        hits[e] = entry_valid_q[e] & ~entry_sealed_q[e] & ~sealed_off[p] & (entry_tag_q[e] == flit_tag[p]) & equal[e];
       end
       for (int q = 0; q < PORTS; q++) begin
-        bypass[q] = s3_valid[q] & s3_allocator[q] & ~sealed_off[p] & (s3_tag[q] == flit_tag[p]) & (s3_addr[q] == in_addr[p]);
+        bypass_same[q] = s3_addr[q] == in_addr[p];
+        bypass[q] = s3_valid[q] & s3_allocator[q] & ~sealed_off[p] & (s3_tag[q] == flit_tag[p]) & bypass_same[q];
         peers[q] = (q != p) & flit_access[p] & flit_access[q] & in_valid[q] & (flit_tag[q] == flit_tag[p]) & (in_addr[q] == in_addr[p]);
       end
+      address_equal[p] = equal;
+      bypass_equal[p] = bypass_same;
       entry_match[p] = hits;
       bypass_match[p] = bypass;
       peer_equal[p] = peers;
@@ -579,6 +598,154 @@ module dms_window
       entry_data_port <= entry_writer_d;
       late_data <= s3_data;
     end
+  end
+
+  // link entries of one address in consecutive cycles
+  // An entry keeps the index of the entry of its address in the cycle before,
+  // and its accesses wait for that entry's accesses. The link is made by the
+  // flit that allocates second, whichever cycle it belongs to, because a late
+  // port can bring the older cycle's flit after the newer entry exists.
+  if (ADDRESS_ORDER) begin : g_address_order
+    logic [ENTRIES-1:0]                 entry_after_q;
+    logic [ENTRIES-1:0][ENTRY_BITS-1:0] entry_before_q;
+    logic [ENTRIES-1:0]                 entry_after_d;
+    logic [ENTRIES-1:0][ENTRY_BITS-1:0] entry_before_d;
+    logic [PORTS-1:0]                   older_found;
+    logic [PORTS-1:0][ENTRY_BITS-1:0]   older_index;
+    logic [PORTS-1:0]                   newer_found;
+    logic [PORTS-1:0][ENTRY_BITS-1:0]   newer_index;
+    logic [PORTS-1:0]                   s3_older_found;
+    logic [PORTS-1:0][ENTRY_BITS-1:0]   s3_older_index;
+    logic [PORTS-1:0]                   s3_newer_found;
+    logic [PORTS-1:0][ENTRY_BITS-1:0]   s3_newer_index;
+    logic [PORTS-1:0][ENTRY_BITS-1:0]   s3_alloc_index;
+    logic [PORTS-1:0]                   link_found;
+    logic [PORTS-1:0][ENTRY_BITS-1:0]   link_index;
+
+    // find the entries of the flit's address one cycle before and after
+    // Sealed entries are left out, since a read or write of the next cycle
+    // waits for every sealed entry anyway.
+    always_comb begin
+      for (int p = 0; p < PORTS; p++) begin
+        logic [ENTRIES-1:0] equal;
+        logic [PORTS-1:0]   bypass_same;
+        logic [ENTRIES-1:0] older;
+        logic [ENTRIES-1:0] newer;
+        equal = address_equal[p];
+        bypass_same = bypass_equal[p];
+        for (int e = 0; e < ENTRIES; e++) begin
+          older[e] = entry_valid_q[e] & equal[e] & ~entry_sealed_q[e] & (entry_tag_q[e] == flit_tag[p] - 2'd1);
+          newer[e] = entry_valid_q[e] & equal[e] & (entry_tag_q[e] == flit_tag[p] + 2'd1);
+        end
+        for (int q = 0; q < PORTS; q++) begin
+          if (s3_valid[q] & s3_allocator[q] & bypass_same[q]) begin
+            if (s3_tag[q] == flit_tag[p] - 2'd1) begin
+              older = older | s3_alloc[q];
+            end
+            if (s3_tag[q] == flit_tag[p] + 2'd1) begin
+              newer = newer | s3_alloc[q];
+            end
+          end
+        end
+        older_found[p] = |older;
+        newer_found[p] = |newer;
+        older_index[p] = '0;
+        newer_index[p] = '0;
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (older[e]) begin
+            older_index[p] = older_index[p] | ENTRY_BITS'(e);
+          end
+          if (newer[e]) begin
+            newer_index[p] = newer_index[p] | ENTRY_BITS'(e);
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge cclk) begin
+      if (cclk_reset) begin
+        s3_older_found <= '0;
+        s3_older_index <= '0;
+        s3_newer_found <= '0;
+        s3_newer_index <= '0;
+      end else begin
+        s3_older_found <= older_found;
+        s3_older_index <= older_index;
+        s3_newer_found <= newer_found;
+        s3_newer_index <= newer_index;
+      end
+    end
+
+    // choose the older entry of each allocation
+    // An older flit that allocates in the same clock is newer than any entry
+    // found by the compare, so it takes precedence.
+    always_comb begin
+      for (int p = 0; p < PORTS; p++) begin
+        logic [ENTRIES-1:0] alloc_row;
+        alloc_row = s3_alloc[p];
+        s3_alloc_index[p] = '0;
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (alloc_row[e]) begin
+            s3_alloc_index[p] = s3_alloc_index[p] | ENTRY_BITS'(e);
+          end
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        logic                  peer_found;
+        logic [ENTRY_BITS-1:0] peer_index;
+        peer_found = 1'b0;
+        peer_index = '0;
+        for (int q = 0; q < PORTS; q++) begin
+          if ((q != p) & s3_valid[q] & s3_allocator[q] & (s3_addr[q] == s3_addr[p]) & (s3_tag[q] == s3_tag[p] - 2'd1)) begin
+            peer_found = 1'b1;
+            peer_index = peer_index | s3_alloc_index[q];
+          end
+        end
+        link_found[p] = peer_found | (s3_older_found[p] & entry_valid_q[s3_older_index[p]]);
+        link_index[p] = peer_found ? peer_index : s3_older_index[p];
+      end
+    end
+
+    // update the links, dropping one whose older entry has freed
+    always_comb begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_after_d[e] = entry_after_q[e] & entry_valid_q[entry_before_q[e]];
+        entry_before_d[e] = entry_before_q[e];
+        for (int p = 0; p < PORTS; p++) begin
+          logic [ENTRIES-1:0] alloc_row;
+          alloc_row = s3_alloc[p];
+          if (s3_valid[p] & s3_allocator[p] & alloc_row[e]) begin
+            entry_after_d[e] = link_found[p];
+            entry_before_d[e] = link_index[p];
+          end
+          if (s3_valid[p] & s3_allocator[p] & s3_newer_found[p] & (s3_newer_index[p] == ENTRY_BITS'(e)) & entry_valid_q[e]) begin
+            entry_after_d[e] = 1'b1;
+            entry_before_d[e] = s3_alloc_index[p];
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge cclk) begin
+      if (cclk_reset) begin
+        entry_after_q <= '0;
+        entry_before_q <= '0;
+      end else begin
+        entry_after_q <= entry_after_d;
+        entry_before_q <= entry_before_d;
+      end
+    end
+
+    // flag pending accesses of each older entry
+    always_comb begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        older_write_pending[e] = entry_after_q[e] & entry_wpend_q[entry_before_q[e]];
+        older_read_pending[e] = entry_after_q[e] & entry_reading[entry_before_q[e]];
+      end
+    end
+  end else begin : g_cycle_order
+    assign older_write_pending = '0;
+    assign older_read_pending = '0;
   end
 
   // register stage 3

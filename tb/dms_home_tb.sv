@@ -1734,6 +1734,75 @@ module dms_home_tb;
       end
       wait_idle(what);
     end
+
+    // per-address order: port 1 writes X in cycle 1 after port 0's read of X in cycle 2 is placed
+    for (int lag = 0; lag < 8; lag++) begin
+      string what;
+      what = (lag == 0) ? "late older write from the start" : $sformatf("late older write, lag %0d", lag);
+      x = {8'(8'h50 + lag), 4'(pick(16))};
+      settle_word(x);
+      if (lag == 0) begin
+        first = 16'(random32());
+        restart('{first, first, first, first}, what);
+      end
+      progress(what);
+      close(0);
+      close(0);
+      read(0, x, 1);
+      close(1);
+      for (int p = 2; p < PORTS; p++) begin
+        repeat (3) close(p);
+      end
+      wait_sent(0);
+      lclk_cycles(lag);
+      write(1, x, 1);
+      close(1);
+      wait_idle(what);
+    end
+
+    // per-address order: the first flits of cycles 0 and 1 on one address enter together
+    for (int k = 0; k < 2; k++) begin
+      string what;
+      what = $sformatf("older write in the clock of the newer read, round %0d", k);
+      x = {8'(8'h58 + k), 4'(pick(16))};
+      settle_word(x);
+      first = 16'(random32());
+      restart('{first + 16'd1, first, first, first}, what);
+      progress(what);
+      read(0, x, 1);
+      if (k == 0) begin
+        write(1, x, 1);
+      end else begin
+        read(1, x);
+        write(1, x, 1);
+      end
+      close(1);
+      for (int p = 2; p < PORTS; p++) begin
+        repeat (2) close(p);
+      end
+      wait_idle(what);
+    end
+
+    // per-address order: a read of cycle 1 while cycle 0 still waits for a write of its address
+    for (int lag = 0; lag < 20; lag += 5) begin
+      string what;
+      what = $sformatf("read of A+1 while A is open from the start, lag %0d", lag);
+      x = {8'(8'h5A + lag), 4'(pick(16))};
+      settle_word(x);
+      first = 16'(random32());
+      restart('{first + 16'd1, first, first, first}, what);
+      progress(what);
+      read(0, x, 1);
+      read(1, x);
+      for (int p = 2; p < PORTS; p++) begin
+        repeat (2) close(p);
+      end
+      wait_sent(0);
+      lclk_cycles(lag);
+      write(1, x, 1);
+      close(1);
+      wait_idle(what);
+    end
   endtask
 
   // calls that filled the later cycles
