@@ -119,6 +119,26 @@ registers of their own, and idle fields (free entries, empty stage registers, un
 order entries) are left undefined so that states that differ only there are
 merged.
 
+Per-address order
+~~~~~~~~~~~~~~~~~
+
+The constant ``ADDRESS_ORDER`` selects the per-address rule of :doc:`window`
+in the pipeline model. Each entry then holds a link (``after``, ``before``),
+and each update-stage register holds the older and newer entries that the
+insertion compare found. The model makes and drops links as the RTL does: from
+the compare, from an older flit that allocates in the same update clock, from
+an older flit that finds the newer entry, and dropped in the clock after the
+older entry frees. Its ready flags for A+1 are those of the per-address
+table. The order checks at a grant then apply to earlier accesses of the same
+address only, and the data checks are the same as for the rule as built. The
+model also checks that no flit finds two older or two newer entries of its
+address.
+
+The ready flags of the model are not registered (see above), so the links and
+waits are checked against flags one clock younger than the RTL's. The message
+model is not changed. It still checks the whole-cycle order, so it does not
+cover the per-address rule.
+
 Runs
 ----
 
@@ -178,10 +198,36 @@ Runs
      - 3 addresses, 1 cycle, 2 entries, later limit 0
      - 1,116,980
      - 47
+   * - pipeline_address_one
+     - per-address order, 1 address, 2 cycles, 2 entries, later limit 0
+     - 4,448,670
+     - 118
+   * - pipeline_address_late
+     - per-address order, 1 address, 3 cycles, 1 access a cycle, 2 entries,
+       later limit 1
+     - 1,661,056
+     - 43
+   * - pipeline_address_pools
+     - per-address order, 1 address, 2 cycles, 4 entries in 2 pools, later
+       limit 1
+     - 1,304,960
+     - 41
+   * - pipeline_address_two
+     - per-address order, 2 addresses in 2 banks, 2 cycles, 1 access a cycle,
+       2 entries
+     - 773,298
+     - 27
+   * - pipeline_address_same_bank
+     - as above, both addresses in one bank
+     - 812,532
+     - 29
    * - whole target
-     - 26 runs
+     - 35 runs
      -
-     - 1,082
+     - 1,749 on 3 threads
+
+The times of the per-address runs and of the whole target come from a run on
+three threads, the others from a run on four.
 
 The table gives the runs that must pass. Each run that must fail stops on
 its first error, in under two minutes on one thread, and is listed with its
@@ -276,6 +322,24 @@ requires it to fail.
    the pipeline model, run ``pipeline_own_read``. (The message model cannot
    reach this case, because it finishes A in the step of A's last issue.)
 
+The per-address rule was written with its links as :doc:`window` gives them,
+and the model found no error in it at the sizes above. Each of these variants
+removes one part of it and must fail:
+
+4. Variant 8, run ``pipeline_late_link``: an older flit that allocates after
+   the newer entry exists makes no link. The read of A+1 then issues once A
+   has closed, ahead of the late write of A to its address.
+5. Variant 9, run ``pipeline_clock_link``: flits that allocate in the same
+   clock, or one clock apart through the update-stage bypass, make no link.
+   The same read overtakes the write.
+6. Variant 10, run ``pipeline_open_read``: a read of A+1 waits for its link but
+   not for A to close. It issues before the write of A to its address has
+   arrived, when there is nothing to link to yet.
+7. Variant 11, run ``pipeline_stale_link``: a link is kept after its older
+   entry frees. The entry is allocated again to another cycle, and the
+   invariant that a link points at the entry of its address in the cycle
+   before fails.
+
 Counterexamples as testbench cases
 ----------------------------------
 
@@ -363,6 +427,18 @@ address read in a cycle, and the final memory.
      - port 1 gets one reply. If the cycle closed at the insertion compare,
        it would finish before the read's entry exists and the read would
        never be answered
+   * - late link (``pipeline_late_link``)
+     - both ports: cycle 0 empty L. Cycle 1: port 0 empty L, port 1 write X
+       L, taken after port 0's cycle 2 read X L has been placed
+     - port 0's read returns port 1's cycle 1 value
+   * - link in one clock (``pipeline_clock_link``)
+     - port 0 starts at cycle 1 with read X L, port 1 at cycle 0 with write X
+       L, both taken in the first clock
+     - port 0's read returns port 1's cycle 0 value
+   * - read while A is open (``pipeline_open_read``)
+     - port 0 starts at cycle 1 with read X L, port 1 at cycle 0 with read X,
+       then write X L some clocks later
+     - port 1's read returns the old X, port 0's read returns port 1's value
 
 The testbench runs each case at the size of the block. Ports 2 and 3 close
 the cycles of a case with empty flits, start with port 1 where it starts
@@ -386,3 +462,10 @@ below give the run and the cases that reproduce each counterexample.
 - Speculative barrier is reproduced in ``test=race`` by "speculative barrier, offset 0" to "offset 7" and "speculative barrier, port 1 egress full".
 - Finding 3 is reproduced in ``test=race`` by "own read before a write of A+1 from the start" and "own read before a write of A+1, egress full", the rounds that reach the hazard, because with free credit both reads issue before the write of cycle 1 is ready.
 - Close at the update stage is reproduced in ``test=ordering`` by the reads of port 1 in "idle read latency".
+- Late link is reproduced in ``test=race`` by "late older write from the start" and "late older write, lag 1" to "lag 7", and in ``test=ordering`` by "R2 late write, lag 0" to "lag 9".
+- Link in one clock is reproduced in ``test=race`` by "older write in the clock of the newer read, round 0" and "round 1".
+- Read while A is open is reproduced in ``test=race`` by "read of A+1 while A is open from the start, lag 0" to "lag 15".
+
+The stale link (``pipeline_stale_link``) has no testbench case. In the RTL a
+stale link would only hold an access of A+1 back until its cycle became A, so
+it shows in no reply or memory word, and the model's invariant covers it.

@@ -9,9 +9,9 @@ CHECK = BUILD=$(BUILD) THREADS=$(THREADS) TIME_LIMIT=$(TIME_LIMIT) sh murphi/che
 # trace that it stops on, is the same in every run.
 VARIANT_CHECK = BUILD=$(BUILD) THREADS=1 TIME_LIMIT=$(TIME_LIMIT) sh murphi/check.sh
 
-.PHONY: model messages pipeline clean
+.PHONY: model messages pipeline pipeline_address clean
 
-model: messages pipeline
+model: messages pipeline pipeline_address
 
 # message model: the rules, then each rule as first written, which must fail
 messages:
@@ -44,6 +44,18 @@ pipeline:
 	$(VARIANT_CHECK) window_pipeline pipeline_no_barrier "write overtakes a write" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2 VARIANT=4
 	$(VARIANT_CHECK) window_pipeline pipeline_own_read "read does not see pre-cycle contents" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2 VARIANT=5
 	$(VARIANT_CHECK) window_pipeline pipeline_early_close "read without a reply" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2 VARIANT=6
+
+# pipeline model with the per-address order between cycles, then each link removed
+pipeline_address:
+	$(CHECK) window_pipeline pipeline_address_one pass SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 BUBBLES=2 ADDRESS_ORDER=1
+	$(CHECK) window_pipeline pipeline_address_late pass SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=1 CYCLES=3 ACCESSES=1 BUBBLES=2 ADDRESS_ORDER=1
+	$(CHECK) window_pipeline pipeline_address_pools pass SWAP=0 ENTRIES=4 POOL=2 LATER_LIMIT=1 BUBBLES=1 ADDRESS_ORDER=1
+	$(CHECK) window_pipeline pipeline_address_two pass SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 ADDRS=2 ACCESSES=1 BUBBLES=2 ADDRESS_ORDER=1
+	$(CHECK) window_pipeline pipeline_address_same_bank pass SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 ADDRS=2 ACCESSES=1 BUBBLES=2 SAME_BANK=1 ADDRESS_ORDER=1
+	$(VARIANT_CHECK) window_pipeline pipeline_late_link "read of B while A has a write" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=1 CYCLES=3 ACCESSES=1 BUBBLES=2 ADDRESS_ORDER=1 VARIANT=8
+	$(VARIANT_CHECK) window_pipeline pipeline_clock_link "read of B while A has a write" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=1 CYCLES=3 ACCESSES=1 BUBBLES=2 ADDRESS_ORDER=1 VARIANT=9
+	$(VARIANT_CHECK) window_pipeline pipeline_open_read "read of B while A is open" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=1 CYCLES=3 ACCESSES=1 BUBBLES=2 ADDRESS_ORDER=1 VARIANT=10
+	$(VARIANT_CHECK) window_pipeline pipeline_stale_link "a link points at the entry" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=1 CYCLES=3 ACCESSES=1 BUBBLES=2 ADDRESS_ORDER=1 VARIANT=11
 
 clean:
 	rm -rf $(BUILD)

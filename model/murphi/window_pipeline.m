@@ -38,7 +38,15 @@ const
   --   5  a write of A+1 does not wait for its own read
   --   6  a cycle closes when its last flits pass the insertion compare
   --   7  a split is an error (shows that a split run reaches its splits)
+  --   8  an older flit that allocates after the newer entry exists makes no link
+  --   9  flits that allocate in the same clock, or one clock apart, make no link
+  --  10  a read of A+1 waits for its link but not for A to close
+  --  11  a link is kept after its older entry frees
   VARIANT: 0;
+
+  -- Ordering between cycles: 0 waits for the whole older cycle, 1 waits
+  -- only for the entry of the same address in the cycle before (the link).
+  ADDRESS_ORDER: 0;
 
 type
   port_t: 0..PORTS-1;
@@ -82,6 +90,8 @@ type
     wpend: boolean;
     writer: port_t;
     wdata: data_t;
+    after: boolean;
+    before: entry_t;
   end;
 
   stage3_rec: record
@@ -99,6 +109,10 @@ type
     group: mask_t;
     same: mask_t;
     beats: mask_t;
+    older_found: boolean;
+    older: entry_t;
+    newer_found: boolean;
+    newer: entry_t;
   end;
 
   candidate_rec: record
@@ -249,6 +263,19 @@ begin
     end;
   end;
   return value;
+end;
+
+-- pending accesses of the linked entry of the cycle before
+
+function older_write(e: entry_t): boolean;
+begin
+  return entry[e].after & entry[entry[e].before].valid & entry[entry[e].before].wpend;
+end;
+
+function older_read(e: entry_t): boolean;
+begin
+  return entry[e].after & entry[entry[e].before].valid
+    & exists q: port_t do entry[entry[e].before].reply[q] endexists;
 end;
 
 -- ports
@@ -446,6 +473,12 @@ ruleset k0: choice_t; k1: choice_t do
     target_next: array [port_t] of entry_set;
     peer_equal: array [port_t] of mask_t;
     bypass: boolean;
+    older_found: mask_t;
+    older_at: array [port_t] of entry_t;
+    newer_found: mask_t;
+    newer_at: array [port_t] of entry_t;
+    link_found: mask_t;
+    link_at: array [port_t] of entry_t;
     alloc_now: entry_set;
     window_full: boolean;
     any_sealed: boolean;
@@ -537,18 +570,24 @@ ruleset k0: choice_t; k1: choice_t do
           if e_slot[e] = 0 then
             read_ready[e] := entry[e].sealed | no_sealed;
           end;
-          if e_slot[e] = 1 then
+          if e_slot[e] = 1 & ADDRESS_ORDER = 0 then
             read_ready[e] := closed(0);
             speculative[e] := !next_read_clear;
+          end;
+          if e_slot[e] = 1 & ADDRESS_ORDER = 1 then
+            read_ready[e] := (closed(0) | VARIANT = 10) & no_sealed & !older_write(e);
           end;
         end;
         if entry[e].wpend & (!e_reading[e] | VARIANT = 5) then
           if e_slot[e] = 0 then
             write_ready[e] := !e_reading[e] & (entry[e].sealed | (closed(0) & no_sealed));
           end;
-          if e_slot[e] = 1 then
+          if e_slot[e] = 1 & ADDRESS_ORDER = 0 then
             write_ready[e] := closed(1);
             speculative[e] := !next_write_clear;
+          end;
+          if e_slot[e] = 1 & ADDRESS_ORDER = 1 then
+            write_ready[e] := closed(1) & no_sealed & !older_write(e) & !older_read(e);
           end;
         end;
       end;
@@ -584,6 +623,42 @@ ruleset k0: choice_t; k1: choice_t do
       need[p] := f_access[p] & !bypass & !(exists e: entry_t do
         entry[e].valid & !entry[e].sealed & !sealed_off[p] & entry[e].cycle = port_count[p]
         & entry[e].addr = ingress[p].addr endexists);
+    end;
+
+    -- entries of the flit's address one cycle before and after
+    for p: port_t do
+      older_found[p] := false;
+      newer_found[p] := false;
+      undefine older_at[p];
+      undefine newer_at[p];
+      if ADDRESS_ORDER = 1 & f_access[p] then
+        for e: entry_t do
+          if entry[e].valid & entry[e].addr = ingress[p].addr then
+            if !entry[e].sealed & entry[e].cycle + 1 = port_count[p] then
+              assert !older_found[p] "two older entries of one address";
+              older_found[p] := true;
+              older_at[p] := e;
+            end;
+            if entry[e].cycle = port_count[p] + 1 then
+              assert !newer_found[p] "two newer entries of one address";
+              newer_found[p] := true;
+              newer_at[p] := e;
+            end;
+          end;
+        end;
+        for q: port_t do
+          if VARIANT != 9 & stage3[q].valid & stage3[q].allocator & stage3[q].addr = ingress[p].addr then
+            if stage3[q].cycle + 1 = port_count[p] then
+              older_found[p] := true;
+              older_at[p] := stage3[q].alloc;
+            end;
+            if stage3[q].cycle = port_count[p] + 1 then
+              newer_found[p] := true;
+              newer_at[p] := stage3[q].alloc;
+            end;
+          end;
+        end;
+      end;
     end;
 
     -- room for cycles after the oldest open one
@@ -861,14 +936,16 @@ ruleset k0: choice_t; k1: choice_t do
         if candidate[sl].write then
           assert entry[candidate[sl].entry].wpend "write granted twice";
           for e: entry_t do
-            if entry[e].valid & (entry[e].cycle < c | (entry[e].cycle = c & entry[e].segment < s)) then
+            if entry[e].valid & (entry[e].cycle < c | (entry[e].cycle = c & entry[e].segment < s))
+               & (ADDRESS_ORDER = 0 | entry[e].addr = a) then
               assert !entry[e].wpend | grant_write[e] "write overtakes a write of an earlier cycle";
               assert !(exists q: port_t do entry[e].reply[q] & !(grant_read[e] & candidate[e % PORTS].mask[q]) endexists)
                 "write overtakes a read of an earlier cycle";
             end;
           end;
           for q: port_t do
-            assert !(stage3[q].valid & (stage3[q].read | stage3[q].write) & stage3[q].cycle < c)
+            assert !(stage3[q].valid & (stage3[q].read | stage3[q].write) & stage3[q].cycle < c
+                     & (ADDRESS_ORDER = 0 | stage3[q].addr = a))
               "write overtakes an access of an earlier cycle in the update stage";
             assert port_count[q] > c | entry[candidate[sl].entry].sealed "write of a cycle that is still open";
           end;
@@ -879,7 +956,8 @@ ruleset k0: choice_t; k1: choice_t do
             assert port_count[q] >= c "read of B while A is open";
           end;
           for e: entry_t do
-            if entry[e].valid & (entry[e].cycle < c | (entry[e].cycle = c & entry[e].segment < s)) then
+            if entry[e].valid & (entry[e].cycle < c | (entry[e].cycle = c & entry[e].segment < s))
+               & (ADDRESS_ORDER = 0 | entry[e].addr = a) then
               assert !entry[e].wpend | grant_write[e] "read of B while A has a write to issue";
             end;
           end;
@@ -895,9 +973,36 @@ ruleset k0: choice_t; k1: choice_t do
       end;
     end;
 
+    -- older entry of each allocation: a peer that allocates now, else the compare
+    for p: port_t do
+      link_found[p] := false;
+      undefine link_at[p];
+      if ADDRESS_ORDER = 1 & stage3[p].valid & stage3[p].allocator then
+        if stage3[p].older_found then
+          if entry[stage3[p].older].valid then
+            link_found[p] := true;
+            link_at[p] := stage3[p].older;
+          end;
+        end;
+        for q: port_t do
+          if VARIANT != 9 & q != p & stage3[q].valid & stage3[q].allocator
+             & stage3[q].addr = stage3[p].addr & stage3[q].cycle + 1 = stage3[p].cycle then
+            link_found[p] := true;
+            link_at[p] := stage3[q].alloc;
+          end;
+        end;
+      end;
+    end;
+
     -- entry update: grants first, then merges and allocation
     for e: entry_t do
       next_entry[e] := entry[e];
+      if ADDRESS_ORDER = 1 & VARIANT != 11 & entry[e].valid & entry[e].after then
+        if !entry[entry[e].before].valid then
+          next_entry[e].after := false;
+          undefine next_entry[e].before;
+        end;
+      end;
       allocated := false;
       for p: port_t do
         if stage3[p].valid & stage3[p].allocator & stage3[p].alloc = e then
@@ -910,9 +1015,22 @@ ruleset k0: choice_t; k1: choice_t do
           next_entry[e].segment := stage3[p].segment;
           next_entry[e].addr := stage3[p].addr;
           next_entry[e].wpend := false;
+          next_entry[e].after := link_found[p];
+          if link_found[p] then
+            next_entry[e].before := link_at[p];
+          end;
           for q: port_t do
             next_entry[e].reply[q] := false;
             next_entry[e].answered[q] := false;
+          end;
+        end;
+      end;
+      for p: port_t do
+        if ADDRESS_ORDER = 1 & VARIANT != 8 & stage3[p].valid & stage3[p].allocator
+           & stage3[p].newer_found then
+          if stage3[p].newer = e & entry[e].valid then
+            next_entry[e].after := true;
+            next_entry[e].before := stage3[p].alloc;
           end;
         end;
       end;
@@ -1078,6 +1196,14 @@ ruleset k0: choice_t; k1: choice_t do
         end;
         stage3[p].same := peer_equal[p];
         stage3[p].beats := beats[p];
+        stage3[p].older_found := older_found[p];
+        if older_found[p] then
+          stage3[p].older := older_at[p];
+        end;
+        stage3[p].newer_found := newer_found[p];
+        if newer_found[p] then
+          stage3[p].newer := newer_at[p];
+        end;
       end;
     end;
 
@@ -1185,3 +1311,9 @@ invariant "a port in both masks"
 
 invariant "memory holds the last winning writes"
   quiet() -> forall a: addr_t do memory[a] = base[a] endforall;
+
+invariant "a link points at the entry of its address in the cycle before"
+  forall e: entry_t do
+    (entry[e].valid & ADDRESS_ORDER = 1 & entry[e].after & entry[entry[e].before].valid) ->
+    (entry[entry[e].before].addr = entry[e].addr & entry[entry[e].before].cycle + 1 = entry[e].cycle)
+  endforall;
