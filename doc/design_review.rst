@@ -203,3 +203,44 @@ states.
        fall on an lclk edge before either datapath is reset.
      - testbench run test=resets with an assertion that the handshake outputs
        change only on lclk edges, tests/fourstate
+
+Changes awaiting review
+-----------------------
+
+The per-address order between design cycles (``ADDRESS_ORDER``, see
+:doc:`window`, Per-address order) changes the rules that fix R1 and R2. It is
+off in the block as built, and it has not been reviewed. The rows below give
+what the review has to work through and what covers each part so far. The
+review's findings go into the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - change
+     - rules it replaces or adds
+     - covered so far
+   * - A+1 waits for the linked entry of A instead of the whole of A
+     - Replaces the fixes of R1 and R2 for cycle A+1. A read of A+1 still
+       waits for A to close, a write of A+1 for A+1 to close and its own read,
+       and both for every sealed entry. The speculative grant is not used.
+       The accesses of one cycle then take effect before those of the next
+       only address by address, which the review must hold against
+       "Design cycles in order" in :doc:`interface`.
+     - Murphi runs ``pipeline_address_one``, ``pipeline_address_pools``,
+       ``pipeline_address_two``, ``pipeline_address_same_bank`` and
+       ``pipeline_open_read`` (:doc:`protocol_models`). Every testbench run
+       with ``DMS_ADDRESS_ORDER`` set.
+   * - a link is made by the flit that allocates second
+     - New. The link comes from the insertion compare, from an older flit that
+       allocates in the same update clock, or from an older flit that finds
+       the newer entry after it exists (a port that runs behind).
+     - Murphi runs ``pipeline_address_late``, ``pipeline_late_link`` and
+       ``pipeline_clock_link``. Testbench run ``test=race``, the late older
+       write and same-clock cases.
+   * - a link is dropped in the clock after its older entry frees
+     - New. Relies on a freed entry not being allocated again within two
+       clocks, so that a link never points at another address.
+     - Murphi invariant "a link points at the entry of its address in the
+       cycle before", in every per-address run, and run
+       ``pipeline_stale_link``, which keeps the link and must fail.

@@ -13,6 +13,15 @@ The window takes its size from ``ENTRIES``, which the top sets from
 because entries are grouped in four pools by index modulo 4. Pool s is served
 by issue slot s.
 
+A second parameter, ``ADDRESS_ORDER``, selects how an access of one design
+cycle waits for the cycle before it. At 0, as built, it waits for the whole
+older cycle (see Ordering). At 1 it waits only for the older cycle's entry of
+its own address (see Per-address order). The top passes
+``WINDOW_ADDRESS_ORDER``, whose default is 0 unless the define
+``DMS_ADDRESS_ORDER`` is set, so that a bench can select the rule without
+overriding a parameter of the top. The per-address rule has not been through a
+design review yet, and :doc:`design_review` lists what the review must cover.
+
 The three design cycles in the window are called A (the oldest unfinished
 cycle), A+1 and A+2. Each entry carries the low two bits of its cycle number
 as a tag, which is unique among the three cycles. A cycle is finished when it
@@ -155,6 +164,13 @@ Entries
    * - sealed
      - 1
      - the entry belongs to the part of a split cycle before the split
+   * - after
+     - 1
+     - with ``ADDRESS_ORDER`` only: the entry is linked to the entry of its
+       address in the cycle before
+   * - before
+     - 5 (at 28)
+     - with ``ADDRESS_ORDER`` only: index of that older entry
 
 An entry frees when its cycle has closed, or it is sealed, and it has no read
 or write pending. A sealed entry can therefore free before its cycle closes.
@@ -290,6 +306,64 @@ At grant, a speculative candidate wins only if all of these hold:
 
 A speculative candidate never blocks a settled one. One that loses is picked
 again later.
+
+Per-address order
+~~~~~~~~~~~~~~~~~
+
+With ``ADDRESS_ORDER`` set, the two rows for A+1 in the table above are
+replaced by the rows below, and no access is marked speculative. The rows for
+A and A+2 stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - access
+     - may be granted when
+   * - read of A+1
+     - A has closed, no sealed entry exists, and the linked entry of A, if
+       any, has no write pending
+   * - write of A+1
+     - its own read has issued, A+1 has closed, no sealed entry exists, and
+       the linked entry of A, if any, has no read and no write pending
+
+The hazards of R1 and R2 in :doc:`design_review` concern one address: a write
+of A+1 must not reach the bank before A's read or write of that address, and a
+read of A+1 must not reach it before A's write of it. An access of A+1 to an
+address that A does not hold therefore waits only for a closure. The read of
+A+1 still waits for A to close, because until then a flit of A can bring a
+write of its address. The wait for sealed entries covers a split of A, whose
+sealed entries are never linked.
+
+Links
+^^^^^
+
+An entry holds at most one link, to the entry of its address in the cycle just
+before its own. The second of the two flits to allocate makes it, whichever
+cycle that flit belongs to:
+
+- A flit that allocates takes the link from the insertion compare: the valid,
+  unsealed entry of its address whose tag is one less than its own, or the
+  update stage's allocation of that address and cycle. The compare result is
+  registered with the flit and applied in the update stage. If a flit of the
+  older cycle allocates the older entry in the same update clock, the link
+  goes to that entry.
+- A flit that allocates also finds the entry of its address whose tag is one
+  more than its own, in the entries or in the update stage. The update stage
+  then points that newer entry's link at the new entry. This covers a port
+  that runs behind and brings the older cycle's flit after the newer entry
+  exists.
+
+A link is dropped in the clock after its older entry frees. An entry that
+frees is not allocated again in the next two clocks, so the link is gone
+before the entry can hold another address. A link of an entry of A+2 points at
+A+1, and when A has finished and A+2 has become A+1, it is the link that the
+rule needs. Each link costs the entry six flops at 28 entries, and the
+ready flags select the older entry's pending flags through the index.
+
+The insertion compare, the registered ready flags and the grant are otherwise
+unchanged, so the flags still describe the entries one clock earlier and can
+only open an access later than the entry state allows.
 
 Update and grant in one clock
 -----------------------------

@@ -1,0 +1,238 @@
+Write throughput
+================
+
+The block reaches four requests per lclk cycle on reads, but not on writes. A write of a
+design cycle waits for that cycle to close, and with the order as built (whole-cycle order) the
+accesses of the next cycle wait for the whole of the older one. This record gives three
+attempts at the write figures, each measured with the testbench's ``test=throughput``. The
+per-address order of the second attempt has not been through a design review yet, so it stays
+off in the block as built (``ADDRESS_ORDER`` = 0).
+
+Measurement
+-----------
+
+Every figure below comes from ``tests/throughput/run.sh ENTRIES ORDER`` at commit bf9c4eb
+(RTL of bc046b6), which builds the testbench at a window size and ordering rule and runs
+``test=throughput`` on it. The all-read figure is ``test=workload`` on the same build. A
+monitor bound into the window reports the occupancy, the write-entry lifetime from allocation to
+closure and from closure to release, and why a presented flit waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - design cycle
+     - figure
+   * - all reads (``test=workload``)
+     - 4 reads a port (8 at 48 entries)
+     - ``requests_per_cycle``, per lclk cycle over 2,000 cycles
+   * - all writes
+     - 4 writes a port, every word once
+     - ``requests_per_cycle_writes``, over 900 cycles
+   * - mixed
+     - 4 accesses a port, every second one a write (8 at 48 entries)
+     - ``requests_per_cycle_mixed``, over 1,000 cycles
+
+The mixed stream first read 2.16 at 28 entries because it held 2,560 requests, fewer than its
+window can take at four a cycle, and ran dry (commit 0994ec2). It now holds 5,120, and a stream
+that runs out inside its window fails the run::
+
+    ERROR bench 3457.001 ns: requests_per_cycle_mixed: the stream ran out inside its measurement window
+    FIGURE requests_per_cycle_mixed 2.160
+
+On the same RTL the corrected stream reads 3.364, so the open figure of 2.16 was the bench's.
+
+Attempt 1: third design cycle and speculative pre-selection
+-----------------------------------------------------------
+
+This is the window as built: three design cycles, later cycles capped at ``ENTRIES``/3 while
+the oldest is open, and an A+1 access pre-selected speculatively in the round of A's last
+access. Its rule is the table under Ordering in ``doc/window.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entries
+     - all reads
+     - all writes
+     - mixed
+     - write entry: to closure, to release (cclk)
+     - flits held by
+   * - 28
+     - 4.000
+     - 2.498
+     - 3.364
+     - 3.75, 5.50
+     - no free entry
+   * - 36
+     - 4.000
+     - 3.547
+     - 3.772
+     - 1.50, 6.00
+     - a fourth cycle
+   * - 40
+     - 4.000
+     - 3.547
+     - 3.772
+     - 1.50, 6.00
+     - a fourth cycle
+   * - 48
+     - 4.000
+     - 3.547
+     - 3.788
+     - 1.50, 6.00
+     - a fourth cycle
+
+At 28 entries the window is full: a write entry lives 9.25 cclk cycles, and at four requests
+per lclk cycle (3.81 per cclk cycle) that needs 35 valid entries. From 36 entries on the window
+has room, and the flits wait because their cycle is A+3. A write of A+1 waits for every access
+of A, so A finishes late and the third cycle never frees in time. No size reaches four.
+
+Attempt 2: per-address order
+----------------------------
+
+An entry of A+1 is linked to the entry of its own address in A, and waits for that entry's
+accesses instead of for all of A. The read of A+1 still waits for A to close, and the write of
+A+1 for A+1 to close and its own read. The flit that allocates second makes the link, also when
+a port that runs behind brings the older cycle's flit after the newer entry exists. The rule is
+``ADDRESS_ORDER`` = 1, described in ``doc/window.rst`` under Per-address order and Links.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entries
+     - all reads
+     - all writes
+     - mixed
+     - write entry: to closure, to release (cclk)
+     - flits held by
+   * - 28
+     - 4.000
+     - 2.938
+     - 4.000
+     - 3.00, 4.50
+     - no free entry
+   * - 32
+     - 4.000
+     - 3.956
+     - 4.000
+     - 1.50, 4.50
+     - no free entry
+   * - 36
+     - 4.000
+     - 4.000
+     - 4.000
+     - 1.50, 4.50
+     - none that limits
+   * - 40
+     - 4.000
+     - 4.000
+     - 4.000
+     - 1.50, 4.50
+     - none that limits
+   * - 48
+     - 4.000
+     - 4.000
+     - 4.000
+     - 1.50, 4.50
+     - none that limits
+
+The streams use a new set of addresses in every cycle, so no access waits for a link and the
+closures are the only order left. Mixed traffic reaches four at 28 entries. All writes do not,
+because each write entry still waits for its cycle to close and then takes 4.5 cclk cycles to be
+flagged, pre-selected and granted, and 28 entries do not hold that much work.
+
+A quick Yosys run of the window alone (generic gates, RTL of bc046b6) gives the cost of the
+links:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - gates
+     - flops
+   * - 28 entries, whole-cycle order
+     - 22,690
+     - 3,956
+   * - 28 entries, per-address order
+     - 30,388
+     - 4,142
+   * - 36 entries, whole-cycle order
+     - 28,083
+     - 4,820
+   * - 36 entries, per-address order
+     - 39,144
+     - 5,090
+
+The links add 6 flops an entry, and 34% to the window's gates at 28 entries and 39% at 36,
+since each entry selects among all the others. The gates are the compare with the older and
+newer cycle, the index encoders, the ready flags' selection of the linked entry's flags through
+its index, and the link updates. The flow's synthesis and timing of the rule have not been run.
+The selection by index adds depth to the ready-flag path, which is registered.
+
+Attempt 3: window size from the write-entry lifetime
+----------------------------------------------------
+
+By Little's law the entries that the window needs are the rate times the lifetime. With the
+per-address order at full rate a write entry lives 6.0 cclk cycles (1.5 to closure, 4.5 to
+release), so four requests per lclk cycle keep 3.81 x 6.0 = 22.9 entries valid. An entry is
+also held while it is a port's reserved candidate and while the update stage allocates it,
+which is up to 8 more. That makes 31 entries, so 32 falls just short (3.956) and 36 leaves
+room. At 28 the same count explains the figure: 2.664 allocations per cclk cycle times 7.5 cycles
+is the 20 valid entries measured, and with the 8 held the window is full.
+
+First the allocation was changed, on the idea that one pool runs out while others have room: a
+port whose pool had no free entry took the highest free entry of the next pool when that pool
+held two. At 28 and 32 entries every figure stayed the same (2.938 and 3.956 all writes), and
+the monitor showed why: the flits wait when the whole window is taken, valid, reserved or being
+allocated, and the pools empty together under the rotation. The change was taken out again.
+
+The cap on later cycles was not the limit in any stream: the monitor counted no flit held by it,
+because the ports run in step. The cap stays at ``ENTRIES``/3, which sets the largest design
+cycle that never splits (24 addresses at 36 entries, 19 at 28).
+
+The size chosen from the lifetime is 36 entries with the per-address order: four requests per
+lclk cycle on all three streams, and every testbench run passes at that size with the rule on
+(``+window_entries=36``). With the whole-cycle order 36 entries give 3.547 all writes and 3.772
+mixed, as 48 do. The window alone grows from 22,690 gates and 3,956 flops to 39,144 gates and
+5,090 flops, of which 11,061 gates and 270 flops are the links. The block's flops would rise
+from 17,258 to about 18,400, still within 16 chains of 1,200. The RTL keeps 28 entries and the
+whole-cycle order until the rule has been reviewed, so the size and the rule change together.
+
+Checks with the rule on and off
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule off (as built)
+     - rule on (``DMS_ADDRESS_ORDER``)
+   * - ``signoff run --only lock,design,bench`` at 28 entries
+     - PASS, 18 of 18 items (writes 2.498, mixed 3.364)
+     - PASS, 18 of 18 items (writes 2.938, mixed 4)
+   * - every testbench run at 36 entries (``tests/throughput`` build)
+     - all 12 pass
+     - all 12 pass
+   * - Yosys equivalence of the window with the previous RTL
+     - proven (8,195 cells)
+     - 84 points differ, as they must
+   * - Murphi models (``make model`` at 54ab2dd)
+     - the 26 runs of the rule as built: 12 pass, 14 fail as they must
+     - 5 per-address runs pass, and the 4 with a link part removed fail as
+       they must (35 runs in 1,749 s on 3 threads)
+
+Lock was not applicable in these runs (no locked folder beside the worktree). The rule-on run
+used a copy of the tree whose ``design.json`` gives the bench the define ``DMS_ADDRESS_ORDER``.
+Gate-level simulation, coverage and mutants were not run with the rule on. The testbench cases
+for the model's counterexamples fail on the RTL with the late link, the same-clock link or the
+read's wait for A's closure removed.
+
+Open
+----
+
+- The per-address order has not been reviewed. ``doc/design_review.rst`` lists what the
+  review has to cover, and the rule stays off until the review is done.
+- The flow's synthesis, timing and scan chains at 36 entries with the rule are not run.
+- The remaining write lifetime is the wait for closure and 4.5 cclk cycles from closure to
+  release, of which the registered ready flags and the pre-selection take two.
