@@ -37,8 +37,8 @@ source [file join [file dirname [info script]] corners.tcl]
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
-# Place each clock controller beside its clock pin, with its gates and merge in SLVT at a
-# higher drive, because global placement pulls the gates towards the test pins on the bottom
+# Place each clock controller at its offset from its clock pin, with its gates and merge in SLVT
+# at a higher drive, because global placement pulls the gates towards the test pins on the bottom
 # edge and the fast clock then crosses the block twice before its tree starts.
 dict for {prefix place} $controller_places {
   lassign $place pin_name offset_x offset_y
@@ -58,7 +58,8 @@ dict for {prefix place} $controller_places {
     $inst setPlacementStatus PLACED
     incr moved
   }
-  puts "Placed $moved cells of $prefix beside $pin_name"
+  puts [format "Placed %d cells of %s at (%.1f, %.1f), %g, %g um from %s" $moved $prefix \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $offset_x $offset_y $pin_name]
 }
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
@@ -175,9 +176,23 @@ foreach {option value} [list -sink_clustering_size $clock_cluster_size \
 if {[llength $clock_tree_nets]} {
   lappend cluster_options -clk_nets $clock_tree_nets
 }
+set merge_places {}
+foreach merge $clock_merges {
+  dict set merge_places $merge [[$block findInst $merge] getLocation]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable {*}$cluster_options -repair_clock_nets -apply_ndr none
 report_cts
+
+# Put each merge back beside its gates, because the tree builder moves it to the centre of its
+# registers. That left the lclk merge in the notch, 50 um from its gates once legalised.
+dict for {merge place} $merge_places {
+  set inst [$block findInst $merge]
+  lassign [$inst getLocation] x y
+  $inst setLocation {*}$place
+  puts [format "Moved %s back from (%.1f, %.1f) to (%.1f, %.1f)" $merge [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}] {*}[lmap value $place {expr {$value / double($dbu)}}]]
+}
 
 # Drive each functional clock gate straight from its clock pin. The tree builder puts two
 # buffers between the pin and the one gate beside it, which cost about 39 ps of insertion.
