@@ -102,7 +102,7 @@ set tck_pin_offset 1.5
 set tck_local_reach 20
 set macro_clock_pins {clk wclk rclk}
 # Put the cclk controller 36 um below its pin, at the inner corner where its registers centre,
-# so that tck climbs about 130 um from the bottom edge and not 160 um and back down.
+# so that tck runs about 140 um from the bottom edge and not up to y = 162 um and back down.
 set controller_places {u_occ_cclk {cclk -8 -36} u_occ_lclk {lclk 0 -6} u_pclk_mux {pclk 0 6}}
 set controller_masters {ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_SL OR2x2_ASAP7_75t_R OR2x6_ASAP7_75t_SL}
 set clock_merges {u_occ_cclk.u_merge.u_or u_occ_lclk.u_merge.u_or u_pclk_mux.u_merge.u_or}

@@ -281,3 +281,167 @@ figures are clock tree stage estimates. The TT slew comes from the stage's own s
 on placement estimates. R1's stage database read 23 pins over 60 ps there, and R1's sign-off
 found 22 on the extracted layout. FF was loaded only for hold repair. The effect of trial 7 on
 detailed routing and on hold after routing is unknown.
+
+Third attempt: controllers at the inner corner
+----------------------------------------------
+
+This attempt moves the start of the tck distribution rather than the tree below it. The cclk
+controller is placed 36 um below its pin, at the inner corner, where the cclk registers centre
+and where the tree builder had put the cclk merge anyway. The lclk controller already stood
+beside the corner. tck therefore runs about 140 um from the bottom edge to both controllers,
+without the detour to y = 162 um. After ``clock_tree_synthesis`` the stage puts each merge back
+where it stood before the tree, beside its gates. The tree builder had moved the cclk merge
+13 um and the lclk merge 70 um (Manhattan), into the notch::
+
+    Moved u_occ_cclk.u_merge.u_or back from (135.5, 125.9) to (123.9, 127.4)
+    Moved u_occ_lclk.u_merge.u_or back from (170.0, 161.3) to (134.1, 126.9)
+    Moved u_pclk_mux.u_merge.u_or back from (136.4, 10.4) to (144.4, 5.4)
+
+The register trees themselves are as before, with the same clustering, buffers and eight levels
+in the cclk tree. The change is commit 72246c2.
+
+The trials ran the stage's ``openroad`` command directly on 3 threads, on the detailed
+placement of the full run at commit bc534be, whose clock tree stage and settings are those of
+7ab020a. The reference is that run's own clock tree stage on the same placement, run by make on
+8 threads. Both were measured with ``scripts/clock_report.tcl`` on the stage
+database (SS, placement estimates). On this placement the committed stage gives 439.2 ps for
+tck in shift, where R1's placement gave 449.0 ps, and its latest register in shift is still an
+lclk register (``g_ingress[0]`` read synchroniser). Trial A ran the code of 72246c2 with one
+difference: it also passed ``-obstruction_aware``, which this OpenROAD ignores as obsolete
+(CTS-0128). The commit itself differs from trial A only in that flag and in one log message,
+and it was not run again.
+
+.. list-table:: Insertion / skew at the clock tree stage, bc534be placement (ps)
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - 7ab020a stage
+     - trial A (72246c2)
+   * - func, capture
+     - cclk
+     - 324.4 / 41.3
+     - 320.8 / 41.3
+   * - func, capture
+     - lclk
+     - 317.6 / 51.9
+     - 281.5 / 51.9
+   * - func
+     - pclk
+     - 299.5 / 4.9
+     - 254.3 / 4.9
+   * - shift
+     - tck
+     - 439.2 / 51.9
+     - 396.2 / 52.2
+   * - capture
+     - tck
+     - 414.0 / 5.0
+     - 364.8 / 5.0
+
+The tck balance shows where the gain comes from. Before any balance buffer, the mean tck
+arrival at the registers of each tree was:
+
+.. list-table:: Mean tck arrival per tree before the balance (ps)
+   :header-rows: 1
+
+   * - tree
+     - 7ab020a stage
+     - trial A
+   * - cclk
+     - 404.4
+     - 366.7
+   * - lclk
+     - 367.4
+     - 326.1
+   * - pclk
+     - 246.6
+     - 241.0
+
+The cclk tree starts 38 ps earlier and the lclk tree 41 ps earlier. The balance then needs 8
+steps in place of 11, and every tree ends about 40 ps earlier in shift. lclk in func falls by
+36 ps, because its merge now stays beside its fast gate. pclk in func falls by 45 ps, because
+its balance buffers also delay pclk and it is balanced to an earlier cclk mean. cclk in func
+changes by 4 ps, since the cclk fast clock reached the merge at the corner before as well.
+
+.. list-table:: End of the stage
+   :header-rows: 1
+
+   * - run
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - hold buffers
+     - clock pins over 60 ps at TT
+     - worst (ps)
+   * - 7ab020a stage
+     - +0.8
+     - +9.6
+     - 7,141
+     - 3 of 17,386
+     - 63.6
+   * - trial A (72246c2)
+     - +0.8
+     - +9.6
+     - 6,992
+     - 3 of 17,386
+     - 63.6
+
+Setup and hold close at the stage in both. The three pins over the slew limit are SRAM clock
+pins on leaf nets (``g_ingress[3]`` ``u_ram_low`` ``rclk``, ``g_bank[14]`` and ``g_bank[15]``
+``clk``). The ten worst slews match to 0.1 ps in both runs, so the leaf nets did not change.
+R1's placement gave one pin over at 61.3 ps.
+
+Shallower tree top
+~~~~~~~~~~~~~~~~~~
+
+Two further trials added the tree builder's distance-based buffering on top of trial A, to cut
+the cclk tree's eight levels. Both gave deeper trees and were stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - tree options added to trial A
+     - buffers from cclk merge to register
+     - outcome
+   * - A
+     - none
+     - 8
+     - full stage, committed
+   * - B
+     - ``-distance_between_buffers 100 -branching_point_buffers_distance 25``
+     - 15
+     - stopped after the tree
+   * - C
+     - ``-distance_between_buffers 300 -branching_point_buffers_distance 60``
+     - 11
+     - stopped at the balance, cclk mean tck 447.1 ps
+
+With these options the builder puts a buffer at every branch point longer than the given
+distance on top of its own wire buffers, so neither setting shortens the path. Trial C's cclk
+tree was 80 ps slower than trial A's.
+
+Does tck meet 350 ps
+~~~~~~~~~~~~~~~~~~~~
+
+No. The best figure is trial A, 396.2 ps in shift and 364.8 ps in capture, with every skew
+within 80 ps (52.2 ps at most). The latest register in shift is now in the cclk tree
+(``g_bank[0].u_bank.rdata[55]``), and the lclk tree no longer sets the figure. The cclk mean of
+366.7 ps splits into about 216 ps in the tree's eight buffer levels (as measured on R1's tree
+above) and about 150 ps from the tck pin through the tck gate to the cclk merge. The tree's own
+spread adds about 30 ps for the latest register. Capture follows shift through
+the balance, so it cannot fall below about the cclk mean. Meeting 350 ps in shift needs about
+46 ps more, which is two levels of the cclk tree. The tree builder's own options did not remove
+a level (trials B and C, and trials 1 to 3 with larger clusters and buffers). The remaining
+route is a hand-placed top of the cclk tree: placed level buffers from the merge to one tree per
+quadrant of the L, with the tree builder run on those quadrant nets only (``-clk_nets``).
+
+Not checked
+~~~~~~~~~~~
+
+Trial A was not routed, extracted or signed off, and all its figures are clock tree stage
+estimates on placement wires priced at M5. Commit 72246c2 itself was not run, as said above.
+The baseline ran on 8 threads and trial A on 3, so small differences in repair may come from
+the thread count. The stage logs of both runs also list 2,591 to 2,607 max slew violators on
+the scan enable net of ``g_ingress[0]`` (``wire7132``, 3.69 ns), which come from the placement
+and are not a clock tree figure.
