@@ -105,78 +105,10 @@ puts "Disconnected [expr {[llength $macro_clocks] / 2}] macro clock pins"
 # inverter and the falling-edge tck_open flop of the lclk controller saw 380 ps of slew.
 repair_clock_inverters
 
-# Build the tck trunk before the tree: a buffer at the pin, which also drives the pclk mux, a
-# buffer among the controllers' tck loads, and repeaters evenly between them, so that the run
-# from the bottom edge is a few sized stages. The tree builder then builds only the three
-# register trees and leaves the trunk and the pin nets of the controllers alone.
-if {$tck_trunk_stages > 0} {
-  set tck_box [[lindex [[$block findBTerm tck] getBPins] 0] getBBox]
-  set tck_x [expr {([$tck_box xMin] + [$tck_box xMax]) / 2.0 / $dbu}]
-  set tck_y [expr {[$tck_box yMax] / double($dbu)}]
-  estimate_parasitics -placement
-  insert_buffer -buffer_cell $tck_trunk_buffer -net tck \
-    -location [list $tck_x [expr {$tck_y + $tck_pin_offset}]] -buffer_name tck_trunk_pin -net_name tck_trunk
-
-  # find the loads among the controllers
-  proc buffer_input {net prefix} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match $prefix* [[$iterm getInst] getName]]} {
-        return $iterm
-      }
-    }
-    error "No buffer $prefix on [$net getName]"
-  }
-  set trunk_net [[[[buffer_input [[$block findBTerm tck] getNet] tck_trunk_pin] getInst] findITerm Y] getNet]
-  set far_loads {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm [$trunk_net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    set x [expr {$x / double($dbu)}]
-    set y [expr {$y / double($dbu)}]
-    if {abs($x - $tck_x) + abs($y - $tck_y) > $tck_local_reach} {
-      lappend far_loads [get_pins [$iterm getName]]
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-  }
-  set centre_x [expr {$sum_x / [llength $far_loads]}]
-  set centre_y [expr {$sum_y / [llength $far_loads]}]
-  insert_buffer -buffer_cell $tck_trunk_buffer -net [$trunk_net getName] -load_pins $far_loads \
-    -location [list $centre_x $centre_y] -buffer_name tck_trunk_controllers -net_name tck_controllers
-
-  # Insert the repeaters from the controllers' end back towards the pin.
-  set next_input [buffer_input $trunk_net tck_trunk_controllers]
-  for {set stage [expr {$tck_trunk_stages - 1}]} {$stage >= 1} {incr stage -1} {
-    set fraction [expr {double($stage) / $tck_trunk_stages}]
-    set x [expr {$tck_x + $fraction * ($centre_x - $tck_x)}]
-    set y [expr {$tck_y + $fraction * ($centre_y - $tck_y)}]
-    set input_net [$next_input getNet]
-    insert_buffer -buffer_cell $tck_trunk_buffer -net [$input_net getName] \
-      -load_pins [get_pins [$next_input getName]] -location [list $x $y] \
-      -buffer_name tck_trunk_$stage -net_name tck_trunk_$stage
-    set next_input [buffer_input $input_net tck_trunk_$stage]
-  }
-  puts [format "Built the tck trunk in %d stages to %d loads at (%.1f, %.1f)" $tck_trunk_stages \
-    [llength $far_loads] $centre_x $centre_y]
-}
-
-# build the register trees
-set cluster_options {}
-foreach {option value} [list -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -sink_clustering_buffer $clock_leaf_buffer] {
-  if {$value ne ""} {
-    lappend cluster_options $option $value
-  }
-}
-if {[llength $clock_tree_nets]} {
-  lappend cluster_options -clk_nets $clock_tree_nets
-}
+# Build the trees of every clock, with a stronger leaf buffer than the builder picks, because
+# leaves of BUFx8 left 23 clock pins over the 60 ps slew limit at TT.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable {*}$cluster_options -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_buffer $clock_leaf_buffer -repair_clock_nets -apply_ndr none
 report_cts
 
 # Drive each functional clock gate straight from its clock pin. The tree builder puts two
@@ -241,8 +173,6 @@ report_slack "After the tree, before repair"
 # the cclk, lclk and pclk trees, each built on its own, so the shorter trees get buffers at
 # their roots until each tree's mean tck arrival is within the tolerance of the latest. This
 # also keeps the hold repair off the paths between domains, which shift mode times on tck.
-# No tree is delayed past the ceiling, because the balance buffers add to the pclk tree's tck
-# insertion in capture and to the lclk tree's own, and hold repair covers the rest.
 proc tree_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -288,12 +218,11 @@ for {set step 0} {$step <= $balance_steps} {incr step} {
     dict set means $merge [mean_arrival $sinks]
   }
   set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set target [expr {min($latest, $balance_ceiling)}]
   puts [format "Balance step %d: mean tck arrival %s" $step \
     [join [lmap {merge mean} $means {format "%s %.1f" $merge $mean}] ", "]]
   set inserted 0
   dict for {merge mean} $means {
-    if {$target - $mean > $balance_tolerance && $step < $balance_steps} {
+    if {$latest - $mean > $balance_tolerance && $step < $balance_steps} {
       set inst [$block findInst $merge]
       lassign [$inst getLocation] x y
       set name [string map {. _} $merge]_balance_$step

@@ -89,14 +89,7 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
-set clock_cluster_size {}
-set clock_cluster_diameter {}
-set clock_tree_nets {}
 set clock_slew_limit 60
-set tck_trunk_buffer BUFx16f_ASAP7_75t_SL
-set tck_trunk_stages 0
-set tck_pin_offset 1.5
-set tck_local_reach 20
 set macro_clock_pins {clk wclk rclk}
 set controller_places {u_occ_cclk {cclk -6 0} u_occ_lclk {lclk 0 -6} u_pclk_mux {pclk 0 6}}
 set controller_masters {ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_SL OR2x2_ASAP7_75t_R OR2x6_ASAP7_75t_SL}
@@ -104,7 +97,6 @@ set clock_merges {u_occ_cclk.u_merge.u_or u_occ_lclk.u_merge.u_or u_pclk_mux.u_m
 set functional_gates {u_occ_cclk.u_fast_gate.u_icg u_occ_lclk.u_fast_gate.u_icg u_pclk_mux.u_func_gate.u_icg}
 set balance_buffer BUFx4f_ASAP7_75t_SL
 set balance_tolerance 10
-set balance_ceiling 1000
 set balance_steps 24
 set trunk_rule clock_trunk
 set trunk_spacing *2
