@@ -177,9 +177,10 @@ states.
      - The window holds a third design cycle, and pre-selection may pick work
        of the next cycle in the round that finishes the oldest, winning only
        when the barrier holds with that clock's grants. Open: at 28 entries
-       the all-write stream reaches 2.50 and the mixed stream 2.16 requests
+       the all-write stream reaches 2.50 and the mixed stream 3.36 requests
        per lclk cycle (16 addresses per cycle), and at 48 entries 3.55 and
-       3.81 (32 addresses per cycle), below four at every size. The writes
+       3.79 (32 addresses per cycle), below four at every size. The mixed
+       figure was first read as 2.16 from a stream too short for its window. The writes
        of a cycle wait for it to close, and later cycles are capped at
        ``WINDOW_ENTRIES``/3 while the oldest is open. Design cycles shorter
        than 16 addresses turn over too slowly (2.80 with 8 addresses per

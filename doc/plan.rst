@@ -409,11 +409,11 @@ measures it.
    * - 28
      - 16
      - 2.50
-     - 2.16
+     - 3.36
    * - 48
      - 32
      - 3.55
-     - 3.81
+     - 3.79
 
 The writes of a design cycle wait until the cycle has closed, and while the
 oldest cycle is open the later cycles are capped at ``WINDOW_ENTRIES``/3
@@ -521,9 +521,13 @@ pin to the flop, through the controller, and skew is at most 80 ps in each
 domain. Both are reported per clock and mode at the slow corner after the
 tree is built, tck in shift mode included.
 
-The clock tree stage places each controller beside its clock pin, with its
-gates as ``ICGx4`` and its merge as ``OR2x6`` (both SLVT), and drives the fast
-gate straight from the pin. Each domain's tree starts at the merge. In shift
+The clock tree stage places the lclk controller and the pclk mux beside their
+clock pins and the cclk controller 36 um below its pin, at the inner corner
+where its registers centre, with the gates as ``ICGx4`` and the merges as
+``OR2x6`` (both SLVT), and drives each fast gate straight from its pin. Each
+domain's tree starts at its merge, which is put back beside its gates once the
+tree is built, because the tree builder moves it to the centre of its
+registers. In shift
 mode tck reaches every flop through the three merges, so the stage delays the
 shorter trees at their merges until their mean tck arrivals agree within
 10 ps. SRAM clock pins hang on the leaf net of the nearest register of their

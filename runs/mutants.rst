@@ -139,7 +139,9 @@ Still open
 - Mutant 28 keeps every read of A+1 speculative. The speculative grant still holds the
   barrier, so the outcome is unchanged and the read waits at most until A has finished.
   Neither the all-read nor the mixed stream rate moves (3.998 requests per cclk cycle and
-  2.160 per lclk cycle with and without it).
+  2.160 per lclk cycle with and without it). That mixed stream ran dry before its window ended
+  (``runs/write_throughput.rst``), so the mixed figure could not move; the mutant has not been
+  run against the longer stream.
 - Mutants 13 and 108 are caught only by the test-mode bench.
 
 Mutant 91, a shared address at a split

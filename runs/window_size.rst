@@ -63,5 +63,6 @@ the count stays about twice the estimate. At 28 entries 16 chains hold every flo
 
 With writes the throughput is below four at every size: at 28 entries the all-write stream
 reached 2.50 and the mixed stream 2.16 (testbench run ``test=throughput``), and at 48 entries 3.55
-and 3.81. Writes of a design cycle wait for the cycle to close, and later cycles are capped at a
+and 3.81. The mixed stream of those runs was too short for its window and ran dry; with the
+longer stream of ``runs/write_throughput.rst`` it reads 3.36 at 28 entries and 3.79 at 48. Writes of a design cycle wait for the cycle to close, and later cycles are capped at a
 third of the entries while the oldest is open. This stays open.
