@@ -128,7 +128,8 @@ What was not run
 - The grid stage of dad0522 has not been through placement and routing. Its figures above come
   from sign-off's IR script on R1's final placement with the stacks added, and its effect on
   routing is not measured.
-- ``signoff run --only drc`` on the GDS of the mesh stage of 96da065 passed in the 146 of 729
-  windows that it drew (no marker in a judged rule). The other windows, and the routing check
-  (the router's rules and the trace for shorts), have not been run on the new stacks.
+- ``signoff run --only drc`` on the GDS of the mesh stage of 96da065 passed in two draws of 146
+  of the 729 windows each (the default and ``--seed 2``), with no marker in a judged rule. The
+  other windows, and the routing check (the router's rules and the trace for shorts), have not
+  been run on the new stacks.
 - Timing, LVS and the other checks were not rerun. The mesh stage changes only supply shapes.
