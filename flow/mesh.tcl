@@ -192,76 +192,69 @@ foreach net $rails {
   puts "Mesh: [$net getName] has $cut M6 fill shapes cut to [expr {2.0 * $pad_half / $dbu}] um"
 }
 
-# Join the new M8 straps to the M5 straps below them with the grid's own stack, wherever the stack
-# finds M6 and M7 free of signal wires, vias and pins by stack_clearance. Without these stacks the
-# M5 straps carry each rail 20 um from one stack to the next, and at the notch edges, where the last
-# grid M8 strap lies below the notch, they end in long open stubs under the port buffers.
-set clearance [expr {round($stack_clearance * $dbu)}]
+# Join the new M8 straps to the M5 straps below them with stacks like the grid's own, wherever M6
+# and M7 are free of signal wires, vias and pins by the layer's stack_clearance. Without them the
+# M5 straps carry each rail 20 um from one stack to the next, and at the notch's lower edge, where
+# the last grid M8 strap lies 20 um below the notch, they end in open stubs under the port logic.
+# A stack may slide along its M8 strap and drop to fewer cut rows, because long M6 wires cross
+# most sites on routed databases.
 set stack_layers {M6 M7}
+set stack_bottoms {M5 M6 M7}
 
-# the stack of each rail, as its vias and M6 shapes around a via from M7 to M8
-proc stack_template {net} {
-  set origin ""
-  foreach wire [$net getSWires] {
-    foreach box [$wire getWires] {
-      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "M7"} {
-        set origin [$box getViaXY]
-        break
-      }
-    }
-    if {$origin ne ""} break
-  }
-  if {$origin eq ""} {
-    error "[$net getName] has no stack from M5 to M8"
-  }
-  lassign $origin x y
-  set vias {}
-  set rects {}
-  foreach wire [$net getSWires] {
-    foreach box [$wire getWires] {
-      if {[$box isVia]} {
-        if {[$box getBlockVia] ne "NULL" && [$box getViaXY] eq $origin} {
-          lappend vias [$box getBlockVia]
-        }
-      } elseif {[[$box getTechLayer] getName] eq "M6" && [$box xMin] <= $x && [$box xMax] >= $x \
-          && [$box yMin] <= $y && [$box yMax] >= $y} {
-        lappend rects [list [expr {[$box xMin] - $x}] [expr {[$box yMin] - $y}] [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]]
-      }
+# one via of each stack layer, from a stack of the grid
+set stack_vias [dict create]
+foreach wire [[lindex $rails 0] getSWires] {
+  foreach box [$wire getWires] {
+    if {![$box isVia] || [$box getBlockVia] eq "NULL" || ![[$box getBlockVia] hasParams]} continue
+    set bottom [[[$box getBlockVia] getBottomLayer] getName]
+    if {$bottom in $stack_bottoms && ![dict exists $stack_vias $bottom]} {
+      dict set stack_vias $bottom [$box getBlockVia]
     }
   }
-  return [list $vias $rects]
+}
+if {[dict size $stack_vias] != [llength $stack_bottoms]} {
+  error "The grid holds no stack from M5 to M8"
 }
 
-# the stack's extent on each layer, around its centre
-proc stack_extent {vias rects layers} {
-  set extent [dict create]
-  set boxes {}
-  foreach via $vias {
-    foreach box [$via getBoxes] {
-      if {[$box getTechLayer] ne "NULL"} {
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
+# stacks of each height, as their vias, the M6 shape over both M6 via pads, and the extent on
+# each checked layer around the centre
+proc via_rows {block via rows} {
+  set name "[regsub {_rows[0-9]+$} [$via getName] {}]_rows$rows"
+  set found [$block findVia $name]
+  if {$found ne "NULL"} {
+    return $found
   }
-  foreach rect $rects {
-    lappend boxes [concat M6 $rect]
+  set params [$via getViaParams]
+  $params setNumCutRows $rows
+  set made [odb::dbVia_create $block $name]
+  $made setViaParams $params
+  return $made
+}
+proc merge_box {extent layer x0 y0 x1 y1} {
+  if {[dict exists $extent $layer]} {
+    lassign [dict get $extent $layer] a b c d
+    set x0 [expr {min($x0, $a)}]
+    set y0 [expr {min($y0, $b)}]
+    set x1 [expr {max($x1, $c)}]
+    set y1 [expr {max($y1, $d)}]
   }
-  foreach box $boxes {
-    lassign $box layer x0 y0 x1 y1
-    if {$layer ni $layers} continue
-    if {[dict exists $extent $layer]} {
-      lassign [dict get $extent $layer] a b c d
-      set x0 [expr {min($x0, $a)}]
-      set y0 [expr {min($y0, $b)}]
-      set x1 [expr {max($x1, $c)}]
-      set y1 [expr {max($y1, $d)}]
-    }
-    dict set extent $layer [list $x0 $y0 $x1 $y1]
-  }
+  dict set extent $layer [list $x0 $y0 $x1 $y1]
   return $extent
 }
+set stacks {}
+foreach rows $new_stack_rows {
+  set vias [lmap bottom $stack_bottoms {via_rows $block [dict get $stack_vias $bottom] $rows}]
+  set extent [dict create]
+  foreach via $vias {
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq "NULL"} continue
+      set extent [merge_box $extent [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  lappend stacks [list $rows $vias [dict get $extent M6] $extent]
+}
 
-# signal wires, vias, pins and obstructions on M6 and M7, as layer and box
+# signal wires, vias and pins on M6 and M7, as layer and box
 set obstacles {}
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -311,6 +304,7 @@ foreach obstruction [$block getObstructions] {
     lappend obstacles [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+
 # The macros' obstructions end below M6, so the check leaves them out, and stops if that changes.
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -322,12 +316,13 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-puts "Mesh: [llength $obstacles] signal, pin and obstruction shapes on $stack_layers"
+puts "Mesh: [llength $obstacles] signal and pin shapes on $stack_layers"
 
 foreach net $rails {
   set name [$net getName]
-  lassign [stack_template $net] stack_vias stack_rects
-  set extent [stack_extent $stack_vias $stack_rects $stack_layers]
+  if {![dict exists $new_m8 $name]} {
+    dict set new_m8 $name {}
+  }
 
   # sites: the crossings of the rail's M5 straps with its new M8 straps
   set m5_straps {}
@@ -339,50 +334,74 @@ foreach net $rails {
     }
   }
   set sites [dict create]
-  if {![dict exists $new_m8 $name]} {
-    dict set new_m8 $name {}
-  }
   foreach m8 [dict get $new_m8 $name] {
     lassign $m8 y x0 x1
     foreach m5 $m5_straps {
       lassign $m5 x y0 y1
       if {$x - $reach < $x0 || $x + $reach > $x1 || $y - $reach < $y0 || $y + $reach > $y1} continue
-      dict set sites "$x $y" 1
+      dict set sites "$x $y" {}
     }
   }
 
-  # drop every site whose stack comes within the clearance of an obstacle
-  set blocked 0
+  # the obstacles that lie near each site
+  set near 200
   foreach obstacle $obstacles {
     lassign $obstacle layer x0 y0 x1 y1
-    if {![dict exists $extent $layer]} continue
-    lassign [dict get $extent $layer] a b c d
     foreach m8 [dict get $new_m8 $name] {
       set y [lindex $m8 0]
-      if {$y + $b - $clearance >= $y1 || $y + $d + $clearance <= $y0} continue
+      if {$y - $reach - $near >= $y1 || $y + $reach + $near <= $y0} continue
       foreach m5 $m5_straps {
         set x [lindex $m5 0]
-        if {$x + $a - $clearance >= $x1 || $x + $c + $clearance <= $x0} continue
-        if {[dict exists $sites "$x $y"]} {
-          dict unset sites "$x $y"
-          incr blocked
-        }
+        if {$x - $near >= $x1 || $x + $near <= $x0 || ![dict exists $sites "$x $y"]} continue
+        dict lappend sites "$x $y" $obstacle
       }
     }
   }
 
+  # the tallest stack nearest the strap's centre that keeps its clearances
   set wire [odb::dbSWire_create $net ROUTED]
-  dict for {site unused} $sites {
+  set placed [dict create]
+  set left_out 0
+  dict for {site nearby} $sites {
     lassign $site x y
-    foreach via $stack_vias {
+    set found ""
+    foreach stack $stacks {
+      lassign $stack rows vias pad extent
+      set room [expr {$reach - max(-[lindex $pad 1], [lindex $pad 3], -[lindex [dict get $extent M7] 1], [lindex [dict get $extent M7] 3])}]
+      for {set shift 0} {$shift <= $room && $found eq ""} {incr shift $stack_step} {
+        foreach offset [lsort -unique [list $shift [expr {-$shift}]]] {
+          set free 1
+          foreach obstacle $nearby {
+            lassign $obstacle layer x0 y0 x1 y1
+            lassign [dict get $extent $layer] a b c d
+            set gap [expr {round([dict get $stack_clearance $layer] * $dbu)}]
+            if {$x + $a - $gap < $x1 && $x + $c + $gap > $x0 && $y + $offset + $b - $gap < $y1 && $y + $offset + $d + $gap > $y0} {
+              set free 0
+              break
+            }
+          }
+          if {$free} {
+            set found [list $rows $vias $pad [expr {$y + $offset}]]
+            break
+          }
+        }
+      }
+      if {$found ne ""} break
+    }
+    if {$found eq ""} {
+      incr left_out
+      continue
+    }
+    lassign $found rows vias pad y
+    foreach via $vias {
       odb::dbSBox_create $wire $via $x $y STRIPE
     }
-    foreach rect $stack_rects {
-      lassign $rect a b c d
-      odb::dbSBox_create $wire [$tech findLayer M6] [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}] STRIPE
-    }
+    lassign $pad a b c d
+    odb::dbSBox_create $wire [$tech findLayer M6] [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}] STRIPE
+    dict incr placed $rows
   }
-  puts "Mesh: $name has [dict size $sites] new stacks from M5 to M8, $blocked sites left out for signals"
+  set counts [join [lmap {rows count} $placed {string cat "$count of $rows rows"}] ", "]
+  puts "Mesh: $name has new stacks from M5 to M8 ($counts), $left_out sites left out for signals"
 }
 
 check_power_grid -net VDD

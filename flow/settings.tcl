@@ -136,7 +136,11 @@ set route_iterations 20
 # with the bumps 50 um apart.
 set mesh_straps 3
 set stack_rows 8
-set stack_clearance 0.064
+# New stacks on routed databases: cut rows to try, step along the strap in dbu, and clearance in
+# um. The M6 pad is wider than 0.033 um, so the spacing table asks 0.072 um there.
+set new_stack_rows {8 4 2}
+set stack_step 16
+set stack_clearance {M6 0.08 M7 0.064}
 
 # eco
 # Aim a tenth under the slew and capacitance limits, because the rerouted nets are only

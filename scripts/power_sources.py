@@ -2,9 +2,12 @@
 # Bump feed points on the M9 straps
 
 import argparse
+import csv
 import re
+import struct
 import sys
 import tomllib
+import zlib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -79,7 +82,7 @@ def straps():
             grid.append((centre, rail, top))
         pair += 1
 
-    # mesh straps, each as long as the shorter of the grid straps on its two sides
+    # mesh straps, full height when they lie wholly left of the notch
     step = STRAP_PITCH / (2 * MESH_STRAPS)
     found = []
     for centre, rail, top in grid:
@@ -88,8 +91,8 @@ def straps():
             added = centre + 2 * k * step
             if added + STRAP_WIDTH / 2 > DIE_SIDE:
                 continue
-            sides = [t for c, _, t in grid if c < added][-1:] + [t for c, _, t in grid if c > added][:1]
-            found.append((rail, added - STRAP_WIDTH / 2, added + STRAP_WIDTH / 2, STRAP_BOTTOM, min(sides)))
+            top = STRAP_TOP if added + STRAP_WIDTH / 2 <= NOTCH_CORNER else NOTCH_STRAP_END
+            found.append((rail, added - STRAP_WIDTH / 2, added + STRAP_WIDTH / 2, STRAP_BOTTOM, top))
     return found
 
 
@@ -176,11 +179,132 @@ def read(path):
     return points
 
 
+# drop map: pixels per um, and the drop in mV at the top of the colour scale
+MAP_SCALE = 2
+MAP_FULL_MV = 35.0
+MAP_MARGIN = 16
+MAP_BAR = 20
+RAMP = ((0, 0, 150), (0, 150, 255), (0, 190, 0), (255, 220, 0), (210, 0, 0))
+
+
+def colour(fraction):
+    fraction = min(max(fraction, 0.0), 1.0) * (len(RAMP) - 1)
+    low = min(int(fraction), len(RAMP) - 2)
+    part = fraction - low
+    return tuple(round(a + (b - a) * part) for a, b in zip(RAMP[low], RAMP[low + 1]))
+
+
+def read_drops(folder, rail):
+    """Worst drop in mV on each square micron, from sign-off's voltage file and log of a rail."""
+    log = folder / f"{rail}.log"
+    try:
+        found = re.search(r"Supply voltage\s*:\s*(\S+) V", log.read_text())
+    except OSError as error:
+        fail(f"cannot read {log}: {error}")
+    if not found:
+        fail(f"{log} states no supply voltage")
+    supply = float(found.group(1))
+    drops = {}
+    path = folder / f"{rail}.voltage.csv"
+    try:
+        with path.open() as stream:
+            for row in csv.DictReader(stream):
+                volts = float(row["Voltage"])
+                drop = (supply - volts if rail == "VDD" else volts) * 1000.0
+                square = (int(float(row["X location"])), int(float(row["Y location"])))
+                drops[square] = max(drop, drops.get(square, 0.0))
+    except (OSError, KeyError, ValueError) as error:
+        fail(f"cannot read {path}: {error}")
+    if not drops:
+        fail(f"{path} holds no pin voltages")
+    return drops
+
+
+def draw_map(folder, png):
+    """Draw each rail's drop side by side, with the rail's bump pads, and a colour bar below."""
+    side = int(DIE_SIDE) + 1
+    panel = side * MAP_SCALE
+    width = 3 * MAP_MARGIN + 2 * panel
+    height = 3 * MAP_MARGIN + panel + MAP_BAR
+    pixels = [[(255, 255, 255)] * width for _ in range(height)]
+
+    def put(x, y, rgb):
+        if 0 <= x < width and 0 <= y < height:
+            pixels[y][x] = rgb
+
+    for index, rail in enumerate(("VDD", "VSS")):
+        drops = read_drops(folder, rail)
+        left = MAP_MARGIN + index * (panel + MAP_MARGIN)
+        top = MAP_MARGIN
+        worst = max(drops, key=drops.get)
+        print(f"power sources: {rail} map, worst {drops[worst]:.1f} mV at {worst[0]}, {worst[1]} um")
+        for ux in range(side):
+            for uy in range(side):
+                in_notch = ux >= NOTCH_CORNER and uy >= NOTCH_CORNER
+                rgb = (90, 90, 90) if in_notch else (205, 205, 205)
+                if (ux, uy) in drops:
+                    rgb = colour(drops[(ux, uy)] / MAP_FULL_MV)
+                for dx in range(MAP_SCALE):
+                    for dy in range(MAP_SCALE):
+                        put(left + ux * MAP_SCALE + dx, top + (side - 1 - uy) * MAP_SCALE + dy, rgb)
+
+        # outline the rail's bump pads and cross the worst point
+        half = PAD_SIZE / 2
+        for name, bx, by in bumps():
+            if name != rail:
+                continue
+            x0, x1 = round((bx - half) * MAP_SCALE), round((bx + half) * MAP_SCALE)
+            y0, y1 = round((side - by - half) * MAP_SCALE), round((side - by + half) * MAP_SCALE)
+            for x in range(x0, x1 + 1):
+                put(left + x, top + y0, (0, 0, 0))
+                put(left + x, top + y1, (0, 0, 0))
+            for y in range(y0, y1 + 1):
+                put(left + x0, top + y, (0, 0, 0))
+                put(left + x1, top + y, (0, 0, 0))
+        cx = left + worst[0] * MAP_SCALE
+        cy = top + (side - 1 - worst[1]) * MAP_SCALE
+        for d in range(-8, 9):
+            put(cx + d, cy, (0, 0, 0))
+            put(cx, cy + d, (0, 0, 0))
+
+    # colour bar from 0 to MAP_FULL_MV, with a tick every 5 mV
+    bar_top = 2 * MAP_MARGIN + panel
+    bar_width = width - 2 * MAP_MARGIN
+    for x in range(bar_width):
+        rgb = colour(x / (bar_width - 1))
+        for y in range(MAP_BAR):
+            put(MAP_MARGIN + x, bar_top + y, rgb)
+    ticks = int(MAP_FULL_MV // 5)
+    for tick in range(ticks + 1):
+        x = MAP_MARGIN + round(tick * 5 / MAP_FULL_MV * (bar_width - 1))
+        for y in range(bar_top - 6, bar_top + MAP_BAR + 6):
+            put(x, y, (0, 0, 0))
+
+    # write the PNG
+    raw = b"".join(b"\x00" + bytes(channel for rgb in row for channel in rgb) for row in pixels)
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    comment = f"Comment\0Generated by {COMMAND} --map from sign-off's ir output".encode()
+    png.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"tEXt", comment)
+                    + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+    print(f"POWER SOURCES PASS: wrote the drop map of {folder} to {png}, {png.stat().st_size} bytes")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write or check the bump feed points of dms_home.")
+    parser = argparse.ArgumentParser(description="Write or check the bump feed points of dms_home, or draw a drop map.")
     parser.add_argument("--check", type=Path, help="check the points of an existing file and write nothing")
     parser.add_argument("--out", type=Path, default=OUTPUT, help="file to write")
+    parser.add_argument("--map", type=Path, help="draw the drop map from this sign-off ir folder and write nothing else")
+    parser.add_argument("--png", type=Path, default=ROOT / "runs" / "ir_map.png", help="picture for --map")
     arguments = parser.parse_args()
+
+    # draw the drop map of a sign-off run
+    if arguments.map:
+        draw_map(arguments.map, arguments.png)
+        return
 
     check_settings()
     strap_list = straps()
