@@ -7,7 +7,7 @@ BUILD := build
 CONFIG := signoff/dms_home.toml
 CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: all ci check model pulse fourstate early clean macro-views
+.PHONY: all ci check model pulse pulse-netlist fourstate early clean macro-views
 
 # macro views that sign-off reads, written from the platform's
 MACRO_VIEWS := $(BUILD)/macros/fakeram_256x64.lib $(BUILD)/macros/fakeregfile_64x64.lib
@@ -38,6 +38,10 @@ include flow/flow.mk
 # own sign-off scripts: scan-shift, gray-skew, slvt-share
 include scripts/checks.mk
 include scripts/signoff.mk
+
+# the same sequences on the controllers of the final netlist
+pulse-netlist: $(flow_db)/6_final.odb
+	tests/pulse/run.sh --db $< --faults
 
 # constraints and taps on the placed database with its chains
 early: $(FLOW_PLACED) $(MACRO_VIEWS)

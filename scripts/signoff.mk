@@ -14,7 +14,7 @@ signoff_spef = $(abspath $(SIGNOFF_SPEF))
 signoff_openroad := openroad -exit -no_init -threads 4
 
 # The block is one level, so the command's timing is already flat timing.
-SIGNOFF_STEPS ?= command scan-shift fourstate pulse capture-ss capture-ff clock-report gray-skew \
+SIGNOFF_STEPS ?= command scan-shift fourstate pulse pulse-netlist capture-ss capture-ff clock-report gray-skew \
   slvt-share floorplan
 
 # command of each step, and the line that its log must hold besides a zero exit status
@@ -26,6 +26,8 @@ signoff_run_fourstate = FLOW_HOME=$(FLOW_HOME) tests/fourstate/run.sh --fault
 signoff_pass_fourstate := the run without resets failed as it must
 signoff_run_pulse = FLOW_HOME=$(FLOW_HOME) tests/pulse/run.sh --faults
 signoff_pass_pulse := fault mode count failed as it must
+signoff_run_pulse-netlist = FLOW_HOME=$(FLOW_HOME) tests/pulse/run.sh --db $(signoff_db) --faults
+signoff_pass_pulse-netlist := ^PULSE PASS$$
 signoff_run_capture-ss = CAPTURE_DB=$(signoff_db) CAPTURE_SPEF=$(signoff_spef) CORNER=SS FLOW_HOME=$(FLOW_HOME) \
   $(signoff_openroad) scripts/capture_report.tcl
 signoff_pass_capture-ss := ^CAPTURE REPORT DONE: 0 of
