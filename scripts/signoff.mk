@@ -70,6 +70,9 @@ $(signoff_results): $(signoff_logs)/%.result: $(SIGNOFF_DB) $(SIGNOFF_GDS) $(SIG
 	  printf '%s\t%s\t%s\n' $$verdict $$status "$$line" > $@; \
 	  echo "signoff: $* $$verdict (exit status $$status)"
 
+# The command compares the committed hand-off views with those built from the final layout.
+$(signoff_logs)/command.result: handoff
+
 # Build the layout first, then run the command beside the own steps, two of which load the
 # whole layout at a time.
 signoff-steps: $(signoff_results)
