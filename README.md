@@ -93,12 +93,13 @@ check. On this machine it takes about 27 minutes from an empty build folder and 
 | `make check` | the sign-off groups that need only the sources |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package `rumur`) |
 | `make pulse`, `make fourstate` | the clock controller pulse sequences and the four-state run |
+| `make pulse-netlist` | the pulse sequences on the controllers of the final netlist |
 | `make scan-shift`, `make gray-skew`, `make slvt-share` | the project's own checks on the placed database |
 | `make cts`, `make route-global`, `make route`, `make final` | clock tree, global and detailed route, the mesh stage, fill, DEF and GDS |
-| `make eco` | the ECO stage on the routed database (not yet on the way to the final layout, see Status) |
+| `make eco` | the ECO stage on the routed database: its own extraction, then repair of what is left and a reroute of the changed nets; a clean database passes through unchanged |
 | `make macro-views` | the macro Liberty views without placeholder power that sign-off reads |
 | `make signoff` | the flow to GDS, the SPEF, `signoff run signoff/dms_home.toml` and every own check on the final layout, with a pass or fail table; it takes hours and runs outside CI |
-| `make handoff` | GDS, LEF, netlists, SPEF, a Liberty view per mode and corner, the mode SDCs and the pin order in `build/handoff/` |
+| `make handoff` | GDS, LEF, netlists, SPEF per corner, a Liberty view per mode and corner, the stand-alone mode SDCs and the pin table in `build/handoff/`; `make handoff-update` copies the text views into `handoff/` |
 
 Required tools: `signoff` (the project's sign-off command, installed on the machine),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), the ASAP7 platform, Verilator
@@ -117,3 +118,4 @@ and Icarus Verilog. Builds go to `build/`.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, integration notes and the review table |
 | `runs/` | runs table, run records, layout picture and report excerpts |
+| `handoff/` | the text views for chip integration (LEF, Liberty, SDC, pin table), written by `make handoff-update` |
