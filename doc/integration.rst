@@ -92,9 +92,8 @@ The first VSS strap is centred 2 um from the left edge. The LEF lists 38 VDD
 and 40 VSS straps. Those under the notch stop at y = 131.94 um, the three of
 the left arm nearest the notch stop at y = 133.07 um, and the others run the
 full height of the block. Horizontal M8 straps
-of the same width and pattern lie under them. One strap of each rail in every
-20 um of M8 reaches down to M5 through via stacks, and the other M8 straps
-meet M9 only. The block has no other supply.
+of the same width and pattern lie under them. Every M8 strap reaches down to M5
+through via stacks. The block has no other supply.
 
 The chip feeds the block from a flip-chip micro-bump array above it, and the
 IR-drop analysis of the block assumes this array. Bumps stand on a 50 um

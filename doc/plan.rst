@@ -493,11 +493,14 @@ Standard cells take power from M2 rails laid over their M1 rails. M5 straps
 run over the cell area and the macros, where they join the macros' M4 power
 pins, and tie the rails to a mesh of M8 and M9 straps through stacked vias.
 Each rail has three 1.6 um straps in every 20 um on M8 and on M9. The grid
-stage lays one of the three, with the stacks down to M5, and the mesh stage
-adds the other two after routing and joins them to M9 only, since M8 and M9
-carry no signals and a new stack would block M6 and M7 tracks. The mesh stage
-also cuts each stack's via arrays to eight rows, because M6 shapes may be at
-most 0.64 um tall. The chip feeds the M9 straps from micro-bumps with 16 um
+stage lays every M8 strap, each with its stacks down to M5, before routing, so
+that routing leaves room for them. With one stacked M8 strap per rail in
+20 um, the 0.12 um M5 straps carried the current up to 20 um and the static
+drop reached 5.5%. After routing, the mesh stage lays the M9 straps, runs the
+straps that lie wholly outside the notch to full length, and adds stacks
+where M6 and M7 are still free, with 8, 4 or 2 cut rows. It also cuts each
+stack's via arrays to eight rows, because M6 shapes may be at most 0.64 um
+tall. The chip feeds the M9 straps from micro-bumps with 16 um
 pads on a 50 um grid, VDD and VSS alternating. Signals are routed on M1 to M7
 only.
 
