@@ -10,6 +10,22 @@ file mkdir $final_dir
 filler_placement $filler_cells
 check_placement
 global_connect
+
+# Drop special wires without shapes, because the GDS merge's DEF reader stops on an empty ROUTED
+# statement. The mesh stage leaves one on each rail.
+set empty_wires 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach wire [$net getSWires] {
+    if {[llength [$wire getWires]] == 0} {
+      odb::dbSWire_destroy $wire
+      incr empty_wires
+    }
+  }
+}
+puts "Dropped $empty_wires empty special wires"
 write_db $::env(FLOW_DB_OUT)
 
 # Drop the notch's routing obstructions from the DEF only, because the GDS must hold drawn shapes
