@@ -144,4 +144,17 @@ Not covered
 Metastability and real delays are not simulated. A scan_en edge near a fast clock edge is kept
 out by the tester rules, not by this simulation. On the netlist each root is observed at one
 clock pin per domain. The other clock pins are covered by the tree check, which proves that
-they see the same pulses in zero delay but not when. The netlist run covers R1 only.
+they see the same pulses in zero delay but not when.
+
+Run R2
+------
+
+``tests/pulse/run.sh --db`` on R2's final database (commit b121714) gave the same table as on
+R1's netlist: 1,000 rule-keeping phases, 60 functional resets and 320 early scan_en sequences,
+none failed, with exactly 2 fast pulses and 1 pclk pulse where the rules are kept, and 8,599
+cclk, 8,567 lclk and 6,778 pclk root pulses checked without an error. The clock cone holds 212
+cells, because R2's controllers sit in a different place and need fewer buffers. Both fault
+modes and the broken netlist failed as they must. From R2 on, ``make signoff`` runs this as its
+step ``pulse-netlist``, but R2 itself was started before that step existed, so this run was
+made by hand on its database.
+
