@@ -7,7 +7,7 @@ two notch edges, so that their wires to the link controller stay short. The
 chip holds eight of these blocks, one for each slice of design memory.
 
 The block is not signed off. The views described here were built from the
-final database of run R1, which misses the targets listed under `Open items`_.
+final database of run R2, which misses the targets listed under `Open items`_.
 
 Outline and notch
 -----------------
@@ -45,7 +45,7 @@ The pins lie on three edges in the order of the pin order file
 is written to match the link controller's pins. Each pin is a shape of the
 layer's width, 0.3 um long, inside the outline and touching its edge. The
 places below are the centres of the first and last pin shapes of each edge,
-in the order of the file, from the final layout of run R1.
+in the order of the file, from the final layout of run R2.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +112,8 @@ The block is to hold its own static drop within 3% of each rail (18.9 mV at
 0.63 V). The drop of the chip's grid down to the bumps adds to the block's,
 so the chip's budget for each rail must leave that share to the block. At full
 load the macros draw 56 mW (3 mW per bank and 1 mW per FIFO macro). Sign-off
-of run R1 gave 115.45 mW for the whole block at SS, and a drop of 5.50% on
-VDD and 3.29% on VSS, both over the 3%.
+of run R2 gave 107.9 mW for the whole block at SS, and a drop of 2.16% on VDD
+(13.6 mV) and 2.56% on VSS (16.1 mV), both within the 3%.
 
 Clocks
 ------
@@ -143,13 +143,13 @@ Clocks
 The four clocks are asynchronous to each other, and every crossing between
 them lies inside the block. The chip's clock tree balances to the block's
 clock pins, and the block adds the insertion delay in the table. The figures
-are those of the clock report of run R1 at SS on the extracted layout (late
+are those of the clock report of run R2 at SS on the extracted layout (late
 arrivals with the 5% derate): the latest arrival at a register's clock pin,
 counted from the block's clock pin, and the spread between the earliest and
 the latest. The timing views give the insertion
 delay at each corner as the clock pin's minimum and maximum clock tree path.
 
-.. list-table:: Insertion delay at SS, run R1
+.. list-table:: Insertion delay at SS, run R2
    :header-rows: 1
    :widths: 16 12 14 18 40
 
@@ -160,34 +160,34 @@ delay at each corner as the clock pin's minimum and maximum clock tree path.
      - skew (ps)
    * - ``func``
      - cclk
-     - 15,965
-     - 315.2
-     - 69.9
+     - 16,069
+     - 323.2
+     - 60.5
    * - ``func``
      - lclk
      - 958
-     - 303.9
-     - 71.7
+     - 306.6
+     - 54.1
    * - ``func``
      - pclk
      - 322
-     - 282.8
-     - 4.2
+     - 294.7
+     - 6.9
    * - ``shift``
      - tck
-     - 17,245
-     - 406.1
-     - 77.4
+     - 17,349
+     - 412.8
+     - 65.0
    * - ``capture``
      - cclk, lclk
      - as in ``func``
-     - 315.2, 303.9
-     - 69.9, 71.7
+     - 323.2, 306.6
+     - 60.5, 54.1
    * - ``capture``
      - tck (pclk domain)
      - 322
-     - 380.7
-     - 4.2
+     - 392.7
+     - 6.9
 
 The specification's limit is 350 ps from pin to flop, which tck misses in
 shift and capture. The link ports are timed on lclk at the block's pins, and
@@ -372,7 +372,7 @@ give the setup and hold checks of the inputs and the clock-to-output delays of
 the outputs. Paths from register to register inside the block are not in the
 model.
 
-.. list-table:: Views built from the final database of run R1
+.. list-table:: Views built from the final database of run R2
    :header-rows: 1
    :widths: 50 25 25
 
@@ -448,21 +448,20 @@ matter to the chip are:
    * - item
      - effect on integration
    * - ``dms_home:slack``, ``capture_timing``
-     - setup at SS misses by 43.2 ps in ``func`` and ``capture`` (run R1), on
-       paths inside the block that the timing views do not show
+     - setup at SS misses by 16.2 ps in ``func`` and ``capture`` on a path
+       inside the block, and hold at FF by 1.5 ps (8.5 ps in ``shift``) from
+       ``link2_req_flit[119]``, whose input budget the link controller sees
+       in the timing views (run R2)
    * - ``clock_tree``
-     - tck insertion delay of 406.1 ps in shift and 380.7 ps in capture,
+     - tck insertion delay of 412.8 ps in shift and 392.7 ps in capture,
        against 350 ps
-   * - ``dms_home:ir``
-     - static drop of 5.50% on VDD and 3.29% on VSS with the bump array
-       above, against 3%
-   * - ``dms_home:routing``
-     - one short on M4 inside the block
+   * - ``dms_home:drc``
+     - 208 V7.M7.EN.1 markers at the power stacks inside the block
    * - ``dms_home:electrical``, ``dms_home:clocks``
-     - slew over the limits on 78 nets at SS and on 22 clock pins at TT
+     - 9 slew pins over 320 ps at FF and 31 clock pins over 60 ps at TT
    * - ``write_throughput``
      - writes reach 2.50 requests per lclk cycle on an all-write load and
-       2.16 on a mixed one, below four
+       3.36 on a mixed one, below four
 
 The views in ``handoff/`` will change when these are repaired, and sign-off
 then fails on them until ``make handoff-update`` has been run and the new

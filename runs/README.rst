@@ -109,6 +109,17 @@ estimates. A dash means not run.
      - 1 marker; GDS: 253 M6.W.2
      - 118,727, -
      - \-
+   * - R2
+     - bc534be to b121714 (clean clone)
+     - 28
+     - final, ``make signoff``; ECO stopped in its reroute; SIGNOFF FAIL
+     - -16.2 (extracted)
+     - -16.2
+     - -8.5 (FF, shift)
+     - 0
+     - 0 markers; GDS: 208 V7.M7.EN.1
+     - 120,116, 119,285
+     - 16,200
 
 From R1 on, the figures are the sign-off command's, with extracted parasitics.
 
@@ -123,8 +134,16 @@ Records:
 - :doc:`p7_route`: the clock trunks at the default width, the detailed route, and the first
   sign-off groups on a routed database.
 - :doc:`r1_signoff`: the first full ``make signoff`` from a clean checkout.
+- :doc:`r1_estimate_gap`: the gap between R1's global-route estimates and its extraction, which
+  set the margins of R2's global route.
+- :doc:`ir_drop`: why R1's static drop was twice the trial figures, and the grid fix.
+- :doc:`cts_tck`: the three clock tree structures tried for tck, with the leaf sizing.
+- :doc:`write_throughput`: the write throughput attempts and the per-address order.
+- :doc:`r2_signoff`: the second full ``make signoff``, with the ECO stage on the way.
 - :doc:`mutants`: the mutants that the design's own testbench missed, and the tests added.
 
 The placed picture is ``placed.png`` and the timing excerpt ``placed_timing.txt``, both from P4.
-The routed picture is ``routed.png`` and the worst paths are in ``r1_worst_paths.txt`` and
-``r1_func_ss_setup.txt``, all from R1.
+The routed picture is ``routed.png``, the drop map ``ir_map_r2.png`` and the worst paths
+``r2_worst_paths.txt``, all from R2; ``ir_map.png``, ``r1_worst_paths.txt`` and
+``r1_func_ss_setup.txt`` are R1's. ``signoff.csv`` is written by ``signoff run --record``, here
+in run R2.

@@ -11,53 +11,59 @@ reply builders and 16-deep egress FIFOs. An APB3 port on pclk sets the port prio
 reads the counters. Each fast clock has its own on-chip clock controller for at-speed capture.
 The block is flat, in ASAP7, inside an L-shaped outline around the link controller.
 
-![Routed layout, run R1](runs/routed.png)
+![Routed layout, run R2](runs/routed.png)
 
 The specification is in `doc/` (start at `doc/plan.rst` and `doc/interface.rst`).
 
 ## Status
 
-The block is **not signed off**. Run R1 built it from a clean checkout of commit 5c47110 with
-`make signoff`: the flow to GDS, the SPEF, `signoff run` in func, shift and capture at SS, TT
-and FF, and the project's own checks. The record is `runs/r1_signoff.rst`. Its verdict is
-SIGNOFF FAIL, and `make signoff` failed 5 of its 10 steps. The open items are in
-`signoff/pending`: setup at SS (-43.2 ps on 40
-endpoints), data slew (458 pins over 320 ps), clock slew at TT (22 pins over 60 ps), static IR
-drop (VDD 5.5%, VSS 3.3%), and the targets below marked open. DRC failed in R1 on the power
-stacks' M6 pads (M6.W.2); the fix in the mesh stage passed the DRC check alone at commit
-8e37419, and two own checks that stopped on the routed database (scan shift and floorplan)
-were fixed and pass on R1's database. The ECO stage that repairs the timing and slew misses is written, but its detailed
-route does not fit in the machine's 47 GB, so it is not on the way to the final layout yet.
+The block is **not signed off**. Run R2 built it with `make signoff` from a clean clone of
+commit bc534be (stages to detailed route) and b121714 (mesh, final and the sign-off steps; the
+stage keys up to detailed route are equal at both): the flow to GDS, the SPEF, `signoff run` in
+func, shift and capture at SS, TT and FF, and the project's own checks. The record is
+`runs/r2_signoff.rst`, and the command's figures are in `runs/signoff.csv`. Its verdict is
+SIGNOFF FAIL, and `make signoff` failed 5 of its 10 steps. Routing, IR drop and the record now
+pass. What is still open is in `signoff/pending`: setup at SS (-16.2 ps on 1 endpoint), hold at
+FF (-1.5 ps, and -8.5 ps in shift), 9 slew pins at FF, 31 clock pins over 60 ps at TT, 208
+V7.M7.EN.1 markers at the power stacks, tck insertion, and the four-state step, whose compile
+failure on R2's RTL is fixed at 70c24c9 with the same synthesised netlist. The ECO stage that
+repairs the timing and slew residue found its fixes (+5.5 ps setup, +5.2 ps hold estimated), but
+its detailed route rerouted the whole design, so it was stopped and R2 went on without it.
+
+Commits after R2 change the flow and RTL in ways that no full run has covered yet: the clock
+controllers at the inner corner (72246c2, tck 396.2 ps in shift at the clock tree stage) and the
+window's per-address order behind `WINDOW_ADDRESS_ORDER`, off by default (`runs/write_throughput.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| cclk setup | 0.952 ns at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty | WNS -43.2 ps, TNS -302.4 ps, 40 endpoints (open) | R1, extracted |
-| lclk, pclk, tck setup; shift mode | same conditions | met (shift WNS +208.3 ps at SS) | R1 |
-| setup at TT and FF | no negative slack | func WNS +136.7 ps (TT), +200.6 ps (FF) | R1 |
-| hold | no negative slack at SS, TT and FF | WNS +1.6 ps (FF), +25.6 ps (SS) in every mode | R1 |
-| data slew | 320 ps | 458 pins over at SS, worst 405.8 ps, on 78 nets (open) | R1 |
-| clock pin slew | 60 ps at TT | 22 of 17,258 pins over, worst 69.1 ps (open) | R1 |
-| throughput | 4 requests per lclk cycle without bank conflict | 4.00 all reads; 2.50 all writes and 2.16 mixed (open) | bench `test=throughput` in R1 |
-| testbench | self-checking, written from the specification | 12 runs and a test-mode bench pass on RTL, synthesised and final netlists | R1 `bench`, `gatesim` |
-| coverage | 90% of lines and branches | passes | R1 `coverage` |
-| mutants | 26 of 30 and 14 of 20 caught | passes; the design's own bench alone catches 27 of 30 (90%) and 19 of 20 | R1 `mutants` |
+| cclk setup | 0.952 ns at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty | WNS -16.2 ps on 1 endpoint, func and capture (open) | R2, extracted |
+| lclk, pclk, tck setup; shift mode | same conditions | met (shift WNS +239.8 ps at SS) | R2 |
+| setup at TT and FF | no negative slack | func WNS +156.6 ps (TT), +215.3 ps (FF) | R2 |
+| hold | no negative slack at SS, TT and FF | SS +24.8 ps, TT +13.4 ps; FF -1.5 ps in func and capture, -8.5 ps in shift on 27 endpoints (open) | R2 |
+| data slew | 320 ps | SS and TT met; 9 pins over at FF, worst 324.7 ps (open) | R2 |
+| clock pin slew | 60 ps at TT | 31 of 17,362 pins over, worst 88.8 ps (open) | R2 |
+| throughput | 4 requests per lclk cycle without bank conflict | 4.00 all reads; 2.50 all writes and 3.36 mixed at 28 entries (open); 4.00, 4.00 and 4.00 at 36 entries with the per-address order, not yet reviewed or built | bench `test=throughput` at 70c24c9 and later, `tests/throughput` (`runs/write_throughput.rst`) |
+| testbench | self-checking, written from the specification | 12 runs and a test-mode bench pass on RTL, synthesised and final netlists | R2 `bench`, `gatesim` |
+| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | R2 `coverage` |
+| mutants | 26 of 30 and 14 of 20 caught | 93.3% of all and 95% of control mutants | R2 `mutants` |
 | read latency | at most 8 cycles from issue to the egress FIFO | 6 cycles from the issue register (7 from grant) | `doc/window.rst`, bench |
-| cells | about 50,000 (estimate) | 118,700 synthesised (`size` passes) | R1 `size` |
-| macros | 24 | 16 `fakeram_256x64` and 8 `fakeregfile_64x64`, R0 or MY | R1 `macros` |
-| starting utilisation | 52% of the L | 52% sized, 53.5% placed | `make check-floorplan`, CI |
-| SLVT share | at most 25% of cells | 8.4% | R1 `slvt-share` |
-| routing layers | signals M1 to M7, power M8 and M9 | held | R1 `routing`, `make check-floorplan` |
-| scan | 16 chains, one clock each, at most 1,200 flops | 16 chains of 320 to 1,141 flops | R1 database |
-| skew and insertion delay | 80 ps per domain, 350 ps | skew 4.2 to 77.4 ps; insertion cclk 315.2, lclk 303.9, pclk 282.8 ps, tck 406.1 ps in shift and 380.7 ps in capture (tck over, open) | R1 `clock-report`, SS, extracted |
-| capture timing per domain | reported | SS: cclk setup -43.2 ps (open), lclk +6.3 ps; FF met | R1 `capture-ss`, `capture-ff` |
-| scan shift | every chain flushes on the final netlist | 16 chains, 17,239 flops (fixed cell models, a024727); R1 itself stopped at the compile | `make scan-shift` on R1's database |
-| Gray pointer skew | within one cclk period in every mode | worst 55.5 ps | R1 `gray-skew` |
-| equivalence, RTL match, crossings, LVS | pass | pass | R1 |
-| DRC | no class of error beyond a stock block's | R1: 253 M6.W.2 markers (stack vias); passes at 8e37419 with the mesh stage's fix | R1, `--only drc` at 8e37419 |
-| static IR drop | 3% per rail, 3 mW per bank and 1 mW per FIFO macro | VDD 5.50% (34.7 mV), VSS 3.29% (20.7 mV) (open) | R1 |
-| power | reported | 115.45 mW at SS on the bench workload, macros at 56 mW | R1 `power` |
-| pulse sequences | exact count, no truncated pulse | 2, 2 and 1 edges in every rule-keeping sequence | `tests/pulse` |
-| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF FAIL | R1 |
+| cells | about 50,000 (estimate) | 120,116 synthesised, 119,285 placed | R2 `size` |
+| macros | 24 | 16 `fakeram_256x64` and 8 `fakeregfile_64x64`, R0 or MY | R2 `macros` |
+| outline | at most 70,586 um2 | 70,586 um2 (265.68 um square), L of 52,832 um2 | R2 `goals` |
+| starting utilisation | 52% of the L | 52% sized, 56.0% after repair | R2 `floorplan` |
+| SLVT share | at most 25% of cells | 7.2% | R2 `slvt-share` |
+| routing layers | signals M1 to M7, power M8 and M9 | held; 0 detailed-route markers | R2 `routing` |
+| scan | 16 chains, one clock each, at most 1,200 flops | 16 chains of 320 to 1,148 flops, all flush | R2 `scan-shift` |
+| skew and insertion delay | 80 ps per domain, 350 ps | skew 6.9 to 65.0 ps; insertion cclk 323.2, lclk 306.6, pclk 294.7 ps, tck 412.8 ps in shift and 392.7 ps in capture (tck over, open) | R2 `clock-report`, SS, extracted |
+| capture timing per domain | reported | SS: cclk setup -16.2 ps (open), cclk hold +24.8, lclk setup +42.5, lclk hold +29.7 ps; FF: lclk hold -1.5 ps (open), cclk setup +347.6, cclk hold +2.6, lclk setup +215.3 ps | R2 `capture-ss`, `capture-ff` |
+| pulse sequences | exact count, no truncated pulse | 2, 2 and 1 edges in every rule-keeping sequence, on the RTL and on R2's final netlist | `tests/pulse`, `runs/pulse.rst` |
+| Gray pointer skew | within one cclk period in every mode | worst 85.1 ps | R2 `gray-skew` |
+| equivalence, RTL match, crossings, LVS | pass | pass | R2 |
+| DRC | no class of error beyond a stock block's | 208 V7.M7.EN.1 markers at the power stacks in 146 of 729 windows (open) | R2 `drc` |
+| static IR drop | 3% per rail, 3 mW per bank and 1 mW per FIFO macro | VDD 2.16% (13.6 mV), VSS 2.56% (16.1 mV) | R2 `ir` |
+| power | reported | 107.9 mW at SS on the bench workload, macros at 59.6 mW | R2 `power` |
+| hand-off views | built and compared | LEF, 9 Liberty views, 3 SDCs and the pin table from R2's database; `signoff run --only rebuilt` passes 15 of 15 | `make handoff` on R2's database |
+| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF FAIL | R2 |
 
 Every timing figure that involves an SRAM or FIFO macro rests on the typical-only macro views
 (derated by 10%) and is an estimate.
