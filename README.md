@@ -69,7 +69,10 @@ Every timing figure that involves an SRAM or FIFO macro rests on the typical-onl
 (derated by 10%) and is an estimate.
 
 The RTL is frozen at commit 54d78e0, the RTL of runs P5 and P6. Later RTL changes need a reason
-from a report, a review or a failing test. The block is one level, so the timing that `signoff`
+from a report, a review or a failing test. Three have been made: the registered bank selects and
+level flags (R1's timing report, in R2), the loops rewritten for Icarus (the four-state step of
+R2, same netlist), and the per-address order behind a parameter that is off by default (the
+open throughput item; the window with the parameter off is equivalent to the previous RTL). The block is one level, so the timing that `signoff`
 reports is flat timing.
 
 Two departures from the requirements are deliberate and stated in the specification:
@@ -89,8 +92,8 @@ The test command, which `.ci/run` calls on every landing, is:
 It runs `signoff run signoff/dms_home.toml --only lock,design,bench,coverage,mutants`, the pulse-sequence
 and four-state simulations (each also on a bad input that must fail), the flow from synthesis to
 detailed placement, `signoff run --early` on the placed database, and the floorplan and scan
-check. On this machine it takes about 27 minutes from an empty build folder and an empty HOME
-(22 min 18 s at commit 7a8e7a4). Other targets:
+check. On this machine it takes about 20 minutes from an empty build folder and an empty HOME
+(19 min 7 s at commit d666af5, beside a sign-off run). Other targets:
 
 | target | what it does |
 |---|---|
