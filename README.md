@@ -72,7 +72,10 @@ The RTL is frozen at commit 54d78e0, the RTL of runs P5 and P6. Later RTL change
 from a report, a review or a failing test. Three have been made: the registered bank selects and
 level flags (R1's timing report, in R2), the loops rewritten for Icarus (the four-state step of
 R2, same netlist), and the per-address order behind a parameter that is off by default (the
-open throughput item; the window with the parameter off is equivalent to the previous RTL). The block is one level, so the timing that `signoff`
+open throughput item). With the parameter off, a Yosys equivalence check matched the window to
+the window before the setup fix. The window as merged with that fix has not been checked again,
+and its synthesised netlist differs in structure from R2's, so R2's layout stands for 70c24c9 and
+not for the latest RTL. The block is one level, so the timing that `signoff`
 reports is flat timing.
 
 Two departures from the requirements are deliberate and stated in the specification:
