@@ -167,10 +167,36 @@ foreach gate_name $functional_gates {
   puts "Removed [llength $chain] buffers between [[lindex [$net getBTerms] 0] getName] and $gate_name"
 }
 
-# hang each SRAM clock pin on its register's leaf net
+# Drive each SRAM clock pin from a leaf buffer of its own, beside the leaf buffer of the register
+# nearest to it and on the same input net. Hung on that register's leaf net, the 25 fF macro pins
+# slowed the registers' clock edges there, and run R2 had 31 clock pins over the slew limit at TT.
+set master [[ord::get_db] findMaster $clock_leaf_buffer]
+set macro_leaves 0
 foreach {iterm sink} $macro_clocks {
-  $iterm connect [$sink getNet]
+  set leaf_net [$sink getNet]
+  set leaf_driver ""
+  foreach candidate [$leaf_net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set leaf_driver [$candidate getInst]
+    }
+  }
+  if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    puts "Hung [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on leaf net [$leaf_net getName]"
+    $iterm connect $leaf_net
+    continue
+  }
+  set buffer [odb::dbInst_create $block $master clkbuf_macro_$macro_leaves]
+  set net [odb::dbNet_create $block clknet_macro_$macro_leaves]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [[$sink getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr macro_leaves
 }
+puts "Gave $macro_leaves macro clock pins a leaf buffer of their own"
 
 # legalise the clock buffers
 detailed_placement

@@ -36,6 +36,16 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_route_congestion_timing.rpt
+
+# Repair once more on the rerouted estimates. In run R2 the reroute after repair took the stage
+# from +27.0 ps to -2.6 ps, and no repair followed it.
+estimate_parasitics -global_routing
+report_slack "At global route, after the reroute"
+repair_timing -setup -setup_margin $route_setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_global_route_congestion_final.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing
