@@ -24,6 +24,17 @@ source $constraints_dir/link.sdc
 source $constraints_dir/apb.sdc
 source $constraints_dir/scan.sdc
 
+# Time the functional ports on tck as well, as shift mode does, so that hold repair sees the paths
+# from the tester's tck strobe to the registers of every tree. Without them run R2 missed hold in
+# shift at FF by 8.5 ps on 27 link inputs.
+set outside [at_mean_arrival tck]
+set functional_inputs [get_ports {link*_req_valid link*_req_flit[*] link*_rsp_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set functional_outputs [get_ports {link*_req_ready link*_rsp_valid link*_rsp_flit[*] apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$outside -max 4000 -add_delay $functional_inputs
+set_input_delay {*}$outside -min 0 -add_delay $functional_inputs
+set_output_delay {*}$outside -max 4000 -add_delay $functional_outputs
+set_output_delay {*}$outside -min 0 -add_delay $functional_outputs
+
 # crossings
 set crossing_clocks {cclk lclk pclk}
 source $constraints_dir/crossings.sdc
