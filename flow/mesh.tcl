@@ -163,6 +163,53 @@ foreach net $rails {
   puts "Mesh: [$net getName] has $replaced stack vias cut to $stack_rows rows"
 }
 
+# Give every V7 cut of the stacks v7_enclosure of M7 on all four sides, with as many cut rows as
+# then fit in the via's height. pdngen fills the M8 strap's 1.6 um with 21 rows 78 nm apart, which
+# leaves the end cuts 4 nm inside their M7 pad, and run R2 had 208 V7.M7.EN.1 markers there.
+proc enclosed_via {block via enclosure} {
+  set params [$via getViaParams]
+  if {[$params getYBottomEnclosure] >= $enclosure && [$params getXBottomEnclosure] >= $enclosure} {
+    return $via
+  }
+  set name "[$via getName]_enclosed"
+  set found [$block findVia $name]
+  if {$found ne "NULL"} {
+    return $found
+  }
+  set rows [$params getNumCutRows]
+  set cut [$params getYCutSize]
+  set space [$params getYCutSpacing]
+  set height [expr {$rows * $cut + ($rows - 1) * $space + 2 * [$params getYBottomEnclosure]}]
+  set rows [expr {($height - 2 * $enclosure + $space) / ($cut + $space)}]
+  set end [expr {($height - $rows * $cut - ($rows - 1) * $space) / 2}]
+  $params setNumCutRows $rows
+  $params setYBottomEnclosure $end
+  $params setYTopEnclosure [expr {max([$params getYTopEnclosure], $end)}]
+  $params setXBottomEnclosure [expr {max([$params getXBottomEnclosure], $enclosure)}]
+  set made [odb::dbVia_create $block $name]
+  $made setViaParams $params
+  return $made
+}
+set enclosed [dict create]
+foreach net $rails {
+  set replaced 0
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || ![$via hasParams] || [[$via getBottomLayer] getName] ne "M7"} continue
+      set made [enclosed_via $block $via $v7_enclosure]
+      if {$made eq $via} continue
+      lassign [$box getViaXY] x y
+      set type [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $wire $made $x $y $type
+      incr replaced
+    }
+  }
+  puts "Mesh: [$net getName] has $replaced V7 arrays with $v7_enclosure dbu of M7 round every cut"
+}
+
 # the M6 pads of the shorter vias, as half their height
 set pad_half 0
 dict for {name via} $shorter {
@@ -226,6 +273,10 @@ proc via_rows {block via rows} {
   }
   set params [$via getViaParams]
   $params setNumCutRows $rows
+  if {[[$via getBottomLayer] getName] eq "M7"} {
+    $params setYBottomEnclosure [expr {max([$params getYBottomEnclosure], $::v7_enclosure)}]
+    $params setYTopEnclosure [expr {max([$params getYTopEnclosure], $::v7_enclosure)}]
+  }
   set made [odb::dbVia_create $block $name]
   $made setViaParams $params
   return $made

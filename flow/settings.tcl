@@ -135,6 +135,8 @@ set stack_rows 8
 set new_stack_rows {8 4 2}
 set stack_step 16
 set stack_clearance {M6 0.08 M7 0.064}
+# Least M7 enclosure of a V7 cut on every side, in dbu (V7.M7.EN.1).
+set v7_enclosure 11
 
 # eco
 # Aim a tenth under the slew and capacitance limits, because the rerouted nets are only
