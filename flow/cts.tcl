@@ -198,6 +198,49 @@ foreach {iterm sink} $macro_clocks {
 }
 puts "Gave $macro_leaves macro clock pins a leaf buffer of their own"
 
+# Move the registers that the tree builder left on a trunk net, one that also drives clock
+# buffers, to a leaf buffer of their own at their centre. In run R3 a register of ingress port 0
+# hung on the lclk trunk 115 um from its driver, with 280 ps of clock slew at TT.
+set trunk_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match BUF* $master_name]} {
+      incr buffers
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master_name]} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || !$buffers
+      || ![llength $registers]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $master clkbuf_trunk_$trunk_leaves]
+  set leaf [odb::dbNet_create $block clknet_trunk_$trunk_leaves]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $registers {
+    $iterm connect $leaf
+  }
+  $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+  $buffer setPlacementStatus PLACED
+  puts "Moved [llength $registers] registers from trunk net [$net getName] to clkbuf_trunk_$trunk_leaves"
+  incr trunk_leaves
+}
+
 # legalise the clock buffers
 detailed_placement
 

@@ -53,7 +53,8 @@ puts [format "ECO residue: %d markers, %d slew and %d capacitance violations, se
 if {$marker_count == 0 && $slew_count == 0 && $cap_count == 0 && $setup_slack >= $eco_setup_margin
     && $hold_slack >= $eco_hold_margin && [llength $slow_clock_pins] == 0} {
   puts "ECO: nothing to repair"
-  write_db $::env(FLOW_DB_OUT)
+  write_db $::env(FLOW_ECO_REPAIRED)
+  close [open $::env(FLOW_ECO_NETS) w]
   exit
 }
 
@@ -153,8 +154,71 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $marker_text] {
     incr marker_nets
   }
 }
+
+# Reroute also the nets whose wires on M1 to M3 cross a new or changed cell, because they run
+# where the cell's pins now need access. Without them the route of run R2's changes left shorts
+# on M2 at the new buffers, against wires that it had to keep.
+set bin [expr {2 * $dbu}]
+set reach [expr {round(0.2 * $dbu)}]
+set cell_bins [dict create]
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  lassign $area x0 y0 x1 y1
+  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+      dict lappend cell_bins $i,$j $area
+    }
+  }
+}
+set near_layers {M1 M2 M3}
+set neighbours 0
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $reroute [$net getName]]} continue
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set near 0
+  while {!$near && [$paths getNextPath $path]} {
+    while {!$near && [$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {[[$via getBottomLayer] getName] ni $near_layers} continue
+      } elseif {[[$shape getTechLayer] getName] ni $near_layers} {
+        continue
+      }
+      set a [$shape xMin]
+      set b [$shape yMin]
+      set c [$shape xMax]
+      set d [$shape yMax]
+      for {set i [expr {$a / $bin}]} {!$near && $i <= $c / $bin} {incr i} {
+        for {set j [expr {$b / $bin}]} {!$near && $j <= $d / $bin} {incr j} {
+          if {![dict exists $cell_bins $i,$j]} continue
+          foreach area [dict get $cell_bins $i,$j] {
+            lassign $area x0 y0 x1 y1
+            if {$a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} {
+              set near 1
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  if {$near} {
+    dict set reroute [$net getName] 1
+    incr neighbours
+  }
+}
 puts "ECO: [llength $changed_cells] new or changed cells, [dict size $reroute] nets to reroute\
-  ($marker_nets marker references)"
+  ($marker_nets marker references, $neighbours nets across changed cells)"
 foreach name [dict keys $reroute] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -162,15 +226,16 @@ foreach name [dict keys $reroute] {
   }
 }
 
-# route the changed nets
+# Give the changed nets new guides, and hand them to the route session with their names.
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-detailed_route -droute_end_iter $route_iterations -output_drc $reports/5_eco_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  error "The ECO route left nets unrouted"
+set names [open $::env(FLOW_ECO_NETS) w]
+foreach name [lsort [dict keys $reroute]] {
+  if {[$block findNet $name] ne "NULL"} {
+    puts $names $name
+  }
 }
-
-# The routed result is timed by sign-off on the extraction of the final layout.
-write_db $::env(FLOW_DB_OUT)
+close $names
+write_db $::env(FLOW_ECO_REPAIRED)
