@@ -199,7 +199,8 @@ foreach {iterm sink} $macro_clocks {
 puts "Gave $macro_leaves macro clock pins a leaf buffer of their own"
 
 # Move the registers that the tree builder left on a trunk net, one that also drives clock
-# buffers, to a leaf buffer of their own at their centre. In run R3 a register of ingress port 0
+# buffers, to a leaf buffer of their own at their centre. The builder's dummy loads on leaf
+# nets drive nothing and do not count. In run R3 a register of ingress port 0
 # hung on the lclk trunk 115 um from its driver, with 280 ps of clock slew at TT.
 set trunk_leaves 0
 foreach net [$block getNets] {
@@ -213,7 +214,9 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} {
       set driver $inst
     } elseif {[string match BUF* $master_name]} {
-      incr buffers
+      if {[[$inst findITerm Y] getNet] ne "NULL"} {
+        incr buffers
+      }
     } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master_name]} {
       lappend registers $iterm
     }
