@@ -155,11 +155,11 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $marker_text] {
   }
 }
 
-# Reroute also the nets whose wires on M1 to M3 cross a new or changed cell, because they run
+# Reroute also the nets whose wires on M1 and M2 cross a new or changed cell, because they run
 # where the cell's pins now need access. Without them the route of run R2's changes left shorts
 # on M2 at the new buffers, against wires that it had to keep.
 set bin [expr {2 * $dbu}]
-set reach [expr {round(0.2 * $dbu)}]
+set reach [expr {round(0.1 * $dbu)}]
 set cell_bins [dict create]
 foreach inst $changed_cells {
   set box [$inst getBBox]
@@ -172,7 +172,7 @@ foreach inst $changed_cells {
     }
   }
 }
-set near_layers {M1 M2 M3}
+set near_layers {M1 M2}
 set neighbours 0
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
