@@ -144,7 +144,9 @@ set v7_enclosure 11
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 5
-set eco_hold_margin 5
+# Aim hold 8 ps high, because sign-off read hold 3.3 ps worse than the ECO session on run R2's
+# routed database.
+set eco_hold_margin 8
 set eco_clock_slew 70
 set clock_upsizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
