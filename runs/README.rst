@@ -141,6 +141,8 @@ Records:
 - :doc:`write_throughput`: the write throughput attempts and the per-address order.
 - :doc:`r2_signoff`: the second full ``make signoff``, with the ECO stage on the way.
 - :doc:`mutants`: the mutants that the design's own testbench missed, and the tests added.
+- :doc:`eco_route`: the trials on R2's routed database that made the ECO stage route only the
+  changed nets.
 
 The placed picture is ``placed.png`` and the timing excerpt ``placed_timing.txt``, both from P4.
 The routed picture is ``routed.png``, the drop map ``ir_map_r2.png`` and the worst paths
