@@ -533,8 +533,12 @@ tree is built, because the tree builder moves it to the centre of its
 registers. In shift
 mode tck reaches every flop through the three merges, so the stage delays the
 shorter trees at their merges until their mean tck arrivals agree within
-10 ps. SRAM clock pins hang on the leaf net of the nearest register of their
-clock, so the macros are clocked with the flops around them.
+10 ps. Each SRAM clock pin gets a leaf buffer of its own, driven from the
+same net as the leaf buffer of the nearest register of its clock, so the
+macros are clocked with the flops around them while their 25 fF pins stay
+off the registers' leaf nets. A register that the tree builder leaves on a
+trunk net, one that also drives clock buffers, moves to a leaf buffer of its
+own.
 
 Scan
 ----
