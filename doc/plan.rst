@@ -499,8 +499,9 @@ that routing leaves room for them. With one stacked M8 strap per rail in
 drop reached 5.5%. After routing, the mesh stage lays the M9 straps, runs the
 straps that lie wholly outside the notch to full length, and adds stacks
 where M6 and M7 are still free, with 8, 4 or 2 cut rows. It also cuts each
-stack's via arrays to eight rows, because M6 shapes may be at most 0.64 um
-tall. The chip feeds the M9 straps from micro-bumps with 16 um
+stack's M5 and M6 via arrays to eight rows, because M6 shapes may be at most
+0.64 um tall, and redraws each V7 array with 20 rows, so that M7 encloses every
+cut by at least 11 nm (V7.M7.EN.1). The chip feeds the M9 straps from micro-bumps with 16 um
 pads on a 50 um grid, VDD and VSS alternating. Signals are routed on M1 to M7
 only.
 
