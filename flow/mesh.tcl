@@ -163,12 +163,14 @@ foreach net $rails {
   puts "Mesh: [$net getName] has $replaced stack vias cut to $stack_rows rows"
 }
 
-# Give every V7 cut of the stacks v7_enclosure of M7 on all four sides, with as many cut rows as
-# then fit in the via's height. pdngen fills the M8 strap's 1.6 um with 21 rows 78 nm apart, which
-# leaves the end cuts 4 nm inside their M7 pad, and run R2 had 208 V7.M7.EN.1 markers there.
+# Give every V7 cut of the stacks v7_enclosure of M7 at both ends of the array, with as many cut
+# rows as then fit in the via's height. pdngen fills the M8 strap's 1.6 um with 21 rows 78 nm
+# apart and no M7 beyond the end cuts, and run R2 had 208 V7.M7.EN.1 markers there. The M7 pad
+# keeps its width of one cut, because routing has already placed M7 wires beside it; widened to
+# 54 nm in run R3, it stood 25 nm from them (M7.S.1).
 proc enclosed_via {block via enclosure} {
   set params [$via getViaParams]
-  if {[$params getYBottomEnclosure] >= $enclosure && [$params getXBottomEnclosure] >= $enclosure} {
+  if {[$params getYBottomEnclosure] >= $enclosure} {
     return $via
   }
   set name "[$via getName]_enclosed"
@@ -185,7 +187,6 @@ proc enclosed_via {block via enclosure} {
   $params setNumCutRows $rows
   $params setYBottomEnclosure $end
   $params setYTopEnclosure [expr {max([$params getYTopEnclosure], $end)}]
-  $params setXBottomEnclosure [expr {max([$params getXBottomEnclosure], $enclosure)}]
   set made [odb::dbVia_create $block $name]
   $made setViaParams $params
   return $made
@@ -207,7 +208,7 @@ foreach net $rails {
       incr replaced
     }
   }
-  puts "Mesh: [$net getName] has $replaced V7 arrays with $v7_enclosure dbu of M7 round every cut"
+  puts "Mesh: [$net getName] has $replaced V7 arrays with $v7_enclosure dbu of M7 beyond the end cuts"
 }
 
 # the M6 pads of the shorter vias, as half their height
