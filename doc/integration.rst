@@ -7,7 +7,8 @@ two notch edges, so that their wires to the link controller stay short. The
 chip holds eight of these blocks, one for each slice of design memory.
 
 The block is not signed off. The views described here were built from the
-final database of run R2, which misses the targets listed under `Open items`_.
+final database of run R3, the release run of 1.0, which misses the targets
+listed under `Open items`_.
 
 Outline and notch
 -----------------
@@ -45,7 +46,7 @@ The pins lie on three edges in the order of the pin order file
 is written to match the link controller's pins. Each pin is a shape of the
 layer's width, 0.3 um long, inside the outline and touching its edge. The
 places below are the centres of the first and last pin shapes of each edge,
-in the order of the file, from the final layout of run R2.
+in the order of the file, from the final layout of run R3.
 
 .. list-table::
    :header-rows: 1
@@ -143,13 +144,13 @@ Clocks
 The four clocks are asynchronous to each other, and every crossing between
 them lies inside the block. The chip's clock tree balances to the block's
 clock pins, and the block adds the insertion delay in the table. The figures
-are those of the clock report of run R2 at SS on the extracted layout (late
+are those of the clock report of run R3 at SS on the extracted layout (late
 arrivals with the 5% derate): the latest arrival at a register's clock pin,
 counted from the block's clock pin, and the spread between the earliest and
 the latest. The timing views give the insertion
 delay at each corner as the clock pin's minimum and maximum clock tree path.
 
-.. list-table:: Insertion delay at SS, run R2
+.. list-table:: Insertion delay at SS, run R3
    :header-rows: 1
    :widths: 16 12 14 18 40
 
@@ -161,33 +162,33 @@ delay at each corner as the clock pin's minimum and maximum clock tree path.
    * - ``func``
      - cclk
      - 16,069
-     - 323.2
-     - 60.5
+     - 302.6
+     - 40.8
    * - ``func``
      - lclk
      - 958
-     - 306.6
-     - 54.1
+     - 286.2
+     - 68.8
    * - ``func``
      - pclk
      - 322
-     - 294.7
-     - 6.9
+     - 252.3
+     - 9.2
    * - ``shift``
      - tck
      - 17,349
-     - 412.8
-     - 65.0
+     - 388.0
+     - 68.8
    * - ``capture``
      - cclk, lclk
      - as in ``func``
-     - 323.2, 306.6
-     - 60.5, 54.1
+     - 302.6, 286.2
+     - 40.8, 68.8
    * - ``capture``
      - tck (pclk domain)
      - 322
-     - 392.7
-     - 6.9
+     - 351.4
+     - 9.3
 
 The specification's limit is 350 ps from pin to flop, which tck misses in
 shift and capture. The link ports are timed on lclk at the block's pins, and
@@ -372,7 +373,7 @@ give the setup and hold checks of the inputs and the clock-to-output delays of
 the outputs. Paths from register to register inside the block are not in the
 model.
 
-.. list-table:: Views built from the final database of run R2
+.. list-table:: Views built from the final database of run R3
    :header-rows: 1
    :widths: 50 25 25
 
@@ -447,18 +448,13 @@ matter to the chip are:
 
    * - item
      - effect on integration
-   * - ``dms_home:slack``, ``capture_timing``
-     - setup at SS misses by 16.2 ps in ``func`` and ``capture`` on a path
-       inside the block, and hold at FF by 1.5 ps (8.5 ps in ``shift``) from
-       ``link2_req_flit[119]``, whose input budget the link controller sees
-       in the timing views (run R2)
    * - ``clock_tree``
-     - tck insertion delay of 412.8 ps in shift and 392.7 ps in capture,
-       against 350 ps
+     - tck insertion delay of 388.0 ps in shift and 351.4 ps in capture,
+       against 350 ps (run R3); balance the chip's tck tree to these figures
    * - ``dms_home:drc``
-     - 208 V7.M7.EN.1 markers at the power stacks inside the block
-   * - ``dms_home:electrical``, ``dms_home:clocks``
-     - 9 slew pins over 320 ps at FF and 31 clock pins over 60 ps at TT
+     - corner-to-corner spacing markers on M2 and M3 inside the block, where
+       the ECO stage rerouted nets beside others (run R3); the views and the
+       pins are not affected
    * - ``write_throughput``
      - writes reach 2.50 requests per lclk cycle on an all-write load and
        3.36 on a mixed one, below four
