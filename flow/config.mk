@@ -9,7 +9,8 @@ export FLOW_RTL_DIR ?= $(FLOW_DESIGN_DIR)/rtl
 export VERILOG_FILES = $(FLOW_RTL_DIR)/dms_pkg.sv \
   $(filter-out %/dms_pkg.sv,$(sort $(wildcard $(FLOW_RTL_DIR)/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_TOP_PARAMS = $(if $(WINDOW_ENTRIES),WINDOW_ENTRIES $(WINDOW_ENTRIES))
+export VERILOG_TOP_PARAMS = $(if $(WINDOW_ENTRIES),WINDOW_ENTRIES $(WINDOW_ENTRIES)) \
+  $(if $(WINDOW_ADDRESS_ORDER),WINDOW_ADDRESS_ORDER $(WINDOW_ADDRESS_ORDER))
 export SDC_FILE ?= $(FLOW_DESIGN_DIR)/constraints/dms_home_flow.sdc
 
 # macros

@@ -11,6 +11,8 @@ flow_reports := $(flow_build)/reports
 FLOW_HOME ?= /opt/orfs/flow
 # WINDOW_ENTRIES overrides the RTL's default window size when set.
 WINDOW_ENTRIES ?=
+# WINDOW_ADDRESS_ORDER=1 builds the window with the per-address order, which is off unless set.
+WINDOW_ADDRESS_ORDER ?=
 FLOW_SDC ?= $(flow_root)/constraints/dms_home_flow.sdc
 FLOW_NETLIST ?=
 FLOW_RTL_DIR ?= $(flow_root)/rtl
@@ -23,7 +25,8 @@ FLOW_ECO_THREADS ?= 8
 flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 flow_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(flow_root)/flow/config.mk WORK_HOME=$(flow_build)/orfs FLOW_VARIANT=base \
-  NUM_CORES=$(FLOW_THREADS) $(if $(WINDOW_ENTRIES),WINDOW_ENTRIES=$(WINDOW_ENTRIES)) SDC_FILE=$(FLOW_SDC) FLOW_RTL_DIR=$(FLOW_RTL_DIR) \
+  NUM_CORES=$(FLOW_THREADS) $(if $(WINDOW_ENTRIES),WINDOW_ENTRIES=$(WINDOW_ENTRIES)) \
+  $(if $(WINDOW_ADDRESS_ORDER),WINDOW_ADDRESS_ORDER=$(WINDOW_ADDRESS_ORDER)) SDC_FILE=$(FLOW_SDC) FLOW_RTL_DIR=$(FLOW_RTL_DIR) \
   DONT_USE_CELLS='$(flow_dont_use)' $(if $(FLOW_NETLIST),SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)))
 flow_orfs_results := $(flow_build)/orfs/results/asap7/dms_home/base
 
@@ -49,7 +52,7 @@ endef
 
 # synthesis
 $(eval $(call flow_key,1_synth,$(or $(FLOW_NETLIST),$(sort $(wildcard $(FLOW_RTL_DIR)/*.sv))) flow/config.mk \
-  $(flow_sdc_files),WINDOW_ENTRIES=$(WINDOW_ENTRIES) $(flow_dont_use)))
+  $(flow_sdc_files),WINDOW_ENTRIES=$(WINDOW_ENTRIES)$(if $(WINDOW_ADDRESS_ORDER), WINDOW_ADDRESS_ORDER=$(WINDOW_ADDRESS_ORDER)) $(flow_dont_use)))
 
 synth: $(flow_db)/1_synth.odb
 
