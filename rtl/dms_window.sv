@@ -751,6 +751,21 @@ module dms_window
         older_read_pending[e] = entry_after_q[e] & entry_reading[entry_before_q[e]];
       end
     end
+
+    // check that a link names the entry of its address in the cycle before
+    // A link may name a free entry for the clock after that entry frees, so only a
+    // valid target is checked.
+    always_ff @(posedge cclk) begin
+      if (!cclk_reset) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (entry_valid_q[e] & entry_after_q[e] & entry_valid_q[entry_before_q[e]]) begin
+            assert (entry_addr_q[entry_before_q[e]] == entry_addr_q[e]
+                    && entry_tag_q[entry_before_q[e]] == entry_tag_q[e] - 2'd1)
+              else $error("window entry %0d linked to entry %0d of another address or cycle", e, entry_before_q[e]);
+          end
+        end
+      end
+    end
   end else begin : g_cycle_order
     assign older_write_pending = '0;
     assign older_read_pending = '0;

@@ -207,6 +207,7 @@ module dms_home_tb;
   int ready_percent[PORTS];
   longint accepted_count[PORTS];
   longint reply_count[PORTS];
+  logic [63:0] reply_word[int];
   longint lclk_edges = 0;
   longint last_progress = 0;
   realtime last_lclk_rise = 0;
@@ -339,6 +340,7 @@ module dms_home_tb;
       if (rsp_valid[p] && take && lclk_edges > 12) begin
         model.reply(p, rsp_flit[p], edge_time);
         reply_count[p]++;
+        reply_word[int'(rsp_flit[p][43:32])] = rsp_flit[p][127:64];
         last_progress = lclk_edges;
       end
 
@@ -1521,6 +1523,7 @@ module dms_home_tb;
       progress($sformatf("R3 sweep %0d of 3 done", with_write + 1));
     end
     pipeline_cases();
+    link_cases();
     check_counters("race");
     readback_all();
   endtask
@@ -1805,6 +1808,204 @@ module dms_home_tb;
     end
   endtask
 
+  // findings T3 to T5, T8 and T9, links between design cycles
+  // Each case holds one port's replies so that its cycle stays open, and sweeps the later
+  // flits over the clocks in which entries free, so that links are made, moved and dropped
+  // around the frees. The window checks every link it holds, and the model every reply.
+  task automatic link_cases();
+    logic [11:0] x;
+    logic [11:0] z;
+    logic [11:0] w;
+    logic [15:0] first;
+
+    // T3, a newer read compared as its older entry frees, and a write of W into that index
+    for (int lag = 0; lag < 8; lag++) begin
+      string what;
+      what = $sformatf("finding T3: link compared as its target frees, lag %0d", lag);
+      x = {8'(8'h60 + lag), 4'h0};
+      z = {8'(8'h60 + lag), 4'h2};
+      w = {8'(8'h68 + lag), 4'h4};
+      settle_word(x);
+      progress(what);
+      fill_egress(3);
+      wait_filled(3);
+      read(0, x, 1);
+      read(3, z, 1);
+      close(1);
+      close(2);
+      wait_sent(0);
+      wait_sent(3);
+      lclk_cycles(lag);
+      read(1, x, 1);
+      close(2);
+      write(2, w, 1);
+      close(0);
+      close(1);
+      close(3);
+      close(0);
+      close(3);
+      wait_sent(2);
+      lclk_cycles(40);
+      ready_percent[3] = 100;
+      wait_idle(what);
+    end
+
+    // T4, a newer read frees before its older read, and W takes the freed index
+    for (int lag = 0; lag < 6; lag++) begin
+      string what;
+      what = $sformatf("finding T4: newer entry frees first, lag %0d", lag);
+      x = {8'(8'h70 + lag), 4'h0};
+      w = {8'(8'h78 + lag), 4'h4};
+      settle_word(x);
+      progress(what);
+      fill_egress(1);
+      wait_filled(1);
+      read(1, x, 1);
+      close(0);
+      close(2);
+      close(3);
+      read(2, x, 1);
+      close(0);
+      close(1);
+      close(3);
+      wait_sent(2);
+      lclk_cycles(10 + 3 * lag);
+      write(2, w, 1);
+      close(0);
+      close(1);
+      close(3);
+      wait_sent(2);
+      lclk_cycles(40);
+      ready_percent[1] = 100;
+      wait_idle(what);
+    end
+
+    // T5, cycle 1 drains while cycle 0 waits, then cycles 3 and 4 follow
+    for (int release_lag = 0; release_lag < 40; release_lag += 13) begin
+      string what;
+      what = $sformatf("finding T5: cycle A+1 finishes before A, release after %0d", release_lag);
+      progress(what);
+      fill_egress(3);
+      wait_filled(3);
+      read(3, 12'h832, 1);
+      close(0);
+      close(1);
+      close(2);
+      write(0, 12'h821, 1);
+      read(1, 12'h854, 1);
+      close(2);
+      close(3);
+      for (int p = 0; p < PORTS; p++) begin
+        read(p, {8'(8'h88 + p), 4'(4 * p + 1)}, 1);
+      end
+      for (int p = 0; p < 3; p++) begin
+        wait_sent(p);
+      end
+      lclk_cycles(40 + release_lag);
+      ready_percent[3] = 100;
+      for (int c = 0; c < 2; c++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          write(p, {8'(8'h8C + c), 4'(4 * p + 2)});
+          read(p, {8'(8'h8C + c), 4'(4 * p + 3)}, 1);
+        end
+      end
+      wait_idle(what);
+    end
+    check_counters("finding T5");
+
+    // T8, a newer flit accepted in the clock in which the older one is refused by the room rule
+    // Port 2 holds A open while port 1 leaves the later cycles one entry short of their cap.
+    for (int lag = 0; lag < 4; lag++) begin
+      string what;
+      what = $sformatf("finding T8: older flit refused in the clock of the newer, lag %0d", lag);
+      x = {8'(8'h90 + lag), 4'h5};
+      settle_word(x);
+      progress(what);
+      close(0);
+      close(1);
+      close(3);
+      for (int i = 0; i < window_entries / 3 - 1; i++) begin
+        read(1, {8'(8'hA0 + i), 4'(i)}, i == window_entries / 3 - 2);
+      end
+      wait_sent(1);
+      lclk_cycles(30);
+      close(0);
+      write(0, x, 1);
+      write(3, x, 1);
+      wait_sent(0);
+      lclk_cycles(10 * lag);
+      close(2);
+      close(2);
+      read(2, x, 1);
+      read(1, x, 1);
+      close(3);
+      read(3, x, 1);
+      align_ports();
+      wait_idle(what);
+    end
+
+    // T8, new accesses of X from cycles A, A+1 and A+2 in one clock
+    for (int k = 0; k < 3; k++) begin
+      string what;
+      what = $sformatf("finding T8: X in three cycles in one clock, round %0d", k);
+      x = {8'(8'h98 + k), 4'h6};
+      settle_word(x);
+      progress(what);
+      close(1);
+      close(2);
+      close(2);
+      wait_sent(1);
+      wait_sent(2);
+      lclk_cycles(4);
+      write(0, x, 1);
+      write(1, x, 1);
+      read(2, x, 1);
+      lclk_cycles(k);
+      read(3, x, 1);
+      read(3, x, 1);
+      read(0, x, 1);
+      align_ports();
+      wait_idle(what);
+    end
+
+    // T9, a later cycle places X before the first flits of the older cycle after a reset
+    for (int lag = 0; lag < 8; lag++) begin
+      string what;
+      bit lclk_reset;
+      lclk_reset = lag % 2;
+      what = $sformatf("finding T9: first accesses across two cycles after the %s reset, lag %0d",
+                       lclk_reset ? "lclk" : "cclk", lag);
+      x = {8'(8'hB0 + lag), 4'h0};
+      w = {8'(8'hB0 + lag), 4'h4};
+      settle_word(x);
+      wait_idle(what);
+      progress(what);
+      if (lclk_reset) begin
+        pulse_reset(0, 1, 0, LCLK_RESET_NS);
+      end else begin
+        pulse_reset(1, 0, 0, CCLK_RESET_NS);
+      end
+      first = 16'(random32());
+      stamp[0] = first;
+      for (int p = 1; p < PORTS; p++) begin
+        stamp[p] = first + 16'd1;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        epoch_first[p] = 1;
+      end
+      read(1, x, 1);
+      read(0, w);
+      close(2);
+      close(3);
+      wait_sent(0);
+      lclk_cycles(lag);
+      write(0, x, 1);
+      read(2, x, 1);
+      align_ports();
+      wait_idle(what);
+    end
+  endtask
+
   // calls that filled the later cycles
   int fill_round = 0;
 
@@ -1939,6 +2140,64 @@ module dms_home_tb;
     wait_idle(what);
     read_counters(counts_after);
     expect_change(what, counts_before, counts_after, 5, 1);
+  endtask
+
+  // findings T2 and T7, links of A+1 to an address of A across a split
+  // Port 1's reads of A+1 sit in the later cycles while port 0 fills the rest of the window
+  // with reads of A and splits it. Port 0 then writes X in the continuation, which must
+  // become the entry that port 1's read of X in A+1 waits for. In T2 that read is linked
+  // before the split; in T7 it comes lag link clocks after the flit that splits.
+  task automatic split_link(bit late_read, int lag);
+    logic [11:0] x;
+    logic [31:0] counts_before[8];
+    logic [31:0] counts_after[8];
+    int later;
+    string what;
+    what = $sformatf("finding %s: link of A+1 across a split, lag %0d", late_read ? "T7" : "T2", lag);
+    x = {8'(8'hD0 + 2 * lag + int'(late_read)), 4'h0};
+    settle_word(x);
+    progress(what);
+    read_counters(counts_before);
+    close(2);
+    close(3);
+    wait_idle(what);
+
+    // port 1 closes A and reads new addresses in A+1, X among them unless it comes late
+    // The entries of A+1 leave A less than the window, so the model splits A where the RTL does.
+    later = window_entries / 3 - 1;
+    model.split_capacity = window_entries - later + int'(late_read);
+    close(1);
+    if (!late_read) begin
+      read(1, x);
+    end
+    for (int i = int'(!late_read); i < later - int'(late_read); i++) begin
+      read(1, {8'(8'hF0 + i), 4'(i)});
+    end
+    wait_sent(1);
+    lclk_cycles(30);
+
+    // port 0 fills the window with reads of A from X on, one more splits it, then the write of X
+    read(0, x);
+    for (int i = 0; i < window_entries - later + int'(late_read); i++) begin
+      read(0, {8'(8'h40 + i / 16), 4'(i)});
+    end
+    wait_sent(0);
+    lclk_cycles(late_read ? 0 : lag);
+    write(0, x, 1);
+    if (late_read) begin
+      lclk_cycles(lag);
+      read(1, x);
+    end
+    read(1, 12'hFFF, 1);
+    close(2);
+    close(3);
+    read(2, x, 1);
+    read(3, x, 1);
+    align_ports();
+    wait_idle(what);
+    read_counters(counts_after);
+    expect_change(what, counts_before, counts_after, 5, 1);
+    model.split_capacity = window_entries;
   endtask
 
   // four ports meet one new address at a split
@@ -2091,6 +2350,11 @@ module dms_home_tb;
     check_counters("finding 2");
     shared_split();
     check_counters("shared address at a split");
+    for (int lag = 0; lag < 6; lag++) begin
+      split_link(0, lag);
+      split_link(1, lag);
+    end
+    check_counters("findings T2 and T7");
     model.split_capacity = cycle_limit;
     large_cycle(cycle_limit - 6, 6, 0, 1, 40, 1, "R6 at the limit");
     check_counters("R6 at the limit");
@@ -2309,6 +2573,88 @@ module dms_home_tb;
     stream(256, 4, 1, 256, 0, 0, "preload_requests_per_cycle");
   endtask
 
+  // finding T1, cclk reset while a write of the cycle before waits for its own read
+  // Port 1's read of X in cycle 2 waits for credit, and the write of X waits for that read.
+  // The reset then finds the write of Y of cycle 3 either issued or not, and the memory must
+  // never hold the write of cycle 3 without the write of cycle 2.
+  task automatic reset_between_cycles(int lag);
+    logic [11:0] x;
+    logic [11:0] y;
+    logic [63:0] x_old;
+    logic [63:0] x_new;
+    logic [63:0] y_old;
+    logic [63:0] y_new;
+    logic [15:0] first;
+    string what;
+    what = $sformatf("finding T1: reset between cycles, lag %0d", lag);
+    x = 12'h010;
+    y = 12'h021;
+    set_ports(100, 100);
+    wait_idle(what);
+    progress(what);
+
+    // cycle 0 writes X and Y
+    x_old = tagged_data(0, x);
+    y_old = tagged_data(0, y);
+    put(0, OP_WRITE, 0, x, x_old);
+    put(0, OP_WRITE, 1, y, y_old);
+    close(1);
+    close(2);
+    close(3);
+    wait_idle(what);
+
+    // cycle 1 fills port 1's egress, cycle 2 reads and writes X, cycle 3 writes Y
+    fill_egress(1);
+    wait_filled(1);
+    x_new = tagged_data(0, x);
+    y_new = tagged_data(2, y);
+    read(1, x, 1);
+    put(0, OP_WRITE, 1, x, x_new);
+    close(2);
+    close(3);
+    put(2, OP_WRITE, 1, y, y_new);
+    close(0);
+    close(1);
+    close(3);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_sent(p);
+    end
+    lclk_cycles(lag);
+
+    // reset with the replies still held, then read X and Y in a new epoch
+    pulse_reset(1, 0, 0, CCLK_RESET_NS);
+    ready_percent[1] = 100;
+    first = 16'(random32());
+    for (int p = 0; p < PORTS; p++) begin
+      stamp[p] = first;
+      epoch_first[p] = 1;
+    end
+    reply_word.delete();
+    read(0, x);
+    read(0, y, 1);
+    close(1);
+    close(2);
+    close(3);
+    wait_idle(what);
+    if (!reply_word.exists(int'(x)) || !reply_word.exists(int'(y))) begin
+      fail($sformatf("%s: no reply for X or Y", what));
+    end else begin
+      progress($sformatf("%s: X holds the write of cycle %0s, Y of cycle %0s", what,
+                         reply_word[int'(x)] == x_new ? "2" : reply_word[int'(x)] == x_old ? "0" : "none",
+                         reply_word[int'(y)] == y_new ? "3" : reply_word[int'(y)] == y_old ? "0" : "none"));
+      if (reply_word[int'(x)] != x_old && reply_word[int'(x)] != x_new) begin
+        fail($sformatf("%s: X reads %016h", what, reply_word[int'(x)]));
+      end
+      if (reply_word[int'(y)] != y_old && reply_word[int'(y)] != y_new) begin
+        fail($sformatf("%s: Y reads %016h", what, reply_word[int'(y)]));
+      end
+      if (reply_word[int'(y)] == y_new && reply_word[int'(x)] != x_new) begin
+        fail($sformatf("%s: the write of Y in cycle 3 is in memory and the write of X in cycle 2 is not",
+                       what));
+      end
+    end
+  endtask
+
   task automatic test_resets();
     preload();
     new_pool(24, 16);
@@ -2326,6 +2672,9 @@ module dms_home_tb;
     // once the ports have closed, the reset sequence runs to its end after a short pulse
     reset_in_traffic(1, 0, 0, "cclk reset released once the ports closed", 0.0, 1);
     reset_in_traffic(0, 1, 0, "lclk reset released once the ports closed", 0.0, 1);
+    for (int lag = 0; lag < 60; lag += 20) begin
+      reset_between_cycles(lag);
+    end
     readback_all();
   endtask
 
