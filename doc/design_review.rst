@@ -4,9 +4,12 @@ Design review
 The plan was reviewed before design work against the requirements, with each
 fault shown by a failing case. Findings R1 to R12 come from that review. The
 window and reset rules were reviewed again after they changed, and that review
-gave findings S1 to S6. The rules of :doc:`interface`, :doc:`window` and
-:doc:`resets` include every fix below. Part of S4 stays open, as its row
-states.
+gave findings S1 to S6. The per-address order between design cycles
+(``ADDRESS_ORDER``, see :doc:`window`, Per-address order) was reviewed from
+:doc:`window` and :doc:`interface` before it is built, and that review gave
+findings T1 to T9. The rules of :doc:`interface`, :doc:`window` and
+:doc:`resets` include every fix below. Part of S4 and all of T1 stay open, as
+their rows state, and the block is built with ``ADDRESS_ORDER`` at 0.
 
 .. list-table::
    :header-rows: 1
@@ -205,43 +208,187 @@ states.
      - testbench run test=resets with an assertion that the handshake outputs
        change only on lclk edges, tests/fourstate
 
+   * - T1
+     - Port 0 writes X and Y in cycle 0. Port 1 fills its egress FIFO in
+       cycle 1 with its replies held, and in cycle 2 reads X while port 0
+       writes X. Port 2 writes Y in cycle 3. With ``ADDRESS_ORDER`` set the
+       write of Y has no link and issues once cycle 3 closes, while the write
+       of X waits for the held read. A cclk reset then leaves the write of Y
+       of cycle 3 in memory and loses the write of X of cycle 2, against
+       "Design cycles in order" in :doc:`interface`.
+     - high
+     - None yet, open. The rule keeps the order between cycles for each
+       address only, and a reset shows it. Either :doc:`interface` states
+       that order and what a reset leaves in memory, and the emulator's use
+       of the memory allows it, or the rule is not used. The block is built
+       with ``ADDRESS_ORDER`` at 0.
+     - testbench run test=resets, reset between cycles at lags of 0, 20 and
+       40 link clocks. It passes with the rule off and fails with it on at
+       lags 20 and 40.
+   * - T2
+     - After a split of A, the entry of X in A+1 is linked to the sealed
+       entry of X. The continuation write of X allocates as the sealed entry
+       frees, so the drop of the old link and the new link from the second
+       way of making a link meet in one update. If the drop won, a read or
+       write of X in A+1 could reach the bank before the continuation write.
+     - medium
+     - The update applies the new link after the drop, so it is kept, as the
+       RTL already did. :doc:`window` now states it.
+     - testbench run test=split, link of A+1 across a split with the
+       continuation write 0 to 5 link clocks after the splitting flit, one
+       split each; the link assertion of T3
+   * - T3
+     - A flit is compared in the clock in which its older entry frees, at a
+       cycle boundary in a streaming load. If its link were written in the
+       update clock, it would name a free index that a later allocation gives
+       to another address.
+     - medium
+     - A link from the compare is written only if its older entry is still
+       valid in the update clock, as the RTL already did. :doc:`window` now
+       gives the clocks of a free, its next allocation and the drop of its
+       links. The suggested address check in the ready flags is not added,
+       because it lengthens the ready-flag path. An assertion in the window
+       checks the property instead.
+     - testbench run test=race, link compared as its target frees at lags of
+       0 to 7 link clocks with a write of W into the freed index; in every
+       run with the rule, an assertion in ``dms_window`` that a link of a
+       valid entry to a valid entry names the entry of the same address and
+       the cycle before, which fails with the drop removed
+   * - T4
+     - The entry of X in A+1 has a read only, issues and frees while X of A
+       waits for credit. A write of W in A+2 takes the freed index and could
+       inherit its link to X of A.
+     - low
+     - An allocation writes both link fields from its own compare, and the
+       link of a free entry is never read, as the RTL already did.
+       :doc:`window` now states it.
+     - testbench run test=race, newer entry frees first, W sent 10 to 25 link
+       clocks after the read of A+1; the link assertion of T3
+   * - T5
+     - Every access of A+1 issues and A+1 finishes while A waits for an egress
+       credit. The specification did not say how A then advances, when the
+       priority order latched for A+1 is released, or how the cap on later
+       cycles applies.
+     - low
+     - :doc:`window` now states the rule as built: A advances by at most one
+       every second clock, each cycle's latched order is released as the
+       cycle is passed, and the cap counts A+1 only while A is open and A+2
+       only while A+1 is open.
+     - testbench run test=race, cycle A+1 finishes before A with four release
+       times, then cycles 3 and 4, counters exact
+   * - T6
+     - :doc:`interface` and :doc:`plan` do not name the option, although the
+       outcome of a reset (T1) depends on it, and the entry width and flop
+       counts are given for the setting 0 and 28 entries only.
+     - low
+     - :doc:`interface` and :doc:`plan` now say that the block is built and
+       handed over with ``ADDRESS_ORDER`` at 0 and that 1 is a trial setting.
+       :doc:`plan` gives its cost and throughput, and :doc:`window` the link
+       width as the bits of an entry index. :doc:`protocol_models` already
+       says which model covers the links.
+     - document review
+   * - T7
+     - The window note said that sealed entries are never linked, but a link
+       made before the split, or in its clock, stays on an entry that is then
+       sealed. A continuation write of X and a new read of X in A+1 can meet
+       in the clock after the split.
+     - low
+     - The rule stays safe, because both rows for A+1 wait until no sealed
+       entry exists. The sentence in :doc:`window` is corrected.
+     - testbench run test=split, link of A+1 across a split with port 1's read
+       of X 0 to 5 link clocks after the continuation write
+   * - T8
+     - Port 0 presents a write of X in A+2 and port 3 a write of X in A+1 in
+       one clock, with the later cycles one entry below their cap, so the
+       room rule takes port 0's flit and holds port 3's. The link must not
+       name port 3's reserved entry, and must be made when that flit
+       allocates.
+     - low
+     - No change. The same-clock link is taken only from a flit that
+       allocates in the update stage, and the second way of making a link
+       covers port 3's later allocation.
+     - testbench run test=race, older flit refused in the clock of the newer
+       at four release times, and X written in A and A+1 and read in A+2 in
+       one clock
+   * - T9
+     - After a reset with first stamps 10 on port 0 and 11 on the other
+       ports, port 1 reads X in cycle 11 before port 0 writes X in cycle 10.
+       The read needs the link from the second way of making a link in the
+       first clocks after the start.
+     - low
+     - No change.
+     - testbench run test=race, first accesses across two cycles after a
+       cclk or lclk reset of minimum length, with the write 0 to 7 link
+       clocks after port 0's first flit
+
+Reviewed changes
+----------------
+
+The per-address order changes the rules that fix R1 and R2. The rows below
+give what the review of it had to work through, the findings that answer each
+part and what covers it. The review worked from :doc:`window` and
+:doc:`interface`, without the RTL, the testbench or the models, so the
+dispositions that say "as the RTL already did" were checked against the RTL
+and by the testbench runs in their rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 12 32
+
+   * - change
+     - rules it replaces or adds
+     - findings
+     - covered by
+   * - A+1 waits for the linked entry of A instead of the whole of A
+     - Replaces the fixes of R1 and R2 for cycle A+1. A read of A+1 still
+       waits for A to close, a write of A+1 for A+1 to close and its own read,
+       and both for every sealed entry. The speculative grant is not used.
+       The accesses of one cycle then take effect before those of the next
+       only address by address.
+     - T1 (open), T5, T6
+     - Murphi runs ``pipeline_address_one``, ``pipeline_address_pools``,
+       ``pipeline_address_two``, ``pipeline_address_same_bank`` and
+       ``pipeline_open_read`` (:doc:`protocol_models`). Every testbench run
+       with ``DMS_ADDRESS_ORDER`` set, of which test=resets fails on T1.
+   * - a link is made by the flit that allocates second
+     - New. The link comes from the insertion compare, from an older flit that
+       allocates in the same update clock, or from an older flit that finds
+       the newer entry after it exists (a port that runs behind).
+     - T2, T7, T8, T9
+     - Murphi runs ``pipeline_address_late``, ``pipeline_late_link`` and
+       ``pipeline_clock_link``. Testbench runs test=race and test=split, the
+       cases of their findings.
+   * - a link is dropped in the clock after its older entry frees
+     - New. Relies on a freed entry not being valid again until its links
+       have been cleared, so that a link never points at another address.
+     - T3, T4
+     - Murphi invariant "a link points at the entry of its address in the
+       cycle before", in every per-address run, and run
+       ``pipeline_stale_link``, which keeps the link and must fail. The same
+       property as an assertion in ``dms_window`` in every testbench run with
+       the rule.
+
 Changes awaiting review
 -----------------------
 
-The per-address order between design cycles (``ADDRESS_ORDER``, see
-:doc:`window`, Per-address order) changes the rules that fix R1 and R2. It is
-off in the block as built, and it has not been reviewed. The rows below give
-what the review has to work through and what covers each part so far. The
-review's findings go into the table above.
+The review of the per-address order did not check the parts below, so they
+still need a review before the rule is built.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 38 38
 
    * - change
-     - rules it replaces or adds
+     - what is to be checked
      - covered so far
-   * - A+1 waits for the linked entry of A instead of the whole of A
-     - Replaces the fixes of R1 and R2 for cycle A+1. A read of A+1 still
-       waits for A to close, a write of A+1 for A+1 to close and its own read,
-       and both for every sealed entry. The speculative grant is not used.
-       The accesses of one cycle then take effect before those of the next
-       only address by address, which the review must hold against
-       "Design cycles in order" in :doc:`interface`.
-     - Murphi runs ``pipeline_address_one``, ``pipeline_address_pools``,
-       ``pipeline_address_two``, ``pipeline_address_same_bank`` and
-       ``pipeline_open_read`` (:doc:`protocol_models`). Every testbench run
-       with ``DMS_ADDRESS_ORDER`` set.
-   * - a link is made by the flit that allocates second
-     - New. The link comes from the insertion compare, from an older flit that
-       allocates in the same update clock, or from an older flit that finds
-       the newer entry after it exists (a port that runs behind).
-     - Murphi runs ``pipeline_address_late``, ``pipeline_late_link`` and
-       ``pipeline_clock_link``. Testbench run ``test=race``, the late older
-       write and same-clock cases.
-   * - a link is dropped in the clock after its older entry frees
-     - New. Relies on a freed entry not being allocated again within two
-       clocks, so that a link never points at another address.
-     - Murphi invariant "a link points at the entry of its address in the
-       cycle before", in every per-address run, and run
-       ``pipeline_stale_link``, which keeps the link and must fail.
+   * - the ready flags select the linked entry's pending flags through its
+       index, and the insertion compare finds the older and newer entries
+     - Timing at SS of the index selection, which feeds the registered ready
+       flags, and of the extra compares in the insertion stage, at the size
+       that the rule needs (36 entries).
+     - placement at 36 entries with the rule (``runs/write_throughput.rst``)
+   * - 36 entries with the rule
+     - Throughput, cell count, scan chain fill and fit in the outline at the
+       size chosen for the rule.
+     - testbench ``test=throughput`` at 36 entries, placement at 36 entries
+       (``runs/write_throughput.rst``)

@@ -283,6 +283,14 @@ A read of cycle n + 1 sees the kept writes of cycle n and of every earlier
 cycle. A read of cycle n never sees a write of cycle n + 1, however late the
 read is served.
 
+This holds for the block as built and handed over, whose window has
+``ADDRESS_ORDER`` at 0. The window's trial setting 1 (:doc:`window`,
+Per-address order) keeps the order for each address only. The ports cannot
+tell the two apart in normal operation, but after a cclk or lclk reset the
+memory can hold a write of cycle n + 1 while a write of cycle n to another
+address is lost (finding T1 in :doc:`design_review`), so the setting is not
+built.
+
 Where requests meet
 -------------------
 

@@ -19,8 +19,12 @@ older cycle (see Ordering). At 1 it waits only for the older cycle's entry of
 its own address (see Per-address order). The top passes
 ``WINDOW_ADDRESS_ORDER``, whose default is 0 unless the define
 ``DMS_ADDRESS_ORDER`` is set, so that a bench can select the rule without
-overriding a parameter of the top. The per-address rule has not been through a
-design review yet, and :doc:`design_review` lists what the review must cover.
+overriding a parameter of the top. The per-address rule has been through a
+design review (findings T1 to T9 in :doc:`design_review`). Finding T1 is open:
+with the rule, a cclk or lclk reset can leave a write of one design cycle in
+memory while a write of the cycle before it is lost, against "Design cycles in
+order" in :doc:`interface`. The block is therefore built and handed over with
+``ADDRESS_ORDER`` at 0, and 1 is a trial setting for the testbench and the flow.
 
 The three design cycles in the window are called A (the oldest unfinished
 cycle), A+1 and A+2. Each entry carries the low two bits of its cycle number
@@ -169,7 +173,7 @@ Entries
      - with ``ADDRESS_ORDER`` only: the entry is linked to the entry of its
        address in the cycle before
    * - before
-     - 5 (at 28)
+     - bits of an entry index (5 at 28 entries, 6 at 36 and 48)
      - with ``ADDRESS_ORDER`` only: index of that older entry
 
 An entry frees when its cycle has closed, or it is sealed, and it has no read
@@ -332,8 +336,16 @@ of A+1 must not reach the bank before A's read or write of that address, and a
 read of A+1 must not reach it before A's write of it. An access of A+1 to an
 address that A does not hold therefore waits only for a closure. The read of
 A+1 still waits for A to close, because until then a flit of A can bring a
-write of its address. The wait for sealed entries covers a split of A, whose
-sealed entries are never linked.
+write of its address. The wait for sealed entries covers a split of A. A
+sealed entry can still hold the link of an entry of A+1, made before the split
+or in its clock. That entry waits for every sealed entry anyway, and a
+continuation entry of its address takes the link over through the second way
+of making a link under Links.
+
+Note that the accesses of A+1 to other addresses can take effect while A still
+has accesses pending, and A+1 can even finish before A. The ports cannot tell
+in normal operation, but a cclk or lclk reset can, because it clears the
+window and keeps the memory (finding T1).
 
 Links
 ^^^^^
@@ -354,12 +366,31 @@ cycle that flit belongs to:
   that runs behind and brings the older cycle's flit after the newer entry
   exists.
 
+An allocation writes both link fields from its own compare, so a new entry
+never keeps the link of the entry that held its index before, and the link of
+a free entry is never read. A link from the compare is written only if its
+older entry is still valid in the update clock. When the reverse path points
+an entry at a new older entry in the clock in which its old link is dropped,
+the new link is kept.
+
 A link is dropped in the clock after its older entry frees. An entry that
-frees is not allocated again in the next two clocks, so the link is gone
-before the entry can hold another address. A link of an entry of A+2 points at
-A+1, and when A has finished and A+2 has become A+1, it is the link that the
-rule needs. Each link costs the entry six flops at 28 entries, and the
-ready flags select the older entry's pending flags through the index.
+frees at the end of clock g is offered as a candidate in g + 2, taken by a
+compare in that clock and valid again from g + 4, while its links are cleared
+at the end of g + 1. The link is therefore gone before the entry can hold
+another address. A link of an entry of A+2 points at A+1, and when A has
+finished and A+2 has become A+1, it is the link that the rule needs. Each link
+costs the entry one flop and an entry index (6 flops at 28 entries, 7 at 36),
+and the ready flags select the older entry's pending flags through the index.
+In every testbench run with the rule, an assertion in the window checks in
+each clock that a link of a valid entry to a valid entry names the entry of
+the same address and the cycle before.
+
+Cycle A advances by at most one every second clock. When A+1 has finished
+before A, it becomes A when A finishes and is passed two clocks later at the
+earliest, and the
+priority order latched for each cycle is released as that cycle is passed.
+The cap on later cycles counts the entries of A+1 only while A is open and
+those of A+2 only while A+1 is open.
 
 The insertion compare, the registered ready flags and the grant are otherwise
 unchanged, so the flags still describe the entries one clock earlier and can
