@@ -2143,10 +2143,12 @@ module dms_home_tb;
   endtask
 
   // findings T2 and T7, links of A+1 to an address of A across a split
-  // Port 1's reads of A+1 sit in the later cycles while port 0 fills the rest of the window
-  // with reads of A and splits it. Port 0 then writes X in the continuation, which must
-  // become the entry that port 1's read of X in A+1 waits for. In T2 that read is linked
-  // before the split; in T7 it comes lag link clocks after the flit that splits.
+  // Port 3's read of X in A is held for credit while port 2 fills the window with reads of A
+  // and splits it, so the sealed entry of X frees only once port 3 is released. Port 0 then
+  // reads and writes X in the continuation lag link clocks after that release, with its own
+  // replies held, so that the continuation write waits. Port 1's read of X in A+1 must wait
+  // for that write: in T2 it was linked to the sealed entry before the split, and in T7 it
+  // comes lag link clocks after the continuation.
   task automatic split_link(bit late_read, int lag);
     logic [11:0] x;
     logic [31:0] counts_before[8];
@@ -2158,14 +2160,16 @@ module dms_home_tb;
     settle_word(x);
     progress(what);
     read_counters(counts_before);
-    close(2);
-    close(3);
-    wait_idle(what);
+    fill_egress(3);
+    wait_filled(3);
+    fill_egress(0);
+    wait_filled(0);
 
-    // port 1 closes A and reads new addresses in A+1, X among them unless it comes late
+    // port 3 reads X in A, port 1 closes A and reads new addresses in A+1
     // The entries of A+1 leave A less than the window, so the model splits A where the RTL does.
     later = window_entries / 3 - 1;
     model.split_capacity = window_entries - later + int'(late_read);
+    read(3, x, 1);
     close(1);
     if (!late_read) begin
       read(1, x);
@@ -2174,23 +2178,31 @@ module dms_home_tb;
       read(1, {8'(8'hF0 + i), 4'(i)});
     end
     wait_sent(1);
+    wait_sent(3);
     lclk_cycles(30);
 
-    // port 0 fills the window with reads of A from X on, one more splits it, then the write of X
-    read(0, x);
+    // port 2 fills the window with reads of A, and one more splits it
     for (int i = 0; i < window_entries - later + int'(late_read); i++) begin
-      read(0, {8'(8'h40 + i / 16), 4'(i)});
+      read(2, {8'(8'h40 + i / 16), 4'(i)}, i == window_entries - later + int'(late_read) - 1);
     end
-    wait_sent(0);
-    lclk_cycles(late_read ? 0 : lag);
+    wait_sent(2);
+    lclk_cycles(40);
+
+    // release port 3, then the continuation read and write of X
+    ready_percent[3] = 100;
+    lclk_cycles(lag);
+    read(0, x);
     write(0, x, 1);
     if (late_read) begin
       lclk_cycles(lag);
       read(1, x);
     end
     read(1, 12'hFFF, 1);
+    wait_sent(0);
+    wait_sent(1);
+    lclk_cycles(60);
+    ready_percent[0] = 100;
     close(2);
-    close(3);
     read(2, x, 1);
     read(3, x, 1);
     align_ports();
@@ -2350,7 +2362,7 @@ module dms_home_tb;
     check_counters("finding 2");
     shared_split();
     check_counters("shared address at a split");
-    for (int lag = 0; lag < 6; lag++) begin
+    for (int lag = 0; lag < 8; lag++) begin
       split_link(0, lag);
       split_link(1, lag);
     end
