@@ -5,8 +5,10 @@ The block reaches four requests per lclk cycle on reads, but not on writes. A wr
 design cycle waits for that cycle to close, and with the order as built (whole-cycle order) the
 accesses of the next cycle wait for the whole of the older one. This record gives three
 attempts at the write figures, each measured with the testbench's ``test=throughput``. The
-per-address order of the second attempt has not been through a design review yet, so it stays
-off in the block as built (``ADDRESS_ORDER`` = 0).
+per-address order of the second attempt has been through a design review, which left finding T1
+open (a reset shows that design cycles no longer take effect in order), so it stays off in the
+block as built (``ADDRESS_ORDER`` = 0). The last sections give the review, the whole testbench
+with the rule, and placement at 36 entries with the rule.
 
 Measurement
 -----------
@@ -202,6 +204,8 @@ whole-cycle order until the rule has been reviewed, so the size and the rule cha
 Checks with the rule on and off
 -------------------------------
 
+These checks ran at commit bf9c4eb and 54ab2dd, before the review.
+
 .. list-table::
    :header-rows: 1
 
@@ -222,17 +226,129 @@ Checks with the rule on and off
      - 5 per-address runs pass, and the 4 with a link part removed fail as
        they must (35 runs in 1,749 s on 3 threads)
 
-Lock was not applicable in these runs (no locked folder beside the worktree). The rule-on run
-used a copy of the tree whose ``design.json`` gives the bench the define ``DMS_ADDRESS_ORDER``.
-Gate-level simulation, coverage and mutants were not run with the rule on. The testbench cases
-for the model's counterexamples fail on the RTL with the late link, the same-clock link or the
-read's wait for A's closure removed.
+Lock was not applicable in these runs (no locked folder beside the worktree).
+
+Review
+------
+
+A review of the per-address order, from the window note and the interface alone, gave nine
+findings, T1 to T9 in ``doc/design_review.rst``, where each has its row with the disposition and
+what covers it. T1 is an error and stays open. With the rule, an access of A+1 to an address that
+A does not hold waits only for closure, so a write of cycle n + 1 can reach its bank while an
+access of cycle n to another address waits for an egress credit. The ports cannot tell in normal
+operation, but a cclk or lclk reset clears the window and keeps the memory, and the memory then
+holds the write of cycle n + 1 without that of cycle n. This breaks "Design cycles in order" in
+the interface. Either the interface states the per-address order and what a reset leaves in
+memory, which is for the emulator's use of the memory to allow, or the rule is not used.
+
+T2 to T5 and T7 to T9 asked what the RTL does where the window note was silent (a link moved
+across a split, a link written as its target frees, a newer entry that frees first, A+1
+finishing before A, flits refused by the room rule, the first flits after a reset). The RTL
+already did the safe thing in each case, and the window note now states it. T6 asked the
+interface and the plan to name the option, which they now do. For every finding with a
+sequence the testbench has a case of its own, and an assertion in ``dms_window`` checks in every
+clock that a link names the entry of its address in the cycle before.
+
+Testbench with the rule
+-----------------------
+
+``tests/throughput/bench.sh ENTRIES ORDER [GROUPS]`` copies the committed tree, sets the window
+size and, for order 1, the define ``DMS_ADDRESS_ORDER`` in the copy, gives every bench run
+``+window_entries``, and runs ``signoff run --only GROUPS`` (default ``design,bench``), the
+four-state run and the pulse sequences on the copy. Every run of ``design.json`` is in it, and
+``coverage`` and ``mutants`` also run the test-mode bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - 36 entries, rule on
+     - 28 entries, rule on
+     - 28 entries, rule off
+   * - ``test=workload``, ``throughput``, ``random`` (3 seeds), ``ordering``
+     - pass
+     - pass
+     - pass
+   * - ``test=race`` (with the cases of T3 to T5, T8 and T9)
+     - pass
+     - pass
+     - pass
+   * - ``test=split`` (with the cases of T2 and T7)
+     - pass
+     - pass
+     - pass
+   * - ``test=priority``, ``reset_sweep``, ``capture``
+     - pass
+     - pass
+     - pass
+   * - ``test=resets`` (with the case of T1)
+     - **fail**, T1 at lags 20 and 40
+     - **fail**, T1 at lags 20 and 40
+     - pass
+   * - four-state run, and the run without resets that must fail
+     - pass, fails as it must
+     - pass, fails as it must
+     - pass, fails as it must
+   * - pulse sequences with their fault modes
+     - pass
+     - pass
+     - pass
+   * - figures: all reads, all writes, mixed
+     - 4.000, 4.000, 4.000
+     - 4.000, 2.938, 4.000
+     - 4.000, 2.498, 3.364
+
+The rule-on columns ran at commit 73de487. The rule-off column ran on a tree whose RTL, testbench
+and model are those of 62bc392, just before it was committed. The failing run stays in: with the
+rule on, ``test=resets`` reports::
+
+    finding T1: reset between cycles, lag 20: X holds the write of cycle 0, Y of cycle 3
+    ERROR bench 11980.001 ns: finding T1: reset between cycles, lag 20: the write of Y in cycle 3 is in memory and the write of X in cycle 2 is not
+
+At lag 0 the reset comes before the write of Y issues, and both words keep cycle 0. With the rule
+off every lag keeps cycle 0 in both words. Before the review cases were added (commit a62deba),
+``signoff run --only design,bench,coverage,mutants`` at 36 entries with the rule passed every
+item: 12 of 12 bench runs, coverage 100% of lines and 98.9% of branches, and mutants 28 of 30
+and 19 of 20 caught. Coverage and mutants were not run again with the review cases.
+
+Three faults of the link rules were put into copies of the RTL of 62bc392 at 28 entries with
+the rule on, to see whether the assertion and the review cases find them. Only the first is
+found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - bench runs that fail on it
+   * - a link is kept after its older entry frees
+     - 8 of 12, first ``window entry 15 linked to entry 6 of another address or cycle``
+   * - a link from the compare is written without the check that its older entry is still
+       valid (T3)
+     - none
+   * - the drop of a link wins over a new link from the second way of making one in the same
+       clock (T2)
+     - none, with the T2 cases of 73de487 and with those of 89ca908
+
+The second fault cannot be found, because it changes no outcome: the link written to a freed
+entry in g + 1 is dropped at the end of g + 2, before the entry can be valid again in g + 4. The
+check in the update is a second guard. The third fault would let a read of A+1 pass a
+continuation write, but neither version of the T2 cases is shown to reach the clock in which the
+drop and the new link meet, so T2 rests on the RTL as read (the new link is assigned after the
+drop) and is open as far as a run is concerned.
+
+Placement at 36 entries
+-----------------------
+
+PLACEMENT
 
 Open
 ----
 
-- The per-address order has not been reviewed. ``doc/design_review.rst`` lists what the
-  review has to cover, and the rule stays off until the review is done.
-- The flow's synthesis, timing and scan chains at 36 entries with the rule are not run.
+- Finding T1 is open. The rule cannot be built until the interface states the order it gives
+  and the outcome of a reset, or the emulator is shown not to rely on the whole-cycle order.
+- The timing of the index selection in the ready flags and of the extra compares at 36 entries
+  has been seen only at placement (above), not after the clock tree or routing.
+- Gate-level simulation was not run with the rule, and coverage and mutants not with the
+  review cases.
 - The remaining write lifetime is the wait for closure and 4.5 cclk cycles from closure to
   release, of which the registered ready flags and the pre-selection take two.

@@ -32,7 +32,9 @@ its detailed route rerouted the whole design, so it was stopped and R2 went on w
 
 Commits after R2 change the flow and RTL in ways that no full run has covered yet: the clock
 controllers at the inner corner (72246c2, tck 396.2 ps in shift at the clock tree stage) and the
-window's per-address order behind `WINDOW_ADDRESS_ORDER`, off by default (`runs/write_throughput.rst`).
+window's per-address order behind `WINDOW_ADDRESS_ORDER`, off by default. Its design review left
+finding T1 open (after a cclk or lclk reset the memory can hold a write of one design cycle
+without that of the cycle before), so it is not built (`runs/write_throughput.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -42,7 +44,7 @@ window's per-address order behind `WINDOW_ADDRESS_ORDER`, off by default (`runs/
 | hold | no negative slack at SS, TT and FF | SS +24.8 ps, TT +13.4 ps; FF -1.5 ps in func and capture, -8.5 ps in shift on 27 endpoints (open) | R2 |
 | data slew | 320 ps | SS and TT met; 9 pins over at FF, worst 324.7 ps (open) | R2 |
 | clock pin slew | 60 ps at TT | 31 of 17,362 pins over, worst 88.8 ps (open) | R2 |
-| throughput | 4 requests per lclk cycle without bank conflict | 4.00 all reads; 2.50 all writes and 3.36 mixed at 28 entries (open); 4.00, 4.00 and 4.00 at 36 entries with the per-address order, not yet reviewed or built | bench `test=throughput` at 70c24c9 and later, `tests/throughput` (`runs/write_throughput.rst`) |
+| throughput | 4 requests per lclk cycle without bank conflict | 4.00 all reads; 2.50 all writes and 3.36 mixed at 28 entries (open); 4.00, 4.00 and 4.00 at 36 entries with the per-address order, reviewed with finding T1 open and not built | bench `test=throughput` at 70c24c9 and later, and at 73de487 with the rule (`tests/throughput/bench.sh`, `runs/write_throughput.rst`) |
 | testbench | self-checking, written from the specification | 12 runs and a test-mode bench pass on RTL, synthesised and final netlists | R2 `bench`, `gatesim` |
 | coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | R2 `coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | 93.3% of all and 95% of control mutants | R2 `mutants` |
@@ -69,10 +71,11 @@ Every timing figure that involves an SRAM or FIFO macro rests on the typical-onl
 (derated by 10%) and is an estimate.
 
 The RTL is frozen at commit 54d78e0, the RTL of runs P5 and P6. Later RTL changes need a reason
-from a report, a review or a failing test. Three have been made: the registered bank selects and
+from a report, a review or a failing test. Four have been made: the registered bank selects and
 level flags (R1's timing report, in R2), the loops rewritten for Icarus (the four-state step of
-R2, same netlist), and the per-address order behind a parameter that is off by default (the
-open throughput item). With the parameter off, a Yosys equivalence check matched the window to
+R2, same netlist), the per-address order behind a parameter that is off by default (the
+open throughput item), and an assertion on that order's links (its review, finding T3), which
+synthesis does not read. With the parameter off, a Yosys equivalence check matched the window to
 the window before the setup fix. The window as merged with that fix has not been checked again,
 and its synthesised netlist differs in structure from R2's, so R2's layout stands for 70c24c9 and
 not for the latest RTL. The block is one level, so the timing that `signoff`
