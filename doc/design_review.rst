@@ -250,7 +250,8 @@ their rows state, and the block is built with ``ADDRESS_ORDER`` at 0.
        because it lengthens the ready-flag path. An assertion in the window
        checks the property instead.
      - testbench run test=race, link compared as its target frees at lags of
-       0 to 7 link clocks with a write of W into the freed index; in every
+       0 to 7 link clocks, then a write of W in A+2 that can take the freed
+       index; in every
        run with the rule, an assertion in ``dms_window`` that a link of a
        valid entry to a valid entry names the entry of the same address and
        the cycle before, which fails with the drop removed

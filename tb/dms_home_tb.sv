@@ -2144,11 +2144,11 @@ module dms_home_tb;
 
   // findings T2 and T7, links of A+1 to an address of A across a split
   // Port 3's read of X in A is held for credit while port 2 fills the window with reads of A
-  // and splits it, so the sealed entry of X frees only once port 3 is released. Port 0 then
-  // reads and writes X in the continuation lag link clocks after that release, with its own
-  // replies held, so that the continuation write waits. Port 1's read of X in A+1 must wait
-  // for that write: in T2 it was linked to the sealed entry before the split, and in T7 it
-  // comes lag link clocks after the continuation.
+  // and splits it, so the sealed entry of X frees only once port 3 is released. Port 0 reads
+  // and writes X in the continuation, lag link clocks after that release or before it when lag
+  // is negative, with its own replies held, so that the continuation write waits. Port 1's
+  // read of X in A+1 must wait for that write: in T2 it was linked to the sealed entry before
+  // the split, and in T7 it comes after the continuation.
   task automatic split_link(bit late_read, int lag);
     logic [11:0] x;
     logic [31:0] counts_before[8];
@@ -2156,7 +2156,7 @@ module dms_home_tb;
     int later;
     string what;
     what = $sformatf("finding %s: link of A+1 across a split, lag %0d", late_read ? "T7" : "T2", lag);
-    x = {8'(8'hD0 + 2 * lag + int'(late_read)), 4'h0};
+    x = {8'(8'hC0 + 2 * (lag + 8) + int'(late_read)), 4'h0};
     settle_word(x);
     progress(what);
     read_counters(counts_before);
@@ -2188,13 +2188,21 @@ module dms_home_tb;
     wait_sent(2);
     lclk_cycles(40);
 
-    // release port 3, then the continuation read and write of X
-    ready_percent[3] = 100;
-    lclk_cycles(lag);
+    // release port 3 and send the continuation read and write of X lag link clocks apart
+    // A negative lag sends the continuation first, so that its compare can fall in the clock
+    // in which the sealed read of X is granted and its link is dropped.
+    if (lag >= 0) begin
+      ready_percent[3] = 100;
+      lclk_cycles(lag);
+    end
     read(0, x);
     write(0, x, 1);
+    if (lag < 0) begin
+      lclk_cycles(-lag);
+      ready_percent[3] = 100;
+    end
     if (late_read) begin
-      lclk_cycles(lag);
+      lclk_cycles(lag < 0 ? -lag : lag);
       read(1, x);
     end
     read(1, 12'hFFF, 1);
@@ -2362,7 +2370,7 @@ module dms_home_tb;
     check_counters("finding 2");
     shared_split();
     check_counters("shared address at a split");
-    for (int lag = 0; lag < 8; lag++) begin
+    for (int lag = -8; lag < 8; lag++) begin
       split_link(0, lag);
       split_link(1, lag);
     end
