@@ -235,8 +235,9 @@ their rows state, and the block is built with ``ADDRESS_ORDER`` at 0.
      - The update applies the new link after the drop, so it is kept, as the
        RTL already did. :doc:`window` now states it.
      - testbench run test=split, link of A+1 across a split with the
-       continuation write 0 to 5 link clocks after the splitting flit, one
-       split each; the link assertion of T3
+       continuation from 8 link clocks before to 7 after the release of the
+       sealed read of X, one split each. It fails when the drop wins, at one
+       link clock before the release.
    * - T3
      - A flit is compared in the clock in which its older entry frees, at a
        cycle boundary in a streaming load. If its link were written in the
@@ -297,7 +298,7 @@ their rows state, and the block is built with ``ADDRESS_ORDER`` at 0.
      - The rule stays safe, because both rows for A+1 wait until no sealed
        entry exists. The sentence in :doc:`window` is corrected.
      - testbench run test=split, link of A+1 across a split with port 1's read
-       of X 0 to 5 link clocks after the continuation write
+       of X 0 to 8 link clocks after the continuation write
    * - T8
      - Port 0 presents a write of X in A+2 and port 3 a write of X in A+1 in
        one clock, with the later cycles one entry below their cap, so the
@@ -387,9 +388,13 @@ still need a review before the rule is built.
      - Timing at SS of the index selection, which feeds the registered ready
        flags, and of the extra compares in the insertion stage, at the size
        that the rule needs (36 entries).
-     - placement at 36 entries with the rule (``runs/write_throughput.rst``)
+     - placement at 36 entries with the rule, run P8: +98.05 ps into the ready
+       flags and +0.16 ps into the registered compare at SS, on placement
+       estimates (``runs/write_throughput.rst``)
    * - 36 entries with the rule
      - Throughput, cell count, scan chain fill and fit in the outline at the
        size chosen for the rule.
-     - testbench ``test=throughput`` at 36 entries, placement at 36 entries
-       (``runs/write_throughput.rst``)
+     - testbench ``test=throughput`` at 36 entries (4.00 on all three
+       streams at e624331). Run P8 at 36 entries: the die sized at 52% is
+       76,441 um2, over the outline, and the cclk chains hold up to 1,230
+       flops, over 1,200 (``runs/write_throughput.rst``).

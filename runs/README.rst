@@ -120,8 +120,20 @@ estimates. A dash means not run.
      - 0 markers; GDS: 208 V7.M7.EN.1
      - 120,116, 119,285
      - 16,200
+   * - P8
+     - e624331, ``WINDOW_ENTRIES=36 WINDOW_ADDRESS_ORDER=1``
+     - 36, per-address order
+     - detailed placement; die sized by the flow at 276.48 um square, over the outline
+     - -2.0
+     - -10.2
+     - \-
+     - \-
+     - \-
+     - 144,958, 130,646
+     - 29,741
 
-From R1 on, the figures are the sign-off command's, with extracted parasitics.
+From R1 on, the figures are the sign-off command's, with extracted parasitics. P8 is a trial of
+the per-address order, not the block as built.
 
 Records:
 
@@ -138,7 +150,8 @@ Records:
   set the margins of R2's global route.
 - :doc:`ir_drop`: why R1's static drop was twice the trial figures, and the grid fix.
 - :doc:`cts_tck`: the three clock tree structures tried for tck, with the leaf sizing.
-- :doc:`write_throughput`: the write throughput attempts and the per-address order.
+- :doc:`write_throughput`: the write throughput attempts, the per-address order, its review,
+  the testbench with it and its placement (P8).
 - :doc:`r2_signoff`: the second full ``make signoff``, with the ECO stage on the way.
 - :doc:`mutants`: the mutants that the design's own testbench missed, and the tests added.
 

@@ -298,9 +298,9 @@ four-state run and the pulse sequences on the copy. Every run of ``design.json``
      - 4.000, 2.938, 4.000
      - 4.000, 2.498, 3.364
 
-The rule-on columns ran at commit 73de487. The rule-off column ran on a tree whose RTL, testbench
-and model are those of 62bc392, just before it was committed. The failing run stays in: with the
-rule on, ``test=resets`` reports::
+Every column ran at commit e624331 (``tests/throughput/bench.sh 36 1``, ``28 1`` and ``28 0``),
+and the same results came from the runs at 73de487, whose T2 and T7 cases were weaker. The
+failing run stays in: with the rule on, ``test=resets`` reports::
 
     finding T1: reset between cycles, lag 20: X holds the write of cycle 0, Y of cycle 3
     ERROR bench 11980.001 ns: finding T1: reset between cycles, lag 20: the write of Y in cycle 3 is in memory and the write of X in cycle 2 is not
@@ -311,9 +311,8 @@ off every lag keeps cycle 0 in both words. Before the review cases were added (c
 item: 12 of 12 bench runs, coverage 100% of lines and 98.9% of branches, and mutants 28 of 30
 and 19 of 20 caught. Coverage and mutants were not run again with the review cases.
 
-Three faults of the link rules were put into copies of the RTL of 62bc392 at 28 entries with
-the rule on, to see whether the assertion and the review cases find them. Only the first is
-found:
+Three faults of the link rules were put into copies of the RTL of 62bc392 (the RTL of e624331)
+at 28 entries with the rule on, to see whether the assertion and the review cases find them:
 
 .. list-table::
    :header-rows: 1
@@ -327,27 +326,102 @@ found:
      - none
    * - the drop of a link wins over a new link from the second way of making one in the same
        clock (T2)
-     - none, with the T2 cases of 73de487 and with those of 89ca908
+     - ``test=split`` with the T2 cases of e624331:
+       ``port 1: cycle 1 address ce0 read d300004ac48a7ce0, expected d000004bfff50ce0``
+       (T2 at lag -1); none with the cases of 73de487 and 89ca908
 
 The second fault cannot be found, because it changes no outcome: the link written to a freed
 entry in g + 1 is dropped at the end of g + 2, before the entry can be valid again in g + 4. The
-check in the update is a second guard. The third fault would let a read of A+1 pass a
-continuation write, but neither version of the T2 cases is shown to reach the clock in which the
-drop and the new link meet, so T2 rests on the RTL as read (the new link is assigned after the
-drop) and is open as far as a run is concerned.
+check in the update is a second guard. The first T2 cases never brought the continuation's
+compare into the clock in which the sealed read of X is granted, so the third fault passed them.
+From e624331 the continuation is sent from 8 link clocks before to 7 after the release of the
+sealed read, and at one link clock before it the read of A+1 passes the continuation write when
+the drop wins.
 
 Placement at 36 entries
 -----------------------
 
-PLACEMENT
+Run P8 is the flow through detailed placement in the worktree's own build folder, with the new
+flow variable ``WINDOW_ADDRESS_ORDER``, which passes the top parameter to synthesis and is unset
+for the block as built::
+
+    make place WINDOW_ENTRIES=36 WINDOW_ADDRESS_ORDER=1 FLOW_PLACE_THREADS=3 FLOW_THREADS=3
+    make check-floorplan WINDOW_ENTRIES=36 WINDOW_ADDRESS_ORDER=1
+
+Synthesis ran at 73de487 and the later stages at e624331, whose RTL and flow are the same. The
+check-floorplan call was made without ``FLOW_PLACE_THREADS=3``, so it placed the design again
+with 8 threads on one core; its figures are the same as those of the first placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P8: 36 entries, per-address order
+     - block as built: 28 entries, whole-cycle order
+   * - cells, synthesis and placed
+     - 144,958 and 130,646
+     - 120,116 and 119,285 (R2)
+   * - flops
+     - 18,485 scan flops (``check-floorplan``)
+     - 17,258 (synthesis, P4)
+   * - die as the floorplan sizes it at 52%
+     - 276.48 um square, 76,441 um2, L of 57,219 um2
+     - 265.68 um square, 70,586 um2 (R2)
+   * - utilisation of the L after placement
+     - 53.9% (17,714 um2 cells and taps, 13,108 um2 macros)
+     - 56.0% (R2)
+   * - the same cells in the fixed outline's L of 52,939 um2
+     - 58.2% after placement, 56.4% at synthesis against the 52% start
+     - \-
+   * - scan chains
+     - 16 chains of 320 to 1,230 flops; 14 cclk chains of 1,229 or 1,230
+     - 16 chains of 320 to 1,148 (R2)
+   * - placed WNS and TNS at SS, ideal clocks
+     - -2.04 ps and -10.18 ps, worst at ``u_window.port_count[12]``
+     - -1.47 ps and -3.66 ps (R3's detailed placement log)
+
+The block does not fit the outline with the rule at 36 entries. The floorplan sizes the L from
+the netlist at the specification's 52% starting utilisation, and the die then comes to
+76,441 um2 against the goal of 70,586 um2 in the limits. Held to the outline, the start would be
+56.4% instead of 52%. The cclk domain also needs 17 chains of at most 1,200 flops, so the 16
+chains hold up to 1,230 and ``check-floorplan`` fails ``scan.chains``::
+
+    FAIL  scan.chains              16 chains, 320 to 1230 flops, {chain 0 holds 1229 flops} ...
+    [WARNING FLW-0100] The domains need 17 chains of at most 1200 flops, more than 16
+
+The placement stage repairs setup to a margin of 0 ps, so -2.04 ps does not hold within it, by
+about as much as the block as built misses at the same stage. The worst paths end at the
+window's port counts, not at the links. ``scripts/link_paths.tcl`` reports the paths of the
+links on the placed database (it fails on a database without links, such as R2's)::
+
+    FLOW_DB_IN=build/flow/db/3_detail_place.odb SDC_FILE=constraints/dms_home_flow.sdc \
+      openroad -exit -no_init -threads 2 scripts/link_paths.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - worst placed slack at SS
+   * - into the registered ready flags, through the index selection
+     - +98.05 ps (``write_ready_q[29]``)
+   * - from the link flops
+     - +135.26 ps
+   * - into the registered compare of the older and newer entries
+     - +0.16 ps (``s3_older_found[3]``)
+
+The index selection has room at placement, and the extra compare in the insertion stage is at
+the margin. Neither has been seen after the clock tree or routing.
 
 Open
 ----
 
 - Finding T1 is open. The rule cannot be built until the interface states the order it gives
   and the outcome of a reset, or the emulator is shown not to rely on the whole-cycle order.
-- The timing of the index selection in the ready flags and of the extra compares at 36 entries
-  has been seen only at placement (above), not after the clock tree or routing.
+- At 36 entries the block does not fit the outline at the 52% start (76,441 um2 against
+  70,586 um2), and the cclk scan chains hold up to 1,230 flops against 1,200 (run P8).
+- Placed WNS at SS is -2.04 ps against the placement stage's 0 ps margin, worst at the window's
+  port counts (run P8). The timing of the index selection in the ready flags and of the extra
+  compares at 36 entries has been seen only at placement, not after the clock tree or routing.
 - Gate-level simulation was not run with the rule, and coverage and mutants not with the
   review cases.
 - The remaining write lifetime is the wait for closure and 4.5 cclk cycles from closure to
