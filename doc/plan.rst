@@ -430,9 +430,11 @@ own address in A. It turns speculative pre-selection off and adds a link of
 one flop and an entry index to each entry (6 flops at 28 entries, 7 at 36).
 With it the testbench measures 4.00 all-read, 2.94 all-write and 4.00 mixed
 at 28 entries, and 4.00 on all three streams at 36 entries (testbench
-``test=throughput`` at commit 73de487, ``runs/write_throughput.rst``). It is not built or handed over, because its
-review left finding T1 open, and the figures of this plan (entry flops, scan
-chain fill, throughput) are for the setting 0.
+``test=throughput`` at commit e624331, ``runs/write_throughput.rst``). It is
+not built or handed over, because its review left finding T1 open, and at 36
+entries the die sized at 52% is 76,441 um2, over the outline, and the cclk scan
+chains hold up to 1,230 flops (run P8). The figures of this plan (entry flops,
+scan chain fill, throughput) are for the setting 0.
 
 Outline
 ~~~~~~~

@@ -369,9 +369,9 @@ cycle that flit belongs to:
 An allocation writes both link fields from its own compare, so a new entry
 never keeps the link of the entry that held its index before, and the link of
 a free entry is never read. A link from the compare is written only if its
-older entry is still valid in the update clock. When the reverse path points
-an entry at a new older entry in the clock in which its old link is dropped,
-the new link is kept.
+older entry is still valid in the update clock. When the update stage points
+an entry at a new older entry (the second way above) in the clock in which its
+old link is dropped, the new link is kept.
 
 A link is dropped in the clock after its older entry frees. An entry that
 frees at the end of clock g is offered as a candidate in g + 2, taken by a
@@ -387,8 +387,8 @@ the same address and the cycle before.
 
 Cycle A advances by at most one every second clock. When A+1 has finished
 before A, it becomes A when A finishes and is passed two clocks later at the
-earliest, and the
-priority order latched for each cycle is released as that cycle is passed.
+earliest. The priority order latched for each cycle is released as that cycle
+is passed.
 The cap on later cycles counts the entries of A+1 only while A is open and
 those of A+2 only while A+1 is open.
 
