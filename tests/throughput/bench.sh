@@ -6,6 +6,10 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 entries=${1:?give the window entries}
 order=${2:?give the order, 0 for the whole cycle, 1 per address}
 groups=${3:-design,bench}
+case "$order" in
+  0|1) ;;
+  *) echo "BENCH FAIL (order $order is neither 0 nor 1)"; exit 1 ;;
+esac
 cd "$root"
 commit=$(git rev-parse --short HEAD)
 if ! git diff --quiet HEAD; then
@@ -14,7 +18,7 @@ fi
 build="$root/build/bench_order/$commit/entries${entries}_order${order}"
 tree="$build/tree"
 
-# Copy the committed tree
+# Copy the tracked files, marked as modified when they differ from the commit
 echo "bench: $entries entries, order $order, copying the tree at $commit into $tree"
 rm -rf "$tree"
 mkdir -p "$tree"
@@ -44,7 +48,7 @@ cd "$tree"
 echo "bench: signoff run --only $groups"
 signoff run signoff/dms_home.toml --only "$groups" -v --out "$build/signoff" > "$build/signoff.log" 2>&1
 status=$?
-grep -E "^(  )?(PASS|FAIL|ok|FAIL|N/A)|test=|SIGNOFF" "$build/signoff.log" | head -80
+grep -E "^(PASS|FAIL|N/A) |test=|SIGNOFF" "$build/signoff.log" | head -80
 verdict=$(grep -E "^SIGNOFF " "$build/signoff.log" | tail -n 1)
 
 # Run the four-state and pulse simulations on the copy
