@@ -309,7 +309,9 @@ At lag 0 the reset comes before the write of Y issues, and both words keep cycle
 off every lag keeps cycle 0 in both words. Before the review cases were added (commit a62deba),
 ``signoff run --only design,bench,coverage,mutants`` at 36 entries with the rule passed every
 item: 12 of 12 bench runs, coverage 100% of lines and 98.9% of branches, and mutants 28 of 30
-and 19 of 20 caught. Coverage and mutants were not run again with the review cases.
+and 19 of 20 caught. With the review cases (e624331) the same run at 36 entries with the rule
+gives no coverage or mutant figure, because both checks first need every run to pass and
+``test=resets`` fails on T1.
 
 Three faults of the link rules were put into copies of the RTL of 62bc392 (the RTL of e624331)
 at 28 entries with the rule on, to see whether the assertion and the review cases find them:
@@ -370,20 +372,20 @@ with 8 threads on one core; its figures are the same as those of the first place
    * - utilisation of the L after placement
      - 53.9% (17,714 um2 cells and taps, 13,108 um2 macros)
      - 56.0% (R2)
-   * - the same cells in the fixed outline's L of 52,939 um2
-     - 58.2% after placement, 56.4% at synthesis against the 52% start
+   * - the same cells in the outline's L of 52,832 um2
+     - 58.3% after placement, 55.8% at synthesis (with the scan estimate) against the 52% start
      - \-
    * - scan chains
      - 16 chains of 320 to 1,230 flops; 14 cclk chains of 1,229 or 1,230
      - 16 chains of 320 to 1,148 (R2)
    * - placed WNS and TNS at SS, ideal clocks
      - -2.04 ps and -10.18 ps, worst at ``u_window.port_count[12]``
-     - -1.47 ps and -3.66 ps (R3's detailed placement log)
+     - -1.47 ps and -3.66 ps (detailed placement log of run R3, in progress)
 
 The block does not fit the outline with the rule at 36 entries. The floorplan sizes the L from
 the netlist at the specification's 52% starting utilisation, and the die then comes to
 76,441 um2 against the goal of 70,586 um2 in the limits. Held to the outline, the start would be
-56.4% instead of 52%. The cclk domain also needs 17 chains of at most 1,200 flops, so the 16
+55.8% instead of 52%. The cclk domain also needs 17 chains of at most 1,200 flops, so the 16
 chains hold up to 1,230 and ``check-floorplan`` fails ``scan.chains``::
 
     FAIL  scan.chains              16 chains, 320 to 1230 flops, {chain 0 holds 1229 flops} ...
@@ -422,7 +424,7 @@ Open
 - Placed WNS at SS is -2.04 ps against the placement stage's 0 ps margin, worst at the window's
   port counts (run P8). The timing of the index selection in the ready flags and of the extra
   compares at 36 entries has been seen only at placement, not after the clock tree or routing.
-- Gate-level simulation was not run with the rule, and coverage and mutants not with the
-  review cases.
+- Gate-level simulation was not run with the rule, and coverage and mutants give no figure with
+  the rule while ``test=resets`` fails on T1.
 - The remaining write lifetime is the wait for closure and 4.5 cclk cycles from closure to
   release, of which the registered ready flags and the pre-selection take two.
