@@ -311,7 +311,9 @@ off every lag keeps cycle 0 in both words. Before the review cases were added (c
 item: 12 of 12 bench runs, coverage 100% of lines and 98.9% of branches, and mutants 28 of 30
 and 19 of 20 caught. With the review cases (e624331) the same run at 36 entries with the rule
 gives no coverage or mutant figure, because both checks first need every run to pass and
-``test=resets`` fails on T1.
+``test=resets`` fails on T1. With the rule off at 28 entries, the block as built, the same groups
+pass at e58a131 with the review cases: 12 of 12 bench runs, coverage 100% of lines and 98.8% of
+branches, and mutants 28 of 30 and 19 of 20 caught.
 
 Three faults of the link rules were put into copies of the RTL of 62bc392 (the RTL of e624331)
 at 28 entries with the rule on, to see whether the assertion and the review cases find them:
