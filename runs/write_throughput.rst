@@ -5,8 +5,10 @@ The block reaches four requests per lclk cycle on reads, but not on writes. A wr
 design cycle waits for that cycle to close, and with the order as built (whole-cycle order) the
 accesses of the next cycle wait for the whole of the older one. This record gives three
 attempts at the write figures, each measured with the testbench's ``test=throughput``. The
-per-address order of the second attempt has not been through a design review yet, so it stays
-off in the block as built (``ADDRESS_ORDER`` = 0).
+per-address order of the second attempt has been through a design review, which left finding T1
+open (a reset shows that design cycles no longer take effect in order), so it stays off in the
+block as built (``ADDRESS_ORDER`` = 0). The last sections give the review, the whole testbench
+with the rule, and placement at 36 entries with the rule.
 
 Measurement
 -----------
@@ -202,6 +204,8 @@ whole-cycle order until the rule has been reviewed, so the size and the rule cha
 Checks with the rule on and off
 -------------------------------
 
+These checks ran at commit bf9c4eb and 54ab2dd, before the review.
+
 .. list-table::
    :header-rows: 1
 
@@ -222,17 +226,207 @@ Checks with the rule on and off
      - 5 per-address runs pass, and the 4 with a link part removed fail as
        they must (35 runs in 1,749 s on 3 threads)
 
-Lock was not applicable in these runs (no locked folder beside the worktree). The rule-on run
-used a copy of the tree whose ``design.json`` gives the bench the define ``DMS_ADDRESS_ORDER``.
-Gate-level simulation, coverage and mutants were not run with the rule on. The testbench cases
-for the model's counterexamples fail on the RTL with the late link, the same-clock link or the
-read's wait for A's closure removed.
+Lock was not applicable in these runs (no locked folder beside the worktree).
+
+Review
+------
+
+A review of the per-address order, from the window note and the interface alone, gave nine
+findings, T1 to T9 in ``doc/design_review.rst``, where each has its row with the disposition and
+what covers it. T1 is an error and stays open. With the rule, an access of A+1 to an address that
+A does not hold waits only for closure, so a write of cycle n + 1 can reach its bank while an
+access of cycle n to another address waits for an egress credit. The ports cannot tell in normal
+operation, but a cclk or lclk reset clears the window and keeps the memory, and the memory then
+holds the write of cycle n + 1 without that of cycle n. This breaks "Design cycles in order" in
+the interface. Either the interface states the per-address order and what a reset leaves in
+memory, which is for the emulator's use of the memory to allow, or the rule is not used.
+
+T2 to T5 and T7 to T9 asked what the RTL does where the window note was silent (a link moved
+across a split, a link written as its target frees, a newer entry that frees first, A+1
+finishing before A, flits refused by the room rule, the first flits after a reset). The RTL
+already did the safe thing in each case, and the window note now states it. T6 asked the
+interface and the plan to name the option, which they now do. For every finding with a
+sequence the testbench has a case of its own, and an assertion in ``dms_window`` checks in every
+clock that a link names the entry of its address in the cycle before.
+
+Testbench with the rule
+-----------------------
+
+``tests/throughput/bench.sh ENTRIES ORDER [GROUPS]`` copies the committed tree, sets the window
+size and, for order 1, the define ``DMS_ADDRESS_ORDER`` in the copy, gives every bench run
+``+window_entries``, and runs ``signoff run --only GROUPS`` (default ``design,bench``), the
+four-state run and the pulse sequences on the copy. Every run of ``design.json`` is in it, and
+``coverage`` and ``mutants`` also run the test-mode bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - 36 entries, rule on
+     - 28 entries, rule on
+     - 28 entries, rule off
+   * - ``test=workload``, ``throughput``, ``random`` (3 seeds), ``ordering``
+     - pass
+     - pass
+     - pass
+   * - ``test=race`` (with the cases of T3 to T5, T8 and T9)
+     - pass
+     - pass
+     - pass
+   * - ``test=split`` (with the cases of T2 and T7)
+     - pass
+     - pass
+     - pass
+   * - ``test=priority``, ``reset_sweep``, ``capture``
+     - pass
+     - pass
+     - pass
+   * - ``test=resets`` (with the case of T1)
+     - **fail**, T1 at lags 20 and 40
+     - **fail**, T1 at lags 20 and 40
+     - pass
+   * - four-state run, and the run without resets that must fail
+     - pass, fails as it must
+     - pass, fails as it must
+     - pass, fails as it must
+   * - pulse sequences with their fault modes
+     - pass
+     - pass
+     - pass
+   * - figures: all reads, all writes, mixed
+     - 4.000, 4.000, 4.000
+     - 4.000, 2.938, 4.000
+     - 4.000, 2.498, 3.364
+
+Every column ran at commit e624331 (``tests/throughput/bench.sh 36 1``, ``28 1`` and ``28 0``),
+and the same results came from the runs at 73de487, whose T2 and T7 cases were weaker. The
+failing run stays in: with the rule on, ``test=resets`` reports::
+
+    finding T1: reset between cycles, lag 20: X holds the write of cycle 0, Y of cycle 3
+    ERROR bench 11980.001 ns: finding T1: reset between cycles, lag 20: the write of Y in cycle 3 is in memory and the write of X in cycle 2 is not
+
+At lag 0 the reset comes before the write of Y issues, and both words keep cycle 0. With the rule
+off every lag keeps cycle 0 in both words. Before the review cases were added (commit a62deba),
+``signoff run --only design,bench,coverage,mutants`` at 36 entries with the rule passed every
+item: 12 of 12 bench runs, coverage 100% of lines and 98.9% of branches, and mutants 28 of 30
+and 19 of 20 caught. With the review cases (e624331) the same run at 36 entries with the rule
+gives no coverage or mutant figure, because both checks first need every run to pass and
+``test=resets`` fails on T1. With the rule off at 28 entries, the block as built, the same groups
+pass at e58a131 with the review cases: 12 of 12 bench runs, coverage 100% of lines and 98.8% of
+branches, and mutants 28 of 30 and 19 of 20 caught.
+
+Three faults of the link rules were put into copies of the RTL of 62bc392 (the RTL of e624331)
+at 28 entries with the rule on, to see whether the assertion and the review cases find them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - bench runs that fail on it
+   * - a link is kept after its older entry frees
+     - 8 of 12, first ``window entry 15 linked to entry 6 of another address or cycle``
+   * - a link from the compare is written without the check that its older entry is still
+       valid (T3)
+     - none
+   * - the drop of a link wins over a new link from the second way of making one in the same
+       clock (T2)
+     - ``test=split`` with the T2 cases of e624331:
+       ``port 1: cycle 1 address ce0 read d300004ac48a7ce0, expected d000004bfff50ce0``
+       (T2 at lag -1); none with the cases of 73de487 and 89ca908
+
+The second fault cannot be found, because it changes no outcome: the link written to a freed
+entry in g + 1 is dropped at the end of g + 2, before the entry can be valid again in g + 4. The
+check in the update is a second guard. The first T2 cases never brought the continuation's
+compare into the clock in which the sealed read of X is granted, so the third fault passed them.
+From e624331 the continuation is sent from 8 link clocks before to 7 after the release of the
+sealed read, and at one link clock before it the read of A+1 passes the continuation write when
+the drop wins.
+
+Placement at 36 entries
+-----------------------
+
+Run P8 is the flow through detailed placement in the worktree's own build folder, with the new
+flow variable ``WINDOW_ADDRESS_ORDER``, which passes the top parameter to synthesis and is unset
+for the block as built::
+
+    make place WINDOW_ENTRIES=36 WINDOW_ADDRESS_ORDER=1 FLOW_PLACE_THREADS=3 FLOW_THREADS=3
+    make check-floorplan WINDOW_ENTRIES=36 WINDOW_ADDRESS_ORDER=1
+
+Synthesis ran at 73de487 and the later stages at e624331, whose RTL and flow are the same. The
+check-floorplan call was made without ``FLOW_PLACE_THREADS=3``, so it placed the design again
+with 8 threads on one core; its figures are the same as those of the first placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P8: 36 entries, per-address order
+     - block as built: 28 entries, whole-cycle order
+   * - cells, synthesis and placed
+     - 144,958 and 130,646
+     - 120,116 and 119,285 (R2)
+   * - flops
+     - 18,485 scan flops (``check-floorplan``)
+     - 17,258 (synthesis, P4)
+   * - die as the floorplan sizes it at 52%
+     - 276.48 um square, 76,441 um2, L of 57,219 um2
+     - 265.68 um square, 70,586 um2 (R2)
+   * - utilisation of the L after placement
+     - 53.9% (17,714 um2 cells and taps, 13,108 um2 macros)
+     - 56.0% (R2)
+   * - the same cells in the outline's L of 52,832 um2
+     - 58.3% after placement, 55.8% at synthesis (with the scan estimate) against the 52% start
+     - \-
+   * - scan chains
+     - 16 chains of 320 to 1,230 flops; 14 cclk chains of 1,229 or 1,230
+     - 16 chains of 320 to 1,148 (R2)
+   * - placed WNS and TNS at SS, ideal clocks
+     - -2.04 ps and -10.18 ps, worst at ``u_window.port_count[12]``
+     - -1.47 ps and -3.66 ps (detailed placement log of run R3, in progress)
+
+The block does not fit the outline with the rule at 36 entries. The floorplan sizes the L from
+the netlist at the specification's 52% starting utilisation, and the die then comes to
+76,441 um2 against the goal of 70,586 um2 in the limits. Held to the outline, the start would be
+55.8% instead of 52%. The cclk domain also needs 17 chains of at most 1,200 flops, so the 16
+chains hold up to 1,230 and ``check-floorplan`` fails ``scan.chains``::
+
+    FAIL  scan.chains              16 chains, 320 to 1230 flops, {chain 0 holds 1229 flops} ...
+    [WARNING FLW-0100] The domains need 17 chains of at most 1200 flops, more than 16
+
+The placement stage repairs setup to a margin of 0 ps, so -2.04 ps does not hold within it, by
+about as much as the block as built misses at the same stage. The worst paths end at the
+window's port counts, not at the links. ``scripts/link_paths.tcl`` reports the paths of the
+links on the placed database (it fails on a database without links, such as R2's)::
+
+    FLOW_DB_IN=build/flow/db/3_detail_place.odb SDC_FILE=constraints/dms_home_flow.sdc \
+      openroad -exit -no_init -threads 2 scripts/link_paths.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - worst placed slack at SS
+   * - into the registered ready flags, through the index selection
+     - +98.05 ps (``write_ready_q[29]``)
+   * - from the link flops
+     - +135.26 ps
+   * - into the registered compare of the older and newer entries
+     - +0.16 ps (``s3_older_found[3]``)
+
+The index selection has room at placement, and the extra compare in the insertion stage is at
+the margin. Neither has been seen after the clock tree or routing.
 
 Open
 ----
 
-- The per-address order has not been reviewed. ``doc/design_review.rst`` lists what the
-  review has to cover, and the rule stays off until the review is done.
-- The flow's synthesis, timing and scan chains at 36 entries with the rule are not run.
+- Finding T1 is open. The rule cannot be built until the interface states the order it gives
+  and the outcome of a reset, or the emulator is shown not to rely on the whole-cycle order.
+- At 36 entries the block does not fit the outline at the 52% start (76,441 um2 against
+  70,586 um2), and the cclk scan chains hold up to 1,230 flops against 1,200 (run P8).
+- Placed WNS at SS is -2.04 ps against the placement stage's 0 ps margin, worst at the window's
+  port counts (run P8). The timing of the index selection in the ready flags and of the extra
+  compares at 36 entries has been seen only at placement, not after the clock tree or routing.
+- Gate-level simulation was not run with the rule, and coverage and mutants give no figure with
+  the rule while ``test=resets`` fails on T1.
 - The remaining write lifetime is the wait for closure and 4.5 cclk cycles from closure to
   release, of which the registered ready flags and the pre-selection take two.
