@@ -85,9 +85,10 @@ foreach clock {cclk lclk} {
   puts "capture report: $clock clocks [llength $fast] registers, none of them on tck"
 }
 
-# report each fast domain on its own
+# Report each domain on its own: the fast domains, and the pclk domain, which tck clocks in
+# capture mode.
 set results {}
-foreach clock {cclk lclk} {
+foreach clock {cclk lclk tck} {
   foreach {check delay} {setup max hold min} {
     puts ""
     puts "==== $clock $check, $corner"
