@@ -158,3 +158,13 @@ modes and the broken netlist failed as they must. From R2 on, ``make signoff`` r
 step ``pulse-netlist``, but R2 itself was started before that step existed, so this run was
 made by hand on its database.
 
+
+Run R3
+------
+
+``make signoff`` of run R3 ran the step ``pulse-netlist`` on its final database (commit 282353b).
+It gave the same table as R2's netlist: 1,000 rule-keeping phases, 60 functional resets and 320
+early scan_en sequences, none failed, with exactly 2 fast pulses and 1 pclk pulse where the
+rules are kept, and 8,599 cclk, 8,567 lclk and 6,778 pclk root pulses checked without an error.
+The clock cone holds 210 cells. Both fault modes and the broken netlist failed as they must, and
+the step ``pulse`` passed on the RTL in the same run.
