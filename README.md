@@ -11,61 +11,67 @@ reply builders and 16-deep egress FIFOs. An APB3 port on pclk sets the port prio
 reads the counters. Each fast clock has its own on-chip clock controller for at-speed capture.
 The block is flat, in ASAP7, inside an L-shaped outline around the link controller.
 
-![Routed layout, run R2](runs/routed.png)
+![Routed layout, run R3](runs/routed.png)
 
 The specification is in `doc/` (start at `doc/plan.rst` and `doc/interface.rst`).
 
 ## Status
 
-The block is **not signed off**. Run R2 built it with `make signoff` from a clean clone of
-commit bc534be (stages to detailed route) and b121714 (mesh, final and the sign-off steps; the
-stage keys up to detailed route are equal at both): the flow to GDS, the SPEF, `signoff run` in
-func, shift and capture at SS, TT and FF, and the project's own checks. The record is
-`runs/r2_signoff.rst`, and the command's figures are in `runs/signoff.csv`. Its verdict is
-SIGNOFF FAIL, and `make signoff` failed 5 of its 10 steps. Routing, IR drop and the record now
-pass. What is still open is in `signoff/pending`: setup at SS (-16.2 ps on 1 endpoint), hold at
-FF (-1.5 ps, and -8.5 ps in shift), 9 slew pins at FF, 31 clock pins over 60 ps at TT, 208
-V7.M7.EN.1 markers at the power stacks, tck insertion, and the four-state step, whose compile
-failure on R2's RTL is fixed at 70c24c9 with the same synthesised netlist. The ECO stage that
-repairs the timing and slew residue found its fixes (+5.5 ps setup, +5.2 ps hold estimated), but
-its detailed route rerouted the whole design, so it was stopped and R2 went on without it.
+The block is **not signed off**. Release 1.0 is commit 282353b, built by run R3: `make signoff`
+from a clean clone with an empty build folder and HOME, moved to later commits during the run
+before the first stage that each change touched (`runs/r3_signoff.rst`). Setup and hold pass in
+func, shift and capture at SS, TT and FF, as do data and clock slew, IR drop, capture timing per
+domain, the pulse sequences on the final netlist and every other check but three. What is open,
+in `signoff/pending`:
 
-Commits after R2 change the flow and RTL in ways that no full run has covered yet: the clock
-controllers at the inner corner (72246c2, tck 396.2 ps in shift at the clock tree stage) and the
-window's per-address order behind `WINDOW_ADDRESS_ORDER`, off by default. Its design review left
-finding T1 open (after a cclk or lclk reset the memory can hold a write of one design cycle
-without that of the cycle before), so it is not built (`runs/write_throughput.rst`).
+- The ECO stage's route session rerouted 335 nets beside nets that it held as special shapes, and
+  the router kept its spacing to them but not its corner spacing. The routing check counts 146
+  corner-spacing and end-of-line violations, every one with a rerouted net, and the deck 57
+  corner-spacing markers on M2 and M3 in the windows it ran on.
+- tck insertion is 388.0 ps in shift and 351.4 ps in capture against 350 ps, after three
+  structures of the clock tree.
+- Writes reach 2.50 requests per lclk cycle on an all-write load and 3.36 on a mixed one, below
+  four. The per-address order reaches 4.00 at 36 entries, but its review left finding T1 open,
+  and at 36 entries the block fits neither the outline nor the scan chains (`runs/write_throughput.rst`).
+
+The sign-off command's verdict on R3 is SIGNOFF FAIL, because the routing violations had no row
+in `signoff/pending` when it ran; the row was added afterwards. `signoff run --release` fails on
+routing, drc and the record. The commits after 282353b add the records of R3, the review of the
+per-address order with its testbench cases and an assertion on its links, and the tck domain in
+the capture report. The assertion lies in the generate branch of the per-address order, which the
+block as built does not elaborate, but `flow/config.mk` and the window's source changed, so
+`make signoff` at a later commit runs the whole flow again.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| cclk setup | 0.952 ns at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty | WNS -16.2 ps on 1 endpoint, func and capture (open) | R2, extracted |
-| lclk, pclk, tck setup; shift mode | same conditions | met (shift WNS +239.8 ps at SS) | R2 |
-| setup at TT and FF | no negative slack | func WNS +156.6 ps (TT), +215.3 ps (FF) | R2 |
-| hold | no negative slack at SS, TT and FF | SS +24.8 ps, TT +13.4 ps; FF -1.5 ps in func and capture, -8.5 ps in shift on 27 endpoints (open) | R2 |
-| data slew | 320 ps | SS and TT met; 9 pins over at FF, worst 324.7 ps (open) | R2 |
-| clock pin slew | 60 ps at TT | 31 of 17,362 pins over, worst 88.8 ps (open) | R2 |
-| throughput | 4 requests per lclk cycle without bank conflict | 4.00 all reads; 2.50 all writes and 3.36 mixed at 28 entries (open); 4.00, 4.00 and 4.00 at 36 entries with the per-address order, reviewed with finding T1 open and not built | bench `test=throughput` at 70c24c9 and later, and at 73de487 with the rule (`tests/throughput/bench.sh`, `runs/write_throughput.rst`) |
-| testbench | self-checking, written from the specification | 12 runs and a test-mode bench pass on RTL, synthesised and final netlists | R2 `bench`, `gatesim` |
-| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | R2 `coverage` |
-| mutants | 26 of 30 and 14 of 20 caught | 93.3% of all and 95% of control mutants | R2 `mutants` |
+| cclk setup | 0.952 ns at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty | WNS +14.8 ps, func and capture | R3, extracted |
+| lclk, pclk, tck setup; shift mode | same conditions | met (shift WNS +259.2 ps at SS) | R3 |
+| setup at TT and FF | no negative slack | func WNS +153.5 ps (TT), +209.9 ps (FF) | R3 |
+| hold | no negative slack at SS, TT and FF | SS +28.9 ps, TT +15.3 ps, FF +8.0 ps in every mode | R3 |
+| data slew | 320 ps | met at SS, TT and FF | R3 `electrical` |
+| clock pin slew | 60 ps at TT | met, worst 25.8 ps | R3 `clocks` |
+| throughput | 4 requests per lclk cycle without bank conflict | 4.00 all reads; 2.50 all writes and 3.36 mixed at 28 entries (open); 4.00, 4.00 and 4.00 at 36 entries with the per-address order, reviewed with finding T1 open and not built | R3 `bench`; `tests/throughput/bench.sh` at e624331 (`runs/write_throughput.rst`) |
+| testbench | self-checking, written from the specification | 12 runs and a test-mode bench pass on RTL, synthesised and final netlists | R3 `bench`, `gatesim` |
+| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | R3 `coverage` |
+| mutants | 85% of all and 70% of control mutants caught | 90% of all (27 of 30) and 90% of control mutants (18 of 20) | R3 `mutants` |
 | read latency | at most 8 cycles from issue to the egress FIFO | 6 cycles from the issue register (7 from grant) | `doc/window.rst`, bench |
-| cells | about 50,000 (estimate) | 120,116 synthesised, 119,285 placed | R2 `size` |
-| macros | 24 | 16 `fakeram_256x64` and 8 `fakeregfile_64x64`, R0 or MY | R2 `macros` |
-| outline | at most 70,586 um2 | 70,586 um2 (265.68 um square), L of 52,832 um2 | R2 `goals` |
-| starting utilisation | 52% of the L | 52% sized, 56.0% after repair | R2 `floorplan` |
-| SLVT share | at most 25% of cells | 7.2% | R2 `slvt-share` |
-| routing layers | signals M1 to M7, power M8 and M9 | held; 0 detailed-route markers | R2 `routing` |
-| scan | 16 chains, one clock each, at most 1,200 flops | 16 chains of 320 to 1,148 flops, all flush | R2 `scan-shift` |
-| skew and insertion delay | 80 ps per domain, 350 ps | skew 6.9 to 65.0 ps; insertion cclk 323.2, lclk 306.6, pclk 294.7 ps, tck 412.8 ps in shift and 392.7 ps in capture (tck over, open) | R2 `clock-report`, SS, extracted |
-| capture timing per domain | reported | SS: cclk setup -16.2 ps (open), cclk hold +24.8, lclk setup +42.5, lclk hold +29.7 ps; FF: lclk hold -1.5 ps (open), cclk setup +347.6, cclk hold +2.6, lclk setup +215.3 ps | R2 `capture-ss`, `capture-ff` |
-| pulse sequences | exact count, no truncated pulse | 2, 2 and 1 edges in every rule-keeping sequence, on the RTL and on R2's final netlist | `tests/pulse`, `runs/pulse.rst` |
-| Gray pointer skew | within one cclk period in every mode | worst 85.1 ps | R2 `gray-skew` |
-| equivalence, RTL match, crossings, LVS | pass | pass | R2 |
-| DRC | no class of error beyond a stock block's | 208 V7.M7.EN.1 markers at the power stacks in 146 of 729 windows (open) | R2 `drc` |
-| static IR drop | 3% per rail, 3 mW per bank and 1 mW per FIFO macro | VDD 2.16% (13.6 mV), VSS 2.56% (16.1 mV) | R2 `ir` |
-| power | reported | 107.9 mW at SS on the bench workload, macros at 59.6 mW | R2 `power` |
-| hand-off views | built and compared | LEF, 9 Liberty views, 3 SDCs and the pin table from R2's database; `signoff run --only rebuilt` passes 15 of 15 | `make handoff` on R2's database |
-| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF FAIL | R2 |
+| cells | about 50,000 (estimate) | 119,732 synthesised, 119,415 placed, 99,220 without buffers and ties | R3 `size` |
+| macros | 24 | 16 `fakeram_256x64` and 8 `fakeregfile_64x64`, R0 or MY | R3 `macros` |
+| outline | at most 70,586 um2 | 70,586 um2 (265.68 um square), L of 52,832 um2 | R3 `goals` |
+| starting utilisation | 52% of the L | 52% sized, 56.0% after repair | R3 `floorplan` |
+| SLVT share | at most 25% of cells | 7.8% | R3 `slvt-share` |
+| routing layers | signals M1 to M7, power M8 and M9 | held; 0 detailed-route markers from the router; 146 corner-spacing and end-of-line violations at ECO-rerouted nets (open) | R3 `routing` |
+| scan | 16 chains, one clock each, at most 1,200 flops | 16 chains of 320 to 1,148 flops, all flush | R3 `scan-shift` |
+| skew and insertion delay | 80 ps per domain, 350 ps | skew 9.2 to 68.8 ps; insertion cclk 302.6, lclk 286.2, pclk 252.3 ps, tck 388.0 ps in shift and 351.4 ps in capture (tck over, open) | R3 `clock-report`, SS, extracted |
+| capture timing per domain | reported | SS: cclk setup +14.8, hold +28.9; lclk setup +26.3, hold +32.0; tck (pclk domain) setup +4,575.5, hold +34.1 ps. FF: cclk setup +355.6, hold +8.0; lclk setup +209.9, hold +8.2; tck setup +4,843.5, hold +9.3 ps | R3, `runs/r3_capture.txt` |
+| pulse sequences | exact count, no truncated pulse | 2, 2 and 1 edges in every rule-keeping sequence, on the RTL and on R3's final netlist | R3 `pulse`, `pulse-netlist`, `runs/pulse.rst` |
+| Gray pointer skew | within one cclk period in every mode | worst 53.6 ps | R3 `gray-skew` |
+| equivalence, RTL match, crossings, LVS | pass | pass | R3 |
+| DRC | no class of error beyond a stock block's | 13 M2.S.6 and 44 M3.S.6 corner-spacing markers at ECO-rerouted nets in 146 of 729 windows (open); V7.M7.EN.1 of R2 gone | R3 `drc` |
+| static IR drop | 3% per rail, 3 mW per bank and 1 mW per FIFO macro | VDD 2.24% (14.1 mV), VSS 2.57% (16.2 mV) | R3 `ir` |
+| power | reported | 108.1 mW at SS on the bench workload, macros at 59.6 mW | R3 `power` |
+| hand-off views | built and compared | LEF, 9 Liberty views, 3 SDCs and the pin table from R3's database; `rebuilt` passes 15 of 15 | R3 `rebuilt` |
+| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF FAIL (routing, drc) | R3 |
 
 Every timing figure that involves an SRAM or FIFO macro rests on the typical-only macro views
 (derated by 10%) and is an estimate.
