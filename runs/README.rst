@@ -131,6 +131,18 @@ estimates. A dash means not run.
      - \-
      - 144,958, 130,646
      - 29,741
+   * - R3
+     - a62deba to 282353b (clean clone)
+     - 28
+     - final, ``make signoff``, release run of 1.0; SIGNOFF FAIL
+     - +14.8 (extracted)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 markers from the router; routing check: 146 corner-spacing and end-of-line
+       violations at ECO-rerouted nets; GDS: 13 M2.S.6, 44 M3.S.6
+     - 119,732, 119,415
+     - 16,215
 
 From R1 on, the figures are the sign-off command's, with extracted parasitics. P8 is a trial of
 the per-address order, not the block as built.
@@ -156,9 +168,11 @@ Records:
 - :doc:`mutants`: the mutants that the design's own testbench missed, and the tests added.
 - :doc:`eco_route`: the trials on R2's routed database that made the ECO stage route only the
   changed nets.
+- :doc:`r3_signoff`: the third full ``make signoff``, the release run of 1.0.
 
 The placed picture is ``placed.png`` and the timing excerpt ``placed_timing.txt``, both from P4.
-The routed picture is ``routed.png``, the drop map ``ir_map_r2.png`` and the worst paths
-``r2_worst_paths.txt``, all from R2; ``ir_map.png``, ``r1_worst_paths.txt`` and
+The routed picture is ``routed.png``, the drop map ``ir_map_r3.png``, the worst paths
+``r3_worst_paths.txt`` and the capture-mode paths ``r3_capture.txt``, all from R3;
+``ir_map_r2.png`` and ``r2_worst_paths.txt`` are R2's; ``ir_map.png``, ``r1_worst_paths.txt`` and
 ``r1_func_ss_setup.txt`` are R1's. ``signoff.csv`` is written by ``signoff run --record``, here
 in run R2.

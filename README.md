@@ -80,12 +80,12 @@ The RTL is frozen at commit 54d78e0, the RTL of runs P5 and P6. Later RTL change
 from a report, a review or a failing test. Four have been made: the registered bank selects and
 level flags (R1's timing report, in R2), the loops rewritten for Icarus (the four-state step of
 R2, same netlist), the per-address order behind a parameter that is off by default (the
-open throughput item), and an assertion on that order's links (its review, finding T3), which
-synthesis does not read. With the parameter off, a Yosys equivalence check matched the window to
-the window before the setup fix. The window as merged with that fix has not been checked again,
-and its synthesised netlist differs in structure from R2's, so R2's layout stands for 70c24c9 and
-not for the latest RTL. The block is one level, so the timing that `signoff`
-reports is flat timing.
+open throughput item), and an assertion on that order's links (its review, finding T3), in the
+branch that the block as built does not elaborate. With the parameter off, a Yosys equivalence
+check matched the window to the window before the setup fix; the window as merged with that fix
+has not been checked again. R3 was synthesised from the RTL of 282353b, which has the per-address
+order but not the assertion. The block is one level, so the timing that `signoff` reports is flat
+timing.
 
 Two departures from the requirements are deliberate and stated in the specification:
 
@@ -94,6 +94,17 @@ Two departures from the requirements are deliberate and stated in the specificat
   lclk cycle that a port needs; the credit loop is about 14 to 16 cclk cycles.
 - The window has 28 entries, the smallest size that sustains four requests per cycle. With the
   other units at full size the cell count is about twice the estimate (`runs/window_size.rst`).
+
+## Release 1.0
+
+Release 1.0 is commit 282353b, and every figure in the table above comes from its run R3. It
+contains the full RTL with 16 banks and 8 FIFO macros and the 28-entry window, the testbench and
+protocol models, the constraints of the three modes, the flow to GDS with its ECO stage, the
+hand-off views in `handoff/` built from R3's final database, and the integration notes in
+`doc/integration.rst`. It is not signed off: the routing and DRC violations at the ECO-rerouted
+nets, tck insertion and the write throughput are open, each with its figure in `signoff/pending`.
+`signoff run --release` on R3 failed on routing, drc and the record; the record failed because
+the run compared with R2's row, which R3's own `--record` replaced.
 
 ## Building and testing
 
@@ -104,8 +115,9 @@ The test command, which `.ci/run` calls on every landing, is:
 It runs `signoff run signoff/dms_home.toml --only lock,design,bench,coverage,mutants`, the pulse-sequence
 and four-state simulations (each also on a bad input that must fail), the flow from synthesis to
 detailed placement, `signoff run --early` on the placed database, and the floorplan and scan
-check. On this machine it takes about 20 minutes from an empty build folder and an empty HOME
-(19 min 7 s at commit d666af5, beside a sign-off run). Other targets:
+check. On this machine it takes about 20 minutes from an empty build folder and an empty HOME:
+16 min 26 s at commit 0538eb0 beside a global route, and 23 min 19 s at d9bff4b beside two
+sign-off runs. Other targets:
 
 | target | what it does |
 |---|---|
