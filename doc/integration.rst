@@ -113,8 +113,8 @@ The block is to hold its own static drop within 3% of each rail (18.9 mV at
 0.63 V). The drop of the chip's grid down to the bumps adds to the block's,
 so the chip's budget for each rail must leave that share to the block. At full
 load the macros draw 56 mW (3 mW per bank and 1 mW per FIFO macro). Sign-off
-of run R2 gave 107.9 mW for the whole block at SS, and a drop of 2.16% on VDD
-(13.6 mV) and 2.56% on VSS (16.1 mV), both within the 3%.
+of run R3 gave 108.1 mW for the whole block at SS, and a drop of 2.24% on VDD
+(14.1 mV) and 2.57% on VSS (16.2 mV), both within the 3%.
 
 Clocks
 ------
