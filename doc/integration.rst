@@ -451,8 +451,8 @@ matter to the chip are:
    * - ``clock_tree``
      - tck insertion delay of 388.0 ps in shift and 351.4 ps in capture,
        against 350 ps (run R3); balance the chip's tck tree to these figures
-   * - ``dms_home:drc``
-     - corner-to-corner spacing markers on M2 and M3 inside the block, where
+   * - ``dms_home:drc``, ``dms_home:routing``
+     - corner-to-corner spacing markers on M2 to M4 inside the block, where
        the ECO stage rerouted nets beside others (run R3); the views and the
        pins are not affected
    * - ``write_throughput``
