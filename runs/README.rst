@@ -175,4 +175,4 @@ The routed picture is ``routed.png``, the drop map ``ir_map_r3.png``, the worst 
 ``r3_worst_paths.txt`` and the capture-mode paths ``r3_capture.txt``, all from R3;
 ``ir_map_r2.png`` and ``r2_worst_paths.txt`` are R2's; ``ir_map.png``, ``r1_worst_paths.txt`` and
 ``r1_func_ss_setup.txt`` are R1's. ``signoff.csv`` is written by ``signoff run --record``, here
-in run R2.
+in run R3.

@@ -98,7 +98,14 @@ Sign-off
 --------
 
 ``make signoff`` ran the sign-off command (``signoff run signoff/dms_home.toml --record -j 12``)
-beside the own steps. ``signoff run signoff/dms_home.toml --release -j 6`` ran on the same final
+beside the own steps. Its verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dms_home (not signed off): 26 passed; failed: routing; open: drc; not applicable:
+     lock, frozen, antenna, levels, faults, record
+   MAKE SIGNOFF FAIL: 2 of 11 steps failed (command, clock-report)
+ ``signoff run signoff/dms_home.toml --release -j 6`` ran on the same final
 database at the same time, from 282353b. Both judged func, shift and capture at SS, TT and FF,
 and their figures are the same; the worst paths of each mode, corner and check are in
 ``r3_worst_paths.txt``, the capture-mode paths of each domain in ``r3_capture.txt``, the routed
@@ -146,9 +153,9 @@ TNS is 0 in every mode and corner.
        ``g_bank[7]``)
    * - power
      - 108.1 mW at SS on the bench workload, macros 59.6 mW, leakage 4.7 mW
-   * - record (release run only)
-     - fail: the release bars compare the figures with ``signoff.csv``, which then held R2's
-       row; the command's ``--record`` wrote R3's row
+   * - record
+     - the command wrote 22 figures to ``signoff.csv``; the release run, started before that,
+       compared with R2's row and failed on the mixed throughput and the setup slack
    * - size, structure, design, bench, equiv, coverage, rtl, lvs, gatesim, placement, grid,
        macros, parasitics, corners, crossings, mutants, exceptions, constrained, sdc, goals,
        rebuilt
@@ -257,5 +264,7 @@ What R3 did not run or check
 
 The deck ran on 146 of the 729 windows. The corner-spacing markers were traced to the ECO route
 session at two markers by hand and for all 146 routing violations by net name; the other deck
-markers were not traced one by one. The sign-off command ran with a row for the deck's markers
-but none for the routing check's, which was added after the run.
+markers were not traced one by one. The sign-off command ran with a row for the deck's markers,
+so drc is open in its verdict, but with none for the routing check's, which was added after the
+run. The release run compared its figures with R2's row in ``signoff.csv``, since it started
+before the command wrote R3's.
