@@ -71,7 +71,7 @@ block as built does not elaborate, but `flow/config.mk` and the window's source 
 | static IR drop | 3% per rail, 3 mW per bank and 1 mW per FIFO macro | VDD 2.24% (14.1 mV), VSS 2.57% (16.2 mV) | R3 `ir` |
 | power | reported | 108.1 mW at SS on the bench workload, macros at 59.6 mW | R3 `power` |
 | hand-off views | built and compared | LEF, 9 Liberty views, 3 SDCs and the pin table from R3's database; `rebuilt` passes 15 of 15 | R3 `rebuilt` |
-| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF FAIL (routing, drc) | R3 |
+| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF FAIL: routing failed, drc open | R3 |
 
 Every timing figure that involves an SRAM or FIFO macro rests on the typical-only macro views
 (derated by 10%) and is an estimate.
