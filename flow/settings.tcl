@@ -112,10 +112,6 @@ set hold_margin 10
 # route of P5 left 18,706 end-of-line markers on M2 where the cell pins are reached.
 set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set congestion_iterations 30
-# Repair hold at global route to 20 ps, because run R3 ended this stage at +10.0 ps with a margin
-# of 10 and its routed extraction read +1.2 ps, under the ECO stage's aim of 8 ps, so that the ECO
-# inserted 60 hold buffers and rerouted 335 nets. Twenty leaves the routed hold about 11 ps high.
-set route_hold_margin 20
 
 # Estimate M6 and M7 with the capacitance per micron that R1's extraction gave, and repair against
 # tighter limits than sign-off's. With that table R1's worst 100 paths still read up to 26 ps
