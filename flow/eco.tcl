@@ -83,11 +83,119 @@ foreach net [$block getNets] {
   }
 }
 
-# repair slew and capacitance on the extracted wires, then setup and hold
+# Repair hold first by swapping combinational cells on the short paths to the slowest threshold
+# voltage, since a swap keeps the cell's footprint, pins and metal, and so every routed wire. Only
+# the implant layers differ between the flavours. A cell is swapped only where each of its pins has
+# at least eco_swap_setup_margin of setup slack. Buffers that repair_timing inserts, by contrast,
+# need an ECO route, whose router missed corner spacing to the held wires in run R3. Flip-flops,
+# latches and clock gates are not swapped: on R3's routed database, swapping 37 scan flops from
+# SDFHx1_ASAP7_75t_L to _R made the session's worst setup slack read -4,506.7 ps.
+proc slowest_flavour {master} {
+  if {![regexp {^(DFF|DHL|DLL|ICG|SDF|ASYNC)} $master]
+      && [regexp {^(.*_ASAP7_75t_)(L|SL)$} $master all base flavour]
+      && [[ord::get_db] findMaster ${base}R] ne "NULL"} {
+    return ${base}R
+  }
+  return ""
+}
+proc least_setup_slack {cell} {
+  set least 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $least} {
+      set least $slack
+    }
+  }
+  return $least
+}
+set swapped [dict create]
+for {set pass 1} {$pass <= $eco_swap_passes} {incr pass} {
+  set paths [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 10000 \
+    -endpoint_path_count 1]
+  # Read the cells of every path first: a slack query or a swap invalidates the paths found.
+  set path_cells {}
+  foreach path $paths {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      set name [get_full_name $cell]
+      if {![dict exists $swapped $name] && [slowest_flavour [get_property $cell ref_name]] ne ""} {
+        lappend cells $name $cell
+      }
+    }
+    lappend path_cells $cells
+  }
+  set count [llength $paths]
+  unset paths
+  # on each path, the cell with most setup slack among those with at least the swap margin
+  set chosen [dict create]
+  set slacks [dict create]
+  foreach cells $path_cells {
+    set best ""
+    set best_slack $eco_swap_setup_margin
+    foreach {name cell} $cells {
+      if {![dict exists $slacks $name]} {
+        dict set slacks $name [least_setup_slack $cell]
+      }
+      if {[dict get $slacks $name] >= $best_slack} {
+        set best $cell
+        set best_slack [dict get $slacks $name]
+      }
+    }
+    if {$best ne ""} {
+      dict set chosen [get_full_name $best] $best
+    }
+  }
+  dict for {name cell} $chosen {
+    set master [get_property $cell ref_name]
+    replace_cell $cell [slowest_flavour $master]
+    dict set swapped $name $master
+  }
+  puts "ECO: swap pass $pass, $count paths under $eco_hold_margin ps of hold,\
+    [dict size $chosen] cells swapped to the slowest flavour"
+  if {![dict size $chosen]} break
+}
+report_slack "After the swaps"
+report_checks -path_delay max -fields {input_pin} -digits 1
+# A swapped cell keeps its place and pins, so it counts as unchanged for the reroute.
+foreach name [dict keys $swapped] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "ECO: no instance $name in the database"
+  }
+  dict set cells_before $name [inst_state $inst]
+}
+set kinds [dict create]
+dict for {name master} $swapped {
+  dict incr kinds "$master -> [slowest_flavour $master]"
+}
+puts "ECO: [dict size $swapped] cells swapped to the slowest flavour"
+dict for {kind count} $kinds {
+  puts "ECO:   $count x $kind"
+}
+
+# Repair what is left: slew and capacitance on the extracted wires where they break a limit, then
+# setup and hold. Each repair inserts or moves cells, whose nets are routed again.
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+}
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+# Insert hold buffers only where the swaps left less than eco_hold_floor; those then get the full
+# margin.
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$hold_slack < $eco_hold_floor} {
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+} else {
+  puts [format "ECO: hold %.1f ps after the swaps, at least %g ps: no hold buffers" $hold_slack \
+    $eco_hold_floor]
+}
 
 # Upsize the leaf buffers of register and macro clock pins slower than eco_clock_slew at SS. That
 # keeps them under the typical-corner clock slew limit, which is about 1.37 times faster here.
@@ -216,6 +324,9 @@ foreach net [$block getNets] {
     dict set reroute [$net getName] 1
     incr neighbours
   }
+}
+foreach inst $changed_cells {
+  puts "ECO: changed [$inst getName] [[$inst getMaster] getName]"
 }
 puts "ECO: [llength $changed_cells] new or changed cells, [dict size $reroute] nets to reroute\
   ($marker_nets marker references, $neighbours nets across changed cells)"

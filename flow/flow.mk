@@ -89,17 +89,16 @@ flow_threads_5_eco := $(FLOW_ECO_THREADS)
 flow_extra_2_pins := flow/dms_home.pins
 flow_extra_4_cts := flow/corners.tcl
 flow_extra_5_global_route := flow/corners.tcl
-flow_extra_5_eco := flow/corners.tcl flow/eco_route.tcl
+flow_extra_5_eco := flow/corners.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_guides.tcl \
+  flow/eco_check.tcl flow/eco_check_tiles.tcl
 flow_env_5_eco := FLOW_ECO_SPEF=$(flow_build)/eco/5_detail_route.spef FLOW_ECO_NETS=$(flow_build)/eco/5_eco_nets.txt \
   FLOW_ECO_REPAIRED=$(flow_build)/eco/5_eco_repaired.odb
-# The ECO stage repairs in one session and routes the changed nets in a second, which holds no
-# parasitics.
-flow_then_5_eco := cd $(flow_root) && FLOW_DB_IN=$(flow_build)/eco/5_eco_repaired.odb \
-  FLOW_DB_OUT=$(flow_db)/partial_5_eco.odb FLOW_ECO_NETS=$(flow_build)/eco/5_eco_nets.txt \
-  FLOW_REPORTS=$(flow_reports) FLOW_HOME=$(FLOW_HOME) \
-  /usr/bin/time -f '5_eco_route: peak memory %M kB, %e s' -o $(flow_logs)/5_eco_route.time \
-  openroad -exit -no_init -threads $(FLOW_ECO_THREADS) -log $(flow_logs)/5_eco_route.log flow/eco_route.tcl \
-  && cat $(flow_logs)/5_eco_route.time
+# The ECO stage repairs in one session and routes the changed nets in rounds of sessions of their
+# own (flow/eco_route.sh), which hold no parasitics.
+flow_then_5_eco := cd $(flow_root) && FLOW_ECO_REPAIRED=$(flow_build)/eco/5_eco_repaired.odb \
+  FLOW_ECO_NETS=$(flow_build)/eco/5_eco_nets.txt FLOW_ECO_DIR=$(flow_build)/eco/route \
+  FLOW_DB_OUT=$(flow_db)/partial_5_eco.odb FLOW_REPORTS=$(flow_reports) FLOW_LOGS=$(flow_logs) \
+  FLOW_HOME=$(FLOW_HOME) FLOW_ECO_THREADS=$(FLOW_ECO_THREADS) sh flow/eco_route.sh
 flow_env_6_final := FLOW_FINAL=$(flow_build)/final FLOW_GDS=$(flow_build)/final/dms_home.gds
 
 # Each stage's key holds only the sections of the settings that it reads, so a change to

@@ -147,6 +147,22 @@ set eco_setup_margin 5
 # Aim hold 8 ps high, because sign-off read hold 3.3 ps worse than the ECO session on run R2's
 # routed database.
 set eco_hold_margin 8
+# Insert hold buffers only where threshold-voltage swaps leave less than this (ps), since each
+# buffer needs an ECO route. Four covers the 3.3 ps by which sign-off read hold worse than the ECO
+# session on R2.
+set eco_hold_floor 4
+# Check the rules in tiles of this size (um) around the nets that the ECO route routed, in this
+# many processes of this many threads each, because the router missed corner spacing to held nets
+# in run R3. A second round that routed both nets of each violation again left as many violations
+# as the first on R3's database (146 and 146), so one round is the default.
+set eco_check_tile 15
+set eco_check_processes 6
+set eco_check_threads 2
+set eco_route_rounds 1
+# Swap cells on paths under the hold margin to the slowest flavour where every pin keeps this much
+# setup slack (ps), in up to this many passes.
+set eco_swap_setup_margin 40
+set eco_swap_passes 20
 set eco_clock_slew 70
 set clock_upsizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
