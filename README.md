@@ -129,7 +129,7 @@ sign-off runs. Other targets:
 | `make pulse-netlist` | the pulse sequences on the controllers of the final netlist |
 | `make scan-shift`, `make gray-skew`, `make slvt-share` | the project's own checks on the placed database |
 | `make cts`, `make route-global`, `make route`, `make final` | clock tree, global and detailed route, the mesh stage, fill, DEF and GDS |
-| `make eco` | the ECO stage on the routed database: its own extraction, a repair session, and a route session that routes only the changed nets while it holds every other net in place (`runs/eco_route.rst`); a clean database passes through unchanged |
+| `make eco` | the ECO stage on the routed database: its own extraction; a repair session that repairs hold first by threshold-voltage swaps, which keep every wire, and inserts cells only for what is left; a route session that routes only the changed nets while it holds every other net in place; and a rule check around the routed nets, since the router misses corner spacing to held nets (`runs/eco_route.rst`); a clean database passes through unchanged |
 | `make macro-views` | the macro Liberty views without placeholder power that sign-off reads |
 | `make signoff` | the flow to GDS, the SPEF, `signoff run signoff/dms_home.toml` and every own check on the final layout, with a pass or fail table; it takes hours and runs outside CI |
 | `make handoff` | GDS, LEF, netlists, SPEF per corner, a Liberty view per mode and corner, the stand-alone mode SDCs and the pin table in `build/handoff/`; `make handoff-update` copies the text views into `handoff/` |
