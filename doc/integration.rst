@@ -6,9 +6,9 @@ the notch at its upper right, and the four link ports leave the block on the
 two notch edges, so that their wires to the link controller stay short. The
 chip holds eight of these blocks, one for each slice of design memory.
 
-The block is not signed off. The views described here were built from the
-final database of run R3, the release run of 1.0, which misses the targets
-listed under `Open items`_.
+The block is not signed off against the whole specification. The views
+described here were built from the final database of run R4, the sign-off run
+after release 1.0, which misses the targets listed under `Open items`_.
 
 Outline and notch
 -----------------
@@ -46,7 +46,7 @@ The pins lie on three edges in the order of the pin order file
 is written to match the link controller's pins. Each pin is a shape of the
 layer's width, 0.3 um long, inside the outline and touching its edge. The
 places below are the centres of the first and last pin shapes of each edge,
-in the order of the file, from the final layout of run R3.
+in the order of the file, from the final layout of run R4, whose pins are R3's.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +113,7 @@ The block is to hold its own static drop within 3% of each rail (18.9 mV at
 0.63 V). The drop of the chip's grid down to the bumps adds to the block's,
 so the chip's budget for each rail must leave that share to the block. At full
 load the macros draw 56 mW (3 mW per bank and 1 mW per FIFO macro). Sign-off
-of run R3 gave 108.1 mW for the whole block at SS, and a drop of 2.24% on VDD
+of run R4 gave 108.1 mW for the whole block at SS, and a drop of 2.24% on VDD
 (14.1 mV) and 2.57% on VSS (16.2 mV), both within the 3%.
 
 Clocks
@@ -144,13 +144,13 @@ Clocks
 The four clocks are asynchronous to each other, and every crossing between
 them lies inside the block. The chip's clock tree balances to the block's
 clock pins, and the block adds the insertion delay in the table. The figures
-are those of the clock report of run R3 at SS on the extracted layout (late
+are those of the clock report of run R4 at SS on the extracted layout (late
 arrivals with the 5% derate): the latest arrival at a register's clock pin,
 counted from the block's clock pin, and the spread between the earliest and
 the latest. The timing views give the insertion
 delay at each corner as the clock pin's minimum and maximum clock tree path.
 
-.. list-table:: Insertion delay at SS, run R3
+.. list-table:: Insertion delay at SS, run R4
    :header-rows: 1
    :widths: 16 12 14 18 40
 
@@ -162,13 +162,13 @@ delay at each corner as the clock pin's minimum and maximum clock tree path.
    * - ``func``
      - cclk
      - 16,069
-     - 302.6
-     - 40.8
+     - 302.0
+     - 40.4
    * - ``func``
      - lclk
      - 958
-     - 286.2
-     - 68.8
+     - 286.1
+     - 69.4
    * - ``func``
      - pclk
      - 322
@@ -177,13 +177,13 @@ delay at each corner as the clock pin's minimum and maximum clock tree path.
    * - ``shift``
      - tck
      - 17,349
-     - 388.0
-     - 68.8
+     - 387.9
+     - 69.4
    * - ``capture``
      - cclk, lclk
      - as in ``func``
-     - 302.6, 286.2
-     - 40.8, 68.8
+     - 302.0, 286.1
+     - 40.4, 69.4
    * - ``capture``
      - tck (pclk domain)
      - 322
@@ -373,7 +373,7 @@ give the setup and hold checks of the inputs and the clock-to-output delays of
 the outputs. Paths from register to register inside the block are not in the
 model.
 
-.. list-table:: Views built from the final database of run R3
+.. list-table:: Views built from the final database of run R4
    :header-rows: 1
    :widths: 50 25 25
 
@@ -449,12 +449,8 @@ matter to the chip are:
    * - item
      - effect on integration
    * - ``clock_tree``
-     - tck insertion delay of 388.0 ps in shift and 351.4 ps in capture,
-       against 350 ps (run R3); balance the chip's tck tree to these figures
-   * - ``dms_home:drc``, ``dms_home:routing``
-     - corner-to-corner spacing markers on M2 to M4 inside the block, where
-       the ECO stage rerouted nets beside others (run R3); the views and the
-       pins are not affected
+     - tck insertion delay of 387.9 ps in shift and 351.4 ps in capture,
+       against 350 ps (run R4); balance the chip's tck tree to these figures
    * - ``write_throughput``
      - writes reach 2.50 requests per lclk cycle on an all-write load and
        3.36 on a mixed one, below four

@@ -143,6 +143,17 @@ estimates. A dash means not run.
        violations at ECO-rerouted nets; GDS: 13 M2.S.6, 44 M3.S.6
      - 119,732, 119,415
      - 16,215
+   * - R4
+     - 379fce4 to aa3b903 (clean clone)
+     - 28
+     - final, ``make signoff``; SIGNOFF PASS, clock report failing on tck
+     - +14.8 (extracted)
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0 markers from the router; routing check: 0 violations; GDS: pass
+     - 119,732, 119,354
+     - 16,210
 
 From R1 on, the figures are the sign-off command's, with extracted parasitics. P8 is a trial of
 the per-address order, not the block as built.
@@ -167,12 +178,16 @@ Records:
 - :doc:`r2_signoff`: the second full ``make signoff``, with the ECO stage on the way.
 - :doc:`mutants`: the mutants that the design's own testbench missed, and the tests added.
 - :doc:`eco_route`: the trials on R2's routed database that made the ECO stage route only the
-  changed nets.
+  changed nets, and those on R3's that gave it the rule check and the threshold-voltage swaps.
 - :doc:`r3_signoff`: the third full ``make signoff``, the release run of 1.0.
+- :doc:`r4_signoff`: the fourth full ``make signoff``, with an ECO stage that swaps threshold
+  voltages and reroutes nothing.
 
 The placed picture is ``placed.png`` and the timing excerpt ``placed_timing.txt``, both from P4.
-The routed picture is ``routed.png``, the drop map ``ir_map_r3.png``, the worst paths
-``r3_worst_paths.txt`` and the capture-mode paths ``r3_capture.txt``, all from R3;
-``ir_map_r2.png`` and ``r2_worst_paths.txt`` are R2's; ``ir_map.png``, ``r1_worst_paths.txt`` and
+The routed picture is ``routed.png``, the drop map ``ir_map_r4.png``, the worst paths
+``r4_worst_paths.txt`` and the capture-mode paths ``r4_capture.txt``, all from R4 (the excerpts
+written by ``scripts/worst_paths.py`` and ``scripts/capture_excerpt.py``); ``ir_map_r3.png``,
+``r3_worst_paths.txt`` and ``r3_capture.txt`` are R3's; ``ir_map_r2.png`` and
+``r2_worst_paths.txt`` are R2's; ``ir_map.png``, ``r1_worst_paths.txt`` and
 ``r1_func_ss_setup.txt`` are R1's. ``signoff.csv`` is written by ``signoff run --record``, here
-in run R3.
+in run R4.
