@@ -118,12 +118,12 @@ K is the link port number, 0 to 3.
      - scan shift enable
    * - ``scan_in``
      - in
-     - 16
+     - 17
      - tck
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 16
+     - 17
      - tck
      - scan chain outputs
 
@@ -278,18 +278,49 @@ and a cycle that opens while the order is in transit can use either.
 Design cycles in order
 ----------------------
 
-The accesses of one design cycle all take effect before any access of the next.
-A read of cycle n + 1 sees the kept writes of cycle n and of every earlier
-cycle. A read of cycle n never sees a write of cycle n + 1, however late the
-read is served.
+In normal operation the design cycles take effect in order. A read of cycle
+n + 1 sees the kept writes of cycle n and of every earlier cycle. A read of
+cycle n never sees a write of cycle n + 1, however late the read is served.
 
-This holds for the block as built and handed over, whose window has
-``ADDRESS_ORDER`` at 0. The window's trial setting 1 (:doc:`window`,
-Per-address order) keeps the order for each address only. The ports cannot
-tell the two apart in normal operation, but after a cclk or lclk reset the
-memory can hold a write of cycle n + 1 while a write of cycle n to another
-address is lost (finding T1 in :doc:`design_review`), so the setting is not
-built.
+Inside the block the order is kept for each address. An access of cycle n + 1
+waits for the accesses of cycle n to its own address, and for the closure of
+cycle n, but not for cycle n's accesses to other addresses (:doc:`window`,
+Per-address order). The ports cannot tell this from a whole-cycle order while
+the block runs. It shows only after a cclk or lclk reset in mid-traffic, as
+given under Memory after a reset.
+
+Memory after a reset
+--------------------
+
+A cclk or lclk reset clears the window and the FIFOs and keeps the memory
+(see Resets). The design cycles in flight at the reset are those of which at
+least one flit was accepted and whose accesses had not all been granted. Let
+n\ :sub:`0` be the oldest of them. After the reset each word holds one of:
+
+- its value from before cycle n\ :sub:`0`
+- the kept write of one of the cycles in flight to that word
+- for a cycle in flight that split, a write to that word from before the
+  split, which the write after the split would have replaced
+
+A word never returns to an older cycle's value once a newer one was stored in
+it. Words of different addresses can hold values from different cycles, so the
+memory can hold the write of cycle n + 1 to one address while the write of
+cycle n to another address is lost.
+
+A reply tells you which writes are certainly in memory. When you have received
+a reply of cycle m (its cycle field), every kept write of cycle m - 2 and of
+every earlier cycle is in memory. The figure 2 follows from the window's
+rules. A read of cycle m is granted only while cycle m - 1 or m is the oldest
+unfinished cycle, so every access of cycle m - 2 has been granted before it, and
+a granted write reaches its bank four cclk cycles before a read granted in the
+same clock reaches the egress FIFO. Cycle m - 1 gives no such proof, because a
+read of m waits only for m - 1 to close and for the write of its own address.
+
+After such a reset the link controller must therefore replay, in cycle order,
+the writes of every cycle after m - 2, where m is the newest cycle of which a
+reply was received. Flits accepted before the reset can be lost in any case, so
+the replay is needed under any order. Replaying in order restores every word
+to the value that the design cycles define.
 
 Where requests meet
 -------------------
@@ -338,11 +369,11 @@ resource, or states that the order is free.
 Capacity and splits
 -------------------
 
-A design cycle of up to 19 distinct addresses never splits. This is the
-design-cycle limit of the block, with ``WINDOW_ENTRIES`` at its default of 28.
+A design cycle of up to 24 distinct addresses never splits. This is the
+design-cycle limit of the block, with ``WINDOW_ENTRIES`` at its default of 36.
 A larger cycle can split when it needs a window entry and none is free. Whether
-a cycle of 20 to 28 distinct addresses splits depends on how many entries the
-later cycles hold at that moment, and a cycle of more than 28 always splits.
+a cycle of 25 to 36 distinct addresses splits depends on how many entries the
+later cycles hold at that moment, and a cycle of more than 36 always splits.
 Each split is counted in SPLITS, and a cycle can split more than once.
 
 At a split, the cycle's accesses that have entered the window so far complete
@@ -514,7 +545,7 @@ require. In test mode every synchronised reset is held inactive, so after test
 mode you apply all three resets before functional traffic. ``scan_en`` must be
 0 in functional operation. In test mode it selects shift (1) or capture (0).
 
-The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` and shift on the
+The 17 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` and shift on the
 rising edge of tck. Each chain lies within one clock domain and holds at most
 1,200 flops. The chains are stitched in the layout, so ``scan_out`` is driven
 low in the RTL. The capture pulse sequence and the tester rules are in

@@ -9,22 +9,19 @@ cclk. This note gives the rules as they are built, so that you can relate a
 waveform to the design cycle rules of :doc:`interface`.
 
 The window takes its size from ``ENTRIES``, which the top sets from
-``WINDOW_ENTRIES`` (28). The value must be a multiple of four from 16 to 48,
+``WINDOW_ENTRIES`` (36). The value must be a multiple of four from 16 to 48,
 because entries are grouped in four pools by index modulo 4. Pool s is served
 by issue slot s.
 
 A second parameter, ``ADDRESS_ORDER``, selects how an access of one design
-cycle waits for the cycle before it. At 0, as built, it waits for the whole
-older cycle (see Ordering). At 1 it waits only for the older cycle's entry of
-its own address (see Per-address order). The top passes
-``WINDOW_ADDRESS_ORDER``, whose default is 0 unless the define
-``DMS_ADDRESS_ORDER`` is set, so that a bench can select the rule without
-overriding a parameter of the top. The per-address rule has been through a
-design review (findings T1 to T9 in :doc:`design_review`). Finding T1 is open:
-with the rule, a cclk or lclk reset can leave a write of one design cycle in
-memory while a write of the cycle before it is lost, against "Design cycles in
-order" in :doc:`interface`. The block is therefore built and handed over with
-``ADDRESS_ORDER`` at 0, and 1 is a trial setting for the testbench and the flow.
+cycle waits for the cycle before it. At 1, as built, it waits only for the
+older cycle's entry of its own address (see Per-address order). At 0 it waits
+for the whole older cycle (see Ordering), as in release 1.0. The top passes
+``WINDOW_ADDRESS_ORDER``, whose default is 1 unless the define
+``DMS_WHOLE_CYCLE_ORDER`` is set, so that a bench can select the older rule
+without overriding a parameter of the top. What the per-address order leaves
+in memory after a cclk or lclk reset, and what a reply then proves, is given in
+:doc:`interface` under Memory after a reset.
 
 The three design cycles in the window are called A (the oldest unfinished
 cycle), A+1 and A+2. Each entry carries the low two bits of its cycle number
@@ -223,7 +220,7 @@ Room for later cycles
 ~~~~~~~~~~~~~~~~~~~~~
 
 While A is open, the cycles after A together hold at most ``ENTRIES``/3
-entries (9 of 28). In general the cap applies to every cycle after the oldest
+entries (12 of 36). In general the cap applies to every cycle after the oldest
 open cycle, so that when A is closed but still draining, A+1 may grow while
 A+2 stays within the cap. This keeps the guarantee across the step in which
 A+1 becomes A.
@@ -240,8 +237,8 @@ Largest design cycle
 ~~~~~~~~~~~~~~~~~~~~
 
 Cycle A always has ``ENTRIES`` - ``ENTRIES``/3 entries available, so a design
-cycle with up to that many distinct addresses never splits. At 28 entries
-this is the limit of 19 addresses that :doc:`interface` states. :doc:`plan`
+cycle with up to that many distinct addresses never splits. At 36 entries
+this is the limit of 24 addresses that :doc:`interface` states. :doc:`plan`
 gives the figures for the other sizes and how the size was chosen.
 
 Closure and start
@@ -345,7 +342,8 @@ of making a link under Links.
 Note that the accesses of A+1 to other addresses can take effect while A still
 has accesses pending, and A+1 can even finish before A. The ports cannot tell
 in normal operation, but a cclk or lclk reset can, because it clears the
-window and keeps the memory (finding T1).
+window and keeps the memory. :doc:`interface` states the outcome under Memory
+after a reset.
 
 Links
 ^^^^^

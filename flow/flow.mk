@@ -11,7 +11,7 @@ flow_reports := $(flow_build)/reports
 FLOW_HOME ?= /opt/orfs/flow
 # WINDOW_ENTRIES overrides the RTL's default window size when set.
 WINDOW_ENTRIES ?=
-# WINDOW_ADDRESS_ORDER=1 builds the window with the per-address order, which is off unless set.
+# WINDOW_ADDRESS_ORDER=0 builds the window with the whole-cycle order of release 1.0.
 WINDOW_ADDRESS_ORDER ?=
 FLOW_SDC ?= $(flow_root)/constraints/dms_home_flow.sdc
 FLOW_NETLIST ?=

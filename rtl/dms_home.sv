@@ -3,7 +3,7 @@
 module dms_home
   import dms_pkg::*;
 #(
-  parameter int WINDOW_ENTRIES = 28,
+  parameter int WINDOW_ENTRIES = 36,
   parameter bit WINDOW_ADDRESS_ORDER = ADDRESS_ORDER_DEFAULT
 ) (
   // link port 0
@@ -60,8 +60,8 @@ module dms_home
   // test
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [15:0]  scan_in,
-  output logic [15:0]  scan_out
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
 );
 
   // link ports as arrays

@@ -31,13 +31,16 @@ package dms_pkg;
   // priority order after reset: ranks 0 to 3 held by ports 0 to 3
   localparam logic [7:0] PRIORITY_DEFAULT = 8'hE4;
 
-  // window ordering between cycles: 0 for the whole cycle, 1 per address
-  // A bench enables the per-address rule with the define DMS_ADDRESS_ORDER,
+  // scan chains, each within one clock domain
+  localparam int SCAN_CHAINS = 17;
+
+  // window ordering between cycles: 1 per address, 0 for the whole cycle
+  // A bench selects the whole-cycle rule with the define DMS_WHOLE_CYCLE_ORDER,
   // because it may not override the top's parameters.
-`ifdef DMS_ADDRESS_ORDER
-  localparam bit ADDRESS_ORDER_DEFAULT = 1'b1;
-`else
+`ifdef DMS_WHOLE_CYCLE_ORDER
   localparam bit ADDRESS_ORDER_DEFAULT = 1'b0;
+`else
+  localparam bit ADDRESS_ORDER_DEFAULT = 1'b1;
 `endif
 
 endpackage

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the estimate of about 50,000 cells
-cells = 100000
+# ceiling: twice the planned size of about 145,000 cells, which replaces the first estimate of
+# 50,000 now that every unit is at full size and the window meets the throughput
+cells = 290000
 
 [limits]
 ir_drop_pct = 3.0
@@ -80,13 +81,22 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# throughput: requests accepted per lclk cycle, conflict-free workload
+# throughput: requests accepted per lclk cycle without bank conflict, on reads, writes and a mix
 [[goal]]
 figure = "bench_requests_per_cycle"
 min = 4.0
 
-# outline fixed at RTL freeze: the 265.68 um square bounding box of the L, whose three quarters
-# hold the cells, scan flops and macros at 52% utilisation
+[[goal]]
+figure = "bench_requests_per_cycle_writes"
+min = 4.0
+
+[[goal]]
+figure = "bench_requests_per_cycle_mixed"
+min = 4.0
+
+# outline: the 274.32 um square bounding box of the L, whose arms hold the cells, scan flops and
+# macros of the window that sustains four requests per cycle at 52% utilisation around the link
+# controller's unchanged 132.84 um square notch
 [[goal]]
 figure = "die_area_um2"
-max = 70586
+max = 75252

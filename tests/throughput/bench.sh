@@ -30,8 +30,8 @@ grep -q "parameter int WINDOW_ENTRIES = $entries," "$tree/rtl/dms_home.sv" || {
   echo "BENCH FAIL (window size not set in the copy)"
   exit 1
 }
-if [ "$order" = 1 ]; then
-  sed -i '1a `define DMS_ADDRESS_ORDER' "$tree/rtl/dms_pkg.sv"
+if [ "$order" = 0 ]; then
+  sed -i '1a `define DMS_WHOLE_CYCLE_ORDER' "$tree/rtl/dms_pkg.sv"
 fi
 
 # Give every run of the bench the window size

@@ -3,8 +3,8 @@
 #   tests/throughput/run.sh ENTRIES ORDER     ORDER 0 waits for the whole older cycle, 1 per address
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-entries=${1:-28}
-order=${2:-0}
+entries=${1:-36}
+order=${2:-1}
 cells="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell"
 build="$root/build/throughput/entries${entries}_order${order}"
 mkdir -p "$build/rtl"
@@ -19,8 +19,8 @@ sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))
   exit 1
 }
 define=""
-if [ "$order" = 1 ]; then
-  define="-DDMS_ADDRESS_ORDER"
+if [ "$order" = 0 ]; then
+  define="-DDMS_WHOLE_CYCLE_ORDER"
 fi
 
 # Build the bench with the occupancy monitor bound into the window
