@@ -13,15 +13,18 @@ after release 1.0, which misses the targets listed under `Open items`_.
 Outline and notch
 -----------------
 
-The block's bounding box is a square of 265.68 um. The notch is its upper
-right quarter, from (132.84, 132.84) um to the corner, and the L holds the
-other three quarters, 52,939 um\ :sup:`2`. You place the block in its own
-orientation (R0) with the notch against the link controller.
+The block's bounding box is a square of 274.32 um. The notch is its upper
+right corner, a square of 132.84 um from (141.48, 141.48) um to the corner,
+and the L holds the rest, 57,606 um\ :sup:`2`. The notch has the size of
+release 1.0 and the pins on its edges keep their order and their places
+relative to the notch, so the link controller is unchanged. Release 1.1 grows
+only the two arms, by 8.64 um each. You place the block in its own orientation
+(R0) with the notch against the link controller.
 
 The standard-cell rows end at the notch edges, and the M1 and M2 rails along
 the notch's lower edge are centred on it, so the upper half of each rail
 (9 nm) lies inside the notch. The block therefore keeps a band of 0.1 um along
-both notch edges. Everything from (132.94, 132.94) um to the corner is free
+both notch edges. Everything from (141.58, 141.58) um to the corner is free
 on every layer:
 
 * The LEF obstructs each layer over the L and the band, and has no
@@ -46,7 +49,7 @@ The pins lie on three edges in the order of the pin order file
 is written to match the link controller's pins. Each pin is a shape of the
 layer's width, 0.3 um long, inside the outline and touching its edge. The
 places below are the centres of the first and last pin shapes of each edge,
-in the order of the file, from the final layout of run R4, whose pins are R3's.
+in the order of the file, as the pin stage of release 1.1 places them.
 
 .. list-table::
    :header-rows: 1
@@ -57,22 +60,23 @@ in the order of the file, from the final layout of run R4, whose pins are R3's.
      - first to last pin (um)
      - pitch
      - pins
-   * - notch, vertical edge (x = 132.84 um)
+   * - notch, vertical edge (x = 141.48 um)
      - M6
-     - y = 263.632 down to 163.600
+     - y = 272.272 down to 172.240
      - 0.192 um
      - link ports 0 and 1, then ``cclk_rst_n`` and ``cclk`` (522 pins)
-   * - notch, horizontal edge (y = 132.84 um)
+   * - notch, horizontal edge (y = 141.48 um)
      - M7
-     - x = 134.864 to 234.896
+     - x = 143.504 to 243.536
      - 0.192 um
      - ``lclk`` and ``lclk_rst_n``, then link ports 2 and 3 (522 pins)
    * - bottom edge, gap of the bank row (y = 0)
      - M7
-     - x = 97.232 to 164.624
-     - 0.576 um
-     - APB, ``pclk_rst_n``, ``pclk``, ``tck``, ``test_mode``, ``scan_en``,
-       ``scan_in[15:0]`` and ``scan_out[15:0]`` (118 pins)
+     - x = 97.232 to 173.392
+     - 0.640 um
+     - ``scan_en``, ``scan_in[0:16]``, the APB inputs, ``pclk_rst_n``,
+       ``tck`` (x = 139.472 um, under the clock controllers), ``pclk``,
+       ``test_mode``, the APB outputs and ``scan_out[0:16]`` (120 pins)
 
 Within each link port the order is ``req_valid``, ``req_flit[0:127]``,
 ``req_ready``, ``rsp_valid``, ``rsp_flit[0:127]``, ``rsp_ready``.
@@ -246,13 +250,23 @@ The link ports close within 5.9 ns of the fall of ``cclk_rst_n`` and within
 once both datapaths are out of reset and the priority order has been loaded
 again, which after a short reset can take up to about 50 ns.
 
+A cclk or lclk reset in mid-traffic loses the flits and replies inside the
+block and keeps the memory. Release 1.1 keeps the design cycles in order for
+each address, so after such a reset the words of different addresses can stop
+at different design cycles (:doc:`interface`, Memory after a reset). A reply of
+cycle m proves that the writes of cycle m - 2 and earlier have been written,
+one cycle less than under the whole-cycle order of release 1.0. The link
+controller must therefore keep the writes of the cycles after m - 2 and replay
+them in order, each as a design cycle of its own, after the reset.
+
 Test
 ----
 
 ``test_mode`` is static and is driven from the chip's test controller, 0 in
-functional operation. ``scan_en`` and ``scan_in[15:0]`` come from the tester,
-and ``scan_out[15:0]`` go back to it. The block holds 16 scan chains of at
-most 1,200 flops, and each chain stays within one clock domain.
+functional operation. ``scan_en`` and ``scan_in[16:0]`` come from the tester,
+and ``scan_out[16:0]`` go back to it. The block holds 17 scan chains of at
+most 1,200 flops, one more than release 1.0, and each chain stays within one
+clock domain.
 
 .. list-table::
    :header-rows: 1

@@ -282,45 +282,76 @@ In normal operation the design cycles take effect in order. A read of cycle
 n + 1 sees the kept writes of cycle n and of every earlier cycle. A read of
 cycle n never sees a write of cycle n + 1, however late the read is served.
 
-Inside the block the order is kept for each address. An access of cycle n + 1
-waits for the accesses of cycle n to its own address, and for the closure of
-cycle n, but not for cycle n's accesses to other addresses (:doc:`window`,
-Per-address order). The ports cannot tell this from a whole-cycle order while
-the block runs. It shows only after a cclk or lclk reset in mid-traffic, as
-given under Memory after a reset.
+Inside the block the order is kept for each address (:doc:`window`,
+Per-address order). A read of cycle n + 1 waits for cycle n to close and for
+cycle n's write of its address. A write of cycle n + 1 waits for cycle n + 1 to
+close, for its own read, and for cycle n's read and write of its address. After
+a split of cycle n, every access of cycle n + 1 also waits for the accesses of
+cycle n from before the split, at every address. An access of cycle n + 1 does
+not wait for cycle n's accesses to other addresses. The ports cannot tell this
+from a whole-cycle order while the block runs. It shows only after a cclk or
+lclk reset in mid-traffic, as given below.
 
 Memory after a reset
 --------------------
 
-A cclk or lclk reset clears the window and the FIFOs and keeps the memory
-(see Resets). The design cycles in flight at the reset are those of which at
-least one flit was accepted and whose accesses had not all been granted. Let
-n\ :sub:`0` be the oldest of them. After the reset each word holds one of:
+A cclk or lclk reset clears the window and the FIFOs and keeps the memory (see
+Resets). A write counts as written when it has reached its bank. A write
+granted in the last three cclk cycles before the cclk datapath is reset has not
+reached its bank and is lost. Let n\ :sub:`0` be the oldest design cycle that has
+a kept write not yet written when the cclk datapath is reset. Each word then
+holds the value that results from all its kept writes of the cycles before
+n\ :sub:`0`, followed by some of its kept writes of the cycles from
+n\ :sub:`0` on, always the earliest ones in cycle order. Within a cycle that
+split, the writes from before the split come before those after it, so a word
+can hold a write from before the split that the write after it would have
+replaced. When no kept write is waiting, every word holds its last kept write.
 
-- its value from before cycle n\ :sub:`0`
-- the kept write of one of the cycles in flight to that word
-- for a cycle in flight that split, a write to that word from before the
-  split, which the write after the split would have replaced
+It follows that, until the next write reaches it, a word never holds an older
+cycle's value once a newer one has been written. Words of different addresses
+can stop at different cycles, so the memory can hold the write of cycle n + 1
+to one address while the write of cycle n to another address is lost.
 
-A word never returns to an older cycle's value once a newer one was stored in
-it. Words of different addresses can hold values from different cycles, so the
-memory can hold the write of cycle n + 1 to one address while the write of
-cycle n to another address is lost.
+A reply tells you which writes have been written. When you have received a reply
+of cycle m (its cycle field), every kept write of cycle m - 2 and of every
+earlier cycle has been written to its bank, and a write of the same word in a
+later cycle may since have replaced it. The figure 2 follows from the window's
+rules. A read of cycle m is granted only while cycle m - 1 or m is the window's
+oldest cycle A, so every access of cycle m - 2 has been granted before it, and a
+granted write reaches its bank at least four cclk cycles before a read granted
+in the same clock reaches the egress FIFO. Cycle m - 1 gives no such proof,
+because a read of m waits only for m - 1 to close and for the write of its own
+address. For the word that it read, the reply of m also proves the writes of
+cycle m - 1 and earlier.
 
-A reply tells you which writes are certainly in memory. When you have received
-a reply of cycle m (its cycle field), every kept write of cycle m - 2 and of
-every earlier cycle is in memory. The figure 2 follows from the window's
-rules. A read of cycle m is granted only while cycle m - 1 or m is the oldest
-unfinished cycle, so every access of cycle m - 2 has been granted before it, and
-a granted write reaches its bank four cclk cycles before a read granted in the
-same clock reaches the egress FIFO. Cycle m - 1 gives no such proof, because a
-read of m waits only for m - 1 to close and for the write of its own address.
+Replay after a reset
+~~~~~~~~~~~~~~~~~~~~
 
-After such a reset the link controller must therefore replay, in cycle order,
-the writes of every cycle after m - 2, where m is the newest cycle of which a
-reply was received. Flits accepted before the reset can be lost in any case, so
-the replay is needed under any order. Replaying in order restores every word
-to the value that the design cycles define.
+A flit is accepted when it is transferred at the port (see Link transfers).
+Flits accepted before a reset can be lost, so after a cclk or lclk reset the
+link controller must replay, in cycle order, the writes of every cycle after
+m - 2, where m is the newest cycle of which a reply was received. Send each
+replayed cycle as a design cycle of its own, with its original ports and last
+bits, because two cycles merged into one would let the port ranks pick the kept
+write instead of the cycle order. The replay then restores every word to the
+value that the design cycles define, provided that each replayed cycle runs
+under the priority order that it used before the reset. A PRIORITY write, or a
+pclk reset, whose new order takes effect within the replayed cycles makes their
+outcome that of the new order, so replay from the cycle before the order
+changed if you need the earlier outcome.
+
+Replies that were waiting in the egress FIFOs are lost in the reset, and a read
+cannot in general be sent again. A read of cycle k to a word X that is sent
+again returns the value that the design cycles define only if no write to X of
+cycle k or later was accepted before the reset, and only once the replayed
+writes of the cycles before k have been sent. Otherwise take the value from your
+own record of the writes, or treat the read as lost. The same holds under a
+whole-cycle order.
+
+Writes get no reply, so the replay point moves only with reads. If you need a
+bounded record of the writes, send at least one read in every N design cycles
+(any address serves), and keep the writes of the cycles after the newest such
+reply less 2.
 
 Where requests meet
 -------------------

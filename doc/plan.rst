@@ -121,9 +121,10 @@ the wrappers ``dms_bank_ram``, ``dms_fifo_ram``, ``dms_clock_gate``,
        in cclk
    * - ``dms_window``
      - 1
-     - request window of ``WINDOW_ENTRIES`` entries (28) in flops, holding up to
+     - request window of ``WINDOW_ENTRIES`` entries (36) in flops, holding up to
        three design cycles, with four insertions per clock, each compared with
-       every entry
+       every entry, and a link from each entry to the entry of its address in
+       the cycle before
    * - ``dms_scheduler``
      - 1
      - four issue slots with a pre-selection stage, the per-bank grant among
@@ -269,14 +270,15 @@ to A+2 while a closed A drains, so A+1 keeps its two thirds when it becomes A
 (finding 1 in :doc:`protocol_models`). The third cycle is there for
 throughput, because the scheduler can pre-select work of A+1 while A finishes.
 
-With the 28 entries built, later cycles hold at most 9 entries while A is
-open, so cycle A always has 19. That is the design-cycle limit that
+With the 36 entries built, later cycles hold at most 12 entries while A is
+open, so cycle A always has 24. That is the design-cycle limit that
 :doc:`interface` states with its split rules.
 
-Each entry holds 91 flops (valid 1, cycle tag 2, address 12, reply and
-answered masks 8, write pending 1, writer port 2, write data 64 and sealed 1),
-and its address is compared with all four incoming requests every clock. At
-28 entries the window holds 2,548 entry flops and 112 address comparators.
+Each entry holds 98 flops (valid 1, cycle tag 2, address 12, reply and
+answered masks 8, write pending 1, writer port 2, write data 64, sealed 1, and
+the link of 1 flop and a 6-bit entry index), and its address is compared with
+all four incoming requests every clock. At 36 entries the window holds 3,528
+entry flops and 144 address comparators.
 
 Window size
 ~~~~~~~~~~~
@@ -328,9 +330,10 @@ design cycles of 4 to 12 addresses.
      - 32
      - 4.00
 
-28 entries is the smallest size that sustains four requests per lclk cycle,
-and it is the one built. The synthesis at 28 entries gives 119,191 cells,
-99,200 of them without buffers, and 17,258 flops (run P4 in ``runs/``).
+28 entries is the smallest size that sustains four requests per lclk cycle on
+reads, and release 1.0 was built with it and the whole-cycle order. Writes need
+more, as derived under Throughput. Release 1.1 is built with 36 entries and the
+per-address order. Its synthesis gives 144,959 cells and 18,485 flops.
 
 Egress FIFO depth
 ~~~~~~~~~~~~~~~~~
@@ -387,78 +390,85 @@ Throughput
 The requirement is four requests per lclk cycle on a load without bank
 conflicts, which is 4.0 G requests per second. cclk runs 5% above the flit
 rate, so this is 3.81 accesses per cclk cycle out of the four slots, and each
-ingress FIFO drains one flit per cclk cycle, faster than the port fills it. The
-remaining 0.19 slot per cclk cycle is the margin for the cycle barrier, which
-speculative pre-selection of A+1 keeps short. The sustained all-read workload
-of the testbench (``test=workload``) measures the figure, which the sign-off
-goal holds to at least 4.0 requests per lclk cycle. At 28 entries it reaches
-4.00.
+ingress FIFO drains one flit per cclk cycle, faster than the port fills it.
+The testbench measures three loads: all reads (``test=workload``), all writes
+and a mix with every second access a write (both ``test=throughput``). The
+sign-off goals hold each of them to at least 4.0 requests per lclk cycle.
 
-Throughput with writes is below four requests per lclk cycle at every window
-size, and this is an open limitation. The testbench run ``test=throughput``
-measures it.
+With the whole-cycle order of release 1.0, a write of A+1 waits for every
+access of A, so A finishes late and the window has no room for A+3. At 28
+entries that gives 2.50 all-write and 3.36 mixed, and no size reaches four
+(3.55 and 3.79 at 48 entries). The per-address order (``ADDRESS_ORDER`` = 1,
+:doc:`window`) lets an access of A+1 wait only for the entry of its own address
+in A, and for the closures.
+
+The window size then follows from Little's law. At full rate a write entry
+lives 6.0 cclk cycles under the per-address order, 1.5 to the closure of its
+cycle and 4.5 from there to its release, so four requests per lclk cycle keep
+3.81 x 6.0 = 22.9 entries valid. An entry is also held while it is a port's
+reserved candidate and while the update stage allocates it, up to 8 more,
+which makes 31 entries. As entries come in pools of four, 32 falls just short
+(3.956 all-write) and 36 leaves room.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 24 24 24
 
-   * - ``WINDOW_ENTRIES``
-     - addresses per cycle
-     - all-write stream
-     - mixed stream
-   * - 28
-     - 16
+   * - ``WINDOW_ENTRIES``, order
+     - all reads
+     - all writes
+     - mixed
+   * - 28, whole cycle (release 1.0)
+     - 4.00
      - 2.50
      - 3.36
-   * - 48
-     - 32
-     - 3.55
-     - 3.79
+   * - 28, per address
+     - 4.00
+     - 2.94
+     - 4.00
+   * - 32, per address
+     - 4.00
+     - 3.96
+     - 4.00
+   * - 36, per address (built)
+     - 4.00
+     - 4.00
+     - 4.00
 
-The writes of a design cycle wait until the cycle has closed, and while the
-oldest cycle is open the later cycles are capped at ``WINDOW_ENTRIES``/3
-entries (9 of 28). The window then runs out of room for the next cycles while
-the writes of the oldest one drain. Design cycles of fewer than 16 addresses
-do not help, because they turn over too slowly (2.80 requests per lclk cycle
-with 8 addresses per cycle). The sign-off goal covers the conflict-free
-all-read load only, so the limitation does not fail it.
-
-The window has a trial setting, the per-address order (``ADDRESS_ORDER`` = 1,
-set with ``WINDOW_ADDRESS_ORDER`` or the define ``DMS_ADDRESS_ORDER``, see
-:doc:`window`), under which an access of A+1 waits only for the entry of its
-own address in A. It turns speculative pre-selection off and adds a link of
-one flop and an entry index to each entry (6 flops at 28 entries, 7 at 36).
-With it the testbench measures 4.00 all-read, 2.94 all-write and 4.00 mixed
-at 28 entries, and 4.00 on all three streams at 36 entries (testbench
-``test=throughput`` at commit e624331, ``runs/write_throughput.rst``). It is
-not built or handed over, because its review left finding T1 open, and at 36
-entries the die sized at 52% is 76,441 um2, over the outline, and the cclk scan
-chains hold up to 1,230 flops (run P8). The figures of this plan (entry flops,
-scan chain fill, throughput) are for the setting 0.
+The per-address order turns speculative pre-selection off and adds 7 flops to
+each entry. Its cost to the reset outcome is stated in :doc:`interface` under
+Memory after a reset. The attempts and the measurements are recorded in
+``runs/write_throughput.rst``.
 
 Outline
 ~~~~~~~
 
-The outline is an L: a square bounding box whose upper-right quarter is a
-notch for the link controller. The core area follows from the 52% starting
-utilisation of cells and macros over the L.
+The outline is an L: a square bounding box whose upper-right corner is a
+notch for the link controller. The notch is 132.84 um square, as in release
+1.0, because the link controller is the same in all eight slices and its pins
+must meet the block's notch pins in order. Only the two arms grow with the
+block.
+
+The L must hold the cells and macros at the 52% starting utilisation. The
+macros take 16 x 16.72 x 42.0 + 8 x 8.36 x 28.0 = 13,108 um2. At 36 entries
+the placement of the synthesised netlist, with its scan flops, needs an L of
+57,219 um2 at 52%. With a notch of side n and a box of side s the L is
+s\ :sup:`2` - n\ :sup:`2`, so
 
 .. math::
 
-   A_L = \frac{A_{macro} + A_{cell}}{0.52}, \qquad
-   s = \sqrt{\tfrac{4}{3} A_L}
+   s = \sqrt{A_L + n^2} = \sqrt{57{,}219 + 132.84^2} = 273.6\ \mathrm{um}
 
-The macros take 16 x 16.72 x 42.0 + 8 x 8.36 x 28.0 = 13,108 um2, about
-13,100 um2. The synthesis at 28 entries gives 27,047 um2 with the macros,
-so about 13,900 um2 of standard cells. The flow sizes the L for 52% over its
-area, which gives a bounding box of 265.68 um a side with a notch of
-132.84 um, and an L-shaped core of 52,832 um2. Placed, with taps, scan flops
-and repair buffers, the utilisation over the L is 53.5% (run P4).
+On the floorplan's 2.16 um step (where rows, M4 tracks and macro corners meet)
+that gives a box of 274.32 um a side, 75,252 um2, with the notch from
+(141.48, 141.48) to the upper right corner and an L of 57,606 um2. The flow
+fixes this outline and reports the starting utilisation that the netlist gives
+in it (51.1% with the scan estimate).
 
 The bank rows set a floor on the side. The left edge holds five bank heights
 (the corner row and four pairs), 210 um, and the bottom edge four pairs of
-45.4 um, 182 um, with the pin gap. If the cell area gives a side below about
-220 um, the banks set the box and the utilisation falls below 52%.
+45.4 um, 182 um, with the pin gap. The notch edges must hold 522 pins each,
+104 um with their margins, which the 132.84 um notch does.
 
 Floorplan
 ---------
@@ -642,8 +652,11 @@ hold also at FF.
    * - static IR drop
      - within 3% per rail, with 3 mW per bank and 1 mW per FIFO macro
    * - cell count
-     - at most 100,000 (twice the estimate)
+     - at most 290,000 (twice the planned size of about 145,000)
    * - throughput
-     - at least 4.0 requests per lclk cycle, conflict-free load
+     - at least 4.0 requests per lclk cycle without bank conflict, on reads,
+       writes and a mix
+   * - outline
+     - bounding box at most 75,252 um2 (274.32 um square), notch 132.84 um
    * - read latency
      - at most 8 cclk cycles from issue to the egress FIFO

@@ -27,10 +27,16 @@ foreach inst [$block getInsts] {
 puts [format "Netlist: cells %.0f um2, scan growth %.0f um2, macros %.0f um2" \
   $cell_area $scan_growth $macro_area]
 
-# Size the L from the utilisation target. The notch takes the upper-right quarter of the
-# bounding box, so the L holds three quarters of it.
-set l_area [expr {($cell_area + $scan_growth + $macro_area) / $core_utilisation}]
-set side [expr {sqrt($l_area / 0.75)}]
+# Report the starting utilisation in the fixed outline. The notch takes the upper-right corner
+# of the bounding box, and the L holds the rest.
+set side $die_side
+set notch [expr {$side - $notch_size}]
+set l_area [expr {$side * $side - $notch_size * $notch_size}]
+set start [expr {($cell_area + $scan_growth + $macro_area) / $l_area}]
+puts [format "Die %.2f x %.2f um, notch from (%.2f, %.2f), L area %.0f um2" \
+  $side $side $notch $notch $l_area]
+puts [format "Starting utilisation %.1f%% of the L (target %.0f%%)" [expr {100 * $start}] \
+  [expr {100 * $core_utilisation}]]
 
 # Keep the side wide enough for the bank row: four facing pairs, three gaps and the pin gap.
 set bank [[ord::get_db] findMaster $bank_master]
@@ -39,11 +45,9 @@ set bank_height [expr {[$bank getHeight] / double($dbu)}]
 set pair_width [expr {2 * $bank_width + $bank_channel}]
 set bank_row_width [expr {4 * $pair_width + 2 * $bank_pair_gap + 24.0}]
 set bank_column_height [expr {5 * $bank_height + 4 * $bank_pair_gap + 8.0}]
-set side [expr {max($side, $bank_row_width, $bank_column_height)}]
-set side [expr {ceil($side / $die_step) * $die_step}]
-set half [expr {$side / 2}]
-puts [format "Die %.2f x %.2f um, notch from (%.2f, %.2f), L area %.0f um2" \
-  $side $side $half $half [expr {0.75 * $side * $side}]]
+if {$side < max($bank_row_width, $bank_column_height)} {
+  error "The outline of $side um is too small for the bank row or column"
+}
 
 # Place die, core and rows. The core leaves one row free at the bottom and top edges, so the
 # rails there lie inside the die and keep their vias.
@@ -53,8 +57,8 @@ initialize_floorplan -die_area "0 0 $side $side" \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # cut the rows at the notch
-set notch_x [expr {round($half * $dbu)}]
-set notch_y [expr {round($half * $dbu)}]
+set notch_x [expr {round($notch * $dbu)}]
+set notch_y [expr {round($notch * $dbu)}]
 foreach row [$block getRows] {
   set origin [$row getOrigin]
   if {[lindex $origin 1] < $notch_y} {

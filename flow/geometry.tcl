@@ -2,7 +2,7 @@
 
 set die [$block getDieArea]
 set side [expr {[$die xMax] / double($dbu)}]
-set half [expr {$side / 2}]
+set notch [expr {$side - $notch_size}]
 
 # macro sizes
 set bank [[ord::get_db] findMaster $bank_master]

@@ -31,15 +31,15 @@ foreach pair {0 1 2 3} {
 # Each port's two ingress macros face each other around a channel against the notch, centred
 # on the port's pins: ports 0 and 1 on the vertical edge, 2 and 3 on the horizontal edge.
 set fifo_pair [expr {2 * $fifo_width + $fifo_channel}]
-foreach port {0 1} centre [list [expr {$side - $half / 4}] [expr {$half + $half / 4}]] {
-  set x [expr {$half - $fifo_pair}]
+foreach port {0 1} centre [list [expr {$side - $notch_size / 4}] [expr {$notch + $notch_size / 4}]] {
+  set x [expr {$notch - $fifo_pair}]
   set y [snap [expr {$centre - $fifo_height / 2}] $macro_grid]
   dict set places fifo${port}_low [list $x $y MY]
   dict set places fifo${port}_high [list [expr {$x + $fifo_width + $fifo_channel}] $y R0]
 }
-foreach port {2 3} centre [list [expr {$half + $half / 4}] [expr {$side - $half / 4}]] {
+foreach port {2 3} centre [list [expr {$notch + $notch_size / 4}] [expr {$side - $notch_size / 4}]] {
   set x [snap [expr {$centre - $fifo_pair / 2}] $macro_grid]
-  set y [snap [expr {$half - $fifo_height}] $macro_grid]
+  set y [snap [expr {$notch - $fifo_height}] $macro_grid]
   dict set places fifo${port}_low [list $x $y MY]
   dict set places fifo${port}_high [list [expr {$x + $fifo_width + $fifo_channel}] $y R0]
 }

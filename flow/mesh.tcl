@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] geometry.tcl]
-set notch [expr {round($half * $dbu)}]
+set notch [expr {round($notch * $dbu)}]
 
 # Add straps on M8 and M9 between the grid's own, so that each rail has mesh_straps straps in every
 # mesh pitch. M8 and M9 carry no signals, so every routed wire stays in place. The grid stage

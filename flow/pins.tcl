@@ -6,8 +6,8 @@ source [file join [file dirname [info script]] geometry.tcl]
 # Each edge runs from its first pin to its last: x, y of the start and of the end, and the
 # side of the edge the pin shape lies on.
 set edges [dict create \
-  notch_vertical [list $half [expr {$side - $pin_edge_margin}] $half [expr {$half + $pin_edge_margin}] west] \
-  notch_horizontal [list [expr {$half + $pin_edge_margin}] $half [expr {$side - $pin_edge_margin}] $half south] \
+  notch_vertical [list $notch [expr {$side - $pin_edge_margin}] $notch [expr {$notch + $pin_edge_margin}] west] \
+  notch_horizontal [list [expr {$notch + $pin_edge_margin}] $notch [expr {$side - $pin_edge_margin}] $notch south] \
   bottom_gap [list [expr {$gap_left + $pin_edge_margin}] 0.0 [expr {$gap_right - $pin_edge_margin}] 0.0 north]]
 
 # read the pin order

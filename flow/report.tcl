@@ -44,6 +44,35 @@ dict for {index pins} $bank_pins {
 }
 sta::redirect_file_end
 
+# Report where each unit's registers were placed: their mean and the span of the middle 80% in x
+# and y, since the flattened logic between them keeps no unit name.
+sta::redirect_file_begin $reports/placed_units.rpt
+puts [format "%-12s %8s %18s %18s %18s" unit registers "mean (um)" "x, middle 80%" "y, middle 80%"]
+foreach prefix {u_window u_scheduler u_xbar_rsp g_ingress g_reply g_bank u_apb u_occ} {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] eq "NULL" || ![string match $prefix* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
+  }
+  set count [llength $xs]
+  if {$count == 0} {
+    error "No registers of $prefix in the placed design"
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set low [expr {int(0.1 * $count)}]
+  set high [expr {int(0.9 * $count)}]
+  puts [format "%-12s %8d %8.1f, %7.1f %8.1f to %7.1f %8.1f to %7.1f" $prefix $count \
+    [expr {[tcl::mathop::+ {*}$xs] / $count}] [expr {[tcl::mathop::+ {*}$ys] / $count}] \
+    [lindex $xs $low] [lindex $xs $high] [lindex $ys $low] [lindex $ys $high]]
+}
+sta::redirect_file_end
+
 # picture of the placed block
 write_def $reports/placed.def
 exec klayout -zz -r [file join [file dirname [info script]] picture.py] \

@@ -21,6 +21,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set site_name asap7sc7p5t
 set core_utilisation 0.52
 set die_step 2.16
+# The bounding box holds the 36-entry netlist at the starting utilisation, and the link
+# controller's notch keeps its size and pin order, so only the two arms grow.
+set die_side 274.32
+set notch_size 132.84
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set notch_clearance 0.1
@@ -67,7 +71,7 @@ set scan_master_format {SDFHx%s_ASAP7_75t_%s}
 
 # scan chains
 set scan_exclude {u_occ_* u_pclk_mux.* u_reset.u_sync_cclk.* u_reset.u_sync_lclk.* u_reset.u_sync_pclk.*}
-set scan_chains 16
+set scan_chains 17
 set scan_chain_limit 1200
 set scan_enable_buffer BUFx4f_ASAP7_75t_L
 

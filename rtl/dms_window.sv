@@ -766,6 +766,22 @@ module dms_window
         end
       end
     end
+
+    // check that an entry with an unsealed entry of its address in the cycle before links to it
+    // A link that is never made passes the check above, so this one looks from the other side.
+    always_ff @(posedge cclk) begin
+      if (!cclk_reset) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          for (int o = 0; o < ENTRIES; o++) begin
+            if (entry_valid_q[e] & entry_valid_q[o] & ~entry_sealed_q[o] & (entry_addr_q[o] == entry_addr_q[e])
+                & (entry_tag_q[o] == entry_tag_q[e] - 2'd1)) begin
+              assert (entry_after_q[e] && entry_before_q[e] == ENTRY_BITS'(o))
+                else $error("window entry %0d has no link to entry %0d of its address in the cycle before", e, o);
+            end
+          end
+        end
+      end
+    end
   end else begin : g_cycle_order
     assign older_write_pending = '0;
     assign older_read_pending = '0;

@@ -32,7 +32,7 @@ if {[catch {
   set die [$block getDieArea]
   set core [$block getCoreArea]
   set side [$die xMax]
-  set half [expr {$side / 2}]
+  set notch [expr {$side - round($notch_size * $dbu)}]
   set tolerance [expr {round(0.5 * $dbu)}]
 
   # settings against the specification's targets
@@ -52,12 +52,31 @@ if {[catch {
     }
   }
   verdict settings.supply_layers $supply_ok "$supply_layers, specification up to $limit_supply_top, M6 and M7 free"
-  verdict settings.scan [expr {$scan_chains == 16 && $scan_chain_limit == 1200}] \
+  verdict settings.scan [expr {$scan_chains == 17 && $scan_chain_limit == 1200}] \
     "$scan_chains chains of at most $scan_chain_limit flops"
+
+  # outline: the bounding box within the limit, and the link controller's 132.84 um notch
+  regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits_text -> limit_die
+  set die_area [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]
+  verdict outline.box [expr {[$die dx] == [$die dy] && [$die xMin] == 0 && [$die yMin] == 0 &&
+    $die_area <= $limit_die}] [format "%.2f x %.2f um, %.0f um2, limit %s um2" \
+    [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $die_area $limit_die]
+  set notch_corner {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+      lappend notch_corner [$box xMin] [$box yMin]
+    }
+  }
+  set notch_ok [expr {$notch_corner eq [list $notch $notch] &&
+    $side - $notch == round(132.84 * $dbu)}]
+  verdict outline.notch $notch_ok [format "notch from (%s) to the upper right corner, %.2f um square" \
+    [join [lmap value $notch_corner {format %.2f [expr {$value / double($dbu)}]}] ", "] \
+    [expr {($side - $notch) / double($dbu)}]]
 
   # L-shaped core and utilisation
   set core_area [expr {double([$core dx]) * [$core dy]}]
-  set notch_area [expr {double([$core xMax] - $half) * ([$core yMax] - $half)}]
+  set notch_area [expr {double([$core xMax] - $notch) * ([$core yMax] - $notch)}]
   set l_area [expr {($core_area - $notch_area) / ($dbu * $dbu)}]
   set cell_area 0.0
   set macro_area 0.0
@@ -84,13 +103,13 @@ if {[catch {
   set inside 0
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {[$box xMax] > $half && [$box yMax] > $half} {
+    if {[$box xMax] > $notch && [$box yMax] > $notch} {
       incr inside
     }
   }
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMax] > $half && [$box yMax] > $half} {
+    if {[$box xMax] > $notch && [$box yMax] > $notch} {
       incr inside
     }
   }
@@ -98,7 +117,7 @@ if {[catch {
   set hard 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {![$blockage isSoft] && [$box xMin] <= $half && [$box yMin] <= $half &&
+    if {![$blockage isSoft] && [$box xMin] <= $notch && [$box yMin] <= $notch &&
         [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
       set hard 1
     }
@@ -107,7 +126,7 @@ if {[catch {
   set blocked {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box xMin] <= $half + $tolerance && [$box yMin] <= $half + $tolerance &&
+    if {[$box xMin] <= $notch + $tolerance && [$box yMin] <= $notch + $tolerance &&
         [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
       lappend blocked [[$box getTechLayer] getName]
     }
@@ -128,7 +147,7 @@ if {[catch {
     }
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {[$box xMax] > $half + $tolerance && [$box yMax] > $half + $tolerance} {
+        if {[$box xMax] > $notch + $tolerance && [$box yMax] > $notch + $tolerance} {
           incr straps
         }
         if {![$box isVia] && max([$box getDX], [$box getDY]) > 4 * $dbu} {
@@ -206,7 +225,7 @@ if {[catch {
   if {[llength $problems] == 0} {
     set gap_left [[[dict get $banks 3] getBBox] xMax]
     set gap_right [[[dict get $banks 4] getBBox] xMin]
-    if {!($gap_left < $half && $gap_right > $half) || [[[dict get $banks 1] getBBox] xMax] >= $gap_left ||
+    if {!($gap_left < $notch && $gap_right > $notch) || [[[dict get $banks 1] getBBox] xMax] >= $gap_left ||
         [[[dict get $banks 6] getBBox] xMin] <= $gap_right} {
       lappend problems "the bottom gap is not below the inner corner between two pairs each side"
     }
@@ -218,14 +237,14 @@ if {[catch {
       set box [$inst getBBox]
       if {$port < 2} {
         set outer [expr {max($outer, [$box xMax])}]
-        set inner [expr {$inner && [$box yMin] >= $half && [$box xMax] <= $half}]
+        set inner [expr {$inner && [$box yMin] >= $notch && [$box xMax] <= $notch}]
       } else {
         set outer [expr {max($outer, [$box yMax])}]
-        set inner [expr {$inner && [$box xMin] >= $half && [$box yMax] <= $half}]
+        set inner [expr {$inner && [$box xMin] >= $notch && [$box yMax] <= $notch}]
       }
     }
     set edge [expr {$port < 2 ? "vertical" : "horizontal"}]
-    if {[llength $macros] != 2 || !$inner || $outer < $half - 3 * $tolerance} {
+    if {[llength $macros] != 2 || !$inner || $outer < $notch - 3 * $tolerance} {
       lappend problems "ingress macros of port $port are not against the notch's $edge edge"
     }
   }
@@ -300,12 +319,12 @@ if {[catch {
     }
     switch -- $edge {
       notch_vertical {
-        set ok [expr {[$box xMax] == $half && $y > $half}]
+        set ok [expr {[$box xMax] == $notch && $y > $notch}]
         set along [expr {-$y}]
         set expected {^link[01]_|^cclk}
       }
       notch_horizontal {
-        set ok [expr {[$box yMax] == $half && $x > $half}]
+        set ok [expr {[$box yMax] == $notch && $x > $notch}]
         set along $x
         set expected {^link[23]_|^lclk}
       }

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] .. flow geometry.tcl]
 
 # The rails along the notch edges are centred on them, so the block keeps the band of the
 # floorplan's clearance inside the notch and leaves the rest free.
-set edge [expr {$half + $notch_clearance}]
+set edge [expr {$notch + $notch_clearance}]
 puts [format "handoff abstract: die %.2f um square, notch free from (%.2f, %.2f)" $side $edge $edge]
 
 # Write the netlist without fillers and taps for timing and simulation, and the netlist with

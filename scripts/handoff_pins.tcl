@@ -17,8 +17,8 @@ source [file join [file dirname [info script]] .. flow geometry.tcl]
 # Each edge: the coordinate that its pins share, the span along it, and the direction in which
 # the order file lists them.
 set edges [dict create \
-  notch_vertical [list x $half $half $side -1] \
-  notch_horizontal [list y $half $half $side 1] \
+  notch_vertical [list x $notch $notch $side -1] \
+  notch_horizontal [list y $notch $notch $side 1] \
   bottom_gap [list y 0.0 $gap_left $gap_right 1]]
 
 # read the order file

@@ -15,10 +15,10 @@ OUTPUT = ROOT / "signoff" / "dms_home.power.toml"
 COMMAND = "python3 scripts/power_sources.py"
 
 # die and notch, as the floorplan stage makes them
-DIE_SIDE = 265.68
-NOTCH_CORNER = 132.84
+DIE_SIDE = 274.32
+NOTCH_CORNER = 141.48
 STRAP_BOTTOM = 0.261
-STRAP_TOP = 265.419
+STRAP_TOP = DIE_SIDE - STRAP_BOTTOM
 
 # M9 straps of flow/pdn.tcl. The first strap of each pair is VSS, centred on the offset, as the
 # straps of 2_pdn.odb show (VSS 1.2 to 2.8 um, VDD 11.2 to 12.8 um).
