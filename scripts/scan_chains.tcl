@@ -28,6 +28,11 @@ if {[catch {read_db $::env(CHECK_DB)} message]} {
 }
 set block [ord::get_db_block]
 puts "scan chains: read $::env(CHECK_DB)"
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set ports [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+if {$ports != $scan_chains} {
+  fail "the design has $ports scan_in ports, the flow stitches $scan_chains chains"
+}
 write_verilog $build/dms_home.v
 puts "scan chains: wrote $build/dms_home.v"
 
@@ -110,7 +115,7 @@ set chains {}
 set seen [dict create]
 set table [open $build/chains.txt w]
 set flop_list [open $build/flops.txt w]
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out "scan_out\[$chain\]"
   if {$scan_in eq "NULL" || [$block findBTerm $scan_out] eq "NULL" || [$scan_in getNet] eq "NULL"} {
@@ -189,7 +194,7 @@ close $flop_list
 
 # every scan flop on a chain
 set chained [dict size $seen]
-puts "scan chains: $chained of $scan_flops scan flops on the 16 chains"
+puts "scan chains: $chained of $scan_flops scan flops on the $scan_chains chains"
 if {$chained != $scan_flops} {
   lappend problems "[expr {$scan_flops - $chained}] scan flops on no chain"
 }
@@ -206,8 +211,8 @@ while {[gets $log line] >= 0} {
   }
 }
 close $log
-if {[dict size $stitched] != 16} {
-  fail "$::env(SCAN_STITCH_LOG) lists [dict size $stitched] chains, not 16"
+if {[dict size $stitched] != $scan_chains} {
+  fail "$::env(SCAN_STITCH_LOG) lists [dict size $stitched] chains, not $scan_chains"
 }
 foreach {chain length} $chains {
   if {[dict get $stitched $chain] != $length} {
@@ -222,4 +227,4 @@ if {[llength $problems] > 0} {
   }
   fail "[llength $problems] problems"
 }
-puts "SCAN CHAINS PASS: 16 chains, $chained flops"
+puts "SCAN CHAINS PASS: $scan_chains chains, $chained flops"
