@@ -11,7 +11,7 @@ optimize_mirroring
 # Repair setup once more, because legalisation moved the repaired cells (29 ps of slack lost
 # on the first placement), and legalise what the repair changed.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $legalise_setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -179,3 +179,6 @@ set allow_empty_gds fake.*
 set tie_cells {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H}
 set tie_separation 2
 set setup_margin 0
+# Repair setup to this margin before the last legalisation of detailed placement, because
+# legalising the repaired 36-entry netlist cost 5.7 ps (+1.1 ps repaired, -4.6 ps legalised).
+set legalise_setup_margin 10
