@@ -44,8 +44,8 @@ module dms_home_tb;
   logic pclk_rst_n = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
   // link ports
   logic [PORTS-1:0] req_valid = '0;

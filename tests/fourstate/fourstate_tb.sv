@@ -23,8 +23,8 @@ module fourstate_tb;
   logic         pclk_rst_n = 1'b1;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
-  logic [15:0]  scan_in = '0;
-  logic [15:0]  scan_out;
+  logic [dms_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [dms_pkg::SCAN_CHAINS-1:0] scan_out;
 
   logic [3:0]         req_valid = '0;
   logic [3:0][127:0]  req_flit = '0;

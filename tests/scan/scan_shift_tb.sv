@@ -4,7 +4,7 @@
 
 module scan_shift_tb;
 
-  localparam int CHAINS = 16;
+  localparam int CHAINS = 17;
   localparam int MAX_FLOPS = 1200;
   localparam int EXTRA_BITS = 256;
   localparam int MAX_CYCLES = MAX_FLOPS + EXTRA_BITS;
@@ -20,8 +20,8 @@ module scan_shift_tb;
   logic pclk_rst_n = 1'b0;
   logic test_mode = 1'b1;
   logic scan_en = 1'b1;
-  logic [15:0] scan_in = '0;
-  wire [15:0] scan_out;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire [CHAINS-1:0] scan_out;
 
   // The fast clocks run through the shift so that a fast gate left open shows as a miss.
   always #0.476 cclk = ~cclk;
@@ -148,7 +148,7 @@ module scan_shift_tb;
   initial begin
     read_table();
     make_patterns();
-    $display("scan shift: 16 chains, %0d shift cycles at a 10 ns tck", cycles);
+    $display("scan shift: %0d chains, %0d shift cycles at a 10 ns tck", CHAINS, cycles);
 
     // Release the resets in shift mode, with tck low
     #30;
@@ -205,9 +205,9 @@ module scan_shift_tb;
     end
 
     if (failures == 0) begin
-      $display("SCAN SHIFT PASS: 16 chains, %0d flops, %0d bits checked", total_flops, checked);
+      $display("SCAN SHIFT PASS: %0d chains, %0d flops, %0d bits checked", CHAINS, total_flops, checked);
     end else begin
-      $display("SCAN SHIFT FAIL: %0d of 16 chains wrong", failures);
+      $display("SCAN SHIFT FAIL: %0d of %0d chains wrong", failures, CHAINS);
     end
     $finish;
   end
