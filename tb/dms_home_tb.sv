@@ -120,7 +120,7 @@ module dms_home_tb;
   int errors = 0;
 
   // window size the specification states, and the design-cycle limit that follows from it
-  int window_entries = 28;
+  int window_entries = 36;
   int cycle_limit = 32;
 
   // random numbers (splitmix64, own state so a run repeats from its seed)
