@@ -154,8 +154,10 @@ package dms_model;
     // memory history per word
     word_state history[WORDS][$];
 
-    // latest cycle of a read answered per bank: every write of an earlier cycle
-    // to that bank has committed, because one bank serves its accesses in order
+    // per bank, a cycle before which every write to that bank has committed
+    // A read of cycle m is granted only after every access of cycle m - 2, and a bank serves
+    // its accesses in order, so its reply proves the writes up to m - 2. Under the per-address
+    // order a write of m - 1 to another address of the bank can still wait.
     int bank_proof[16];
 
     // cycles and replies
@@ -792,8 +794,8 @@ package dms_model;
         return;
       end
       trim(addr, chosen.source);
-      if (gid > bank_proof[addr % 16]) begin
-        bank_proof[addr % 16] = gid;
+      if (gid - 1 > bank_proof[addr % 16]) begin
+        bank_proof[addr % 16] = gid - 1;
       end
       start = (chosen.accepted > chosen.released) ? chosen.accepted : chosen.released;
       if (when - start > latency_max) begin
@@ -839,6 +841,24 @@ package dms_model;
 
     // datapath reset: replies in flight are lost, writes not proven are uncertain
     function void datapath_reset(realtime when);
+      // add the writes from before a split, which issue without waiting for the continuation
+      foreach (cycles[g]) begin
+        design_cycle c;
+        c = cycles[g];
+        foreach (c.overlay[a]) begin
+          int place;
+          place = history[a].size();
+          foreach (history[a][i]) begin
+            if (history[a][i].cycle == g && place == history[a].size()) begin
+              place = i;
+            end
+          end
+          // a closed cycle whose state a read has trimmed away is settled already
+          if (place < history[a].size() || !c.complete) begin
+            history[a].insert(place, c.overlay[a]);
+          end
+        end
+      end
       foreach (cycles[g]) begin
         if (!cycles[g].bounded) begin
           cycles[g].bounded = 1;

@@ -123,6 +123,9 @@ module dms_home_tb;
   int window_entries = 36;
   int cycle_limit = 32;
 
+  // a reply of cycle m proves every kept write up to cycle m - proof_distance
+  int proof_distance = 2;
+
   // random numbers (splitmix64, own state so a run repeats from its seed)
   logic [63:0] random_state = 64'h1234_5678_9ABC_DEF0;
 
@@ -169,6 +172,7 @@ module dms_home_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", cclk_period));
     void'($value$plusargs("window_entries=%d", window_entries));
+    void'($value$plusargs("proof_distance=%d", proof_distance));
     cycle_limit = window_entries - window_entries / 3;
     random_state = 64'h9E37_79B9_0000_0000 ^ (64'(seed) * 64'h85EB_CA6B);
     void'(random32());
@@ -208,6 +212,8 @@ module dms_home_tb;
   longint accepted_count[PORTS];
   longint reply_count[PORTS];
   logic [63:0] reply_word[int];
+  bit logging_replies = 1'b0;
+  logic [127:0] logged_replies[$];
   longint lclk_edges = 0;
   longint last_progress = 0;
   realtime last_lclk_rise = 0;
@@ -341,6 +347,9 @@ module dms_home_tb;
         model.reply(p, rsp_flit[p], edge_time);
         reply_count[p]++;
         reply_word[int'(rsp_flit[p][43:32])] = rsp_flit[p][127:64];
+        if (logging_replies) begin
+          logged_replies.push_back(rsp_flit[p]);
+        end
         last_progress = lclk_edges;
       end
 
@@ -2593,86 +2602,399 @@ module dms_home_tb;
     stream(256, 4, 1, 256, 0, 0, "preload_requests_per_cycle");
   endtask
 
-  // finding T1, cclk reset while a write of the cycle before waits for its own read
-  // Port 1's read of X in cycle 2 waits for credit, and the write of X waits for that read.
-  // The reset then finds the write of Y of cycle 3 either issued or not, and the memory must
-  // never hold the write of cycle 3 without the write of cycle 2.
-  task automatic reset_between_cycles(int lag);
-    logic [11:0] x;
-    logic [11:0] y;
-    logic [63:0] x_old;
-    logic [63:0] x_new;
-    logic [63:0] y_old;
-    logic [63:0] y_new;
-    logic [15:0] first;
-    string what;
-    what = $sformatf("finding T1: reset between cycles, lag %0d", lag);
-    x = 12'h010;
-    y = 12'h021;
-    set_ports(100, 100);
-    wait_idle(what);
-    progress(what);
+  // memory after a reset
+  // A case numbers its design cycles from case_first, keeps the value of each of its words
+  // from before the case and every kept write by cycle, and logs the replies taken before
+  // its reset. Write data are unique, so a value names the write that made it.
+  logic [15:0] case_first;
+  int case_words[$];
+  logic [63:0] case_before[int];
+  logic [63:0] case_kept[int];
+  logic [63:0] case_replaced[int];
 
-    // cycle 0 writes X and Y
-    x_old = tagged_data(0, x);
-    y_old = tagged_data(0, y);
-    put(0, OP_WRITE, 0, x, x_old);
-    put(0, OP_WRITE, 1, y, y_old);
-    close(1);
-    close(2);
-    close(3);
-    wait_idle(what);
+  function automatic int case_cycle(int port);
+    return int'(16'(stamp[port] - case_first));
+  endfunction
 
-    // cycle 1 fills port 1's egress, cycle 2 reads and writes X, cycle 3 writes Y
-    fill_egress(1);
-    wait_filled(1);
-    x_new = tagged_data(0, x);
-    y_new = tagged_data(2, y);
-    read(1, x, 1);
-    put(0, OP_WRITE, 1, x, x_new);
-    close(2);
-    close(3);
-    put(2, OP_WRITE, 1, y, y_new);
-    close(0);
-    close(1);
-    close(3);
-    for (int p = 0; p < PORTS; p++) begin
-      wait_sent(p);
+  function automatic void case_begin(logic [15:0] first);
+    case_first = first;
+    case_words.delete();
+    case_before.delete();
+    case_kept.delete();
+    case_replaced.delete();
+    logged_replies.delete();
+    logging_replies = 1;
+  endfunction
+
+  // write a word in the port's present cycle, as the kept write or as a write from before a
+  // split that the continuation replaces
+  function automatic void case_write(int port, logic [11:0] addr, bit last = 0, bit replaced = 0);
+    logic [63:0] data;
+    data = tagged_data(port, addr);
+    if (replaced) begin
+      case_replaced[case_cycle(port) * 4096 + int'(addr)] = data;
+    end else begin
+      case_kept[case_cycle(port) * 4096 + int'(addr)] = data;
     end
-    lclk_cycles(lag);
+    put(port, OP_WRITE, last, addr, data);
+  endfunction
 
-    // reset with the replies still held, then read X and Y in a new epoch
-    pulse_reset(1, 0, 0, CCLK_RESET_NS);
-    ready_percent[1] = 100;
+  // write the words with known values, up to the design-cycle limit in a cycle
+  task automatic case_settle(logic [11:0] words[$]);
+    for (int first = 0; first < words.size(); first += cycle_limit) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = first + p; i < first + cycle_limit && i < words.size(); i += PORTS) begin
+          logic [63:0] data;
+          data = tagged_data(p, words[i]);
+          case_words.push_back(int'(words[i]));
+          case_before[int'(words[i])] = data;
+          put(p, OP_WRITE, 0, words[i], data);
+        end
+        close(p);
+      end
+    end
+    wait_idle("known words");
+  endtask
+
+  // order of a value of a word: -1 from before the case, 2n for a write of cycle n from before
+  // a split, 2n + 1 for the kept write of cycle n, and -2 for a value that no write made
+  function automatic int value_order(int addr, logic [63:0] data);
+    if (data === case_before[addr]) begin
+      return -1;
+    end
+    foreach (case_kept[key]) begin
+      if (key % 4096 == addr && case_kept[key] === data) begin
+        return 2 * (key / 4096) + 1;
+      end
+    end
+    foreach (case_replaced[key]) begin
+      if (key % 4096 == addr && case_replaced[key] === data) begin
+        return 2 * (key / 4096);
+      end
+    end
+    return -2;
+  endfunction
+
+  function automatic string order_text(int order);
+    if (order == -1) begin
+      return "the value from before the case";
+    end
+    if (order < -1) begin
+      return "a value that no write made";
+    end
+    if (order % 2 == 0) begin
+      return $sformatf("the write of cycle %0d from before its split", order / 2);
+    end
+    return $sformatf("the kept write of cycle %0d", order / 2);
+  endfunction
+
+  // newest case cycle of a reply taken before the reset, -1 for none
+  function automatic int newest_reply();
+    int newest;
+    newest = -1;
+    foreach (logged_replies[i]) begin
+      int number;
+      number = int'(16'(logged_replies[i][31:16] - case_first));
+      if (number < 32768 && number > newest) begin
+        newest = number;
+      end
+    end
+    return newest;
+  endfunction
+
+  // reset in the case: stop the reply log once the ports have closed
+  task automatic case_reset(bit do_cclk, bit do_lclk);
+    fork
+      pulse_reset(do_cclk, do_lclk, 0, reset_length(do_cclk, do_lclk, 0));
+      begin
+        wait (reset_applied);
+        logging_replies = 0;
+      end
+    join
+    for (int p = 0; p < PORTS; p++) begin
+      ready_percent[p] = 100;
+    end
+  endtask
+
+  // read every word of the case in a new epoch and check it against the stated outcome
+  // Each word holds its value from before the case or a write of the case, never one older
+  // than a value that a reply showed stored, and never one older than the newest kept write
+  // of cycle m - proof_distance, where m is the newest cycle of a reply before the reset.
+  task automatic case_check(string what);
+    int newest;
+    int proven;
+    logic [15:0] first;
+    newest = newest_reply();
+    proven = newest - proof_distance;
     first = 16'(random32());
     for (int p = 0; p < PORTS; p++) begin
       stamp[p] = first;
       epoch_first[p] = 1;
     end
     reply_word.delete();
-    read(0, x);
-    read(0, y, 1);
-    close(1);
-    close(2);
-    close(3);
-    wait_idle(what);
-    if (!reply_word.exists(int'(x)) || !reply_word.exists(int'(y))) begin
-      fail($sformatf("%s: no reply for X or Y", what));
-    end else begin
-      progress($sformatf("%s: X holds the write of cycle %0s, Y of cycle %0s", what,
-                         reply_word[int'(x)] == x_new ? "2" : reply_word[int'(x)] == x_old ? "0" : "none",
-                         reply_word[int'(y)] == y_new ? "3" : reply_word[int'(y)] == y_old ? "0" : "none"));
-      if (reply_word[int'(x)] != x_old && reply_word[int'(x)] != x_new) begin
-        fail($sformatf("%s: X reads %016h", what, reply_word[int'(x)]));
-      end
-      if (reply_word[int'(y)] != y_old && reply_word[int'(y)] != y_new) begin
-        fail($sformatf("%s: Y reads %016h", what, reply_word[int'(y)]));
-      end
-      if (reply_word[int'(y)] == y_new && reply_word[int'(x)] != x_new) begin
-        fail($sformatf("%s: the write of Y in cycle 3 is in memory and the write of X in cycle 2 is not",
-                       what));
+    for (int group = 0; group < case_words.size(); group += 16) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = group + p; i < group + 16 && i < case_words.size(); i += PORTS) begin
+          read(p, 12'(case_words[i]));
+        end
+        close(p);
       end
     end
+    wait_idle(what);
+    progress($sformatf("%s: newest reply before the reset of cycle %0d, kept writes proven up to cycle %0d",
+                       what, newest, proven));
+    foreach (case_words[i]) begin
+      int addr;
+      int order;
+      int seen;
+      int needed;
+      addr = case_words[i];
+      if (!reply_word.exists(addr)) begin
+        fail($sformatf("%s: word %03h: no reply after the reset", what, addr));
+        continue;
+      end
+      order = value_order(addr, reply_word[addr]);
+
+      // value of some write of the case
+      if (order < -1) begin
+        fail($sformatf("%s: word %03h holds %016h, which no write of the case made", what, addr, reply_word[addr]));
+        continue;
+      end
+
+      // no return to an older value once a reply showed a newer one
+      seen = -1;
+      foreach (logged_replies[j]) begin
+        if (int'(logged_replies[j][43:32]) == addr && value_order(addr, logged_replies[j][127:64]) > seen) begin
+          seen = value_order(addr, logged_replies[j][127:64]);
+        end
+      end
+      if (order < seen) begin
+        fail($sformatf("%s: word %03h holds %s, but a reply before the reset showed %s", what, addr,
+                       order_text(order), order_text(seen)));
+      end
+
+      // every kept write up to the proven cycle
+      needed = -1;
+      for (int n = 0; n <= proven; n++) begin
+        if (case_kept.exists(n * 4096 + addr)) begin
+          needed = 2 * n + 1;
+        end
+      end
+      if (order < needed) begin
+        fail($sformatf("%s: word %03h holds %s, but the reply of cycle %0d proves %s", what, addr,
+                       order_text(order), newest, order_text(needed)));
+      end
+      if (order >= 0 || order < seen || order < needed) begin
+        progress($sformatf("%s: word %03h holds %s", what, addr, order_text(order)));
+      end
+    end
+  endtask
+
+  // finding T1, cclk reset while a write of the cycle before waits for its own read
+  // Port 1's read of X in cycle 2 waits for credit, and the writes of X in cycles 2 and 3 wait
+  // for it. The reset finds the write of Y in cycle 3 issued or not, and port 3's reads of
+  // cycle 3 answered or not, since they wait only for cycle 2 to close. A reply of cycle 3
+  // proves the write of V in cycle 1 but not the write of X in cycle 2. With let_go set, port
+  // 1's replies are let go delay clocks after that reply, so that the writes of X issue, and a
+  // reply of cycle 5 comes before the reset and proves the write of X in cycle 3.
+  task automatic reset_between_cycles(int lag, bit let_go = 0, int delay = 0);
+    logic [11:0] x;
+    logic [11:0] y;
+    logic [11:0] z;
+    logic [11:0] v;
+    logic [11:0] u;
+    logic [11:0] words[$];
+    string what;
+    if (let_go) begin
+      what = $sformatf("finding T1: reset between cycles, replies let go after %0d clocks", delay);
+    end else begin
+      what = $sformatf("finding T1: reset between cycles, lag %0d", lag);
+    end
+    x = 12'h010;
+    y = 12'h021;
+    z = 12'h032;
+    v = 12'h043;
+    u = 12'h054;
+    set_ports(100, 100);
+    wait_idle(what);
+    progress(what);
+
+    // cycle 0 writes every word
+    case_begin(stamp[0]);
+    words = '{x, y, z, v, u};
+    case_settle(words);
+
+    // cycle 1 writes V and fills port 1's egress
+    case_write(2, v);
+    fill_egress(1);
+    wait_filled(1);
+
+    // cycle 2 reads and writes X, cycle 3 writes X and Y and reads Z and V
+    read(1, x, 1);
+    case_write(0, x, 1);
+    close(2);
+    close(3);
+    case_write(2, y, 1);
+    read(3, z);
+    read(3, v);
+    case_write(3, x, 1);
+    close(0);
+    close(1);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_sent(p);
+    end
+    lclk_cycles(lag);
+
+    // release port 1, then cycle 5 reads U
+    if (let_go) begin
+      while (newest_reply() < 3) begin
+        @(negedge lclk);
+      end
+      lclk_cycles(delay);
+      ready_percent[1] = 100;
+      close_all();
+      read(3, u, 1);
+      close(0);
+      close(1);
+      close(2);
+      while (newest_reply() < 5) begin
+        @(negedge lclk);
+      end
+    end
+
+    // reset with the replies still held, then read every word in a new epoch
+    case_reset(1, 0);
+    case_check(what);
+  endtask
+
+  // review row V1, a reply of cycle 11 while writes of cycle 10 still wait
+  // Port 0 writes 16 words of bank 5 in cycle 10, and port 1 reads a word of bank 3 in cycle
+  // 11. The read waits only for cycle 10 to close, so its reply can come while writes of bank
+  // 5 still queue, and an lclk reset taken at that reply loses them. The reply proves only the
+  // write of S in cycle 9. With held set, port 2 also reads the last of the 16 words in cycle
+  // 10 with its egress full, so the write of that word waits for certain.
+  task automatic reply_before_writes(bit held);
+    logic [11:0] banked[16];
+    logic [11:0] r;
+    logic [11:0] s;
+    logic [11:0] words[$];
+    logic [15:0] first[PORTS];
+    int written;
+    string what;
+    what = "V1: reply of cycle 11 before the writes of cycle 10";
+    if (held) begin
+      what = {what, ", one write held"};
+    end
+    for (int i = 0; i < 16; i++) begin
+      banked[i] = {8'(8'h60 + 3 * i), 4'd5};
+      words.push_back(banked[i]);
+    end
+    r = 12'h7A3;
+    s = 12'h9E4;
+    words.push_back(r);
+    words.push_back(s);
+    for (int p = 0; p < PORTS; p++) begin
+      first[p] = 16'd8;
+    end
+    set_ports(100, 100);
+    restart(first, what);
+
+    // cycle 8 writes every word, cycle 9 writes S, and with held set fills port 2's egress
+    case_begin(16'd0);
+    case_settle(words);
+    case_write(3, s);
+    if (held) begin
+      fill_egress(2);
+      wait_filled(2);
+    end else begin
+      close_all();
+    end
+
+    // cycle 10 writes bank 5, cycle 11 reads bank 3
+    for (int i = 0; i < 16; i++) begin
+      case_write(0, banked[i], i == 15);
+    end
+    if (held) begin
+      read(2, banked[15], 1);
+    end else begin
+      close(2);
+    end
+    close(1);
+    close(3);
+    read(1, r, 1);
+    close(0);
+    close(2);
+    close(3);
+
+    // lclk reset at the reply of cycle 11
+    while (newest_reply() < 11) begin
+      @(negedge lclk);
+    end
+    case_reset(0, 1);
+    case_check(what);
+    written = 0;
+    for (int i = 0; i < 16; i++) begin
+      written += int'(reply_word.exists(int'(banked[i])) && value_order(int'(banked[i]), reply_word[int'(banked[i])]) == 21);
+    end
+    progress($sformatf("%s: %0d of the 16 writes of cycle 10 were in memory", what, written));
+  endtask
+
+  // review row V3, reset between a split's sealed writes and its continuation
+  // Port 3 writes X and port 1 writes P in cycle A, and port 2's reads fill the window and
+  // split A. The sealed writes issue at once, while the continuation's write of X from port 0,
+  // which is kept over port 3's, and its write of Q wait for A to close, which ports 0, 1 and 3
+  // never do before the reset. X may then hold port 3's write, which is no cycle's kept write.
+  task automatic reset_after_split();
+    logic [11:0] x;
+    logic [11:0] p_word;
+    logic [11:0] q;
+    logic [11:0] fill[$];
+    logic [11:0] words[$];
+    logic [31:0] counts_before[8];
+    logic [31:0] counts_after[8];
+    int a;
+    string what;
+    what = "V3: reset between a split's sealed writes and its continuation";
+    x = 12'h2B6;
+    p_word = 12'h2C7;
+    q = 12'h2D8;
+    words = '{x, p_word, q};
+    for (int i = 0; i < window_entries - 1; i++) begin
+      fill.push_back({8'(8'h30 + i / 16), 4'(i)});
+      words.push_back(fill[i]);
+    end
+    set_ports(100, 100);
+    wait_idle(what);
+    progress(what);
+    case_begin(stamp[0]);
+    case_settle(words);
+    read_counters(counts_before);
+    a = case_cycle(0);
+
+    // sealed part: X from port 3, P from port 1, then reads of port 2 up to one past the window
+    model.split_capacity = window_entries;
+    case_write(3, x, 0, 1);
+    case_write(1, p_word);
+    wait_sent(3);
+    wait_sent(1);
+    lclk_cycles(20);
+    foreach (fill[i]) begin
+      read(2, fill[i]);
+    end
+    wait_sent(2);
+    lclk_cycles(60);
+
+    // continuation: port 0 writes X and Q, and A stays open
+    case_write(0, x);
+    case_write(0, q);
+    wait_sent(0);
+    lclk_cycles(60);
+    read_counters(counts_after);
+    expect_change(what, counts_before, counts_after, 5, 1);
+    case_reset(1, 0);
+    model.split_capacity = 0;
+    case_check(what);
+    progress($sformatf("%s: X holds %s", what, order_text(value_order(int'(x), reply_word[int'(x)]))));
   endtask
 
   task automatic test_resets();
@@ -2695,6 +3017,12 @@ module dms_home_tb;
     for (int lag = 0; lag < 60; lag += 20) begin
       reset_between_cycles(lag);
     end
+    for (int delay = 0; delay < 4; delay++) begin
+      reset_between_cycles(0, 1, delay);
+    end
+    reply_before_writes(0);
+    reply_before_writes(1);
+    reset_after_split();
     readback_all();
   endtask
 
