@@ -198,6 +198,11 @@ names = [
 ]
 reason = "request flit bits [15:3] and [63:44] are reserved fields that the block ignores"
 
+# the reset check of test=resets against a window whose writes of A+1 can overtake the older write
+[[fault]]
+patch = "tests/resets/write_overtakes.patch"
+fails = "bench:run/test=resets"
+
 # hand-off views: the copies committed by make handoff-update against those that make handoff builds
 [[rebuilt]]
 committed = "handoff/lef/*.lef"
