@@ -294,3 +294,45 @@ Still open after this draw:
   would check it in every run.
 - Mutants 23 and 27 are the same as 24 and 28 above.
 - Mutants 13 and 111 are caught only by the test-mode bench.
+
+Release 1.1 draw
+----------------
+
+The draw on the window of 36 entries with the per-address order, with the new reset cases of
+``test=resets`` in the bench, gives these figures (``signoff run signoff/dms_home.toml --only
+design,bench,coverage,mutants -v -j 4``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - draw
+     - both benches
+     - own bench alone
+   * - all modules
+     - 28 of 30 (93.3%)
+     - 27 of 30 (90.0%)
+   * - control logic
+     - 19 of 20 (95%)
+     - 18 of 20 (90.0%)
+
+Mutants 10, 12 and 94 were set aside by the rule on RAM pins and redrawn, and 97 was proved
+equivalent. The test-mode bench alone catches 13 and 110. Three survive:
+
+.. code-block:: text
+
+   26,all,survived,,"rtl/dms_apb.sv:302: bit 0 of a constant inverted in 'if (cclk_reset) begin', in the logic of u_apb.snapshot_ack"
+   31,all,survived,,"rtl/dms_window.sv:575: bit 2 of '~issued' stuck at 1 in 'reply_now & ~issued', in the logic of u_window.entry_valid_d (Yosys's $and, pin B, bit 2 of 4)"
+   91,control,survived,,"rtl/dms_window.sv:416: '~lower_taken[p]' stuck at 1, in the logic of u_window.split_want"
+
+Mutant 26 is mutant 24 of the first draw, and 91 is the equivalent mutant shown above.
+
+Mutant 31 is new. It acts only on the free term of one entry, so that when the read granted
+to a closed or sealed entry is the last access that the entry holds and port 2 is among its
+ports, the entry frees one clock later. The reply mask itself is cleared as usual, so port 2
+gets exactly one reply. In that extra clock the entry takes no flit, because its cycle is closed
+or the entry is sealed, and a link made to it is written only while it is valid in the update
+clock. The mutant therefore only moves the freeing of the entry, the end of its cycle and the
+next allocation of the entry by one clock. The interface leaves that timing free, and one entry
+out of 36 does not lower any stream rate, so no test that the specification supports can catch
+it. It stays listed as a survivor.
