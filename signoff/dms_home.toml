@@ -139,7 +139,7 @@ reason = "outside shift the scan inputs reach only the scan inputs of the chain 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps flops for scan flops and stitches 16 chains after global placement; scan_en low selects the functional inputs"
+reason = "the flow swaps flops for scan flops and stitches 17 chains after global placement; scan_en low selects the functional inputs"
 
 # ports that the interface fixes (doc/interface.rst, Flits and Registers)
 [[allow]]
