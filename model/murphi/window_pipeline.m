@@ -25,6 +25,10 @@ const
   -- This bounds the offsets between the ports' flits.
   BUBBLES: 3;
 
+  -- Accesses that a port sends in the whole run. Below CYCLES * ACCESSES it
+  -- bounds the runs with many cycles and addresses.
+  RUN_ACCESSES: CYCLES * ACCESSES;
+
   -- Clocks in which the environment offers every flit and credit that it can
   -- without any access being taken or granted.
   STALL_LIMIT: 24;
@@ -42,11 +46,37 @@ const
   --   9  flits that allocate in the same clock, or one clock apart, make no link
   --  10  a read of A+1 waits for its link but not for A to close
   --  11  a link is kept after its older entry frees
+  --  12  a write of A+1 does not wait for the write of its linked entry
   VARIANT: 0;
 
   -- Ordering between cycles: 0 waits for the whole older cycle, 1 waits
   -- only for the entry of the same address in the cycle before (the link).
   ADDRESS_ORDER: 0;
+
+  -- A cclk or lclk reset may come once, at any clock boundary, when 1. It
+  -- ends the run, after the memory has been checked against the interface.
+  RESETS: 0;
+
+  -- A reply of cycle m proves every kept write of cycle m - PROOF_DISTANCE
+  -- and earlier.
+  PROOF_DISTANCE: 2;
+
+  -- A reset loses the writes in the bank input registers when 1. When 0
+  -- they are all written.
+  RESET_LOSES: 1;
+
+  -- Memory after a reset. n0 is the oldest cycle in flight.
+  --   0  n0 has a kept write not yet in its bank, and a word holds its value
+  --      from before n0 or a write of n0 or a later cycle
+  --   1  as first written: n0 has an access not yet granted, and a word
+  --      holds its value from before n0 or a write of a cycle in flight
+  --   2  n0 as in 1, a word as in 0
+  --   3  as 0, without the write before a split that a later part replaces
+  MEMORY_CLAIM: 0;
+
+  -- The order checks at each grant. The runs that show a memory check
+  -- failing on its own turn them off with 0.
+  ORDER_CHECKS: 1;
 
 type
   port_t: 0..PORTS-1;
@@ -115,6 +145,12 @@ type
     newer: entry_t;
   end;
 
+  bank_rec: record
+    valid: boolean;
+    addr: addr_t;
+    data: data_t;
+  end;
+
   candidate_rec: record
     valid: boolean;
     entry: entry_t;
@@ -131,6 +167,7 @@ var
   -- link side
   position: array [port_t] of cycle_t;
   sent: array [port_t] of access_t;
+  used: array [port_t] of 0..CYCLES * ACCESSES;
   bubbles: array [port_t] of 0..BUBBLES;
   ingress: array [port_t] of flit_t;
   owed: array [port_t] of owed_t;
@@ -161,6 +198,8 @@ var
   credit_ok: array [port_t] of boolean;
 
   -- banks and reference
+  bank: array [slot_t] of bank_rec;
+  reset_done: boolean;
   memory: array [addr_t] of data_t;
   base: array [addr_t] of data_t;
   ref_first: array [cycle_t] of port_t;
@@ -206,6 +245,11 @@ end;
 function data_of(p: port_t; c: cycle_t; k: access_t): data_t;
 begin
   return 1 + (c * PORTS + p) * ACCESSES + k;
+end;
+
+function cycle_of_data(d: data_t): cycle_t;
+begin
+  return ((d - 1) / ACCESSES) / PORTS;
 end;
 
 -- Offset k after A is closed when every port's update-stage count has passed it.
@@ -265,6 +309,96 @@ begin
   return value;
 end;
 
+-- memory
+
+procedure store(a: addr_t; d: data_t);
+begin
+  if RESETS = 1 & memory[a] != 0 then
+    assert cycle_of_data(d) >= cycle_of_data(memory[a]) "a word returns to an older cycle's value";
+  end;
+  memory[a] := d;
+end;
+
+-- A kept write of cycle c is not yet in its bank.
+function unwritten(c: cycle_t): boolean;
+begin
+  for e: entry_t do
+    if entry[e].valid & entry[e].cycle = c & entry[e].wpend then
+      return true;
+    end;
+  end;
+  for p: port_t do
+    if stage3[p].valid & stage3[p].write & stage3[p].cycle = c
+       & stage3[p].data = winner(c, stage3[p].segment, stage3[p].addr) then
+      return true;
+    end;
+    if ingress[p].valid & ingress[p].opcode = WRITE & ingress[p].cycle = c then
+      return true;
+    end;
+  end;
+  for sl: slot_t do
+    if bank[sl].valid & cycle_of_data(bank[sl].data) = c then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- Cycle c has an access that is not yet granted.
+function ungranted(c: cycle_t): boolean;
+begin
+  for e: entry_t do
+    if entry[e].valid & entry[e].cycle = c
+       & (entry[e].wpend | exists q: port_t do entry[e].reply[q] endexists) then
+      return true;
+    end;
+  end;
+  for p: port_t do
+    if stage3[p].valid & (stage3[p].read | stage3[p].write) & stage3[p].cycle = c then
+      return true;
+    end;
+    if ingress[p].valid & ingress[p].opcode != EMPTY & ingress[p].cycle = c then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function in_flight(c: cycle_t): boolean;
+begin
+  if MEMORY_CLAIM = 0 | MEMORY_CLAIM = 3 then
+    return unwritten(c);
+  end;
+  return ungranted(c);
+end;
+
+-- Word a may hold d after a reset whose oldest cycle in flight is n0.
+function allowed(a: addr_t; d: data_t; n0: cycle_t): boolean;
+begin
+  if d = image(n0, 0, a) then
+    return true;
+  end;
+  for c: cycle_t do
+    if !isundefined(ref_first[c]) then
+      for s: segment_t do
+        if d != 0 & d = winner(c, s, a) then
+          if (MEMORY_CLAIM = 0 | MEMORY_CLAIM = 2) & c >= n0 then
+            return true;
+          end;
+          if MEMORY_CLAIM = 3 & c >= n0
+             & !(exists later: segment_t do later > s & winner(c, later, a) != 0 endexists) then
+            return true;
+          end;
+          if MEMORY_CLAIM = 1 & ungranted(c) then
+            return true;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 -- pending accesses of the linked entry of the cycle before
 
 function older_write(e: entry_t): boolean;
@@ -317,11 +451,22 @@ begin
   if op = EMPTY then
     return sent[p] = 0;
   end;
+  if RUN_ACCESSES < CYCLES * ACCESSES & used[p] = RUN_ACCESSES then
+    return false;
+  end;
   return sent[p] < ACCESSES & (sent[p] = ACCESSES - 1 -> decode_last(k));
 end;
 
 function quiet(): boolean;
 begin
+  if reset_done then
+    return true;
+  end;
+  for sl: slot_t do
+    if bank[sl].valid then
+      return false;
+    end;
+  end;
   for p: port_t do
     if position[p] != CYCLES | ingress[p].valid | stage3[p].valid | owed[p] != 0 then
       return false;
@@ -366,6 +511,10 @@ ruleset start0: 0..1; start1: 0..1; first: port_t do
     position[1] := start1 % CYCLES;
     for p: port_t do
       sent[p] := 0;
+      undefine used[p];
+      if RUN_ACCESSES < CYCLES * ACCESSES then
+        used[p] := 0;
+      end;
       bubbles[p] := 0;
       undefine ingress[p];
       ingress[p].valid := false;
@@ -379,7 +528,10 @@ ruleset start0: 0..1; start1: 0..1; first: port_t do
       stage3[p].valid := false;
       undefine candidate[p];
       candidate[p].valid := false;
+      undefine bank[p];
+      bank[p].valid := false;
     end;
+    reset_done := false;
     priority_first := first;
     stall := 0;
     start_state := START_WAIT;
@@ -546,6 +698,15 @@ ruleset k0: choice_t; k1: choice_t do
     a: addr_t;
     kk: choice_t;
   begin
+    -- bank input registers of the last clock reach the banks
+    for sl: slot_t do
+      if bank[sl].valid then
+        store(bank[sl].addr, bank[sl].data);
+      end;
+      undefine bank[sl];
+      bank[sl].valid := false;
+    end;
+
     running := start_state = START_RUN;
     shift := finish;
     oldest_tag := tag_of(oldest);
@@ -587,7 +748,7 @@ ruleset k0: choice_t; k1: choice_t do
             speculative[e] := !next_write_clear;
           end;
           if e_slot[e] = 1 & ADDRESS_ORDER = 1 then
-            write_ready[e] := closed(1) & no_sealed & !older_write(e) & !older_read(e);
+            write_ready[e] := closed(1) & no_sealed & (!older_write(e) | VARIANT = 12) & !older_read(e);
           end;
         end;
       end;
@@ -936,7 +1097,7 @@ ruleset k0: choice_t; k1: choice_t do
         if candidate[sl].write then
           assert entry[candidate[sl].entry].wpend "write granted twice";
           for e: entry_t do
-            if entry[e].valid & (entry[e].cycle < c | (entry[e].cycle = c & entry[e].segment < s))
+            if ORDER_CHECKS = 1 & entry[e].valid & (entry[e].cycle < c | (entry[e].cycle = c & entry[e].segment < s))
                & (ADDRESS_ORDER = 0 | entry[e].addr = a) then
               assert !entry[e].wpend | grant_write[e] "write overtakes a write of an earlier cycle";
               assert !(exists q: port_t do entry[e].reply[q] & !(grant_read[e] & candidate[e % PORTS].mask[q]) endexists)
@@ -944,13 +1105,19 @@ ruleset k0: choice_t; k1: choice_t do
             end;
           end;
           for q: port_t do
-            assert !(stage3[q].valid & (stage3[q].read | stage3[q].write) & stage3[q].cycle < c
+            assert !(ORDER_CHECKS = 1 & stage3[q].valid & (stage3[q].read | stage3[q].write) & stage3[q].cycle < c
                      & (ADDRESS_ORDER = 0 | stage3[q].addr = a))
               "write overtakes an access of an earlier cycle in the update stage";
             assert port_count[q] > c | entry[candidate[sl].entry].sealed "write of a cycle that is still open";
           end;
           assert candidate[sl].wdata = winner(c, s, a) "write is not the winning write";
-          memory[a] := candidate[sl].wdata;
+          if RESETS = 1 then
+            bank[sl].valid := true;
+            bank[sl].addr := a;
+            bank[sl].data := candidate[sl].wdata;
+          else
+            memory[a] := candidate[sl].wdata;
+          end;
         else
           for q: port_t do
             assert port_count[q] >= c "read of B while A is open";
@@ -962,6 +1129,18 @@ ruleset k0: choice_t; k1: choice_t do
             end;
           end;
           assert memory[a] = image(c, s, a) "read does not see pre-cycle contents";
+          if RESETS = 1 then
+            for e: entry_t do
+              assert !(entry[e].valid & entry[e].wpend & entry[e].cycle + PROOF_DISTANCE <= c & !grant_write[e])
+                "a reply proves a write that has not issued";
+            end;
+            for q: port_t do
+              assert !(stage3[q].valid & stage3[q].write & stage3[q].cycle + PROOF_DISTANCE <= c)
+                "a reply proves a write that has not issued";
+              assert !(ingress[q].valid & ingress[q].opcode = WRITE & ingress[q].cycle + PROOF_DISTANCE <= c)
+                "a reply proves a write that has not issued";
+            end;
+          end;
           for q: port_t do
             if candidate[sl].mask[q] then
               assert expect[q][c][s][a] = WAITING "reply that the port does not expect";
@@ -1261,6 +1440,9 @@ ruleset k0: choice_t; k1: choice_t do
           if ingress[q].opcode = WRITE then
             ingress[q].data := data_of(q, position[q], sent[q]);
           end;
+          if RUN_ACCESSES < CYCLES * ACCESSES & ingress[q].opcode != EMPTY then
+            used[q] := used[q] + 1;
+          end;
           if ingress[q].last then
             position[q] := position[q] + 1;
             sent[q] := 0;
@@ -1281,6 +1463,90 @@ ruleset k0: choice_t; k1: choice_t do
       assert stall < STALL_LIMIT "no progress with a willing link (deadlock)";
       stall := stall + 1;
     end;
+  end;
+end;
+
+-- A cclk or lclk reset between two clocks. Each write in a bank input
+-- register is written in full or lost, and the run ends with the memory
+-- checked.
+ruleset keep: 0..3 do
+  rule "cclk or lclk reset"
+    RESETS = 1 & !reset_done
+    & (keep % 2 = 1 -> bank[0].valid) & (keep / 2 = 1 -> bank[1].valid)
+    & (RESET_LOSES = 0 -> (bank[0].valid -> keep % 2 = 1) & (bank[1].valid -> keep / 2 = 1))
+  ==>
+  var
+    n0: cycle_t;
+    found: boolean;
+  begin
+    -- write the kept bank input registers
+    for sl: slot_t do
+      if bank[sl].valid & (keep / (1 + sl)) % 2 = 1 then
+        store(bank[sl].addr, bank[sl].data);
+        undefine bank[sl];
+        bank[sl].valid := false;
+      end;
+    end;
+
+    -- find the oldest cycle in flight
+    n0 := CYCLES;
+    found := false;
+    for c: cycle_t do
+      if !found & c < CYCLES & in_flight(c) then
+        n0 := c;
+        found := true;
+      end;
+    end;
+
+    -- check every word
+    for a: addr_t do
+      assert allowed(a, memory[a], n0) "a word after the reset holds a value outside the stated set";
+    end;
+
+    -- clear the window and the pipeline, keep the memory
+    reset_done := true;
+    for p: port_t do
+      position[p] := CYCLES;
+      undefine sent[p];
+      undefine used[p];
+      undefine bubbles[p];
+      undefine ingress[p];
+      ingress[p].valid := false;
+      owed[p] := 0;
+      undefine credit_ok[p];
+      undefine port_count[p];
+      undefine done_count[p];
+      undefine alloc_valid[p];
+      undefine alloc_entry[p];
+      undefine stage3[p];
+      stage3[p].valid := false;
+      undefine candidate[p];
+      candidate[p].valid := false;
+      undefine bank[p];
+      bank[p].valid := false;
+    end;
+    undefine priority_first;
+    undefine stall;
+    undefine start_state;
+    undefine oldest;
+    undefine later_count;
+    undefine order_table;
+    undefine order_latched;
+    undefine seal_apply;
+    undefine no_sealed;
+    undefine next_read_clear;
+    undefine next_write_clear;
+    undefine finish;
+    undefine rotate;
+    for e: entry_t do
+      undefine entry[e];
+      entry[e].valid := false;
+    end;
+    base := memory;
+    undefine ref_first;
+    undefine ref_segment;
+    undefine last_write;
+    undefine expect;
   end;
 end;
 
