@@ -293,14 +293,19 @@ Memory after a reset
 --------------------
 
 A cclk or lclk reset clears the window and the FIFOs and keeps the memory
-(see Resets). The design cycles in flight at the reset are those of which at
-least one flit was accepted and whose accesses had not all been granted. Let
+(see Resets). It also clears the registers between the scheduler and the
+banks, so a write that was granted just before the reset can be lost. The
+design cycles in flight at the reset are those of which at least one flit was
+accepted and whose kept writes had not all been written into their banks. Let
 n\ :sub:`0` be the oldest of them. After the reset each word holds one of:
 
 - its value from before cycle n\ :sub:`0`
-- the kept write of one of the cycles in flight to that word
-- for a cycle in flight that split, a write to that word from before the
-  split, which the write after the split would have replaced
+- the kept write to that word of cycle n\ :sub:`0` or of a later cycle
+- for a cycle that split, a write to that word from before the split, which
+  the write after the split would have replaced
+
+A later cycle need not be in flight itself, because a cycle can have all its
+accesses granted while an older cycle still waits, for example for a credit.
 
 A word never returns to an older cycle's value once a newer one was stored in
 it. Words of different addresses can hold values from different cycles, so the
