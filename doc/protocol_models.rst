@@ -139,6 +139,36 @@ waits are checked against flags one clock younger than the RTL's. The message
 model is not changed. It still checks the whole-cycle order, so it does not
 cover the per-address rule.
 
+Reset and memory
+~~~~~~~~~~~~~~~~
+
+With ``RESETS`` set, a cclk or lclk reset can come once in a run, between any
+two clocks. It clears the window, the scheduler, the ingress registers and the
+egress FIFOs and keeps the memory, as :doc:`interface` gives under Resets, and
+the run ends there. A granted write then waits one clock in a bank input
+register before it reaches memory, and the reset either writes it in full or
+loses it. The RTL holds a write for two clocks in the issue and bank input
+registers, and one register is enough to show the loss. The runs check the
+statements of :doc:`interface` under Memory after a reset:
+
+- At the reset, every word holds its value from before n\ :sub:`0`, the kept
+  write of cycle n\ :sub:`0` or a later cycle, or a write from before a split
+  that a later part replaces. n\ :sub:`0` is the oldest cycle with a kept
+  write that is still in an entry, in the update stage, in an ingress
+  register or in a bank input register that the reset loses.
+- No write stores a value of an older cycle than the one that its word holds.
+  This is checked on every write to memory.
+- When a read of cycle m is granted, no write of cycle m - 2 or earlier is
+  still in an entry, in the update stage or in an ingress register. The reply
+  reaches the egress FIFO four clocks after a write granted in its clock
+  reaches its bank, so the check is made at the grant.
+
+The constants ``MEMORY_CLAIM`` and ``PROOF_DISTANCE`` select the statement
+that is checked, and ``RESET_LOSES`` = 0 makes the reset write every bank
+input register. The order checks at each grant stay on. The run that must show
+the order check of the memory failing by itself turns them off with
+``ORDER_CHECKS`` = 0, because they would otherwise stop it one clock earlier.
+
 Runs
 ----
 
@@ -221,6 +251,16 @@ Runs
      - as above, both addresses in one bank
      - 812,532
      - 29
+   * - pipeline_reset_two
+     - per-address order and a reset, 2 addresses in 2 banks, 3 cycles, 1
+       access a cycle and 2 in the run per port, 2 entries
+     - 2,112,357
+     - 97
+   * - pipeline_reset_split
+     - per-address order and a reset, 3 addresses, 1 cycle, 2 entries, later
+       limit 0
+     - 1,118,949
+     - 79
    * - whole target
      - 35 runs
      -
@@ -230,12 +270,16 @@ The times of the per-address runs and of the whole target come from a run on
 three threads, the others from a run on four.
 
 The table gives the runs that must pass. Each run that must fail stops on
-its first error, in under two minutes on one thread, and is listed with its
+its first error, in under three minutes on one thread, and is listed with its
 case below. Every message run allows two accesses per port and cycle (four in
 the continuation script). Every pipeline run allows a port to present no flit
-in at most 2 clocks of the run (1 in the runs with 4 entries, a changing order
-or a split), which bounds the offset between the ports' flits. The sizes were
-cut to these values to keep each run under five minutes.
+in at most 2 clocks of the run (1 in the runs with 4 entries, a changing order,
+a split or a reset), which bounds the offset between the ports' flits. The
+sizes were cut to these values to keep each run under five minutes. The reset
+run with two addresses and three cycles also lets each port send at most two
+accesses in the run (``RUN_ACCESSES``), and empty flits otherwise. Without
+that limit it reached 10,594,851 states in 486 s on three threads, and with
+the limit and 2 bubbles 7,267,569 states in 331 s.
 
 Two runs in which a split is made an error (``messages_split_reached``,
 ``pipeline_split_reached``) must fail, which shows that the split runs reach
@@ -259,8 +303,15 @@ What the models leave out
   issue order, so the models apply an access at its grant.
 - The message model frees an entry and finishes a cycle in the step that
   allows it. The delays between them are covered by the pipeline model.
-- The pipeline model has no reset, and ``order_valid`` is always high. The
-  message model covers reset and restart.
+- The pipeline model's reset ends the run, so restart after a reset is
+  covered by the message model only, and ``order_valid`` is always high. The
+  reset takes effect between two clocks, so the clocks between the ports
+  closing and the cclk datapath reset are covered as clocks in which the link
+  sends nothing.
+- In the reset runs the bank path is one register, and replies have none. A
+  reply is checked at its grant, which the RTL's longer reply path allows.
+- The reset runs do not replay flits after the reset, so the replay rule of
+  :doc:`interface` is not checked.
 - A port sends an empty flit only as the whole of a cycle, and sets the last
   bit on its second access of a cycle at the latest.
 - A port's stamps always equal its count, so STAMP_MISMATCH never counts. The
@@ -339,6 +390,43 @@ removes one part of it and must fail:
    entry frees. The entry is allocated again to another cycle, and the
    invariant that a link points at the entry of its address in the cycle
    before fails.
+
+The statements of :doc:`interface` under Memory after a reset were first
+checked as they were written, and the model found two errors in them. The
+interface now gives the fixed statements. The RTL is not changed, since it
+does what the fixed statements say.
+
+8. ``MEMORY_CLAIM`` = 1 with ``RESET_LOSES`` = 0, run
+   ``pipeline_reset_in_flight``: as first written, a word held its value from
+   before n\ :sub:`0` or the kept write of a cycle still in flight. Under the
+   per-address order a cycle can have all its accesses granted while an older
+   one still waits. Port 1's read of cycle 1 waits for a credit, port 0's
+   write of cycle 2 to another address is granted and stored, and after the
+   reset the word holds a write of cycle 2, which is no longer in flight.
+   Fixed statement: a word holds the kept write of cycle n\ :sub:`0` or of any
+   later cycle.
+9. ``MEMORY_CLAIM`` = 2, run ``pipeline_reset_granted``: as first written, a
+   cycle was in flight while one of its accesses had not been granted. The
+   reset clears the registers in front of the banks, so a granted write can be
+   lost. The only write of cycle 0 is granted and lost, and the word keeps its
+   value from before cycle 0 although no cycle was in flight. Fixed statement:
+   a cycle is in flight while one of its kept writes has not been written into
+   its bank.
+
+Each of these variants breaks one rule or statement that the reset runs rely
+on and must fail:
+
+10. ``PROOF_DISTANCE`` = 1, run ``pipeline_reset_proof_one``: a reply of cycle
+    m is taken to prove the writes of cycle m - 1. Port 0's read of cycle 2
+    to Y is granted while its write of cycle 1 to X still waits for port 1's
+    read of cycle 1, which waits for a credit.
+11. Variant 12 with ``ORDER_CHECKS`` = 0, run ``pipeline_reset_write_order``:
+    a write of A+1 does not wait for the write of its linked entry. The two
+    writes of X become candidates in one clock, the write of cycle 1 wins,
+    and the write of cycle 0 then returns X to the older cycle's value.
+12. ``MEMORY_CLAIM`` = 3, run ``pipeline_reset_split_write``: the statement
+    without the write from before a split. A write of Y before the split is
+    stored, and the reset comes before the write of Y after the split.
 
 Counterexamples as testbench cases
 ----------------------------------
@@ -439,6 +527,39 @@ address read in a cycle, and the final memory.
      - port 0 starts at cycle 1 with read X L, port 1 at cycle 0 with read X,
        then write X L some clocks later
      - port 1's read returns the old X, port 0's read returns port 1's value
+   * - finding 8, cycle in flight (``pipeline_reset_in_flight``)
+     - cycle 0: port 0 empty L, port 1 read X L (credit withheld). Cycle 1:
+       port 0 empty L, port 1 read X L. Cycle 2: port 0 write Y L, port 1
+       empty L. cclk reset after the write of Y has reached its bank, while
+       port 1's read of cycle 1 still waits
+     - Y holds port 0's cycle 2 value after the reset, with n\ :sub:`0` =
+       1. The port 1 read of cycle 1 gets no reply
+   * - finding 9, granted write lost (``pipeline_reset_granted``)
+     - cycle 0: port 0 empty L, port 1 write X L. Cycles 1 and 2: empty L on
+       both ports. cclk reset taking effect at each offset from 0 to 3 cclk
+       cycles after the write's grant
+     - X holds its old value or port 1's cycle 0 value. The old value shows
+       that the write was granted but not written, so n\ :sub:`0` = 0
+   * - proof of a reply (``pipeline_reset_proof_one``)
+     - cycle 0: port 0 empty L, port 1 read X L (credit withheld). Cycle 1:
+       port 0 write X L, port 1 read X L. Cycle 2: port 0 read Y L, port 1
+       empty L. cclk reset after port 0's reply of cycle 2, with port 1's
+       credit still withheld
+     - port 0 gets its reply of cycle 2 before X is written. After the reset
+       X holds its old value, which the reply of cycle 2 allows (it proves
+       cycle 0 only)
+   * - write order of one word (``pipeline_reset_write_order``)
+     - cycle 0: port 0 read X L, port 1 write X L. Cycle 1: port 0 write X
+       L, port 1 empty L. Cycle 2: empty L on both ports, all flits back to
+       back
+     - port 0's read returns the old X, and X then holds port 1's cycle 0
+       value and then port 0's cycle 1 value, never the reverse
+   * - split write before a reset (``pipeline_reset_split_write``)
+     - window of 2 entries. Cycle 0: port 0 read X, then write Y L. Port 1
+       write Y, then read Z L, which splits the cycle. cclk reset after port
+       1's write of Y has reached its bank and before port 0's write of Y
+     - Y holds port 1's value, which port 0's write after the split would
+       have replaced
 
 The testbench runs each case at the size of the block. Ports 2 and 3 close
 the cycles of a case with empty flits, start with port 1 where it starts
@@ -465,6 +586,8 @@ below give the run and the cases that reproduce each counterexample.
 - Late link is reproduced in ``test=race`` by "late older write from the start" and "late older write, lag 1" to "lag 7", and in ``test=ordering`` by "R2 late write, lag 0" to "lag 9".
 - Link in one clock is reproduced in ``test=race`` by "older write in the clock of the newer read, round 0" and "round 1".
 - Read while A is open is reproduced in ``test=race`` by "read of A+1 while A is open from the start, lag 0" to "lag 15".
+
+Findings 8 and 9 and the cases of the reset runs have no testbench case yet.
 
 The stale link (``pipeline_stale_link``) has no testbench case. In the RTL a
 stale link would only hold an access of A+1 back until its cycle became A, so

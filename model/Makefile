@@ -9,9 +9,9 @@ CHECK = BUILD=$(BUILD) THREADS=$(THREADS) TIME_LIMIT=$(TIME_LIMIT) sh murphi/che
 # trace that it stops on, is the same in every run.
 VARIANT_CHECK = BUILD=$(BUILD) THREADS=1 TIME_LIMIT=$(TIME_LIMIT) sh murphi/check.sh
 
-.PHONY: model messages pipeline pipeline_address clean
+.PHONY: model messages pipeline pipeline_address pipeline_reset clean
 
-model: messages pipeline pipeline_address
+model: messages pipeline pipeline_address pipeline_reset
 
 # message model: the rules, then each rule as first written, which must fail
 messages:
@@ -56,6 +56,20 @@ pipeline_address:
 	$(VARIANT_CHECK) window_pipeline pipeline_clock_link "read of B while A has a write" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=1 CYCLES=3 ACCESSES=1 BUBBLES=2 ADDRESS_ORDER=1 VARIANT=9
 	$(VARIANT_CHECK) window_pipeline pipeline_open_read "read of B while A is open" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=1 CYCLES=3 ACCESSES=1 BUBBLES=2 ADDRESS_ORDER=1 VARIANT=10
 	$(VARIANT_CHECK) window_pipeline pipeline_stale_link "a link points at the entry" SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=1 CYCLES=3 ACCESSES=1 BUBBLES=2 ADDRESS_ORDER=1 VARIANT=11
+
+# pipeline model with the per-address order and a reset at any clock, then
+# each memory check with the claim or the rule that it must reject
+RESET_SIZE = SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 ADDRS=2 CYCLES=3 ACCESSES=1 RUN_ACCESSES=2 BUBBLES=1 ADDRESS_ORDER=1 RESETS=1
+RESET_SPLIT_SIZE = SWAP=0 ENTRIES=2 POOL=1 LATER_LIMIT=0 ADDRS=3 CYCLES=1 SEGMENTS=3 BUBBLES=1 ADDRESS_ORDER=1 RESETS=1
+
+pipeline_reset:
+	$(CHECK) window_pipeline pipeline_reset_two pass $(RESET_SIZE)
+	$(CHECK) window_pipeline pipeline_reset_split pass $(RESET_SPLIT_SIZE)
+	$(VARIANT_CHECK) window_pipeline pipeline_reset_proof_one "a reply proves a write that has not issued" $(RESET_SIZE) PROOF_DISTANCE=1
+	$(VARIANT_CHECK) window_pipeline pipeline_reset_write_order "a word returns to an older cycle's value" $(RESET_SIZE) VARIANT=12 ORDER_CHECKS=0
+	$(VARIANT_CHECK) window_pipeline pipeline_reset_in_flight "a word after the reset holds a value outside the stated set" $(RESET_SIZE) MEMORY_CLAIM=1 RESET_LOSES=0
+	$(VARIANT_CHECK) window_pipeline pipeline_reset_granted "a word after the reset holds a value outside the stated set" $(RESET_SIZE) MEMORY_CLAIM=2
+	$(VARIANT_CHECK) window_pipeline pipeline_reset_split_write "a word after the reset holds a value outside the stated set" $(RESET_SPLIT_SIZE) MEMORY_CLAIM=3
 
 clean:
 	rm -rf $(BUILD)
