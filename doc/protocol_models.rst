@@ -166,8 +166,8 @@ statements of :doc:`interface` under Memory after a reset:
 The constants ``MEMORY_CLAIM`` and ``PROOF_DISTANCE`` select the statement
 that is checked, and ``RESET_LOSES`` = 0 makes the reset write every bank
 input register. The order checks at each grant stay on. The run that must show
-the order check of the memory failing by itself turns them off with
-``ORDER_CHECKS`` = 0, because they would otherwise stop it one clock earlier.
+the per-word check failing by itself turns them off with ``ORDER_CHECKS`` = 0,
+because they would otherwise stop it at the earlier grant.
 
 Runs
 ----

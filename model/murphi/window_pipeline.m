@@ -698,7 +698,7 @@ ruleset k0: choice_t; k1: choice_t do
     a: addr_t;
     kk: choice_t;
   begin
-    -- bank input registers of the last clock reach the banks
+    -- write the bank input registers of the last clock
     for sl: slot_t do
       if bank[sl].valid then
         store(bank[sl].addr, bank[sl].data);
