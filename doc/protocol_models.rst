@@ -266,8 +266,8 @@ Runs
      -
      - 1,749 on 3 threads
 
-The times of the per-address runs and of the whole target come from a run on
-three threads, the others from a run on four.
+The times of the per-address and reset runs and of the whole target come
+from a run on three threads, the others from a run on four.
 
 The table gives the runs that must pass. Each run that must fail stops on
 its first error, in under three minutes on one thread, and is listed with its
