@@ -7,9 +7,13 @@ window and reset rules were reviewed again after they changed, and that review
 gave findings S1 to S6. The per-address order between design cycles
 (``ADDRESS_ORDER``, see :doc:`window`, Per-address order) was reviewed from
 :doc:`window` and :doc:`interface` before it is built, and that review gave
-findings T1 to T9. The rules of :doc:`interface`, :doc:`window` and
-:doc:`resets` include every fix below. Part of S4 and all of T1 stay open, as
-their rows state, and the block is built with ``ADDRESS_ORDER`` at 0.
+findings T1 to T9. Release 1.1 builds that order at 36 entries, and its plan
+was reviewed for faults at limits, errors, mode changes and budgets, which gave
+findings V1 to V5. A second review of the reset outcome and the per-address
+order, from the requirements and :doc:`interface`, :doc:`window`,
+:doc:`resets` and :doc:`plan` alone, gave findings W1 to W8. The rules of
+:doc:`interface`, :doc:`window` and :doc:`resets` include every fix below.
+Part of S4 stays open, as its row states.
 
 .. list-table::
    :header-rows: 1
@@ -217,14 +221,17 @@ their rows state, and the block is built with ``ADDRESS_ORDER`` at 0.
        of cycle 3 in memory and loses the write of X of cycle 2, against
        "Design cycles in order" in :doc:`interface`.
      - high
-     - None yet, open. The rule keeps the order between cycles for each
-       address only, and a reset shows it. Either :doc:`interface` states
-       that order and what a reset leaves in memory, and the emulator's use
-       of the memory allows it, or the rule is not used. The block is built
-       with ``ADDRESS_ORDER`` at 0.
+     - Decided in :doc:`interface`. "Design cycles in order" holds in normal
+       operation, and Memory after a reset states the outcome of a reset in
+       mid-traffic word by word, what a reply proves and how the link
+       controller replays. The block is built with ``ADDRESS_ORDER`` at 1.
      - testbench run test=resets, reset between cycles at lags of 0, 20 and
-       40 link clocks. It passes with the rule off and fails with it on at
-       lags 20 and 40.
+       40 link clocks and with the held replies let go 0 to 3 clocks after
+       the reply of cycle 3, each word checked against the stated outcome and
+       the replies received before the reset. ``tests/resets/run.sh`` shows
+       it fail on ``tests/resets/write_overtakes.patch`` (a write of A+1 that
+       ignores its link) and with the proof taken as m - 1. Murphi runs
+       ``pipeline_reset_two`` and ``pipeline_reset_split``
    * - T2
      - After a split of A, the entry of X in A+1 is linked to the sealed
        entry of X. The continuation write of X allocates as the sealed entry
@@ -322,6 +329,145 @@ their rows state, and the block is built with ``ADDRESS_ORDER`` at 0.
      - testbench run test=race, first accesses across two cycles after a
        cclk or lclk reset of minimum length, with the write 0 to 7 link
        clocks after port 0's first flit
+   * - V1
+     - Port 0 writes 16 words of bank 5 in cycle 10, and port 1 reads a word
+       of bank 3 in cycle 11. Under the per-address order the read is granted
+       once cycle 10 closes, beside the first bank 5 write, and its reply can
+       reach port 1 while the last writes of cycle 10 still queue. An lclk
+       reset then loses them, although the link controller holds a reply of
+       cycle 11, which under the whole-cycle order proved cycle 10 complete.
+     - high
+     - :doc:`interface` states what a reply of cycle m proves (every kept
+       write of cycle m - 2 and earlier has been written, k = 2 from the
+       window's rules) and that the link controller replays the writes of
+       every later cycle.
+     - testbench run test=resets, case "reply before writes" (V1 as stated,
+       and with a read of the last bank 5 word held, which leaves 15 of 16
+       writes queued at the reply) and the T1 case, both failing with the
+       proof taken as m - 1. Murphi run ``pipeline_reset_proof_one``, which
+       must fail
+   * - V2
+     - The datapath reset falls just before the cclk edge at which a bank
+       input register loads a write, so some of its flops load and some
+       clear, and the SRAM writes a word that no cycle wrote.
+     - none
+     - No change. Each reset synchroniser is followed by two plain flops,
+       every datapath flop uses its reset synchronously, and the link
+       handshakes close before either datapath reset, so assertion is a timed
+       path and a write is written in full or lost.
+     - test=resets and test=reset_sweep, and setup and hold of the reset
+       paths in func and capture
+   * - V3
+     - After a split of cycle A, a sealed write of X from a lower-ranked port
+       issues without waiting for A to close. The continuation's write of X,
+       which is kept over it, is lost in a reset, and X holds a write that is
+       not the kept write of any cycle.
+     - medium
+     - :doc:`interface` names the writes from before a split that the write
+       after it would have replaced among the values that a word can hold.
+     - testbench run test=resets, case "reset after split" (35 reads split
+       the cycle, X keeps port 3's write from before the split). Murphi run
+       ``pipeline_reset_split`` and ``pipeline_reset_split_write``, which
+       must fail
+   * - V4
+     - R4's tck segments add to 120 + 62 + 216 = 398 ps. With the inner corner
+       141.5 um above the bottom edge, a pin straight under the controllers
+       still costs about 87 ps at R4's 0.63 ps/um, 365 ps in all.
+     - medium
+     - A budget of 330 ps at the clock tree stage: at most 55 ps from the pin
+       to the tck gate on a buffered M7 route, 62 ps through gate and merge,
+       and 210 ps in the tree, with placed trunk buffers on M6 and M7.
+     - ``scripts/clock_report.tcl`` by segment after the clock tree stage and
+       on the release run (``runs/cts_tck.rst``)
+   * - V5
+     - Growing the 265.68 um box to 276.48 um grows the notch from 132.84 to
+       138.24 um, so the link controller must grow, or a gap opens at every
+       link pin, in all eight slices.
+     - medium
+     - The notch keeps its 132.84 um size and pin order, and only the arms
+       grow: a 274.32 um box (75,252 um2) with an L of 57,606 um2.
+     - goal ``die_area_um2`` and the floorplan check items ``outline.box``
+       and ``outline.notch``, with ``pins.order``
+   * - W1
+     - A write of cycle 21 to Y, with no link, is granted and written while
+       cycle 20 waits for a credit, so cycle 21 finishes first. A reset then
+       leaves Y with cycle 21's value, which the outcome as first stated did
+       not allow, since cycle 21 was no longer in flight. A write granted in
+       the three cclk cycles before the reset is lost in front of its bank.
+       The list also allowed cycle n + 1's write of X with cycle n's write
+       of X lost.
+     - medium
+     - :doc:`interface` states the outcome word by word: all kept writes of
+       the cycles before n\ :sub:`0` (the oldest cycle with a kept write not
+       yet in its bank), followed by the earliest of its later kept writes in
+       cycle order.
+     - testbench run test=resets, T1 case with the held replies let go after
+       the reply of cycle 3. Murphi runs ``pipeline_reset_in_flight`` and
+       ``pipeline_reset_granted``, which must fail on the first statement
+   * - W2
+     - Port 0's reply to a read of X in cycle 10 waits in its egress FIFO
+       when cycle 11's write of X lands and a reply of 11 arrives on another
+       port. After a reset, the same read sent again returns cycle 11's data.
+     - medium
+     - :doc:`interface` states when a read sent again returns the design
+       cycle value, and that each replayed cycle is sent as a cycle of its
+       own with its original ports and last bits.
+     - none at the ports, since the rule binds the link controller
+   * - W3
+     - PRIORITY changes after cycle 40 opens, a reply of 41 shows port 0's
+       write of X, and a reset follows. The replayed cycle 40 runs under the
+       new order and keeps port 1's write instead.
+     - low
+     - :doc:`interface` states that a replay reproduces the earlier outcome
+       only under the order that each cycle used, and to replay from before
+       the change otherwise.
+     - none at the ports, since the rule binds the link controller
+   * - W4
+     - An all-write load gives no reply, so the replay point never moves and
+       the link controller's record of writes has no bound.
+     - low
+     - :doc:`interface` asks for a read in every N design cycles where a
+       bounded record is needed.
+     - none at the ports, since the rule binds the link controller
+   * - W5
+     - The link assertion checks that a link names the entry of its address
+       in the cycle before, but a link that is never made (a port running
+       behind brings the older cycle's write after the newer entry exists)
+       passes it, and only a test that lines up that timing sees the wrong
+       read.
+     - low
+     - ``dms_window`` also asserts the converse in every clock: an entry with
+       an unsealed entry of its address in the cycle before links to it.
+     - the assertion in every testbench run. On
+       ``tests/faults/missing_link.patch`` (no link of the second way) it
+       fails 8 of 12 runs. test=race, the cases of T8 and T9, where a port
+       runs a cycle behind
+   * - W6
+     - :doc:`plan` still gave 28 entries, a 19-address limit, 16 chains and
+       the per-address order as not built, against :doc:`interface` and
+       :doc:`window`.
+     - medium
+     - :doc:`plan` gives the window capacity, throughput, outline and scan for
+       36 entries and ``ADDRESS_ORDER`` at 1.
+     - none, a document fix
+   * - W7
+     - The interface's summary of the per-address order said that an access
+       of n + 1 waits for n's accesses to its address and the closure of n,
+       but a read does not wait for n's read, a write also waits for its own
+       cycle to close, and after a split every access waits for the sealed
+       entries.
+     - low
+     - :doc:`interface` words the rule as :doc:`window` does.
+     - none, a document fix
+   * - W8
+     - "Is in memory" where a later write can replace the word, "never
+       returns to an older value" though the replay breaks it, "oldest
+       unfinished cycle" beside the window's A, and "accepted" undefined.
+     - low
+     - :doc:`interface` says "has been written to its bank", scopes the
+       claim to the memory as the reset leaves it, uses A, and defines an
+       accepted flit as one transferred at the port.
+     - none, a document fix
 
 Reviewed changes
 ----------------
@@ -347,11 +493,11 @@ and by the testbench runs in their rows.
        and both for every sealed entry. The speculative grant is not used.
        The accesses of one cycle then take effect before those of the next
        only address by address.
-     - T1 (open), T5, T6
+     - T1, T5, T6, V1, V3, W1, W7
      - Murphi runs ``pipeline_address_one``, ``pipeline_address_pools``,
-       ``pipeline_address_two``, ``pipeline_address_same_bank`` and
-       ``pipeline_open_read`` (:doc:`protocol_models`). Every testbench run
-       with ``DMS_ADDRESS_ORDER`` set, of which test=resets fails on T1.
+       ``pipeline_address_two``, ``pipeline_address_same_bank``,
+       ``pipeline_open_read`` and the reset runs (:doc:`protocol_models`).
+       Every testbench run, at 36 entries with the rule built.
    * - a link is made by the flit that allocates second
      - New. The link comes from the insertion compare, from an older flit that
        allocates in the same update clock, or from an older flit that finds
@@ -370,31 +516,29 @@ and by the testbench runs in their rows.
        property as an assertion in ``dms_window`` in every testbench run with
        the rule.
 
-Changes awaiting review
------------------------
+Checks at the built size
+------------------------
 
-The review of the per-address order did not check the parts below, so they
-still need a review before the rule is built.
+The review of the per-address order left two parts to the runs at the size
+that the rule needs. Both have been run at 36 entries with the rule.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 38 38
 
    * - change
-     - what is to be checked
-     - covered so far
+     - what was checked
+     - result
    * - the ready flags select the linked entry's pending flags through its
        index, and the insertion compare finds the older and newer entries
      - Timing at SS of the index selection, which feeds the registered ready
-       flags, and of the extra compares in the insertion stage, at the size
-       that the rule needs (36 entries).
-     - placement at 36 entries with the rule, run P8: +98.05 ps into the ready
-       flags and +0.16 ps into the registered compare at SS, on placement
-       estimates (``runs/write_throughput.rst``)
+       flags, and of the extra compares in the insertion stage.
+     - run P8, placement estimates: +98.05 ps into the ready flags and
+       +0.16 ps into the registered compare. The release runs' timing is in
+       ``runs/``
    * - 36 entries with the rule
-     - Throughput, cell count, scan chain fill and fit in the outline at the
-       size chosen for the rule.
-     - testbench ``test=throughput`` at 36 entries (4.00 on all three
-       streams at e624331). Run P8 at 36 entries: the die sized at 52% is
-       76,441 um2, over the outline, and the cclk chains hold up to 1,230
-       flops, over 1,200 (``runs/write_throughput.rst``).
+     - Throughput, cell count, scan chain fill and fit in the outline.
+     - testbench: 4.00 requests per lclk cycle on reads, writes and the mix.
+       Synthesis: 144,959 cells and 18,485 flops, in 17 chains of at most
+       1,148 flops. The 274.32 um box of V5 holds the netlist at a starting
+       utilisation of 51.1% (run P9, ``runs/p9_placement.rst``)

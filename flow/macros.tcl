@@ -28,17 +28,22 @@ foreach pair {0 1 2 3} {
   dict set places bank[expr {9 + 2 * $pair}] [list [expr {$bank_width + $bank_channel}] $y R0]
 }
 
-# Each port's two ingress macros face each other around a channel against the notch, centred
-# on the port's pins: ports 0 and 1 on the vertical edge, 2 and 3 on the horizontal edge.
+# Each port's two ingress macros face each other around a channel against the notch, and the
+# pairs stand next to the inner corner: ports 1 and 2 nearest to it, with ports 0 and 3 beyond
+# them, on the vertical and the horizontal edge. The flit that a FIFO presents is compared with
+# every window entry and must be taken or held in the same cclk cycle, and with the pairs centred
+# on their ports' pins port 0's flit crossed about 180 um to the window, with 155 ps of wire
+# on the worst path after the tree. The lclk side has the slack, since the port registers get
+# the rest of the 550 ps after the link input delay.
 set fifo_pair [expr {2 * $fifo_width + $fifo_channel}]
-foreach port {0 1} centre [list [expr {$side - $notch_size / 4}] [expr {$notch + $notch_size / 4}]] {
+foreach port {1 0} step {0 1} {
   set x [expr {$notch - $fifo_pair}]
-  set y [snap [expr {$centre - $fifo_height / 2}] $macro_grid]
+  set y [snap [expr {$notch + $fifo_corner_gap + $step * ($fifo_height + $fifo_stack_gap)}] $macro_grid]
   dict set places fifo${port}_low [list $x $y MY]
   dict set places fifo${port}_high [list [expr {$x + $fifo_width + $fifo_channel}] $y R0]
 }
-foreach port {2 3} centre [list [expr {$notch + $notch_size / 4}] [expr {$side - $notch_size / 4}]] {
-  set x [snap [expr {$centre - $fifo_pair / 2}] $macro_grid]
+foreach port {2 3} step {0 1} {
+  set x [snap [expr {$notch + $fifo_corner_gap + $step * ($fifo_pair + $fifo_stack_gap)}] $macro_grid]
   set y [snap [expr {$notch - $fifo_height}] $macro_grid]
   dict set places fifo${port}_low [list $x $y MY]
   dict set places fifo${port}_high [list [expr {$x + $fifo_width + $fifo_channel}] $y R0]

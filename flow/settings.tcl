@@ -49,6 +49,8 @@ set bank_master fakeram_256x64
 set fifo_master fakeregfile_64x64
 set bank_channel 12.0
 set fifo_channel 10.0
+set fifo_corner_gap 10.8
+set fifo_stack_gap 10.8
 set macro_halo 1.08
 set bank_pair_gap 4.32
 set macro_orients {R0 MY}
