@@ -262,9 +262,9 @@ Runs
      - 1,118,949
      - 79
    * - whole target
-     - 35 runs
+     - 42 runs
      -
-     - 1,749 on 3 threads
+     - 2,672 on 3 threads
 
 The times of the per-address and reset runs and of the whole target come
 from a run on three threads, the others from a run on four.
