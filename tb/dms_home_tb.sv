@@ -288,6 +288,28 @@ module dms_home_tb;
     end
   end
 
+  // port timing of a reset case: the lclk edge that took each port's last flit of the
+  // watched cycle, the lclk edge on which a reset closed the ports, and the cclk edges
+  logic [15:0] watched_stamp = '0;
+  realtime watched_accept[PORTS];
+  realtime ports_closed = 0;
+  longint cclk_rises = 0;
+  realtime cclk_rise_time[$];
+
+  always @(posedge cclk) begin
+    cclk_rises++;
+    cclk_rise_time.push_back($realtime);
+    if (cclk_rise_time.size() > 4096) begin
+      void'(cclk_rise_time.pop_front());
+    end
+  end
+
+  always @(req_ready) begin
+    if (req_ready == '0 && !cclk_rst_n && ports_closed < cclk_fall) begin
+      ports_closed = $realtime;
+    end
+  end
+
   // link driver: inputs change and transfers are decided mid-period
   always @(negedge lclk) begin
     if (!tck_driven) begin
@@ -365,6 +387,9 @@ module dms_home_tb;
       req_valid[p] = presenting[p];
       if (presenting[p] && req_ready[p] && lclk_edges > 12) begin
         model.accept(p, req_flit[p], edge_time);
+        if (req_flit[p][2] && req_flit[p][31:16] == watched_stamp) begin
+          watched_accept[p] = edge_time;
+        end
         void'(send_queue[p].pop_front());
         presenting[p] = 0;
         accepted_count[p]++;
@@ -1161,10 +1186,10 @@ module dms_home_tb;
   endtask
 
   // fill the egress with reply ready low
-  task automatic fill_egress(int port, bit close_others = 1);
+  task automatic fill_egress(int port, bit close_others = 1, int places = EGRESS_PLACES);
     ready_percent[port] = 0;
-    for (int i = 0; i < EGRESS_PLACES; i++) begin
-      read(port, fill_address(i), i == EGRESS_PLACES - 1);
+    for (int i = 0; i < places; i++) begin
+      read(port, fill_address(i), i == places - 1);
     end
     for (int p = 0; p < PORTS; p++) begin
       if (p != port && close_others) begin
@@ -2997,6 +3022,432 @@ module dms_home_tb;
     progress($sformatf("%s: X holds %s", what, order_text(value_order(int'(x), reply_word[int'(x)]))));
   endtask
 
+  // cases of the pipeline model's reset runs
+
+  // cclk edges from the first after the ports take a cycle's last flits to the edge that
+  // loads the issue register with a lone write of that cycle, and from the first after the
+  // lclk edge that follows the ports' close to the edge at which the cclk datapath is cleared
+  // Both counts were checked against the block's own grant and reset in a scratch build. The
+  // bench itself sees only the ports.
+  localparam int GRANT_EDGES = 10;
+  localparam int RESET_EDGES = 3;
+
+  // first cclk edge after a time, as a count of edges
+  function automatic longint cclk_edge_after(realtime when);
+    longint index;
+    index = cclk_rises - longint'(cclk_rise_time.size());
+    foreach (cclk_rise_time[i]) begin
+      if (cclk_rise_time[i] > when) begin
+        return index + longint'(i);
+      end
+    end
+    return cclk_rises;
+  endfunction
+
+  // offset of the cclk datapath reset from the estimated grant of a write accepted at a time
+  function automatic int reset_offset(realtime accepted);
+    longint grant;
+    longint cleared;
+    grant = cclk_edge_after(accepted) + GRANT_EDGES;
+    cleared = cclk_edge_after(ports_closed + lclk_period) + RESET_EDGES;
+    return int'(cleared - grant);
+  endfunction
+
+  // flits held back until a chosen lclk edge
+  logic [127:0] held_flits[PORTS][$];
+
+  // build the flit of a port's next cycle, of one access or empty, and hold it back
+  function automatic void hold(int port, logic [1:0] opcode, logic [11:0] addr, logic [63:0] data);
+    held_flits[port].push_back(make_flit(opcode, 1, stamp[port], addr, data));
+    epoch_first[port] = 0;
+    stamp[port]++;
+  endfunction
+
+  function automatic void hold_write(int port, logic [11:0] addr);
+    logic [63:0] data;
+    data = tagged_data(port, addr);
+    case_kept[case_cycle(port) * 4096 + int'(addr)] = data;
+    hold(port, OP_WRITE, addr, data);
+  endfunction
+
+  function automatic void hold_close(int port);
+    hold(port, OP_EMPTY, 12'(random32()), random64());
+  endfunction
+
+  // queue the held flits so that every port presents its first one on one lclk edge, and let
+  // the cclk reset pin fall at a time from that edge, which can come before it
+  // Returns the time of the edge, or 0 if the ports closed before they took the first flits.
+  task automatic held_then_reset(realtime pin_after, output realtime accepted);
+    realtime edge_time;
+    @(negedge lclk);
+    #(0.1);
+    edge_time = $realtime - 0.1 + 9.0 * lclk_period + lclk_period / 2.0;
+    watched_stamp = held_flits[0][0][31:16];
+    for (int p = 0; p < PORTS; p++) begin
+      watched_accept[p] = 0;
+    end
+    fork
+      begin
+        #(edge_time - lclk_period / 2.0 - 0.3 - $realtime);
+        for (int p = 0; p < PORTS; p++) begin
+          while (held_flits[p].size() > 0) begin
+            send_queue[p].push_back(held_flits[p].pop_front());
+          end
+        end
+      end
+      begin
+        #(edge_time + pin_after - $realtime);
+        case_reset(1, 0);
+      end
+    join
+    accepted = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (watched_accept[p] > accepted) begin
+        accepted = watched_accept[p];
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (watched_accept[p] == 0) begin
+        accepted = 0;
+      end
+    end
+    if (ports_closed < cclk_fall) begin
+      fail("cclk reset: the ports were not seen closing");
+    end
+  endtask
+
+  // finding 8, a write of a newer cycle stored while a read of cycle c + 1 waits
+  // Port 1's egress holds 16 replies, so its read of X in cycle c takes the last place and its
+  // read of X in cycle c + 1 waits for credit. Cycle c finishes, so cycle c + 2 is A + 1, and
+  // its write of Y, which has no older entry, is granted. The reset comes long after that
+  // write could reach its bank, and Y must hold it.
+  task automatic cycle_in_flight();
+    logic [11:0] x;
+    logic [11:0] y;
+    int c;
+    int order;
+    string what;
+    what = "finding 8: cycle in flight, write of cycle c + 2 stored";
+    x = 12'h3A1;
+    y = 12'h3B2;
+    set_ports(100, 100);
+    wait_idle(what);
+    progress(what);
+    case_begin(stamp[0]);
+    case_settle('{x, y});
+    fill_egress(1, 1, EGRESS_PLACES - 1);
+    wait_filled(1);
+    c = case_cycle(0);
+
+    // cycle c reads X, cycle c + 1 reads X again, cycle c + 2 writes Y
+    close(0);
+    read(1, x, 1);
+    close(0);
+    read(1, x, 1);
+    case_write(0, y, 1);
+    close(1);
+    for (int p = 2; p < PORTS; p++) begin
+      repeat (3) close(p);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_sent(p);
+    end
+    lclk_cycles(60);
+
+    // cclk reset with port 1's credit still withheld
+    case_reset(1, 0);
+    case_check(what);
+    order = value_order(int'(y), reply_word[int'(y)]);
+    if (order != 2 * (c + 2) + 1) begin
+      fail($sformatf("%s: Y holds %s, not the kept write of cycle %0d", what, order_text(order), c + 2));
+    end
+    foreach (logged_replies[i]) begin
+      if (int'(16'(logged_replies[i][31:16] - case_first)) >= c) begin
+        fail($sformatf("%s: a reply of cycle %0d came before the reset", what,
+                       int'(16'(logged_replies[i][31:16] - case_first))));
+      end
+    end
+  endtask
+
+  // finding 9, a granted write lost in a cclk reset
+  // Port 1 writes X in cycle c, and cycles c + 1 and c + 2 are empty. Round by round the pin
+  // falls half a cclk period later against the edge that takes cycle c, so that the cclk
+  // datapath reset takes effect from before the write's grant to after its bank write. Each
+  // round estimates its offset from the ports, as the edge that clears the datapath less the
+  // edge that loads the issue register. X holds its old value or the write, and the sweep must
+  // reach offsets 0 to 3, a lost write and a written one.
+  localparam int GRANT_SWEEP = 16;
+  localparam real GRANT_PIN_NS = -0.1;
+
+  task automatic granted_write_lost();
+    logic [11:0] x;
+    int reached[int];
+    int lost;
+    int written;
+    string what;
+    x = 12'h3C3;
+    lost = 0;
+    written = 0;
+    for (int step = 0; step < GRANT_SWEEP; step++) begin
+      realtime accepted;
+      int c;
+      int offset;
+      int order;
+      what = $sformatf("finding 9: granted write lost, step %0d", step);
+      set_ports(100, 100);
+      wait_idle(what);
+      progress(what);
+      case_begin(stamp[0]);
+      case_settle('{x});
+
+      // cycle c writes X, cycles c + 1 and c + 2 are empty
+      c = case_cycle(1);
+      for (int p = 0; p < PORTS; p++) begin
+        if (p == 1) begin
+          hold_write(p, x);
+        end else begin
+          hold_close(p);
+        end
+        hold_close(p);
+        hold_close(p);
+      end
+      held_then_reset(GRANT_PIN_NS + step * cclk_period / 2.0, accepted);
+      offset = (accepted > 0) ? reset_offset(accepted) : -100;
+      case_check(what);
+      order = value_order(int'(x), reply_word[int'(x)]);
+      if (order != -1 && order != 2 * c + 1) begin
+        fail($sformatf("%s: X holds %s", what, order_text(order)));
+      end
+      if (accepted == 0) begin
+        progress($sformatf("%s: the ports closed before they took cycle %0d, X holds %s", what, c, order_text(order)));
+        continue;
+      end
+      progress($sformatf("%s: reset at offset %0d from the estimated grant, X holds %s", what, offset,
+                         order_text(order)));
+      reached[offset] = 1;
+      lost += int'(order == -1);
+      written += int'(order == 2 * c + 1);
+    end
+    for (int offset = 0; offset <= 3; offset++) begin
+      if (!reached.exists(offset)) begin
+        fail($sformatf("finding 9: the sweep did not reach offset %0d from the grant", offset));
+      end
+    end
+    if (lost == 0 || written == 0) begin
+      fail($sformatf("finding 9: the sweep did not cross the bank write, %0d rounds lost X and %0d wrote it",
+                     lost, written));
+    end
+  endtask
+
+  // proof of a reply
+  // Port 1's read of X in cycle c takes the last place of its egress, so its read of X in
+  // cycle c + 1 waits for credit, and port 0's write of X in that cycle waits for the read.
+  // Port 0's read of Y in cycle c + 2 is answered, and the reset follows that reply. The reply
+  // proves the writes of cycle c only, and X must still hold its value from before the case.
+  task automatic proof_of_reply();
+    logic [11:0] x;
+    logic [11:0] y;
+    int c;
+    int order;
+    int waited;
+    string what;
+    what = "proof of a reply: reply of cycle c + 2 before the write of cycle c + 1";
+    x = 12'h3D4;
+    y = 12'h3E5;
+    set_ports(100, 100);
+    wait_idle(what);
+    progress(what);
+    case_begin(stamp[0]);
+    case_settle('{x, y});
+    fill_egress(1, 1, EGRESS_PLACES - 1);
+    wait_filled(1);
+    c = case_cycle(0);
+
+    // cycle c reads X, cycle c + 1 writes and reads X, cycle c + 2 reads Y
+    close(0);
+    read(1, x, 1);
+    case_write(0, x, 1);
+    read(1, x, 1);
+    read(0, y, 1);
+    close(1);
+    for (int p = 2; p < PORTS; p++) begin
+      repeat (3) close(p);
+    end
+
+    // cclk reset at port 0's reply of cycle c + 2
+    waited = 0;
+    while (newest_reply() < c + 2 && waited < 2000) begin
+      @(negedge lclk);
+      waited++;
+    end
+    if (newest_reply() < c + 2) begin
+      fail($sformatf("%s: no reply of cycle %0d", what, c + 2));
+    end
+    case_reset(1, 0);
+    case_check(what);
+    order = value_order(int'(x), reply_word[int'(x)]);
+    if (order != -1) begin
+      fail($sformatf("%s: X holds %s, but its write of cycle %0d waits for a read held by credit", what,
+                     order_text(order), c + 1));
+    end
+  endtask
+
+  // write order of one word
+  // Port 0 reads X and port 1 writes X in cycle c, port 0 writes X in cycle c + 1, and cycle
+  // c + 2 is empty, all back to back. Round by round the cclk reset pin falls one cclk period
+  // later against the edge that takes cycle c, so that the reset sweeps over both writes. X
+  // holds the old value, cycle c's write or cycle c + 1's, never an older one than a round at
+  // least WRITE_ORDER_SLACK periods earlier, and cycle c + 1's in the last rounds. With
+  // from_start set, every round begins after a cclk reset, so that the flits wait in the
+  // ingress FIFOs and enter in consecutive clocks.
+  // The rounds from the start begin 2 ns later, because the window takes the first flits only
+  // after its start sequence.
+  localparam int WRITE_ORDER_SWEEP = 13;
+  localparam int WRITE_ORDER_SLACK = 3;
+  localparam int WRITE_ORDER_SETTLED = 3;
+  localparam real WRITE_ORDER_PIN_NS = 2.5;
+
+  task automatic write_order(bit from_start);
+    logic [11:0] x;
+    int orders[$];
+    int middle;
+    string name;
+    x = 12'h3F6;
+    name = from_start ? "write order of one word from the start" : "write order of one word";
+    middle = 0;
+    for (int step = 0; step < WRITE_ORDER_SWEEP; step++) begin
+      logic [15:0] first[PORTS];
+      realtime accepted;
+      int c;
+      int order;
+      string what;
+      what = $sformatf("%s, step %0d", name, step);
+      set_ports(100, 100);
+      wait_idle(what);
+      progress(what);
+      case_begin(stamp[0]);
+      case_settle('{x});
+      if (from_start) begin
+        for (int p = 0; p < PORTS; p++) begin
+          first[p] = stamp[p];
+        end
+        restart(first, what);
+      end
+
+      // cycle c reads and writes X, cycle c + 1 writes X, cycle c + 2 is empty
+      c = case_cycle(0);
+      hold(0, OP_READ, x, random64());
+      hold_write(1, x);
+      hold_close(2);
+      hold_close(3);
+      hold_write(0, x);
+      for (int p = 1; p < PORTS; p++) begin
+        hold_close(p);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        hold_close(p);
+      end
+      held_then_reset(WRITE_ORDER_PIN_NS + (from_start ? 2.0 : 0.0) + step * cclk_period, accepted);
+      case_check(what);
+      order = value_order(int'(x), reply_word[int'(x)]);
+      if (order != -1 && order != 2 * c + 1 && order != 2 * (c + 1) + 1) begin
+        fail($sformatf("%s: X holds %s", what, order_text(order)));
+      end
+      if (order >= 0) begin
+        order = order / 2 - c;
+      end
+      if (accepted == 0) begin
+        progress($sformatf("%s: the ports closed before they took cycle %0d", what, c));
+      end
+      progress($sformatf("%s: reset %0d cclk periods after the ports took cycle c, X holds %s", what,
+                         (accepted > 0) ? int'(cclk_edge_after(ports_closed + lclk_period) + RESET_EDGES -
+                                               cclk_edge_after(accepted)) : -100,
+                         (order < 0) ? "the old value" : $sformatf("the write of cycle c + %0d", order)));
+      orders.push_back(order);
+      middle += int'(order == 0);
+    end
+
+    // never an older value once a newer one was written, and cycle c + 1's at the end
+    foreach (orders[i]) begin
+      for (int j = i + WRITE_ORDER_SLACK; j < orders.size(); j++) begin
+        if (orders[j] < orders[i]) begin
+          fail($sformatf("%s: step %0d holds an older value than step %0d", name, j, i));
+        end
+      end
+      if (i >= orders.size() - WRITE_ORDER_SETTLED && orders[i] != 1) begin
+        fail($sformatf("%s: step %0d does not hold the write of cycle c + 1", name, i));
+      end
+    end
+    if (orders[0] != -1) begin
+      fail($sformatf("%s: the sweep began after the first write", name));
+    end
+    progress($sformatf("%s: X held cycle c's write alone in %0d of %0d steps", name, middle, orders.size()));
+  endtask
+
+  // split write before a reset
+  // Port 0 reads X and port 1 writes Y in cycle A, and port 2's reads fill the window. Port
+  // 1's read of Z splits A, and port 0's write of Y after the split is kept over port 1's.
+  // Ports 2 and 3 close A only after the reset, so the sealed write of Y issues and port 0's
+  // write of Y waits. Y must then hold port 1's write, which port 0's would have replaced.
+  task automatic split_write_reset();
+    logic [11:0] x;
+    logic [11:0] y;
+    logic [11:0] z;
+    logic [11:0] fill[$];
+    logic [11:0] words[$];
+    logic [31:0] counts_before[8];
+    logic [31:0] counts_after[8];
+    int a;
+    int order;
+    string what;
+    what = "split write before a reset";
+    x = 12'h4A7;
+    y = 12'h4B8;
+    z = 12'h4C9;
+    words = '{x, y, z};
+    for (int i = 0; i < window_entries - 2; i++) begin
+      fill.push_back({8'(8'h50 + i / 16), 4'(i)});
+      words.push_back(fill[i]);
+    end
+    set_ports(100, 100);
+    wait_idle(what);
+    progress(what);
+    case_begin(stamp[0]);
+    case_settle(words);
+    read_counters(counts_before);
+    a = case_cycle(0);
+
+    // sealed part: port 0 reads X, port 1 writes Y, port 2 fills the window
+    model.split_capacity = window_entries;
+    read(0, x);
+    case_write(1, y, 0, 1);
+    wait_sent(0);
+    wait_sent(1);
+    lclk_cycles(20);
+    foreach (fill[i]) begin
+      read(2, fill[i]);
+    end
+    wait_sent(2);
+    lclk_cycles(60);
+
+    // port 1's read of Z splits A, then port 0 writes Y in the continuation
+    read(1, z, 1);
+    wait_sent(1);
+    lclk_cycles(20);
+    case_write(0, y, 1);
+    wait_sent(0);
+    lclk_cycles(60);
+    read_counters(counts_after);
+    expect_change(what, counts_before, counts_after, 5, 1);
+    case_reset(1, 0);
+    model.split_capacity = 0;
+    case_check(what);
+    order = value_order(int'(y), reply_word[int'(y)]);
+    if (order != 2 * a) begin
+      fail($sformatf("%s: Y holds %s, not port 1's write from before the split", what, order_text(order)));
+    end
+  endtask
+
   task automatic test_resets();
     preload();
     new_pool(24, 16);
@@ -3023,6 +3474,12 @@ module dms_home_tb;
     reply_before_writes(0);
     reply_before_writes(1);
     reset_after_split();
+    cycle_in_flight();
+    granted_write_lost();
+    proof_of_reply();
+    write_order(0);
+    write_order(1);
+    split_write_reset();
     readback_all();
   endtask
 
