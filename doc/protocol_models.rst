@@ -587,7 +587,13 @@ below give the run and the cases that reproduce each counterexample.
 - Link in one clock is reproduced in ``test=race`` by "older write in the clock of the newer read, round 0" and "round 1".
 - Read while A is open is reproduced in ``test=race`` by "read of A+1 while A is open from the start, lag 0" to "lag 15".
 
-Findings 8 and 9 and the cases of the reset runs have no testbench case yet.
+- Finding 8, cycle in flight, is reproduced in ``test=resets`` by "finding 8: cycle in flight, write of cycle c + 2 stored". Port 1's egress is first filled with 16 replies, so that its read of X in cycle c takes the last place and its read of X in cycle c + 1 waits. After the reset Y must hold port 0's write of cycle c + 2, and port 1 must have had no reply of the case.
+- Finding 9, granted write lost, is reproduced in ``test=resets`` by "finding 9: granted write lost, step 0" to "step 15". The reset pin falls half a cclk period later in each step, and each step prints the offset of the cclk datapath reset from the write's grant, which the bench estimates from the ports. It takes the grant ten cclk edges after the first edge that follows the acceptance of the cycle, and the datapath reset three edges after the first edge that follows the lclk edge after the ports close. X must hold its old value or port 1's write, the steps must reach offsets 0 to 3, and some must lose the write while others store it.
+- Proof of a reply is reproduced in ``test=resets`` by "proof of a reply: reply of cycle c + 2 before the write of cycle c + 1", with port 1's egress filled as for finding 8. After the reset X must hold its old value, and with ``+proof_distance=1`` the case fails.
+- Write order of one word is reproduced in ``test=resets`` by "write order of one word, step 0" to "step 12" and "write order of one word from the start, step 0" to "step 12". The reset pin falls one cclk period later in each step, so that the reset sweeps over both writes. X must hold the old value in the first step and port 0's cycle c + 1 value in the last three, and no step may hold an older value than a step at least three periods earlier.
+- Split write before a reset is reproduced in ``test=resets`` by "split write before a reset". Port 2's reads of 34 addresses fill the window beside port 0's read of X and port 1's write of Y, so that port 1's read of Z splits the cycle. Ports 2 and 3 close the cycle only after the reset, so port 0's write of Y after the split cannot issue before it, and Y must hold port 1's write.
+
+The T1, V1 and V3 cases of ``test=resets`` check the same statements of :doc:`interface` on sequences of their own, but none of them drives one of the sequences above.
 
 The stale link (``pipeline_stale_link``) has no testbench case. In the RTL a
 stale link would only hold an access of A+1 back until its cycle became A, so
