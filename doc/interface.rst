@@ -296,9 +296,9 @@ Memory after a reset
 --------------------
 
 A cclk or lclk reset clears the window and the FIFOs and keeps the memory (see
-Resets). A write counts as written when it has reached its bank. A write
-granted in the last three cclk cycles before the cclk datapath is reset has not
-reached its bank and is lost. Let n\ :sub:`0` be the oldest design cycle that has
+Resets). A write counts as written when it has reached its bank. The registers
+between the scheduler and the banks are cleared too, so a write granted in the
+last few cclk cycles before the cclk datapath is reset can be lost. Let n\ :sub:`0` be the oldest design cycle that has
 a kept write not yet written when the cclk datapath is reset. Each word then
 holds the value that results from all its kept writes of the cycles before
 n\ :sub:`0`, followed by some of its kept writes of the cycles from
