@@ -1,0 +1,93 @@
+P9 to P11: the 36-entry block in the 274.32 um outline
+====================================================
+
+These runs take the release 1.1 netlist (36 entries, per-address order, 17 scan ports) through
+the flow in the build folder of a working checkout, to decide the floorplan before the release
+run. Synthesis gives 144,959 cells, 29,741 um2 and 18,485 flops (RTL of d663863; the converse
+link assertion of 5c0dd3a changes no cell). Placement ran on 8 threads, the other stages on 4.
+
+P9: the floorplan of release 1.0 in the new outline
+---------------------------------------------------
+
+The floorplan stage fixes the 274.32 um box with the notch from (141.48, 141.48) and reports the
+starting utilisation that the netlist gives in it::
+
+    Die 274.32 x 274.32 um, notch from (141.48, 141.48), L area 57605 um2
+    Starting utilisation 51.1% of the L (target 52%)
+
+The banks stand where they stood in release 1.0, on the bottom edge and the left edge, and the
+ingress macro pairs were centred on their ports' pins, as in release 1.0. Placement at
+5c0dd3a gave 53.6% of the L, 17 chains of 320 to 1,148 flops, and -4.64 ps (TNS -12.96 ps) at SS
+with ideal clocks. The repair had reached +1.1 ps before the last legalisation, so detailed
+placement now repairs to a 10 ps margin first (78ca04d), which gave +6.41 ps and no TNS.
+
+The clock tree stage then read -25.90 ps after the tree and its setup repair stalled at
+-14.68 ps for over 1,500 iterations, so the run was stopped after 45 minutes. The worst paths
+ended at ``u_window.port_offset`` and ``u_window.order_table``. A trial of the tree on the same
+placement showed the path behind them::
+
+    g_ingress[0].u_ingress.queue_head[1]/QN  ...  place22546/Y (BUFx5)  13.4 fF  155.5 ps  ...
+    XOR2x2 (address compare) ... AND3x1 ... take ... u_window.port_offset[13]/D   slack -91.76
+
+The flit that an ingress FIFO presents is compared with every window entry and taken or held in
+the same cclk cycle, and port 0's pair stood 100 um up the notch edge, about 180 um from the
+window's registers.
+
+P10: ingress macros at the inner corner
+---------------------------------------
+
+The ingress pairs now stand next to the inner corner, ports 1 and 2 nearest to it and ports 0
+and 3 beyond them, 10.8 um apart (``flow/macros.tcl`` at 72f85a4). The lclk side keeps the
+slack, since its port registers have 550 ps after the 450 ps link input delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P9 (pairs on the pins)
+     - P10 (pairs at the corner)
+   * - placed WNS, TNS at SS, ideal clocks
+     - +6.41 ps, 0
+     - +7.93 ps, 0
+   * - utilisation of the L
+     - 53.6%
+     - 53.7%
+   * - ingress registers, mean place
+     - (166.6, 159.2) um
+     - (155.6, 152.7) um
+   * - clock tree stage: after the tree, after repair
+     - -25.90 ps, stopped at -14.68 ps after 45 min
+     - -30.06 ps, -3.74 ps (one endpoint); hold +7.74 ps; 14.4 min, 3.4 GB
+   * - clock pin slew at TT
+     - \-
+     - 2 of 18,528 pins over 60 ps, worst 73.7 ps at bank 14's clock pin
+
+The register places of each unit (``placed_units.rpt``, mean and the middle 80% in x and y)
+show the window and scheduler between the ingress pairs and the banks:
+
+.. code-block:: text
+
+   unit         registers          mean (um)      x, middle 80%      y, middle 80%
+   u_window         5098    104.7,   115.0     57.2 to   159.5     54.1 to   178.1
+   u_scheduler       928     74.5,   121.9     25.7 to   120.6     63.3 to   182.4
+   u_xbar_rsp        784     95.2,   102.2     61.4 to   130.1     70.1 to   135.1
+   g_ingress        1784    155.6,   152.7    116.9 to   201.8    107.3 to   208.0
+   g_reply          6784    164.1,   164.4     76.3 to   249.5     74.4 to   252.6
+   g_bank           2224     66.8,    92.9     18.7 to   200.7     22.5 to   217.2
+
+Global route on P10 overflowed. After its 30 congestion iterations 837 gcells were over
+capacity, 441 of them with no horizontal capacity left, and the router stopped in its third
+extra iteration::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (380, 63) usage=65535 limit=3300
+
+The congestion lies in vertical strips along the bank channels of the bottom row and the lower
+left column, where the banks' M4 pins are reached horizontally, and at the ingress pairs. M6,
+the upper horizontal layer, is cut every 2.7 um by the stacks from the M5 straps to the M8
+mesh. Global placement placed for timing only, so the channels filled with logic.
+
+P11: routability-driven global placement
+----------------------------------------
+
+Global placement now places for routability as well as timing (``flow/global_place.tcl``). The
+run is in progress at the time of writing; its figures follow in the runs table.
