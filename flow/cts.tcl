@@ -1,5 +1,39 @@
 # Clock tree synthesis
 
+# Price the trunk nets on their wide layers, after the placement estimate has priced every clock
+# wire on the leaf layer. The estimate itself ignores a net's rule and layers.
+proc estimate_wires {} {
+  global trunk_rule trunk_layers clock_wire_layer
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set rule [$block findNonDefaultRule $trunk_rule]
+  if {$rule eq "NULL"} {
+    return 0
+  }
+  foreach layer_name $trunk_layers {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set layer_rule [$rule getLayerRule $layer]
+    lassign [est::dblayer_wire_rc $layer] resistance capacitance
+    set resistance [expr {$resistance * [$layer getWidth] / [$layer_rule getWidth]}]
+    foreach scene [sta::scenes] {
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        est::set_h_wire_clk_rc_cmd $scene $resistance $capacitance
+      } else {
+        est::set_v_wire_clk_rc_cmd $scene $resistance $capacitance
+      }
+    }
+  }
+  set priced 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq $rule} {
+      est::estimate_parasitic_net [sta::find_net [$net getName]]
+      incr priced
+    }
+  }
+  set_wire_rc -clock -layer $clock_wire_layer
+  return $priced
+}
+
 # Report the clock pin slew at TT in a session of its own, started at the end of the stage,
 # because the stage holds SS and FF and the slew limit of the clock pins is set at TT.
 if {[info exists ::env(CLOCK_SLEW_DB)]} {
@@ -10,10 +44,10 @@ if {[info exists ::env(CLOCK_SLEW_DB)]} {
   read_db $::env(CLOCK_SLEW_DB)
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
-  estimate_parasitics -placement
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
+  estimate_wires
   set slews {}
   foreach pin [all_registers -clock_pins] {
     lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
@@ -35,7 +69,7 @@ if {[info exists ::env(CLOCK_SLEW_DB)]} {
 
 source [file join [file dirname [info script]] corners.tcl]
 read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
+estimate_wires
 
 # Place each clock controller at its offset from its clock pin, with its gates and merge in SLVT
 # at a higher drive, because global placement pulls the gates towards the test pins on the bottom
@@ -106,66 +140,257 @@ puts "Disconnected [expr {[llength $macro_clocks] / 2}] macro clock pins"
 # inverter and the falling-edge tck_open flop of the lclk controller saw 380 ps of slew.
 repair_clock_inverters
 
-# Build the trees of every clock, with a stronger leaf buffer than the builder picks, because
-# leaves of BUFx8 left 23 clock pins over the 60 ps slew limit at TT.
-set merge_places {}
-foreach merge $clock_merges {
-  dict set merge_places $merge [[$block findInst $merge] getLocation]
+# Add a buffer centred on x, y and the net that it drives.
+proc place_buffer {master name input_net x y} {
+  global block dbu
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
+    [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+  return $net
 }
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_buffer $clock_leaf_buffer -repair_clock_nets -apply_ndr none
+
+proc instance_centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+create_ndr -name $trunk_rule -spacing $trunk_spacing \
+  -width [concat {*}[lmap layer $trunk_layers {list $layer $trunk_width}]]
+set wide_rule [$block findNonDefaultRule $trunk_rule]
+
+# Lay tck's own route straight up from its pin to the controllers, with a buffer at the pin and
+# one at least every segment. The loads near the pin, the pclk mux, stay on the pin's net.
+set tck_net [[$block findBTerm tck] getNet]
+set pin_box [[lindex [[$block findBTerm tck] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {[$pin_box yMax] / double($dbu)}]
+set far_loads {}
+set far_x 0.0
+set far_y 0.0
+foreach iterm [$tck_net getITerms] {
+  lassign [instance_centre [$iterm getInst]] x y
+  if {abs($x - $pin_x) + abs($y - $pin_y) > $tck_route_segment / 4.0} {
+    lappend far_loads $iterm
+    set far_x [expr {$far_x + $x}]
+    set far_y [expr {$far_y + $y}]
+  }
+}
+set far_x [expr {$far_x / [llength $far_loads]}]
+set far_y [expr {$far_y / [llength $far_loads]}]
+set route_length [expr {abs($far_x - $pin_x) + abs($far_y - $pin_y)}]
+set route_stages [expr {max(1, int(ceil($route_length / $tck_route_segment)))}]
+set master [[ord::get_db] findMaster $tck_route_buffer]
+set net $tck_net
+for {set stage 0} {$stage < $route_stages} {incr stage} {
+  set along [expr {$stage * $route_length / $route_stages}]
+  set rise [expr {min($along, abs($far_y - $pin_y))}]
+  set x [expr {$pin_x + ($far_x > $pin_x ? 1 : -1) * ($along - $rise)}]
+  set y [expr {$pin_y + ($far_y > $pin_y ? 1 : -1) * $rise}]
+  set net [place_buffer $master tck_route_$stage $net $x $y]
+  $net setNonDefaultRule $wide_rule
+}
+foreach iterm $far_loads {
+  $iterm connect $net
+}
+puts [format "Laid tck over %.1f um from (%.1f, %.1f) to (%.1f, %.1f) with %d buffers, %d loads at its end" \
+  $route_length $pin_x $pin_y $far_x $far_y $route_stages [llength $far_loads]]
+
+# Halve sinks by count across x or y, whichever leaves the two halves the smaller outlines, so
+# that the parts of the L stay compact. The longer side of the outline split the arms apart.
+proc spread {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc halve {sinks} {
+  set middle [expr {[llength $sinks] / 2}]
+  set best {}
+  foreach index {1 2} {
+    set sorted [lsort -real -index $index $sinks]
+    set halves [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+    set size [expr {[spread [lindex $halves 0]] + [spread [lindex $halves 1]]}]
+    if {![llength $best] || $size < [lindex $best 0]} {
+      set best [list $size $halves]
+    }
+  }
+  return [lindex $best 1]
+}
+proc quarter {sinks} {
+  set parts {}
+  foreach half [halve $sinks] {
+    lappend parts {*}[halve $half]
+  }
+  return $parts
+}
+
+proc centroid {sinks} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    set sum_x [expr {$sum_x + [lindex $sink 1]}]
+    set sum_y [expr {$sum_y + [lindex $sink 2]}]
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+# Lay one trunk buffer at x, y driving the buffers of its four parts, each at its centre, down
+# to the taps. A tap drives its sinks until the tree builder clusters them.
+proc lay_trunk {name input_net sinks x y levels} {
+  global trunk_master wide_rule tap_nets trunk_names
+  set net [place_buffer $trunk_master $name $input_net $x $y]
+  lappend trunk_names $name
+  if {$levels == 0} {
+    foreach sink $sinks {
+      [lindex $sink 0] connect $net
+    }
+    lappend tap_nets [$net getName]
+    return
+  }
+  $net setNonDefaultRule $wide_rule
+  set index 0
+  foreach part [quarter $sinks] {
+    lay_trunk ${name}_$index $net $part {*}[centroid $part] [expr {$levels - 1}]
+    incr index
+  }
+}
+
+# Lay the trunk of each register tree, with as many levels of quarters as bring a tap down to
+# the tap size. The merge drives one root buffer per quarter, all beside it, so that the level
+# below the root is the quarters' parts and one buffer delay goes.
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+set tap_nets {}
+set trunk_names {}
+foreach merge $clock_merges {
+  set inst [$block findInst $merge]
+  set merge_net [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$merge_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm {*}[instance_centre [$iterm getInst]]]
+    }
+  }
+  set levels [expr {max(0, int(ceil(log([llength $sinks] / double($trunk_tap_sinks)) / log(4))))}]
+  set name clock_trunk_[string map {u_occ_ "" u_ "" _mux ""} [lindex [split $merge .] 0]]
+  set taps [llength $tap_nets]
+  if {$levels < 2} {
+    lay_trunk $name $merge_net $sinks {*}[instance_centre $inst] $levels
+  } else {
+    set index 0
+    foreach part [quarter $sinks] {
+      set root [place_buffer $trunk_master ${name}_$index $merge_net {*}[instance_centre $inst]]
+      $root setNonDefaultRule $wide_rule
+      lappend trunk_names ${name}_$index
+      set branch 0
+      foreach branch_part [quarter $part] {
+        lay_trunk ${name}_${index}_$branch $root $branch_part {*}[centroid $branch_part] [expr {$levels - 2}]
+        incr branch
+      }
+      incr index
+    }
+  }
+  puts [format "Laid %s: %d sinks on %d taps, %d trunk buffers from merge to tap" $name [llength $sinks] \
+    [expr {[llength $tap_nets] - $taps}] [expr {$levels < 2 ? $levels + 1 : $levels}]]
+}
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {$name in $clock_merges || $name in $trunk_names || [string match tck_route_* $name]} {
+    dict set held $name [$inst getLocation]
+  }
+}
+
+# Build the leaf clusters of every tap.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $tap_nets \
+  -sink_clustering_enable -sink_clustering_buffer $clock_leaf_buffer -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter -apply_ndr none
 report_cts
 
-# Put each merge back beside its gates, because the tree builder moves it to the centre of its
-# registers. That left the lclk merge in the notch, 50 um from its gates once legalised.
-dict for {merge place} $merge_places {
-  set inst [$block findInst $merge]
-  lassign [$inst getLocation] x y
-  $inst setLocation {*}$place
-  puts [format "Moved %s back from (%.1f, %.1f) to (%.1f, %.1f)" $merge [expr {$x / double($dbu)}] \
-    [expr {$y / double($dbu)}] {*}[lmap value $place {expr {$value / double($dbu)}}]]
+# Drive the leaf buffers of each tap straight from the tap, because the tree builder puts a root
+# buffer and a level of its own between them, two buffers that a 30 um tap does not need. The
+# dummy loads above the leaves, buffers and inverters whose output is open, go with them.
+proc is_dummy {inst} {
+  set output [$inst findITerm Y]
+  return [expr {$output ne "NULL" && [$output getNet] eq "NULL"}]
 }
-
-# Drive each functional clock gate straight from its clock pin. The tree builder puts two
-# buffers between the pin and the one gate beside it, which cost about 39 ps of insertion.
-proc net_loads {net} {
-  set loads {}
+proc drives_buffers {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && ![is_dummy $inst]} {
+      return 1
     }
   }
-  return $loads
+  return 0
 }
-foreach gate_name $functional_gates {
-  set clock_input [[$block findInst $gate_name] findITerm CLK]
-  set net [$clock_input getNet]
-  set chain {}
-  while {[llength [net_loads $net]] == 1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+set removed 0
+set leaves 0
+foreach tap_name $tap_nets {
+  set tap [$block findNet $tap_name]
+  set upper_nets [list $tap]
+  set upper {}
+  set leaf_inputs {}
+  for {set index 0} {$index < [llength $upper_nets]} {incr index} {
+    foreach iterm [[lindex $upper_nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_dummy $inst]} {
+        lappend upper $inst
+        continue
+      }
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {[drives_buffers $output]} {
+        lappend upper $inst
+        lappend upper_nets $output
+      } else {
+        lappend leaf_inputs [$inst findITerm A]
       }
     }
-    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
-      break
-    }
-    lappend chain $driver
-    set net [[$driver findITerm A] getNet]
   }
-  if {[llength [$net getBTerms]] == 0} {
-    puts "Kept the tree ahead of $gate_name, which does not reach a clock pin"
-    continue
+  foreach iterm $leaf_inputs {
+    $iterm connect $tap
   }
-  $clock_input connect $net
-  foreach inst $chain {
-    set output_net [[$inst findITerm Y] getNet]
+  foreach inst $upper {
+    set output [[$inst findITerm Y] getNet]
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
   }
-  puts "Removed [llength $chain] buffers between [[lindex [$net getBTerms] 0] getName] and $gate_name"
+  incr removed [llength $upper]
+  incr leaves [llength $leaf_inputs]
 }
+puts "Removed $removed buffers between the taps and their $leaves leaf buffers"
+
+# Put the merges, trunk and route buffers back where they were laid, because the tree builder
+# moves the driver of each net that it builds to the centre of its sinks.
+set moved 0
+set farthest 0
+dict for {name place} $held {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+  if {$distance > 0} {
+    $inst setLocation {*}$place
+    incr moved
+    set farthest [expr {max($farthest, $distance)}]
+  }
+}
+puts [format "Moved %d of %d merges, trunk and route buffers back, the farthest by %.1f um" $moved \
+  [dict size $held] [expr {$farthest / double($dbu)}]]
 
 # Drive each SRAM clock pin from a leaf buffer of its own, beside the leaf buffer of the register
 # nearest to it and on the same input net. Hung on that register's leaf net, the 25 fF macro pins
@@ -252,7 +477,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_wires
 
 report_slack "After the tree, before repair"
 
@@ -322,11 +547,11 @@ for {set step 0} {$step <= $balance_steps} {incr step} {
   if {!$inserted} {
     break
   }
-  estimate_parasitics -placement
+  estimate_wires
 }
 unset_disable_timing -from CLK -to GCLK [get_cells $functional_gates]
 detailed_placement
-estimate_parasitics -placement
+estimate_wires
 report_slack "After balancing the trees"
 
 # repair setup at SS and hold at both corners
@@ -335,12 +560,17 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose
 
-# Give the trunks, every clock net that drives no register, double spacing at the default width.
-# Double width left 2,425 of P6's first 2,600 detailed-route markers as rect-only shapes where
-# a wide trunk met a via or a pin.
-create_ndr -name $trunk_rule -spacing $trunk_spacing
+# Give every other clock net that drives no register double spacing at the default width. Double
+# width on every layer left 2,425 of P6's first 2,600 detailed-route markers as rect-only shapes
+# where a wide trunk met a via or a pin, so the trunk rule widens M6 and M7 only.
+create_ndr -name $branch_rule -spacing $branch_spacing
+set branches 0
 set trunks 0
 foreach net [sta::find_all_clk_nets] {
+  if {[$net getNonDefaultRule] eq $wide_rule} {
+    incr trunks
+    continue
+  }
   set leaf 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in [concat CLK $macro_clock_pins]
@@ -350,13 +580,13 @@ foreach net [sta::find_all_clk_nets] {
     }
   }
   if {!$leaf} {
-    $net setNonDefaultRule [$block findNonDefaultRule $trunk_rule]
-    incr trunks
+    $net setNonDefaultRule [$block findNonDefaultRule $branch_rule]
+    incr branches
   }
 }
-puts "Assigned $trunk_rule to $trunks trunk nets"
+puts "Assigned $branch_rule to $branches clock nets, $trunk_rule stays on $trunks trunk nets"
 
-estimate_parasitics -placement
+estimate_wires
 report_slack "After the tree and repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

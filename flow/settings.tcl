@@ -107,9 +107,27 @@ set functional_gates {u_occ_cclk.u_fast_gate.u_icg u_occ_lclk.u_fast_gate.u_icg 
 set balance_buffer BUFx4f_ASAP7_75t_SL
 set balance_tolerance 10
 set balance_steps 24
-set trunk_rule clock_trunk
-set trunk_spacing *2
+# Give every clock net above the leaves double spacing at the default width.
+set branch_rule clock_branch
+set branch_spacing *2
 set hold_margin 10
+# Lay tck's own route from its pin to the controllers with a buffer at least every segment (um).
+set tck_route_buffer BUFx16f_ASAP7_75t_SL
+set tck_route_segment 150
+# Split each register tree into quarters by count until a part holds at most the tap size, with
+# a trunk buffer at the centre of each part. The tree builder only clusters the sinks of a tap.
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set trunk_tap_sinks 320
+# Cluster a tap's sinks within 30 um, because clusters of up to 50 um, the builder's choice,
+# gave the sparse taps 35 to 55 ps from tap to register against 30 in the dense ones.
+set cluster_size 20
+set cluster_diameter 30
+# Route the trunk at double width on M6 and M7 and at double spacing, and price it on M6 and M7
+# in the estimates.
+set trunk_rule clock_trunk
+set trunk_layers {M6 M7}
+set trunk_width *2
+set trunk_spacing *2
 
 # global route
 # Keep half of M2 and over a third of M3 free of global routes, because the first detailed

@@ -17,6 +17,16 @@ set mode_clocks {func {cclk lclk pclk} shift {tck} capture {cclk lclk tck}}
 set root_patterns {u_occ_cclk.* u_occ_lclk.* u_pclk_mux.*}
 set flop_clock_pin CLK
 
+# tck's way through each controller: its tck gate and its merge. The budget of each segment at the
+# clock tree stage is reported beside it but not judged, since the bars are the two above.
+set tck_paths {
+  cclk {u_occ_cclk.u_tck_gate.u_icg u_occ_cclk.u_merge.u_or}
+  lclk {u_occ_lclk.u_tck_gate.u_icg u_occ_lclk.u_merge.u_or}
+  pclk {u_pclk_mux.u_test_gate.u_icg u_pclk_mux.u_merge.u_or}
+}
+set tck_modes {shift capture}
+set tck_budget {gate 55.0 merge 62.0 tree 210.0 total 330.0}
+
 if {![info exists ::env(CLOCK_DB)]} {
   fail "give CLOCK_DB=design.odb, and optionally CLOCK_SPEF=design.spef"
 }
@@ -41,20 +51,88 @@ proc read_design {} {
   set_wire_rc -clock -layer M5
 }
 
+# Price each net whose rule widens a layer on its wide layers, as the clock tree stage does, since
+# the placement estimate prices every clock wire on M5.
+proc price_trunks {} {
+  set block [ord::get_db_block]
+  foreach rule [$block getNonDefaultRules] {
+    set wide 0
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL" || [$layer_rule getWidth] <= [$layer getWidth]} {
+        continue
+      }
+      lassign [est::dblayer_wire_rc $layer] resistance capacitance
+      set resistance [expr {$resistance * [$layer getWidth] / [$layer_rule getWidth]}]
+      foreach scene [sta::scenes] {
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          est::set_h_wire_clk_rc_cmd $scene $resistance $capacitance
+        } else {
+          est::set_v_wire_clk_rc_cmd $scene $resistance $capacitance
+        }
+      }
+      incr wide
+    }
+    if {!$wide} {
+      continue
+    }
+    set priced 0
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] eq $rule} {
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+        incr priced
+      }
+    }
+    puts "clock report: priced $priced nets of rule [$rule getName] on their wide layers"
+    set_wire_rc -clock -layer M5
+  }
+}
+
+# Find the registers below a net, through the buffers of the tree.
+proc tree_registers {net} {
+  global flop_clock_pin
+  set registers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq $flop_clock_pin && ![string match ICG* $master_name]} {
+        lappend registers [sta::find_pin "[$inst getName]/$flop_clock_pin"]
+      } elseif {[string match BUF* $master_name] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e6}]
+}
+
 # measure one mode in a session of its own, since each mode has its own constraints
 if {[info exists ::env(CLOCK_MODE)]} {
   set mode $::env(CLOCK_MODE)
   read_design
-  if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-    read_spef $::env(CLOCK_SPEF)
-  } else {
-    estimate_parasitics -placement
-  }
   set ::clock_tree_built 1
   if {[catch {read_sdc constraints/dms_home_$mode.sdc} message]} {
     fail "constraints/dms_home_$mode.sdc: $message"
   }
   set_propagated_clock [all_clocks]
+  if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+  } else {
+    estimate_parasitics -placement
+    price_trunks
+  }
   foreach clock [dict get $mode_clocks $mode] {
     set judged {}
     set roots 0
@@ -94,6 +172,38 @@ if {[info exists ::env(CLOCK_MODE)]} {
     puts [format "CLOCK %s %s %d %d %d %s %.1f %.1f %s %s" $mode $clock [llength $judged] $roots \
       [llength $macros] $macro_range $earliest $latest $earliest_pin $latest_pin]
   }
+  if {$mode in $tck_modes} {
+    set block [ord::get_db_block]
+    dict for {controller path} $tck_paths {
+      lassign $path gate merge
+      set gate_input [get_property [get_pins $gate/CLK] arrival_max_rise]
+      set merge_output [get_property [get_pins $merge/Y] arrival_max_rise]
+      if {![finite $gate_input]} {
+        fail "$mode: tck does not reach $gate"
+      }
+      # Each mode stops one of the two clocks at its gate, so the merge passes tck only where its
+      # tck gate's output has an arrival.
+      if {![finite [get_property [get_pins $gate/GCLK] arrival_max_rise]]} {
+        puts [format "TCK %s %s %.1f - - - - 0" $mode $controller $gate_input]
+        continue
+      }
+      set arrivals {}
+      foreach pin [tree_registers [[[$block findInst $merge] findITerm Y] getNet]] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![finite $arrival]} {
+          fail "$mode: no tck arrival at [get_full_name $pin] below $merge"
+        }
+        lappend arrivals [expr {$arrival - $merge_output}]
+      }
+      if {![llength $arrivals]} {
+        fail "$mode: no register below $merge"
+      }
+      puts [format "TCK %s %s %.1f %.1f %.1f %.1f %.1f %d" $mode $controller $gate_input \
+        [expr {$merge_output - $gate_input}] [tcl::mathfunc::min {*}$arrivals] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+        [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+    }
+  }
   exit 0
 }
 
@@ -122,6 +232,7 @@ if {$spef eq ""} {
 
 # measure each mode
 set results {}
+set segments {}
 foreach mode $modes {
   puts "clock report: measuring $mode at $corner"
   set env(CLOCK_MODE) $mode
@@ -138,6 +249,9 @@ foreach mode $modes {
     if {[regexp {^CLOCK (\S+ \S+ \d+ \d+ \d+ \S+ \S+ \S+ \S+ \S+)$} $line -> fields]} {
       lappend results [split $fields]
       incr found
+    }
+    if {[regexp {^TCK (\S+ \S+ \S+ \S+ \S+ \S+ \S+ \d+)$} $line -> fields]} {
+      lappend segments [split $fields]
     }
   }
   if {$found != [llength [dict get $mode_clocks $mode]]} {
@@ -164,6 +278,34 @@ foreach result $results {
     $verdict $macro_count $macro_range]
   puts "         earliest $earliest_pin, latest $latest_pin"
 }
+
+# give tck's segments, each against its budget
+puts ""
+puts "==== tck by segment, $corner (ps): pin to tck gate input, through the gate and the merge, and merge"
+puts "     output to the registers as least / mean / latest"
+puts [format "%-8s %-10s %12s %14s %24s %9s %9s" mode controller "pin to gate" "gate, merge" "tree" registers \
+  "in all"]
+foreach segment $segments {
+  lassign $segment mode controller gate_input through least mean latest count
+  if {$through eq "-"} {
+    puts [format "%-8s %-10s %12.1f %14s %24s %9s %9s" $mode $controller $gate_input "stopped" - - -]
+    continue
+  }
+  set total [expr {$gate_input + $through + $latest}]
+  set marks {}
+  foreach {key value} [list gate $gate_input merge $through tree $latest total $total] {
+    if {$value > [dict get $tck_budget $key]} {
+      lappend marks "$key over [dict get $tck_budget $key]"
+    }
+  }
+  puts [format "%-8s %-10s %12.1f %14.1f %24s %9d %9.1f  %s" $mode $controller $gate_input $through \
+    [format "%.1f / %.1f / %.1f" $least $mean $latest] $count $total \
+    [expr {[llength $marks] ? [join $marks ", "] : "within budget"}]]
+}
+if {![llength $segments]} {
+  fail "no tck segment was measured"
+}
+
 if {$misses} {
   fail "$misses of [llength $results] clocks over $insertion_limit ps insertion or $skew_limit ps skew"
 }
