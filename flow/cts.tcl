@@ -268,6 +268,7 @@ proc lay_trunk {name input_net sinks x y levels} {
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 set tap_nets {}
 set trunk_names {}
+set tree_taps {}
 foreach merge $clock_merges {
   set inst [$block findInst $merge]
   set merge_net [[$inst findITerm Y] getNet]
@@ -296,6 +297,7 @@ foreach merge $clock_merges {
       incr index
     }
   }
+  dict set tree_taps $merge [lrange $tap_nets $taps end]
   puts [format "Laid %s: %d sinks on %d taps, %d trunk buffers from merge to tap" $name [llength $sinks] \
     [expr {[llength $tap_nets] - $taps}] [expr {$levels < 2 ? $levels + 1 : $levels}]]
 }
@@ -517,13 +519,62 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# Add balance buffers in a chain at a pin, as many as cover a delay: behind an output, ahead of
+# all its loads, or ahead of an input alone.
+proc insert_delay {inst_name terminal delay name} {
+  global block dbu balance_buffer balance_delay
+  set count [expr {max(1, round($delay / $balance_delay))}]
+  set inst [$block findInst $inst_name]
+  lassign [$inst getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  for {set index 0} {$index < $count} {incr index} {
+    set iterm [$inst findITerm $terminal]
+    set loads {}
+    if {[$iterm isInputSignal]} {
+      set loads [list -load_pins [get_pins $inst_name/$terminal]]
+    }
+    insert_buffer -buffer_cell $balance_buffer -net [[$iterm getNet] getName] {*}$loads \
+      -location $location -buffer_name ${name}_$index -net_name ${name}_$index
+  }
+  return $count
+}
+
+set_disable_timing -from CLK -to GCLK [get_cells $functional_gates]
+
+# Delay the early taps of each tree to its latest tap's mean arrival. The root's arms to the
+# quarters' parts run from 40 to 200 um, so without this a tree's taps spread over about 50 ps
+# and setup across them lost that much.
+for {set step 0} {$step < 2} {incr step} {
+  set delayed 0
+  set buffers 0
+  dict for {merge taps} $tree_taps {
+    set means {}
+    foreach tap $taps {
+      dict set means $tap [mean_arrival [tree_sinks [$block findNet $tap]]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    puts [format "Tap step %d, %s: tap means %.1f to %.1f ps" $step $merge \
+      [tcl::mathfunc::min {*}[dict values $means]] $latest]
+    dict for {tap mean} $means {
+      if {$latest - $mean > $balance_tolerance} {
+        incr buffers [insert_delay $tap A [expr {$latest - $mean}] ${tap}_delay_$step]
+        incr delayed
+      }
+    }
+  }
+  puts "Tap step $step: delayed $delayed taps with $buffers buffers"
+  if {!$delayed} {
+    break
+  }
+  estimate_wires
+}
+
 set trees {}
 foreach merge $clock_merges {
   set root [[[$block findInst $merge] findITerm Y] getNet]
   dict set trees $merge [tree_sinks $root]
   puts "Tree of $merge: [llength [dict get $trees $merge]] registers"
 }
-set_disable_timing -from CLK -to GCLK [get_cells $functional_gates]
 for {set step 0} {$step <= $balance_steps} {incr step} {
   set means {}
   dict for {merge sinks} $trees {
@@ -535,12 +586,7 @@ for {set step 0} {$step <= $balance_steps} {incr step} {
   set inserted 0
   dict for {merge mean} $means {
     if {$latest - $mean > $balance_tolerance && $step < $balance_steps} {
-      set inst [$block findInst $merge]
-      lassign [$inst getLocation] x y
-      set name [string map {. _} $merge]_balance_$step
-      insert_buffer -buffer_cell $balance_buffer -net [[[$inst findITerm Y] getNet] getName] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name $name -net_name $name
+      insert_delay $merge Y [expr {$latest - $mean}] [string map {. _} $merge]_balance_$step
       incr inserted
     }
   }

@@ -107,6 +107,9 @@ set functional_gates {u_occ_cclk.u_fast_gate.u_icg u_occ_lclk.u_fast_gate.u_icg 
 set balance_buffer BUFx4f_ASAP7_75t_SL
 set balance_tolerance 10
 set balance_steps 24
+# Insert as many balance buffers at once as cover the delay, each about 14.5 ps at SS ahead of a
+# trunk buffer, because one a step took a minute a buffer on the 36-entry netlist.
+set balance_delay 14.5
 # Give every clock net above the leaves double spacing at the default width.
 set branch_rule clock_branch
 set branch_spacing *2
