@@ -394,9 +394,11 @@ dict for {name place} $held {
 puts [format "Moved %d of %d merges, trunk and route buffers back, the farthest by %.1f um" $moved \
   [dict size $held] [expr {$farthest / double($dbu)}]]
 
-# Drive each SRAM clock pin from a leaf buffer of its own, beside the leaf buffer of the register
-# nearest to it and on the same input net. Hung on that register's leaf net, the 25 fF macro pins
+# Drive each SRAM clock pin from a leaf buffer of its own at the pin, on the input net of the leaf
+# buffer of the register nearest to it. Hung on that register's leaf net, the 25 fF macro pins
 # slowed the registers' clock edges there, and run R2 had 31 clock pins over the slew limit at TT.
+# Placed beside the register, the buffers of banks 14 and 15 drove the pin over the wire and read
+# 67.6 and 69.9 ps at TT.
 set master [[ord::get_db] findMaster $clock_leaf_buffer]
 set macro_leaves 0
 foreach {iterm sink} $macro_clocks {
@@ -418,8 +420,8 @@ foreach {iterm sink} $macro_clocks {
   [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lassign [[$sink getInst] getLocation] x y
-  $buffer setLocation $x $y
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
   $buffer setPlacementStatus PLACED
   incr macro_leaves
 }
@@ -522,8 +524,8 @@ proc mean_arrival {pins} {
 # Add balance buffers in a chain at a pin, as many as cover a delay: behind an output, ahead of
 # all its loads, or ahead of an input alone.
 proc insert_delay {inst_name terminal delay name} {
-  global block dbu balance_buffer balance_delay
-  set count [expr {max(1, round($delay / $balance_delay))}]
+  global block dbu balance_buffer balance_delay balance_tolerance
+  set count [expr {max(1, int(($delay + $balance_tolerance / 2.0) / $balance_delay))}]
   set inst [$block findInst $inst_name]
   lassign [$inst getLocation] x y
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
