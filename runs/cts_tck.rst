@@ -445,3 +445,293 @@ The baseline ran on 8 threads and trial A on 3, so small differences in repair m
 the thread count. The stage logs of both runs also list 2,591 to 2,607 max slew violators on
 the scan enable net of ``g_ingress[0]`` (``wire7132``, 3.69 ns), which come from the placement
 and are not a clock tree figure.
+
+Fourth structure: tck route and placed trunks
+---------------------------------------------
+
+Release 1.1 places the block in a 274.32 um square whose notch runs from (141.48, 141.48) to the
+upper right corner. The tck pin is on the bottom edge at x = 139.5 um, under the controllers,
+which ``controller_places`` puts at (133.3, 136.2) for cclk and (143.5, 135.3) for lclk. The
+structure is designed to this budget at the clock tree stage, at SS on the stage's wire
+estimates.
+
+.. list-table:: Budget of tck at the clock tree stage (ps)
+   :header-rows: 1
+
+   * - segment
+     - budget
+   * - tck pin to the tck gate input
+     - 55
+   * - through the tck gate and the merge
+     - 62
+   * - merge output to the registers
+     - 210
+   * - in all
+     - 330
+
+The stage now lays the distribution itself and leaves only the leaf clusters to the tree
+builder.
+
+- tck gets a route of its own. A ``BUFx16f`` at the pin drives one net 136 um up to the two tck
+  gates and the tck_open inverter. The pclk mux, 6 um from the pin, stays on the pin's net.
+- The registers of each tree are split into quarters of equal count. Each halving is taken across
+  x or y, whichever leaves the two halves the smaller outlines, because halving across the
+  longer side cut the L's arms into parts 66 by 96 um. Quartering stops when a part holds at most
+  320 registers, which gives 64 taps for cclk and 4 each for lclk and pclk. Each part gets a
+  ``BUFx24`` at the centre of its registers. The cclk merge drives four root buffers beside it,
+  one for each quarter, and each of them drives the four parts of its quarter, so cclk has three
+  trunk levels (root, part, tap) where quartering alone gives four.
+- The tree builder runs on the tap nets alone (``-clk_nets``), with clusters of 20 registers
+  within 30 um. It puts a root buffer and a level of its own below each tap, and the stage
+  removes both, so each tap drives its 10 to 20 leaf buffers directly.
+- The trunk nets and the tck route carry the rule ``clock_trunk``: double width on M6 and M7
+  and double spacing. The placement estimate prices every clock wire on M5, so the stage prices
+  these nets again on M6 (horizontal) and M7 (vertical) at half the resistance, with the
+  capacitance of the default width. ``scripts/clock_report.tcl`` prices every net whose rule
+  widens a layer in the same way.
+- The stage delays the early taps of each tree to the mean arrival of its latest tap, and then
+  the earlier trees at their merges as before, each with a chain of ``BUFx4f`` (about 14.5 ps
+  each) that covers the gap.
+
+``scripts/clock_report.tcl`` now also gives tck by segment for each controller in shift and
+capture: the arrival at the tck gate's clock input, the time through the gate and the merge,
+and the arrivals at the registers below the merge counted from the merge output (least, mean
+and latest). It marks a segment that is over its budget. It still fails only on the bars, 350 ps
+of insertion and 80 ps of skew. In capture the cclk and lclk rows read "stopped", since the
+capture constraints stop tck in those gates.
+
+Trials
+~~~~~~
+
+Trials S1 and S2 ran on the global placement of the first 1.1 placement run, which the stage
+legalised. The others ran on the detailed placement of the 1.1 flow at 78ca04d
+(``3_detail_place.odb``, copied into the build folder), all on 4 threads. Trials 1 and 2 ran the
+whole stage and were stopped in setup repair, 20 and 40 minutes in, so they left no database.
+Trials 3 and 4 and the stage of 1.0 (at 78ca04d, "1.0 stage" below) ran up to the repair, by a
+copy of the stage that writes its database there. The repair sizes and buffers data paths only,
+so it leaves the clock figures as they are. The databases are in the build folder.
+
+.. list-table:: Trials
+   :header-rows: 1
+
+   * - trial
+     - change
+     - database
+   * - S1
+     - route, single root buffer, quarters across the longer side, clusters of the builder's
+       choice (up to 50 um), no tap balance
+     - ``smoke/4_cts_smoke.odb``
+   * - S2
+     - halving by the smaller outlines, four root buffers for cclk, clusters of 20 within 30 um
+     - ``smoke/4_cts_smoke2.odb``
+   * - 1
+     - as S2, on the detailed placement, whole stage
+     - none (stopped in setup repair)
+   * - 2
+     - tap balance, balance buffers in chains
+     - none (stopped in setup repair)
+   * - 3
+     - tap balance chains rounded down, which kept the latest tap within 5 ps of its first mean
+     - ``t3/4_cts_tree.odb``
+   * - 4
+     - each SRAM clock pin's leaf buffer at the pin, not beside the nearest register
+     - ``t4/4_cts_tree.odb``
+
+The segments of tck in shift, measured with ``scripts/clock_report.tcl`` on each database (SS,
+placement estimates, trunk on M6 and M7), are in ps. The tree is given as least / mean / latest
+from the merge output. The pclk tree holds the balance buffers that line it up with the cclk
+tree, so it reads over the tree budget while its total is the lowest.
+
+.. list-table:: tck in shift by segment (ps)
+   :header-rows: 1
+
+   * - trial
+     - controller
+     - pin to gate
+     - gate and merge
+     - tree
+     - in all
+   * - 1.0 stage
+     - cclk
+     - 121.6
+     - 47.0
+     - 202.4 / 217.6 / 239.2
+     - 407.8
+   * - 1.0 stage
+     - lclk
+     - 104.0
+     - 38.7
+     - 215.6 / 246.7 / 296.7
+     - 439.4
+   * - 1.0 stage
+     - pclk
+     - 120.0
+     - 44.1
+     - 215.8 / 222.2 / 229.4
+     - 393.5
+   * - S1
+     - cclk
+     - 54.2
+     - 44.0
+     - 179.8 / 191.0 / 248.0
+     - 346.2
+   * - S2
+     - cclk
+     - 54.2
+     - 49.9
+     - 131.2 / 153.1 / 179.2
+     - 283.3
+   * - S2
+     - lclk
+     - 54.0
+     - 42.6
+     - 152.0 / 161.5 / 179.1
+     - 275.7
+   * - S2
+     - pclk
+     - 14.0
+     - 40.4
+     - 204.4 / 209.4 / 217.5
+     - 271.9
+   * - 3
+     - cclk
+     - 53.5
+     - 50.4
+     - 159.8 / 173.1 / 188.1
+     - 292.0
+   * - 3
+     - lclk
+     - 53.5
+     - 42.0
+     - 171.4 / 179.2 / 190.5
+     - 286.0
+   * - 3
+     - pclk
+     - 14.0
+     - 40.2
+     - 218.0 / 221.2 / 227.5
+     - 281.7
+   * - 4
+     - cclk
+     - 53.5
+     - 50.4
+     - 161.3 / 174.3 / 188.1
+     - 292.0
+   * - 4
+     - lclk
+     - 53.5
+     - 42.0
+     - 171.6 / 179.1 / 189.9
+     - 285.4
+   * - 4
+     - pclk
+     - 14.0
+     - 40.2
+     - 218.0 / 221.2 / 227.5
+     - 281.7
+
+In trial 4, tck reaches the cclk tck gate at 53.5 ps: 13.3 ps in the port's driving cell,
+26.3 ps in the route buffer and about 14 ps on the 136 um of wire. The gate and the merge take
+50.4 ps. Below the merge, a cclk register sees the root, part and tap buffers, one or two balance
+buffers on the earlier taps and its leaf buffer. Before the tap balance, the
+mean tck arrivals of the 64 cclk taps spread from 236.6 to 278.1 ps, because the root's arms to
+the parts run from about 40 to 200 um. The balance delayed 62 taps with 86 buffers and then 9
+with 9 more, and the cclk registers then spread over 26.8 ps, where S2, without it, spread over
+48.0 ps.
+
+Bars before and after
+~~~~~~~~~~~~~~~~~~~~~
+
+The table gives insertion / skew for every clock and mode from ``scripts/clock_report.tcl``
+(SS, placement estimates), the clock pins over 60 ps at TT from the stage's own slew session,
+and the stage's ``report_slack`` lines (worst over SS and FF) after the balance, before the
+repair. "Before" is the 1.0 stage on the same placement (``base/4_cts_tree.odb``), "after" is
+trial 4 (``t4/4_cts_tree.odb``), the committed stage.
+
+.. list-table:: Bars at the clock tree stage (ps)
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - before (1.0 stage)
+     - after (trial 4)
+   * - func, capture
+     - cclk
+     - 314.0 / 36.8
+     - 270.9 / 26.8
+   * - func, capture
+     - lclk
+     - 350.2 / 81.1, fails
+     - 242.8 / 18.3
+   * - func
+     - pclk
+     - 281.9 / 13.6
+     - 274.3 / 9.6
+   * - shift
+     - tck
+     - 439.4 / 81.1, fails
+     - 291.9 / 26.7
+   * - capture
+     - tck
+     - 393.5 / 13.6, fails
+     - 281.7 / 9.5
+   * - clock pins over 60 ps at TT
+     - all
+     - 2 of 18,528, worst 69.8 (``g_bank[15]`` SRAM ``clk``)
+     - 0 of 18,528, worst 49.7 (``u_occ_cclk`` state flops)
+   * - setup after the balance, WNS / TNS
+     - all
+     - -25.9 / -1,230
+     - -29.2 / -1,328
+   * - hold after the balance, WNS / TNS
+     - all
+     - -76.9 / -32,367
+     - -28.9 / -17,635
+
+The worst setup endpoints are the window's ``port_offset`` and ``port_at_level`` registers,
+from the ingress queue of port 0, in both structures. Trial 3, which differs from trial 4 only
+in the place of the SRAM leaf buffers, read -26.6 ps and -409 ps of setup after the balance.
+Setup WNS after the balance is therefore 0.7 to 3.3 ps behind the 1.0 stage, while hold is
+48 ps better and the setup TNS about the same.
+
+Setup repair on this placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage's setup repair does not converge on this placement with either structure. Its worst
+endpoint stays on the window's ``port_offset`` registers while it works through thousands of
+moves. The 1.0 stage, run by make on 8 threads, read -14.7 ps after about 1,000 moves and
+-22.7 ps after 1,550, 50 minutes in, when it was stopped. Trial 2 read -21.5 ps after 180 moves
+and -29.5 ps after 1,030, 40 minutes in, when it was stopped::
+
+         180* |  2 |  45 |  7 | 1 | 19 | +0.0% | -21.529 | -688969.6 | -591.6 | 98 | u_window.port_offset\[13\]$_SDFFE_PP0N_/D
+        1030* |  4 |  61 | 12 | 1 | 24 | +0.0% | -29.545 | -688971.8 | -1048.0 | 98 | u_window.port_offset\[13\]$_SDFFE_PP0N_/D
+
+The figures after the repair, and the hold repair behind it, are therefore open for both
+structures.
+
+Where the structure stands
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every segment of tck in trial 4 is within its budget at the clock tree stage: 53.5 ps from the
+pin to the gate, 50.4 ps through the gate and the merge, 188.1 ps at most in the cclk tree and
+292.0 ps in all. Every clock is within 350 ps and 80 ps in every mode, against 439.4 ps and
+81.1 ps for the 1.0 stage on the same placement. The tck pin and the controller places were not
+changed. The route leaves 1.5 ps of its budget, of which 13.3 ps is the port's driving cell.
+
+Not checked
+~~~~~~~~~~~
+
+- No trial was routed or extracted, and sign-off did not run. All figures are clock tree stage
+  estimates. The trunk is priced on M6 and M7 at double width with the capacitance of the default
+  width, which has not been compared with an extraction. The global router takes M4 to M7 for
+  every clock net and nothing keeps the trunk on M6 and M7, so the routing stage may put parts of
+  it on M4 and M5 (19 to 20 ohm/um against 6 on the wide M6 and M7).
+- The rule ``clock_trunk`` widens M6 and M7 only. Double width on every layer left rect-only
+  markers where a trunk met a via or a pin in P6, and whether the wide M6 and M7 route clean is
+  not known.
+- The setup repair and the hold repair did not finish (see above), so the slack after the
+  stage's repair, and the stage's time and memory with the repair, are not known. Up to the
+  repair, trial 4 took 6.4 minutes and 3.3 GB on 4 threads, against 9.4 minutes and 3.3 GB for the
+  1.0 stage.
+- FF was loaded only for hold repair, and the TT slew comes from the stage's second session on
+  placement estimates.
