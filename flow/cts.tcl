@@ -203,7 +203,8 @@ puts [format "Laid tck over %.1f um from (%.1f, %.1f) to (%.1f, %.1f) with %d bu
   $route_length $pin_x $pin_y $far_x $far_y $route_stages [llength $far_loads]]
 
 # Halve sinks by count across x or y, whichever leaves the two halves the smaller outlines, so
-# that the parts of the L stay compact. The longer side of the outline split the arms apart.
+# that the parts stay compact. Halving across the longer side gave parts that reached into both
+# arms of the L, up to 66 by 96 um.
 proc spread {sinks} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -311,7 +312,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Build the leaf clusters of every tap.
+# Build the leaf clusters of every tap, with a stronger leaf buffer than the builder picks,
+# because leaves of BUFx8 left 23 clock pins over the 60 ps slew limit at TT.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $tap_nets \
   -sink_clustering_enable -sink_clustering_buffer $clock_leaf_buffer -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter -apply_ndr none
@@ -341,7 +343,8 @@ foreach tap_name $tap_nets {
   set upper {}
   set leaf_inputs {}
   for {set index 0} {$index < [llength $upper_nets]} {incr index} {
-    foreach iterm [[lindex $upper_nets $index] getITerms] {
+    set net [lindex $upper_nets $index]
+    foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal]} {
         continue
@@ -351,6 +354,9 @@ foreach tap_name $tap_nets {
         continue
       }
       if {![string match BUF* [[$inst getMaster] getName]]} {
+        if {$net ne $tap} {
+          lappend leaf_inputs $iterm
+        }
         continue
       }
       set output [[$inst findITerm Y] getNet]

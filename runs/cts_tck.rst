@@ -483,7 +483,7 @@ builder.
   trunk levels (root, part, tap) where quartering alone gives four.
 - The tree builder runs on the tap nets alone (``-clk_nets``), with clusters of 20 registers
   within 30 um. It puts a root buffer and a level of its own below each tap, and the stage
-  removes both, so each tap drives its 10 to 20 leaf buffers directly.
+  removes both, so each tap drives its leaf buffers directly, 14 on average.
 - The trunk nets and the tck route carry the rule ``clock_trunk``: double width on M6 and M7
   and double spacing. The placement estimate prices every clock wire on M5, so the stage prices
   these nets again on M6 (horizontal) and M7 (vertical) at half the resistance, with the
