@@ -692,7 +692,37 @@ The worst setup endpoints are the window's ``port_offset`` and ``port_at_level``
 from the ingress queue of port 0, in both structures. Trial 3, which differs from trial 4 only
 in the place of the SRAM leaf buffers, read -26.6 ps and -409 ps of setup after the balance.
 Setup WNS after the balance is therefore 0.7 to 3.3 ps behind the 1.0 stage, while hold is
-48 ps better and the setup TNS about the same.
+48 ps better and the setup TNS about the same. The repair found 155 endpoints under zero in the
+1.0 stage and 98 with the committed stage.
+
+The worst setup path is of the same kind in both. It runs for about 820 ps from an ingress queue
+head to the window, and its launch and capture clocks part at the root of the cclk tree, so the
+5% derate acts on almost the whole tree and the reconvergence credit is only 13.8 to 14.3 ps.
+
+.. list-table:: Worst setup path after the balance (ps)
+   :header-rows: 1
+
+   * - stage
+     - path
+     - launch clock, late
+     - capture clock, early
+     - reconvergence credit
+     - slack
+   * - 1.0 stage
+     - ``g_ingress[1]`` ``queue_head[2]`` to ``u_window.port_at_level[7]``
+     - 294.8
+     - 250.1
+     - 14.3
+     - -25.9
+   * - trial 4
+     - ``g_ingress[0]`` ``queue_head[1]`` to ``u_window.g_address_order.s3_older_found[0]``
+     - 267.1
+     - 216.9
+     - 13.8
+     - -29.2
+
+In trial 4 the launch register hangs on tap ``clock_trunk_cclk_3_2_2``, behind two tap balance
+buffers, and the capture register on ``clock_trunk_cclk_0_2_0``, behind one.
 
 Setup repair on this placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -706,8 +736,9 @@ and -29.5 ps after 1,030, 40 minutes in, when it was stopped::
          180* |  2 |  45 |  7 | 1 | 19 | +0.0% | -21.529 | -688969.6 | -591.6 | 98 | u_window.port_offset\[13\]$_SDFFE_PP0N_/D
         1030* |  4 |  61 | 12 | 1 | 24 | +0.0% | -29.545 | -688971.8 | -1048.0 | 98 | u_window.port_offset\[13\]$_SDFFE_PP0N_/D
 
-The figures after the repair, and the hold repair behind it, are therefore open for both
-structures.
+The committed stage itself (``t5``) read -39.7 ps after 30 moves and -29.8 ps after 40, and
+was then stopped to free the threads. The figures after the repair, and the hold repair behind
+it, are therefore open for both structures.
 
 Where the structure stands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
