@@ -509,7 +509,7 @@ legalised. The others ran on the detailed placement of the 1.1 flow at 78ca04d
 whole stage and were stopped in setup repair, 20 and 40 minutes in, so they left no database.
 Trials 3 and 4 and the stage of 1.0 (at 78ca04d, "1.0 stage" below) ran up to the repair, by a
 copy of the stage that writes its database there. The repair sizes and buffers data paths only,
-so it leaves the clock figures as they are. The databases are in the build folder.
+so it leaves the clock figures as they are.
 
 .. list-table:: Trials
    :header-rows: 1
@@ -520,10 +520,10 @@ so it leaves the clock figures as they are. The databases are in the build folde
    * - S1
      - route, single root buffer, quarters across the longer side, clusters of the builder's
        choice (up to 50 um), no tap balance
-     - ``smoke/4_cts_smoke.odb``
+     - ``build/smoke/4_cts_smoke.odb``
    * - S2
      - halving by the smaller outlines, four root buffers for cclk, clusters of 20 within 30 um
-     - ``smoke/4_cts_smoke2.odb``
+     - ``build/smoke/4_cts_smoke2.odb``
    * - 1
      - as S2, on the detailed placement, whole stage
      - none (stopped in setup repair)
@@ -532,10 +532,10 @@ so it leaves the clock figures as they are. The databases are in the build folde
      - none (stopped in setup repair)
    * - 3
      - tap balance chains rounded down, which kept the latest tap within 5 ps of its first mean
-     - ``t3/4_cts_tree.odb``
+     - ``build/t3/4_cts_tree.odb``
    * - 4
      - each SRAM clock pin's leaf buffer at the pin, not beside the nearest register
-     - ``t4/4_cts_tree.odb``
+     - ``build/t4/4_cts_tree.odb``
 
 The segments of tck in shift, measured with ``scripts/clock_report.tcl`` on each database (SS,
 placement estimates, trunk on M6 and M7), are in ps. The tree is given as least / mean / latest
@@ -645,8 +645,8 @@ Bars before and after
 The table gives insertion / skew for every clock and mode from ``scripts/clock_report.tcl``
 (SS, placement estimates), the clock pins over 60 ps at TT from the stage's own slew session,
 and the stage's ``report_slack`` lines (worst over SS and FF) after the balance, before the
-repair. "Before" is the 1.0 stage on the same placement (``base/4_cts_tree.odb``), "after" is
-trial 4 (``t4/4_cts_tree.odb``), the committed stage.
+repair. "Before" is the 1.0 stage on the same placement (``build/base/4_cts_tree.odb``), and
+"after" is trial 4 (``build/t4/4_cts_tree.odb``), the committed stage.
 
 .. list-table:: Bars at the clock tree stage (ps)
    :header-rows: 1
