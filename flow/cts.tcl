@@ -427,7 +427,8 @@ foreach {iterm sink} $macro_clocks {
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   lassign [$iterm getAvgXY] found x y
-  $buffer setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  $buffer setLocation [expr {round($x - [$master getWidth] / 2.0)}] \
+    [expr {round($y - [$master getHeight] / 2.0)}]
   $buffer setPlacementStatus PLACED
   incr macro_leaves
 }

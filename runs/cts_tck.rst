@@ -509,7 +509,9 @@ legalised. The others ran on the detailed placement of the 1.1 flow at 78ca04d
 whole stage and were stopped in setup repair, 20 and 40 minutes in, so they left no database.
 Trials 3 and 4 and the stage of 1.0 (at 78ca04d, "1.0 stage" below) ran up to the repair, by a
 copy of the stage that writes its database there. The repair sizes and buffers data paths only,
-so it leaves the clock figures as they are.
+so it leaves the clock figures as they are. The committed stage, which adds a guard for registers
+left above the leaves and wraps a line, ran the same way once more (``build/t6/4_cts_tree.odb``)
+and gave trial 4's clock report to the digit, with no register moved by the guard.
 
 .. list-table:: Trials
    :header-rows: 1
