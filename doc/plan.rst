@@ -479,15 +479,16 @@ Floorplan
 
    * - region
      - contents
-   * - notch (upper-right quarter)
+   * - notch (upper-right corner, 132.84 um square)
      - no cells, with placement and routing blockage on every layer and the
        power straps stopped at its edges
    * - notch left edge
-     - pins of link ports 0 and 1 in the pin order file, with the ingress
-       macros and egress FIFOs of ports 0 and 1 against the edge
+     - pins of link ports 0 and 1 in the pin order file, and the ingress
+       macro pairs of ports 1 and 0 against the edge, next to the inner
+       corner and 10.8 um apart
    * - notch bottom edge
-     - pins of link ports 2 and 3 in the pin order file, with their ingress
-       macros and egress FIFOs
+     - pins of link ports 2 and 3 in the pin order file, and the ingress
+       macro pairs of ports 2 and 3 in the same way
    * - inner corner of the L
      - window, scheduler and both clock controllers, with the cclk, lclk,
        cclk_rst_n and lclk_rst_n pins on the notch edges beside the corner
@@ -499,15 +500,24 @@ Floorplan
    * - between the banks and the centre
      - request and return crossbar logic
    * - bottom edge, in the gap below the inner corner
-     - tck, scan, test_mode, APB, pclk and pclk_rst_n pins, and the APB unit
+     - scan, APB, pclk, pclk_rst_n and test_mode pins, with tck straight
+       under the clock controllers
 
 The notch edges lie inside the bounding box, so the flow places their pins by
 script. Each link port has 260 signal pins, so each notch edge carries 520
 link pins and two clock or reset pins. They lie on M6 on the vertical edge and
 on M7 on the horizontal one, one pin every third track of 0.064 um, so 522 pins
 take 100 um of an edge. With the end margins of 2 um the notch edge must be at
-least 104 um long, which needs a bounding box of at least 208 um. Read data crosses from the arms to the reply ports at the notch, which
-is why the return slots and reply registers have their own stages.
+least 104 um long. Read data crosses from the arms to the reply ports at the
+notch, which is why the return slots and reply registers have their own stages.
+
+The ingress pairs stand at the inner corner and not beside their ports' pins,
+because each FIFO's presented flit is compared with every window entry and
+taken or held in the same cclk cycle. With the pairs centred on their pins,
+port 0's flit crossed about 180 um to the window's registers and the clock
+tree stage could not close that loop (run P9). The lclk side of each port has
+the slack instead: its port registers sit at the pins, and the write into the
+FIFO macro has the 550 ps that the link input delay leaves.
 
 Power grid
 ----------
@@ -539,14 +549,20 @@ Clock plan
 ----------
 
 Both clock controllers sit at the inner corner, beside the cclk and lclk pins
-on the notch edges. tck enters in the bottom pin gap and runs about 120 um
-straight up to the controllers. From each controller a trunk on M6 and M7 with
-a non-default rule feeds the tree of its domain. The farthest cclk sinks lie
-about 210 um (Manhattan) from the controllers, so the controllers and trunk
-buffers may use LVT or SLVT cells. Insertion delay is at most 350 ps from the
-pin to the flop, through the controller, and skew is at most 80 ps in each
-domain. Both are reported per clock and mode at the slow corner after the
-tree is built, tck in shift mode included.
+on the notch edges. tck enters in the bottom pin gap straight under them and
+runs 136 um up on a buffered route of its own on M7. From each controller's
+merge, placed trunk buffers on M6 and M7 with wide wires split the domain's
+registers into quarters down to taps of at most 320 registers, and the tree
+builder makes only the leaf clusters below the taps. Insertion delay is at most
+350 ps from the pin to the flop, through the controller, and skew is at most
+80 ps in each domain. Both are reported per clock and mode at the slow corner
+after the tree is built, tck in shift mode included.
+
+tck passes the most stages, so its insertion is budgeted at the clock tree
+stage, before routing, at 330 ps: at most 55 ps from the pin to the tck gate
+(136 um at about 0.40 ps/um on M7), 62 ps through the gate and the merge, and
+210 ps in the tree. ``scripts/clock_report.tcl`` gives each segment, and
+``runs/cts_tck.rst`` the trials of the structure.
 
 The clock tree stage places the lclk controller and the pclk mux beside their
 clock pins and the cclk controller 36 um below its pin, at the inner corner
@@ -569,49 +585,47 @@ Scan
 
 Every functional flop has a synchronous reset and becomes a scan flop (ASAP7
 SDFH). Reset synchronisers, the clock controllers' state and clock-gate
-enables stay outside the chains. The 16 chains each stay within one clock
+enables stay outside the chains. The 17 chains each stay within one clock
 domain and hold at most 1,200 flops. They are stitched by placement after
 global placement, and ``scan_out`` is driven low until then.
 
-Sixteen chains of at most 1,200 flops hold 19,200 flops, and each domain
-needs whole chains of its own. At 48 entries the first synthesis had 17,986
-cclk flops, which need 15 chains, and with one chain each for lclk and pclk
-the block needed 17. At 28 entries the placed design has 17,239 scan flops,
-stitched as below (run P4).
+Each domain needs whole chains of its own, so the chain count is the sum over
+the domains of their flops divided by 1,200, rounded up. At 36 entries the
+window holds 3,528 entry flops, and the placed design has 18,485 scan flops.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 18 18 14 36
 
    * - domain
-     - flops at 48 entries
      - flops at 28 entries
-     - chains at 28 entries
+     - flops at 36 entries
+     - chains at 36 entries
      - largest groups
    * - cclk
-     - 17,986
      - 15,963
-     - 14
-     - egress storage (4 x 16 x 92 bits), window entries (28 x 91), bank
+     - 17,211
+     - 15
+     - egress storage (4 x 16 x 92 bits), window entries (36 x 98), bank
        registers (16 x 136)
    * - lclk
-     - 966
      - 956
+     - 952
      - 1
      - port registers, egress output registers
    * - pclk
-     - 324
      - 320
+     - 322
      - 1
      - snapshot registers
    * - total
-     - 19,276
      - 17,239
-     - 16
+     - 18,485
+     - 17
      -
 
-At 28 entries the three domains fit the 16 chains. The 14 cclk chains hold
-1,140 or 1,141 flops each, about 60 below the limit.
+The 15 cclk chains hold 1,147 or 1,148 flops each, about 50 below the limit
+(run P10). The scan ports widen from the 16 chains of release 1.0 to 17.
 
 Targets
 -------
