@@ -604,18 +604,18 @@ window holds 3,528 entry flops, and the placed design has 18,485 scan flops.
      - largest groups
    * - cclk
      - 15,963
-     - 17,211
+     - 17,209
      - 15
      - egress storage (4 x 16 x 92 bits), window entries (36 x 98), bank
        registers (16 x 136)
    * - lclk
      - 956
-     - 952
+     - 956
      - 1
      - port registers, egress output registers
    * - pclk
      - 320
-     - 322
+     - 320
      - 1
      - snapshot registers
    * - total
@@ -625,7 +625,7 @@ window holds 3,528 entry flops, and the placed design has 18,485 scan flops.
      -
 
 The 15 cclk chains hold 1,147 or 1,148 flops each, about 50 below the limit
-(run P10). The scan ports widen from the 16 chains of release 1.0 to 17.
+(runs P10 and P11). The scan ports widen from the 16 chains of release 1.0 to 17.
 
 Targets
 -------
