@@ -154,9 +154,32 @@ estimates. A dash means not run.
      - 0 markers from the router; routing check: 0 violations; GDS: pass
      - 119,732, 119,354
      - 16,210
+   * - P9
+     - 5c0dd3a to 78ca04d
+     - 36, per-address order
+     - clock tree, stopped in setup repair; 274.32 um box, ingress pairs on their pins
+     - +6.4 placed; -14.7 in the tree's repair
+     - 0 placed
+     - \-
+     - \-
+     - \-
+     - 144,959, 130,432
+     - 29,741
+   * - P10
+     - 72f85a4
+     - 36, per-address order
+     - global route, stopped on overflow (837 gcells); ingress pairs at the inner corner
+     - +7.9 placed; -3.7 after the tree
+     - -3.7
+     - +7.7
+     - 837 gcells
+     - \-
+     - 144,959, 131,546
+     - 29,741
 
 From R1 on, the figures are the sign-off command's, with extracted parasitics. P8 is a trial of
-the per-address order, not the block as built.
+the per-address order, before it was built. P9 to P11 take the release 1.1 block through the
+flow in a working checkout's build folder (``p9_placement.rst``), with placement estimates.
 
 Records:
 
