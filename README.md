@@ -133,7 +133,10 @@ and four-state simulations (each also on a bad input that must fail), the flow f
 detailed placement, `signoff run --early` on the placed database, and the floorplan and scan
 check. On this machine it takes about 20 minutes from an empty build folder and an empty HOME:
 16 min 26 s at commit 0538eb0 beside a global route, 23 min 19 s at d9bff4b beside two
-sign-off runs, and 19 min 40 s at 3828a8c beside a sign-off run's ECO and hand-off steps. Other targets:
+sign-off runs, and 19 min 40 s at 3828a8c beside a sign-off run's ECO and hand-off steps, all
+with the 28-entry block. With the 36-entry block and routability-driven placement it took
+28 min 18 s at a81cd64 beside a clock tree stage, with the sign-off groups run beside the flow
+(`make -j 2`). Other targets:
 
 | target | what it does |
 |---|---|
