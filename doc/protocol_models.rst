@@ -471,8 +471,8 @@ address read in a cycle, and the final memory.
        L, cycle 2 write X, write Y L. Port 1: cycle 1 read X, read Y L, cycle
        2 empty L. Credit released after port 0's cycle 2 flits are taken.
      - SPLITS stays 0. With the rule as first written, cycle 1 splits with
-       two addresses. At full size (28 entries): cycle A of one address held
-       by credit, A+1 of 19 addresses from a lagging port, A+2 of 9 or more
+       two addresses. At full size (36 entries): cycle A of one address held
+       by credit, A+1 of 24 addresses from a lagging port, A+2 of 12 or more
        addresses
    * - finding 2 (``messages_continuation_free``)
      - window of 3 entries, no later share. Port 0: cycle 0 read X L (credit
@@ -575,8 +575,8 @@ below give the run and the cases that reproduce each counterexample.
 - R2 read of B while A is open is reproduced in ``test=ordering`` by "R2 late write, lag 0" to "lag 9" (directed test) and "R2 from the start, lag 0" and "lag 5" (model trace).
 - R4 repeated read is reproduced in ``test=ordering`` by "R4 second read after the reply", in which READS_ISSUED and READS_MERGED must each rise by exactly one.
 - Start across the stamp wrap is reproduced in ``test=reset_sweep`` by "start across the stamp wrap", which must count four closed cycles.
-- Finding 1 is reproduced in ``test=split`` by "finding 1: later share while A waits for credit", with 19 addresses in A+1 and 12 offered in A+2.
-- Finding 2 is reproduced in ``test=split`` by "finding 2: continuation write behind a sealed read", in which 27 writes fill the window beside the read of X.
+- Finding 1 is reproduced in ``test=split`` by "finding 1: later share while A waits for credit", with 24 addresses in A+1 (the design-cycle limit at 36 entries) and 12 offered in A+2.
+- Finding 2 is reproduced in ``test=split`` by "finding 2: continuation write behind a sealed read", in which 35 writes fill the window beside the read of X.
 - Bypass is reproduced in ``test=race`` by "bypass from the start", in which READS_ISSUED and READS_MERGED must each rise by exactly one.
 - Re-arm at grant is reproduced in ``test=race`` by "re-arm at grant, offset 0" to "offset 7", which must give a second bank read at some offsets and not at others.
 - Entry reserved twice is reproduced in ``test=race`` by "entry reserved twice from the start".
