@@ -176,6 +176,28 @@ estimates. A dash means not run.
      - \-
      - 144,959, 131,546
      - 29,741
+   * - P11
+     - 911bff7
+     - 36, per-address order
+     - global route with repair; routability-driven placement, fourth clock structure
+     - +6.0 placed; +0.1 after the tree; -170.5 before and +10.9 after the global route's repair
+     - 0 placed
+     - +8.7 (tree)
+     - 0 (27 extra iterations)
+     - \-
+     - 144,959, 139,059
+     - 29,741
+   * - P12
+     - trial branch on 911bff7
+     - 36, per-address order
+     - global route, stopped in repair; bank registers held beside their pins (not taken)
+     - +6.3 placed; -0.4 after the tree; -248.7 before the global route's repair
+     - 0 placed
+     - +9.5 (tree)
+     - 0 (28 extra iterations)
+     - \-
+     - 144,959, -
+     - 29,741
 
 From R1 on, the figures are the sign-off command's, with extracted parasitics. P8 is a trial of
 the per-address order, before it was built. P9 to P11 take the release 1.1 block through the
@@ -206,7 +228,8 @@ Records:
 - :doc:`r4_signoff`: the fourth full ``make signoff``, with an ECO stage that swaps threshold
   voltages and reroutes nothing.
 
-The placed picture is ``placed.png`` and the timing excerpt ``placed_timing.txt``, both from P4.
+The placed picture is ``placed.png`` and the timing excerpt ``placed_timing.txt`` (the head of the
+placed timing report), both from P11, the 36-entry block in the 274.32 um outline.
 The routed picture is ``routed.png``, the drop map ``ir_map_r4.png``, the worst paths
 ``r4_worst_paths.txt`` and the capture-mode paths ``r4_capture.txt``, all from R4 (the excerpts
 written by ``scripts/worst_paths.py`` and ``scripts/capture_excerpt.py``); ``ir_map_r3.png``,

@@ -86,8 +86,62 @@ left column, where the banks' M4 pins are reached horizontally, and at the ingre
 the upper horizontal layer, is cut every 2.7 um by the stacks from the M5 straps to the M8
 mesh. Global placement placed for timing only, so the channels filled with logic.
 
-P11: routability-driven global placement
-----------------------------------------
+P11: routability-driven global placement and the fourth clock structure
+-----------------------------------------------------------------------
 
-Global placement now places for routability as well as timing (``flow/global_place.tcl``). The
-run is in progress at the time of writing; its figures follow in the runs table.
+Global placement now places for routability as well as timing (``flow/global_place.tcl``,
+0282c47), and the clock tree stage builds the fourth tck structure (``runs/cts_tck.rst``,
+merged at 911bff7). The placer's own congestion estimate changed little (inflated area +0.00%
+in every routability iteration), and the register places are those of P10 within a few um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - P11
+   * - detailed placement
+     - WNS +5.96 ps, TNS 0 at SS with ideal clocks
+   * - clock tree
+     - -30.26 ps after the tree; after repair setup +0.10 ps, hold +8.65 ps; 11.4 min, 3.3 GB;
+       0 of 18,528 clock pins over 60 ps at TT (worst 49.5 ps)
+   * - clock report at the clock tree stage (SS, estimates)
+     - cclk 271.4 / 29.9 ps, lclk 266.1 / 41.0 ps, pclk 276.9 / 11.0 ps (insertion / skew);
+       tck 309.2 / 46.7 ps in shift and 284.7 / 11.0 ps in capture; CLOCK REPORT PASS
+   * - global route
+     - no overflow after 27 extra iterations (25 min); M2 53.7%, M3 56.4%, M4 39.6%, M5 34.3%,
+       M6 16.8%, M7 9.3% used; 1,633,898 um of wire, 140,783 nets
+   * - timing at global route
+     - before repair setup -170.47 ps (TNS -44,442 ps), hold -66.47 ps; setup after repair
+       +10.88 ps (the stage aims at +27 ps and reports RSZ-0062); 1,552 hold endpoints
+       then repaired
+
+The tck segments of P11 at the clock tree stage, in ps:
+
+.. code-block:: text
+
+   mode     controller  pin to gate    gate, merge                     tree registers    in all
+   shift    cclk               53.9           49.8    158.8 / 171.6 / 188.7     17211     292.4  within budget
+   shift    lclk               53.9           41.9    172.4 / 182.2 / 213.4       958     309.2  tree over 210.0
+   shift    pclk               14.4           40.6    218.7 / 224.6 / 229.7       322     284.7  tree over 210.0
+   capture  pclk               14.4           40.6    218.7 / 224.6 / 229.7       322     284.7  tree over 210.0
+
+The lclk tree is 3.4 ps over its segment budget, and pclk's holds the balance buffers that line it
+up with the cclk tree; every total is within the 330 ps budget and the 350 ps bar.
+
+P12: bank registers held beside their pins (not taken)
+------------------------------------------------------
+
+In P10 and P11, 75 registers of banks 6 and 7 lay in the channel of banks 2 and 3, 170 um from
+their pins. P12 placed each bank's registers beside its own pins before global placement and held
+them there (a change to ``flow/global_place.tcl`` in a trial branch). An exclusive region for
+them, tried first, stopped global placement at once::
+
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+With the registers held in place, P12 gave +6.25 ps placed and -0.42 ps after the clock tree, and
+global route needed 28 extra iterations to reach no overflow, as P11 needed 27. Setup before the
+global route's repair was -248.74 ps against P11's -170.47 ps, since the paths from the centre
+to the banks lost the freedom to meet halfway. P12 was stopped in that repair and not taken.
+
+Not run on these databases: detailed route, extraction, sign-off, the scan shift simulation and
+the IR-drop analysis. Every figure above is an estimate of the placement or the global route.
