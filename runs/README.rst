@@ -185,7 +185,7 @@ estimates. A dash means not run.
      - +8.7 (tree)
      - 0 (27 extra iterations)
      - \-
-     - 144,959, 139,059
+     - 144,959, 131,441
      - 29,741
    * - P12
      - trial branch on 911bff7
@@ -196,7 +196,7 @@ estimates. A dash means not run.
      - +9.5 (tree)
      - 0 (28 extra iterations)
      - \-
-     - 144,959, -
+     - 144,959, 132,133
      - 29,741
 
 From R1 on, the figures are the sign-off command's, with extracted parasitics. P8 is a trial of
