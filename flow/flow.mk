@@ -19,6 +19,9 @@ FLOW_RTL_DIR ?= $(flow_root)/rtl
 FLOW_THREADS ?= 4
 FLOW_PLACE_THREADS ?= 8
 FLOW_ROUTE_THREADS ?= 12
+# Detailed route holds the most memory of any stage (42.9 GB on 12 threads for the 28-entry block,
+# run R4, on a 48 GB machine), so it gets a thread count of its own.
+FLOW_DETAIL_ROUTE_THREADS ?= 8
 FLOW_ECO_THREADS ?= 8
 
 # The platform sets DONT_USE_CELLS with '=', so the list goes on the command line.
@@ -84,7 +87,7 @@ flow_script_5_mesh := mesh
 flow_script_6_final := final
 flow_threads_4_cts := $(FLOW_PLACE_THREADS)
 flow_threads_5_global_route := $(FLOW_ROUTE_THREADS)
-flow_threads_5_detail_route := $(FLOW_ROUTE_THREADS)
+flow_threads_5_detail_route := $(FLOW_DETAIL_ROUTE_THREADS)
 flow_threads_5_eco := $(FLOW_ECO_THREADS)
 flow_extra_2_pins := flow/dms_home.pins
 flow_extra_4_cts := flow/corners.tcl
