@@ -8,7 +8,9 @@ chip holds eight of these blocks, one for each slice of design memory.
 
 The block is not signed off against the whole specification. The views
 described here were built from the final database of run R4, the sign-off run
-after release 1.0, which misses the targets listed under `Open items`_.
+after release 1.0, which misses the targets listed under `Open items`_. The
+outline, notch, pins, test ports and reset outcome below are those of release
+1.1, whose views follow from its release run.
 
 Outline and notch
 -----------------
@@ -147,8 +149,13 @@ Clocks
 
 The four clocks are asynchronous to each other, and every crossing between
 them lies inside the block. The chip's clock tree balances to the block's
-clock pins, and the block adds the insertion delay in the table. The figures
-are those of the clock report of run R4 at SS on the extracted layout (late
+clock pins, and the block adds the insertion delay in the table. In release
+1.1 tck enters straight under the clock controllers and runs on a buffered
+route of its own, and placed trunks feed each domain's leaf clusters; at the
+clock tree stage of run P11 (SS, placement estimates) tck reads 309.2 ps in
+shift and 284.7 ps in capture, cclk 271.4 ps, lclk 266.1 ps and pclk 276.9 ps.
+The table below is release 1.0's until a release 1.1 run is extracted. Its
+figures are those of the clock report of run R4 at SS on the extracted layout (late
 arrivals with the 5% derate): the latest arrival at a register's clock pin,
 counted from the block's clock pin, and the spread between the earliest and
 the latest. The timing views give the insertion
