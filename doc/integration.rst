@@ -446,15 +446,16 @@ carries at most about 0.7 flit per lclk cycle, and the credit loop from a
 read's grant to the return of its egress credit is about 15 cclk cycles. The
 reasoning is in :doc:`plan`, under Egress FIFO depth.
 
-The request window was planned at 32 entries and is built with 28, the
-smallest size that sustains four requests per lclk cycle on the workloads of
-:doc:`plan`. While the oldest design cycle is open, the later cycles may hold
-at most 9 entries, so a design cycle of up to 19 distinct addresses never
-splits. A cycle of 20 to 28 distinct addresses may split, and one of more than
-28 always splits. Each split is counted in the SPLITS register, and the
-ordering across a split is given in :doc:`interface`. The emulator's
-design-cycle schedule should therefore give each block at most 19 distinct
-addresses in one design cycle.
+The request window was planned at 32 entries and is built with 36, the size
+that sustains four requests per lclk cycle on reads, writes and a mix
+(:doc:`plan`, Throughput). While the oldest design cycle is open, the later
+cycles may hold at most 12 entries, so a design cycle of up to 24 distinct
+addresses never splits. A cycle of 25 to 36 distinct addresses may split, and
+one of more than 36 always splits. Each split is counted in the SPLITS
+register, and the ordering across a split is given in :doc:`interface`. The
+emulator's design-cycle schedule should therefore give each block at most 24
+distinct addresses in one design cycle. Release 1.0's window had 28 entries
+and a limit of 19 addresses.
 
 Open items
 ----------
@@ -471,10 +472,12 @@ matter to the chip are:
      - effect on integration
    * - ``clock_tree``
      - tck insertion delay of 387.9 ps in shift and 351.4 ps in capture,
-       against 350 ps (run R4); balance the chip's tck tree to these figures
-   * - ``write_throughput``
-     - writes reach 2.50 requests per lclk cycle on an all-write load and
-       3.36 on a mixed one, below four
+       against 350 ps, in release 1.0 (run R4); release 1.1's structure reads
+       309.2 and 284.7 ps at its clock tree stage (run P11, estimates), to
+       be confirmed on the extracted layout of its release run
+   * - release 1.1 layout
+     - not yet routed or signed off; the views in ``handoff/`` other than the
+       pin table are release 1.0's
 
 The views in ``handoff/`` will change when these are repaired, and sign-off
 then fails on them until ``make handoff-update`` has been run and the new
