@@ -20,9 +20,11 @@ The specification is in `doc/` (start at `doc/plan.rst` and `doc/interface.rst`)
 The main branch is release 1.1 in progress: the window at 36 entries with the per-address order,
 which reaches four requests per lclk cycle on reads, writes and a mix, in a 274.32 um box around
 the unchanged notch (see Release 1.1 below). Its RTL, testbench, models and review are complete,
-and its layout has been taken through placement and the clock tree (runs P9 to P11,
-`runs/p9_placement.rst`). It has not yet been routed or signed off: no release 1.1 run exists, so
-the sign-off figures below are those of run R4, the sign-off run of release 1.0.
+and its layout has been taken through placement, the clock tree and global route (runs P9 to P12,
+`runs/p9_placement.rst`): no overflow, +10.9 ps of setup after the global route's repair, and tck
+at 309.2 ps in shift at the clock tree stage, all placement or global-route estimates. It has not
+yet been routed in detail or signed off: no release 1.1 run exists, so the sign-off figures below
+are those of run R4, the sign-off run of release 1.0.
 
 Run R4 (`runs/r4_signoff.rst`) is `make signoff` from a clean clone of 379fce4 with an empty
 build folder and HOME, moved to later commits during the run before the first stage that each
