@@ -112,8 +112,8 @@ in every routability iteration), and the register places are those of P10 within
        M6 16.8%, M7 9.3% used; 1,633,898 um of wire, 140,783 nets
    * - timing at global route
      - before repair setup -170.47 ps (TNS -44,442 ps), hold -66.47 ps; setup after repair
-       +10.88 ps (the stage aims at +27 ps and reports RSZ-0062); 1,552 hold endpoints
-       then repaired
+       +10.88 ps (the stage aims at +27 ps and reports RSZ-0062); hold repair found 1,552
+       endpoints and took TNS to -459.7 ps, then stalled at -29.5 ps (see below)
 
 The tck segments of P11 at the clock tree stage, in ps:
 
@@ -127,6 +127,15 @@ The tck segments of P11 at the clock tree stage, in ps:
 
 The lclk tree is 3.4 ps over its segment budget, and pclk's holds the balance buffers that line it
 up with the cclk tree; every total is within the 330 ps budget and the 350 ps bar.
+
+The hold repair of P11's global route stalled. From about its 640th iteration it inserted
+buffers without changing WNS (-29.5 ps) or TNS (-459.7 ps), and the stage was still running
+at the end of the session, so P11 left no global-route database. The worst endpoint is a
+crossing that shift mode times on tck: the pclk register ``u_apb.order_data[2]`` launches
+through the pclk tree (160.3 ps at FF on the clock tree database) and the cclk register
+``u_apb.priority_order[2]`` captures through the cclk trunks, with one OAI21 between them.
+The cause of the stall has not been found. The path is the next thing to read before global
+route runs again.
 
 P12: bank registers held beside their pins (not taken)
 ------------------------------------------------------
