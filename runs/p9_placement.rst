@@ -134,8 +134,27 @@ at the end of the session, so P11 left no global-route database. The worst endpo
 crossing that shift mode times on tck: the pclk register ``u_apb.order_data[2]`` launches
 through the pclk tree (160.3 ps at FF on the clock tree database) and the cclk register
 ``u_apb.priority_order[2]`` captures through the cclk trunks, with one OAI21 between them.
-The cause of the stall has not been found. The path is the next thing to read before global
-route runs again.
+On the clock tree database at FF, with placement estimates, the path reads -38.0 ps in shift::
+
+   tck (in)                                   6.7
+   tck_route_0/Y (BUFx16f)                   21.4
+   u_occ_cclk.u_tck_gate.u_icg/GCLK          78.9    136 um of tck route on M7
+   ... cclk trunks and leaf                  249.3   u_apb.priority_order[2]/CLK (capture)
+
+   tck (in) ... u_pclk_mux.u_merge.u_or/Y    27.4
+   8 balance buffers (BUFx4f)                93.7
+   ... pclk trunk and leaf                  160.3   u_apb.order_data[2]/CLK (launch)
+   QN, OAI21x1                              224.8   data arrival, required 262.9
+
+The stage balances the pclk tree against the cclk tree at SS, by their mean tck arrivals, with
+a chain of buffers at the pclk merge. The cclk side's tck now runs through 136 um of wire before
+its gate, whose delay changes little from SS to FF, while the pclk side's buffers run about half
+as fast again at FF. The trees that are level at SS are therefore about 90 ps apart at FF for
+this pair, which leaves a hold miss of some tens of ps on each pclk-to-cclk crossing in shift.
+Why the hold repair does not fix a 38 ps miss on a path with 243 ps of setup slack has not been
+found. Two fixes fit the cause: give the pclk mux its tck from the far end of the tck route, so
+that both sides carry the same wire, or balance the trees at both corners. Neither has been
+run.
 
 P12: bank registers held beside their pins (not taken)
 ------------------------------------------------------
