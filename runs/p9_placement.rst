@@ -171,5 +171,10 @@ global route needed 28 extra iterations to reach no overflow, as P11 needed 27. 
 global route's repair was -248.74 ps against P11's -170.47 ps, since the paths from the centre
 to the banks lost the freedom to meet halfway. P12 was stopped in that repair and not taken.
 
-Not run on these databases: detailed route, extraction, sign-off, the scan shift simulation and
-the IR-drop analysis. Every figure above is an estimate of the placement or the global route.
+The scan shift simulation (``scripts/scan_shift.sh --fault``, scripts of 9430c7f)
+passed on P11's detailed placement: 17 chains and 18,485 flops flushed in 1,404 shift cycles,
+5,383 bits checked, and the netlist with two scan inputs of chain 0 swapped failed as it must::
+
+    SCAN SHIFT PASS: 17 chains, 18485 flops, 5383 bits checked
+
+Not run on these databases: detailed route, extraction, sign-off and the IR-drop analysis. Every figure above is an estimate of the placement or the global route.

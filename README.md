@@ -61,7 +61,7 @@ The table gives R4's figures for release 1.0, apart from the rows marked 1.1.
 | starting utilisation | 52% of the L | 1.1: 51.1% at the floorplan, 53.7% placed (1.0: 52% sized, 56.0% after repair) | 1.1: P10; 1.0: R4 `floorplan` |
 | SLVT share | at most 25% of cells | 7.8% | R4 `slvt-share` |
 | routing layers | signals M1 to M7, power M8 and M9 | held; 0 detailed-route markers; routing check: 0 violations, 0 opens, 0 shorts | R4 `routing` |
-| scan | one clock a chain, at most 1,200 flops | 1.1: 17 chains of 320 to 1,148 flops (18,485) placed, not yet flushed (1.0: 16 chains, all flush) | 1.1: `check-floorplan` of P10; 1.0: R4 `scan-shift` |
+| scan | one clock a chain, at most 1,200 flops | 1.1: 17 chains of 320 to 1,148 flops (18,485), all flush on the placed netlist (1.0: 16 chains, all flush on the final one) | 1.1: `scan_shift.sh` on P11's placement; 1.0: R4 `scan-shift` |
 | skew and insertion delay | 80 ps per domain, 350 ps | skew 9.2 to 69.4 ps; insertion cclk 302.0, lclk 286.1, pclk 252.3 ps, tck 387.9 ps in shift and 351.4 ps in capture (tck over, open) | R4 `clock-report`, SS, extracted |
 | capture timing per domain | reported | SS: cclk setup +14.8, hold +27.3; lclk setup +26.7, hold +27.2; tck (pclk domain) setup +4,575.5, hold +34.1 ps. FF: cclk setup +355.6, hold +5.5; lclk setup +209.3, hold +4.4; tck setup +4,843.5, hold +6.8 ps | R4, `runs/r4_capture.txt` |
 | pulse sequences | exact count, no truncated pulse | 2, 2 and 1 edges in every rule-keeping sequence, on the RTL and on R4's final netlist | R4 `pulse`, `pulse-netlist`, `runs/pulse.rst` |
