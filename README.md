@@ -11,7 +11,7 @@ reply builders and 16-deep egress FIFOs. An APB3 port on pclk sets the port prio
 reads the counters. Each fast clock has its own on-chip clock controller for at-speed capture.
 The block is flat, in ASAP7, inside an L-shaped outline around the link controller.
 
-![Routed layout, run R4](runs/routed.png)
+![Routed layout of release 1.0, run R4](runs/routed.png)
 
 The specification is in `doc/` (start at `doc/plan.rst` and `doc/interface.rst`).
 
