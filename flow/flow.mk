@@ -19,9 +19,11 @@ FLOW_RTL_DIR ?= $(flow_root)/rtl
 FLOW_THREADS ?= 4
 FLOW_PLACE_THREADS ?= 8
 FLOW_ROUTE_THREADS ?= 12
-# Detailed route holds the most memory of any stage (42.9 GB on 12 threads for the 28-entry block,
-# run R4, on a 48 GB machine), so it gets a thread count of its own.
-FLOW_DETAIL_ROUTE_THREADS ?= 8
+# Detailed route holds the most memory of any stage, so it gets a thread count of its own. On the
+# 36-entry block its first pass held 28.9 GB at 20% on 8 threads and 29.7 GB on 12, and 30.0 and
+# 30.7 GB at 30% (runs/route_memory.rst): the memory follows the design, not the threads, so the
+# stage takes the 12 threads that route fastest, and runs with nothing else beside it.
+FLOW_DETAIL_ROUTE_THREADS ?= 12
 FLOW_ECO_THREADS ?= 8
 
 # The platform sets DONT_USE_CELLS with '=', so the list goes on the command line.

@@ -179,10 +179,10 @@ estimates. A dash means not run.
    * - P11
      - 911bff7
      - 36, per-address order
-     - global route, stopped in its hold repair (stalled at -29.5 ps); routability-driven placement, fourth clock structure
-     - +6.0 placed; +0.1 after the tree; -170.5 before and +10.9 after the global route's setup repair
+     - global route, stopped in its second setup repair; routability-driven placement, fourth clock structure
+     - +6.0 placed; +0.1 after the tree; -170.5 before and +10.9 after the global route's setup repair, -13.1 after its reroute
      - 0 placed
-     - +8.7 (tree); -29.5 at global route
+     - +8.7 (tree); +8.5 at global route after its reroute
      - 0 (27 extra iterations)
      - \-
      - 144,959, 131,441

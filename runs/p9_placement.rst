@@ -113,7 +113,9 @@ in every routability iteration), and the register places are those of P10 within
    * - timing at global route
      - before repair setup -170.47 ps (TNS -44,442 ps), hold -66.47 ps; setup after repair
        +10.88 ps (the stage aims at +27 ps and reports RSZ-0062); hold repair found 1,552
-       endpoints and took TNS to -459.7 ps, then stalled at -29.5 ps (see below)
+       endpoints, held its worst at -29.5 ps from its 40th to its 1,550th iteration while TNS
+       fell to -459.7 ps, then closed to +10.00 ps with 1,031 buffers; after the reroute setup
+       -13.12 ps and hold +8.51 ps; stopped in the second setup repair (see below)
 
 The tck segments of P11 at the clock tree stage, in ps:
 
@@ -128,9 +130,12 @@ The tck segments of P11 at the clock tree stage, in ps:
 The lclk tree is 3.4 ps over its segment budget, and pclk's holds the balance buffers that line it
 up with the cclk tree; every total is within the 330 ps budget and the 350 ps bar.
 
-The hold repair of P11's global route stalled. From about its 640th iteration it inserted
-buffers without changing WNS (-29.5 ps) or TNS (-459.7 ps), and the stage was still running
-at the end of the session, so P11 left no global-route database. The worst endpoint is a
+The hold repair of P11's global route kept one endpoint at -29.5 ps for about 1,500
+iterations. The stage log, read again in full, shows that the repair then fixed it and ended at
++10.00 ps with 1,031 hold buffers; the first reading, taken from the part of the log where WNS
+and TNS stood still, called it a stall, and that was wrong. The stage was stopped in its second
+setup repair at the end of the session, so P11 left no global-route database; run P13 reruns
+the same stage with the same inputs (``runs/p13_route.rst``). The worst endpoint is a
 crossing that shift mode times on tck: the pclk register ``u_apb.order_data[2]`` launches
 through the pclk tree (160.3 ps at FF on the clock tree database) and the cclk register
 ``u_apb.priority_order[2]`` captures through the cclk trunks, with one OAI21 between them.
@@ -151,10 +156,9 @@ a chain of buffers at the pclk merge. The cclk side's tck now runs through 136 u
 its gate, whose delay changes little from SS to FF, while the pclk side's buffers run about half
 as fast again at FF. The trees that are level at SS are therefore about 90 ps apart at FF for
 this pair, which leaves a hold miss of some tens of ps on each pclk-to-cclk crossing in shift.
-Why the hold repair does not fix a 38 ps miss on a path with 243 ps of setup slack has not been
-found. Two fixes fit the cause: give the pclk mux its tck from the far end of the tck route, so
-that both sides carry the same wire, or balance the trees at both corners. Neither has been
-run.
+Two changes fit the cause and would spare the repair its buffers: give the pclk mux its tck
+from the far end of the tck route, so that both sides carry the same wire, or balance the trees
+at both corners. Neither has been run, since the repair closes these paths.
 
 P12: bank registers held beside their pins (not taken)
 ------------------------------------------------------

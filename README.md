@@ -23,8 +23,8 @@ the unchanged notch (see Release 1.1 below). Its RTL, testbench, models and revi
 and its layout has been taken through placement, the clock tree and global route (runs P9 to P12,
 `runs/p9_placement.rst`): no overflow, +10.9 ps of setup after the global route's repair, and tck
 at 309.2 ps in shift at the clock tree stage, all placement or global-route estimates. The global
-route's hold repair stalled at -29.5 ps on a pclk-to-cclk crossing timed on tck in shift mode,
-which is the next item. It has not
+route's hold repair closed to +10.0 ps after holding one pclk-to-cclk crossing, timed on tck in
+shift mode, at -29.5 ps for about 1,500 iterations. It has not
 yet been routed in detail or signed off: no release 1.1 run exists, so the sign-off figures below
 are those of run R4, the sign-off run of release 1.0.
 
