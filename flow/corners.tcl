@@ -25,7 +25,7 @@ set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
-set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $clock_branch_layer_bottom-$signal_layer_top
 
 # worst and total slack, setup and hold, over both corners
 proc report_slack {title} {

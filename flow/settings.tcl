@@ -95,6 +95,14 @@ foreach vt {LVT RVT SLVT} {
 
 # clock tree
 set clock_wire_layer M5
+# Route every clock net above the leaves (tck's route, the trunks, the balance chains and the
+# builder's branches) on M6 and M7, since the global router gives the clock layers to the nets
+# that drive no register and the signal layers to the leaves. With M4 to M7, P13's global route
+# put the trunks and tck's route on M4 and M5 at the default width, 1.6 times the resistance of
+# M6 and M7 and over three times that of the trunks' wide rule: at FF three stages of tck and
+# cclk read 50.6, 57.7 and 113.2 ps there, against 28.2, 28.9 and 51.0 ps as the clock tree stage
+# prices them.
+set clock_branch_layer_bottom M6
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
@@ -136,8 +144,13 @@ set trunk_spacing *2
 
 # global route
 # Keep half of M2 and over a third of M3 free of global routes, because the first detailed
-# route of P5 left 18,706 end-of-line markers on M2 where the cell pins are reached.
-set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# route of P5 left 18,706 end-of-line markers on M2 where the cell pins are reached. Reserve
+# nothing on M6 and M7, where the clock branches now run: with a quarter reserved there the
+# router could not clear its overflow and dropped the trunks' rule (GRT-0273, then GRT-0116);
+# with a tenth it cleared it after 26 extra iterations at -160.3 ps of setup before repair, and
+# with none after 15 at -74.0 ps and 2% less wire, with M6 and M7 at 15.5% and 7.1% of their
+# tracks (runs/p13_route.rst).
+set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.0 M7 0.0}
 set congestion_iterations 30
 
 # Estimate M6 and M7 with the capacitance per micron that R1's extraction gave, and repair against
