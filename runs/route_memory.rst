@@ -2,7 +2,7 @@ Detailed route memory at 36 entries
 ===================================
 
 Release 1.0's detailed route peaked at 42.9 GB on 12 threads for 120,000 cells (run R4) on a
-machine with 47 GB of memory. The 36-entry block has 148,206 instances (140,335 cells) and
+machine with 49,487,516 kB of memory (``MemTotal``). The 36-entry block has 148,206 instances (140,335 cells) and
 141,073 nets, so the route's memory was measured before a thread count was chosen for it.
 
 Measurement
@@ -53,13 +53,59 @@ Reading
 - The memory follows the design and not the thread count: 8 threads held 2 to 3% less than
   12 at the same point of the pass. A glibc arena limit changed nothing but the speed (three
   times slower).
-- Extrapolated from 70%, the first pass ends near 45 GB by the router's count (47 GB RSS),
-  and later passes were not measured. That is about all of the machine's 47 GB, so the stage runs with nothing else beside it, on a machine with a swap area
-  (40 GB here) as a safety margin, and it does not fit with room to spare at any thread count.
+- Extrapolated from 70%, the first pass ends near 45 GB by the router's count (47 GB RSS).
+  That is about all of the machine's memory, so the stage runs with nothing else beside it,
+  on a machine with a swap area (40 GB here) as a safety margin, and it does not fit with room
+  to spare at any thread count.
 - The flow therefore gives the stage 12 threads (``FLOW_DETAIL_ROUTE_THREADS`` in
   ``flow/flow.mk``), the count that routes fastest for the same memory. The peak of the whole
   stage is recorded by the stage itself (``build/flow/logs/5_detail_route.time``) and is given
   in the record of each run that routes.
 
-Not done: no trial routed a whole pass, and no setting of the router that might lower its
-memory was found or tried beyond the arena limit.
+Whole stage, run P13
+--------------------
+
+Run P13's detailed route (the flow's stage on 12 threads, on P13's global route) ran to its end
+beside a clock tree stage (2.6 GB) and four global-route sessions of 1.5 to 6 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers after the pass
+     - time
+     - memory at the end of the pass, router's count
+   * - 0
+     - 53,442
+     - 24.6 min
+     - 41.1 GB (44.3 GB peak)
+   * - 1
+     - 9,367
+     - 34.1 min
+     - 39.1 GB (46.1 GB peak)
+   * - 2
+     - 6,884
+     - 22.5 min
+     - 35.1 GB
+   * - 3
+     - 350
+     - 11.7 min
+     - 34.2 GB
+   * - 4
+     - 14
+     - 1.7 min
+     - 34.0 GB
+   * - 5
+     - 0
+     - 0.2 min
+     - 34.0 GB
+
+The stage took 1 h 35 min of routing (5,798 s in all) and peaked in its second pass at
+46,129 MB by the router's count and 47,236,412 kB resident (``/usr/bin/time``), against the
+machine's 49,487,516 kB (``MemTotal``): 95% of it. Whether the swap area was used in that hour
+was not recorded. The stage does not fit with room to spare, and no thread count would make it
+fit, since the thread count barely moves the memory. The thread count is pinned at 12, the
+count that routes fastest, and each run that routes is to run the stage alone.
+
+Not done: no setting of the router that might lower its memory was found or tried beyond the
+arena limit.
