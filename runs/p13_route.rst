@@ -148,8 +148,9 @@ size, not as a record of one commit.
   (TNS -3,056 ps), 4 slew violators, 0 router markers, 0 clock pins over 70 ps. Two swap passes
   moved 11 buffers to RVT; the repair then added or changed 833 cells, mostly hold buffers, and
   the route session routed 3,151 nets (1,472 of them across changed cells) to 1 router marker in
-  33 min at 40.9 GB. The rule check around those nets left 713 violations, corner spacing among
-  them, after its one round, as R3's did at a fifth of the size.
+  33 min at 40.9 GB. The rule check around those nets (7.8 min) left 713 violations after its one
+  round: 566 corner spacing, 144 end-of-line keep-out, 2 metal spacing and 1 short, on M2 (185),
+  M3 (386), M4 (110) and M5 (32). R3's ECO left 146 of the same kinds for 61 cells.
 - Mesh and final stages: 2.8 and 0.7 min; every V7 array redrawn, no new stack needed.
 
 The ECO route is the open item of the back end: at P13's hold residue it leaves corner-spacing

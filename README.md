@@ -19,14 +19,16 @@ The specification is in `doc/` (start at `doc/plan.rst` and `doc/interface.rst`)
 
 The main branch is release 1.1 in progress: the window at 36 entries with the per-address order,
 which reaches four requests per lclk cycle on reads, writes and a mix, in a 274.32 um box around
-the unchanged notch (see Release 1.1 below). Its RTL, testbench, models and review are complete,
-and its layout has been taken through placement, the clock tree and global route (runs P9 to P12,
-`runs/p9_placement.rst`): no overflow, +10.9 ps of setup after the global route's repair, and tck
-at 309.2 ps in shift at the clock tree stage, all placement or global-route estimates. The global
-route's hold repair closed to +10.0 ps after holding one pclk-to-cclk crossing, timed on tck in
-shift mode, at -29.5 ps for about 1,500 iterations. It has not
-yet been routed in detail or signed off: no release 1.1 run exists, so the sign-off figures below
-are those of run R4, the sign-off run of release 1.0.
+the unchanged notch (see Release 1.1 below). Its RTL, testbench, models and review are complete.
+Its layout has been taken through placement, the clock tree and global route (runs P9 to P12,
+`runs/p9_placement.rst`), and run P13 took it on to a routed and final layout as a trial of the
+back end (`runs/p13_route.rst`): detailed route to 0 markers in 1 h 35 min at a peak of
+47,236,412 kB (`runs/route_memory.rst`), tck at 263.4 ps in shift when extracted, but 81.7 ps of
+tck skew in shift and 713 rule violations left by the ECO route. P13's global route had put the
+clock trunks on M4 and M5; run P14 routes the clock branches on M6 and M7 and reads +26.9 ps of
+setup and +10.0 ps of hold at global route, in 51 minutes against P13's 1 h 49 min. All P9 to
+P14 figures are trial figures; no release 1.1 run exists yet, so the sign-off figures below are
+those of run R4, the sign-off run of release 1.0.
 
 Run R4 (`runs/r4_signoff.rst`) is `make signoff` from a clean clone of 379fce4 with an empty
 build folder and HOME, moved to later commits during the run before the first stage that each
@@ -160,6 +162,11 @@ with the 28-entry block. With the 36-entry block and routability-driven placemen
 Required tools: `signoff` (the project's sign-off command, installed on the machine),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), the ASAP7 platform, Verilator
 and Icarus Verilog. Builds go to `build/`.
+
+Machine: detailed route of the 36-entry block peaked at 47,236,412 kB resident on 12 threads (run
+P13), 95% of this machine's 49,487,516 kB, and its memory barely follows the thread count
+(`runs/route_memory.rst`). `make route` and `make signoff` therefore need about 48 GB of memory
+and a swap area as a margin, and nothing else running beside the detailed route.
 
 ## Repository
 
