@@ -206,3 +206,31 @@ aim. Two changes fit: price the clock wires at the clock tree stage nearer to wh
 gives, so that the balance lands where the extraction will, or take balance buffers out of the
 pclk chain on the routed database by the extracted figures, as a scripted ECO step. Neither has
 been run.
+
+A detailed route of the whole ECO'd design
+------------------------------------------
+
+To see whether the router, left to route the ECO's changed nets with every other net as a
+regular net, avoids those violations, one session ran ``detailed_route`` (12 threads, the flow's
+layers, 20 passes allowed) on P13's repaired ECO database, in which 3,139 changed nets had no wire
+and every other net kept its route. The router did not keep to the changed nets: its first pass
+visited the whole design, as release 1.0's first ECO had found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers after the pass
+     - time
+     - memory, router's count
+   * - 0
+     - 8,241
+     - 23.7 min
+     - peak 46.8 GB
+   * - 1
+     - 1,248
+     - 21.8 min
+     - peak 47.7 GB
+
+It was stopped in its third pass, at the end of the session, so whether it ends clean is not
+known. It costs about as much as the detailed route itself, at the same memory.
