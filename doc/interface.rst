@@ -324,6 +324,11 @@ because a read of m waits only for m - 1 to close and for the write of its own
 address. For the word that it read, the reply of m also proves the writes of
 cycle m - 1 and earlier.
 
+Under the whole-cycle order (``WINDOW_ADDRESS_ORDER`` 0) every word stops at one
+cut: every kept write of the cycles before some cycle n\ :sub:`0`, some of the
+kept writes of n\ :sub:`0`, and none of later cycles. A reply of cycle m then
+proves the writes of cycle m - 1 and earlier.
+
 Replay after a reset
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -453,8 +458,9 @@ and writes to read-only registers are ignored without an error.
      - RW
      - 0x0000_00E4
      - [1:0] port of rank 0 (highest), [3:2] rank 1, [5:4] rank 2, [7:6]
-       rank 3, with [31:8] read as 0. A write that is not a permutation of the
-       four ports gets pslverr and is ignored
+       rank 3, with [31:8] read as 0. Bits [31:8] of a write are ignored. A
+       write whose bits [7:0] are not a permutation of the four ports gets
+       pslverr and is ignored
    * - 0x008
      - STATUS
      - RO
