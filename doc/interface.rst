@@ -75,7 +75,7 @@ K is the link port number, 0 to 3.
      - out
      - 1
      - pclk
-     - always 1
+     - transfer complete, low only around a pclk reset (see Resets)
    * - ``apb_pslverr``
      - out
      - 1
@@ -433,11 +433,12 @@ Registers
 ---------
 
 The APB3 port has 12-bit byte addresses with word-aligned registers.
-``apb_paddr[1:0]`` is ignored. ``apb_pready`` is always 1, so every transfer
-completes without wait states. ``apb_pslverr`` is set in the access phase of a
-transfer to an unmapped address (0x030 to 0xFFC) and of a PRIORITY write that
-is not a permutation. Reads of unmapped addresses and of SNAPSHOT return 0,
-and writes to read-only registers are ignored without an error.
+``apb_paddr[1:0]`` is ignored. Out of reset every transfer completes without
+wait states, and ``apb_pready`` is low only around a pclk reset, as given under
+Resets. ``apb_pslverr`` is set in the completing cycle of a transfer to an
+unmapped address (0x030 to 0xFFC) and of a PRIORITY write that is not a
+permutation. Reads of unmapped addresses and of SNAPSHOT return 0, and writes
+to read-only registers are ignored without an error.
 
 .. list-table::
    :header-rows: 1
@@ -564,10 +565,19 @@ each reset, and the cycle counts of the sequences below, are given in
      - the APB registers and snapshot registers return to their reset values,
        and the order (0xE4 after the reset) is sent to the cclk side again,
        taking effect as a PRIORITY write does. Link traffic, the counters and
-       the cclk side are not affected. APB transfers while the reset is in
-       force have no effect
+       the cclk side are not affected. ``apb_pready`` is 0 at every rising
+       pclk edge from the third after the pin falls until the APB logic is out
+       of reset. A transfer that completes on the first or second edge after
+       the pin falls is served as usual, and the reset then returns the
+       registers to their reset values. A transfer that is in its access phase
+       later waits, and completes and takes effect after the reset. Counting
+       the first rising pclk edge after the release as edge 1, ``apb_pready``
+       rises after edge 5, so a transfer completes on edge 6 at the earliest,
+       or on edge 7 when the release meets edge 1 within the synchroniser's
+       recovery time
    * - all together
-     - as for cclk and lclk, with the APB registers at their reset values
+     - as for cclk and lclk, with the APB registers at their reset values and
+       the APB port as for ``pclk_rst_n`` alone
 
 No link port accepts a transfer while the datapath behind it is in reset. A
 flit accepted before ready falls can be lost in the reset.

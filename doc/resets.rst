@@ -58,7 +58,8 @@ datapath is out of reset, the cclk datapath is seen out of reset and
        reply registers, egress FIFO write side and storage, counters,
        priority shadow, cclk side of both APB handshakes
      - ``cclk_reset``
-   * - APB registers, snapshot registers, pclk side of both handshakes
+   * - APB registers, snapshot registers, pclk side of both handshakes,
+       APB read data, error and ready registers
      - ``pclk_reset``
    * - SRAM contents
      - never
@@ -235,6 +236,30 @@ The pclk side raises its request as soon as it sees ``order_valid`` low, which
 takes up to 5 pclk cycles (50 ns) from the assertion of ``cclk_reset``. After a
 reset shorter than that, the ports open up to about 50 ns after the release.
 
+.. list-table:: From the release of ``pclk_rst_n`` to the first APB transfer
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - step
+     - cycles
+     - clock
+   * - reset synchroniser
+     - 2
+     - pclk
+   * - two plain flops, ``pclk_reset`` released
+     - 2
+     - pclk
+   * - read data and error formed, ``apb_pready`` raised
+     - 1
+     - pclk
+   * - transfer completes
+     - 1
+     - pclk
+
+The count starts at the first rising pclk edge after the release, which the
+synchroniser takes unless the release falls within its recovery time. The
+transfer therefore completes on the sixth edge, or the seventh.
+
 Handshakes and FIFOs
 --------------------
 
@@ -244,6 +269,16 @@ transferred on that edge is delivered, and the replies behind it are
 discarded. No port accepts a transfer while the datapath behind it is in
 reset, because ``port_open`` falls before either datapath reset is asserted
 and rises only after both datapaths have left reset.
+
+The APB port inserts wait states instead. ``apb_pready`` is low while
+``pclk_reset`` is asserted and for one pclk cycle after it, in which a waiting
+transfer's read data and error are formed. It is the AND of a register that
+``pclk_reset`` clears and of ``pclk_reset`` inverted, because the register
+falls one edge after ``pclk_reset`` rises. The two are pclk flops that never
+change in opposite directions on one edge, so ``apb_pready`` does not glitch.
+``pclk_reset`` rises on the second pclk edge after the pin falls, so a transfer
+that completes on one of the first two edges is served and then cleared by the
+reset.
 
 The ingress and egress FIFO pointers and their synchronisers are reset in both
 domains by the same sequence. Between the cclk and the lclk reset the lclk

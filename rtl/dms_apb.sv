@@ -103,6 +103,8 @@ module dms_apb
   // decode the transfer
   logic       setup_phase;
   logic       access_phase;
+  logic       transfer_ready;
+  logic       transfer_done;
   logic [3:0] index;
   logic       mapped;
   logic       order_legal;
@@ -111,11 +113,12 @@ module dms_apb
 
   assign setup_phase = psel & ~penable;
   assign access_phase = psel & penable;
+  assign transfer_done = access_phase & transfer_ready;
   assign index = paddr[5:2];
   assign mapped = (paddr[11:6] == '0) && (index <= INDEX_LAST_COUNTER);
   assign order_legal = is_permutation(pwdata[7:0]);
-  assign write_priority = access_phase & pwrite & mapped & (index == INDEX_PRIORITY) & order_legal;
-  assign write_snapshot = access_phase & pwrite & mapped & (index == INDEX_SNAPSHOT) & pwdata[0];
+  assign write_priority = transfer_done & pwrite & mapped & (index == INDEX_PRIORITY) & order_legal;
+  assign write_snapshot = transfer_done & pwrite & mapped & (index == INDEX_SNAPSHOT) & pwdata[0];
 
   // byte lanes and upper write data are not decoded
   logic unused_bits;
@@ -237,24 +240,36 @@ module dms_apb
 
   assign transfer_error = ~mapped | (pwrite & (index == INDEX_PRIORITY) & ~order_legal);
 
+  // A transfer that reaches its access phase in reset waits with pready low.
+  // The first edge out of reset forms its read data and error, and it
+  // completes on the next edge.
   logic [31:0] read_register;
   logic        error_register;
+  logic        ready_register;
 
   always_ff @(posedge pclk) begin
     if (pclk_reset) begin
       read_register <= '0;
       error_register <= 1'b0;
-    end else if (setup_phase) begin
-      read_register <= (mapped & ~pwrite) ? read_value : '0;
-      error_register <= transfer_error;
-    end else if (access_phase) begin
-      error_register <= 1'b0;
+      ready_register <= 1'b0;
+    end else begin
+      ready_register <= 1'b1;
+      if (setup_phase | (access_phase & ~ready_register)) begin
+        read_register <= (mapped & ~pwrite) ? read_value : '0;
+        error_register <= transfer_error;
+      end else if (access_phase) begin
+        error_register <= 1'b0;
+      end
     end
   end
 
+  // Gate ready with the reset itself, which rises one edge before it clears
+  // ready_register, so that no transfer completes on that edge.
+  assign transfer_ready = ready_register & ~pclk_reset;
+
   assign prdata = read_register;
   assign pslverr = error_register;
-  assign pready = 1'b1;
+  assign pready = transfer_ready;
 
   // ---------------------------------------------------------------- cclk side
 

@@ -144,11 +144,6 @@ reason = "the flow swaps flops for scan flops and stitches 17 chains after globa
 # ports that the interface fixes (doc/interface.rst, Flits and Registers)
 [[allow]]
 what = "constant_output"
-names = ["apb_pready"]
-reason = "the APB3 port has no wait states, so pready is always 1"
-
-[[allow]]
-what = "constant_output"
 names = ["link*_rsp_flit[0]"]
 reason = "a reply flit's opcode field [1:0] is always 1 (read reply), so bit 0 is always 1"
 
