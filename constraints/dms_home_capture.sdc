@@ -26,13 +26,7 @@ source $constraints_dir/derates.sdc
 # interfaces
 source $constraints_dir/link.sdc
 source $constraints_dir/scan_static.sdc
-
-# time the APB port on tck, which clocks the register file in capture
-set outside [at_mean_arrival tck]
-set_input_delay {*}$outside -max 4500 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay {*}$outside -max 4500 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay {*}$outside -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+source $constraints_dir/apb_tck.sdc
 
 # crossings
 set crossing_clocks {cclk lclk pclk tck}

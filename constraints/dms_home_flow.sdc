@@ -23,6 +23,10 @@ source $constraints_dir/derates.sdc
 source $constraints_dir/link.sdc
 source $constraints_dir/apb.sdc
 source $constraints_dir/scan.sdc
+# Time scan_en once more from the falling tck edge, 1 ns ahead of the next rising one, so that repair keeps the
+# scan enable tree within the gap that the tester rules give after a scan_en edge, which sign-off bounds in the
+# scan_switch mode.
+set_input_delay {*}[at_mean_arrival tck] -clock_fall -max 4000 -add_delay [get_ports scan_en]
 
 # Time the functional ports on tck as well, as shift mode does, so that hold repair sees the paths
 # from the tester's tck strobe to the registers of every tree. Without them run R2 missed hold in

@@ -104,11 +104,13 @@ for cclk and 6.5 ns for lclk). When scan_en rises, ``tck_open`` is set at once a
 the capture state is cleared, which closes the fast gate at once. The next tck
 pulse passes as the first shift pulse.
 
-The only crossing is the stop flag into ``stopped_first``, which feeds
-``stopped_last`` alone. The asynchronous controls of the fast flops are decoded
-from test_mode and scan_en, which case analysis holds in every mode. They are
-released while their D inputs equal the reset values, because ``tck_open``
-stays set until a falling tck edge after scan_en has fallen.
+The only crossing between the clocks is the stop flag into ``stopped_first``,
+which feeds ``stopped_last`` alone. The asynchronous controls of the fast flops
+are decoded from test_mode and scan_en, so a fall of scan_en releases the
+capture state at any phase of the fast clock. The release is safe because it
+comes while the D inputs still equal the reset values: ``tck_open`` stays set
+until t0, and tester rule 5 puts t0 at least 1 ns after the fall, which the
+scan-enable network must meet (`Timing constraints`_).
 
 pclk mux
 --------
@@ -124,8 +126,8 @@ Tester rules
 ------------
 
 The controller gives exactly two fast pulses, and no truncated or merged
-pulse at any root, when the tester keeps these rules. Times are measured
-from t0, the first falling tck edge after scan_en falls.
+pulse at any root, when the tester keeps these rules. Times are taken at the
+block's pins, and t0 is the first falling tck edge after scan_en falls.
 
 .. list-table::
    :header-rows: 1
@@ -149,13 +151,22 @@ from t0, the first falling tck edge after scan_en falls.
      - Keep scan_en low for at least 8 ns after t0.
      - Both pulses are done by 6.5 fast periods after t0.
    * - 4
-     - Pulse tck exactly once for the pclk domain while scan_en is low. Its
-       rising edge may come at any time in the window, and scan_en may rise
-       in its high phase.
+     - Pulse tck exactly once for the pclk domain while scan_en is low. Apart
+       from rule 5, its rising edge may come at any time in the window, and
+       scan_en may rise in its high phase.
      - The cclk and lclk roots never see it.
    * - 5
-     - Give the first rising tck edge no sooner than 1 ns after scan_en rises.
-     - A fast pulse of an aborted sequence ends within half a fast period.
+     - Give no tck edge, rising or falling, sooner than 1 ns after scan_en
+       rises or falls.
+     - Every scan flop, both tck gates, ``tck_open`` and the capture clears
+       must take the new value first. Mode ``scan_switch`` holds the
+       scan-enable network to 0.7 ns, which leaves the 0.3 ns setup
+       uncertainty of tck.
+
+A tester that changes scan_en within its port budget, no later than 4 ns
+after a rising tck edge, and keeps tck high for half its period keeps rule 5.
+Rule 5 also covers the fast flops after a fall, because their launch pulse
+comes three fast periods after t0 at the earliest.
 
 A scan_en rise that breaks rule 3 aborts the sequence. The roots then get
 fewer than two fast pulses, each of them whole in the zero-delay simulation.
@@ -188,9 +199,36 @@ never occur, such as a cclk flop launched on cclk and captured on tck.
        pclk at ``u_pclk_mux.u_func_gate``
      - the fast gates are closed by the cleared ``stopped_last`` and the
        functional gate by test_mode
+   * - ``scan_switch``
+     - as in ``capture``
+     - the bound on scan_en ignores clock latency, so the clocks only set
+       the setup and recovery times at its endpoints
 
 In ``capture`` the fast flops are timed on cclk and lclk through the fast
 gates, and the pclk domain on tck through the mux.
+
+Case analysis holds test_mode in every mode, at 0 in ``func`` and at 1 in the
+test modes. It holds scan_en at 1 in ``shift`` and at 0 in ``func`` and
+``capture``, so that each scan flop takes one input, and none of these three
+modes times scan_en itself.
+
+The ``scan_switch`` mode times the switch between shift and capture. It leaves
+scan_en free, without an input delay, as an asynchronous input. It bounds
+every path from the scan_en pin to 0.7 ns with ``set_max_delay
+-ignore_clock_latency`` and cuts their hold checks. The paths lead to the SE
+pins of the scan flops, both tck gates, ``tck_open`` and the capture clears of
+both controllers. Tester rule 5 rests on this bound. With ideal clocks it is
+also the setup side of the port budget of scan_en (4 ns on tck) at
+``tck_open``, where a fall 4 ns after a rising tck edge leaves 1 ns to the
+falling edge that is t0, and it lies well inside that budget at the other
+endpoints. The hold side of the port budget is timed only in the flow's SDC,
+where scan_en is free with its input delay.
+
+STA leaves out the arcs through asynchronous sets and clears, so the bound
+does not cover the set of ``tck_open`` that reopens the tck gates when scan_en
+rises, or the clear of ``stopped_last`` that closes the fast gates. On the
+placed database at SS these add 70 ps and 140 ps to the paths that the bound
+covers (placement estimates).
 
 Verification
 ------------

@@ -321,8 +321,14 @@ explains:
    * - 4
      - Pulse tck exactly once for the pclk domain while ``scan_en`` is low.
    * - 5
-     - Give the first rising tck edge no sooner than 1 ns after ``scan_en``
-       rises.
+     - Give no tck edge, rising or falling, sooner than 1 ns after
+       ``scan_en`` rises or falls.
+
+A tester that changes ``scan_en`` within its port budget of 4 ns after a
+rising tck edge, with tck high for half its period, keeps rule 5. Sign-off
+times the switch between shift and capture in a mode of its own
+(``scan_switch``), which bounds every path from the ``scan_en`` pin to 0.7 ns.
+That mode times only paths inside the block and has no hand-off view.
 
 Hand-off views
 --------------

@@ -140,26 +140,7 @@ puts "Disconnected [expr {[llength $macro_clocks] / 2}] macro clock pins"
 # inverter and the falling-edge tck_open flop of the lclk controller saw 380 ps of slew.
 repair_clock_inverters
 
-# Add a buffer centred on x, y and the net that it drives.
-proc place_buffer {master name input_net x y} {
-  global block dbu
-  set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
-    [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
-  $inst setPlacementStatus PLACED
-  return $net
-}
-
-proc instance_centre {inst} {
-  global dbu
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
+source [file join [file dirname [info script]] partition.tcl]
 
 create_ndr -name $trunk_rule -spacing $trunk_spacing \
   -width [concat {*}[lmap layer $trunk_layers {list $layer $trunk_width}]]
@@ -193,7 +174,7 @@ for {set stage 0} {$stage < $route_stages} {incr stage} {
   set rise [expr {min($along, abs($far_y - $pin_y))}]
   set x [expr {$pin_x + ($far_x > $pin_x ? 1 : -1) * ($along - $rise)}]
   set y [expr {$pin_y + ($far_y > $pin_y ? 1 : -1) * $rise}]
-  set net [place_buffer $master tck_route_$stage $net $x $y]
+  set net [place_buffer $master tck_route_$stage $net $x $y CLOCK]
   $net setNonDefaultRule $wide_rule
 }
 foreach iterm $far_loads {
@@ -202,51 +183,11 @@ foreach iterm $far_loads {
 puts [format "Laid tck over %.1f um from (%.1f, %.1f) to (%.1f, %.1f) with %d buffers, %d loads at its end" \
   $route_length $pin_x $pin_y $far_x $far_y $route_stages [llength $far_loads]]
 
-# Halve sinks by count across x or y, whichever leaves the two halves the smaller outlines, so
-# that the parts stay compact. Halving across the longer side gave parts that reached into both
-# arms of the L, up to 66 by 96 um.
-proc spread {sinks} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-proc halve {sinks} {
-  set middle [expr {[llength $sinks] / 2}]
-  set best {}
-  foreach index {1 2} {
-    set sorted [lsort -real -index $index $sinks]
-    set halves [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
-    set size [expr {[spread [lindex $halves 0]] + [spread [lindex $halves 1]]}]
-    if {![llength $best] || $size < [lindex $best 0]} {
-      set best [list $size $halves]
-    }
-  }
-  return [lindex $best 1]
-}
-proc quarter {sinks} {
-  set parts {}
-  foreach half [halve $sinks] {
-    lappend parts {*}[halve $half]
-  }
-  return $parts
-}
-
-proc centroid {sinks} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach sink $sinks {
-    set sum_x [expr {$sum_x + [lindex $sink 1]}]
-    set sum_y [expr {$sum_y + [lindex $sink 2]}]
-  }
-  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
-}
-
 # Lay one trunk buffer at x, y driving the buffers of its four parts, each at its centre, down
 # to the taps. A tap drives its sinks until the tree builder clusters them.
 proc lay_trunk {name input_net sinks x y levels} {
   global trunk_master wide_rule tap_nets trunk_names
-  set net [place_buffer $trunk_master $name $input_net $x $y]
+  set net [place_buffer $trunk_master $name $input_net $x $y CLOCK]
   lappend trunk_names $name
   if {$levels == 0} {
     foreach sink $sinks {
@@ -287,7 +228,7 @@ foreach merge $clock_merges {
   } else {
     set index 0
     foreach part [quarter $sinks] {
-      set root [place_buffer $trunk_master ${name}_$index $merge_net {*}[instance_centre $inst]]
+      set root [place_buffer $trunk_master ${name}_$index $merge_net {*}[instance_centre $inst] CLOCK]
       $root setNonDefaultRule $wide_rule
       lappend trunk_names ${name}_$index
       set branch 0

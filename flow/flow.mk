@@ -92,7 +92,8 @@ flow_threads_5_global_route := $(FLOW_ROUTE_THREADS)
 flow_threads_5_detail_route := $(FLOW_DETAIL_ROUTE_THREADS)
 flow_threads_5_eco := $(FLOW_ECO_THREADS)
 flow_extra_2_pins := flow/dms_home.pins
-flow_extra_4_cts := flow/corners.tcl
+flow_extra_3_resize := flow/scan_enable.tcl flow/partition.tcl
+flow_extra_4_cts := flow/corners.tcl flow/partition.tcl
 flow_extra_5_global_route := flow/corners.tcl
 flow_extra_5_eco := flow/corners.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_guides.tcl \
   flow/eco_check.tcl flow/eco_check_tiles.tcl

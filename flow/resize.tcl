@@ -1,6 +1,7 @@
 # Design repair
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] scan_enable.tcl]
 estimate_parasitics -placement
 
 # buffer the ports, then repair slew, capacitance and fanout

@@ -212,6 +212,10 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 set allow_empty_gds fake.*
 
 # repair
+# Drive the SE pins through a tree of quarters down to this many pins a leaf, in place of the
+# chain that placement builds, so that scan_en reaches every SE pin within the tester rules' gap.
+set scan_enable_tree_buffer BUFx12f_ASAP7_75t_L
+set scan_enable_leaf_pins 80
 set tie_cells {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H}
 set tie_separation 2
 set setup_margin 0

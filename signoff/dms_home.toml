@@ -39,6 +39,10 @@ sdc = ["constraints/dms_home_shift.sdc"]
 name = "capture"
 sdc = ["constraints/dms_home_capture.sdc"]
 
+[[mode]]
+name = "scan_switch"
+sdc = ["constraints/dms_home_scan_switch.sdc"]
+
 # clocks that run in a mode beyond the specification's list: each clocks only the enable
 # flops of the clock gates that the mode holds closed
 [[timing.clock]]
@@ -61,7 +65,26 @@ uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = "pclk"
-modes = ["shift", "capture"]
+modes = ["shift", "capture", "scan_switch"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# clocks of the switch between shift and capture, which is clocked as capture
+[[timing.clock]]
+name = "cclk"
+modes = ["scan_switch"]
+period_ns = 0.952
+uncertainty_ns = [0.008, 0.0286]
+
+[[timing.clock]]
+name = "lclk"
+modes = ["scan_switch"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "tck"
+modes = ["scan_switch"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
 
@@ -72,10 +95,17 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# APB in capture, on tck, which clocks the register file there
+# link ports in the switch, as in capture
+[[timing.port]]
+name = ["link*"]
+modes = ["scan_switch"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.400]
+
+# APB in capture and in the switch, on tck, which clocks the register file there
 [[timing.port]]
 name = ["apb_*"]
-modes = ["capture"]
+modes = ["capture", "scan_switch"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
@@ -123,11 +153,11 @@ scheme = "synchroniser"
 from = ["u_occ_*tck_open"]
 reason = "the falling-tck record that the tck gate is closed, synchronised into each fast clock before its fast gate opens; synthesis may share one such flop between the two controllers"
 
-# static test inputs
+# static test input
 [[crossing]]
 scheme = "static"
-from = ["test_mode", "scan_en"]
-reason = "test_mode is held for a whole test or functional session, and scan_en changes only between shift and capture, while the fast gates are closed"
+from = ["test_mode"]
+reason = "test_mode is held for a whole test or functional session, and changes only with scan_en high and tck held low"
 
 [[crossing]]
 scheme = "static"
