@@ -229,8 +229,8 @@ count, which equals the stamp in steady state. Stamps and counts are 16 bits
 and wrap. Stamp a is earlier than stamp b when (b - a) mod 2\ :sup:`16` lies
 in 1 to 32,767.
 
-The block holds the oldest unfinished cycle (A) and the two after it. Flits of
-later cycles wait in their port's ingress FIFO. A port that runs ahead of the
+The block holds the oldest unfinished cycle (A) and the three after it. Flits
+of later cycles wait in their port's ingress FIFO. A port that runs ahead of the
 others fills its own FIFO and then sees ready low, without stalling the other
 ports.
 
@@ -252,9 +252,10 @@ A read returns the word as it stood before its design cycle, with every kept
 write of earlier cycles and none of its own cycle. Each port gets exactly one
 reply for each address that it reads in a design cycle, however many reads of
 that address it sends. When several ports read one address in a cycle, each of
-them gets its own reply flit with the same data, and the block reads the bank
-once or more. A word that has never been written since power-up reads as
-undefined data.
+them gets its own reply flit with the same data. The block reads the bank once
+for all the reads of one address in one design cycle, whatever their arrival
+order, unless the cycle splits (see Capacity and splits). A word that has
+never been written since power-up reads as undefined data.
 
 Writes
 ------
@@ -283,12 +284,13 @@ n + 1 sees the kept writes of cycle n and of every earlier cycle. A read of
 cycle n never sees a write of cycle n + 1, however late the read is served.
 
 Inside the block the order is kept for each address (:doc:`window`,
-Per-address order). A read of cycle n + 1 waits for cycle n to close and for
-cycle n's write of its address. A write of cycle n + 1 waits for cycle n + 1 to
-close, for its own read, and for cycle n's read and write of its address. After
-a split of cycle n, every access of cycle n + 1 also waits for the accesses of
-cycle n from before the split, at every address. An access of cycle n + 1 does
-not wait for cycle n's accesses to other addresses. The ports cannot tell this
+Per-address order). A read of cycle n + 1 waits for cycle n + 1 to close,
+and so for cycle n, and for cycle n's write of its address. A write of cycle
+n + 1 waits for cycle n + 1 to close, for its own read, and for cycle n's read
+and write of its address. After a split of cycle n, every access of cycle
+n + 1 also waits for the accesses of cycle n from before the split, at every
+address. An access of cycle n + 1 does not wait for cycle n's accesses to
+other addresses. The ports cannot tell this
 from a whole-cycle order while the block runs. It shows only after a cclk or
 lclk reset in mid-traffic, as given below.
 
@@ -320,9 +322,9 @@ rules. A read of cycle m is granted only while cycle m - 1 or m is the window's
 oldest cycle A, so every access of cycle m - 2 has been granted before it, and a
 granted write reaches its bank at least four cclk cycles before a read granted
 in the same clock reaches the egress FIFO. Cycle m - 1 gives no such proof,
-because a read of m waits only for m - 1 to close and for the write of its own
-address. For the word that it read, the reply of m also proves the writes of
-cycle m - 1 and earlier.
+because a read of m waits only for the closures of m - 1 and m and for the
+write of its own address. For the word that it read, the reply of m also
+proves the writes of cycle m - 1 and earlier.
 
 Under the whole-cycle order (``WINDOW_ADDRESS_ORDER`` 0) every word stops at one
 cut: every kept write of the cycles before some cycle n\ :sub:`0`, some of the
@@ -371,8 +373,9 @@ resource, or states that the order is free.
    * - case
      - outcome
    * - two or more ports read one address in one cycle
-     - each port gets one reply with the word from before the cycle, and the
-       order of the replies between ports is free
+     - each port gets one reply with the word from before the cycle, from one
+       bank read unless the cycle splits, and the order of the replies between
+       ports is free
    * - one port reads one address more than once in one cycle
      - one reply
    * - read and write of one address in one cycle, from any ports, in any
@@ -529,12 +532,16 @@ given in :doc:`resets`.
 For a load whose design cycles stay within the design-cycle limit,
 WRITES_ISSUED equals the number of addresses written per cycle, summed over
 the cycles, and WRITES_DROPPED is the number of writes less WRITES_ISSUED.
-STAMP_MISMATCH, CYCLES_CLOSED and BAD_OPCODE are exact for any load.
-READS_ISSUED and READS_MERGED depend on the arrival order inside the block. On
-the same load, READS_ISSUED lies between the number of distinct addresses read
-per cycle and the number of distinct port and address pairs read per cycle,
-each summed over the cycles, and READS_ISSUED plus READS_MERGED is at least
-the number of read flits.
+STAMP_MISMATCH, CYCLES_CLOSED and BAD_OPCODE are exact for any load. On the
+same load, READS_ISSUED equals the number of distinct addresses read per
+cycle, summed over the cycles, whatever the arrival order. READS_MERGED is the
+number of read flits less READS_ISSUED when no address is both read and
+written in one cycle. Otherwise a read that joins the entry of a write is
+counted in READS_MERGED as well, which depends on the arrival order, and
+READS_ISSUED plus READS_MERGED is at least the number of read flits. A cycle
+that splits reads each address once in each part that reads it, so on any
+load READS_ISSUED lies between the number of distinct addresses read per
+cycle, summed over the cycles, and the number of read flits.
 
 Resets
 ------

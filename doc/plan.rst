@@ -122,7 +122,7 @@ the wrappers ``dms_bank_ram``, ``dms_fifo_ram``, ``dms_clock_gate``,
    * - ``dms_window``
      - 1
      - request window of ``WINDOW_ENTRIES`` entries (36) in flops, holding up to
-       three design cycles, with four insertions per clock, each compared with
+       four design cycles, with four insertions per clock, each compared with
        every entry, and a link from each entry to the entry of its address in
        the cycle before
    * - ``dms_scheduler``
@@ -221,8 +221,9 @@ design-cycle schedule allows. Up to two more register stages can be added for
 wire delay across the L without breaking that limit, but see the credit loop
 below before you add one. A candidate whose entry was granted or changed
 between pre-selection and grant is dropped in the grant cycle, so a stale
-candidate never wins a bank. Counted from the clock in which the window
-accepts a flit, a read without a bank conflict or a credit wait is in the
+candidate never wins a bank. A read waits for its design cycle to close.
+Counted from the clock in which the window accepts the last flit of the
+cycle, a read of that cycle without a bank conflict or a credit wait is in the
 egress FIFO 11 cclk cycles later (compare, update, ready flags,
 pre-selection, grant and the seven stages after it).
 
@@ -262,23 +263,25 @@ Derivations
 Window capacity
 ~~~~~~~~~~~~~~~
 
-The window holds the oldest unfinished design cycle A and the two after it.
+The window holds the oldest unfinished design cycle A and the three after it.
 The cycles after the oldest open cycle together hold at most
 ``WINDOW_ENTRIES``/3 entries, so the oldest open cycle can always have the
-other two thirds. While A is open these are A+1 and A+2. The cap still applies
-to A+2 while a closed A drains, so A+1 keeps its two thirds when it becomes A
-(finding 1 in :doc:`protocol_models`). The third cycle is there for
-throughput, because the scheduler can pre-select work of A+1 while A finishes.
+other two thirds. While A is open these are A+1, A+2 and A+3. The cap still
+applies to A+2 and A+3 while a closed A drains, so A+1 keeps its two thirds
+when it becomes A (finding 1 in :doc:`protocol_models`). Only A and A+1 issue
+accesses. A+1 lets the scheduler work on the next cycle while A finishes, and
+A+2 and A+3 take the flits that arrive meanwhile, as derived under
+Throughput.
 
 With the 36 entries built, later cycles hold at most 12 entries while A is
 open, so cycle A always has 24. That is the design-cycle limit that
 :doc:`interface` states with its split rules.
 
-Each entry holds 98 flops (valid 1, cycle tag 2, address 12, reply and
-answered masks 8, write pending 1, writer port 2, write data 64, sealed 1, and
-the link of 1 flop and a 6-bit entry index), and its address is compared with
-all four incoming requests every clock. At 36 entries the window holds 3,528
-entry flops and 144 address comparators.
+Each entry holds 94 flops (valid 1, cycle tag 2, address 12, reply mask 4,
+write pending 1, writer port 2, write data 64, sealed 1, and the link of 1
+flop and a 6-bit entry index), and its address is compared with all four
+incoming requests every clock. At 36 entries the window holds 3,384 entry
+flops and 144 address comparators. The 2-bit tag tells the four cycles apart.
 
 Window size
 ~~~~~~~~~~~
@@ -289,13 +292,14 @@ synthesis at 48 entries (ORFS synthesis, ASAP7) gave 139,030 cells, over the
 cell limit of 100,000, and 17,986 cclk flops, more than the 16 scan chains of
 1,200 flops can hold (see Scan below). ``WINDOW_ENTRIES``
 was therefore lowered in steps of four, because the entries form four pools,
-one per issue slot, and the testbench measured the throughput at each size.
+one per issue slot, and the throughput was measured at each size.
 
-The figures below are requests accepted per lclk cycle on the conflict-free
-all-read stream of the testbench, four ports with one request each per lclk
-cycle, measured over 2,000 lclk cycles. The design cycles hold 16 distinct
-addresses, or 32 at 48 entries. At 16 entries the figure is the best over
-design cycles of 4 to 12 addresses.
+The figures below are requests accepted per lclk cycle in RTL simulation,
+sustained over 4,000 lclk cycles after 3,000 cycles of warm-up, on
+conflict-free streams: four ports with one request each per lclk cycle, and
+design cycles of 16 distinct addresses in 16 banks. All-read, all-write and
+mixed streams give the same figure at each size, because a read waits for its
+cycle to close as a write does. At 16 and 20 entries the design cycles split.
 
 .. list-table::
    :header-rows: 1
@@ -308,31 +312,34 @@ design cycles of 4 to 12 addresses.
    * - 16
      - 5
      - 11
-     - 2.80
+     - 1.87
    * - 20
      - 6
      - 14
-     - 3.18
+     - 2.10
    * - 24
      - 8
      - 16
-     - 3.41
+     - 2.40
    * - 28
      - 9
      - 19
-     - 4.00
+     - 2.80
    * - 32
      - 10
      - 22
+     - 3.74
+   * - 36 (built)
+     - 12
+     - 24
      - 4.00
    * - 48
      - 16
      - 32
      - 4.00
 
-28 entries is the smallest size that sustains four requests per lclk cycle on
-reads, and release 1.0 was built with it and the whole-cycle order. Writes need
-more, as derived under Throughput. Release 1.1 is built with 36 entries and the
+36 entries is the smallest size that sustains four requests per lclk cycle,
+as derived under Throughput. Release 1.1 is built with 36 entries and the
 per-address order. Its synthesis gives 144,959 cells and 18,485 flops.
 
 Egress FIFO depth
@@ -394,46 +401,59 @@ ingress FIFO drains one flit per cclk cycle, faster than the port fills it.
 The testbench measures three loads: all reads (``test=workload``), all writes
 and a mix with every second access a write (both ``test=throughput``). The
 sign-off goals hold each of them to at least 4.0 requests per lclk cycle.
+A figure taken while the ingress FIFOs fill can hide a shortfall of about 0.1
+request per lclk cycle for some 2,000 cycles, so the figures here are
+sustained over 4,000 lclk cycles after 3,000 of warm-up.
 
-With the whole-cycle order of release 1.0, a write of A+1 waits for every
-access of A, so A finishes late and the window has no room for A+3. At 28
-entries that gives 2.50 all-write and 3.36 mixed, and no size reaches four
-(3.55 and 3.79 at 48 entries). The per-address order (``ADDRESS_ORDER`` = 1,
-:doc:`window`) lets an access of A+1 wait only for the entry of its own address
-in A, and for the closures.
+At full rate a design cycle of 16 requests arrives in 4.2 cclk cycles, so
+cycle A must advance once every 4.2 cclk cycles. Each cycle stays in the
+window from its first accepted flit until A has advanced past it. A read
+waits for its cycle to close as a write does, so reads and writes stay alike.
+Measured on the conflict-free streams, the stay is 13 cclk cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cclk cycles after the first flit
+   * - last flit accepted (four per port, one per clock)
+     - 3
+   * - cycle closed (update stage, then the done counts)
+     - 5
+   * - first ready flags
+     - 6
+   * - first grant, after pre-selection
+     - 7
+   * - last grant (16 accesses on four slots)
+     - 10
+   * - finish flag and advance of A
+     - 12
+   * - earliest first flit of the cycle that takes its place
+     - 13
+
+With N cycles held, a cycle can enter only when the cycle N places before it
+has left, so the window takes at most N x 16 requests in 13 cclk cycles. For
+three cycles that is 48 in 13, 3.69 per cclk cycle or 3.88 per lclk cycle,
+and a window of 36 entries holding three cycles sustains 3.88 on writes. For
+four it is 64 in 13, more than the four issue slots take, so the slots set
+the limit at 4.0 requests per cclk cycle (4.2 per lclk cycle). With lclk
+over-driven at 0.6 ns, the window takes 4.00 requests per cclk cycle on all
+three loads.
+
+The per-address order (``ADDRESS_ORDER`` = 1, :doc:`window`) lets an access
+of A+1 wait only for the entry of its own address in A, and for the closures.
+With the whole-cycle order a write of A+1 waits for every access of A, and 36
+entries sustain 4.00 all-read, 3.36 all-write and 3.54 mixed.
 
 The window size then follows from Little's law. At full rate a write entry
 lives 6.0 cclk cycles under the per-address order, 1.5 to the closure of its
 cycle and 4.5 from there to its release, so four requests per lclk cycle keep
 3.81 x 6.0 = 22.9 entries valid. An entry is also held while it is a port's
 reserved candidate and while the update stage allocates it, up to 8 more,
-which makes 31 entries. As entries come in pools of four, 32 falls just short
-(3.956 all-write) and 36 leaves room.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 24 24 24
-
-   * - ``WINDOW_ENTRIES``, order
-     - all reads
-     - all writes
-     - mixed
-   * - 28, whole cycle (release 1.0)
-     - 4.00
-     - 2.50
-     - 3.36
-   * - 28, per address
-     - 4.00
-     - 2.94
-     - 4.00
-   * - 32, per address
-     - 4.00
-     - 3.96
-     - 4.00
-   * - 36, per address (built)
-     - 4.00
-     - 4.00
-     - 4.00
+which makes 31 entries. At 32 entries the ports wait for a free entry in their
+own pools while about 10 entries are free in others, and the window sustains
+3.74. 36 entries leave room.
 
 The per-address order turns speculative pre-selection off and adds 7 flops to
 each entry. Its cost to the reset outcome is stated in :doc:`interface` under
@@ -591,7 +611,7 @@ global placement, and ``scan_out`` is driven low until then.
 
 Each domain needs whole chains of its own, so the chain count is the sum over
 the domains of their flops divided by 1,200, rounded up. At 36 entries the
-window holds 3,528 entry flops, and the placed design has 18,485 scan flops.
+window holds 3,384 entry flops, and the placed design has 18,485 scan flops.
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +626,7 @@ window holds 3,528 entry flops, and the placed design has 18,485 scan flops.
      - 15,963
      - 17,209
      - 15
-     - egress storage (4 x 16 x 92 bits), window entries (36 x 98), bank
+     - egress storage (4 x 16 x 92 bits), window entries (36 x 94), bank
        registers (16 x 136)
    * - lclk
      - 956

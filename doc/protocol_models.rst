@@ -21,7 +21,7 @@ run.
 Message model
 -------------
 
-Each port sends its flits of 2 or 3 design cycles, with up to two accesses a
+Each port sends its flits of 1 to 4 design cycles, with up to two accesses a
 cycle. A flit is a read or write of one address, with or without the last bit,
 or an empty flit with the last bit. Each write carries a value that identifies
 its port, cycle and position, so a wrong winner or a write in the wrong order
@@ -30,8 +30,8 @@ of the window, the issue and the link, every priority order per cycle, both
 start stamps (65535 and 0, across the wrap), and a reset at any point with the
 ports then restarting from their own positions.
 
-The window holds cycle A, the port counts, and entries with reply mask,
-answered mask, read pending, write pending, writer, write data and sealed bit.
+The window holds cycle A, the port counts, and entries with reply mask, read
+pending, write pending, writer, write data and sealed bit.
 Each bank serves its accesses in issue order at a fixed latency, so an access
 is applied to memory when it issues. The egress FIFO of
 each port holds one reply, and the link may hold it for any time.
@@ -45,11 +45,13 @@ order of its cycle. A message that the reference does not expect is an error:
   cycle), and memory must hold the last winners at the end.
 - A reply must go to a port that is waiting for it. When a cycle finishes,
   every port that read an address in it has had exactly one reply.
+- An address is read from its bank once in each cycle, or in each part of a
+  split cycle.
 - No write issues while an access of an earlier cycle, or of the part before
   a split, is pending (R1). No read issues while an earlier cycle is open or
   has a write to issue (R2).
 - At most one entry holds one address of one cycle and part, every entry
-  belongs to A, A+1 or A+2, and only entries of A are sealed.
+  belongs to A, A+1, A+2 or A+3, and only entries of A are sealed.
 - A cycle of at most ``WINDOW_ENTRIES`` - ``WINDOW_ENTRIES``/3 distinct
   addresses never splits (R6).
 - No state is stuck before every cycle has finished. Every rule but the last
@@ -65,7 +67,7 @@ in its ingress register, which holds until ``in_take``, and between clocks the
 link may drain a reply and the shadow priority order may change. The model
 holds every register of the window and scheduler that affects the rules:
 
-- entries (valid, sealed, cycle, address, reply and answered masks, write
+- entries (valid, sealed, cycle, address, reply mask, write
   pending, writer, write data)
 - the update-stage registers of each port (flit, target set, allocator flag,
   reserved entry, same-clock group and peer masks, rank table)
@@ -128,8 +130,9 @@ and each update-stage register holds the older and newer entries that the
 insertion compare found. The model makes and drops links as the RTL does: from
 the compare, from an older flit that allocates in the same update clock, from
 an older flit that finds the newer entry, and dropped in the clock after the
-older entry frees. Its ready flags for A+1 are those of the per-address
-table. The order checks at a grant then apply to earlier accesses of the same
+older entry frees. The compare finds the older and newer entries by tag, as
+the RTL does, so a flit of A takes no older entry and a flit of A+3 no newer
+one. Its ready flags for A+1 are those of the per-address table. The order checks at a grant then apply to earlier accesses of the same
 address only, and the data checks are the same as for the rule as built. The
 model also checks that no flit finds two older or two newer entries of its
 address.
@@ -182,110 +185,124 @@ Runs
      - time (s)
    * - messages_data
      - 1 address, 3 cycles, 3 entries, later share 1
-     - 4,576,086
-     - 76
+     - 3,161,566
+     - 78
+   * - messages_four
+     - 1 address, 4 cycles, 1 access a cycle, 3 entries, later share 1
+     - 355,110
+     - 10
    * - messages_owner
      - 2 addresses, 2 cycles, 3 entries, later share 1
-     - 7,684,758
-     - 156
+     - 5,068,654
+     - 143
    * - messages_split
      - 2 addresses, 2 cycles, 2 entries, later share 1
-     - 3,078,806
-     - 54
+     - 2,179,694
+     - 51
    * - messages_reset
      - 1 address, 2 cycles, 3 entries, one reset, liveness
-     - 138,464
-     - 8
+     - 90,904
+     - 6
    * - messages_share
      - script of finding 1 (below), 3 entries, later share 1
-     - 925
+     - 649
      - 0
    * - messages_continuation
      - script of finding 2 (below), 4 addresses, 3 entries
-     - 165
+     - 149
      - 0
    * - pipeline_one_address
      - 1 address, 2 cycles, 2 entries, later limit 0
-     - 4,824,842
-     - 99
+     - 4,456,629
+     - 141
    * - pipeline_order_change
      - as above, shadow order changes between clocks
-     - 3,608,260
-     - 68
+     - 3,456,012
+     - 112
    * - pipeline_pools
      - 1 address, 2 cycles, 4 entries in 2 pools, later limit 1
-     - 1,463,623
-     - 31
+     - 1,418,501
+     - 62
    * - pipeline_two_addresses
      - 2 addresses in 2 banks, 2 cycles, 1 access a cycle, 2 entries
-     - 781,986
-     - 20
+     - 668,696
+     - 32
    * - pipeline_same_bank
      - as above, both addresses in one bank
-     - 816,646
-     - 22
+     - 690,372
+     - 34
+   * - pipeline_three_cycles
+     - 1 address, 3 cycles, 1 access a cycle, 2 entries, later limit 0
+     - 1,618,880
+     - 51
    * - pipeline_split
      - 3 addresses, 1 cycle, 2 entries, later limit 0
-     - 1,116,980
-     - 47
+     - 994,574
+     - 74
    * - pipeline_address_one
      - per-address order, 1 address, 2 cycles, 2 entries, later limit 0
-     - 4,448,670
-     - 118
+     - 4,212,206
+     - 140
    * - pipeline_address_late
      - per-address order, 1 address, 3 cycles, 1 access a cycle, 2 entries,
        later limit 1
-     - 1,661,056
-     - 43
+     - 1,522,257
+     - 48
    * - pipeline_address_pools
      - per-address order, 1 address, 2 cycles, 4 entries in 2 pools, later
        limit 1
-     - 1,304,960
-     - 41
+     - 1,263,079
+     - 50
    * - pipeline_address_two
      - per-address order, 2 addresses in 2 banks, 2 cycles, 1 access a cycle,
        2 entries
-     - 773,298
-     - 27
+     - 663,064
+     - 32
    * - pipeline_address_same_bank
      - as above, both addresses in one bank
-     - 812,532
-     - 29
+     - 685,822
+     - 34
+   * - pipeline_address_four
+     - per-address order, 1 address, 4 cycles, 1 access a cycle and 2 in
+       the run per port, 2 entries, later limit 1
+     - 989,850
+     - 38
    * - pipeline_reset_two
      - per-address order and a reset, 2 addresses in 2 banks, 3 cycles, 1
        access a cycle and 2 in the run per port, 2 entries
-     - 2,112,357
-     - 97
+     - 1,879,511
+     - 120
    * - pipeline_reset_split
      - per-address order and a reset, 3 addresses, 1 cycle, 2 entries, later
        limit 0
-     - 1,118,949
-     - 79
+     - 995,871
+     - 88
    * - whole target
-     - 42 runs
+     - 46 runs
      -
-     - 2,672 on 3 threads
+     - 2,983 on 3 threads
 
-The times of the per-address and reset runs and of the whole target come
-from a run on three threads, the others from a run on four.
+The times come from one run of the whole target on three threads.
 
 The table gives the runs that must pass. Each run that must fail stops on
 its first error, in under three minutes on one thread, and is listed with its
-case below. Every message run allows two accesses per port and cycle (four in
-the continuation script). Every pipeline run allows a port to present no flit
-in at most 2 clocks of the run (1 in the runs with 4 entries, a changing order,
-a split or a reset), which bounds the offset between the ports' flits. The
-sizes were cut to these values to keep each run under five minutes. The reset
-run with two addresses and three cycles also lets each port send at most two
-accesses in the run (``RUN_ACCESSES``), and empty flits otherwise. Without
+case below. Every message run allows two accesses per port and cycle (one in
+the four-cycle run, four in the continuation script). Every pipeline run
+allows a port to present no flit in at most 2 clocks of the run (1 in the runs
+with 4 entries or 4 cycles, a changing order, a split or a reset), which
+bounds the offset between the ports' flits. The sizes were cut to these
+values to keep each run under five minutes. The reset run with two addresses
+and three cycles, and the per-address run with four cycles, also let each
+port send at most two accesses in the run (``RUN_ACCESSES``), and empty flits
+otherwise. Without
 that limit it reached 10,594,851 states in 486 s on three threads, and with
 the limit and 2 bubbles 7,267,569 states in 331 s.
 
 Two runs in which a split is made an error (``messages_split_reached``,
 ``pipeline_split_reached``) must fail, which shows that the split runs reach
 their splits. The rule variants under "Findings" and the counterexamples show
-the same for the speculative grant, the re-armed read and the share of later
-cycles.
+the same for the speculative grant, the read before closure, the tags of four
+cycles and the share of later cycles.
 
 What the models leave out
 -------------------------
@@ -293,7 +310,7 @@ What the models leave out
 - Two ports, two slots and two pools instead of four. The pool of port p is
   (p + r) modulo 2 and the slot priority rotates modulo 2. The room rule keeps
   the RTL's reserve of p + 1 entries for port p.
-- At most 4 entries, 2 or 3 design cycles and 1 to 4 addresses. The split and
+- At most 4 entries, 1 to 4 design cycles and 1 to 4 addresses. The split and
   later-cycle share are checked with tiny windows and a share set by a
   constant (``LATER_CAP``, ``LATER_LIMIT``) where ``ENTRIES``/3 would be 0.
 - The egress FIFO holds one reply, and the link returns its credit at any
@@ -330,17 +347,18 @@ the same.
 - A sealed entry frees as soon as its accesses have issued, before its cycle
   closes. Without that, a split window cannot free an entry while A is open,
   and the split cycle deadlocks.
-- A split can seal an entry that has nothing pending, which then frees at
-  once. This is how a window full of answered entries of A makes room.
+- A split seals entries of A whose accesses then issue at once, without
+  waiting for A to close, and free. This is how a window full of entries of
+  an open A makes room.
 - The part of a cycle after a split is a new cycle for merges and replies: a
   port that reads an address before and after the split gets two replies, and
   a write after the split is kept over one before it, whatever the ranks.
 - A flit belongs to the part before a split when the window takes it in or
   before the clock in which the split is decided. Entries allocated in the
   next clock by those flits are sealed with the others.
-- A read joins at the update stage. A read that joins in the clock in which
-  the entry's read is granted is tested against the masks before the grant,
-  and so re-arms the entry. The granted mask is the one that was pre-selected.
+- A read joins at the update stage, and an entry's read is granted only once
+  its cycle has closed or the entry is sealed. No read joins after the grant,
+  so the granted mask, which was pre-selected, is the entry's whole mask.
 - A cycle's priority order is taken in the clock that accepts its first flit,
   and every flit of the cycle in that clock uses the same order.
 - A cycle that gets no flit before it closes (a port starting later than A)
@@ -378,11 +396,12 @@ and the model found no error in it at the sizes above. Each of these variants
 removes one part of it and must fail:
 
 4. Variant 8, run ``pipeline_late_link``: an older flit that allocates after
-   the newer entry exists makes no link. The read of A+1 then issues once A
-   has closed, ahead of the late write of A to its address.
+   the newer entry exists makes no link. The write of A+1 then issues once
+   A+1 has closed, ahead of the late read of A to its address, which waits
+   for a credit.
 5. Variant 9, run ``pipeline_clock_link``: flits that allocate in the same
    clock, or one clock apart through the update-stage bypass, make no link.
-   The same read overtakes the write.
+   The write of A+1 then overtakes the write of A to its address.
 6. Variant 10, run ``pipeline_open_read``: a read of A+1 waits for its link but
    not for A to close. It issues before the write of A to its address has
    arrived, when there is nothing to link to yet.
@@ -428,6 +447,20 @@ on and must fail:
     without the write from before a split. A write of Y before the split is
     stored, and the reset comes before the write of Y after the split.
 
+A read waits for its cycle to close, and the window holds four cycles. Each
+of these variants restores the rule that these replace and must fail:
+
+13. Variant 3 of the message model, run ``messages_early_read``, and variant 2
+    of the pipeline model, run ``pipeline_early_read``: a read of A issues at
+    any time and a read of A+1 once A has closed. A read of the same address
+    in the same cycle that joins after the grant, from either port, re-arms
+    the entry, and the address is read from its bank a second time.
+14. Variant 13, run ``pipeline_tag_alias``: the insertion compare looks for
+    the older and newer entries by tag alone. With A and A+3 in the window,
+    a flit of A+3 takes the entry of A of its address as its newer entry and
+    links it, and the invariant that a link points at the entry of its
+    address in the cycle before fails.
+
 Counterexamples as testbench cases
 ----------------------------------
 
@@ -457,10 +490,11 @@ address read in a cycle, and the final memory.
        and cycle 2 read X L at once
      - port 1's read is granted only after port 0's cycle 1 write has passed
        the update stage and issued, and returns port 0's cycle 1 value
-   * - R4 repeated read (``messages_r4``)
-     - port 1: cycle 0 read X, read X L. Port 0: cycle 0 empty L. The first
-       read is granted before the second arrives.
-     - one reply to port 1, READS_MERGED counts the second read
+   * - R4 repeated read (``messages_early_read``)
+     - port 1: cycle 0 read X, then read X L some clocks later. Port 0: cycle
+       0 empty L
+     - the first read waits for the cycle to close. One bank read, one reply
+       to port 1, READS_MERGED counts the second read
    * - start across the stamp wrap (``messages_stamp``)
      - port 0 first stamp 65535, port 1 first stamp 0: both empty L
      - A is 65535, port 1 counts as having closed it, both cycles close. A
@@ -486,12 +520,11 @@ address read in a cycle, and the final memory.
        second is compared while the first is in the update stage. Port 0:
        cycle 0 empty L
      - one entry, one reply to port 1
-   * - re-arm at grant (``pipeline_no_rearm``)
+   * - read before closure (``pipeline_early_read``)
      - cycle 0, same clocks for both ports: port 0 read X and port 1 write
-       X, then port 0 read X L and port 1 read X L, with port 1's read in the
-       update stage in the clock in which port 0's read is granted. Then
-       cycle 1 empty L on both
-     - port 1 gets one reply with the old X (a second bank read), X ends with
+       X, then port 0 read X L and port 1 read X L, with port 1's read
+       following port 0's by 0 to 7 clocks. Then cycle 1 empty L on both
+     - one bank read, each port gets one reply with the old X, X ends with
        port 1's write
    * - entry reserved twice (``pipeline_reoffer``)
      - cycle 0: port 0 empty L, port 1 read X L. Cycle 1: port 0 read X,
@@ -499,12 +532,12 @@ address read in a cycle, and the final memory.
        reservation while port 0's first read allocates
      - no entry is allocated twice, each read gets its reply
    * - speculative barrier (``pipeline_no_barrier``)
-     - cycle 0: port 0 read X, port 1 write X, then both read X L. Cycle 1:
-       port 0 write X L, port 1 empty L. Port 1's reply is granted late, so
-       the cycle 1 write is pre-selected as speculative in the round of
-       cycle 0's last read
-     - the cycle 1 write issues after cycle 0's write, X ends with port 0's
-       cycle 1 value, both cycle 0 reads return the old X
+     - whole-cycle order. Cycle 0: port 0 empty L, port 1 read X L (credit
+       withheld). Cycle 1: port 0 empty L, port 1 read X L. Cycle 2: port 0
+       empty L, port 1 write X L, so that the cycle 2 write is pre-selected as
+       speculative while the cycle 1 read waits for its credit
+     - the cycle 2 write issues after the cycle 1 read, which returns the old
+       X, and X ends with port 1's cycle 2 value
    * - finding 3 (``pipeline_own_read``)
      - cycle 0: port 0 read X L, port 1 empty L. Cycle 1: port 0 write X L,
        port 1 read X L, presented in the clock after cycle 0's flits
@@ -516,13 +549,23 @@ address read in a cycle, and the final memory.
        it would finish before the read's entry exists and the read would
        never be answered
    * - late link (``pipeline_late_link``)
-     - both ports: cycle 0 empty L. Cycle 1: port 0 empty L, port 1 write X
-       L, taken after port 0's cycle 2 read X L has been placed
-     - port 0's read returns port 1's cycle 1 value
+     - both ports: cycle 0 read X L (credits withheld). Cycle 1: port 0 empty
+       L, port 1 read X L, taken after port 0's cycle 2 write X L has been
+       placed. The same link covers a late older write: both ports cycle 0
+       empty L, cycle 1 port 0 empty L and port 1 write X L, taken after port
+       0's cycle 2 read X L
+     - port 1's cycle 1 read returns the old X, and X ends with port 0's
+       cycle 2 value. In the second form port 0's read returns port 1's cycle
+       1 value
    * - link in one clock (``pipeline_clock_link``)
-     - port 0 starts at cycle 1 with read X L, port 1 at cycle 0 with write X
-       L, both taken in the first clock
-     - port 0's read returns port 1's cycle 0 value
+     - cycle 0: port 0 read X L, port 1 write X L, taken in one clock. Cycle
+       1: port 0 write X L, port 1 empty L, with port 0's write compared in
+       the next clock, while the cycle 0 entry is in the update stage. The
+       same link covers a read: port 0 starts at cycle 1 with read X L, port 1
+       at cycle 0 with write X L, both taken in the first clock
+     - the cycle 0 read returns the old X, and X ends with port 0's cycle 1
+       value. In the second form port 0's read returns port 1's cycle 0
+       value
    * - read while A is open (``pipeline_open_read``)
      - port 0 starts at cycle 1 with read X L, port 1 at cycle 0 with read X,
        then write X L some clocks later
@@ -578,7 +621,7 @@ below give the run and the cases that reproduce each counterexample.
 - Finding 1 is reproduced in ``test=split`` by "finding 1: later share while A waits for credit", with 24 addresses in A+1 (the design-cycle limit at 36 entries) and 12 offered in A+2.
 - Finding 2 is reproduced in ``test=split`` by "finding 2: continuation write behind a sealed read", in which 35 writes fill the window beside the read of X.
 - Bypass is reproduced in ``test=race`` by "bypass from the start", in which READS_ISSUED and READS_MERGED must each rise by exactly one.
-- Re-arm at grant is reproduced in ``test=race`` by "re-arm at grant, offset 0" to "offset 7", which must give a second bank read at some offsets and not at others.
+- Read before closure is reproduced in ``test=race`` by "re-arm at grant, offset 0" to "offset 7", which must give one bank read at every offset.
 - Entry reserved twice is reproduced in ``test=race`` by "entry reserved twice from the start".
 - Speculative barrier is reproduced in ``test=race`` by "speculative barrier, offset 0" to "offset 7" and "speculative barrier, port 1 egress full".
 - Finding 3 is reproduced in ``test=race`` by "own read before a write of A+1 from the start" and "own read before a write of A+1, egress full", the rounds that reach the hazard, because with free credit both reads issue before the write of cycle 1 is ready.

@@ -1,7 +1,7 @@
 Window and scheduler
 ====================
 
-The request window (``dms_window``) holds the accesses of up to three design
+The request window (``dms_window``) holds the accesses of up to four design
 cycles in flops, one entry per address and cycle. The scheduler
 (``dms_scheduler``) picks up to four entries a cclk cycle, one in each issue
 slot, and sends them to the banks through the issue registers. Both run on
@@ -23,11 +23,13 @@ without overriding a parameter of the top. What the per-address order leaves
 in memory after a cclk or lclk reset, and what a reply then proves, is given in
 :doc:`interface` under Memory after a reset.
 
-The three design cycles in the window are called A (the oldest unfinished
-cycle), A+1 and A+2. Each entry carries the low two bits of its cycle number
-as a tag, which is unique among the three cycles. A cycle is finished when it
-has closed and every one of its entries has freed. Cycle A then advances by
-one, and the tag of the old A becomes free for the cycle after A+2.
+The four design cycles in the window are called A (the oldest unfinished
+cycle), A+1, A+2 and A+3. Each entry carries the low two bits of its cycle
+number as a tag, which is unique among the four cycles. A cycle is finished
+when it has closed and every one of its entries has freed. Cycle A then
+advances by one, and the tag of the old A becomes free for the cycle after
+A+3. Only A and A+1 issue accesses. A+2 and A+3 gather their flits, so that
+the ports keep sending while A finishes (see :doc:`plan`, Throughput).
 
 Pipeline
 --------
@@ -90,8 +92,11 @@ from the clock in which the window accepts the flit (``in_take`` high).
 
 A read therefore reaches the egress FIFO 7 cclk cycles after its grant and 6
 after the issue register, within the 8 cycles from issue that the requirements
-allow. Without bank conflicts or credit waits, a read accepted in cycle 0 is in
-the egress FIFO in cycle 11.
+allow. A read waits for its design cycle to close, and the closure shows in
+the ready flags of cycle 2 after the cycle's last flit. Without bank conflicts
+or credit waits, a read accepted in cycle 0 with the last flit of its cycle,
+or after it, is in the egress FIFO in cycle 11. An earlier read of the cycle
+waits for that flit.
 
 The registered ready flags describe the entries as they stood one clock
 earlier. An entry whose access was granted in the last clock is therefore
@@ -121,7 +126,7 @@ ingress register, and ``in_take`` stays low.
 The window accepts a flit only when all of these hold:
 
 - ``order_valid`` is high and the start sequence has finished.
-- The flit's cycle is A, A+1 or A+2.
+- The flit's cycle is A, A+1, A+2 or A+3.
 - An access that needs a new entry has a reserved entry, and the room rule
   below allows it.
 
@@ -150,9 +155,6 @@ Entries
    * - reply mask
      - 4
      - ports waiting for the read. A read is pending while it is not zero.
-   * - answered mask
-     - 4
-     - ports already sent the read data in this cycle
    * - write pending
      - 1
      - a kept write waits to issue
@@ -183,12 +185,13 @@ write is not ready in that clock, so the scheduler never takes stale data.
 Merging
 ~~~~~~~
 
-A read from a port in neither mask sets that port's bit in the reply mask. If
-the entry's read has already been granted, this re-arms it, and the second
-bank read still returns the word from before the cycle because the entry's
-write cannot issue until the cycle has closed. A read from a port in either
-mask adds nothing and is counted in READS_MERGED, as is every read that joins
-an existing entry.
+A read sets its port's bit in the reply mask, and a read from a port already
+in the mask adds nothing. Every read that joins an existing entry is counted
+in READS_MERGED. An entry's read is granted only after its cycle has closed
+or the entry has been sealed, and neither kind of entry takes more merges, so
+every read of the address in the cycle (or in the part before a split) has
+joined by then. The entry therefore reads the bank once, and the one reply
+mask serves every port that read the address.
 
 A write replaces the kept write when its port ranks earlier in the cycle's
 priority order or is the same port. Writes from several ports to one entry in
@@ -222,8 +225,8 @@ Room for later cycles
 While A is open, the cycles after A together hold at most ``ENTRIES``/3
 entries (12 of 36). In general the cap applies to every cycle after the oldest
 open cycle, so that when A is closed but still draining, A+1 may grow while
-A+2 stays within the cap. This keeps the guarantee across the step in which
-A+1 becomes A.
+A+2 and A+3 together stay within the cap. This keeps the guarantee across the
+step in which A+1 becomes A.
 
 The room check uses a registered count. It holds the entries allocated to
 capped cycles, plus one for each capped access presented in the clock before,
@@ -268,23 +271,23 @@ safe because once a cycle has closed its pending sets only shrink.
    * - access
      - may be granted when
    * - read of A
-     - at any time, except that a read of an entry that is not sealed waits
-       while any sealed entry exists
+     - A has closed and no sealed entry exists, or the entry is sealed
    * - write of A
      - its own read has issued, and either the entry is sealed or A has
        closed and no sealed entry exists
    * - read of A+1
-     - A has closed and every write of A has issued
+     - A+1 has closed and every write of A has issued
    * - write of A+1
      - its own read has issued, A+1 has closed, and every read and write of A
        has issued
-   * - any access of A+2
+   * - any access of A+2 or A+3
      - never, until the cycle has become A+1
 
-A write of A+1 waits for its own read because that read must return the word
-from before A+1. A bank serves its accesses in issue order, and the grant
-never gives one bank to two slots, so these rules fix every outcome of the
-interface.
+A read waits for its own cycle to close so that every read of its address in
+the cycle shares one bank read. A write of A+1 waits for its own read because
+that read must return the word from before A+1. A bank serves its accesses in
+issue order, and the grant never gives one bank to two slots, so these rules
+fix every outcome of the interface.
 
 Speculation
 ~~~~~~~~~~~
@@ -293,7 +296,7 @@ The flags "every write of A has issued" and "every access of A has issued" are
 registered, and the ready flags built from them are registered again. On their
 own they would delay the first access of A+1 by four clocks after the last
 access of A. To close that gap the window marks an A+1 read as ready once
-A has closed, and an A+1 write once A+1 has closed and its own read has
+A+1 has closed, and an A+1 write once A+1 has closed and its own read has
 issued, but flags it speculative while the registered flag is still clear. The
 scheduler may then pre-select it in the same round as the last accesses of A.
 
@@ -313,7 +316,7 @@ Per-address order
 
 With ``ADDRESS_ORDER`` set, the two rows for A+1 in the table above are
 replaced by the rows below, and no access is marked speculative. The rows for
-A and A+2 stay as they are.
+A, A+2 and A+3 stay as they are.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +325,7 @@ A and A+2 stay as they are.
    * - access
      - may be granted when
    * - read of A+1
-     - A has closed, no sealed entry exists, and the linked entry of A, if
+     - A+1 has closed, no sealed entry exists, and the linked entry of A, if
        any, has no write pending
    * - write of A+1
      - its own read has issued, A+1 has closed, no sealed entry exists, and
@@ -332,10 +335,10 @@ The hazards of R1 and R2 in :doc:`design_review` concern one address: a write
 of A+1 must not reach the bank before A's read or write of that address, and a
 read of A+1 must not reach it before A's write of it. An access of A+1 to an
 address that A does not hold therefore waits only for a closure. The read of
-A+1 still waits for A to close, because until then a flit of A can bring a
-write of its address. The wait for sealed entries covers a split of A. A
-sealed entry can still hold the link of an entry of A+1, made before the split
-or in its clock. That entry waits for every sealed entry anyway, and a
+A+1 waits for A+1 to close, and so for A, which can bring a write of the
+read's address until it closes. The wait for sealed entries covers a split of
+A. A sealed entry can still hold the link of an entry of A+1, made before the
+split or in its clock. That entry waits for every sealed entry anyway, and a
 continuation entry of its address takes the link over through the second way
 of making a link under Links.
 
@@ -364,6 +367,11 @@ cycle that flit belongs to:
   that runs behind and brings the older cycle's flit after the newer entry
   exists.
 
+The tags of A and A+3 are one apart modulo 4, so the tag compare alone would
+link an entry of A+3 with an entry of A of the same address. A flit of A
+therefore takes no link to an older entry and a flit of A+3 none to a newer
+one, since neither has that cycle in the window.
+
 An allocation writes both link fields from its own compare, so a new entry
 never keeps the link of the entry that held its index before, and the link of
 a free entry is never read. A link from the compare is written only if its
@@ -375,10 +383,11 @@ A link is dropped in the clock after its older entry frees. An entry that
 frees at the end of clock g is offered as a candidate in g + 2, taken by a
 compare in that clock and valid again from g + 4, while its links are cleared
 at the end of g + 1. The link is therefore gone before the entry can hold
-another address. A link of an entry of A+2 points at A+1, and when A has
-finished and A+2 has become A+1, it is the link that the rule needs. Each link
-costs the entry one flop and an entry index (6 flops at 28 entries, 7 at 36),
-and the ready flags select the older entry's pending flags through the index.
+another address. A link of an entry of A+2 or A+3 points at the cycle before
+it, and once the entry's cycle has become A+1 it is the link that the rule
+needs. Each link costs the entry one flop and an entry index (6 flops at 28
+entries, 7 at 36), and the ready flags select the older entry's pending flags
+through the index.
 In every testbench run with the rule, an assertion in the window checks in
 each clock that a link of a valid entry to a valid entry names the entry of
 the same address and the cycle before.
@@ -387,8 +396,8 @@ Cycle A advances by at most one every second clock. When A+1 has finished
 before A, it becomes A when A finishes and is passed two clocks later at the
 earliest. The priority order latched for each cycle is released as that cycle
 is passed.
-The cap on later cycles counts the entries of A+1 only while A is open and
-those of A+2 only while A+1 is open.
+The cap on later cycles counts the entries of A+1 only while A is open, those
+of A+2 only while A+1 is open and those of A+3 only while A+2 is open.
 
 The insertion compare, the registered ready flags and the grant are otherwise
 unchanged, so the flags still describe the entries one clock earlier and can
@@ -400,12 +409,11 @@ Update and grant in one clock
 The update stage and the grant can touch one entry in the same clock. The
 update applies the grant first:
 
-- A read grant moves the granted ports from the reply mask to the answered
-  mask. A read that joins in the same clock is tested against the masks before
-  the grant and joins only if its port was in neither, so it re-arms the entry.
-- The reply mask that the scheduler pre-selected is the one granted. A port
-  that joined in the clock between pre-selection and grant stays in the reply
-  mask and is served by a second read.
+- A read grant clears the reply mask. No read joins the entry in that clock
+  or later, because a read is granted only once its cycle has closed or its
+  entry is sealed, and neither takes merges. The reply mask that the
+  scheduler pre-selected is therefore the entry's whole mask. An assertion in
+  the window checks each read grant against this rule.
 - A write grant clears write pending. No write can merge in the same clock,
   because a write is only ready once its entry takes no more merges.
 - An entry whose last access is granted frees at the end of the clock and is

@@ -63,7 +63,6 @@ module dms_window
   logic [ENTRIES-1:0][1:0]           entry_tag_q;
   logic [ENTRIES-1:0][ADDR_BITS-1:0] entry_addr_q;
   logic [ENTRIES-1:0][PORTS-1:0]     entry_reply_q;
-  logic [ENTRIES-1:0][PORTS-1:0]     entry_answered_q;
   logic [ENTRIES-1:0]                entry_wpend_q;
   logic [ENTRIES-1:0][1:0]           entry_writer_q;
   logic [ENTRIES-1:0][DATA_BITS-1:0] entry_wdata_q;
@@ -79,9 +78,9 @@ module dms_window
   logic [PORTS-1:0][STAMP_BITS-1:0]  port_count;
   logic [PORTS-1:0][STAMP_BITS-1:0]  port_offset;
   logic [PORTS-1:0][STAMP_BITS-1:0]  done_offset;
-  logic [PORTS-1:0][3:0]             port_at_level;
-  logic [PORTS-1:0][1:0]             done_level;
-  logic [2:1][COUNT_BITS-1:0]        later_count;
+  logic [PORTS-1:0][4:0]             port_at_level;
+  logic [PORTS-1:0][2:0]             done_level;
+  logic [3:1][COUNT_BITS-1:0]        later_sum;
   logic [3:0][7:0]                   order_table;
   logic [3:0]                        order_latched;
 
@@ -91,7 +90,7 @@ module dms_window
   logic                              next_read_clear_q;
   logic                              next_write_clear_q;
   logic                              finish_q;
-  logic [1:0]                        closed_level_q;
+  logic [2:0]                        closed_level_q;
   logic                              shift_q;
 
   // allocation candidates
@@ -105,6 +104,7 @@ module dms_window
   logic [PORTS-1:0]                  s3_write;
   logic [PORTS-1:0]                  s3_last;
   logic [PORTS-1:0][1:0]             s3_tag;
+  logic [PORTS-1:0][3:1]             s3_later;
   logic [PORTS-1:0][ADDR_BITS-1:0]   s3_addr;
   logic [PORTS-1:0][DATA_BITS-1:0]   s3_data;
   logic [PORTS-1:0][ENTRIES-1:0]     s3_target;
@@ -119,9 +119,8 @@ module dms_window
   // cycle position and closure
   logic [1:0]                        oldest_tag;
   logic                              running;
-  logic [2:0]                        closed;
-  logic [3:0]                        closed_slot;
-  logic [1:0]                        closed_level;
+  logic [3:0]                        closed;
+  logic [2:0]                        closed_level;
   logic                              shift;
 
   assign oldest_tag = oldest_q[1:0];
@@ -129,16 +128,15 @@ module dms_window
   assign shift = finish_q;
 
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 4; k++) begin
       closed[k] = 1'b1;
       for (int p = 0; p < PORTS; p++) begin
-        if (done_level[p] <= 2'(k)) begin
+        if (done_level[p] <= 3'(k)) begin
           closed[k] = 1'b0;
         end
       end
     end
-    closed_slot = {1'b0, closed};
-    closed_level = 2'(closed[0]) + 2'(closed[1]) + 2'(closed[2]);
+    closed_level = 3'(closed[0]) + 3'(closed[1]) + 3'(closed[2]) + 3'(closed[3]);
   end
 
   // place each entry relative to cycle A
@@ -150,15 +148,17 @@ module dms_window
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       entry_slot[e] = entry_tag_q[e] - oldest_tag;
-      entry_closed[e] = closed_slot[entry_slot[e]];
+      entry_closed[e] = closed[entry_slot[e]];
       entry_oldest[e] = entry_valid_q[e] & (entry_slot[e] == 2'd0);
       entry_reading[e] = |entry_reply_q[e];
     end
   end
 
   // flag ready accesses
-  // Continuation writes also wait for the sealed entries, so that they cannot
-  // overtake a sealed access of the same address that waits for credit.
+  // A read waits for its cycle to close, so that every port reading the
+  // address has joined the entry before its one bank read. Continuation
+  // writes also wait for the sealed entries, so that they cannot overtake a
+  // sealed access of the same address that waits for credit.
   logic [ENTRIES-1:0] read_ready_d;
   logic [ENTRIES-1:0] write_ready_d;
   logic [ENTRIES-1:0] speculative_d;
@@ -180,13 +180,13 @@ module dms_window
       speculative_d[e] = 1'b0;
       if (entry_valid_q[e] & entry_reading[e]) begin
         if (entry_slot[e] == 2'd0) begin
-          read_ready_d[e] = entry_sealed_q[e] | no_sealed_q;
+          read_ready_d[e] = entry_sealed_q[e] | (closed[0] & no_sealed_q);
         end
         if ((entry_slot[e] == 2'd1) & ADDRESS_ORDER) begin
-          read_ready_d[e] = closed[0] & no_sealed_q & ~older_write_pending[e];
+          read_ready_d[e] = closed[1] & no_sealed_q & ~older_write_pending[e];
         end
         if ((entry_slot[e] == 2'd1) & ~ADDRESS_ORDER) begin
-          read_ready_d[e] = closed[0];
+          read_ready_d[e] = closed[1];
           speculative_d[e] = ~next_read_clear_q;
         end
       end
@@ -233,21 +233,23 @@ module dms_window
   logic [PORTS-1:0]      flit_access;
   logic [PORTS-1:0][1:0] flit_tag;
   logic [PORTS-1:0]      flit_oldest;
+  logic [PORTS-1:0]      flit_newest;
   logic [PORTS-1:0]      flit_capped;
   logic [PORTS-1:0]      admit;
   logic [PORTS-1:0]      sealed_off;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      logic [3:0] level;
+      logic [4:0] level;
       level = port_at_level[p];
       flit_read[p] = in_opcode[p] == OP_READ;
       flit_write[p] = in_opcode[p] == OP_WRITE;
       flit_access[p] = flit_read[p] | flit_write[p];
       flit_tag[p] = 2'(port_count[p]);
       flit_oldest[p] = level[0];
-      flit_capped[p] = (level[1] & ~closed[0]) | (level[2] & ~closed[1]);
-      admit[p] = running & order_valid & in_valid[p] & ~level[3];
+      flit_newest[p] = level[3];
+      flit_capped[p] = (level[1] & ~closed[0]) | (level[2] & ~closed[1]) | (level[3] & ~closed[2]);
+      admit[p] = running & order_valid & in_valid[p] & ~level[4];
       sealed_off[p] = seal_apply & flit_oldest[p];
     end
   end
@@ -298,30 +300,30 @@ module dms_window
     end
   end
 
-  // keep each port's offsets from cycle A and their levels, saturated at 3 and decoded
+  // keep each port's offsets from cycle A and their levels, saturated at 4 and decoded
   logic [PORTS-1:0][STAMP_BITS-1:0] port_offset_stay;
   logic [PORTS-1:0][STAMP_BITS-1:0] port_offset_step;
   logic [PORTS-1:0][STAMP_BITS-1:0] done_offset_d;
-  logic [PORTS-1:0][3:0]            port_at_level_stay;
-  logic [PORTS-1:0][3:0]            port_at_level_step;
-  logic [PORTS-1:0][1:0]            done_level_d;
+  logic [PORTS-1:0][4:0]            port_at_level_stay;
+  logic [PORTS-1:0][4:0]            port_at_level_step;
+  logic [PORTS-1:0][2:0]            done_level_d;
   logic [PORTS-1:0][STAMP_BITS-1:0] port_count_step;
   logic [PORTS-1:0][STAMP_BITS-1:0] start_lead;
-  logic [PORTS-1:0][1:0]            start_level;
-  logic [PORTS-1:0][3:0]            start_at_level;
+  logic [PORTS-1:0][2:0]            start_level;
+  logic [PORTS-1:0][4:0]            start_at_level;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       port_count_step[p] = port_count[p] + 1'b1;
       start_lead[p] = in_stamp[p] - oldest_q;
-      start_level[p] = (start_lead[p] > STAMP_BITS'(3)) ? 2'd3 : 2'(start_lead[p]);
-      start_at_level[p] = 4'd1 << start_level[p];
+      start_level[p] = (start_lead[p] > STAMP_BITS'(4)) ? 3'd4 : 3'(start_lead[p]);
+      start_at_level[p] = 5'd1 << start_level[p];
       port_offset_stay[p] = port_offset[p] - STAMP_BITS'(shift);
       port_offset_step[p] = port_offset_stay[p] + 1'b1;
       done_offset_d[p] = done_offset[p] + STAMP_BITS'(s3_valid[p] & s3_last[p]) - STAMP_BITS'(shift);
-      port_at_level_stay[p] = 4'd1 << ((port_offset_stay[p] > STAMP_BITS'(3)) ? 2'd3 : 2'(port_offset_stay[p]));
-      port_at_level_step[p] = 4'd1 << ((port_offset_step[p] > STAMP_BITS'(3)) ? 2'd3 : 2'(port_offset_step[p]));
-      done_level_d[p] = (done_offset_d[p] > STAMP_BITS'(3)) ? 2'd3 : 2'(done_offset_d[p]);
+      port_at_level_stay[p] = 5'd1 << ((port_offset_stay[p] > STAMP_BITS'(4)) ? 3'd4 : 3'(port_offset_stay[p]));
+      port_at_level_step[p] = 5'd1 << ((port_offset_step[p] > STAMP_BITS'(4)) ? 3'd4 : 3'(port_offset_step[p]));
+      done_level_d[p] = (done_offset_d[p] > STAMP_BITS'(4)) ? 3'd4 : 3'(done_offset_d[p]);
     end
   end
 
@@ -329,39 +331,46 @@ module dms_window
   // The registered count holds the entries of capped cycles and one more for
   // each capped access presented in the clock before, which covers the
   // allocations in the update stage. Port p also assumes that every lower port
-  // takes a capped entry in this clock.
-  logic [2:1][2:0]            inflight;
-  logic [2:1][COUNT_BITS-1:0] later_count_d;
-  logic [1:0]                 closed_d;
+  // takes a capped entry in this clock. The capped cycles always run up to
+  // A+3, so the counts are kept as sums from A+k to A+3. Each sum gets this
+  // clock's additions before the closure picks one, which leaves one wide add
+  // on the path. The update stage finds the cycle of each allocation from a
+  // level registered with the flit after this clock's advance of A, which
+  // keeps the tag subtraction out of the count.
+  logic [3:1][2:0]            inflight;
+  logic [3:1][COUNT_BITS-1:0] later_kept;
+  logic [3:1][2:0]            later_new;
+  logic [3:1][3:0]            later_step;
+  logic [3:1][COUNT_BITS-1:0] later_total;
+  logic [3:1][COUNT_BITS-1:0] later_sum_d;
+  logic [2:0]                 closed_d;
   logic [2:0]                 capped_presented;
   logic [COUNT_BITS-1:0]      later_used_d;
   logic [COUNT_BITS-1:0]      later_used_q;
   logic [PORTS-1:0]           room_ok;
-  logic [PORTS-1:0][1:0]      s3_slot;
 
   always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      s3_slot[p] = s3_tag[p] - oldest_tag;
-    end
-    for (int k = 1; k < 3; k++) begin
+    for (int k = 1; k < 4; k++) begin
       inflight[k] = '0;
       for (int p = 0; p < PORTS; p++) begin
-        if (s3_valid[p] & s3_allocator[p] & (s3_slot[p] == 2'(k))) begin
+        logic [3:1] later;
+        later = s3_later[p];
+        if (s3_valid[p] & s3_allocator[p] & later[k]) begin
           inflight[k] = inflight[k] + 3'd1;
         end
       end
     end
     if (shift) begin
-      later_count_d[1] = later_count[2] + COUNT_BITS'(inflight[2]);
-      later_count_d[2] = '0;
+      later_kept = {COUNT_BITS'(0), later_sum[3], later_sum[2]};
+      later_new = {3'd0, inflight[3], inflight[2]};
     end else begin
-      later_count_d[1] = later_count[1] + COUNT_BITS'(inflight[1]);
-      later_count_d[2] = later_count[2] + COUNT_BITS'(inflight[2]);
+      later_kept = later_sum;
+      later_new = inflight;
     end
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < 3; k++) begin
       closed_d[k] = 1'b1;
       for (int p = 0; p < PORTS; p++) begin
-        if (done_level_d[p] <= 2'(k)) begin
+        if (done_level_d[p] <= 3'(k)) begin
           closed_d[k] = 1'b0;
         end
       end
@@ -370,12 +379,19 @@ module dms_window
     for (int p = 0; p < PORTS; p++) begin
       capped_presented = capped_presented + {2'b00, in_valid[p] & flit_access[p] & flit_capped[p]};
     end
-    later_used_d = COUNT_BITS'(capped_presented);
-    if (~closed_d[0]) begin
-      later_used_d = later_used_d + later_count_d[1];
+    for (int k = 1; k < 4; k++) begin
+      later_sum_d[k] = later_kept[k] + COUNT_BITS'(later_new[k]);
+      later_step[k] = 4'(later_new[k]) + 4'(capped_presented);
+      later_total[k] = later_kept[k] + COUNT_BITS'(later_step[k]);
     end
-    if (~closed_d[1]) begin
-      later_used_d = later_used_d + later_count_d[2];
+    if (~closed_d[0]) begin
+      later_used_d = later_total[1];
+    end else if (~closed_d[1]) begin
+      later_used_d = later_total[2];
+    end else if (~closed_d[2]) begin
+      later_used_d = later_total[3];
+    end else begin
+      later_used_d = COUNT_BITS'(capped_presented);
     end
     for (int p = 0; p < PORTS; p++) begin
       room_ok[p] = (later_used_q + COUNT_BITS'(p + 1)) <= COUNT_BITS'(LATER_LIMIT);
@@ -512,7 +528,6 @@ module dms_window
   logic [ENTRIES-1:0][1:0]           entry_tag_d;
   logic [ENTRIES-1:0][ADDR_BITS-1:0] entry_addr_d;
   logic [ENTRIES-1:0][PORTS-1:0]     entry_reply_d;
-  logic [ENTRIES-1:0][PORTS-1:0]     entry_answered_d;
   logic [ENTRIES-1:0]                entry_wpend_d;
   logic [ENTRIES-1:0][1:0]           entry_writer_d;
   logic [ENTRIES-1:0][DATA_BITS-1:0] entry_wdata_d;
@@ -522,7 +537,6 @@ module dms_window
     for (int e = 0; e < ENTRIES; e++) begin
       logic             allocated;
       logic [PORTS-1:0] reply_now;
-      logic [PORTS-1:0] answered_now;
       logic [PORTS-1:0] issued;
       logic [PORTS-1:0] joined;
       logic             wrote;
@@ -544,15 +558,13 @@ module dms_window
 
       // apply the read grant and merge reads
       reply_now = entry_valid_q[e] ? entry_reply_q[e] : '0;
-      answered_now = entry_valid_q[e] ? entry_answered_q[e] : '0;
       issued = grant_read[e] ? grant_mask[e % PORTS] : '0;
       for (int p = 0; p < PORTS; p++) begin
         logic [ENTRIES-1:0] target_row;
         target_row = target[p];
-        joined[p] = s3_read[p] & target_row[e] & ~reply_now[p] & ~answered_now[p];
+        joined[p] = s3_read[p] & target_row[e];
       end
       entry_reply_d[e] = (reply_now & ~issued) | joined;
-      entry_answered_d[e] = answered_now | issued;
 
       // apply the write grant and merge writes
       wrote = 1'b0;
@@ -585,7 +597,6 @@ module dms_window
       entry_tag_q <= '0;
       entry_addr_q <= '0;
       entry_reply_q <= '0;
-      entry_answered_q <= '0;
       entry_wpend_q <= '0;
       entry_writer_q <= '0;
       entry_wdata_q <= '0;
@@ -598,13 +609,24 @@ module dms_window
       entry_tag_q <= entry_tag_d;
       entry_addr_q <= entry_addr_d;
       entry_reply_q <= entry_reply_d;
-      entry_answered_q <= entry_answered_d;
       entry_wpend_q <= entry_wpend_d;
       entry_writer_q <= entry_writer_d;
       entry_wdata_q <= entry_wdata_d;
       entry_data_late <= entry_data_late_d;
       entry_data_port <= entry_writer_d;
       late_data <= s3_data;
+    end
+  end
+
+  // check that a read is granted only after every read of its cycle has joined
+  always_ff @(posedge cclk) begin
+    if (!cclk_reset) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (grant_read[e]) begin
+          assert (entry_sealed_q[e] || entry_closed[e])
+            else $error("window entry %0d read granted before its cycle closed", e);
+        end
+      end
     end
   end
 
@@ -622,6 +644,7 @@ module dms_window
     logic [PORTS-1:0][ENTRY_BITS-1:0]   older_index;
     logic [PORTS-1:0]                   newer_found;
     logic [PORTS-1:0][ENTRY_BITS-1:0]   newer_index;
+    logic [PORTS-1:0]                   s3_oldest;
     logic [PORTS-1:0]                   s3_older_found;
     logic [PORTS-1:0][ENTRY_BITS-1:0]   s3_older_index;
     logic [PORTS-1:0]                   s3_newer_found;
@@ -632,7 +655,9 @@ module dms_window
 
     // find the entries of the flit's address one cycle before and after
     // Sealed entries are left out, since a read or write of the next cycle
-    // waits for every sealed entry anyway.
+    // waits for every sealed entry anyway. The tags of A and A+3 are one
+    // apart modulo 4, so a flit of A looks for no older entry and a flit of
+    // A+3 for no newer one.
     always_comb begin
       for (int p = 0; p < PORTS; p++) begin
         logic [ENTRIES-1:0] equal;
@@ -655,8 +680,8 @@ module dms_window
             end
           end
         end
-        older_found[p] = |older;
-        newer_found[p] = |newer;
+        older_found[p] = ~flit_oldest[p] & (|older);
+        newer_found[p] = ~flit_newest[p] & (|newer);
         older_index[p] = '0;
         newer_index[p] = '0;
         for (int e = 0; e < ENTRIES; e++) begin
@@ -672,11 +697,13 @@ module dms_window
 
     always_ff @(posedge cclk) begin
       if (cclk_reset) begin
+        s3_oldest <= '0;
         s3_older_found <= '0;
         s3_older_index <= '0;
         s3_newer_found <= '0;
         s3_newer_index <= '0;
       end else begin
+        s3_oldest <= flit_oldest;
         s3_older_found <= older_found;
         s3_older_index <= older_index;
         s3_newer_found <= newer_found;
@@ -704,7 +731,7 @@ module dms_window
         peer_found = 1'b0;
         peer_index = '0;
         for (int q = 0; q < PORTS; q++) begin
-          if ((q != p) & s3_valid[q] & s3_allocator[q] & (s3_addr[q] == s3_addr[p]) & (s3_tag[q] == s3_tag[p] - 2'd1)) begin
+          if ((q != p) & ~s3_oldest[p] & s3_valid[q] & s3_allocator[q] & (s3_addr[q] == s3_addr[p]) & (s3_tag[q] == s3_tag[p] - 2'd1)) begin
             peer_found = 1'b1;
             peer_index = peer_index | s3_alloc_index[q];
           end
@@ -760,7 +787,7 @@ module dms_window
         for (int e = 0; e < ENTRIES; e++) begin
           if (entry_valid_q[e] & entry_after_q[e] & entry_valid_q[entry_before_q[e]]) begin
             assert (entry_addr_q[entry_before_q[e]] == entry_addr_q[e]
-                    && entry_tag_q[entry_before_q[e]] == entry_tag_q[e] - 2'd1)
+                    && entry_slot[entry_before_q[e]] + 2'd1 == entry_slot[e])
               else $error("window entry %0d linked to entry %0d of another address or cycle", e, entry_before_q[e]);
           end
         end
@@ -774,7 +801,7 @@ module dms_window
         for (int e = 0; e < ENTRIES; e++) begin
           for (int o = 0; o < ENTRIES; o++) begin
             if (entry_valid_q[e] & entry_valid_q[o] & ~entry_sealed_q[o] & (entry_addr_q[o] == entry_addr_q[e])
-                & (entry_tag_q[o] == entry_tag_q[e] - 2'd1)) begin
+                & (entry_slot[e] != 2'd0) & (entry_slot[o] == entry_slot[e] - 2'd1)) begin
               assert (entry_after_q[e] && entry_before_q[e] == ENTRY_BITS'(o))
                 else $error("window entry %0d has no link to entry %0d of its address in the cycle before", e, o);
             end
@@ -795,6 +822,7 @@ module dms_window
       s3_write <= '0;
       s3_last <= '0;
       s3_tag <= '0;
+      s3_later <= '0;
       s3_addr <= '0;
       s3_data <= '0;
       s3_target <= '0;
@@ -812,6 +840,7 @@ module dms_window
         s3_write[p] <= flit_write[p];
         s3_last[p] <= in_last[p];
         s3_tag[p] <= flit_tag[p];
+        s3_later[p] <= {port_at_level_stay[p][3], |port_at_level_stay[p][3:2], |port_at_level_stay[p][3:1]};
         s3_addr[p] <= in_addr[p];
         s3_data[p] <= in_data[p];
         s3_target[p] <= target_next[p];
@@ -857,9 +886,9 @@ module dms_window
       port_count <= '0;
       port_offset <= '0;
       done_offset <= '0;
-      port_at_level <= {PORTS{4'd1}};
+      port_at_level <= {PORTS{5'd1}};
       done_level <= '0;
-      later_count <= '0;
+      later_sum <= '0;
       later_used_q <= '0;
       order_table <= '0;
       order_latched <= '0;
@@ -892,7 +921,7 @@ module dms_window
           if (shift) begin
             oldest_q <= oldest_q + 1'b1;
           end
-          later_count <= later_count_d;
+          later_sum <= later_sum_d;
           later_used_q <= later_used_d;
           for (int t = 0; t < 4; t++) begin
             logic first_flit;
@@ -1024,7 +1053,7 @@ module dms_window
       event_stamp_mismatch <= count_mismatch;
       event_bad_opcode <= count_bad;
       event_split <= split_now;
-      event_cycles_closed <= running ? (closed_level + 2'(shift_q) - closed_level_q) : 2'd0;
+      event_cycles_closed <= running ? 2'(closed_level + 3'(shift_q) - closed_level_q) : 2'd0;
       closed_level_q <= closed_level;
       shift_q <= shift;
     end

@@ -17,7 +17,7 @@ const
   -- restores one rule as first written, and the model must then fail.
   --   1  a write of A+1 waits only for the issue of A's writes (plan, R1)
   --   2  a read of A+1 waits only for the issue of A's writes (plan, R2)
-  --   3  a read from a port already answered joins again (no answered mask, R4)
+  --   3  a read of A issues before its cycle closes, as first built
   --   4  a continuation write waits only for its cycle to close (split rule)
   --   5  a write of A+1 issues without waiting for its own entry's read
   --   6  the first stamps are compared as plain numbers, not modulo 2^16
@@ -65,7 +65,6 @@ type
     segment: segment_t;
     addr: addr_t;
     reply: mask_t;
-    answered: mask_t;
     read_pending: boolean;
     write_pending: boolean;
     wdata: data_t;
@@ -94,6 +93,7 @@ var
   base: array [addr_t] of data_t;
   last_write: array [cycle_t] of array [segment_t] of array [port_t] of array [addr_t] of data_t;
   expect: array [port_t] of array [cycle_t] of array [segment_t] of array [addr_t] of expect_t;
+  bank_read: array [cycle_t] of array [segment_t] of array [addr_t] of boolean;
 
 -- stamps and cycles
 
@@ -297,7 +297,7 @@ var
   c: cycle_t;
 begin
   c := count[p];
-  if offset(c) > 2 then
+  if offset(c) > 3 then
     return false;
   end;
   if !needs_entry(p, op, a) then
@@ -327,13 +327,19 @@ begin
     return false;
   end;
   if c = oldest then
-    return entry[e].sealed | !sealed_present();
+    if VARIANT = 3 then
+      return entry[e].sealed | !sealed_present();
+    end;
+    return entry[e].sealed | (closed(c) & !sealed_present());
   end;
   if offset(c) = 1 then
     if VARIANT = 2 then
       return !writes_pending(oldest);
     end;
-    return closed(oldest) & !writes_pending(oldest);
+    if VARIANT = 3 then
+      return closed(oldest) & !writes_pending(oldest);
+    end;
+    return closed(c) & !writes_pending(oldest);
   end;
   return false;
 end;
@@ -419,6 +425,9 @@ begin
           expect[p][c][s][a] := NONE;
         end;
       end;
+      for a: addr_t do
+        bank_read[c][s][a] := false;
+      end;
     end;
   end;
 end;
@@ -435,12 +444,7 @@ begin
     if expect[p][c][s][a] = NONE then
       expect[p][c][s][a] := WAITING;
     end;
-    if VARIANT = 3 then
-      if !entry[e].reply[p] then
-        entry[e].reply[p] := true;
-        entry[e].read_pending := true;
-      end;
-    elsif !entry[e].reply[p] & !entry[e].answered[p] then
+    if !entry[e].reply[p] then
       entry[e].reply[p] := true;
       entry[e].read_pending := true;
     end;
@@ -494,7 +498,6 @@ begin
         entry[e].write_pending := false;
         for q: port_t do
           entry[e].reply[q] := false;
-          entry[e].answered[q] := false;
         end;
         merge(e, p, c, s);
       end;
@@ -560,6 +563,9 @@ begin
           expect[p][c][s][a] := NONE;
           last_write[c][s][p][a] := 0;
         end;
+      end;
+      for a: addr_t do
+        bank_read[c][s][a] := false;
       end;
     end;
     undefine first_port[c];
@@ -765,17 +771,18 @@ ruleset e: entry_t do
     s := entry[e].segment;
     a := entry[e].addr;
     for i: cycle_t do
-      if i < c & offset(i) <= 2 then
+      if i < c & offset(i) <= 3 then
         assert closed(i) & !writes_pending(i) "read of B while A is open or has a write to issue";
       end;
     end;
     assert memory[a] = image(c, s, a) "read does not see pre-cycle contents";
+    assert !bank_read[c][s][a] "two bank reads of one address in one cycle";
+    bank_read[c][s][a] := true;
     for q: port_t do
       if entry[e].reply[q] then
         assert expect[q][c][s][a] = WAITING "reply that the port does not expect";
         expect[q][c][s][a] := ANSWERED;
         egress[q] := true;
-        entry[e].answered[q] := true;
         entry[e].reply[q] := false;
       end;
     end;
@@ -841,20 +848,15 @@ invariant "one entry per address, cycle and segment"
       & entry[e].segment = entry[f].segment)
   endforall endforall;
 
-invariant "entries belong to cycles A to A+2"
+invariant "entries belong to cycles A to A+3"
   forall e: entry_t do
-    entry[e].valid -> (entry[e].cycle >= oldest & offset(entry[e].cycle) <= 2)
+    entry[e].valid -> (entry[e].cycle >= oldest & offset(entry[e].cycle) <= 3)
   endforall;
 
 invariant "only cycle A is sealed"
   forall e: entry_t do
     (entry[e].valid & entry[e].sealed) -> entry[e].cycle = oldest
   endforall;
-
-invariant "a port in both masks"
-  forall e: entry_t do forall q: port_t do
-    entry[e].valid -> !(entry[e].reply[q] & entry[e].answered[q])
-  endforall endforall;
 
 invariant "memory holds the last winning writes"
   quiet() -> forall a: addr_t do memory[a] = base[a] endforall;

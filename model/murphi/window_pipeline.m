@@ -36,7 +36,8 @@ const
   -- Rule variants. 0 is the design as built. Each other value removes one
   -- stall or bypass, and the model must then fail.
   --   1  the insertion compare has no bypass of the update stage
-  --   2  a read that joins while the entry's read is granted does not re-arm
+  --   2  a read of A issues at any time and a read of A+1 once A has closed,
+  --      as first built, not once its own cycle has closed
   --   3  an entry that the update stage allocates can be offered again
   --   4  a speculative candidate of A+1 wins without the barrier check
   --   5  a write of A+1 does not wait for its own read
@@ -47,6 +48,7 @@ const
   --  10  a read of A+1 waits for its link but not for A to close
   --  11  a link is kept after its older entry frees
   --  12  a write of A+1 does not wait for the write of its linked entry
+  --  13  a flit of A looks for an older entry, and one of A+3 for a newer one
   VARIANT: 0;
 
   -- Ordering between cycles: 0 waits for the whole older cycle, 1 waits
@@ -116,7 +118,6 @@ type
     segment: segment_t;
     addr: addr_t;
     reply: mask_t;
-    answered: mask_t;
     wpend: boolean;
     writer: port_t;
     wdata: data_t;
@@ -143,6 +144,7 @@ type
     older: entry_t;
     newer_found: boolean;
     newer: entry_t;
+    oldest: boolean;
   end;
 
   bank_rec: record
@@ -179,7 +181,7 @@ var
   oldest: cycle_t;
   port_count: array [port_t] of cycle_t;
   done_count: array [port_t] of cycle_t;
-  later_count: array [1..2] of count_t;
+  later_count: array [1..3] of count_t;
   order_table: array [tag_t] of port_t;
   order_latched: array [tag_t] of boolean;
   seal_apply: boolean;
@@ -206,6 +208,7 @@ var
   ref_segment: array [cycle_t] of segment_t;
   last_write: array [cycle_t] of array [segment_t] of array [port_t] of array [addr_t] of data_t;
   expect: array [port_t] of array [cycle_t] of array [segment_t] of array [addr_t] of expect_t;
+  bank_read: array [cycle_t] of array [segment_t] of array [addr_t] of boolean;
 
 -- cycles and tags
 
@@ -255,9 +258,6 @@ end;
 -- Offset k after A is closed when every port's update-stage count has passed it.
 function closed(k: tag_t): boolean;
 begin
-  if k > 2 then
-    return false;
-  end;
   for p: port_t do
     if offset(done_count[p]) <= k then
       return false;
@@ -500,6 +500,9 @@ begin
         last_write[c][s][p][a] := 0;
       end;
     end;
+    for a: addr_t do
+      bank_read[c][s][a] := false;
+    end;
   end;
   undefine ref_first[c];
   undefine ref_segment[c];
@@ -538,6 +541,7 @@ ruleset start0: 0..1; start1: 0..1; first: port_t do
     oldest := 0;
     later_count[1] := 0;
     later_count[2] := 0;
+    later_count[3] := 0;
     undefine order_table;
     for t: tag_t do
       order_latched[t] := false;
@@ -565,6 +569,9 @@ ruleset start0: 0..1; start1: 0..1; first: port_t do
             last_write[c][s][p][a] := 0;
             expect[p][c][s][a] := NONE;
           end;
+        end;
+        for a: addr_t do
+          bank_read[c][s][a] := false;
         end;
       end;
     end;
@@ -618,6 +625,7 @@ ruleset k0: choice_t; k1: choice_t do
     f_write: mask_t;
     f_access: mask_t;
     f_oldest: mask_t;
+    f_newest: mask_t;
     f_capped: mask_t;
     admit: mask_t;
     sealed_off: mask_t;
@@ -634,7 +642,7 @@ ruleset k0: choice_t; k1: choice_t do
     alloc_now: entry_set;
     window_full: boolean;
     any_sealed: boolean;
-    inflight: array [1..2] of count_t;
+    inflight: array [1..3] of count_t;
     later_used: 0..ENTRIES * 3;
     room_ok: mask_t;
     alloc_ok: mask_t;
@@ -729,14 +737,20 @@ ruleset k0: choice_t; k1: choice_t do
         e_reading[e] := exists q: port_t do entry[e].reply[q] endexists;
         if e_reading[e] then
           if e_slot[e] = 0 then
-            read_ready[e] := entry[e].sealed | no_sealed;
+            read_ready[e] := entry[e].sealed | ((closed(0) | VARIANT = 2) & no_sealed);
           end;
           if e_slot[e] = 1 & ADDRESS_ORDER = 0 then
-            read_ready[e] := closed(0);
+            read_ready[e] := closed(1) | (VARIANT = 2 & closed(0));
             speculative[e] := !next_read_clear;
           end;
           if e_slot[e] = 1 & ADDRESS_ORDER = 1 then
-            read_ready[e] := (closed(0) | VARIANT = 10) & no_sealed & !older_write(e);
+            if VARIANT = 10 then
+              read_ready[e] := no_sealed & !older_write(e);
+            elsif VARIANT = 2 then
+              read_ready[e] := closed(0) & no_sealed & !older_write(e);
+            else
+              read_ready[e] := closed(1) & no_sealed & !older_write(e);
+            end;
           end;
         end;
         if entry[e].wpend & (!e_reading[e] | VARIANT = 5) then
@@ -762,8 +776,10 @@ ruleset k0: choice_t; k1: choice_t do
       f_write[p] := ingress[p].valid & ingress[p].opcode = WRITE;
       f_access[p] := f_read[p] | f_write[p];
       f_oldest[p] := running & offset(port_count[p]) = 0;
-      f_capped[p] := running & ((offset(port_count[p]) = 1 & !closed(0)) | (offset(port_count[p]) = 2 & !closed(1)));
-      admit[p] := running & ingress[p].valid & offset(port_count[p]) < 3;
+      f_newest[p] := running & offset(port_count[p]) = 3;
+      f_capped[p] := running & ((offset(port_count[p]) = 1 & !closed(0)) | (offset(port_count[p]) = 2 & !closed(1))
+                                | (offset(port_count[p]) = 3 & !closed(2)));
+      admit[p] := running & ingress[p].valid & offset(port_count[p]) < 4;
       sealed_off[p] := seal_apply & f_oldest[p];
     end;
     for p: port_t do
@@ -786,7 +802,9 @@ ruleset k0: choice_t; k1: choice_t do
         & entry[e].addr = ingress[p].addr endexists);
     end;
 
-    -- entries of the flit's address one cycle before and after
+    -- entries of the flit's address one cycle before and after, found by tag
+    -- The tags of A and A+3 are one apart, so a flit of A looks for no older
+    -- entry and a flit of A+3 for no newer one.
     for p: port_t do
       older_found[p] := false;
       newer_found[p] := false;
@@ -795,12 +813,13 @@ ruleset k0: choice_t; k1: choice_t do
       if ADDRESS_ORDER = 1 & f_access[p] then
         for e: entry_t do
           if entry[e].valid & entry[e].addr = ingress[p].addr then
-            if !entry[e].sealed & entry[e].cycle + 1 = port_count[p] then
+            if !entry[e].sealed & (tag_of(entry[e].cycle) + 1) % 4 = tag_of(port_count[p])
+               & (!f_oldest[p] | VARIANT = 13) then
               assert !older_found[p] "two older entries of one address";
               older_found[p] := true;
               older_at[p] := e;
             end;
-            if entry[e].cycle = port_count[p] + 1 then
+            if tag_of(entry[e].cycle) = (tag_of(port_count[p]) + 1) % 4 & (!f_newest[p] | VARIANT = 13) then
               assert !newer_found[p] "two newer entries of one address";
               newer_found[p] := true;
               newer_at[p] := e;
@@ -809,11 +828,11 @@ ruleset k0: choice_t; k1: choice_t do
         end;
         for q: port_t do
           if VARIANT != 9 & stage3[q].valid & stage3[q].allocator & stage3[q].addr = ingress[p].addr then
-            if stage3[q].cycle + 1 = port_count[p] then
+            if (tag_of(stage3[q].cycle) + 1) % 4 = tag_of(port_count[p]) & (!f_oldest[p] | VARIANT = 13) then
               older_found[p] := true;
               older_at[p] := stage3[q].alloc;
             end;
-            if stage3[q].cycle = port_count[p] + 1 then
+            if tag_of(stage3[q].cycle) = (tag_of(port_count[p]) + 1) % 4 & (!f_newest[p] | VARIANT = 13) then
               newer_found[p] := true;
               newer_at[p] := stage3[q].alloc;
             end;
@@ -823,7 +842,7 @@ ruleset k0: choice_t; k1: choice_t do
     end;
 
     -- room for cycles after the oldest open one
-    for k: 1..2 do
+    for k: 1..3 do
       inflight[k] := 0;
       for p: port_t do
         if stage3[p].valid & stage3[p].allocator & slot_of(stage3[p].cycle) = k then
@@ -837,6 +856,9 @@ ruleset k0: choice_t; k1: choice_t do
     end;
     if !closed(1) then
       later_used := later_used + later_count[2] + inflight[2];
+    end;
+    if !closed(2) then
+      later_used := later_used + later_count[3] + inflight[3];
     end;
     for p: port_t do
       room_ok[p] := later_used + p + 1 <= LATER_LIMIT;
@@ -1129,6 +1151,8 @@ ruleset k0: choice_t; k1: choice_t do
             end;
           end;
           assert memory[a] = image(c, s, a) "read does not see pre-cycle contents";
+          assert !bank_read[c][s][a] "two bank reads of one address in one cycle";
+          bank_read[c][s][a] := true;
           if RESETS = 1 then
             for e: entry_t do
               assert !(entry[e].valid & entry[e].wpend & entry[e].cycle + PROOF_DISTANCE <= c & !grant_write[e])
@@ -1164,8 +1188,8 @@ ruleset k0: choice_t; k1: choice_t do
           end;
         end;
         for q: port_t do
-          if VARIANT != 9 & q != p & stage3[q].valid & stage3[q].allocator
-             & stage3[q].addr = stage3[p].addr & stage3[q].cycle + 1 = stage3[p].cycle then
+          if VARIANT != 9 & q != p & stage3[q].valid & stage3[q].allocator & (!stage3[p].oldest | VARIANT = 13)
+             & stage3[q].addr = stage3[p].addr & (tag_of(stage3[q].cycle) + 1) % 4 = tag_of(stage3[p].cycle) then
             link_found[p] := true;
             link_at[p] := stage3[q].alloc;
           end;
@@ -1200,7 +1224,6 @@ ruleset k0: choice_t; k1: choice_t do
           end;
           for q: port_t do
             next_entry[e].reply[q] := false;
-            next_entry[e].answered[q] := false;
           end;
         end;
       end;
@@ -1217,7 +1240,6 @@ ruleset k0: choice_t; k1: choice_t do
         issued[q] := grant_read[e] & candidate[e % PORTS].mask[q];
         if issued[q] then
           next_entry[e].reply[q] := false;
-          next_entry[e].answered[q] := true;
         end;
       end;
       for p: port_t do
@@ -1225,11 +1247,7 @@ ruleset k0: choice_t; k1: choice_t do
           assert next_entry[e].valid "merge into a free entry";
           assert next_entry[e].cycle = stage3[p].cycle & next_entry[e].addr = stage3[p].addr
             & next_entry[e].segment = stage3[p].segment "merge into an entry of another address or cycle";
-          if !(entry[e].valid & (entry[e].reply[p] | entry[e].answered[p])) then
-            if !(VARIANT = 2 & grant_read[e]) then
-              next_entry[e].reply[p] := true;
-            end;
-          end;
+          next_entry[e].reply[p] := true;
         end;
       end;
       wrote := false;
@@ -1344,10 +1362,12 @@ ruleset k0: choice_t; k1: choice_t do
         retire(oldest);
         oldest := oldest + 1;
         later_count[1] := later_count[2] + inflight[2];
-        later_count[2] := 0;
+        later_count[2] := later_count[3] + inflight[3];
+        later_count[3] := 0;
       else
         later_count[1] := later_count[1] + inflight[1];
         later_count[2] := later_count[2] + inflight[2];
+        later_count[3] := later_count[3] + inflight[3];
       end;
     end;
 
@@ -1383,6 +1403,7 @@ ruleset k0: choice_t; k1: choice_t do
         if newer_found[p] then
           stage3[p].newer := newer_at[p];
         end;
+        stage3[p].oldest := f_oldest[p];
       end;
     end;
 
@@ -1547,6 +1568,7 @@ ruleset keep: 0..3 do
     undefine ref_segment;
     undefine last_write;
     undefine expect;
+    undefine bank_read;
   end;
 end;
 
@@ -1565,15 +1587,10 @@ invariant "one entry per address, cycle and segment"
       & entry[e].segment = entry[f].segment)
   endforall endforall;
 
-invariant "entries belong to cycles A to A+2"
+invariant "entries belong to cycles A to A+3"
   forall e: entry_t do
-    entry[e].valid -> (entry[e].cycle >= oldest & offset(entry[e].cycle) <= 2)
+    entry[e].valid -> (entry[e].cycle >= oldest & offset(entry[e].cycle) <= 3)
   endforall;
-
-invariant "a port in both masks"
-  forall e: entry_t do forall q: port_t do
-    entry[e].valid -> !(entry[e].reply[q] & entry[e].answered[q])
-  endforall endforall;
 
 invariant "memory holds the last winning writes"
   quiet() -> forall a: addr_t do memory[a] = base[a] endforall;
