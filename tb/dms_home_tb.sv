@@ -12,6 +12,12 @@ module dms_home_tb;
   localparam real LCLK_RESET_NS = 14.0;
   localparam real PCLK_RESET_NS = 30.0;
 
+  // first rising pclk edge after pclk_rst_n rises that completes an APB transfer, one edge
+  // later when the release meets edge 1 within the synchroniser's recovery time
+  localparam int APB_READY_EDGE = 6;
+  localparam real SYNC_RECOVERY_NS = 0.1;
+  localparam int APB_WAIT_LIMIT = 100;
+
   // ports close within 2 cclk and 4 lclk cycles of cclk_rst_n, 3 lclk cycles of lclk_rst_n
   localparam int CCLK_CLOSE_CCLK = 2;
   localparam int CCLK_CLOSE_LCLK = 4;
@@ -20,8 +26,11 @@ module dms_home_tb;
   // read latency of an idle block, acceptance to reply
   localparam real IDLE_LATENCY_NS = 24.0;
 
-  // requests accepted per lclk cycle on a load without bank conflict
+  // requests accepted per lclk cycle on a load without bank conflict, measured once the
+  // ingress FIFOs have had time to fill
   localparam real REQUESTS_PER_CYCLE = 4.0;
+  localparam int WARM_UP_CYCLES = 3000;
+  localparam int MEASURED_CYCLES = 4000;
 
   // requests the window takes per cclk cycle on that load, with the link faster than the core
   localparam real WINDOW_RATE = 3.95;
@@ -525,27 +534,114 @@ module dms_home_tb;
 
   // APB
   bit apb_lock = 1'b0;
+  realtime pclk_fall = -1.0e6;
+  realtime pclk_release = -1.0e6;
+  int apb_waits = 0;
 
-  task automatic apb_cycle(bit write_access, logic [11:0] addr, logic [31:0] wdata,
-                           output logic [31:0] rdata, output logic slverr);
-    @(negedge pclk);
+  always @(negedge pclk_rst_n) begin
+    pclk_fall = $realtime;
+  end
+
+  always @(posedge pclk_rst_n) begin
+    pclk_release = $realtime;
+  end
+
+  // number of a rising pclk edge after a time, an edge at that time being edge 1
+  function automatic int edge_after(realtime edge_time, realtime since);
+    return int'($floor((edge_time - since) / pclk_period + 0.001)) + 1;
+  endfunction
+
+  // pready at a rising pclk edge: 0 from the third edge after pclk_rst_n falls to edge 5
+  // after it rises, and 0 or 1 at edge 6 when edge 1 met the release
+  // Returns 1 when a wait state is allowed, and fails when pready is 1 at an edge that the
+  // APB logic spends in reset.
+  function automatic bit apb_edge_check(realtime edge_time);
+    int after_fall;
+    int after_release;
+    realtime lead;
+    after_fall = edge_after(edge_time, pclk_fall);
+    if (pclk_release < pclk_fall) begin
+      if (apb_pready === 1'b1 && after_fall >= 3) begin
+        fail($sformatf("APB transfer completed on pclk edge %0d after pclk_rst_n fell, with the pin still low",
+                       after_fall));
+      end
+      return after_fall >= 3;
+    end
+    after_release = edge_after(edge_time, pclk_release);
+    lead = edge_time - (after_release - 1) * pclk_period - pclk_release;
+    if (apb_pready === 1'b1 && after_release <= APB_READY_EDGE - 1) begin
+      fail($sformatf("APB transfer completed on pclk edge %0d after pclk_rst_n rose, with the APB logic in reset",
+                     after_release));
+    end
+    return after_release < APB_READY_EDGE || (after_release == APB_READY_EDGE && lead < SYNC_RECOVERY_NS);
+  endfunction
+
+  // drive the setup phase
+  function automatic void apb_setup(bit write_access, logic [11:0] addr, logic [31:0] wdata);
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write_access;
     apb_paddr = addr | 12'(pick(4));
     apb_pwdata = wdata;
-    @(negedge pclk);
-    apb_penable = 1;
-    #(pclk_period * 0.4);
+  endfunction
+
+  // hold the access phase until pready, sampling 1 ns before each rising edge
+  // Returns 1 ns before the edge that completes the transfer, with the wait states in apb_waits.
+  task automatic apb_complete(output logic [31:0] rdata, output logic slverr);
+    realtime edge_time;
+    apb_waits = 0;
+    edge_time = last_pclk_rise + pclk_period;
+    forever begin
+      bit wait_allowed;
+      if (edge_time - 1.0 > $realtime) begin
+        #(edge_time - 1.0 - $realtime);
+      end
+      wait_allowed = apb_edge_check(edge_time);
+      if (apb_pready === 1'b1) begin
+        break;
+      end
+      if (!wait_allowed) begin
+        fail($sformatf("apb_pready %b in the access phase, outside a pclk reset", apb_pready));
+      end
+      apb_waits++;
+      if (apb_waits >= APB_WAIT_LIMIT) begin
+        fail($sformatf("APB transfer not completed after %0d wait states", apb_waits));
+        break;
+      end
+      edge_time += pclk_period;
+    end
     rdata = apb_prdata;
     slverr = apb_pslverr;
-    if (apb_pready !== 1'b1 && pclk_rst_n) begin
-      fail("apb_pready low in the access phase");
-    end
-    @(negedge pclk);
+  endtask
+
+  function automatic void apb_idle();
     apb_psel = 0;
     apb_penable = 0;
     apb_pwrite = 0;
+  endfunction
+
+  task automatic apb_cycle(bit write_access, logic [11:0] addr, logic [31:0] wdata,
+                           output logic [31:0] rdata, output logic slverr);
+    @(negedge pclk);
+    apb_setup(write_access, addr, wdata);
+    @(negedge pclk);
+    apb_penable = 1;
+    apb_complete(rdata, slverr);
+    @(negedge pclk);
+    apb_idle();
+  endtask
+
+  // a write that the master gives up while pclk_rst_n is low, as a master reset with the block
+  // does, and that is served only on the first two pclk edges of the reset
+  task automatic apb_abandoned(logic [11:0] addr, logic [31:0] wdata);
+    @(negedge pclk);
+    apb_setup(1, addr, wdata);
+    @(negedge pclk);
+    apb_penable = 1;
+    #(pclk_period * 0.4);
+    void'(apb_edge_check($realtime + 1.0));
+    @(negedge pclk);
+    apb_idle();
   endtask
 
   task automatic apb_access(bit write_access, logic [11:0] addr, logic [31:0] wdata,
@@ -622,15 +718,21 @@ module dms_home_tb;
     return order_code(pick(ORDERS));
   endfunction
 
-  task automatic read_counters(output logic [31:0] value[8]);
+  // take a snapshot and read the first count counters, the others reading as 0
+  task automatic read_counters(output logic [31:0] value[8], input int count = 8);
     apb_write(REG_SNAPSHOT, 32'h1);
     wait_status(3, 1'b0, "snapshot");
     for (int k = 0; k < 8; k++) begin
-      apb_read(REG_COUNTERS + 12'(4 * k), value[k]);
+      value[k] = 32'h0;
+      if (k < count) begin
+        apb_read(REG_COUNTERS + 12'(4 * k), value[k]);
+      end
     end
   endtask
 
-  task automatic check_counters(string what, bit settled = 1);
+  // With exact_reads set, a load whose design cycles never split must issue one bank read
+  // for each address read in a design cycle, however far apart its reads arrive.
+  task automatic check_counters(string what, bit settled = 1, bit exact_reads = 0);
     logic [31:0] value[8];
     read_counters(value);
     progress($sformatf("%s counters: issued %0d/%0d merged %0d dropped %0d mismatch %0d splits %0d closed %0d bad %0d",
@@ -639,6 +741,10 @@ module dms_home_tb;
       model.check_counters(value);
     end else begin
       model.check_exact_counters(value);
+    end
+    if (exact_reads && value[5] == 0 && value[0] != 32'(model.reads_issued_min)) begin
+      fail($sformatf("%s: READS_ISSUED %0d, but the design cycles read %0d distinct addresses", what, value[0],
+                     model.reads_issued_min));
     end
   endtask
 
@@ -732,14 +838,19 @@ module dms_home_tb;
 
   task automatic pulse_reset(bit do_cclk, bit do_lclk, bit do_pclk, real length, bit apb_in_reset = 0);
     int change;
-    logic [31:0] ignored;
-    logic ignored_error;
+    logic [7:0] abandoned_order;
     realtime start;
     if (do_pclk) begin
       while (apb_lock) begin
         @(negedge pclk);
       end
       apb_lock = 1;
+
+      // a write served on one of the first two pclk edges can reach the cclk side before the reset's order
+      if (apb_in_reset) begin
+        abandoned_order = order_code(1 + pick(ORDERS - 1));
+        void'(model.order_change($realtime, abandoned_order));
+      end
       change = model.order_change($realtime, DEFAULT_ORDER);
     end
     if (do_cclk) begin
@@ -755,7 +866,7 @@ module dms_home_tb;
     end
     start = $realtime;
     if (do_pclk && apb_in_reset) begin
-      apb_cycle(1, REG_PRIORITY, {24'h0, order_code(1 + pick(ORDERS - 1))}, ignored, ignored_error);
+      apb_abandoned(REG_PRIORITY, {24'h0, abandoned_order});
     end
     // a length of 0 releases the pins as soon as the ports are seen closed
     if (length <= 0.0) begin
@@ -858,12 +969,12 @@ module dms_home_tb;
     return {8'(row), 4'(bank)};
   endfunction
 
+  // The figure counts the requests accepted over window_edges lclk cycles, from window_from
+  // lclk cycles after the stream starts.
   task automatic stream(int cycles, int per_cycle, int write_every, int rows, int window_from, int window_edges,
                         string figure);
-    longint start_count;
     measured_requests = 0;
     measured_edges = 0;
-    start_count = accepted_count[0];
     fork
       begin
         for (int n = 0; n < cycles; n++) begin
@@ -884,9 +995,7 @@ module dms_home_tb;
         end
       end
       begin
-        while (accepted_count[0] < start_count + window_from) begin
-          @(negedge lclk);
-        end
+        lclk_cycles(window_from);
         measuring = 1;
         window_from_ns = $realtime;
         while (measured_edges < window_edges) begin
@@ -1073,29 +1182,45 @@ module dms_home_tb;
   endtask
 
   // tests
+  // design cycles of a stream that outlasts its warm-up and measurement
+  function automatic int stream_cycles(int per_cycle);
+    return (WARM_UP_CYCLES + MEASURED_CYCLES + 400) / per_cycle;
+  endfunction
+
+  function automatic void check_rate(string what);
+    if (measured_rate < REQUESTS_PER_CYCLE) begin
+      fail($sformatf("%s accepted %0.4f requests per lclk cycle over %0d cycles, below %0.1f", what, measured_rate,
+                     MEASURED_CYCLES, REQUESTS_PER_CYCLE));
+    end
+  endfunction
+
   task automatic test_workload();
     int per_cycle;
     per_cycle = (cycle_limit >= 32) ? 8 : 4;
     progress($sformatf("workload: four read streams without bank conflict, %0d reads a port a cycle", per_cycle));
     model.splits_free = (cycle_limit < PORTS * per_cycle);
     set_ports(100, 100);
-    stream(2400 / per_cycle, per_cycle, 0, 64, 200, 2000, "requests_per_cycle");
-    if (measured_rate < REQUESTS_PER_CYCLE) begin
-      fail($sformatf("workload accepted %0.3f requests per lclk cycle, below %0.1f", measured_rate, REQUESTS_PER_CYCLE));
-    end
+    stream(stream_cycles(per_cycle), per_cycle, 0, 64, WARM_UP_CYCLES, MEASURED_CYCLES, "requests_per_cycle");
+    check_rate("read workload");
     $display("FIGURE read_latency_max_ns %0.3f", model.latency_max);
     $display("FIGURE workload_from_ns %0.1f", window_from_ns);
     $display("FIGURE workload_to_ns %0.1f", window_to_ns);
   endtask
 
+  // Port p writes word 16c + 4p + j of design cycle c, one flit on every lclk cycle, so a
+  // design cycle writes each bank once and the stream passes over every word each 256 cycles.
   task automatic test_throughput();
     int mixed_per_cycle;
-    progress("all-write streams, every word once");
     set_ports(100, 100);
-    stream(256, 4, 1, 256, 100, 900, "requests_per_cycle_writes");
+    preload();
+    progress("all-write streams");
+    stream(stream_cycles(4), 4, 1, 256, WARM_UP_CYCLES, MEASURED_CYCLES, "requests_per_cycle_writes");
+    check_rate("write stream");
     progress("mixed read and write streams");
     mixed_per_cycle = (cycle_limit >= 32) ? 8 : 4;
-    stream(5120 / (PORTS * mixed_per_cycle), mixed_per_cycle, 2, 256, 100, 1000, "requests_per_cycle_mixed");
+    stream(stream_cycles(mixed_per_cycle), mixed_per_cycle, 2, 256, WARM_UP_CYCLES, MEASURED_CYCLES,
+           "requests_per_cycle_mixed");
+    check_rate("mixed stream");
     check_counters("streams");
     window_rate();
     readback_all();
@@ -1158,7 +1283,7 @@ module dms_home_tb;
     while (apb_lock) begin
       @(negedge pclk);
     end
-    check_counters("random load");
+    check_counters("random load", 1, 1);
     readback_all();
   endtask
 
@@ -1456,12 +1581,15 @@ module dms_home_tb;
     progress("R4 done");
 
     // R4 model trace, second read after the first is answered or taken
+    // A read can wait for its own cycle to close, so the first gap waits for the reply or for
+    // 60 link clocks, whichever comes first.
     for (int gap = -1; gap < 14; gap += 2) begin
       logic [31:0] counts_before[8];
       logic [31:0] counts_after[8];
       longint replies_before[PORTS];
       string what;
-      what = (gap < 0) ? "R4 second read after the reply" : $sformatf("R4 second read %0d clocks later", gap);
+      what = (gap < 0) ? "R4 second read after the reply or 60 clocks"
+                       : $sformatf("R4 second read %0d clocks later", gap);
       progress(what);
       read_counters(counts_before);
       replies_before = reply_count;
@@ -1472,11 +1600,8 @@ module dms_home_tb;
       read(1, x);
       wait_sent(1);
       if (gap < 0) begin
-        for (int waited = 0; waited < 400 && reply_count[1] == replies_before[1]; waited++) begin
+        for (int waited = 0; waited < 60 && reply_count[1] == replies_before[1]; waited++) begin
           @(negedge lclk);
-        end
-        if (reply_count[1] == replies_before[1]) begin
-          fail("R4: the first read of an open cycle was not answered");
         end
       end else begin
         lclk_cycles(gap);
@@ -1510,10 +1635,87 @@ module dms_home_tb;
     readback_all();
   endtask
 
+  // read combining in an idle block
+  // Port 0's read of X and port 1's read of X close their design cycle, port 1's offset lclk
+  // cycles after port 0's (before it when the offset is negative), and ports 2 and 3 close it
+  // with empty flits. The block reads the bank once, however late the second read comes.
+  localparam int COMBINE_FIRST = -4;
+  localparam int COMBINE_LAST = 40;
+
+  task automatic read_combining();
+    logic [11:0] words[$];
+    logic [31:0] counts_before[8];
+    logic [31:0] counts_after[8];
+    int misses;
+
+    // write the words first, so that every reply has known data
+    progress($sformatf("read combining of two ports at offsets of %0d to %0d lclk cycles", COMBINE_FIRST,
+                       COMBINE_LAST));
+    for (int offset = COMBINE_FIRST; offset <= COMBINE_LAST; offset++) begin
+      words.push_back({8'(8'h80 + offset), 4'(pick(16))});
+    end
+    for (int i = 0; i < words.size(); i++) begin
+      write(i % PORTS, words[i]);
+      if (i % 16 == 15 || i == words.size() - 1) begin
+        close_all();
+      end
+    end
+    wait_idle("read combining words");
+    read_counters(counts_before, 3);
+
+    misses = 0;
+    for (int offset = COMBINE_FIRST; offset <= COMBINE_LAST; offset++) begin
+      string what;
+      logic [11:0] x;
+      longint replies_before[PORTS];
+      int first;
+      int second;
+      realtime apart;
+      what = $sformatf("read combining at offset %0d", offset);
+      x = words[offset - COMBINE_FIRST];
+      first = (offset >= 0) ? 0 : 1;
+      second = 1 - first;
+      for (int p = 0; p < PORTS; p++) begin
+        replies_before[p] = reply_count[p];
+      end
+      watched_stamp = stamp[0];
+
+      // queue after a rising edge, so that each flit is taken on the rising edge after next
+      @(posedge lclk);
+      #0.1;
+      read(first, x, 1);
+      close(2);
+      close(3);
+      for (int k = 0; k < (offset < 0 ? -offset : offset); k++) begin
+        @(posedge lclk);
+      end
+      #0.1;
+      read(second, x, 1);
+      wait_idle(what);
+
+      apart = watched_accept[1] - watched_accept[0];
+      if (apart < offset * lclk_period - 0.01 || apart > offset * lclk_period + 0.01) begin
+        fail($sformatf("%s: the reads were taken %0.3f ns apart", what, apart));
+      end
+      read_counters(counts_after, 3);
+      if (counts_after[0] - counts_before[0] != 1 || counts_after[2] - counts_before[2] != 1) begin
+        misses++;
+      end
+      expect_change(what, counts_before, counts_after, 0, 1);
+      expect_change(what, counts_before, counts_after, 2, 1);
+      for (int p = 0; p < PORTS; p++) begin
+        expect_replies(what, replies_before, p, p < 2 ? 1 : 0);
+      end
+      counts_before = counts_after;
+    end
+    progress($sformatf("read combining: %0d of %0d offsets not combined", misses, COMBINE_LAST - COMBINE_FIRST + 1));
+  endtask
+
   // R3: two ports read one address at offsets of 0 to 6 cycles
   task automatic test_race();
     logic [11:0] x;
     set_ports(100, 100);
+    read_combining();
     for (int with_write = 0; with_write < 3; with_write++) begin
       for (int credit = 0; credit < 2; credit++) begin
         for (int first = 0; first < 2; first++) begin
@@ -1558,7 +1760,7 @@ module dms_home_tb;
     end
     pipeline_cases();
     link_cases();
-    check_counters("race");
+    check_counters("race", 1, 1);
     readback_all();
   endtask
 
@@ -1681,7 +1883,8 @@ module dms_home_tb;
 
     // re-arm at grant
     // The second reads follow by 0 to 7 link clocks, so that port 1's read passes the update
-    // stage before, in and after the clock in which port 0's read is granted.
+    // stage before, in and after the clock in which port 0's read is granted. Cycle A reads X
+    // and cycle A + 2 reads it again, so the bank is read exactly twice.
     rearmed = 0;
     rounds = 0;
     for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
@@ -1716,18 +1919,14 @@ module dms_home_tb;
         expect_replies(what, replies_before, 0, 1);
         expect_replies(what, replies_before, 1, 1);
         expect_change(what, counts_before, counts_after, 2, 2);
-        if (counts_after[0] - counts_before[0] == 32'd3) begin
+        if (counts_after[0] - counts_before[0] != 32'd2) begin
           rearmed++;
-        end else begin
-          expect_change(what, counts_before, counts_after, 0, 2);
         end
+        expect_change(what, counts_before, counts_after, 0, 2);
         rounds++;
       end
     end
     progress($sformatf("re-arm at grant: second bank read in %0d of %0d rounds", rearmed, rounds));
-    if (rearmed == 0 || rearmed == rounds) begin
-      fail("re-arm at grant: the offsets did not cross the grant of the first read");
-    end
 
     // speculative barrier, port 1 answered late by offset or by credit
     for (int offset = 0; offset < 10; offset++) begin
@@ -2443,10 +2642,257 @@ module dms_home_tb;
     end
   endtask
 
+  // the order in force on the link side, seen through write conflicts
+  // Word r is written by the ports of ranks r to 3 of the order, so its kept write names the
+  // port of rank r, and the three words together name the order.
+  task automatic order_in_force(logic [7:0] order, string what);
+    logic [11:0] words[3];
+    logic [63:0] data[3][PORTS];
+    for (int r = 0; r < 3; r++) begin
+      words[r] = {8'(8'hC0 + pick(64)), 4'(4 * r + pick(4))};
+      for (int q = r; q < PORTS; q++) begin
+        int port;
+        port = int'(order[2 * q +: 2]);
+        data[r][port] = tagged_data(port, words[r]);
+        put(port, OP_WRITE, 0, words[r], data[r][port]);
+      end
+    end
+    close_all();
+    for (int r = 0; r < 3; r++) begin
+      read(0, words[r], r == 2);
+    end
+    close(1);
+    close(2);
+    close(3);
+    wait_idle(what);
+    for (int r = 0; r < 3; r++) begin
+      int port;
+      port = int'(order[2 * r +: 2]);
+      if (reply_word[int'(words[r])] !== data[r][port]) begin
+        fail($sformatf("%s: word %03h holds %016h, not the write of port %0d of rank %0d in order %02h", what,
+                       words[r], reply_word[int'(words[r])], port, r, order));
+      end
+    end
+  endtask
+
+  // APB transfers around a pclk reset
+  // pclk_rst_n is held low for its minimum length and rises a lead of 0 to 9.5 ns before a
+  // rising pclk edge, edge 1. The master drives the setup phase 1 ns after edge 1 and the
+  // access phase 1 ns after edge 2, and holds it until pready, so the transfer completes on
+  // APB_READY_EDGE, with three wait states.
+  localparam int RELEASE_LEADS = 12;
+  localparam real RELEASE_LEAD_NS[RELEASE_LEADS] = '{0.0, 0.5, 1.0, 2.0, 3.0, 4.0, 5.0, 6.0, 7.0, 8.0, 9.0, 9.5};
+  localparam logic [7:0] RESET_CASE_ORDER = 8'h63;
+
+  // pull pclk_rst_n low so that it rises a lead before a rising pclk edge, returned as first_edge
+  task automatic pclk_reset_before_edge(real length, real lead, output realtime first_edge, output int change);
+    realtime fall_time;
+    @(posedge pclk);
+    first_edge = $realtime + pclk_period * (1 + $ceil((length + lead) / pclk_period));
+    fall_time = first_edge - lead - length;
+    #(fall_time - $realtime);
+    change = model.order_change($realtime, DEFAULT_ORDER);
+    pclk_rst_n = 0;
+    #(length);
+    pclk_rst_n = 1;
+  endtask
+
+  // one transfer from a setup phase driven now, returning 1 ns after the edge that completes it
+  task automatic apb_transfer_now(bit write_access, logic [11:0] addr, logic [31:0] wdata,
+                                  output logic [31:0] rdata, output logic slverr, output int waits);
+    apb_setup(write_access, addr, wdata);
+    #(pclk_period);
+    apb_penable = 1;
+    apb_complete(rdata, slverr);
+    waits = apb_waits;
+    #2.0;
+  endtask
+
+  // the edge after the release that completes a transfer waiting from before it
+  function automatic void expect_ready_edge(string what, realtime completed, realtime released);
+    int completing;
+    realtime lead;
+    if (completed < released) begin
+      fail($sformatf("%s completed before pclk_rst_n rose", what));
+      return;
+    end
+    completing = edge_after(completed, released);
+    lead = completed - (completing - 1) * pclk_period - released;
+    if (completing != APB_READY_EDGE && !(completing == APB_READY_EDGE + 1 && lead < SYNC_RECOVERY_NS)) begin
+      fail($sformatf("%s completed on pclk edge %0d after the release, expected edge %0d", what, completing,
+                     APB_READY_EDGE));
+    end
+  endfunction
+
+  task automatic apb_release_case(real lead, bit read_first);
+    string what;
+    realtime first_edge;
+    int reset_change;
+    int write_change;
+    int waits;
+    logic [31:0] value;
+    logic [31:0] priority_value;
+    logic slverr;
+    what = $sformatf("PRIORITY write on the first pclk edge %0.1f ns after a pclk reset", lead);
+    if (read_first) begin
+      what = $sformatf("ID read on the first pclk edge %0.1f ns after a pclk reset", lead);
+    end
+    while (apb_lock) begin
+      @(negedge pclk);
+    end
+    apb_lock = 1;
+    pclk_reset_before_edge(PCLK_RESET_NS, lead, first_edge, reset_change);
+    #(first_edge + 1.0 - $realtime);
+    if (read_first) begin
+      apb_transfer_now(0, REG_ID, 32'h0, value, slverr, waits);
+      if (value !== 32'h444D_5301) begin
+        fail($sformatf("%s returns %08h", what, value));
+      end
+    end else begin
+      write_change = model.order_change($realtime, RESET_CASE_ORDER);
+      apb_transfer_now(1, REG_PRIORITY, {24'h0, RESET_CASE_ORDER}, value, slverr, waits);
+    end
+    if (slverr !== 1'b0) begin
+      fail($sformatf("%s: pslverr %b", what, slverr));
+    end
+    expect_ready_edge(what, last_pclk_rise, first_edge - lead);
+    if (!read_first) begin
+      int id_waits;
+      apb_transfer_now(0, REG_ID, 32'h0, value, slverr, id_waits);
+      if (value !== 32'h444D_5301 || slverr !== 1'b0) begin
+        fail($sformatf("ID read after the %s returns %08h, pslverr %b", what, value, slverr));
+      end
+    end
+    apb_idle();
+    apb_lock = 0;
+    programmed_order = read_first ? DEFAULT_ORDER : RESET_CASE_ORDER;
+    wait_status(0, 1'b1, what);
+    model.order_loaded(read_first ? reset_change : write_change, $realtime);
+    apb_read(REG_PRIORITY, priority_value);
+    progress($sformatf("%s: %0d wait states, ID %08h, PRIORITY %02h", what, waits, value, priority_value[7:0]));
+    if (priority_value !== {24'h0, programmed_order}) begin
+      fail($sformatf("PRIORITY reads %08h after the %s, expected %02h", priority_value, what, programmed_order));
+    end
+    if (!read_first) begin
+      order_in_force(RESET_CASE_ORDER, what);
+    end
+  endtask
+
+  // A transfer set up start_edge pclk edges after pclk_rst_n falls is in its access phase
+  // from the third edge on, so it waits for the end of the reset and then takes effect.
+  task automatic apb_in_pclk_reset(real length, int start_edge, bit write_access);
+    string what;
+    int reset_change;
+    int write_change;
+    int waits;
+    logic [31:0] value;
+    logic slverr;
+    realtime completed;
+    realtime released;
+    what = $sformatf("ID read set up on pclk edge %0d of a pclk reset of %0.0f ns", start_edge, length);
+    if (write_access) begin
+      what = $sformatf("PRIORITY write set up on pclk edge %0d of a pclk reset of %0.0f ns", start_edge, length);
+    end
+    while (apb_lock) begin
+      @(negedge pclk);
+    end
+    apb_lock = 1;
+    @(posedge pclk);
+    #0.5;
+    reset_change = model.order_change($realtime, DEFAULT_ORDER);
+    pclk_rst_n = 0;
+    fork
+      begin
+        #(length);
+        pclk_rst_n = 1;
+        released = $realtime;
+      end
+      begin
+        repeat (start_edge) @(posedge pclk);
+        #1.0;
+        apb_transfer_now(write_access, write_access ? REG_PRIORITY : REG_ID, {24'h0, RESET_CASE_ORDER}, value,
+                         slverr, waits);
+        completed = last_pclk_rise;
+        if (write_access) begin
+          write_change = model.order_change($realtime, RESET_CASE_ORDER);
+        end
+      end
+    join
+    progress($sformatf("%s: %0d wait states, completed %0.1f ns after the pin rose, read data %08h", what, waits,
+                       completed - released, value));
+    expect_ready_edge(what, completed, released);
+    if (slverr !== 1'b0 || (!write_access && value !== 32'h444D_5301)) begin
+      fail($sformatf("%s returns %08h, pslverr %b", what, value, slverr));
+    end
+    apb_idle();
+    apb_lock = 0;
+    programmed_order = write_access ? RESET_CASE_ORDER : DEFAULT_ORDER;
+    wait_status(0, 1'b1, what);
+    model.order_loaded(write_access ? write_change : reset_change, $realtime);
+    apb_read(REG_PRIORITY, value);
+    if (value !== {24'h0, programmed_order}) begin
+      fail($sformatf("PRIORITY reads %08h after the %s, expected %02h", value, what, programmed_order));
+    end
+  endtask
+
+  // an ID read whose access phase meets edge 1 or 2 after pclk_rst_n falls, and is served
+  task automatic apb_at_pclk_fall(int completing);
+    string what;
+    int change;
+    int waits;
+    logic [31:0] value;
+    logic slverr;
+    what = $sformatf("ID read completing on pclk edge %0d of a pclk reset", completing);
+    while (apb_lock) begin
+      @(negedge pclk);
+    end
+    apb_lock = 1;
+    @(posedge pclk);
+    fork
+      begin
+        #(2.0 * pclk_period - (completing - 1) * pclk_period - pclk_period / 2.0);
+        change = model.order_change($realtime, DEFAULT_ORDER);
+        pclk_rst_n = 0;
+        #(PCLK_RESET_NS);
+        pclk_rst_n = 1;
+      end
+      begin
+        #1.0;
+        apb_transfer_now(0, REG_ID, 32'h0, value, slverr, waits);
+        if (edge_after(last_pclk_rise, pclk_fall) != completing) begin
+          fail($sformatf("%s: the case missed its edge", what));
+        end
+      end
+    join
+    progress($sformatf("%s: %0d wait states, ID %08h", what, waits, value));
+    if (waits != 0 || value !== 32'h444D_5301 || slverr !== 1'b0) begin
+      fail($sformatf("%s: %0d wait states, ID %08h, pslverr %b", what, waits, value, slverr));
+    end
+    apb_idle();
+    apb_lock = 0;
+    programmed_order = DEFAULT_ORDER;
+    wait_status(0, 1'b1, what);
+    model.order_loaded(change, $realtime);
+    check_pclk_defaults();
+  endtask
+
+  task automatic apb_reset_cases();
+    progress("APB transfers around a pclk reset");
+    for (int k = 0; k < RELEASE_LEADS; k++) begin
+      apb_release_case(RELEASE_LEAD_NS[k], 0);
+      apb_release_case(RELEASE_LEAD_NS[k], 1);
+    end
+    apb_in_pclk_reset(PCLK_RESET_NS, 1, 0);
+    apb_in_pclk_reset(2.0 * PCLK_RESET_NS, 3, 1);
+    apb_at_pclk_fall(1);
+    apb_at_pclk_fall(2);
+  endtask
+
   task automatic test_priority();
     logic [11:0] hot[4];
     logic [31:0] value;
     set_ports(100, 100);
+    apb_reset_cases();
     for (int i = 0; i < 4; i++) begin
       hot[i] = {8'(pick(256)), 4'(4 * i + pick(4))};
     end
