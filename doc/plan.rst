@@ -67,6 +67,10 @@ Clocks and modes
      - test_mode 1, scan_en 0
      - cclk and lclk at full rate through their controllers, each domain
        reported on its own, and tck for the pclk domain
+   * - ``scan_switch``
+     - test_mode 1, scan_en free
+     - as in ``capture``, with every path from the scan_en pin bounded to
+       0.7 ns for the switch between shift and capture (:doc:`clocking`)
 
 Each fast clock passes through its own clock controller (``dms_occ``). In
 functional mode it passes the PLL clock. In test mode it passes tck while
@@ -405,6 +409,29 @@ A figure taken while the ingress FIFOs fill can hide a shortfall of about 0.1
 request per lclk cycle for some 2,000 cycles, so the figures here are
 sustained over 4,000 lclk cycles after 3,000 of warm-up.
 
+The figure holds from design cycles of 16 distinct addresses, one in each
+bank, which is the shape of every measured load. Shorter design cycles give
+less, because cycle A advances at most once every second clock. All-read loads
+with every bank distinct give these rates (requests per lclk cycle):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - distinct addresses per design cycle
+     - requests per lclk cycle
+   * - 4
+     - 1.68
+   * - 8
+     - 2.80
+   * - 12
+     - 3.60
+   * - 16
+     - 4.00
+
+A design cycle of more than 16 addresses puts two of them in one bank. On the
+same all-read load, 20 and 24 addresses a cycle give 2.38 and 2.44.
+
 At full rate a design cycle of 16 requests arrives in 4.2 cclk cycles, so
 cycle A must advance once every 4.2 cclk cycles. Each cycle stays in the
 window from its first accepted flit until A has advanced past it. A read
@@ -689,7 +716,7 @@ hold also at FF.
      - at most 290,000 (twice the planned size of about 145,000)
    * - throughput
      - at least 4.0 requests per lclk cycle without bank conflict, on reads,
-       writes and a mix
+       writes and a mix, from design cycles of 16 addresses (see Throughput)
    * - outline
      - bounding box at most 75,252 um2 (274.32 um square), notch 132.84 um
    * - read latency

@@ -616,7 +616,7 @@ below give the run and the cases that reproduce each counterexample.
 
 - R1 write of B before A is reproduced in ``test=ordering`` by "R1 from the start, reply held" and "R1 from the start, egress full".
 - R2 read of B while A is open is reproduced in ``test=ordering`` by "R2 late write, lag 0" to "lag 9" (directed test) and "R2 from the start, lag 0" and "lag 5" (model trace).
-- R4 repeated read is reproduced in ``test=ordering`` by "R4 second read after the reply", in which READS_ISSUED and READS_MERGED must each rise by exactly one.
+- R4 repeated read is reproduced in ``test=ordering`` by "R4 second read after the reply or 60 clocks", in which READS_ISSUED and READS_MERGED must each rise by exactly one.
 - Start across the stamp wrap is reproduced in ``test=reset_sweep`` by "start across the stamp wrap", which must count four closed cycles.
 - Finding 1 is reproduced in ``test=split`` by "finding 1: later share while A waits for credit", with 24 addresses in A+1 (the design-cycle limit at 36 entries) and 12 offered in A+2.
 - Finding 2 is reproduced in ``test=split`` by "finding 2: continuation write behind a sealed read", in which 35 writes fill the window beside the read of X.

@@ -107,7 +107,7 @@ module window_monitor #(
       if (others > 0) begin
         $display("MONITOR read entries %0d: lifetime %0.2f cclk cycles", others, real'(other_life) / others);
       end
-      $display("MONITOR flits waiting %0d port-cycles: beyond A+2 %0d, no free entry %0d, later-cycle cap %0d",
+      $display("MONITOR flits waiting %0d port-cycles: cycle not admitted %0d, no free entry %0d, later-cycle cap %0d",
                held, beyond, no_entry, no_room);
       clocks = 0;
       occupancy = 0;
