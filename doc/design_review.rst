@@ -11,9 +11,12 @@ findings T1 to T9. Release 1.1 builds that order at 36 entries, and its plan
 was reviewed for faults at limits, errors, mode changes and budgets, which gave
 findings V1 to V5. A second review of the reset outcome and the per-address
 order, from the requirements and :doc:`interface`, :doc:`window`,
-:doc:`resets` and :doc:`plan` alone, gave findings W1 to W8. The rules of
-:doc:`interface`, :doc:`window` and :doc:`resets` include every fix below.
-Part of S4 stays open, as its row states.
+:doc:`resets` and :doc:`plan` alone, gave findings W1 to W8. A review of the
+window of four design cycles, in which a read is granted only once its own
+cycle has closed, from the requirements and the plan documents alone, gave
+findings X1 to X9. The rules of :doc:`interface`, :doc:`window` and
+:doc:`resets` include every fix below. Design cycles of other than 16
+addresses stay below the throughput target, as row X2 states.
 
 .. list-table::
    :header-rows: 1
@@ -59,10 +62,17 @@ Part of S4 stays open, as its row states.
      - Port 0 reads X twice in one cycle and gets one reply or two, depending
        on whether the first read has already issued.
      - high
-     - Each entry keeps an answered mask until its cycle closes, so a port gets
-       exactly one reply per address it reads in a design cycle.
-     - testbench run test=ordering (credit held and free, same-bank traffic
-       on and off)
+     - A read is granted only once its cycle has closed, or its entry has
+       been sealed by a split, and neither kind of entry takes more merges.
+       Every read of the address in the cycle has then joined the entry, so
+       a port gets exactly one reply per address it reads in a design cycle,
+       or one from each part of a split cycle.
+     - testbench runs test=ordering (credit held and free, same-bank traffic
+       on and off) and test=race (two ports read one address from 4 link
+       clocks apart to 40, one bank read at every offset), the assertion in
+       ``dms_window``
+       that a read is granted only after closure or a seal. Murphi runs
+       ``messages_early_read`` and ``pipeline_early_read``, which must fail
    * - R5
      - An all-read load needs one reply flit per lclk cycle per port. A
        four-flit two-clock egress FIFO carries about 0.7 flit per cycle, and
@@ -162,13 +172,13 @@ Part of S4 stays open, as its row states.
        hold, splits when the next cycle has taken half of the 32 entries.
      - medium
      - Later cycles hold at most a third of the entries while the oldest is
-       open. At the 28 entries built that is 9, so the guarantee is 19
-       distinct addresses, and a cycle of 32 addresses can split. 48 entries
-       would keep 32 whole, but gave 139,030 cells and 17,986 cclk flops,
-       over the cell limit and the scan chains, and 28 is the smallest size
-       that sustains four requests per lclk cycle (:doc:`plan`, Window size).
-     - testbench run test=split (19 addresses without a split, and 20, 23
-       and 29 under the split rule)
+       open. At the 36 entries built that is 12, so the guarantee is 24
+       distinct addresses, and a cycle of 25 to 36 addresses can split. 48
+       entries would keep 32 whole, and 36 is the smallest size that
+       sustains four requests per lclk cycle on the measured streams
+       (:doc:`plan`, Window size).
+     - testbench run test=split (24 addresses without a split, and 25, 28
+       and 37 under the split rule)
    * - S3
      - A reset asserted asynchronously into synchronously reset flops reaches
        them at an untimed moment, and a bank can write a wrong row.
@@ -181,19 +191,15 @@ Part of S4 stays open, as its row states.
      - With writes in the load, a window of two design cycles stalls at every
        cycle barrier and cannot sustain four requests per cycle.
      - high
-     - The window holds a third design cycle, and pre-selection may pick work
-       of the next cycle in the round that finishes the oldest, winning only
-       when the barrier holds with that clock's grants. Open: at 28 entries
-       the all-write stream reaches 2.50 and the mixed stream 3.36 requests
-       per lclk cycle (16 addresses per cycle), and at 48 entries 3.55 and
-       3.79 (32 addresses per cycle), below four at every size. The mixed
-       figure was first read as 2.16 from a stream too short for its window. The writes
-       of a cycle wait for it to close, and later cycles are capped at
-       ``WINDOW_ENTRIES``/3 while the oldest is open. Design cycles shorter
-       than 16 addresses turn over too slowly (2.80 with 8 addresses per
-       cycle). The all-read goal of four is met.
-     - testbench run test=throughput (all-write and mixed streams),
-       test=workload (all-read, 4.00)
+     - The window holds four design cycles. A and A+1 issue, A+2 and A+3
+       take the flits that arrive while A finishes, and later cycles are
+       capped at ``WINDOW_ENTRIES``/3 while the oldest is open. At 36
+       entries the all-read, all-write and mixed streams of 16 addresses per
+       design cycle sustain 4.00 requests per lclk cycle over 4,000 lclk
+       cycles after 3,000 of warm-up. Design cycles of other sizes give
+       less (X2).
+     - testbench runs test=throughput (all-write and mixed streams) and
+       test=workload (all-read)
    * - S5
      - A cclk reset alone clears the priority shadow, so later cycles resolve
        writes with the default order while PRIORITY still reads the
@@ -281,8 +287,8 @@ Part of S4 stays open, as its row states.
      - low
      - :doc:`window` now states the rule as built: A advances by at most one
        every second clock, each cycle's latched order is released as the
-       cycle is passed, and the cap counts A+1 only while A is open and A+2
-       only while A+1 is open.
+       cycle is passed, and the cap counts A+1 only while A is open, A+2
+       only while A+1 is open and A+3 only while A+2 is open.
      - testbench run test=race, cycle A+1 finishes before A with four release
        times, then cycles 3 and 4, counters exact
    * - T6
@@ -290,9 +296,9 @@ Part of S4 stays open, as its row states.
        outcome of a reset (T1) depends on it, and the entry width and flop
        counts are given for the setting 0 and 28 entries only.
      - low
-     - :doc:`interface` and :doc:`plan` now say that the block is built and
-       handed over with ``ADDRESS_ORDER`` at 0 and that 1 is a trial setting.
-       :doc:`plan` gives its cost and throughput, and :doc:`window` the link
+     - :doc:`interface` and :doc:`plan` say that the block is built and
+       handed over with ``ADDRESS_ORDER`` at 1, and that 0 selects the
+       whole-cycle order. :doc:`plan` gives its cost and throughput, and :doc:`window` the link
        width as the bits of an entry index. :doc:`protocol_models` already
        says which model covers the links.
      - document review
@@ -468,12 +474,121 @@ Part of S4 stays open, as its row states.
        claim to the memory as the reset leaves it, uses A, and defines an
        accepted flit as one transferred at the port.
      - none, a document fix
+   * - X1
+     - Port 0 sends a read of X in cycle 5 without the last bit and waits for
+       its reply before it sends the write of X with the last bit, while
+       ports 1 to 3 close cycle 5. The read is granted only once cycle 5 has
+       closed, which needs port 0's last flit, so the port and the block wait
+       for each other for good. A link controller that holds a port's 17th
+       read of one cycle until one of 16 outstanding replies returns
+       deadlocks in the same way.
+     - high
+     - No change to the design, because the reads of one address in one
+       design cycle share one bank read, so no read can be answered before
+       every port has closed its cycle. :doc:`interface` (Design cycles)
+       states that a reply of cycle n is sent only after every port has
+       closed n, except for the part of a cycle before a split, and that the
+       link controller must never hold back a flit of cycle n, nor limit its
+       outstanding reads of a cycle, to wait for a reply of that cycle.
+     - a check in every testbench run that a reply of cycle n is presented
+       only after the last flit of n has been accepted on every port,
+       leaving out cycles over the design-cycle limit. With the read of A
+       made ready before its cycle closes, test=ordering and test=race fail
+       on it. On the built window they pass with 4,502 and 5,200 replies
+       checked
+   * - X2
+     - Every port sends one write per lclk cycle to four distinct banks, each
+       flit with the last bit, so every design cycle holds 4 requests.
+       Cycle A advances at most once every second clock, so the window takes
+       about 2 requests per lclk cycle, while :doc:`plan` claimed 4.0 without
+       naming a design-cycle size.
+     - medium
+     - No change to the design. :doc:`plan` (Throughput and the target row)
+       claims 4.0 for design cycles of 16 addresses, one in each bank, and
+       gives the all-read rates at other sizes: 1.68, 2.80, 3.60 and 4.00 at
+       4, 8, 12 and 16 addresses, and 2.38 and 2.44 at 20 and 24, where two
+       addresses share a bank. Without bank conflicts a cycle of 24
+       addresses would keep about 39 entries valid by Little's law, against
+       36 (an estimate).
+     - the rate table in :doc:`plan`, Throughput. test=throughput and
+       test=workload hold the 16-address loads to 4.0
+   * - X3
+     - Cycle 10 holds 16 writes, granted in clocks 4 to 7, and port 1 closes
+       cycles 10 to 12 in clocks 0 to 2. Port 0's read of cycle 12, accepted
+       before clock 2, waits until cycle 12 has become A+1 and is in the
+       egress FIFO in clock 19, where :doc:`window` (Pipeline) gave 13.
+     - medium
+     - :doc:`window` and :doc:`plan` (Pipeline) give the 11 cclk cycles from
+       the last flit only for a read whose cycle is A or A+1 by then and,
+       under the per-address order, whose address has no write pending in A.
+       "Or after it" is dropped, because a flit accepted after the last flit
+       of a cycle belongs to a later cycle.
+     - none, a document fix. test=ordering checks the read latency of an
+       idle block
+   * - X4
+     - This record gave the answered mask of R4, 28 entries in S2, S4 as
+       open at every size, a read of A+1 waiting for A to close, 4.00 for the
+       three-cycle window, no A+3 in the cap of T5 and ``ADDRESS_ORDER`` at 0
+       in T6.
+     - medium
+     - Rows R4, S2, S4, T5 and T6 and the tables below state the four-cycle
+       window.
+     - none, a document fix
+   * - X5
+     - :doc:`plan` rejected 48 entries for 139,030 cells against a limit of
+       100,000 and for the 16 scan chains, against its own ceiling of 290,000
+       cells and its 17 chains, and gave the synthesis totals of the
+       three-cycle window as those of the built design.
+     - medium
+     - :doc:`plan` (Window size) takes 36 entries as the smallest size that
+       sustains the target on the measured streams, and gives what 48 would
+       cost and give. The four-cycle window synthesises to 146,451 cells.
+       The flop totals, chain fill and starting utilisation are marked as
+       those of the three-cycle window's netlist.
+     - yosys ``stat`` of the flow's synthesis. The flop totals and chain
+       fill of the four-cycle window wait for its scan stage run
+   * - X6
+     - Cycle A has closed with 24 entries that wait for port 0's credits, A+1
+       is open and empty, and A+2 and A+3 hold 12. A+1 gets no entry until A
+       drains, although :doc:`plan` said that the oldest open cycle can
+       always have two thirds of the window.
+     - low
+     - :doc:`plan` gives the guarantee for cycle A, as :doc:`window` does.
+     - none, a document fix
+   * - X7
+     - :doc:`window` released a cycle's priority latch when the cycle
+       finishes in one place and as the cycle is passed in another. The two
+       differ when A+1 finishes before A.
+     - low
+     - One statement, as built: the latch is released as A advances beyond
+       the cycle. Neither reading was unsafe, because a finished cycle takes
+       no more flits.
+     - none, a document fix
+   * - X8
+     - Port 0 reads X before and after a split of its cycle and gets two
+       replies, while :doc:`interface` (Reads, and the row for one port that
+       reads one address more than once) promised exactly one.
+     - low
+     - Both name one reply from each part of a split cycle.
+     - none, a document fix
+   * - X9
+     - A refused capped flit stays in the room count while it is presented
+       again, so with four ports presenting capped accesses port 3 is
+       refused from 5 entries, 7 below the cap of 12, where :doc:`window`
+       said a few.
+     - low
+     - :doc:`window` says up to seven entries. No change to the design,
+       because the check never lets the cap be exceeded and limits only how
+       far the ports run ahead while A is open.
+     - testbench run test=split, room for later cycles (port p alone places
+       exactly ``ENTRIES``/3 - p)
 
 Reviewed changes
 ----------------
 
-The per-address order changes the rules that fix R1 and R2. The rows below
-give what the review of it had to work through, the findings that answer each
+The per-address order changes the rules that fix R1 and R2, and the window
+of four design cycles changes those that fix R4 and S4. The rows below give
+what the reviews of them had to work through, the findings that answer each
 part and what covers it. The review worked from :doc:`window` and
 :doc:`interface`, without the RTL, the testbench or the models, so the
 dispositions that say "as the RTL already did" were checked against the RTL
@@ -488,9 +603,10 @@ and by the testbench runs in their rows.
      - findings
      - covered by
    * - A+1 waits for the linked entry of A instead of the whole of A
-     - Replaces the fixes of R1 and R2 for cycle A+1. A read of A+1 still
-       waits for A to close, a write of A+1 for A+1 to close and its own read,
-       and both for every sealed entry. The speculative grant is not used.
+     - Replaces the fixes of R1 and R2 for cycle A+1. A read of A+1 waits
+       for A+1 to close, and so for A, a write of A+1 for A+1 to close and
+       its own read, and both for every sealed entry. The speculative grant
+       is not used.
        The accesses of one cycle then take effect before those of the next
        only address by address.
      - T1, T5, T6, V1, V3, W1, W7
@@ -515,6 +631,18 @@ and by the testbench runs in their rows.
        ``pipeline_stale_link``, which keeps the link and must fail. The same
        property as an assertion in ``dms_window`` in every testbench run with
        the rule.
+   * - the window holds four design cycles, and a read waits for its own
+       cycle to close
+     - Replaces the answered mask of R4 and the three cycles of S4. A read of
+       A waits for A to close or for its entry to be sealed, A+2 and A+3
+       gather flits only, and a flit of A or A+3 takes no link across the
+       alias of their tags. A reply of cycle n then follows the closure of n
+       on every port, which binds the link controller.
+     - T5, X1, X2, X3, X9
+     - Murphi runs ``messages_early_read``, ``pipeline_early_read`` and
+       ``pipeline_tag_alias``, which must fail, and ``messages_four``,
+       ``pipeline_three_cycles`` and ``pipeline_address_four``. Testbench runs test=race (read combining)
+       and test=throughput, and the closure check of X1 in every run.
 
 Checks at the built size
 ------------------------
@@ -538,7 +666,10 @@ that the rule needs. Both have been run at 36 entries with the rule.
        ``runs/``
    * - 36 entries with the rule
      - Throughput, cell count, scan chain fill and fit in the outline.
-     - testbench: 4.00 requests per lclk cycle on reads, writes and the mix.
-       Synthesis: 144,959 cells and 18,485 flops, in 17 chains of at most
-       1,148 flops. The 274.32 um box of V5 holds the netlist at a starting
-       utilisation of 51.1% (run P9, ``runs/p9_placement.rst``)
+     - testbench: 4.00 requests per lclk cycle on reads, writes and the mix,
+       on design cycles of 16 addresses, with the four-cycle window.
+       Synthesis of the four-cycle window: 146,451 cells. The flop count
+       (18,485 in 17 chains of at most 1,148 flops) and the starting
+       utilisation of 51.1% in the 274.32 um box of V5 are of the
+       three-cycle window's netlist (runs P9 to P11,
+       ``runs/p9_placement.rst``)

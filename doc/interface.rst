@@ -221,6 +221,16 @@ sets the last bit on the final flit of each cycle. A port with nothing to do in
 a cycle sends an empty flit with the last bit set. A design cycle closes only
 when all four ports have closed it, so every port must close every cycle.
 
+A reply of cycle n is sent only after every port has closed n, that is, after
+the flit of n with the last bit has been accepted on all four ports. The one
+exception is the part of a cycle before a split (see Capacity and splits). The
+link controller must therefore never hold back a flit of cycle n, the flit
+with the last bit included, until it has a reply of cycle n. Nor may it limit
+a port's outstanding reads of one cycle so that the port waits for a reply of
+that cycle before it sends the rest of the cycle. A port that waits in either
+way stalls the block for good, because the block waits for the flit and the
+cycle never closes.
+
 The block keeps a cycle count for each port. The count advances by one after
 each flit with the last bit set, and it decides the design cycle of every flit.
 A flit whose stamp differs from its port's count is counted in STAMP_MISMATCH
@@ -249,10 +259,12 @@ Reads
 -----
 
 A read returns the word as it stood before its design cycle, with every kept
-write of earlier cycles and none of its own cycle. Each port gets exactly one
-reply for each address that it reads in a design cycle, however many reads of
-that address it sends. When several ports read one address in a cycle, each of
-them gets its own reply flit with the same data. The block reads the bank once
+write of earlier cycles and none of its own cycle. Its reply comes only once
+the cycle has closed (see Design cycles). Each port gets exactly one reply for
+each address that it reads in a design cycle, however many reads of that
+address it sends, or one from each part of a cycle that splits (see Capacity
+and splits). When several ports read one address in a cycle, each of them gets
+its own reply flit with the same data. The block reads the bank once
 for all the reads of one address in one design cycle, whatever their arrival
 order, unless the cycle splits (see Capacity and splits). A word that has
 never been written since power-up reads as undefined data.
@@ -377,7 +389,7 @@ resource, or states that the order is free.
        bank read unless the cycle splits, and the order of the replies between
        ports is free
    * - one port reads one address more than once in one cycle
-     - one reply
+     - one reply, or one from each part of a cycle that splits
    * - read and write of one address in one cycle, from any ports, in any
        arrival order
      - the read returns the word from before the cycle, and the kept write is

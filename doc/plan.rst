@@ -229,7 +229,9 @@ candidate never wins a bank. A read waits for its design cycle to close.
 Counted from the clock in which the window accepts the last flit of the
 cycle, a read of that cycle without a bank conflict or a credit wait is in the
 egress FIFO 11 cclk cycles later (compare, update, ready flags,
-pre-selection, grant and the seven stages after it).
+pre-selection, grant and the seven stages after it), provided that its cycle
+is A or A+1 by then and, under the per-address order, that the entry of its
+address in A has no write pending.
 
 Memories
 --------
@@ -269,8 +271,8 @@ Window capacity
 
 The window holds the oldest unfinished design cycle A and the three after it.
 The cycles after the oldest open cycle together hold at most
-``WINDOW_ENTRIES``/3 entries, so the oldest open cycle can always have the
-other two thirds. While A is open these are A+1, A+2 and A+3. The cap still
+``WINDOW_ENTRIES``/3 entries, so cycle A always has the other two thirds.
+While A is open these are A+1, A+2 and A+3. The cap still
 applies to A+2 and A+3 while a closed A drains, so A+1 keeps its two thirds
 when it becomes A (finding 1 in :doc:`protocol_models`). Only A and A+1 issue
 accesses. A+1 lets the scheduler work on the next cycle while A finishes, and
@@ -290,13 +292,11 @@ flops and 144 address comparators. The 2-bit tag tells the four cycles apart.
 Window size
 ~~~~~~~~~~~
 
-The window was first built with 48 entries, which keep a design cycle of up
-to 32 distinct addresses whole, as the first plan intended. The first
-synthesis at 48 entries (ORFS synthesis, ASAP7) gave 139,030 cells, over the
-cell limit of 100,000, and 17,986 cclk flops, more than the 16 scan chains of
-1,200 flops can hold (see Scan below). ``WINDOW_ENTRIES``
-was therefore lowered in steps of four, because the entries form four pools,
-one per issue slot, and the throughput was measured at each size.
+Every entry costs 94 flops and four address comparators on the insertion
+compare, whose fan-out to every entry is a known timing risk, so
+``WINDOW_ENTRIES`` is the smallest size that sustains the throughput target.
+The size moves in steps of four, because the entries form four pools, one per
+issue slot, and the throughput was measured at each size.
 
 The figures below are requests accepted per lclk cycle in RTL simulation,
 sustained over 4,000 lclk cycles after 3,000 cycles of warm-up, on
@@ -342,9 +342,17 @@ cycle to close as a write does. At 16 and 20 entries the design cycles split.
      - 32
      - 4.00
 
-36 entries is the smallest size that sustains four requests per lclk cycle,
-as derived under Throughput. Release 1.1 is built with 36 entries and the
-per-address order. Its synthesis gives 144,959 cells and 18,485 flops.
+36 entries is the smallest size that sustains four requests per lclk cycle on
+these streams, as derived under Throughput. The block is built with 36 entries
+and the per-address order, and its synthesis gives 146,451 cells (yosys
+``stat`` of the flow's synthesis).
+
+48 entries would raise the design-cycle limit from 24 to 32 distinct
+addresses, but they give no more on the measured streams. They would add 1,128
+entry flops and 48 address comparators. By the per-entry figures and the scan
+counts below, that is about 18,200 cclk flops (an estimate), more than the
+18,000 that 15 chains hold, so the scan ports would widen from 17 chains to
+18. The cell count would stay well inside the ceiling of 290,000.
 
 Egress FIFO depth
 ~~~~~~~~~~~~~~~~~
@@ -409,7 +417,7 @@ A figure taken while the ingress FIFOs fill can hide a shortfall of about 0.1
 request per lclk cycle for some 2,000 cycles, so the figures here are
 sustained over 4,000 lclk cycles after 3,000 of warm-up.
 
-The figure holds from design cycles of 16 distinct addresses, one in each
+The figure holds for design cycles of 16 distinct addresses, one in each
 bank, which is the shape of every measured load. Shorter design cycles give
 less, because cycle A advances at most once every second clock. All-read loads
 with every bank distinct give these rates (requests per lclk cycle):
@@ -430,7 +438,12 @@ with every bank distinct give these rates (requests per lclk cycle):
      - 4.00
 
 A design cycle of more than 16 addresses puts two of them in one bank. On the
-same all-read load, 20 and 24 addresses a cycle give 2.38 and 2.44.
+same all-read load, 20 and 24 addresses a cycle give 2.38 and 2.44. Even a
+load of 24-address cycles arranged so that every four consecutive grants meet
+four banks is expected to stay below 4.0. By the Little's-law method below,
+its entries live about 8.1 cclk cycles at full rate, which keeps about 31
+entries valid, or about 39 with the reserved and update-stage entries, more
+than the 36 built. This is an estimate and has not been simulated.
 
 At full rate a design cycle of 16 requests arrives in 4.2 cclk cycles, so
 cycle A must advance once every 4.2 cclk cycles. Each cycle stays in the
@@ -498,9 +511,9 @@ block.
 
 The L must hold the cells and macros at the 52% starting utilisation. The
 macros take 16 x 16.72 x 42.0 + 8 x 8.36 x 28.0 = 13,108 um2. At 36 entries
-the placement of the synthesised netlist, with its scan flops, needs an L of
-57,219 um2 at 52%. With a notch of side n and a box of side s the L is
-s\ :sup:`2` - n\ :sup:`2`, so
+the placement of the synthesised netlist of the three-cycle window (run P9),
+with its scan flops, needs an L of 57,219 um2 at 52%. With a notch of side n
+and a box of side s the L is s\ :sup:`2` - n\ :sup:`2`, so
 
 .. math::
 
@@ -510,7 +523,7 @@ On the floorplan's 2.16 um step (where rows, M4 tracks and macro corners meet)
 that gives a box of 274.32 um a side, 75,252 um2, with the notch from
 (141.48, 141.48) to the upper right corner and an L of 57,606 um2. The flow
 fixes this outline and reports the starting utilisation that the netlist gives
-in it (51.1% with the scan estimate).
+in it (51.1% with the scan estimate for the netlist of run P9).
 
 The bank rows set a floor on the side. The left edge holds five bank heights
 (the corner row and four pairs), 210 um, and the bottom edge four pairs of
@@ -638,7 +651,9 @@ global placement, and ``scan_out`` is driven low until then.
 
 Each domain needs whole chains of its own, so the chain count is the sum over
 the domains of their flops divided by 1,200, rounded up. At 36 entries the
-window holds 3,384 entry flops, and the placed design has 18,485 scan flops.
+window holds 3,384 entry flops. The flop counts in the table come from the
+scan stage on the three-cycle window (runs P10 and P11), whose entries also
+held a 4-bit answered mask, and predate the four-cycle window.
 
 .. list-table::
    :header-rows: 1
@@ -671,8 +686,8 @@ window holds 3,384 entry flops, and the placed design has 18,485 scan flops.
      - 17
      -
 
-The 15 cclk chains hold 1,147 or 1,148 flops each, about 50 below the limit
-(runs P10 and P11). The scan ports widen from the 16 chains of release 1.0 to 17.
+In those runs the 15 cclk chains held 1,147 or 1,148 flops each, about 50
+below the limit. The scan ports widen from the 16 chains of release 1.0 to 17.
 
 Targets
 -------
@@ -716,7 +731,8 @@ hold also at FF.
      - at most 290,000 (twice the planned size of about 145,000)
    * - throughput
      - at least 4.0 requests per lclk cycle without bank conflict, on reads,
-       writes and a mix, from design cycles of 16 addresses (see Throughput)
+       writes and a mix, on design cycles of 16 addresses, one in each bank
+       (see Throughput)
    * - outline
      - bounding box at most 75,252 um2 (274.32 um square), notch 132.84 um
    * - read latency

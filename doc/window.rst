@@ -94,9 +94,10 @@ A read therefore reaches the egress FIFO 7 cclk cycles after its grant and 6
 after the issue register, within the 8 cycles from issue that the requirements
 allow. A read waits for its design cycle to close, and the closure shows in
 the ready flags of cycle 2 after the cycle's last flit. Without bank conflicts
-or credit waits, a read accepted in cycle 0 with the last flit of its cycle,
-or after it, is in the egress FIFO in cycle 11. An earlier read of the cycle
-waits for that flit.
+or credit waits, a read accepted in cycle 0 with the last flit of its cycle is
+in the egress FIFO in cycle 11, provided that its cycle is A or A+1 by then
+and, under the per-address order, that the entry of its address in A has no
+write pending. An earlier read of the cycle waits for that flit.
 
 The registered ready flags describe the entries as they stood one clock
 earlier. An entry whose access was granted in the last clock is therefore
@@ -200,8 +201,8 @@ Each write that is not kept at the end of the clock, including a kept write
 that is replaced, is counted in WRITES_DROPPED.
 
 The priority order of a cycle is latched from ``priority_order`` when the
-first flit of that cycle is accepted, and the latch is released when the cycle
-finishes.
+first flit of that cycle is accepted, and the latch is released as the cycle is
+passed, when A advances beyond it.
 
 Allocation
 ----------
@@ -232,8 +233,9 @@ The room check uses a registered count. It holds the entries allocated to
 capped cycles, plus one for each capped access presented in the clock before,
 which covers the allocations still in the update stage. Port p then needs room
 for p + 1 more entries, as if every lower port took one in the same clock. The
-check can therefore hold back a later-cycle flit near the cap by a few entries,
-but it never lets the cap be exceeded. A cycle that has freed entries is closed
+check can therefore hold back a later-cycle flit by up to seven entries below
+the cap, when all four ports present capped accesses, but it never lets the cap
+be exceeded. A cycle that has freed entries is closed
 and never capped again, so the counts only grow while they are checked.
 
 Largest design cycle
@@ -394,8 +396,7 @@ the same address and the cycle before.
 
 Cycle A advances by at most one every second clock. When A+1 has finished
 before A, it becomes A when A finishes and is passed two clocks later at the
-earliest. The priority order latched for each cycle is released as that cycle
-is passed.
+earliest.
 The cap on later cycles counts the entries of A+1 only while A is open, those
 of A+2 only while A+1 is open and those of A+3 only while A+2 is open.
 
