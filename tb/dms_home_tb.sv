@@ -319,6 +319,100 @@ module dms_home_tb;
     end
   end
 
+  // closure seen at the ports
+  // A reply of cycle n may only be presented once every port's last flit of n has been
+  // accepted. Each port's count follows the block's rule, from its first stamp after a reset.
+  // The part of a cycle before a split is answered early, so a cycle with more distinct
+  // addresses than the design-cycle limit is left out. Slots are kept by the low eight bits
+  // of the cycle and cleared once every port has closed it.
+  bit closure_started[PORTS];
+  logic [15:0] closure_count[PORTS];
+  bit closure_running = 1'b0;
+  logic [15:0] closure_floor = '0;
+  logic [4095:0] closure_seen[256];
+  int closure_distinct[256];
+  longint closure_checked = 0;
+
+  function automatic bit cycle_before(logic [15:0] earlier, logic [15:0] later);
+    logic [15:0] difference;
+    difference = later - earlier;
+    return difference != 16'd0 && difference <= 16'd32767;
+  endfunction
+
+  function automatic void closure_clear();
+    closure_running = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      closure_started[p] = 0;
+    end
+    for (int s = 0; s < 256; s++) begin
+      closure_seen[s] = '0;
+      closure_distinct[s] = 0;
+    end
+  endfunction
+
+  // move the floor up to the earliest port count, clearing each slot it passes
+  function automatic void closure_advance();
+    logic [15:0] earliest;
+    if (!(closure_started[0] && closure_started[1] && closure_started[2] && closure_started[3])) begin
+      return;
+    end
+    earliest = closure_count[0];
+    for (int p = 1; p < PORTS; p++) begin
+      if (cycle_before(closure_count[p], earliest)) begin
+        earliest = closure_count[p];
+      end
+    end
+    if (!closure_running) begin
+      closure_running = 1;
+      closure_floor = earliest;
+    end
+    while (cycle_before(closure_floor, earliest)) begin
+      closure_seen[closure_floor[7:0]] = '0;
+      closure_distinct[closure_floor[7:0]] = 0;
+      closure_floor++;
+    end
+  endfunction
+
+  function automatic void closure_accept(int port, logic [127:0] flit);
+    int slot;
+    int addr;
+    if (!closure_started[port]) begin
+      closure_started[port] = 1;
+      closure_count[port] = flit[31:16];
+    end
+    slot = int'(closure_count[port][7:0]);
+    addr = int'(flit[43:32]);
+    if ((flit[1:0] == 2'd1 || flit[1:0] == 2'd2) && !closure_seen[slot][addr]) begin
+      closure_seen[slot][addr] = 1'b1;
+      closure_distinct[slot]++;
+    end
+    if (flit[2]) begin
+      closure_count[port]++;
+    end
+    closure_advance();
+  endfunction
+
+  // check each newly presented reply against the port counts
+  function automatic void closure_replies();
+    for (int p = 0; p < PORTS; p++) begin
+      logic [15:0] number;
+      bit fresh;
+      fresh = !previous_rsp_valid[p] || previous_rsp_taken[p] || rsp_flit[p] !== previous_rsp_flit[p];
+      number = rsp_flit[p][31:16];
+      if (rsp_valid[p] && fresh && lclk_edges > 12 && !datapath_reset &&
+          closure_distinct[number[7:0]] <= cycle_limit) begin
+        closure_checked++;
+        for (int q = 0; q < PORTS; q++) begin
+          if (!closure_started[q] || !cycle_before(number, closure_count[q])) begin
+            fail($sformatf("port %0d: reply of cycle %0d address %03h before port %0d closed cycle %0d",
+                           p, number, rsp_flit[p][43:32], q, number));
+            break;
+          end
+        end
+      end
+    end
+  endfunction
+
   // link driver: inputs change and transfers are decided mid-period
   always @(negedge lclk) begin
     if (!tck_driven) begin
@@ -353,6 +447,7 @@ module dms_home_tb;
       end
       if (!reset_applied) begin
         model.datapath_reset(edge_time);
+        closure_clear();
         reset_applied = 1;
         for (int p = 0; p < PORTS; p++) begin
           send_queue[p].delete();
@@ -361,6 +456,7 @@ module dms_home_tb;
       end
     end
 
+    closure_replies();
     for (int p = 0; p < PORTS; p++) begin
       logic take;
 
@@ -396,6 +492,7 @@ module dms_home_tb;
       req_valid[p] = presenting[p];
       if (presenting[p] && req_ready[p] && lclk_edges > 12) begin
         model.accept(p, req_flit[p], edge_time);
+        closure_accept(p, req_flit[p]);
         if (req_flit[p][2] && req_flit[p][31:16] == watched_stamp) begin
           watched_accept[p] = edge_time;
         end
@@ -913,6 +1010,10 @@ module dms_home_tb;
     model.report_missing(10);
     progress($sformatf("requests %0d, replies %0d, replies lost in resets %0d, cycles with two possible orders %0d",
                        model.requests, model.replies, model.replies_lost, model.ambiguous_cycles));
+    progress($sformatf("replies checked against the closure of their cycle %0d", closure_checked));
+    if (model.replies > 0 && closure_checked == 0) begin
+      fail("no reply was checked against the closure of its cycle");
+    end
     if (errors == 0 && model.errors == 0) begin
       $display("BENCH PASS");
     end else begin
