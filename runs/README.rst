@@ -198,6 +198,29 @@ estimates. A dash means not run.
      - \-
      - 144,959, 132,133
      - 29,741
+   * - P13
+     - a883607 (global route), cf3104b (detailed route), working tree to f0503bc (ECO, final)
+     - 36, per-address order
+     - final; P11's global route run to its end, then the back end as a trial
+     - +3.7 at global route; -17.4 extracted (own RCX, func, SS)
+     - -46.1 extracted
+     - +10.0 at global route; +8.2 extracted (FF, every mode)
+     - 0 (27 extra iterations)
+     - 0 markers from the router; ECO rule check: 713 violations (566 corner spacing, 144
+       end-of-line, 2 spacing, 1 short) at ECO-rerouted nets
+     - 144,959, 140,335 at global route
+     - 29,741
+   * - P14
+     - f0503bc
+     - 36, per-address order
+     - global route; clock branches on M6 and M7, no reserve there
+     - +26.9 at global route
+     - 0
+     - +10.0 at global route
+     - 0 (15 extra iterations)
+     - \-
+     - 144,959, 140,335 at global route
+     - 29,741
 
 From R1 on, the figures are the sign-off command's, with extracted parasitics. P8 is a trial of
 the per-address order, before it was built. P9 to P11 take the release 1.1 block through the
@@ -237,26 +260,3 @@ written by ``scripts/worst_paths.py`` and ``scripts/capture_excerpt.py``); ``ir_
 ``r2_worst_paths.txt`` are R2's; ``ir_map.png``, ``r1_worst_paths.txt`` and
 ``r1_func_ss_setup.txt`` are R1's. ``signoff.csv`` is written by ``signoff run --record``, here
 in run R4.
-   * - P13
-     - a883607 (global route), cf3104b (detailed route), working tree to f0503bc (ECO, final)
-     - 36, per-address order
-     - final; P11's global route run to its end, then the back end as a trial
-     - +3.7 at global route; -17.4 extracted (own RCX, func, SS)
-     - -46.1 extracted
-     - +10.0 at global route; +8.2 extracted (FF, every mode)
-     - 0 (27 extra iterations)
-     - 0 markers from the router; ECO rule check: 713 violations (566 corner spacing, 144
-       end-of-line, 2 spacing, 1 short) at ECO-rerouted nets
-     - 144,959, 140,335 at global route
-     - 29,741
-   * - P14
-     - f0503bc
-     - 36, per-address order
-     - global route; clock branches on M6 and M7, no reserve there
-     - +26.9 at global route
-     - 0
-     - +10.0 at global route
-     - 0 (15 extra iterations)
-     - \-
-     - 144,959, 140,335 at global route
-     - 29,741

@@ -18,17 +18,27 @@ The specification is in `doc/` (start at `doc/plan.rst` and `doc/interface.rst`)
 ## Status
 
 The main branch is release 1.1 in progress: the window at 36 entries with the per-address order,
-which reaches four requests per lclk cycle on reads, writes and a mix, in a 274.32 um box around
-the unchanged notch (see Release 1.1 below). Its RTL, testbench, models and review are complete.
-Its layout has been taken through placement, the clock tree and global route (runs P9 to P12,
-`runs/p9_placement.rst`), and run P13 took it on to a routed and final layout as a trial of the
-back end (`runs/p13_route.rst`): detailed route to 0 markers in 1 h 35 min at a peak of
-47,236,412 kB (`runs/route_memory.rst`), tck at 263.4 ps in shift when extracted, but 81.7 ps of
-tck skew in shift and 713 rule violations left by the ECO route. P13's global route had put the
-clock trunks on M4 and M5; run P14 routes the clock branches on M6 and M7 and reads +26.9 ps of
-setup and +10.0 ps of hold at global route, in 51 minutes against P13's 1 h 49 min. All P9 to
-P14 figures are trial figures; no release 1.1 run exists yet, so the sign-off figures below are
-those of run R4, the sign-off run of release 1.0.
+in a 274.32 um box around the unchanged notch (see Release 1.1 below). Four faults found against
+the requirements after the RTL freeze are mended in the RTL, constraints and flow, each with a
+testbench check that fails on the RTL before the mend:
+
+- Writes sustained 3.88 requests per lclk cycle, not 4.0, once the ingress FIFOs had filled. The
+  window now holds four design cycles, and reads, writes and a mix sustain 4.00 over 4,000 lclk
+  cycles after 3,000 of warm-up.
+- Two reads of one address in one design cycle took two bank reads unless they came within about
+  one clock. A read is now granted only once its cycle has closed, so every read of an address in
+  a cycle shares one bank read, and a reply of cycle n follows the closing flits of n on every
+  port (`doc/interface.rst`, Design cycles).
+- The APB port completed transfers while its logic was in reset, and lost them. It now inserts
+  wait states until the logic is out of reset.
+- No sign-off mode timed `scan_en`. Mode `scan_switch` bounds every path from the pin to 0.7 ns,
+  tester rule 5 gives 1 ns after either edge of `scan_en`, and the flow builds the scan enable
+  network as a tree, since placement had made it a 20-stage chain of 3.7 ns.
+
+Run P16 takes this RTL through the flow (`runs/p16_layout.rst`). The earlier trials P9 to P14 were
+made on the RTL before the mends (`runs/p9_placement.rst`, `runs/p13_route.rst`). No release 1.1
+run exists yet, so the sign-off figures below are those of run R4, the sign-off run of release
+1.0, apart from the rows marked 1.1.
 
 Run R4 (`runs/r4_signoff.rst`) is `make signoff` from a clean clone of 379fce4 with an empty
 build folder and HOME, moved to later commits during the run before the first stage that each
@@ -52,12 +62,12 @@ The table gives R4's figures for release 1.0, apart from the rows marked 1.1.
 | hold | no negative slack at SS, TT and FF | SS +27.2 ps, TT +13.0 ps, FF +4.4 ps in every mode | R4 |
 | data slew | 320 ps | met at SS, TT and FF | R4 `electrical` |
 | clock pin slew | 60 ps at TT | met, worst 25.8 ps | R4 `clocks` |
-| throughput | 4 requests per lclk cycle without bank conflict, on reads, writes and a mix | 1.1: 4.00, 4.00 and 4.00 at 36 entries with the per-address order (1.0: 4.00, 2.50 and 3.36) | 1.1: `signoff run --only design,bench,coverage,mutants` at a1b4443's bench; 1.0: R4 `bench` |
+| throughput | 4 requests per lclk cycle without bank conflict, on reads, writes and a mix | 1.1: 4.00, 4.00 and 4.00 sustained over 4,000 lclk cycles after 3,000 of warm-up, on design cycles of 16 addresses, one in each bank (1.0: 4.00, 2.50 and 3.36 over 900 cycles) | 1.1: `signoff run --only lock,design,bench,coverage,mutants` at 3aa8259; 1.0: R4 `bench` |
 | testbench | self-checking, written from the specification | 12 runs and a test-mode bench pass on RTL, synthesised and final netlists | R4 `bench`, `gatesim` |
-| coverage | 90% of lines and branches | 1.1: 100% of lines, 98.95% of branches (1.0: 100%, 98.8%) | 1.1: bench of a1b4443; 1.0: R4 `coverage` |
-| mutants | 85% of all and 70% of control mutants caught | 1.1: 93.3% of all (28 of 30) and 95% of control mutants (19 of 20), as in 1.0 | 1.1: bench of a1b4443; 1.0: R4 `mutants` |
+| coverage | 90% of lines and branches | 1.1: 100% of lines (1,077), 98.96% of branches (285 of 288) (1.0: 100%, 98.8%) | 1.1: the same run at 3aa8259; 1.0: R4 `coverage` |
+| mutants | 85% of all and 70% of control mutants caught | 1.1: 93.3% of all (28 of 30) and 95% of control mutants (19 of 20), 90.0% and 90.0% by the design's own bench alone; survivors in `runs/mutants.rst` | 1.1: the same run at 3aa8259; 1.0: R4 `mutants` |
 | read latency | at most 8 cycles from issue to the egress FIFO | 6 cycles from the issue register (7 from grant) | `doc/window.rst`, bench |
-| cells | at most 290,000, twice the planned size of about 145,000 | 1.1: 144,959 synthesised (1.0: 119,732) | 1.1: synthesis of P9; 1.0: R4 `size` |
+| cells | at most 290,000, twice the planned size of about 145,000 | 1.1: 146,451 synthesised (1.0: 119,732) | 1.1: synthesis of P16; 1.0: R4 `size` |
 | macros | 24 | 16 `fakeram_256x64` and 8 `fakeregfile_64x64`, R0 or MY | R4 `macros` |
 | outline | at most 75,252 um2 with the 132.84 um notch | 1.1: 75,251 um2 (274.32 um square), L of 57,606 um2, notch 132.84 um (1.0: 265.68 um square) | 1.1: `check-floorplan` of P10; 1.0: R4 `goals` |
 | starting utilisation | 52% of the L | 1.1: 51.1% at the floorplan, 53.7% placed (1.0: 52% sized, 56.0% after repair) | 1.1: P10; 1.0: R4 `floorplan` |
@@ -78,13 +88,14 @@ The table gives R4's figures for release 1.0, apart from the rows marked 1.1.
 Every timing figure that involves an SRAM or FIFO macro rests on the typical-only macro views
 (derated by 10%) and is an estimate.
 
-The RTL of release 1.1 is frozen at commit 5c0dd3a. The freeze of release 1.0 (54d78e0) was
+The RTL of release 1.1 was frozen at commit 5c0dd3a. The freeze of release 1.0 (54d78e0) was
 lifted for one reason, the throughput goals on writes and a mix, which failed at 2.50 and 3.36
-requests per lclk cycle (`runs/write_throughput.rst`). The changes since then are the window's
-default size of 36 entries, the per-address order as the default rule, 17 scan ports, and a
-second assertion on the window's links (review finding W5). Later RTL changes need a reason from
-a report, a review or a failing test. The block is one level, so the timing that `signoff`
-reports is flat timing.
+requests per lclk cycle (`runs/write_throughput.rst`). The changes in release 1.1 are the window's
+default size of 36 entries, the per-address order as the default rule, 17 scan ports, a second
+assertion on the window's links (review finding W5), and the three RTL mends above, each with
+a failing testbench check as its reason and the window's with its review (findings X1 to X9 in
+`doc/design_review.rst`). Later RTL changes need a reason from a report, a review or a failing
+test. The block is one level, so the timing that `signoff` reports is flat timing.
 
 Two departures from the requirements are deliberate and stated in the specification:
 
@@ -103,16 +114,18 @@ built from its own commit, 282353b.
 
 | item | release 1.0 | release 1.1 |
 |---|---|---|
-| window | 28 entries, whole-cycle order | 36 entries, per-address order (`doc/window.rst`) |
-| throughput, reads / writes / mix | 4.00 / 2.50 / 3.36 | 4.00 / 4.00 / 4.00 requests per lclk cycle |
-| ordering seen at the ports | design cycles in order | the same in normal operation; after a cclk or lclk reset in mid-traffic each word stops at its own cycle, a reply of cycle m proves the writes up to m - 2, and the link controller replays from there (`doc/interface.rst`, Memory after a reset) |
+| window | 28 entries, three design cycles, whole-cycle order, reads issued before their cycle closes | 36 entries, four design cycles, per-address order, reads issued once their cycle has closed, one bank read per address read in a cycle (`doc/window.rst`) |
+| throughput, reads / writes / mix | 4.00 / 2.50 / 3.36 over 900 lclk cycles | 4.00 / 4.00 / 4.00 requests per lclk cycle, sustained after the ingress FIFOs have filled |
+| ordering seen at the ports | design cycles in order | the same in normal operation, with no reply of a cycle before every port has closed it; after a cclk or lclk reset in mid-traffic each word stops at its own cycle, a reply of cycle m proves the writes up to m - 2, and the link controller replays from there (`doc/interface.rst`, Memory after a reset) |
 | outline | 265.68 um square, notch 132.84 um | 274.32 um square (75,252 um2), the same notch and notch pin order, only the arms grow |
 | ingress macros | centred on their ports' pins | next to the inner corner, where the window takes their flits |
 | scan ports | 16 chains | 17 chains (`scan_in[16:0]`, `scan_out[16:0]`), pins in the bottom gap |
 | tck | pin in the bottom gap, tree through the controllers | pin straight under the controllers; the fourth clock structure is in `flow/cts.tcl` and `runs/cts_tck.rst` |
-| cells | 119,732 | 144,959 |
+| cells | 119,732 | 146,451 |
+| APB port | `apb_pready` always 1 | wait states while the APB logic is in reset; a transfer completes on the sixth pclk edge after the release at the earliest |
+| modes | func, shift, capture | func, shift, capture, and `scan_switch`, which bounds the paths from `scan_en` to 0.7 ns; tester rule 5 gives 1 ns after either `scan_en` edge |
 
-The review of release 1.1 is in `doc/design_review.rst` (V1 to V5 and W1 to W8), the Murphi
+The review of release 1.1 is in `doc/design_review.rst` (V1 to V5, W1 to W8 and X1 to X9), the Murphi
 pipeline model's reset runs in `doc/protocol_models.rst`, and what changes for the chip team in
 `doc/integration.rst`. Still to do: routing and sign-off of the 36-entry layout in one clean
 `make signoff` of one commit, `signoff run --release` on it, and its hand-off views.
@@ -175,7 +188,7 @@ and a swap area as a margin, and nothing else running beside the detailed route.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/` | top-level testbench, reference model, macro models, Murphi models |
 | `tests/` | pulse-sequence and four-state simulations |
-| `constraints/` | SDC for the func, shift and capture modes and for the flow |
+| `constraints/` | SDC for the func, shift, capture and scan_switch modes and for the flow |
 | `flow/` | synthesis settings, the flow's own Tcl stages and the pin order file |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
