@@ -252,6 +252,11 @@ which :doc:`resets` derives.
      - the longest of the three
      - 30 ns
 
+The APB port holds ``apb_pready`` low from the third pclk edge after
+``pclk_rst_n`` falls until its logic is out of reset. A transfer then completes
+on the sixth rising pclk edge after the release at the earliest
+(:doc:`interface`, Resets), so the APB master must accept wait states.
+
 The link ports close within 5.9 ns of the fall of ``cclk_rst_n`` and within
 3 lclk cycles of the fall of ``lclk_rst_n``. After a release they open again
 once both datapaths are out of reset and the priority order has been loaded
@@ -265,6 +270,19 @@ cycle m proves that the writes of cycle m - 2 and earlier have been written,
 one cycle less than under the whole-cycle order of release 1.0. The link
 controller must therefore keep the writes of the cycles after m - 2 and replay
 them in order, each as a design cycle of its own, after the reset.
+
+Link traffic
+------------
+
+The window reads the bank once for every address read in a design cycle, so a
+read is answered only after every port has sent the flit of its cycle with the
+last bit. The link controller must therefore send each port's flits of a
+design cycle, the last one included, without waiting for a reply of that
+cycle, and must not limit a port's outstanding reads of one cycle in a way
+that makes it wait for such a reply. Otherwise the cycle never closes and the
+ports stall. The block takes four requests per lclk cycle on design cycles of
+16 addresses, one in each bank. Shorter cycles give less, for example 2.80
+requests per lclk cycle at 8 addresses (:doc:`plan`, Throughput).
 
 Test
 ----
@@ -479,7 +497,7 @@ matter to the chip are:
    * - ``clock_tree``
      - tck insertion delay of 387.9 ps in shift and 351.4 ps in capture,
        against 350 ps, in release 1.0 (run R4); release 1.1's structure reads
-       309.2 and 284.7 ps at its clock tree stage (run P11, estimates), to
+       292.1 and 287.3 ps at its clock tree stage (run P16, estimates), to
        be confirmed on the extracted layout of its release run
    * - release 1.1 layout
      - not yet routed or signed off; the views in ``handoff/`` other than the
