@@ -336,3 +336,84 @@ clock. The mutant therefore only moves the freeing of the entry, the end of its 
 next allocation of the entry by one clock. The interface leaves that timing free, and one entry
 out of 36 does not lower any stream rate, so no test that the specification supports can catch
 it. It stays listed as a survivor.
+
+Four-cycle window draw
+----------------------
+
+The draw on the window that holds four design cycles and grants a read only once its cycle has
+closed (``signoff run signoff/dms_home.toml --only mutants``, default draw) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - draw
+     - both benches
+     - own bench alone
+   * - all modules
+     - 28 of 30 (93.3%)
+     - 27 of 30 (90.0%)
+   * - control logic
+     - 19 of 20 (95%)
+     - 18 of 20 (90.0%)
+
+Mutants 10, 12 and 94 were set aside by the rule on RAM pins, and 97 was proved equivalent.
+The test-mode bench alone catches 13 and 110. Three survive:
+
+.. code-block:: text
+
+   25,all,survived,,"rtl/dms_apb.sv:317: bit 0 of a constant inverted in 'if (cclk_reset) begin', in the logic of u_apb.snapshot_ack"
+   30,all,survived,,"rtl/dms_window.sv:734: '(q != p) & ~s3_oldest[p] & s3_valid[q] & s3_allocator[q] & (s3_addr[q] == s3_addr[p]) & (s3_tag[q] == s3_tag[p] - 2'd1)' stuck at 0 in 'if ((q != p) & ~s3_oldest[p] & s3_valid[q] & s3_allocator[q] & (s3_addr[q] == s3_addr[p]) & (s3_tag[q] == s3_tag[p] - 2'd1)) begin', in the logic of u_window.g_address_order.link_found"
+   91,control,survived,,"rtl/dms_window.sv:432: '~lower_taken[p]' stuck at 1, in the logic of u_window.split_want"
+
+Mutant 25 is mutant 24 of the first draw, and 91 is the equivalent mutant shown above. Neither
+gets a new test.
+
+Mutant 30 is new. The check mutates one copy of the unrolled term, the one for a newer flit on
+port 1 and an older flit on port 2 (``~s3_oldest[1]``, ``s3_valid[2]`` and
+``s3_allocator[2]`` in ``mutants/mutated.v``). When port 2's flit of cycle n and port 1's flit
+of cycle n + 1 both allocate an entry of address X in one update clock, port 1's entry then
+gets no link. Neither of the two ways under Links makes it, because neither flit's compare saw
+an entry of X in the other cycle. The entry of n + 1 waits only for its closure, so its read
+can reach the bank before the write of X of cycle n and return the word from before cycle n,
+and its write can overtake the read or write of X of cycle n. The window's assertion that an
+entry with an older entry of its address is linked to it would fail, but mutants run without
+assertions, so only the ports can show it.
+
+The case "older write in the clock of the newer read" in ``test=race`` started its ports one
+cycle apart after a reset, so that the first flits of cycles n and n + 1 on X enter in one
+clock, but only with port 0 newer and port 1 older. It now runs every ordered pair of ports,
+with a write of X and with a read and a write of X in cycle n, and the model checks each read.
+A copy of the window with the term stuck at 0 for that pair alone fails only in the rounds of
+port 1 after port 2:
+
+.. code-block:: text
+
+   [43432.001 ns] older write in the clock of the newer read, port 1 after port 2, round 0
+   ERROR model 43453.001 ns: port 1: cycle 47495 address 58a read d30000d51667758a, expected d20000d61a4a858a
+   [43602.001 ns] older write in the clock of the newer read, port 1 after port 2, round 1
+   ERROR model 43624.001 ns: port 1: cycle 17908 address 591 read d30000d7a49be591, expected d20000d8a6324591
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - RTL, ``test=race``
+     - result
+   * - working tree
+     - BENCH PASS
+   * - term stuck at 0 for port 1 after port 2 (mutant 30)
+     - BENCH FAIL, both rounds of that pair
+   * - term stuck at 0 for every pair, bench before the change
+     - BENCH FAIL, in both rounds of port 0 after port 1 and in the case "read of A+1 while A
+       is open"
+
+The mutated copies drop the RTL assertions, as the mutants check does. The run grows from 52 to
+56 us of simulated time for the 22 added rounds.
+
+Still open after this draw:
+
+- Mutant 30 should be caught on the next ``--only mutants`` run, which has not been made with
+  the new case.
+- Mutant 25 is the same as 24 above, and 91 stays equivalent.
+- Mutants 13 and 110 are caught only by the test-mode bench.

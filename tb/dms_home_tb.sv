@@ -2098,26 +2098,41 @@ module dms_home_tb;
     end
 
     // per-address order: the first flits of cycles 0 and 1 on one address enter together
-    for (int k = 0; k < 2; k++) begin
-      string what;
-      what = $sformatf("older write in the clock of the newer read, round %0d", k);
-      x = {8'(8'h58 + k), 4'(pick(16))};
-      settle_word(x);
-      first = 16'(random32());
-      restart('{first + 16'd1, first, first, first}, what);
-      progress(what);
-      read(0, x, 1);
-      if (k == 0) begin
-        write(1, x, 1);
-      end else begin
-        read(1, x);
-        write(1, x, 1);
+    // Run every ordered pair of ports, because the window finds the link of a same-clock
+    // allocation separately for each pair.
+    for (int pair = 0; pair < PORTS * (PORTS - 1); pair++) begin
+      for (int k = 0; k < 2; k++) begin
+        string what;
+        int newer;
+        int older;
+        logic [15:0] starts[PORTS];
+        newer = pair / (PORTS - 1);
+        older = (newer + 1 + pair % (PORTS - 1)) % PORTS;
+        what = $sformatf("older write in the clock of the newer read, port %0d after port %0d, round %0d",
+                         newer, older, k);
+        x = {8'(8'h58 + k), 4'(pick(16))};
+        settle_word(x);
+        first = 16'(random32());
+        for (int p = 0; p < PORTS; p++) begin
+          starts[p] = (p == newer) ? first + 16'd1 : first;
+        end
+        restart(starts, what);
+        progress(what);
+        read(newer, x, 1);
+        if (k == 0) begin
+          write(older, x, 1);
+        end else begin
+          read(older, x);
+          write(older, x, 1);
+        end
+        close(older);
+        for (int p = 0; p < PORTS; p++) begin
+          if (p != newer && p != older) begin
+            repeat (2) close(p);
+          end
+        end
+        wait_idle(what);
       end
-      close(1);
-      for (int p = 2; p < PORTS; p++) begin
-        repeat (2) close(p);
-      end
-      wait_idle(what);
     end
 
     // per-address order: a read of cycle 1 while cycle 0 still waits for a write of its address
