@@ -221,6 +221,17 @@ estimates. A dash means not run.
      - \-
      - 144,959, 140,335 at global route
      - 29,741
+   * - P16
+     - 82dc101 (flow), 7794a40 (RTL)
+     - 36, per-address order, four design cycles, reads after closure
+     - global route, then detailed route; scan enable tree
+     - +7.45 placed; +0.83 after the tree; -128.9 before and +27.2 after the global route's repair
+     - 0
+     - +9.34 (tree); +10.01 at global route
+     - 0 (14 extra iterations)
+     - \-
+     - 146,451, 142,591 at global route
+     - 29,871
 
 From R1 on, the figures are the sign-off command's, with extracted parasitics. P8 is a trial of
 the per-address order, before it was built. P9 to P11 take the release 1.1 block through the
@@ -245,6 +256,11 @@ Records:
   the testbench with it and its placement (P8).
 - :doc:`r2_signoff`: the second full ``make signoff``, with the ECO stage on the way.
 - :doc:`mutants`: the mutants that the design's own testbench missed, and the tests added.
+- :doc:`p9_placement`: the release 1.1 block through placement, the clock tree and global route
+  (P9 to P12).
+- :doc:`route_memory`: the memory of the detailed route at each thread count.
+- :doc:`p13_route`: P11's global route run to the end, the clock branches on M6 and M7 (P14).
+- :doc:`p16_layout`: the mended RTL with the scan enable tree.
 - :doc:`eco_route`: the trials on R2's routed database that made the ECO stage route only the
   changed nets, and those on R3's that gave it the rule check and the threshold-voltage swaps.
 - :doc:`r3_signoff`: the third full ``make signoff``, the release run of 1.0.
@@ -252,7 +268,7 @@ Records:
   voltages and reroutes nothing.
 
 The placed picture is ``placed.png`` and the timing excerpt ``placed_timing.txt`` (the head of the
-placed timing report), both from P11, the 36-entry block in the 274.32 um outline.
+placed timing report), both from P16, the mended 36-entry block in the 274.32 um outline.
 The routed picture is ``routed.png``, the drop map ``ir_map_r4.png``, the worst paths
 ``r4_worst_paths.txt`` and the capture-mode paths ``r4_capture.txt``, all from R4 (the excerpts
 written by ``scripts/worst_paths.py`` and ``scripts/capture_excerpt.py``); ``ir_map_r3.png``,

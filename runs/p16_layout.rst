@@ -1,0 +1,131 @@
+P16: the mended RTL and the scan enable tree
+=============================================
+
+P16 takes the RTL with the three mends of release 1.1 (four design cycles in the window, reads
+granted once their cycle has closed, APB wait states during a pclk reset) through the flow, with
+the scan enable network built as a tree. It ran in the main checkout's build folder from an empty
+folder, at commits 82dc101 (flow and constraints) and 7794a40 (RTL), with the flow's pinned thread
+counts. All figures are the flow's own, at SS unless stated, on placement or global-route
+estimates, and rest on the typical-only macro views.
+
+Synthesis
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - netlist
+     - cells
+     - cell area (um2)
+   * - RTL before the mends, same flow
+     - 145,251
+     - 29,764
+   * - mended RTL
+     - 146,451
+     - 29,871
+
+The window itself lost 144 answered-mask flops and gained the fourth cycle's counts, so the
+window alone is slightly smaller (44,785 to 44,577 cells in a stand-alone RVT mapping).
+
+Scan enable chain
+-----------------
+
+Sign-off did not time ``scan_en`` in any mode, so the new mode ``scan_switch`` bounds every path
+from the pin to 0.7 ns. On the placed database of the RTL before the mends, the paths to the SE
+pins were far over that bound:
+
+.. code-block:: text
+
+   SE pins, worst delay from the pin     3,718 ps at SS, 3,176 ps at FF (placed)
+                                         2,699 ps at SS, 1,860 ps at FF (after the resize stage)
+   SE pins over the 320 ps slew limit    1,746 (placed), worst 2,038 ps
+
+The cause is timing-driven global placement. It keeps the buffers that its virtual repair puts on
+``scan_enable_flops``, 239 of them in a chain of 20 stages, and the flow's SDC gave ``scan_en``
+4 ns of input delay on a 10 ns tck, so nothing asked for a short network.
+
+The fix is ``flow/scan_enable.tcl``, sourced at the start of the resize stage. It removes the
+placement buffers behind ``scan_enable_root`` and splits the 18,373 SE pins into quarters by
+count until a part holds at most 80 pins, with a BUFx12f at the centre of each part, as the
+clock trunks are laid (``flow/partition.tcl`` now holds the splitting procedures for both). The
+flow's SDC also times ``scan_en`` from the falling tck edge, 1 ns ahead of the next rising edge,
+so that every later repair keeps the tree within the gap of tester rule 5.
+
+.. code-block:: text
+
+   Laid the scan enable tree: 18373 SE pins, 341 buffers on 5 levels below the root, 231 placement buffers removed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage
+     - worst SE arrival from the pin (SS)
+     - slack
+   * - global placement, tree only (trial session)
+     - 490 ps
+     - not judged
+   * - detailed placement (flow SDC)
+     - 446 ps
+     - +179.7 ps
+   * - clock tree (``scan_switch`` SDC, 0.7 ns bound, own session)
+     - 483.4 ps, setup 70.1 ps
+     - +146.5 ps
+
+The worst path at the clock tree stage runs through the port buffer (BUFx2, 193 ps of slew
+into four loads), the root and five tree levels; the leaf nets carry 72 pins and 90 fF.
+
+Placement, clock tree and global route
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - stage
+     - result
+   * - detailed placement
+     - setup +7.45 ps, TNS 0 (ideal clocks); 54.0% of the L; the floorplan check passes 23 of 23
+   * - clock tree
+     - tck balanced to 277.8 (cclk), 273.0 (lclk) and 274.5 ps (pclk) at the merges; setup
+       -353.1 ps and hold -26.4 ps before repair (worst at the cclk controller's tck gate
+       enable, behind the new falling-edge constraint), +0.83 ps and +9.34 ps after; clock pin
+       slew at TT 50.1 ps at worst; 19 min, 3.3 GB
+   * - global route
+     - no overflow after 14 extra iterations, 1,592,200 um of wire; setup -128.9 ps (TNS
+       -10,222 ps) and hold -18.5 ps before repair; 718 buffers for 402 slew and 3
+       capacitance violations; +27.22 ps and +10.01 ps after, TNS 0; 48 min, 5.35 GB
+
+The global route reads worse before repair than P14's (-74.0 ps and -6.5 ps) and the same after
+it (+26.9 ps and +10.0 ps).
+
+Clock report at the clock tree stage (SS, placement estimates, clock wires on M5):
+
+.. code-block:: text
+
+   mode     clock registers  insertion      skew
+   func     cclk      17098   271.2 ps   28.8 ps
+   func     lclk        958   244.1 ps   31.4 ps
+   func     pclk        323   279.9 ps   19.3 ps
+   shift    tck       18379   292.1 ps   34.5 ps
+   capture  tck         323   287.3 ps   19.3 ps
+
+   tck by segment, shift: pin to gate, gate and merge, tree least / mean / latest, in all
+   cclk   53.6   50.8   158.9 / 173.6 / 187.7   292.1
+   lclk   53.6   43.8   160.2 / 176.3 / 191.6   289.0
+   pclk   14.0   40.4   213.6 / 222.5 / 232.9   287.3   tree over 210.0
+
+Every tck figure is within the 330 ps that the V4 budget gives in all. The pclk tree is 22.9 ps
+over its segment budget of 210 ps, because it holds the balance chain that brings the pclk
+merge to the cclk tree's mean; its pin-to-gate segment is 41 ps under budget.
+
+Not run or open
+---------------
+
+- Detailed route, ECO, final stage and extraction were started from this global route; their
+  figures follow in this record when they exist.
+- ``scan_switch`` has been timed only in an own session on estimated wires; sign-off times it on
+  the extracted layout.
+- The paths through the asynchronous set of ``tck_open`` and the clear of ``stopped_last`` are
+  not timed by STA (``doc/clocking.rst``, Timing constraints).
