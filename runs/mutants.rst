@@ -411,9 +411,11 @@ port 1 after port 2:
 The mutated copies drop the RTL assertions, as the mutants check does. The run grows from 52 to
 56 us of simulated time for the 22 added rounds.
 
+With the new case, ``signoff run --only lock,design,bench,coverage,mutants`` at 147812a (the
+same draw) catches 29 of 30 over all modules (96.7%, 93.3% by the design's own bench alone) and
+19 of 20 in control logic (95%, 90.0% by the own bench alone). Mutant 30 is caught.
+
 Still open after this draw:
 
-- Mutant 30 should be caught on the next ``--only mutants`` run, which has not been made with
-  the new case.
 - Mutant 25 is the same as 24 above, and 91 stays equivalent.
 - Mutants 13 and 110 are caught only by the test-mode bench.
