@@ -327,6 +327,12 @@ module dms_window
     end
   end
 
+  // mark each flit's cycle as later than A+1, A+2 or A+3
+  logic [PORTS-1:0][3:1] later_next;
+  for (genvar p = 0; p < PORTS; p++) begin : g_later
+    assign later_next[p] = {port_at_level_stay[p][3], |port_at_level_stay[p][3:2], |port_at_level_stay[p][3:1]};
+  end
+
   // check room for cycles after the oldest open one
   // The registered count holds the entries of capped cycles and one more for
   // each capped access presented in the clock before, which covers the
@@ -840,7 +846,7 @@ module dms_window
         s3_write[p] <= flit_write[p];
         s3_last[p] <= in_last[p];
         s3_tag[p] <= flit_tag[p];
-        s3_later[p] <= {port_at_level_stay[p][3], |port_at_level_stay[p][3:2], |port_at_level_stay[p][3:1]};
+        s3_later[p] <= later_next[p];
         s3_addr[p] <= in_addr[p];
         s3_data[p] <= in_data[p];
         s3_target[p] <= target_next[p];

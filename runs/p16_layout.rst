@@ -8,6 +8,12 @@ folder, at commits 82dc101 (flow and constraints) and 7794a40 (RTL), with the fl
 counts. All figures are the flow's own, at SS unless stated, on placement or global-route
 estimates, and rest on the typical-only macro views.
 
+P16 is a trial, not the release 1.1 layout. After it started, the four-state simulation (Icarus)
+failed to compile the window, which selected bits of a packed two-dimensional array with a loop
+index. The level flags of each flit are now formed in a generate loop, with the same logic, so
+the RTL of the release differs from P16's in that statement and the flow has to run again from
+synthesis for the release.
+
 Synthesis
 ---------
 
