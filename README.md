@@ -62,10 +62,10 @@ The table gives R4's figures for release 1.0, apart from the rows marked 1.1.
 | hold | no negative slack at SS, TT and FF | SS +27.2 ps, TT +13.0 ps, FF +4.4 ps in every mode | R4 |
 | data slew | 320 ps | met at SS, TT and FF | R4 `electrical` |
 | clock pin slew | 60 ps at TT | met, worst 25.8 ps | R4 `clocks` |
-| throughput | 4 requests per lclk cycle without bank conflict, on reads, writes and a mix | 1.1: 4.00, 4.00 and 4.00 sustained over 4,000 lclk cycles after 3,000 of warm-up, on design cycles of 16 addresses, one in each bank (1.0: 4.00, 2.50 and 3.36 over 900 cycles) | 1.1: `signoff run --only lock,design,bench,coverage,mutants` at 147812a; 1.0: R4 `bench` |
+| throughput | 4 requests per lclk cycle without bank conflict, on reads, writes and a mix | 1.1: 4.00, 4.00 and 4.00 sustained over 4,000 lclk cycles after 3,000 of warm-up, on design cycles of 16 addresses, one in each bank (1.0: 4.00, 2.50 and 3.36 over 900 cycles) | 1.1: `signoff run --only lock,design,bench,coverage,mutants` at 7738af6; 1.0: R4 `bench` |
 | testbench | self-checking, written from the specification | 12 runs and a test-mode bench pass on RTL, synthesised and final netlists | R4 `bench`, `gatesim` |
-| coverage | 90% of lines and branches | 1.1: 100% of lines (1,077), 98.96% of branches (285 of 288) (1.0: 100%, 98.8%) | 1.1: the same run at 147812a; 1.0: R4 `coverage` |
-| mutants | 85% of all and 70% of control mutants caught | 1.1: 96.7% of all (29 of 30) and 95% of control mutants (19 of 20), 93.3% and 90.0% by the design's own bench alone; survivors in `runs/mutants.rst` | 1.1: the same run at 147812a; 1.0: R4 `mutants` |
+| coverage | 90% of lines and branches | 1.1: 100% of lines (1,077), 98.96% of branches (285 of 288) (1.0: 100%, 98.8%) | 1.1: the same run at 7738af6; 1.0: R4 `coverage` |
+| mutants | 85% of all and 70% of control mutants caught | 1.1: 96.7% of all (29 of 30) and 95% of control mutants (19 of 20), 93.3% and 90.0% by the design's own bench alone; survivors in `runs/mutants.rst` | 1.1: the same run at 7738af6; 1.0: R4 `mutants` |
 | read latency | at most 8 cycles from issue to the egress FIFO | 6 cycles from the issue register (7 from grant) | `doc/window.rst`, bench |
 | cells | at most 290,000, twice the planned size of about 145,000 | 1.1: 146,451 synthesised (1.0: 119,732) | 1.1: synthesis of P16; 1.0: R4 `size` |
 | macros | 24 | 16 `fakeram_256x64` and 8 `fakeregfile_64x64`, R0 or MY | R4 `macros` |
