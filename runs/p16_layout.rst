@@ -129,8 +129,9 @@ merge to the cclk tree's mean; its pin-to-gate segment is 41 ps under budget.
 Not run or open
 ---------------
 
-- Detailed route, ECO, final stage and extraction were started from this global route; their
-  figures follow in this record when they exist.
+- The detailed route of this global route was stopped after 45 minutes, in its first pass at
+  35 GB, because the release RTL synthesises to a different netlist (146,569 cells against
+  146,451) and run P17 took the machine. The ECO, final stage and extraction were not run on P16.
 - ``scan_switch`` has been timed only in an own session on estimated wires; sign-off times it on
   the extracted layout.
 - The paths through the asynchronous set of ``tck_open`` and the clear of ``stopped_last`` are
