@@ -232,6 +232,18 @@ estimates. A dash means not run.
      - \-
      - 146,451, 142,591 at global route
      - 29,871
+   * - P17
+     - 7738af6
+     - 36, per-address order, four design cycles, reads after closure
+     - clock tree; global route started, stopped at the end of the session; the trial for the
+       release run
+     - +6.92 placed; -0.88 after the tree's repair (-328.6 before)
+     - 0 placed
+     - +8.75 (tree)
+     - \-
+     - \-
+     - 146,569, -
+     - 29,884
 
 From R1 on, the figures are the sign-off command's, with extracted parasitics. P8 is a trial of
 the per-address order, before it was built. P9 to P11 take the release 1.1 block through the

@@ -136,3 +136,14 @@ Not run or open
   the extracted layout.
 - The paths through the asynchronous set of ``tck_open`` and the clear of ``stopped_last`` are
   not timed by STA (``doc/clocking.rst``, Timing constraints).
+
+P17
+---
+
+P17 runs the same flow on the RTL of 7738af6, as the trial whose views the release run must
+rebuild. Its synthesis gives 146,569 cells (29,884 um2). The scan enable tree has 341 buffers
+in place of 233 placement buffers. Detailed placement reads +6.92 ps. At the clock tree stage
+tck is balanced to 275.0, 275.6 and 279.6 ps at the merges, and repair leaves setup at -0.88 ps
+and hold at +8.75 ps (-328.6 ps and -30.9 ps before), with the clock pin slew at TT 49.1 ps at
+worst. Its global route was started and stopped at the end of the session, so it reruns from
+the clock tree database.
