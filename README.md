@@ -158,7 +158,8 @@ check. On this machine it takes about 20 minutes from an empty build folder and 
 sign-off runs, and 19 min 40 s at 3828a8c beside a sign-off run's ECO and hand-off steps, all
 with the 28-entry block. With the 36-entry block and routability-driven placement it took
 28 min 18 s at a81cd64 beside a clock tree stage, with the sign-off groups run beside the flow
-(`make -j 2`). Other targets:
+(`make -j 2`), and 42 min 12 s at 6b31cf5, with the longer sustained throughput streams, beside
+run P17's placement and clock tree. Other targets:
 
 | target | what it does |
 |---|---|
