@@ -147,3 +147,19 @@ tck is balanced to 275.0, 275.6 and 279.6 ps at the merges, and repair leaves se
 and hold at +8.75 ps (-328.6 ps and -30.9 ps before), with the clock pin slew at TT 49.1 ps at
 worst. Its global route was started and stopped at the end of the session, so it reruns from
 the clock tree database.
+
+P17's clock report at the clock tree stage (SS, placement estimates) and its ``scan_switch``
+bound, in own sessions on ``4_cts.odb``:
+
+.. code-block:: text
+
+   mode     clock registers  insertion      skew
+   shift    tck       18379   289.3 ps   29.4 ps
+   capture  tck         323   289.3 ps   12.1 ps
+
+   tck by segment, shift: pin to gate, gate and merge, tree least / mean / latest, in all
+   cclk   53.8   50.5   155.7 / 170.9 / 180.6   284.9
+   lclk   53.8   42.5   170.5 / 180.0 / 192.1   288.4
+   pclk   14.4   40.6   222.2 / 227.2 / 234.3   289.3   tree over 210.0
+
+   scan_switch, worst SE pin: arrival 493.7 ps, required 630.4 ps, slack +136.7 ps
