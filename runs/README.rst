@@ -235,13 +235,13 @@ estimates. A dash means not run.
    * - P17
      - 7738af6
      - 36, per-address order, four design cycles, reads after closure
-     - clock tree; global route started, stopped at the end of the session; the trial for the
-       release run
-     - +6.92 placed; -0.88 after the tree's repair (-328.6 before)
-     - 0 placed
-     - +8.75 (tree)
-     - \-
-     - \-
+     - detailed route; the trial for the release run
+     - +6.92 placed; -0.88 after the tree's repair (-328.6 before); -92.2 before and +27.2
+       after the global route's repair
+     - 0
+     - +8.75 (tree); +10.01 at global route
+     - 0 (13 extra iterations)
+     - 6 markers from the router after 20 passes, left to the ECO stage
      - 146,569, -
      - 29,884
 

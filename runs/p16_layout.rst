@@ -145,8 +145,47 @@ rebuild. Its synthesis gives 146,569 cells (29,884 um2). The scan enable tree ha
 in place of 233 placement buffers. Detailed placement reads +6.92 ps. At the clock tree stage
 tck is balanced to 275.0, 275.6 and 279.6 ps at the merges, and repair leaves setup at -0.88 ps
 and hold at +8.75 ps (-328.6 ps and -30.9 ps before), with the clock pin slew at TT 49.1 ps at
-worst. Its global route was started and stopped at the end of the session, so it reruns from
-the clock tree database.
+worst. Its first global route was stopped at the end of a session, in repair, and the stage
+was run again from the clock tree database with the same inputs.
+
+Global route: no overflow after 13 extra iterations, 1,594,041 um of wire. Before repair setup
+reads -92.22 ps (TNS -15,481 ps) and hold -46.22 ps (TNS -979 ps). Repair inserts 866 buffers
+for 486 slew and 5 capacitance violations, 122 buffers for setup and 757 hold buffers; after the
+reroute setup and hold read +4.86 ps and +4.07 ps, and after the second repair +27.19 ps and
++10.01 ps, TNS 0. 61 min on 12 threads, 5.40 GB.
+
+Detailed route, 12 threads: 6 router markers left after the 20 passes that the settings allow,
+for the ECO stage. 3 h 44 min (13,466 s) and a peak of 48,372,816 kB, 98% of the machine's
+memory, with nothing else running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6 to 20
+   * - markers after it
+     - 35,111
+     - 7,919
+     - 5,966
+     - 329
+     - 85
+     - 19, 19, 13, 10, then 6
+   * - minutes
+     - 49.7
+     - 75.5
+     - 48.7
+     - 23.8
+     - 4.0
+     - 1 to 5 each
+
+The marker counts follow R4's (43,782, 7,137, 5,415, 236, 16), but the first three passes took
+two to three times as long as P13's (24.6, 34.1 and 22.5 min, ``route_memory.rst``). The cause was
+not looked into; the memory in use stayed between 39 and 46 GB, against 34 to 41 GB on P13.
 
 P17's clock report at the clock tree stage (SS, placement estimates) and its ``scan_switch``
 bound, in own sessions on ``4_cts.odb``:
