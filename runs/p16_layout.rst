@@ -187,6 +187,14 @@ The marker counts follow R4's (43,782, 7,137, 5,415, 236, 16), but the first thr
 two to three times as long as P13's (24.6, 34.1 and 22.5 min, ``route_memory.rst``). The cause was
 not looked into; the memory in use stayed between 39 and 46 GB, against 34 to 41 GB on P13.
 
+ECO stage, on its own extraction of the routed database (flow estimates, not sign-off): the
+residue before repair is 6 router markers, no slew or capacitance violation, setup +0.75 ps,
+hold -18.9 ps (TNS -2,234 ps) and 11 clock pins over 70 ps. Two swap passes move 14 ``BUFx2`` to
+RVT; the repair then gives 507 new or changed cells, and its route sessions route 1,781 nets
+(762 across changed cells, 6 at markers) to 6 router markers in about 35 min. The stage was
+stopped at the end of a session in its rule check, so the check's count, the mesh and final
+stages and the extraction are still to run.
+
 P17's clock report at the clock tree stage (SS, placement estimates) and its ``scan_switch``
 bound, in own sessions on ``4_cts.odb``:
 
