@@ -49,9 +49,112 @@ puts [format "ECO residue: %d markers, %d slew and %d capacitance violations, se
   hold %.1f ps, %d clock pins over %g ps" $marker_count $slew_count $cap_count $setup_slack \
   $hold_slack [llength $slow_clock_pins] $eco_clock_slew]
 
+# Balance the register trees for tck again on the extraction. The clock tree stage delayed the
+# trees whose mean tck arrival was early with chains of balance buffers at their merges, on wires
+# priced at M5. The cclk tree, whose delay is mostly in its wide trunks on M6 and M7, comes out of
+# extraction far faster than that price, and the pclk tree, whose balance chain is cells, little
+# faster: on run P17's routed database the mean tck arrival at SS read cclk 202.1, lclk 211.5 and
+# pclk 259.7 ps (275.0, 275.6 and 279.6 ps at the clock tree stage). The pclk registers then
+# clocked up to 62 ps after the cclk registers at FF, which shift mode times on tck: 255 hold
+# misses down to -18.9 ps from cclk registers and tck-timed inputs into the pclk domain, and
+# 103.9 ps of tck skew. So the balance buffers nearest the trunk are taken out of each chain
+# whose tree reads more than balance_tolerance later than the reference, the latest mean that a
+# tree can reach with its whole chain out, as long as the tree stays within half the tolerance
+# below it. A removed buffer's loads move to its driver's net, which is routed again.
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master_name]} {
+        lappend sinks [sta::find_pin "[$inst getName]/CLK"]
+      } elseif {[string match BUF* $master_name]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+# the balance chain behind a merge, from the merge towards the trunk
+proc balance_chain {merge} {
+  set chain {}
+  set net [[$::block findInst $merge] findITerm Y]
+  set net [$net getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match *_balance_* [$inst getName]] || [[$inst getMaster] getName] ne $::balance_buffer} break
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $chain
+}
+set_disable_timing -from CLK -to GCLK [get_cells $functional_gates]
+set tree_means [dict create]
+set tree_chains [dict create]
+set reference -1e9
+foreach merge $clock_merges {
+  set mean [mean_arrival [tree_sinks [[[$block findInst $merge] findITerm Y] getNet]]]
+  set delays {}
+  foreach inst [balance_chain $merge] {
+    set name [$inst getName]
+    lappend delays $inst [expr {[get_property [get_pins $name/Y] arrival_max_rise]
+      - [get_property [get_pins $name/A] arrival_max_rise]}]
+  }
+  dict set tree_means $merge $mean
+  dict set tree_chains $merge $delays
+  set chain_delay 0.0
+  foreach {inst delay} $delays {
+    set chain_delay [expr {$chain_delay + $delay}]
+  }
+  set reference [expr {max($reference, $mean - $chain_delay)}]
+  puts [format "ECO: tree of %s, mean tck arrival %.1f ps at SS, %d balance buffers of %.1f ps" $merge \
+    $mean [expr {[llength $delays] / 2}] $chain_delay]
+}
+set rebalance [dict create]
+dict for {merge mean} $tree_means {
+  if {$mean - $reference <= $balance_tolerance} continue
+  set remove {}
+  set chain [dict get $tree_chains $merge]
+  for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -2} {
+    lassign [lrange $chain $index [expr {$index + 1}]] inst delay
+    if {$mean - $delay < $reference - $balance_tolerance / 2.0} break
+    set mean [expr {$mean - $delay}]
+    lappend remove $inst
+  }
+  if {[llength $remove]} {
+    dict set rebalance $merge $remove
+    puts [format "ECO: %s: take out %d balance buffers, mean tck arrival about %.1f ps against %.1f" \
+      $merge [llength $remove] $mean $reference]
+  }
+}
+unset_disable_timing -from CLK -to GCLK [get_cells $functional_gates]
+
 # Pass the database on untouched when nothing is left to repair.
 if {$marker_count == 0 && $slew_count == 0 && $cap_count == 0 && $setup_slack >= $eco_setup_margin
-    && $hold_slack >= $eco_hold_margin && [llength $slow_clock_pins] == 0} {
+    && $hold_slack >= $eco_hold_margin && [llength $slow_clock_pins] == 0 && ![dict size $rebalance]} {
   puts "ECO: nothing to repair"
   write_db $::env(FLOW_ECO_REPAIRED)
   close [open $::env(FLOW_ECO_NETS) w]
@@ -81,6 +184,41 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set pins_before [$net getName] [net_pins $net]
   }
+}
+
+# Every edit from here on is tracked for the incremental global route at the end.
+global_route -start_incremental
+
+# Take the balance buffers out, the one nearest the trunk first: the loads of the last buffer in
+# the chain move to the net that drives the first buffer taken out.
+set removed_buffers 0
+dict for {merge remove} $rebalance {
+  set driver_net [[lindex $remove end] findITerm A]
+  set driver_net [$driver_net getNet]
+  set last_net [[[lindex $remove 0] findITerm Y] getNet]
+  foreach iterm [$last_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $driver_net
+    }
+  }
+  foreach inst $remove {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+    incr removed_buffers
+  }
+}
+if {$removed_buffers} {
+  set_disable_timing -from CLK -to GCLK [get_cells $functional_gates]
+  dict for {merge mean} $tree_means {
+    puts [format "ECO: tree of %s, mean tck arrival %.1f ps at SS after the rebalance" $merge \
+      [mean_arrival [tree_sinks [[[$block findInst $merge] findITerm Y] getNet]]]]
+  }
+  unset_disable_timing -from CLK -to GCLK [get_cells $functional_gates]
+  report_slack "After taking out $removed_buffers balance buffers"
 }
 
 # Repair hold first by swapping combinational cells on the short paths to the slowest threshold
@@ -182,7 +320,6 @@ dict for {kind count} $kinds {
 
 # Repair what is left: slew and capacitance on the extracted wires where they break a limit, then
 # setup and hold. Each repair inserts or moves cells, whose nets are routed again.
-global_route -start_incremental
 if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 }
