@@ -172,8 +172,12 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
+# A cell's place, orientation and footprint. The platform's flavours of a cell share one footprint,
+# pins and metal, and differ only in the implant layers, so a swap between them leaves every wire
+# valid and counts as no change.
 proc inst_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set footprint [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]
+  return [list $footprint [$inst getLocation] [$inst getOrient]]
 }
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -219,6 +223,75 @@ if {$removed_buffers} {
   }
   unset_disable_timing -from CLK -to GCLK [get_cells $functional_gates]
   report_slack "After taking out $removed_buffers balance buffers"
+}
+
+# Clock pins slower than eco_clock_slew at SS, taken by their driver. Where the driver stands more
+# than eco_clock_reach from the centre of its slow pins, the wire makes the slew, and a leaf buffer
+# goes in at that centre to drive them: on P17 a BUFx12f 25 um from 11 pclk registers gave them
+# 133 ps at TT against the 60 ps limit. Otherwise the driver is upsized, which keeps the pins
+# under the typical-corner limit, about 1.37 times faster than SS here. Both come before the
+# hold repair, since they move the arrival at those registers.
+proc db_inst {name} {
+  foreach form [list $name [string map {[ \\[ ] \\]} $name]] {
+    set inst [$::block findInst $form]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  error "ECO: no instance $name in the database"
+}
+set slow_drivers [dict create]
+foreach pin $slow_clock_pins {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  dict lappend slow_drivers [get_full_name $driver] $pin
+}
+set upsized [dict create]
+set leaf_buffers 0
+dict for {driver_name pins} $slow_drivers {
+  set driver [get_pins $driver_name]
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    set box [[db_inst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set centre_x [expr {$sum_x / [llength $pins]}]
+  set centre_y [expr {$sum_y / [llength $pins]}]
+  set box [[db_inst $name] getBBox]
+  set reach [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $centre_x,
+    ([$box yMin] + [$box yMax]) / 2.0 - $centre_y) / $dbu}]
+  if {$reach > $eco_clock_reach} {
+    set leaf_name eco_clkbuf_$leaf_buffers
+    insert_buffer -buffer_cell $clock_leaf_buffer -net [get_full_name [get_nets -of_objects $driver]] \
+      -load_pins $pins -location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]] \
+      -buffer_name $leaf_name -net_name eco_clknet_$leaf_buffers
+    # the new buffer's output net, found from a register that it drives (the command may append
+    # a number to the names that it is given)
+    set pin [lindex $pins 0]
+    set leaf_net [[[db_inst [get_full_name [get_cells -of_objects $pin]]] findITerm \
+      [get_property $pin lib_pin_name]] getNet]
+    $leaf_net setSigType CLOCK
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_name [[$iterm getInst] getName]
+      }
+    }
+    puts [format "ECO: %s drives %d slow clock pins from %.1f um: %s at their centre" $name \
+      [llength $pins] $reach $leaf_name]
+    incr leaf_buffers
+  } elseif {![dict exists $upsized $name] && [dict exists $clock_upsizes $master]} {
+    replace_cell $cell [dict get $clock_upsizes $master]
+    dict set upsized $name $master
+  }
+}
+puts "ECO: upsized [dict size $upsized] clock leaf buffers, inserted $leaf_buffers"
+if {[dict size $upsized] || $leaf_buffers} {
+  report_slack "After the clock leaf repair"
 }
 
 # Repair hold first by swapping combinational cells on the short paths to the slowest threshold
@@ -323,7 +396,83 @@ dict for {kind count} $kinds {
 if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 }
-repair_timing -setup -setup_margin $eco_setup_margin -verbose
+# Repair setup first by swapping combinational cells on the paths under the setup margin to the
+# fastest flavour, where each of the cell's pins keeps eco_swap_hold_margin of hold slack, since a
+# swap reroutes nothing. repair_timing, whose moves otherwise swap pins, resize and buffer, runs
+# only where a path still fails.
+proc fastest_flavour {master} {
+  if {![regexp {^(DFF|DHL|DLL|ICG|SDF|ASYNC)} $master]
+      && [regexp {^(.*_ASAP7_75t_)(L|R)$} $master all base flavour]
+      && [[ord::get_db] findMaster ${base}SL] ne "NULL"} {
+    return ${base}SL
+  }
+  return ""
+}
+proc least_hold_slack {cell} {
+  set least 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $least} {
+      set least $slack
+    }
+  }
+  return $least
+}
+set sped [dict create]
+for {set pass 1} {$pass <= $eco_swap_passes} {incr pass} {
+  set paths [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 1000 \
+    -endpoint_path_count 1]
+  set path_cells {}
+  foreach path $paths {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      set name [get_full_name $cell]
+      if {![dict exists $sped $name] && [fastest_flavour [get_property $cell ref_name]] ne ""} {
+        lappend cells $name $cell
+      }
+    }
+    lappend path_cells $cells
+  }
+  set count [llength $paths]
+  unset paths
+  set chosen [dict create]
+  set slacks [dict create]
+  foreach cells $path_cells {
+    set best ""
+    set best_slack $eco_swap_hold_margin
+    foreach {name cell} $cells {
+      if {![dict exists $slacks $name]} {
+        dict set slacks $name [least_hold_slack $cell]
+      }
+      if {[dict get $slacks $name] >= $best_slack} {
+        set best $cell
+        set best_slack [dict get $slacks $name]
+      }
+    }
+    if {$best ne ""} {
+      dict set chosen [get_full_name $best] $best
+    }
+  }
+  dict for {name cell} $chosen {
+    set master [get_property $cell ref_name]
+    replace_cell $cell [fastest_flavour $master]
+    dict set sped $name $master
+  }
+  puts "ECO: setup swap pass $pass, $count paths under $eco_setup_margin ps of setup,\
+    [dict size $chosen] cells swapped to the fastest flavour"
+  if {![dict size $chosen]} break
+}
+puts "ECO: [dict size $sped] cells swapped to the fastest flavour"
+if {[dict size $sped]} {
+  report_slack "After the setup swaps"
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin -verbose
+}
 # Insert hold buffers only where the swaps left less than eco_hold_floor; those then get the full
 # margin.
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -333,22 +482,6 @@ if {$hold_slack < $eco_hold_floor} {
   puts [format "ECO: hold %.1f ps after the swaps, at least %g ps: no hold buffers" $hold_slack \
     $eco_hold_floor]
 }
-
-# Upsize the leaf buffers of register and macro clock pins slower than eco_clock_slew at SS. That
-# keeps them under the typical-corner clock slew limit, which is about 1.37 times faster here.
-set upsized [dict create]
-foreach pin $slow_clock_pins {
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {[llength $driver] != 1} continue
-  set cell [get_cells -of_objects $driver]
-  set name [get_full_name $cell]
-  set master [get_property $cell ref_name]
-  if {![dict exists $upsized $name] && [dict exists $clock_upsizes $master]} {
-    replace_cell $cell [dict get $clock_upsizes $master]
-    dict set upsized $name $master
-  }
-}
-puts "ECO: upsized [dict size $upsized] clock leaf buffers"
 
 # Legalise only new and changed cells. Every other placed cell is locked meanwhile, so that its
 # routed wires stay valid.

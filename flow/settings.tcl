@@ -203,7 +203,13 @@ set eco_route_rounds 1
 # setup slack (ps), in up to this many passes.
 set eco_swap_setup_margin 40
 set eco_swap_passes 20
+# Swap cells on paths under the setup margin to the fastest flavour where every pin keeps this much
+# hold slack (ps).
+set eco_swap_hold_margin 15
 set eco_clock_slew 70
+# Drive slow clock pins from a new leaf buffer at their centre where their driver stands farther
+# than this (um); nearer, upsize the driver.
+set eco_clock_reach 10
 set clock_upsizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
