@@ -135,11 +135,13 @@ set trunk_tap_sinks 320
 # gave the sparse taps 35 to 55 ps from tap to register against 30 in the dense ones.
 set cluster_size 20
 set cluster_diameter 30
-# Route the trunk at double width on M6 and M7 and at double spacing, and price it on M6 and M7
-# in the estimates.
+# Route the trunk at three times the minimum width on M6 and M7 and at double spacing, and price
+# it on M6 and M7 in the estimates. The kit's rules M6.W.3 and M7.W.3 forbid a width that is an
+# even multiple of the minimum: at double width every trunk line end broke them (64 markers in
+# the 157 windows that sign-off checked on run P17).
 set trunk_rule clock_trunk
 set trunk_layers {M6 M7}
-set trunk_width *2
+set trunk_width *3
 set trunk_spacing *2
 
 # global route

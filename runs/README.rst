@@ -235,13 +235,15 @@ estimates. A dash means not run.
    * - P17
      - 7738af6
      - 36, per-address order, four design cycles, reads after closure
-     - detailed route; the trial for the release run
+     - final, with the ECO stage of 818ceeb; trial sign-off groups; the trial for the release run
      - +6.92 placed; -0.88 after the tree's repair (-328.6 before); -92.2 before and +27.2
-       after the global route's repair
+       after the global route's repair; +7.22 after the ECO (flow extraction)
      - 0
-     - +8.75 (tree); +10.01 at global route
+     - +8.75 (tree); +10.01 at global route; -18.9 routed, +7.21 after the ECO (flow
+       extraction)
      - 0 (13 extra iterations)
-     - 6 markers from the router after 20 passes, left to the ECO stage
+     - 6 ``Rect Only`` markers from the router on two trunks; ECO rule check: 0 violations
+       around its 14 rerouted nets
      - 146,569, -
      - 29,884
 
@@ -273,6 +275,8 @@ Records:
 - :doc:`route_memory`: the memory of the detailed route at each thread count.
 - :doc:`p13_route`: P11's global route run to the end, the clock branches on M6 and M7 (P14).
 - :doc:`p16_layout`: the mended RTL with the scan enable tree.
+- :doc:`p17_eco`: the ECO stage on P17's routed database: the tck trees balanced again on the
+  extraction, the final stage's net names, and the ECO route among the routed nets.
 - :doc:`eco_route`: the trials on R2's routed database that made the ECO stage route only the
   changed nets, and those on R3's that gave it the rule check and the threshold-voltage swaps.
 - :doc:`r3_signoff`: the third full ``make signoff``, the release run of 1.0.

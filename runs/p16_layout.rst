@@ -191,9 +191,10 @@ ECO stage, on its own extraction of the routed database (flow estimates, not sig
 residue before repair is 6 router markers, no slew or capacitance violation, setup +0.75 ps,
 hold -18.9 ps (TNS -2,234 ps) and 11 clock pins over 70 ps. Two swap passes move 14 ``BUFx2`` to
 RVT; the repair then gives 507 new or changed cells, and its route sessions route 1,781 nets
-(762 across changed cells, 6 at markers) to 6 router markers in about 35 min. The stage was
-stopped at the end of a session in its rule check, so the check's count, the mesh and final
-stages and the extraction are still to run.
+(762 across changed cells, 6 at markers) to 6 router markers in about 35 min. Its rule check
+found 171 violations between the routed nets and others, mostly corner spacing on M3 and M4,
+which its one round leaves. The stage was stopped in the mesh stage at the end of a session.
+What the ECO stage became on this database is in ``p17_eco.rst``.
 
 P17's clock report at the clock tree stage (SS, placement estimates) and its ``scan_switch``
 bound, in own sessions on ``4_cts.odb``:

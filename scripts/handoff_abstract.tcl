@@ -8,8 +8,10 @@ set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] .. flow geometry.tcl]
 
 # The rails along the notch edges are centred on them, so the block keeps the band of the
-# floorplan's clearance inside the notch and leaves the rest free.
-set edge [expr {$notch + $notch_clearance}]
+# floorplan's clearance inside the notch and leaves the rest free. The edge is rounded to the
+# abstract's 0.1 nm, since the sum in floating point (141.48 + 0.1 reads 141.57999...) would put
+# the clipped rectangles' own edges, written as 141.58, inside the notch.
+set edge [expr {round(($notch + $notch_clearance) * 10000) / 10000.0}]
 puts [format "handoff abstract: die %.2f um square, notch free from (%.2f, %.2f)" $side $edge $edge]
 
 # Write the netlist without fillers and taps for timing and simulation, and the netlist with

@@ -1,0 +1,202 @@
+P17: the ECO stage on the release RTL
+=====================================
+
+P17's routed database (``5_detail_route.odb``, ``p16_layout.rst``) is the one that the release
+run of release 1.1 rebuilds, since every stage up to the detailed route has the same inputs and
+thread counts. This record gives the ECO stage's runs on it, the trial sign-off that changed the
+final stage, and the changes that they led to. Figures are the flow's own (its extraction with
+the platform's rules, SS and FF in one session) unless a sign-off run is named.
+
+The first ECO
+-------------
+
+The ECO stage as it stood at c615e1e found 6 router markers, setup +0.75 ps, hold -18.9 ps (TNS
+-2,234 ps) and 11 clock pins over 70 ps. It swapped 14 ``BUFx2`` to RVT, inserted 173 hold
+buffers and changed 507 cells in all, and its route session, which held every other net as
+special shapes, routed the 1,781 nets around them to 6 router markers. Its rule check then found
+171 violations between the routed nets and others (corner spacing on M3 and M4, end-of-line
+keep-out), which its one round leaves.
+
+Trial sign-off
+--------------
+
+``signoff run signoff/dms_home.toml --only gatesim,logic,layout,decks,timing,goals`` on the final
+layout of that ECO (build folder ``signoff-p17a``), stopped after 49 minutes once its netlist
+checks had failed: ``size``, ``placement`` and ``grid`` passed; ``rtl``, ``structure``,
+``crossings``, ``equiv`` and the final-netlist part of ``gatesim`` stopped because the netlist
+reader met an instance and a net of one name (``clock_trunk_cclk_0``). The helper that places the
+scan enable tree, tck's route and the clock trunks names each buffer's output net after the
+buffer, 436 nets in all. The final stage now renames those nets (7a771db); the next trial run
+(``signoff-p17b``, stopped after 11 minutes to free the machine) passed ``structure`` and
+``equiv`` on the renamed netlist.
+
+Why hold fell after the detailed route
+--------------------------------------
+
+Hold read +10.0 ps after the global route's repair and -18.9 ps on the extraction of the routed
+database. In an own session on that database and its extraction (the flow's constraints, both
+corners), 276 endpoints are under the ECO's 8 ps hold margin, 271 of them on tck and 5 on cclk,
+and 255 are below zero, all on tck and all into the pclk domain: 243 from cclk registers
+(``u_apb.counter_hold`` into ``u_apb.snapshot``, ``order_ack`` and ``snapshot_ack`` into their
+synchronisers' first stages) and 12 from ports that shift mode times on tck (``apb_pwdata``,
+``apb_psel``, ``scan_in[16]``). On the worst, ``counter_hold[20]`` is clocked at 102.8 ps at FF
+through the cclk tree and ``snapshot[20]`` at 165.3 ps through the pclk tree.
+
+The clock tree stage balances the mean tck arrival of the three register trees by chains of
+balance buffers at the merges of the earlier trees, on wires priced at M5. Mean tck arrival at
+the registers of each tree (SS, and FF in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - registers
+     - balance buffers
+     - clock tree stage
+     - routed, extracted
+     - least to latest, extracted
+   * - cclk
+     - 17,098
+     - 0
+     - 275.0
+     - 202.1 (109.7)
+     - 182.0 to 217.9
+   * - lclk
+     - 958
+     - 4 (60.1 ps)
+     - 275.6
+     - 211.5 (115.3)
+     - 205.6 to 218.4
+   * - pclk
+     - 323
+     - 8 (118.8 ps)
+     - 279.6
+     - 259.7 (142.6)
+     - 242.6 to 285.9
+
+The cclk tree, whose delay is mostly in its wide trunks on M6 and M7, comes out 73 ps faster than
+priced, and the pclk tree, whose chain is cells, 20 ps faster. That puts the pclk registers up to
+62 ps after the cclk registers at FF, which is the hold loss, and makes tck's skew in shift
+103.9 ps (285.9 against 182.0 ps) against the 80 ps of the specification.
+
+The ECO stage now balances the trees again on its extraction (7a771db): it takes out of each chain
+the buffers nearest the trunk while the tree stays within half the balance tolerance below the
+latest mean that any tree can reach, and moves the trunk's input to the net before them. On P17
+it took 4 of the pclk chain's 8 buffers out (mean 200.8 ps against cclk's 202.1 ps). Hold then
+read +4.55 ps, and +7.21 ps after 4 ``BUFx2`` swaps, above the stage's 4 ps floor, so no hold
+buffer went in. With the setup repair (one ``XOR2x2`` resized) and one clock leaf buffer upsized,
+2 cells changed and 23 nets were routed again (6 at router markers, 13 across the changed cells).
+
+The route with the other nets held
+----------------------------------
+
+With every other net held as special shapes, the route session routed the 23 nets to 6 router
+markers (91 after the first pass, 6 from the fourth of 20 passes; 21 min, 15.2 GB), and the rule
+check found 16 violations in 63 tiles: 9 corner spacing on M2 and M3, 6 end-of-line keep-out on
+M4 and M5 and one end-of-line spacing on M4. That is one violation for about one routed net in two, as
+on R3 (146 for 335 nets); the router skips the corners of special shapes.
+
+The 6 router markers are ``Rect Only`` on M6 at two stacks from M5 to M7 of the wide clock trunks
+``clock_trunk_cclk_1`` and ``clock_trunk_lclk``, the same 6 that the detailed route left after
+20 passes. Routing those two nets again in the ECO does not change them.
+
+Clock pins over the slew limit
+------------------------------
+
+The 11 clock pins over 70 ps at SS are ``u_apb.snapshot`` registers that the leaf buffer
+``clkbuf_3_6_0_clock_trunk_pclk_3`` (``BUFx12f``) drives from 26.2 um away. In own sessions on the
+routed database and its extraction they read 133.0 ps at TT and 133.7 ps at SS, against the 60 ps
+at TT of the specification; no other register clock pin is over 45 ps at TT. The ECO stage
+upsized that buffer to ``BUFx16f``, which leaves the wire as long. It now puts a leaf buffer at
+the centre of such pins where their driver stands more than ``eco_clock_reach`` (10 um) away,
+and upsizes the driver only where it is nearer, before the hold repair, since either moves the
+arrival at those registers. On P17 that is ``eco_clkbuf_040274``; the slew that it gives is for
+the extraction of the final layout to show.
+
+Setup without a reroute
+-----------------------
+
+The setup repair resized one ``XOR2x2`` to SLVT and swapped its input pins, which took its nets
+into the reroute. It now swaps cells on the paths under the 5 ps setup margin to SLVT where each
+of their pins keeps 15 ps of hold slack (``eco_swap_hold_margin``), and runs ``repair_timing``
+only while a path fails; a swap between the platform's flavours no longer counts as a changed
+cell. On P17 one swap took setup from +0.75 to +7.22 ps, with hold at +7.21 ps. The repair then
+changed one cell, the new leaf buffer, and listed 14 nets to reroute: the two trunks with router
+markers, the 9 nets whose M1 or M2 wires cross the new buffer, its two nets and the net that
+now drives the pclk trunk.
+
+Routes tried for the changed nets
+---------------------------------
+
+Each ran on the repaired database of the 23 nets above unless stated, at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - route session
+     - result
+   * - other nets held as special shapes (the stage as committed)
+     - 6 router markers (91 after the first pass), 21 min, 15.2 GB; the rule check found 16
+       violations
+   * - the same, the routed nets at twice the minimum spacing for the session
+     - 887 router markers after the first pass and about 660 after the second (most where the
+       wider spacing meets pins); stopped
+   * - the same, at each layer's corner spacing and end-of-line keep-out (0.02 um on M2, 0.026
+       on M3, 0.048 on M4 and M5, 0.064 on M6 and M7)
+     - 897 router markers after the first pass; stopped
+   * - every net regular with its wire and guides, the changed nets without a wire
+     - track assignment on every net, first pass 58 min and 1,004 markers at 46 GB; stopped in
+       the second pass
+
+On the flow's sample design on the ASAP7 platform (its own route, 5 and then 31 nets' wires
+taken up), a detailed route with every net regular routed the nets without a wire among the
+routed ones, whether the other nets kept their guides or lost them; afterwards 24 and 22 wires
+differed from the sample's own route, fewer than the 31 taken up, and ``drt::check_drc`` found
+the same 5 violations as on the sample's own route, none new.
+
+The ECO stage at 818ceeb
+------------------------
+
+``make final`` from P17's routed database with the stage at 818ceeb (8 threads):
+
+- repair session, 8.0 min, 5.9 GB: 4 balance buffers out of the pclk chain, hold +4.55 ps; one
+  leaf buffer ``eco_clkbuf_040274`` for the 11 slow ``u_apb.snapshot`` clock pins (26.2 um from
+  their driver); 4 ``BUFx2`` swapped to RVT (hold +7.21 ps) and one cell to SLVT (setup
+  +7.22 ps); no hold buffer; 1 new cell and 14 nets to reroute;
+- route session with the other nets held, 23.7 min, 14.1 GB: 103 router markers after the first
+  pass and 6 after the last, the same 6 ``Rect Only`` markers on the two trunks;
+- rule check, 4.7 min: 46 tiles around the 14 nets, 0 violations between a routed net and
+  another;
+- mesh and final stages as before, with 436 nets renamed.
+
+So at this residue the route session holds: every route that left violations on P17 and R3 had
+taken up signal nets across changed cells and their neighbours by the hundred (335 to 1,781
+nets), and the stage now takes up none for a swap. A residue that needs hold buffers or resized
+cells by the hundred would still meet the router's blind spot; the incremental route of the table
+above is the way round it that the sample design supports, at about an hour a pass on this block.
+
+Trial sign-off of the layout
+----------------------------
+
+``signoff run signoff/dms_home.toml --only gatesim,logic,layout,decks,timing,goals -j 6`` (build
+folder ``signoff-p17c``) on the final layout of the ECO at 7a771db (the rebalanced tree, the 23
+nets routed with the others held, 16 rule violations left by the ECO route). Its final stage
+wrote the layout again while the run went on; the run had copied the database and cut the GDS
+into its DRC windows before that.
+
+- Passed: ``size`` (122,166 cells), ``structure``, ``equiv``, ``rtl`` and ``gatesim`` (24 of
+  24) on the renamed netlist, ``placement``, ``lvs`` (the GDS traced to the cells' pins; the kit
+  has no LVS deck) and ``crossings`` (15 of 15).
+- ``drc`` failed, 3 of 8 items, on the 157 windows of 784 that it checks:
+
+  - ``M2.S.6`` (1), ``M3.S.6`` (6) and ``M4.S.2`` (2) at the ECO route's corner-spacing and
+    end-of-line violations, the same places as the stage's rule check;
+  - ``M6.W.3`` (36) and ``M7.W.3`` (28), a width that is an even multiple of the minimum: the
+    line ends of the clock trunks, which the trunk rule drew at twice the minimum width
+    (64 nm) on M6 and M7.
+
+The trunk rule now draws three times the minimum width (96 nm, settings of the clock tree
+stage). That changes the flow from the clock tree stage on, so P17's routed database is no
+longer the one that the release run rebuilds: the next trial, P18, runs from P17's placement with
+the new trunks.

@@ -38,12 +38,29 @@ testbench check that fails on the RTL before the mend:
 Run P16 took the mended RTL through global route with the scan enable tree, at +27.2 ps of setup
 and +10.0 ps of hold and no overflow (`runs/p16_layout.rst`). Run P17 repeats the flow on the RTL
 of 7738af6, whose window differs from P16's in one statement that the four-state simulation
-needed, as the trial for the release run. P17's global route reads +27.2 ps of setup and
-+10.0 ps of hold after repair with no overflow, and its detailed route left 6 router markers
-after 20 passes in 3 h 44 min at a peak of 48.4 GB, about twice P13's time. The earlier trials P9 to P14 were made on the RTL
-before the mends (`runs/p9_placement.rst`, `runs/p13_route.rst`). No release 1.1
-run exists yet, so the sign-off figures below are those of run R4, the sign-off run of release
-1.0, apart from the rows marked 1.1.
+needed, as the trial for the release run: +27.2 ps of setup and +10.0 ps of hold after the global
+route's repair with no overflow, and 6 router markers left after 20 detailed-route passes in
+3 h 44 min at a peak of 48.4 GB. The earlier trials P9 to P14 were made on the RTL before the
+mends (`runs/p9_placement.rst`, `runs/p13_route.rst`).
+
+P17's ECO stage and trial sign-off changed the back end (`runs/p17_eco.rst`). On the extraction
+of the routed database the pclk tree's mean tck arrival was 57.6 ps after the cclk tree's at SS,
+since the clock tree stage balances the trees on wires priced at M5: 255 hold misses in shift
+down to -18.9 ps and 103.9 ps of tck skew. The ECO stage now takes balance buffers out by the
+extraction (4 of the pclk chain's 8 on P17), after which no hold buffer is needed. It drives a
+group of slow clock pins from a new leaf buffer where their driver stands far from them (11 pins
+at 133 ps of slew at TT on P17), repairs setup by swaps between the platform's flavours first,
+and reroutes nothing for such a swap. The final stage renames the 436 nets that bore an
+instance's name, which the sign-off netlist reader refused. With these the
+ECO stage on P17 reroutes 14 nets, and its rule check finds no violation around them; a residue
+that needs cells by the hundred would still leave corner-spacing violations, since the route
+session holds the other nets as special shapes (the routes tried in its place are in the same
+record). P17's trial sign-off passed the netlist checks, LVS and crossings; its DRC found the
+line ends of the clock trunks, drawn at twice the minimum width on M6 and M7, against the kit's
+rules M6.W.3 and M7.W.3. The trunks are now three times the minimum width, so the next trial,
+P18, runs again from the clock tree stage, and the release run is to rebuild P18's views. No
+release 1.1 run exists yet, so the sign-off figures below are
+those of run R4, the sign-off run of release 1.0, apart from the rows marked 1.1.
 
 Run R4 (`runs/r4_signoff.rst`) is `make signoff` from a clean clone of 379fce4 with an empty
 build folder and HOME, moved to later commits during the run before the first stage that each
@@ -173,7 +190,7 @@ run P17's placement and clock tree. Other targets:
 | `make pulse-netlist` | the pulse sequences on the controllers of the final netlist |
 | `make scan-shift`, `make gray-skew`, `make slvt-share` | the project's own checks on the placed database |
 | `make cts`, `make route-global`, `make route`, `make final` | clock tree, global and detailed route, the mesh stage, fill, DEF and GDS |
-| `make eco` | the ECO stage on the routed database: its own extraction; a repair session that repairs hold first by threshold-voltage swaps, which keep every wire, and inserts cells only for what is left; a route session that routes only the changed nets while it holds every other net in place; and a rule check around the routed nets, since the router misses corner spacing to held nets (`runs/eco_route.rst`); a clean database passes through unchanged |
+| `make eco` | the ECO stage on the routed database: its own extraction; the tck trees balanced again by taking out balance buffers where the extraction shows a tree late; slow clock pins driven from a new leaf buffer where their driver stands far from them; a repair session that repairs hold and then setup first by swaps between the platform's flavours, which keep every wire, and inserts cells only for what is left; a route session that routes only the changed nets while it holds every other net in place; and a rule check around the routed nets, since the router misses corner spacing to held nets (`runs/eco_route.rst`, `runs/p17_eco.rst`); a clean database passes through unchanged |
 | `make macro-views` | the macro Liberty views without placeholder power that sign-off reads |
 | `make signoff` | the flow to GDS, the SPEF, `signoff run signoff/dms_home.toml` and every own check on the final layout, with a pass or fail table; it takes hours and runs outside CI |
 | `make handoff` | GDS, LEF, netlists, SPEF per corner, a Liberty view per mode and corner, the stand-alone mode SDCs and the pin table in `build/handoff/`; `make handoff-update` copies the text views into `handoff/` |
