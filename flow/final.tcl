@@ -29,8 +29,9 @@ puts "Dropped $empty_wires empty special wires"
 
 # Give each net that bears an instance's name a name of its own, because Verilog has one name
 # space for nets and instances and a netlist reader stops on the second of the two (Yosys: a cell
-# cannot be added where a signal of its name exists). The helper that places the scan enable tree,
-# tck's route and the clock trunks names each buffer's output net after the buffer.
+# cannot be added where a signal of its name exists). place_buffer (flow/partition.tcl), which
+# places the scan enable tree, tck's route and the clock trunks, names each buffer's output net
+# after the buffer.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]

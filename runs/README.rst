@@ -246,6 +246,17 @@ estimates. A dash means not run.
        around its 14 rerouted nets
      - 146,569, -
      - 29,884
+   * - P18
+     - 3753814 (flow), 7738af6 (RTL)
+     - 36, per-address order, four design cycles, reads after closure
+     - clock tree, from P17's placement, with the trunks at three times the minimum width
+     - +0.51 after the tree's repair (-322.3 before)
+     - 0
+     - +8.85 (tree)
+     - \-
+     - \-
+     - 146,569, -
+     - 29,884
 
 From R1 on, the figures are the sign-off command's, with extracted parasitics. P8 is a trial of
 the per-address order, before it was built. P9 to P11 take the release 1.1 block through the

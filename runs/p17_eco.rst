@@ -24,7 +24,7 @@ Trial sign-off
 layout of that ECO (build folder ``signoff-p17a``), stopped after 49 minutes once its netlist
 checks had failed: ``size``, ``placement`` and ``grid`` passed; ``rtl``, ``structure``,
 ``crossings``, ``equiv`` and the final-netlist part of ``gatesim`` stopped because the netlist
-reader met an instance and a net of one name (``clock_trunk_cclk_0``). The helper that places the
+reader met an instance and a net of one name (``clock_trunk_cclk_0``). The procedure that places the
 scan enable tree, tck's route and the clock trunks names each buffer's output net after the
 buffer, 436 nets in all. The final stage now renames those nets (7a771db); the next trial run
 (``signoff-p17b``, stopped after 11 minutes to free the machine) passed ``structure`` and
@@ -196,7 +196,69 @@ into its DRC windows before that.
     line ends of the clock trunks, which the trunk rule drew at twice the minimum width
     (64 nm) on M6 and M7.
 
+- ``grid``, ``macros``, ``power``, ``parasitics`` and ``corners`` passed.
+- ``electrical`` failed on one item: the ports ``cclk``, ``lclk`` and ``pclk`` meet logic (the
+  clock controllers' gates) with no buffer between.
+- ``slack`` failed, 67 of 78 items, on the layout of this ECO:
+
+  .. code-block:: text
+
+     setup func SS     -6.6 ps  19 endpoints  g_ingress[3].u_ingress.queue_head[2] to u_window.port_count[62]
+     hold  func FF    -10.7 ps 145 endpoints  g_ingress[1].u_ingress.read_gray[2] to u_sync_write.q[4]/SI
+     hold  shift SS   -14.4 ps   2 endpoints  u_apb.snapshot_request to u_apb.u_sync_request.stage_first[1]
+     hold  shift TT   -32.8 ps   6 endpoints  the same path
+     hold  shift FF   -46.1 ps 165 endpoints  the same path
+     output hold shift TT -1.2 ps, FF -18.5 ps (34 of 427)  u_apb.prdata[27] to apb_prdata[27]
+
+  The same setup and func hold misses appear in capture and ``scan_switch``. The ECO session had
+  read setup +0.75 ps and hold +7.21 ps on the flow's own extraction, so sign-off reads setup about
+  7 ps and hold about 18 ps worse here. The shift misses run out of the pclk domain, which the
+  rebalance brought 57.6 ps earlier at SS: the rebalance aimed at the trees' mean arrival and was
+  judged in a session whose net into the pclk trunk kept its old parasitics, so it over-corrected
+  for the paths from pclk registers into cclk synchronisers and to the APB outputs.
+- ``routing``, ``ir`` and the checks after them had not ended when this record was written, nor
+  had the timing and routing groups of the run on the 818ceeb layout (``signoff-p17d``).
+
+What these ask of the back end before the release run: a rebalance bounded by the hold of the
+paths in both directions between the trees, timed on parasitics extracted after it; an ECO setup
+margin that covers the gap between the flow's extraction and sign-off's; and buffers at the
+functional clock ports.
+
+``make handoff`` on P17's final layout of the ECO at 818ceeb first refused the abstract: its check of the notch compared
+the clipped obstructions' own edge, written as 141.58 um, with 141.48 + 0.1 in floating point.
+With the edge rounded (3753814) it wrote the LEF, nine Liberty views, three SDCs, the pin table,
+the netlists, SPEF per corner and the GDS, and its two own faults (a swapped pin order file, a
+wire planted in the notch) failed as they must. Those views are P17's and were not committed.
+
 The trunk rule now draws three times the minimum width (96 nm, settings of the clock tree
 stage). That changes the flow from the clock tree stage on, so P17's routed database is no
 longer the one that the release run rebuilds: the next trial, P18, runs from P17's placement with
 the new trunks.
+
+P18: the clock tree stage with the wider trunks
+-----------------------------------------------
+
+P18 runs the flow of 3753814 from P17's placement (every key up to the detailed placement
+unchanged), in the main checkout's build folder. The clock tree stage (17.6 min, 3.3 GB) balances
+the mean tck arrival to cclk 263.0, lclk 258.5 and pclk 263.3 ps (P17: 275.0, 275.6 and 279.6 ps,
+the lower resistance of the wider trunks priced in), inserts 5,596 hold buffers (P17: 6,047) and
+leaves setup at +0.51 ps and hold at +8.85 ps (P17: -0.88 and +8.75 ps). Its clock report (SS,
+placement estimates):
+
+.. code-block:: text
+
+   mode     clock registers  insertion      skew
+   func     cclk      17098   257.4 ps   26.2 ps
+   func     lclk        958   227.4 ps   19.2 ps
+   func     pclk        323   264.7 ps   13.1 ps
+   shift    tck       18379   275.3 ps   26.8 ps
+   capture  tck         323   272.4 ps   13.1 ps
+
+   tck by segment, shift: pin to gate, gate and merge, tree least / mean / latest, in all
+   cclk   50.9   49.6   148.5 / 162.6 / 174.8   275.3
+   lclk   50.9   41.6   156.0 / 166.5 / 175.2   267.7
+   pclk   14.4   40.6   204.4 / 210.7 / 217.5   272.5   tree over 210.0
+   CLOCK REPORT PASS: 7 clocks within 350.0 ps insertion and 80.0 ps skew
+
+P18's global route, detailed route, ECO and final stages, its trial sign-off and its hand-off
+views are still to run; the release run is to rebuild those views from one clean commit.

@@ -58,8 +58,12 @@ session holds the other nets as special shapes (the routes tried in its place ar
 record). P17's trial sign-off passed the netlist checks, LVS and crossings; its DRC found the
 line ends of the clock trunks, drawn at twice the minimum width on M6 and M7, against the kit's
 rules M6.W.3 and M7.W.3. The trunks are now three times the minimum width, so the next trial,
-P18, runs again from the clock tree stage, and the release run is to rebuild P18's views. No
-release 1.1 run exists yet, so the sign-off figures below are
+P18, runs again from the clock tree stage, and the release run is to rebuild P18's views. The
+same trial read sign-off timing on a rebalanced layout for the first time: setup -6.6 ps in func
+at SS, hold -10.7 ps in func and -46.1 ps in shift at FF, the latter on paths out of the pclk
+domain that the rebalance moved too early, and the clock ports `cclk`, `lclk` and `pclk` without
+a buffer. Those are open before P18's ECO stage (`runs/p17_eco.rst`). No release 1.1 run exists
+yet, so the sign-off figures below are
 those of run R4, the sign-off run of release 1.0, apart from the rows marked 1.1.
 
 Run R4 (`runs/r4_signoff.rst`) is `make signoff` from a clean clone of 379fce4 with an empty
