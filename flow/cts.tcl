@@ -142,6 +142,23 @@ repair_clock_inverters
 
 source [file join [file dirname [info script]] partition.tcl]
 
+# Buffer each functional clock at its pin, so that the port drives one buffer and no logic: each
+# port met the clock controller's gates with no buffer between (electrical check, P17's trial
+# sign-off). The buffer drives every load that the port drove; tck's own route starts the same way.
+set master [[ord::get_db] findMaster $clock_port_buffer]
+foreach port_name $clock_ports {
+  set port_net [[$block findBTerm $port_name] getNet]
+  set port_loads [$port_net getITerms]
+  set pin_box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set net [place_buffer $master clock_port_$port_name $port_net \
+    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}] CLOCK]
+  foreach iterm $port_loads {
+    $iterm connect $net
+  }
+  puts "Buffered $port_name at its pin: clock_port_$port_name drives [llength $port_loads] loads"
+}
+
 create_ndr -name $trunk_rule -spacing $trunk_spacing \
   -width [concat {*}[lmap layer $trunk_layers {list $layer $trunk_width}]]
 set wide_rule [$block findNonDefaultRule $trunk_rule]
@@ -248,7 +265,8 @@ detailed_placement
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {$name in $clock_merges || $name in $trunk_names || [string match tck_route_* $name]} {
+  if {$name in $clock_merges || $name in $trunk_names || [string match tck_route_* $name]
+      || [string match clock_port_* $name]} {
     dict set held $name [$inst getLocation]
   }
 }

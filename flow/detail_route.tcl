@@ -3,6 +3,12 @@
 source [file join [file dirname [info script]] settings.tcl]
 read_db $::env(FLOW_DB_IN)
 set reports $::env(FLOW_REPORTS)
+set block [ord::get_db_block]
+
+# Rename first, so that the router's rule report and the extraction for the ECO stage use the
+# names that the layout keeps.
+source [file join [file dirname [info script]] net_names.tcl]
+rename_instance_nets $block detail_route
 
 # route on the global router's guides, which the database keeps
 if {![grt::have_routes]} {

@@ -11,6 +11,55 @@ set reports $::env(FLOW_REPORTS)
 # route and took the session over the machine's 47 GB.
 read_spef -corner slow $::env(FLOW_ECO_SPEF)
 read_spef -corner fast $::env(FLOW_ECO_SPEF)
+
+# Stop where the extraction leaves a routed net unannotated or partly annotated, because its delay
+# would then be read as none. On P17 the nets that bore an instance's name were read partly
+# (flow/net_names.tcl), and this stage saw the cclk tree about 100 ps early. A driver may stay
+# unannotated only where its net has no wire: unused inputs, the tree builder's dummy loads and
+# open macro outputs.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [split [sta::redirect_string_end] "\n"]
+set partial -1
+set unannotated -1
+set section ""
+set wired {}
+foreach line $annotation {
+  if {[regexp {^Found (\d+) unannotated drivers} $line all unannotated]} {
+    set section none
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line all partial]} {
+    set section partial
+  } elseif {$section eq "none" && [regexp {^\s*(\S+)\s*$} $line all name]} {
+    set name [string map {\\ {}} $name]
+    set slash [string last / $name]
+    set term NULL
+    foreach form [list $name [string map {[ \\[ ] \\]} $name]] {
+      if {$slash < 0} {
+        set term [$block findBTerm $form]
+      } else {
+        set inst [$block findInst [string range $form 0 [expr {[string last / $form] - 1}]]]
+        if {$inst ne "NULL"} {
+          set term [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        }
+      }
+      if {$term ne "NULL"} break
+    }
+    if {$term eq "NULL"} {
+      lappend wired "$name (not found)"
+    } elseif {[$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL"} {
+      lappend wired $name
+    }
+  }
+}
+if {$partial < 0 || $unannotated < 0} {
+  error "ECO: the parasitic annotation report has no driver counts"
+}
+puts "ECO: $unannotated drivers unannotated, [llength $wired] of them on a routed wire;\
+  $partial partly annotated"
+if {$partial > 0 || [llength $wired] > 0} {
+  error "ECO: $::env(FLOW_ECO_SPEF) leaves $partial drivers partly annotated and [llength $wired]\
+    routed drivers unannotated: [lrange $wired 0 9]"
+}
 report_slack "Routed, before the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

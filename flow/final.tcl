@@ -27,27 +27,9 @@ foreach net [$block getNets] {
 }
 puts "Dropped $empty_wires empty special wires"
 
-# Give each net that bears an instance's name a name of its own, because Verilog has one name
-# space for nets and instances and a netlist reader stops on the second of the two (Yosys: a cell
-# cannot be added where a signal of its name exists). place_buffer (flow/partition.tcl), which
-# places the scan enable tree, tck's route and the clock trunks, names each buffer's output net
-# after the buffer.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} {
-    continue
-  }
-  set new_name ${name}_net
-  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
-    append new_name _
-  }
-  if {![$net rename $new_name]} {
-    error "final: could not rename net $name"
-  }
-  incr renamed
-}
-puts "Renamed $renamed nets that bore an instance's name"
+# Nets that the ECO stage added with an instance's name get a name of their own too.
+source [file join [file dirname [info script]] net_names.tcl]
+rename_instance_nets $block final
 write_db $::env(FLOW_DB_OUT)
 
 # Drop the notch's routing obstructions from the DEF only, because the GDS must hold drawn shapes

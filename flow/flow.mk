@@ -95,6 +95,8 @@ flow_extra_2_pins := flow/dms_home.pins
 flow_extra_3_resize := flow/scan_enable.tcl flow/partition.tcl
 flow_extra_4_cts := flow/corners.tcl flow/partition.tcl
 flow_extra_5_global_route := flow/corners.tcl
+flow_extra_5_detail_route := flow/net_names.tcl
+flow_extra_6_final := flow/net_names.tcl
 flow_extra_5_eco := flow/corners.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_guides.tcl \
   flow/eco_check.tcl flow/eco_check_tiles.tcl
 flow_env_5_eco := FLOW_ECO_SPEF=$(flow_build)/eco/5_detail_route.spef FLOW_ECO_NETS=$(flow_build)/eco/5_eco_nets.txt \

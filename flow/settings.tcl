@@ -127,6 +127,9 @@ set hold_margin 10
 # Lay tck's own route from its pin to the controllers with a buffer at least every segment (um).
 set tck_route_buffer BUFx16f_ASAP7_75t_SL
 set tck_route_segment 150
+# Buffer the functional clocks at their pins.
+set clock_ports {cclk lclk pclk}
+set clock_port_buffer BUFx16f_ASAP7_75t_SL
 # Split each register tree into quarters by count until a part holds at most the tap size, with
 # a trunk buffer at the centre of each part. The tree builder only clusters the sinks of a tap.
 set trunk_buffer BUFx24_ASAP7_75t_SL
