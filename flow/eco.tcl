@@ -17,9 +17,12 @@ read_spef -corner fast $::env(FLOW_ECO_SPEF)
 # (flow/net_names.tcl), and this stage saw the cclk tree about 100 ps early. A driver may stay
 # unannotated only where its net has no wire: unused inputs, the tree builder's dummy loads and
 # open macro outputs.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [split [sta::redirect_string_end] "\n"]
+proc annotation_report {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  return [split [sta::redirect_string_end] "\n"]
+}
+set annotation [annotation_report]
 set partial -1
 set unannotated -1
 set section ""
@@ -98,18 +101,20 @@ puts [format "ECO residue: %d markers, %d slew and %d capacitance violations, se
   hold %.1f ps, %d clock pins over %g ps" $marker_count $slew_count $cap_count $setup_slack \
   $hold_slack [llength $slow_clock_pins] $eco_clock_slew]
 
-# Balance the register trees for tck again on the extraction. The clock tree stage delayed the
-# trees whose mean tck arrival was early with chains of balance buffers at their merges, on wires
-# priced at M5. The cclk tree, whose delay is mostly in its wide trunks on M6 and M7, comes out of
-# extraction far faster than that price, and the pclk tree, whose balance chain is cells, little
-# faster: on run P17's routed database the mean tck arrival at SS read cclk 202.1, lclk 211.5 and
-# pclk 259.7 ps (275.0, 275.6 and 279.6 ps at the clock tree stage). The pclk registers then
-# clocked up to 62 ps after the cclk registers at FF, which shift mode times on tck: 255 hold
-# misses down to -18.9 ps from cclk registers and tck-timed inputs into the pclk domain, and
-# 103.9 ps of tck skew. So the balance buffers nearest the trunk are taken out of each chain
-# whose tree reads more than balance_tolerance later than the reference, the latest mean that a
-# tree can reach with its whole chain out, as long as the tree stays within half the tolerance
-# below it. A removed buffer's loads move to its driver's net, which is routed again.
+# Balance the clock trees again on the extraction, at FF, where hold binds, by swapping clock
+# buffers to a slower flavour: a swap keeps the cell's footprint, pins and metal, so it needs no
+# route and leaves the extraction valid. The clock tree stage balanced the taps of each register
+# tree, and the three trees' mean tck arrival, on estimated wires, and the extraction spreads
+# them: on P17's routed database the cclk tree's 64 taps read 167.4 to 204.0 ps at FF, and 128 of
+# the 146 hold misses in the cclk domain (down to -10.7 ps, scan hops into the next tap's
+# registers) ran from an early tap into one 7.6 to 23.3 ps later; the trees' means read cclk
+# 304.6, lclk 293.6 and pclk 286.4 ps at SS, and shift mode times the paths between them on tck.
+# Inserted or removed buffers would change the nets whose parasitics judge them. So, top down,
+# each buffer above the taps (trunk, tap, delay and balance buffers) whose taps all read more than
+# half the balance tolerance before the tree's latest tap goes one flavour slower (SLVT, LVT,
+# RVT), while its latest tap stays within half the tolerance after; then each tree whose mean
+# reads so far before the latest tree's slows its balance chain and roots alike, or its top
+# buffers together where no buffer lies above all its taps.
 proc tree_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -133,77 +138,172 @@ proc tree_sinks {net} {
   }
   return $sinks
 }
-proc mean_arrival {pins} {
+# mean arrival at FF, the early arrival of the fast corner
+proc fast_mean {pins} {
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set total [expr {$total + [get_property $pin arrival_min_rise]}]
   }
   return [expr {$total / [llength $pins]}]
 }
-# the balance chain behind a merge, from the merge towards the trunk
-proc balance_chain {merge} {
-  set chain {}
-  set net [[$::block findInst $merge] findITerm Y]
-  set net [$net getNet]
-  while {1} {
-    set loads {}
+proc slower_flavour {master} {
+  if {[regexp {^(BUF.*_ASAP7_75t_)(SL|L)$} $master all base flavour]} {
+    set slower ${base}[dict get {SL L L R} $flavour]
+    if {[[ord::get_db] findMaster $slower] ne "NULL"} {
+      return $slower
+    }
+  }
+  return ""
+}
+# The buffers above the taps of a tree, top down, each with the taps below it. A tap is a trunk
+# buffer that drives no trunk buffer; the trunk, its delay buffers and the balance chain behind
+# the merge lie above.
+proc tree_nodes {merge} {
+  set nodes {}
+  set below [dict create]
+  set queue [list [list [[[$::block findInst $merge] findITerm Y] getNet] {}]]
+  set taps {}
+  set tops {}
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net path
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+          || !([string match clock_trunk_* $name] || [string match *_balance_* $name])} continue
+      set output [[$inst findITerm Y] getNet]
+      set trunk_loads 0
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && [string match clock_trunk_* [[$load getInst] getName]]} {
+          set trunk_loads 1
+        }
+      }
+      lappend nodes $inst
+      if {![llength $path]} {
+        lappend tops $inst
+      }
+      if {[string match clock_trunk_* $name] && ![string match *_delay_* $name] && !$trunk_loads} {
+        lappend taps $inst
+        foreach above [concat $path [list $inst]] {
+          dict lappend below [$above getName] $inst
+        }
+      } else {
+        lappend queue [list $output [concat $path [list $inst]]]
       }
     }
-    if {[llength $loads] != 1} break
-    set inst [[lindex $loads 0] getInst]
-    if {![string match *_balance_* [$inst getName]] || [[$inst getMaster] getName] ne $::balance_buffer} break
-    lappend chain $inst
-    set net [[$inst findITerm Y] getNet]
   }
-  return $chain
+  return [list $nodes $below $taps $tops]
 }
 set_disable_timing -from CLK -to GCLK [get_cells $functional_gates]
-set tree_means [dict create]
-set tree_chains [dict create]
-set reference -1e9
+set clock_swaps 0
+set half_tolerance [expr {$balance_tolerance / 2.0}]
+set tree_roots [dict create]
+set tap_drops [dict create]
 foreach merge $clock_merges {
-  set mean [mean_arrival [tree_sinks [[[$block findInst $merge] findITerm Y] getNet]]]
-  set delays {}
-  foreach inst [balance_chain $merge] {
-    set name [$inst getName]
-    lappend delays $inst [expr {[get_property [get_pins $name/Y] arrival_max_rise]
-      - [get_property [get_pins $name/A] arrival_max_rise]}]
+  lassign [tree_nodes $merge] nodes below taps tops
+  set tap_sinks [dict create]
+  set tap_means [dict create]
+  foreach tap $taps {
+    dict set tap_sinks [$tap getName] [tree_sinks [[$tap findITerm Y] getNet]]
+    dict set tap_means [$tap getName] [fast_mean [dict get $tap_sinks [$tap getName]]]
   }
-  dict set tree_means $merge $mean
-  dict set tree_chains $merge $delays
-  set chain_delay 0.0
-  foreach {inst delay} $delays {
-    set chain_delay [expr {$chain_delay + $delay}]
+  set first [dict values $tap_means]
+  set latest [tcl::mathfunc::max {*}$first]
+  set swaps 0
+  set roots {}
+  foreach node $nodes {
+    set name [$node getName]
+    if {![dict exists $below $name]} continue
+    set node_taps [lmap tap [dict get $below $name] {$tap getName}]
+    if {[llength $node_taps] == [llength $taps]} {
+      lappend roots [list $node]
+      continue
+    }
+    while {1} {
+      set late [tcl::mathfunc::max {*}[lmap tap $node_taps {dict get $tap_means $tap}]]
+      set master [[$node getMaster] getName]
+      set slower [slower_flavour $master]
+      if {$latest - $late <= $half_tolerance || $slower eq ""} break
+      $node swapMaster [[ord::get_db] findMaster $slower]
+      foreach tap $node_taps {
+        dict set tap_means $tap [fast_mean [dict get $tap_sinks $tap]]
+      }
+      set late [tcl::mathfunc::max {*}[lmap tap $node_taps {dict get $tap_means $tap}]]
+      if {$late > $latest + $half_tolerance} {
+        $node swapMaster [[ord::get_db] findMaster $master]
+        foreach tap $node_taps {
+          dict set tap_means $tap [fast_mean [dict get $tap_sinks $tap]]
+        }
+        break
+      }
+      incr swaps
+    }
   }
-  set reference [expr {max($reference, $mean - $chain_delay)}]
-  puts [format "ECO: tree of %s, mean tck arrival %.1f ps at SS, %d balance buffers of %.1f ps" $merge \
-    $mean [expr {[llength $delays] / 2}] $chain_delay]
+  # a tree without a buffer above all its taps slows its top buffers together
+  if {![llength $roots]} {
+    set roots [list $tops]
+  }
+  dict set tree_roots $merge $roots
+  set means [dict values $tap_means]
+  set drops [lmap before $first after $means {expr {$before - $after}}]
+  dict set tap_drops $merge [tcl::mathfunc::max 0 {*}$drops]
+  puts [format "ECO: %s: %d taps from %.1f to %.1f ps at FF, %.1f to %.1f after %d swaps" $merge \
+    [llength $taps] [tcl::mathfunc::min {*}$first] $latest [tcl::mathfunc::min {*}$means] \
+    [tcl::mathfunc::max {*}$means] $swaps]
+  incr clock_swaps $swaps
 }
-set rebalance [dict create]
-dict for {merge mean} $tree_means {
-  if {$mean - $reference <= $balance_tolerance} continue
-  set remove {}
-  set chain [dict get $tree_chains $merge]
-  for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -2} {
-    lassign [lrange $chain $index [expr {$index + 1}]] inst delay
-    if {$mean - $delay < $reference - $balance_tolerance / 2.0} break
-    set mean [expr {$mean - $delay}]
-    lappend remove $inst
+set tree_sinks_of [dict create]
+set tree_means [dict create]
+foreach merge $clock_merges {
+  dict set tree_sinks_of $merge [tree_sinks [[[$block findInst $merge] findITerm Y] getNet]]
+  dict set tree_means $merge [fast_mean [dict get $tree_sinks_of $merge]]
+}
+set latest [tcl::mathfunc::max {*}[dict values $tree_means]]
+foreach merge $clock_merges {
+  set first [dict get $tree_means $merge]
+  set swaps 0
+  foreach group [dict get $tree_roots $merge] {
+    while {$latest - [dict get $tree_means $merge] > $half_tolerance} {
+      set masters [lmap node $group {[$node getMaster] getName}]
+      set slower [lmap master $masters {slower_flavour $master}]
+      if {"" in $slower} break
+      foreach node $group master $slower {
+        $node swapMaster [[ord::get_db] findMaster $master]
+      }
+      dict set tree_means $merge [fast_mean [dict get $tree_sinks_of $merge]]
+      if {[dict get $tree_means $merge] > $latest + $half_tolerance} {
+        foreach node $group master $masters {
+          $node swapMaster [[ord::get_db] findMaster $master]
+        }
+        dict set tree_means $merge [fast_mean [dict get $tree_sinks_of $merge]]
+        break
+      }
+      incr swaps [llength $group]
+    }
   }
-  if {[llength $remove]} {
-    dict set rebalance $merge $remove
-    puts [format "ECO: %s: take out %d balance buffers, mean tck arrival about %.1f ps against %.1f" \
-      $merge [llength $remove] $mean $reference]
-  }
+  puts [format "ECO: tree of %s, mean tck arrival %.1f ps at FF, %.1f after %d swaps\
+    (latest tree %.1f)" $merge $first [dict get $tree_means $merge] $swaps $latest]
+  incr clock_swaps $swaps
 }
 unset_disable_timing -from CLK -to GCLK [get_cells $functional_gates]
+# A swap to a slower flavour cannot bring a tap earlier, and must keep every net's parasitics:
+# stop if either fails.
+if {[lsearch -regexp [annotation_report] {^Found [1-9][0-9]* partially unannotated}] >= 0} {
+  error "ECO: the clock buffer swaps left drivers partly annotated"
+}
+dict for {merge drop} $tap_drops {
+  if {$drop > 1.0} {
+    error [format "ECO: a tap of %s came %.1f ps earlier after the swaps" $merge $drop]
+  }
+}
+if {$clock_swaps} {
+  report_slack "After $clock_swaps clock buffer swaps"
+}
 
 # Pass the database on untouched when nothing is left to repair.
 if {$marker_count == 0 && $slew_count == 0 && $cap_count == 0 && $setup_slack >= $eco_setup_margin
-    && $hold_slack >= $eco_hold_margin && [llength $slow_clock_pins] == 0 && ![dict size $rebalance]} {
+    && $hold_slack >= $eco_hold_margin && [llength $slow_clock_pins] == 0} {
   puts "ECO: nothing to repair"
   write_db $::env(FLOW_ECO_REPAIRED)
   close [open $::env(FLOW_ECO_NETS) w]
@@ -242,37 +342,6 @@ foreach net [$block getNets] {
 # Every edit from here on is tracked for the incremental global route at the end.
 global_route -start_incremental
 
-# Take the balance buffers out, the one nearest the trunk first: the loads of the last buffer in
-# the chain move to the net that drives the first buffer taken out.
-set removed_buffers 0
-dict for {merge remove} $rebalance {
-  set driver_net [[lindex $remove end] findITerm A]
-  set driver_net [$driver_net getNet]
-  set last_net [[[lindex $remove 0] findITerm Y] getNet]
-  foreach iterm [$last_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $driver_net
-    }
-  }
-  foreach inst $remove {
-    set output [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
-      odb::dbNet_destroy $output
-    }
-    incr removed_buffers
-  }
-}
-if {$removed_buffers} {
-  set_disable_timing -from CLK -to GCLK [get_cells $functional_gates]
-  dict for {merge mean} $tree_means {
-    puts [format "ECO: tree of %s, mean tck arrival %.1f ps at SS after the rebalance" $merge \
-      [mean_arrival [tree_sinks [[[$block findInst $merge] findITerm Y] getNet]]]]
-  }
-  unset_disable_timing -from CLK -to GCLK [get_cells $functional_gates]
-  report_slack "After taking out $removed_buffers balance buffers"
-}
 
 # Clock pins slower than eco_clock_slew at SS, taken by their driver. Where the driver stands more
 # than eco_clock_reach from the centre of its slow pins, the wire makes the slew, and a leaf buffer
@@ -350,8 +419,10 @@ if {[dict size $upsized] || $leaf_buffers} {
 # need an ECO route, whose router missed corner spacing to the held wires in run R3. Flip-flops,
 # latches and clock gates are not swapped: on R3's routed database, swapping 37 scan flops from
 # SDFHx1_ASAP7_75t_L to _R made the session's worst setup slack read -4,506.7 ps.
+# The platform's RVT views of XOR2, XNOR2 and HA lack arcs at SS that they have at FF (STA-1111),
+# so no cell is swapped to those.
 proc slowest_flavour {master} {
-  if {![regexp {^(DFF|DHL|DLL|ICG|SDF|ASYNC)} $master]
+  if {![regexp {^(DFF|DHL|DLL|ICG|SDF|ASYNC|XOR|XNOR|HA)} $master]
       && [regexp {^(.*_ASAP7_75t_)(L|SL)$} $master all base flavour]
       && [[ord::get_db] findMaster ${base}R] ne "NULL"} {
     return ${base}R
@@ -518,6 +589,7 @@ for {set pass 1} {$pass <= $eco_swap_passes} {incr pass} {
 puts "ECO: [dict size $sped] cells swapped to the fastest flavour"
 if {[dict size $sped]} {
   report_slack "After the setup swaps"
+  report_checks -path_delay max -fields {input_pin} -digits 1
 }
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
   repair_timing -setup -setup_margin $eco_setup_margin -verbose

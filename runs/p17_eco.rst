@@ -1,9 +1,8 @@
 P17: the ECO stage on the release RTL
 =====================================
 
-P17's routed database (``5_detail_route.odb``, ``p16_layout.rst``) is the one that the release
-run of release 1.1 rebuilds, since every stage up to the detailed route has the same inputs and
-thread counts. This record gives the ECO stage's runs on it, the trial sign-off that changed the
+P17's routed database (``5_detail_route.odb``, ``p16_layout.rst``) was the trial for the release
+run of release 1.1 until the clock trunks were widened (run P18). This record gives the ECO stage's runs on it, the trial sign-off that changed the
 final stage, and the changes that they led to. Figures are the flow's own (its extraction with
 the platform's rules, SS and FF in one session) unless a sign-off run is named.
 
@@ -30,21 +29,21 @@ buffer, 436 nets in all. The final stage now renames those nets (7a771db); the n
 (``signoff-p17b``, stopped after 11 minutes to free the machine) passed ``structure`` and
 ``equiv`` on the renamed netlist.
 
-Why hold fell after the detailed route
---------------------------------------
+What the ECO stage read on the routed database
+----------------------------------------------
 
-Hold read +10.0 ps after the global route's repair and -18.9 ps on the extraction of the routed
-database. In an own session on that database and its extraction (the flow's constraints, both
-corners), 276 endpoints are under the ECO's 8 ps hold margin, 271 of them on tck and 5 on cclk,
-and 255 are below zero, all on tck and all into the pclk domain: 243 from cclk registers
-(``u_apb.counter_hold`` into ``u_apb.snapshot``, ``order_ack`` and ``snapshot_ack`` into their
-synchronisers' first stages) and 12 from ports that shift mode times on tck (``apb_pwdata``,
-``apb_psel``, ``scan_in[16]``). On the worst, ``counter_hold[20]`` is clocked at 102.8 ps at FF
-through the cclk tree and ``snapshot[20]`` at 165.3 ps through the pclk tree.
+The ECO stage's sessions on P17 read the extraction of the routed database with 436 nets partly
+annotated: the nets that bore an instance's name (the clock trunks, tck's route and the scan
+enable tree, named by the procedure that places them), whose inner nodes the SPEF names after
+the net and OpenSTA then looked for as pins of the instance (``STA-1652``, 984 times;
+``report_parasitic_annotation``: 436 drivers partly annotated). Every figure that those sessions
+gave is wrong where a clock trunk is on the path: they read setup +0.75 ps, hold -18.9 ps, and
+the mean tck arrival of the cclk, lclk and pclk trees at 202.1, 211.5 and 259.7 ps at SS.
 
-The clock tree stage balances the mean tck arrival of the three register trees by chains of
-balance buffers at the merges of the earlier trees, on wires priced at M5. Mean tck arrival at
-the registers of each tree (SS, and FF in brackets):
+With the nets renamed and the database extracted again (own sessions, the flow's constraints,
+both corners; the rename now runs before the detailed route, ``flow/net_names.tcl``), P17's routed
+database reads setup -7.0 ps (TNS -50 ps) and hold -14.1 ps (TNS -588 ps), and no driver on a
+routed net is left unannotated. Mean tck arrival of each tree at SS:
 
 .. list-table::
    :header-rows: 1
@@ -54,38 +53,40 @@ the registers of each tree (SS, and FF in brackets):
      - balance buffers
      - clock tree stage
      - routed, extracted
-     - least to latest, extracted
    * - cclk
      - 17,098
      - 0
      - 275.0
-     - 202.1 (109.7)
-     - 182.0 to 217.9
+     - 304.6
    * - lclk
      - 958
-     - 4 (60.1 ps)
+     - 4
      - 275.6
-     - 211.5 (115.3)
-     - 205.6 to 218.4
+     - 293.6
    * - pclk
      - 323
-     - 8 (118.8 ps)
+     - 8
      - 279.6
-     - 259.7 (142.6)
-     - 242.6 to 285.9
+     - 286.4
 
-The cclk tree, whose delay is mostly in its wide trunks on M6 and M7, comes out 73 ps faster than
-priced, and the pclk tree, whose chain is cells, 20 ps faster. That puts the pclk registers up to
-62 ps after the cclk registers at FF, which is the hold loss, and makes tck's skew in shift
-103.9 ps (285.9 against 182.0 ps) against the 80 ps of the specification.
+So the trees leave the clock tree stage within 18 ps of one another at SS on the extraction. The
+hold misses lie inside the cclk tree: of the 146 paths under zero in the cclk domain (down to
+-10.7 ps, ``g_ingress[1].u_ingress.read_gray[2]`` into ``u_sync_write.q[4]/SI``), 128 run from a
+register of one tap into a register of another tap whose mean arrival at FF is 7.6 to 23.3 ps
+later, 3 stay in one tap, and 15 end at SRAM address pins. The clock tree stage balanced the 64
+taps on estimates; on the extraction they read 167.4 to 204.0 ps at FF. On the worst path the
+trunk net from ``clock_trunk_cclk_3`` to ``clock_trunk_cclk_3_2`` takes 31.0 ps at FF on the
+global route's estimate and 59.4 ps extracted, and the leaf below it 22.6 and 38.8 ps, while the
+launching branch reads about as estimated. Across the hold paths under 8 ps that both views list,
+the extraction reads 2 to 43 ps (median 17 ps) less slack than the global route's estimate, and
+the global route repairs hold to a 10 ps margin.
 
-The ECO stage now balances the trees again on its extraction (7a771db): it takes out of each chain
-the buffers nearest the trunk while the tree stays within half the balance tolerance below the
-latest mean that any tree can reach, and moves the trunk's input to the net before them. On P17
-it took 4 of the pclk chain's 8 buffers out (mean 200.8 ps against cclk's 202.1 ps). Hold then
-read +4.55 ps, and +7.21 ps after 4 ``BUFx2`` swaps, above the stage's 4 ps floor, so no hold
-buffer went in. With the setup repair (one ``XOR2x2`` resized) and one clock leaf buffer upsized,
-2 cells changed and 23 nets were routed again (6 at router markers, 13 across the changed cells).
+The ECO stage at 7a771db, which judged its rebalance on the misread extraction, took 4 of the
+pclk chain's 8 balance buffers out; on the final layout's extraction the trees then read cclk
+304.2, lclk 293.6 and pclk 226.7 ps at SS, the cause of the shift hold misses that sign-off found
+(below). The stage now stops on an extraction that leaves a routed driver unannotated or partly
+annotated, and balances on the extraction at FF, where hold binds: first the taps of each tree,
+then the three trees, each to the target that needs fewest balance buffers taken out or put in.
 
 The route with the other nets held
 ----------------------------------
@@ -211,11 +212,11 @@ into its DRC windows before that.
      output hold shift TT -1.2 ps, FF -18.5 ps (34 of 427)  u_apb.prdata[27] to apb_prdata[27]
 
   The same setup and func hold misses appear in capture and ``scan_switch``. The ECO session had
-  read setup +0.75 ps and hold +7.21 ps on the flow's own extraction, so sign-off reads setup about
-  7 ps and hold about 18 ps worse here. The shift misses run out of the pclk domain, which the
-  rebalance brought 57.6 ps earlier at SS: the rebalance aimed at the trees' mean arrival and was
-  judged in a session whose net into the pclk trunk kept its old parasitics, so it over-corrected
-  for the paths from pclk registers into cclk synchronisers and to the APB outputs.
+  read setup +0.75 ps and hold +7.21 ps on its partly annotated extraction (above). An own session
+  on the final layout's extraction, with the flow's constraints, gives sign-off's worst shift hold
+  (-46.1 ps at FF on the same path) and the trees' means above: the rebalance had taken the pclk
+  tree 78 ps ahead of the cclk tree at SS, which the paths from pclk registers into cclk
+  synchronisers and to the APB outputs lose in shift.
 - ``routing``, ``ir`` and the checks after them had not ended when this record was written, nor
   had the timing and routing groups of the run on the 818ceeb layout (``signoff-p17d``).
 
