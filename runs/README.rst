@@ -235,25 +235,27 @@ estimates. A dash means not run.
    * - P17
      - 7738af6
      - 36, per-address order, four design cycles, reads after closure
-     - final, with the ECO stage of 818ceeb; trial sign-off groups; the trial for the release run
+     - final, with the ECO stage of 818ceeb; trial sign-off groups
      - +6.92 placed; -0.88 after the tree's repair (-328.6 before); -92.2 before and +27.2
-       after the global route's repair; +7.22 after the ECO (flow extraction)
+       after the global route's repair; -7.0 routed (extracted again with the nets renamed)
      - 0
-     - +8.75 (tree); +10.01 at global route; -18.9 routed, +7.21 after the ECO (flow
-       extraction)
+     - +8.75 (tree); +10.01 at global route; -14.1 routed (the same); the ECO sessions' own
+       readings were wrong (``p17_eco.rst``)
      - 0 (13 extra iterations)
      - 6 ``Rect Only`` markers from the router on two trunks; ECO rule check: 0 violations
        around its 14 rerouted nets
      - 146,569, -
      - 29,884
    * - P18
-     - 3753814 (flow), 7738af6 (RTL)
+     - 6ca636f (flow), 7738af6 (RTL)
      - 36, per-address order, four design cycles, reads after closure
-     - clock tree, from P17's placement, with the trunks at three times the minimum width
-     - +0.51 after the tree's repair (-322.3 before)
+     - detailed route, from P17's placement, with the trunks at three times the minimum width,
+       the clock ports buffered and the nets renamed before the detailed route
+     - +0.51 after the tree's repair (-322.3 before); -57.3 before and +27.5 after the global
+       route's repair
      - 0
-     - +8.85 (tree)
-     - \-
+     - +8.85 (tree); -4.3 before and +10.00 after the global route's repair
+     - 0 (13 extra iterations)
      - \-
      - 146,569, -
      - 29,884
@@ -286,8 +288,9 @@ Records:
 - :doc:`route_memory`: the memory of the detailed route at each thread count.
 - :doc:`p13_route`: P11's global route run to the end, the clock branches on M6 and M7 (P14).
 - :doc:`p16_layout`: the mended RTL with the scan enable tree.
-- :doc:`p17_eco`: the ECO stage on P17's routed database: the tck trees balanced again on the
-  extraction, the final stage's net names, and the ECO route among the routed nets.
+- :doc:`p17_eco`: the ECO stage on P17's routed database: the partly annotated extraction and
+  what it hid, the taps and trees balanced again, the net names, and the ECO route among the
+  routed nets.
 - :doc:`eco_route`: the trials on R2's routed database that made the ECO stage route only the
   changed nets, and those on R3's that gave it the rule check and the threshold-voltage swaps.
 - :doc:`r3_signoff`: the third full ``make signoff``, the release run of 1.0.

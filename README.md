@@ -43,26 +43,23 @@ route's repair with no overflow, and 6 router markers left after 20 detailed-rou
 3 h 44 min at a peak of 48.4 GB. The earlier trials P9 to P14 were made on the RTL before the
 mends (`runs/p9_placement.rst`, `runs/p13_route.rst`).
 
-P17's ECO stage and trial sign-off changed the back end (`runs/p17_eco.rst`). On the extraction
-of the routed database the pclk tree's mean tck arrival was 57.6 ps after the cclk tree's at SS,
-since the clock tree stage balances the trees on wires priced at M5: 255 hold misses in shift
-down to -18.9 ps and 103.9 ps of tck skew. The ECO stage now takes balance buffers out by the
-extraction (4 of the pclk chain's 8 on P17), after which no hold buffer is needed. It drives a
-group of slow clock pins from a new leaf buffer where their driver stands far from them (11 pins
-at 133 ps of slew at TT on P17), repairs setup by swaps between the platform's flavours first,
-and reroutes nothing for such a swap. The final stage renames the 436 nets that bore an
-instance's name, which the sign-off netlist reader refused. With these the
-ECO stage on P17 reroutes 14 nets, and its rule check finds no violation around them; a residue
-that needs cells by the hundred would still leave corner-spacing violations, since the route
-session holds the other nets as special shapes (the routes tried in its place are in the same
-record). P17's trial sign-off passed the netlist checks, LVS and crossings; its DRC found the
-line ends of the clock trunks, drawn at twice the minimum width on M6 and M7, against the kit's
-rules M6.W.3 and M7.W.3. The trunks are now three times the minimum width, so the next trial,
-P18, runs again from the clock tree stage, and the release run is to rebuild P18's views. The
-same trial read sign-off timing on a rebalanced layout for the first time: setup -6.6 ps in func
-at SS, hold -10.7 ps in func and -46.1 ps in shift at FF, the latter on paths out of the pclk
-domain that the rebalance moved too early, and the clock ports `cclk`, `lclk` and `pclk` without
-a buffer. Those are open before P18's ECO stage (`runs/p17_eco.rst`). No release 1.1 run exists
+P17's ECO stage and trial sign-off changed the back end (`runs/p17_eco.rst`). The ECO stage had
+read the extraction of the routed database with 436 nets partly annotated, the nets that bore an
+instance's name (the clock trunks, tck's route and the scan enable tree), and saw the cclk tree
+about 100 ps early. The rebalance that it made on that reading took the pclk tree 78 ps ahead of
+the cclk tree, and P17's trial sign-off found hold -46.1 ps in shift at FF, with setup -6.6 ps in
+func at SS, hold -10.7 ps in func at FF, DRC at the line ends of the clock trunks (drawn at twice
+the minimum width on M6 and M7, against M6.W.3 and M7.W.3) and the clock ports `cclk`, `lclk`
+and `pclk` without a buffer. With the nets renamed, the flow's own session on P17's final
+extraction gives sign-off's shift hold figure, and P17's routed database reads setup -7.0 ps and
+hold -14.1 ps, most of the hold misses on paths between taps of the cclk tree, which the
+extraction spreads over 37 ps at FF. The flow now renames those nets before the detailed route,
+the ECO stage stops on a partly annotated extraction and balances the taps and the trees by
+swapping clock buffers to slower flavours (no cell moves), the trunks are three times the
+minimum width, and the clock tree stage buffers each functional clock at its pin. Run P18 repeats
+the flow from the clock tree stage with these changes: +27.5 ps of setup and +10.0 ps of hold
+after the global route's repair, no overflow; its detailed route and ECO stage are the next
+figures (`runs/README.rst`). No release 1.1 run exists
 yet, so the sign-off figures below are
 those of run R4, the sign-off run of release 1.0, apart from the rows marked 1.1.
 
@@ -194,7 +191,7 @@ run P17's placement and clock tree. Other targets:
 | `make pulse-netlist` | the pulse sequences on the controllers of the final netlist |
 | `make scan-shift`, `make gray-skew`, `make slvt-share` | the project's own checks on the placed database |
 | `make cts`, `make route-global`, `make route`, `make final` | clock tree, global and detailed route, the mesh stage, fill, DEF and GDS |
-| `make eco` | the ECO stage on the routed database: its own extraction; the tck trees balanced again by taking out balance buffers where the extraction shows a tree late; slow clock pins driven from a new leaf buffer where their driver stands far from them; a repair session that repairs hold and then setup first by swaps between the platform's flavours, which keep every wire, and inserts cells only for what is left; a route session that routes only the changed nets while it holds every other net in place; and a rule check around the routed nets, since the router misses corner spacing to held nets (`runs/eco_route.rst`, `runs/p17_eco.rst`); a clean database passes through unchanged |
+| `make eco` | the ECO stage on the routed database: its own extraction, refused where a routed net is left unannotated or partly annotated; the taps of each clock tree and then the three trees balanced again at FF by swapping clock buffers to slower flavours, which keeps every wire; slow clock pins driven from a new leaf buffer where their driver stands far from them; a repair session that repairs hold and then setup first by swaps between the platform's flavours, which keep every wire, and inserts cells only for what is left; a route session that routes only the changed nets while it holds every other net in place; and a rule check around the routed nets, since the router misses corner spacing to held nets (`runs/eco_route.rst`, `runs/p17_eco.rst`); a clean database passes through unchanged |
 | `make macro-views` | the macro Liberty views without placeholder power that sign-off reads |
 | `make signoff` | the flow to GDS, the SPEF, `signoff run signoff/dms_home.toml` and every own check on the final layout, with a pass or fail table; it takes hours and runs outside CI |
 | `make handoff` | GDS, LEF, netlists, SPEF per corner, a Liberty view per mode and corner, the stand-alone mode SDCs and the pin table in `build/handoff/`; `make handoff-update` copies the text views into `handoff/` |
