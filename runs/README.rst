@@ -256,7 +256,7 @@ estimates. A dash means not run.
      - 0
      - +8.85 (tree); -4.3 before and +10.00 after the global route's repair
      - 0 (13 extra iterations)
-     - \-
+     - 0 router markers after 8 passes
      - 146,569, -
      - 29,884
 
@@ -291,6 +291,8 @@ Records:
 - :doc:`p17_eco`: the ECO stage on P17's routed database: the partly annotated extraction and
   what it hid, the taps and trees balanced again, the net names, and the ECO route among the
   routed nets.
+- :doc:`p18_route`: P18, the clock tree stage to the detailed route with the port buffers, the
+  wider trunks and the renamed nets.
 - :doc:`eco_route`: the trials on R2's routed database that made the ECO stage route only the
   changed nets, and those on R3's that gave it the rule check and the threshold-voltage swaps.
 - :doc:`r3_signoff`: the third full ``make signoff``, the release run of 1.0.

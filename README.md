@@ -57,9 +57,12 @@ extraction spreads over 37 ps at FF. The flow now renames those nets before the 
 the ECO stage stops on a partly annotated extraction and balances the taps and the trees by
 swapping clock buffers to slower flavours (no cell moves), the trunks are three times the
 minimum width, and the clock tree stage buffers each functional clock at its pin. Run P18 repeats
-the flow from the clock tree stage with these changes: +27.5 ps of setup and +10.0 ps of hold
-after the global route's repair, no overflow; its detailed route and ECO stage are the next
-figures (`runs/README.rst`). No release 1.1 run exists
+the flow from the clock tree stage with these changes (`runs/p18_route.rst`): +27.5 ps of setup
+and +10.0 ps of hold after the global route's repair, no overflow, and a detailed route with no
+router marker (3 h 52 min, 47.4 GB). On its extraction it reads setup -0.85 ps and hold -26.85 ps;
+the ECO stage's clock swaps narrowed the cclk taps from 41.7 to 24.1 ps at FF but left 742 hold
+endpoints for 412 hold buffers and 4,332 nets to reroute, a residue at which the ECO route has
+left rule violations. No release 1.1 run exists
 yet, so the sign-off figures below are
 those of run R4, the sign-off run of release 1.0, apart from the rows marked 1.1.
 
