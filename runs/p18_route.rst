@@ -51,7 +51,9 @@ clock pin over 70 ps at SS.
 
 - Taps, at FF: the cclk tree's 64 taps read 162.4 to 204.1 ps and 181.1 to 205.2 ps after 149
   swaps; lclk's 4 taps 163.1 to 167.3 ps, none swapped; pclk's 4 taps 144.8 to 155.0 ps, 150.1 to
-  155.0 ps after 4 swaps. No tap came earlier and no driver was left partly annotated.
+  155.0 ps after 4 swaps. No tap came earlier and no driver was left partly annotated. The same
+  pass on P18's clock tree database with placement estimates, whose nets the resizer drops at a
+  swap, stopped as it must: a tap of the cclk tree came 83.5 ps earlier.
 - Trees, mean tck arrival at FF: cclk 197.1 ps; lclk 164.3 ps, 174.7 ps after 8 swaps; pclk
   152.5 ps, 171.3 ps after 16 swaps, the whole balance chain and root then at RVT. The two later
   trees stay 22 and 26 ps ahead of cclk: the stage slows, and the chains give out.
@@ -68,3 +70,26 @@ So swapping clock buffers narrowed the cclk taps from 41.7 to 24.1 ps at FF and 
 -3,599 to -1,471 ps (-1,361 ps with the hold swaps), but left the worst hold miss and most of the endpoints; the residue is of the
 size at which the ECO route, holding every other net as special shapes, has left corner-spacing
 violations (P17's first ECO: 171 for 1,781 nets).
+
+Where the routed hold misses lie
+--------------------------------
+
+An own session on P18's routed database and the ECO stage's extraction (the flow's constraints,
+both corners, before any swap) lists the endpoints under zero hold slack by clock and pin:
+
+.. code-block:: text
+
+   243  scan hops (SI) in the cclk tree, timed on cclk and on tck   worst -24.5 ps
+    83  SRAM input pins in the cclk domain, on cclk and on tck       worst -15.2 ps
+    41  D pins on tck between trees (pclk registers into cclk
+        synchronisers, u_apb.snapshot_request to stage_first[1])     worst -26.8 ps
+    28  apb_prdata outputs on tck (output hold in shift)             worst  -8.8 ps
+     6  D pins in the cclk domain                                    worst -14.2 ps
+
+The trees' means at FF (cclk 197.1, lclk 164.3, pclk 152.5 ps) lie 33 and 45 ps apart although
+the clock tree stage balanced them at SS (263.0, 258.5 and 263.3 ps on estimates): the cclk tree's
+delay is mostly wire, which is as slow at FF as at SS, and the pclk tree's is mostly cells, so one
+balance cannot hold at both corners, and the paths between the trees in shift need hold margin
+at the corner that the balance does not serve. The SRAM input pins read 83 misses against 15 on
+P17, and the scan hops 243 against 127. These are the inputs to the next change of the clock tree
+and global route stages; none was made in this run.
