@@ -93,3 +93,8 @@ balance cannot hold at both corners, and the paths between the trees in shift ne
 at the corner that the balance does not serve. The SRAM input pins read 83 misses against 15 on
 P17, and the scan hops 243 against 127. These are the inputs to the next change of the clock tree
 and global route stages; none was made in this run.
+
+The ECO route of that residue, with every other net held as special shapes (8 threads), ended its
+first pass after 31.7 min with 12,399 router markers at 44.3 GB (peak 46.4 GB), as much memory
+as the whole detailed route; it was stopped there. A residue of hundreds of hold buffers is not
+one that the ECO stage can route.

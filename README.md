@@ -61,8 +61,8 @@ the flow from the clock tree stage with these changes (`runs/p18_route.rst`): +2
 and +10.0 ps of hold after the global route's repair, no overflow, and a detailed route with no
 router marker (3 h 52 min, 47.4 GB). On its extraction it reads setup -0.85 ps and hold -26.85 ps;
 the ECO stage's clock swaps narrowed the cclk taps from 41.7 to 24.1 ps at FF but left 742 hold
-endpoints for 412 hold buffers and 4,332 nets to reroute, a residue at which the ECO route has
-left rule violations. No release 1.1 run exists
+endpoints for 412 hold buffers and 4,332 nets to reroute, whose ECO route ended its first pass
+with 12,399 router markers at 44 GB; P18 as routed is not the layout for the release run. No release 1.1 run exists
 yet, so the sign-off figures below are
 those of run R4, the sign-off run of release 1.0, apart from the rows marked 1.1.
 
