@@ -35,3 +35,19 @@ proc report_slack {title} {
   report_worst_slack -min
   report_tns -min
 }
+
+# Repair hold with the clock paths derated to hold_clock_derate, then set the constraints' derates
+# again. The derate makes the hold margin grow with the clock path that launch and capture do not
+# share; setup keeps the constraints' derates.
+proc repair_hold_derated {} {
+  global hold_margin hold_clock_derate
+  lassign $hold_clock_derate early late
+  foreach kind {-cell_delay -net_delay} {
+    set_timing_derate -early -clock $early $kind
+    set_timing_derate -late -clock $late $kind
+  }
+  report_worst_slack -min
+  report_tns -min
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  source [file join [file dirname [file normalize $::env(SDC_FILE)]] derates.sdc]
+}

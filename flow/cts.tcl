@@ -570,7 +570,7 @@ report_slack "After balancing the trees"
 
 # repair setup at SS and hold at both corners
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_hold_derated
 detailed_placement
 check_placement -verbose
 

@@ -32,7 +32,7 @@ global_route -end_incremental -congestion_report_file $reports/5_global_route_co
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -verbose
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_hold_derated
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_route_congestion_timing.rpt
@@ -42,7 +42,7 @@ global_route -end_incremental -congestion_report_file $reports/5_global_route_co
 estimate_parasitics -global_routing
 report_slack "At global route, after the reroute"
 repair_timing -setup -setup_margin $route_setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_hold_derated
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_route_congestion_final.rpt

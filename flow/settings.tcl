@@ -124,6 +124,14 @@ set balance_delay 14.5
 set branch_rule clock_branch
 set branch_spacing *2
 set hold_margin 10
+# Derate the clock paths to these factors (early, late) while hold is repaired before the detailed
+# route, against the constraints' 0.95 and 1.05. On P18's routed database the extraction read 2 to
+# 43 ps (median 17 ps) less hold slack than the global route's estimate on the same paths, and the
+# misses lay where launch and capture clocks part: taps of one tree 41.7 ps apart at FF where the
+# estimate had balanced them, trees 33 and 45 ps apart at FF. A derate grows with the clock path
+# that launch and capture do not share, so a path under one leaf buffer gets almost no margin and
+# a path between taps or trees 7% of each side's own clock path more.
+set hold_clock_derate {0.88 1.12}
 # Lay tck's own route from its pin to the controllers with a buffer at least every segment (um).
 set tck_route_buffer BUFx16f_ASAP7_75t_SL
 set tck_route_segment 150
