@@ -36,18 +36,52 @@ proc report_slack {title} {
   report_tns -min
 }
 
-# Repair hold with the clock paths derated to hold_clock_derate, then set the constraints' derates
-# again. The derate makes the hold margin grow with the clock path that launch and capture do not
-# share; setup keeps the constraints' derates.
-proc repair_hold_derated {} {
-  global hold_margin hold_clock_derate
-  lassign $hold_clock_derate early late
-  foreach kind {-cell_delay -net_delay} {
-    set_timing_derate -early -clock $early $kind
-    set_timing_derate -late -clock $late $kind
+# The clock network above the leaf buffers: every buffer of a clock net that drives no register
+# clock pin, and its output net.
+proc trunk_network {} {
+  global macro_clock_pins
+  set cells {}
+  set nets {}
+  foreach net [sta::find_all_clk_nets] {
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in [concat CLK $macro_clock_pins]
+          && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 1
+        break
+      }
+    }
+    if {$leaf} continue
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend cells [$inst getName]
+        }
+      }
+    }
   }
+  return [list $cells $nets]
+}
+
+# Repair hold with the clock network above the leaves derated to trunk_hold_derate, then set the
+# constraints' derates again. Setup keeps the constraints' derates.
+proc repair_hold_derated {} {
+  global hold_margin trunk_hold_derate
+  lassign $trunk_hold_derate early late
+  lassign [trunk_network] cell_names net_names
+  set cells [lmap name $cell_names {sta::find_instance $name}]
+  set nets [lmap name $net_names {sta::find_net $name}]
+  puts "Hold repair: clock network above the leaves derated to $early and $late,\
+    [llength $cell_names] buffers and [llength $net_names] nets"
+  set_timing_derate -early -clock $early -cell_delay $cells
+  set_timing_derate -late -clock $late -cell_delay $cells
+  set_timing_derate -early -clock $early -net_delay $nets
+  set_timing_derate -late -clock $late -net_delay $nets
   report_worst_slack -min
   report_tns -min
   repair_timing -hold -hold_margin $hold_margin -verbose
+  unset_timing_derate
   source [file join [file dirname [file normalize $::env(SDC_FILE)]] derates.sdc]
 }

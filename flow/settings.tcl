@@ -124,14 +124,17 @@ set balance_delay 14.5
 set branch_rule clock_branch
 set branch_spacing *2
 set hold_margin 10
-# Derate the clock paths to these factors (early, late) while hold is repaired before the detailed
-# route, against the constraints' 0.95 and 1.05. On P18's routed database the extraction read 2 to
-# 43 ps (median 17 ps) less hold slack than the global route's estimate on the same paths, and the
-# misses lay where launch and capture clocks part: taps of one tree 41.7 ps apart at FF where the
-# estimate had balanced them, trees 33 and 45 ps apart at FF. A derate grows with the clock path
-# that launch and capture do not share, so a path under one leaf buffer gets almost no margin and
-# a path between taps or trees 7% of each side's own clock path more.
-set hold_clock_derate {0.88 1.12}
+# Derate the clock network above the leaf buffers (the port buffers, tck's route, the trunks, the
+# tap and balance buffers and their nets) to these factors (early, late) while hold is repaired
+# before the detailed route, against the constraints' 0.95 and 1.05. On P18's routed database the
+# extraction read the trees' mean arrival at FF 49, 33 and 4 ps later than the estimate (cclk with
+# three trunk levels, lclk with one, pclk with one short one), about 40% of the trunk's estimated
+# delay to the taps, and the cclk taps 41.7 ps apart at FF where the estimate had them 12.6 ps
+# apart; the misses lay where launch and capture clocks part above the leaves. A derate on that
+# part gives a margin that grows with the trunk path that launch and capture do not share and none
+# to paths between leaf clusters of one tap. Derating every clock path to 0.88 and 1.12 (run P19)
+# took 5,750 more hold buffers, 38 extra global-route iterations and the trunk rule off one trunk.
+set trunk_hold_derate {0.80 1.20}
 # Lay tck's own route from its pin to the controllers with a buffer at least every segment (um).
 set tck_route_buffer BUFx16f_ASAP7_75t_SL
 set tck_route_segment 150
