@@ -259,6 +259,20 @@ estimates. A dash means not run.
      - 0 router markers after 8 passes
      - 146,569, -
      - 29,884
+   * - P19
+     - 86caa3e (flow), 7738af6 (RTL)
+     - 36, per-address order, four design cycles, reads after closure
+     - global route, from synthesis; hold repaired with every clock path derated to 0.88 and
+       1.12
+     - +6.92 placed; +0.21 after the tree's repair; -227.89 before and +27.22 after the global
+       route's repair
+     - 0
+     - +12.62 (tree, 9,919 hold buffers); +2.83 before and +12.83 after the global route's
+       repair (1,426 more)
+     - 0 (29 and then 9 extra iterations; trunk rule dropped on one trunk, GRT-0273)
+     - \-
+     - 146,569, -
+     - \-
 
 From R1 on, the figures are the sign-off command's, with extracted parasitics. P8 is a trial of
 the per-address order, before it was built. P9 to P11 take the release 1.1 block through the
@@ -293,6 +307,8 @@ Records:
   routed nets.
 - :doc:`p18_route`: P18, the clock tree stage to the detailed route with the port buffers, the
   wider trunks and the renamed nets.
+- :doc:`p19_hold_margin`: P19 and P20, hold margin by a clock derate during the pre-route hold
+  repair, and where the estimate of the clock trees errs.
 - :doc:`eco_route`: the trials on R2's routed database that made the ECO stage route only the
   changed nets, and those on R3's that gave it the rule check and the threshold-voltage swaps.
 - :doc:`r3_signoff`: the third full ``make signoff``, the release run of 1.0.

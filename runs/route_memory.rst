@@ -109,3 +109,14 @@ count that routes fastest, and each run that routes is to run the stage alone.
 
 Not done: no setting of the router that might lower its memory was found or tried beyond the
 arena limit.
+
+Clock nets alone, run P19
+-------------------------
+
+An own session took P19's clock tree database, removed every net but the 1,207 clock nets (146,353
+nets destroyed; the power grid, macros and cells kept), globally routed the clock nets (4 s) and
+started ``detailed_route -droute_end_iter 3 -verbose 0`` on 4 threads. After 55 minutes it held
+31.6 GB resident and had printed nothing past its guide and pin queries; it was stopped. Most of
+the route's memory is therefore held for something other than the signal nets (the cells' pins,
+the power grid or the grid of the die), and leaving nets out does not bring it down. What holds
+it was not found.

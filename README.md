@@ -62,9 +62,18 @@ and +10.0 ps of hold after the global route's repair, no overflow, and a detaile
 router marker (3 h 52 min, 47.4 GB). On its extraction it reads setup -0.85 ps and hold -26.85 ps;
 the ECO stage's clock swaps narrowed the cclk taps from 41.7 to 24.1 ps at FF but left 742 hold
 endpoints for 412 hold buffers and 4,332 nets to reroute, whose ECO route ended its first pass
-with 12,399 router markers at 44 GB; P18 as routed is not the layout for the release run. No release 1.1 run exists
-yet, so the sign-off figures below are
-those of run R4, the sign-off run of release 1.0, apart from the rows marked 1.1.
+with 12,399 router markers at 44 GB; P18 as routed is not the layout for the release run.
+
+Runs P19 and P20 (`runs/p19_hold_margin.rst`) give the hold repair of the clock tree and global
+route stages a margin where P18's extraction lost hold, by a clock derate that holds only during
+that repair: P19 derated every clock path to 0.88 and 1.12 (9,919 hold buffers at the clock tree
+stage against P18's 5,596; its global route ended without overflow only after 38 extra
+iterations, with the trunk rule dropped on one trunk, at +27.22 ps of setup and +12.83 ps of hold);
+the flow now derates only the clock network above the leaf buffers, to 0.80 and 1.20, since P18's
+trees read 49, 33 and 4 ps later at FF extracted than estimated, in proportion to their trunks
+(P20: 11,689 hold buffers at the clock tree stage). Neither margin has been routed and extracted
+yet. No release 1.1 run exists yet, so the sign-off figures below are those of run R4, the
+sign-off run of release 1.0, apart from the rows marked 1.1.
 
 Run R4 (`runs/r4_signoff.rst`) is `make signoff` from a clean clone of 379fce4 with an empty
 build folder and HOME, moved to later commits during the run before the first stage that each
