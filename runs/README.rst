@@ -273,6 +273,19 @@ estimates. A dash means not run.
      - \-
      - 146,569, -
      - \-
+   * - P20
+     - 8f34864 (flow), 7738af6 (RTL)
+     - 36, per-address order, four design cycles, reads after closure
+     - global route, from P19's placement; hold repaired with the clock network above the leaves
+       derated to 0.80 and 1.20
+     - +0.21 after the tree's repair; -152.05 before and +27.07 after the global route's repair
+     - 0
+     - +11.20 (tree, 11,689 hold buffers); +6.63 before and +11.59 after the global route's
+       repair (758 more)
+     - 0 (25 extra iterations; every trunk kept its rule)
+     - \-
+     - 146,569, -
+     - \-
 
 From R1 on, the figures are the sign-off command's, with extracted parasitics. P8 is a trial of
 the per-address order, before it was built. P9 to P11 take the release 1.1 block through the

@@ -88,11 +88,19 @@ path between leaf clusters of one tap gets none.
 
 - Clock tree stage: under the derate hold read -63.86 ps (TNS -61,846 ps) on 5,107 endpoints;
   11,689 hold buffers. After repair setup +0.21 ps and hold +11.20 ps.
-- Global route: see the runs table.
+- Global route: 64.8 min (3,888 s), 6.3 GB, 12 threads. No overflow after 25 extra iterations,
+  with the trunk rule kept on every trunk; M2 at 53.6% and M3 at 56.6% of their resources;
+  1,641,384 um. Before repair setup -152.05 ps and hold +6.63 ps. The repair inserted 1,075
+  buffers for slew, 101 for setup and 758 hold buffers (hold -6.34 ps under the derate on 739
+  endpoints). After repair setup +27.07 ps and hold +11.59 ps, no overflow.
+
+P20's global route is the one of the two to route next: it kept every trunk's rule and needed 13
+fewer extra iterations than P19's, for 1,100 more hold buffers in all.
 
 Reading
 -------
 
 Neither margin is proven against an extraction: that needs the detailed route, its extraction
 and the ECO stage's residue on one of these layouts. What the two runs show is the price at the
-clock tree stage: 4,323 (P19) and 6,093 (P20) more hold buffers than P18's 5,596. Which paths those buffers sit on was not counted.
+clock tree stage: 4,323 (P19) and 6,093 (P20) more hold buffers than P18's 5,596. Which paths
+those buffers sit on was not counted.

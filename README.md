@@ -71,8 +71,9 @@ stage against P18's 5,596; its global route ended without overflow only after 38
 iterations, with the trunk rule dropped on one trunk, at +27.22 ps of setup and +12.83 ps of hold);
 the flow now derates only the clock network above the leaf buffers, to 0.80 and 1.20, since P18's
 trees read 49, 33 and 4 ps later at FF extracted than estimated, in proportion to their trunks
-(P20: 11,689 hold buffers at the clock tree stage). Neither margin has been routed and extracted
-yet. No release 1.1 run exists yet, so the sign-off figures below are those of run R4, the
+(P20: 11,689 hold buffers at the clock tree stage, and a global route without overflow after 25
+extra iterations with every trunk's rule kept, at +27.07 ps of setup and +11.59 ps of hold).
+Neither margin has been routed and extracted yet. No release 1.1 run exists yet, so the sign-off figures below are those of run R4, the
 sign-off run of release 1.0, apart from the rows marked 1.1.
 
 Run R4 (`runs/r4_signoff.rst`) is `make signoff` from a clean clone of 379fce4 with an empty
